@@ -1,0 +1,325 @@
+Parnaiba-ERC interface specification
+====================================
+
+Parnaiba-ERC reprojects one plane of an equirectangular source frame onto one face of a
+cube. You describe the source plane, the face and a rectangular region of the face in
+registers, start a pass, and the block fetches source tiles over its AXI4 read master and
+streams the bicubic-filtered output samples of the region on its output port. A 512-bit bus
+of the encoder crosses the block through two register stages and has no relation to the
+reprojection. This document gives everything that can be observed at the ports and in the
+registers, to the bit, and it is the reference for the model in ``model/`` and for the
+testbench.
+
+Ports
+-----
+
+Every port is synchronous to ``clk`` unless the table says otherwise. Reset values hold
+while the owning reset is asserted (see `Resets`_).
+
+============================  =====  ==========  ======================================  ===========
+Port                          Dir    Clock       Function                                Reset value
+============================  =====  ==========  ======================================  ===========
+``clk``                       in                 core clock, 1.125 GHz
+``rst_n``                     in     async       core reset, active low
+``apb_pclk``                  in                 APB clock, 100 MHz, asynchronous to clk
+``apb_presetn``               in     async       APB reset, active low
+``apb_psel``                  in     apb_pclk    APB3 select
+``apb_penable``               in     apb_pclk    APB3 enable
+``apb_pwrite``                in     apb_pclk    1 for a write
+``apb_paddr[11:0]``           in     apb_pclk    byte address; bits 1:0 are ignored
+``apb_pwdata[31:0]``          in     apb_pclk    write data
+``apb_prdata[31:0]``          out    apb_pclk    read data, valid while pready is 1
+``apb_pready``                out    apb_pclk    transfer complete                       0
+``apb_pslverr``               out    apb_pclk    error, valid while pready is 1          0
+``axi_arvalid``               out    clk         read address valid                      0
+``axi_arready``               in     clk         read address ready
+``axi_arid[4:0]``             out    clk         cache slot being filled
+``axi_araddr[39:0]``          out    clk         byte address, 64-byte aligned
+``axi_arlen[7:0]``            out    clk         constant 1 (two beats)
+``axi_arsize[2:0]``           out    clk         constant 5 (32 bytes)
+``axi_arburst[1:0]``          out    clk         constant 1 (INCR)
+``axi_rvalid``                in     clk         read data valid
+``axi_rready``                out    clk         read data ready                         0
+``axi_rid[4:0]``              in     clk         read ID
+``axi_rdata[255:0]``          in     clk         read data
+``axi_rresp[1:0]``            in     clk         read response
+``axi_rlast``                 in     clk         last beat; not used
+``out_valid``                 out    clk         output beat valid                       0
+``out_ready``                 in     clk         output beat accepted
+``out_data[63:0]``            out    clk         six samples and markers
+``ref_in[511:0]``             in     clk         reference bus in
+``ref_out[511:0]``            out    clk         ``ref_in`` two clk cycles later         none
+``scan_en``                   in                 scan shift enable, 0 in functional use
+``scan_mode``                 in                 scan test mode, 0 in functional use
+``scan_in[16:0]``             in                 scan chain inputs
+``scan_out[16:0]``            out                scan chain outputs
+============================  =====  ==========  ======================================  ===========
+
+The top module has one parameter, ``CORDIC_ITERATIONS`` (12 to 16). Its value in the
+delivered design is given in `Reprojection arithmetic`_ and every figure in this document
+holds for that value.
+
+Registers
+---------
+
+Registers are 32 bits wide, accessed over APB3 with ``apb_pready`` wait states. Fields not
+listed read as 0 and ignore writes. An access to an address outside the map completes with
+``apb_pslverr`` set, returns 0 and has no effect. Writes to a read-only register are ignored
+and complete without error.
+
+=======  ===============  ======  ============================================================
+Offset   Name             Access  Fields
+=======  ===============  ======  ============================================================
+0x000    ``ID``           RO      31:0 constant 0x4552_4301
+0x004    ``CONTROL``      WO      0 ``START``: write 1 to request a pass; reads as 0
+0x008    ``STATUS``       RO/W1C  0 ``BUSY``, 1 ``PENDING``, 2 ``DONE`` (W1C),
+                                  3 ``AXI_ERROR`` (W1C), 31:16 ``PASS_COUNT``
+0x010    ``SRC_BASE_LO``  RW      31:6 source plane base address bits 31:6
+0x014    ``SRC_BASE_HI``  RW      7:0 source plane base address bits 39:32
+0x018    ``SRC_STRIDE``   RW      15:0 row stride in 64-byte units
+0x01C    ``SRC_SIZE``     RW      7:0 ``WIDTH_TILES``, plane width in 48-sample units (1 to 160);
+                                  24:16 ``HEIGHT_TILES``, plane height in 16-row units (1 to 256)
+0x020    ``FACE``         RW      2:0 ``FACE_ID`` (0 to 5); 5:4 ``PLANE`` (0 Y, 1 Cb, 2 Cr);
+                                  15:8 ``FACE_TILES``, face size in 16-sample units (1 to 128)
+0x024    ``REGION``       RW      6:0 ``COL0``, first tile column; 14:8 ``ROW0``, first tile row;
+                                  23:16 ``COLS``, tile columns (1 to 128);
+                                  31:24 ``ROWS``, tile rows (1 to 128)
+=======  ===============  ======  ============================================================
+
+All registers reset to 0 with ``rst_n``, except ``ID``. Below, W = 48 x ``WIDTH_TILES``,
+H = 16 x ``HEIGHT_TILES`` and N = 16 x ``FACE_TILES``.
+
+The six descriptor registers (``SRC_BASE_LO`` to ``REGION``) are a staging set. A pass works
+on its own copy, taken when it starts, so you can write the next pass's descriptors while a
+pass runs.
+
+Writing 1 to ``START`` checks the staging set. The write completes with ``apb_pslverr`` and
+has no effect when any of these holds:
+
+- ``PENDING`` is already 1;
+- ``FACE_ID`` > 5, ``PLANE`` > 2, ``FACE_TILES`` = 0 or > 128;
+- ``WIDTH_TILES`` = 0 or > 160, ``HEIGHT_TILES`` = 0 or > 256, ``SRC_STRIDE`` < ``WIDTH_TILES``;
+- ``COLS`` = 0, ``ROWS`` = 0, ``COL0`` + ``COLS`` > ``FACE_TILES``, ``ROW0`` + ``ROWS`` > ``FACE_TILES``.
+
+Otherwise, when no pass is running, the pass starts at once and ``BUSY`` rises. When a pass
+is running, ``PENDING`` rises and the staging set is locked: a write to a descriptor register
+then completes with ``apb_pslverr`` and has no effect. When the running pass ends, the pending
+pass starts with the staging set as it stands, and ``PENDING`` falls.
+
+A pass ends in the cycle in which its last output beat is accepted. ``DONE`` is then set,
+``PASS_COUNT`` counts up by one (wrapping at 65,536) and ``BUSY`` falls unless a pending pass
+starts. ``AXI_ERROR`` is set by every read beat with an error response (see `Fills`_). A
+write of 1 to ``DONE`` or ``AXI_ERROR`` clears it; when the same cycle also sets it, the bit
+stays 1. The STATUS bits reach the register within two clk cycles of the event.
+
+Register accesses cross to the core clock, so a transfer takes about six ``apb_pclk`` cycles.
+
+Source plane format
+-------------------
+
+A source plane is W x H samples of 10 bits in raster order. Sample (x, y), with
+0 <= x < W and 0 <= y < H, lies in the 64-bit little-endian word at byte address
+
+    BASE + 64 x ``SRC_STRIDE`` x y + 8 x (x div 6)     (modulo 2^40)
+
+in bits 10 (x mod 6) + 9 to 10 (x mod 6). Bits 63:60 of each word are ignored. BASE is the
+40-bit address formed by ``SRC_BASE_HI``, ``SRC_BASE_LO`` and six zero bits. Luma planes are
+7680 x 3840 and 4:2:0 chroma planes 3840 x 1920, with faces of 1536 and 768 samples.
+
+Output walk and beats
+---------------------
+
+A pass covers the face samples (i, j), column i and row j, of the tiles of 16 x 16 samples
+in tile columns ``COL0`` to ``COL0 + COLS - 1`` and tile rows ``ROW0`` to
+``ROW0 + ROWS - 1``. Tiles are walked in raster order (left to right, then down), and the
+samples inside a tile in raster order too. Sample n of the walk (from 0) goes into beat
+n div 6, in bits 10 (n mod 6) + 9 to 10 (n mod 6) of ``out_data``. A pass has
+256 x ``COLS`` x ``ROWS`` samples. The unused lanes of a partial last beat are 0.
+
+=============== ========================================================
+``out_data``    Content
+=============== ========================================================
+59:0            six samples, the first of them in bits 9:0
+60              1 in the last beat of the pass
+61              1 in the first beat of the pass
+63:62           ``PLANE`` of the pass
+=============== ========================================================
+
+``out_valid`` and ``out_data`` follow the usual valid/ready rules: once ``out_valid`` is 1 it
+stays 1, with ``out_data`` unchanged, until ``out_ready`` is 1 at a rising edge of ``clk``.
+The peak rate is one sample per cycle.
+
+Reprojection arithmetic
+-----------------------
+
+All values are integers. ``>>`` is an arithmetic shift right (floor division by a power of
+two) and ``mod`` gives a result in [0, m). No step saturates or overflows except where
+stated. The delivered design has ``CORDIC_ITERATIONS`` = n = 14.
+
+**Direction.** For output sample (i, j) of face ``FACE_ID``, let a = 2i + 1 - N,
+b = 2j + 1 - N and c = N. The direction (x, y, z) is:
+
+========  ======  ======  ======
+Face      x       y       z
+========  ======  ======  ======
+0 (+X)    c       a       -b
+1 (+Y)    -a      c       -b
+2 (-X)    -c      -a      -b
+3 (-Y)    a       -c      -b
+4 (+Z)    b       a       c
+5 (-Z)    -b      a       -c
+========  ======  ======  ======
+
+X = 32x, Y = 32y and Z = 32z enter the arithmetic below. Longitude is measured about z from
++x towards +y, and latitude from the xy plane towards +z.
+
+**Vectoring.** V(p, q) gives a magnitude and an angle in units of 2^-22 turn. When p < 0, p
+and q are negated and the angle starts at -2^21, else at 0. Then for k = 0 to n - 1:
+
+- when q >= 0: p, q, angle = p + (q >> k), q - (p >> k), angle + A_k
+- when q < 0:  p, q, angle = p - (q >> k), q + (p >> k), angle - A_k
+
+with the right-hand sides formed from the old values. The magnitude is the final p, and
+the angle is reduced modulo 2^22 into [-2^21, 2^21). The constants A_k are:
+
+=====  =======  =====  ======  =====  =====  =====  =====
+k      A_k      k      A_k     k      A_k    k      A_k
+=====  =======  =====  ======  =====  =====  =====  =====
+0      524288   4      41667   8      2608   12     163
+1      309505   5      20854   9      1304   13     81
+2      163534   6      10430   10     652    14     41
+3      83012    7      5215    11     326    15     20
+=====  =======  =====  ======  =====  =====  =====  =====
+
+**Angles.** (m, lon) = V(X, Y). The magnitude is corrected to r = (m x 39797 + 2^15) >> 16.
+(m2, lat) = V(r, Z), and lat is then clamped to [-2^20, 2^20].
+
+**Source position.** In units of 1/64 sample:
+
+- sx = ((lon + 2^21) x W) >> 16) - 32
+- sy = (((2^20 - lat) x H) >> 15) - 32
+
+The integer parts are xi = sx >> 6 and yi = sy >> 6, and the fractions fx = sx mod 64 and
+fy = sy mod 64. The window has columns c_l = (xi - 1 + l) mod W and rows
+r_k = min(max(yi - 1 + k, 0), H - 1) for l, k = 0 to 3, so longitude wraps around the seam
+and rows beyond the poles repeat the edge row. p[k][l] is the source sample at
+(c_l, r_k).
+
+**Weights.** For a fraction f (0 to 63):
+
+- w0 = (-f^3 + 128 f^2 - 4096 f + 1024) >> 11
+- w2 = (-3 f^3 + 256 f^2 + 4096 f + 1024) >> 11
+- w3 = (f^3 - 64 f^2 + 1024) >> 11
+- w1 = 256 - w0 - w2 - w3
+
+These are the Catmull-Rom (a = -0.5) weights in units of 1/256. The weights wx come from
+fx and wy from fy.
+
+**Filter.** For each row k, h_k = (sum over l of wx_l p[k][l] + 128) >> 8. The sample is
+v = (sum over k of wy_k h_k + 128) >> 8, clamped to [0, 1023].
+
+**Accuracy.** The model compares sx / 64 and sy / 64 with the ideal projection of the
+sample centre in double precision. Its figures for whole faces are in the run records;
+they are the reference for any change of n.
+
+Tile cache and fills
+--------------------
+
+A source tile is 48 columns by 16 rows: tile (tc, tr) holds columns 48 tc to 48 tc + 47
+and rows 16 tr to 16 tr + 15. The cache holds 32 tiles, one in each slot. The window of
+an output sample touches one, two or four tiles, and a pass reads every tile that its
+windows touch at least once. A tile that is in the cache, or being filled, is not fetched
+again, and every window that needs a tile being filled waits for that fill. All slots are
+emptied when a pass starts, so no data is carried from one pass to the next.
+
+A slot is reused only when no window that has been looked up still needs its tile. The
+lookup of a window, the slots that it pins and the slots that it allocates take effect
+before the next window is looked up, so a window that hits a slot can never see it
+reallocated before it reads it.
+
+Fills
+~~~~~
+
+A fill reads tile (tc, tr) into slot s with 16 bursts, one for each row y = 16 tr + rho,
+rho = 0 to 15, issued in that order:
+
+- ``axi_araddr`` = BASE + 64 x ``SRC_STRIDE`` x y + 64 tc (modulo 2^40)
+- ``axi_arid`` = s, ``axi_arlen`` = 1, ``axi_arsize`` = 5, ``axi_arburst`` = 1
+
+The first beat of a burst carries words 0 to 3 of the tile row (samples 0 to 23) and the
+second words 4 to 7. Word w of a beat is ``axi_rdata[64w+63:64w]``. Bursts of one ID return
+in order, and bursts of different IDs may return in any order, with their beats
+interleaved, as AXI4 allows. Fills of different slots may overlap and complete in any order.
+``axi_arvalid`` stays 1 with its address unchanged until ``axi_arready`` is 1.
+
+A beat whose ``axi_rresp[1]`` is 1 (SLVERR or DECERR) writes zeros in place of its four
+words and sets ``AXI_ERROR``. It still counts toward the fill, and the pass goes on with the
+zeros as source samples. The other beat of the same burst is written as it arrives, with its
+own response deciding. ``axi_rlast`` is not used.
+
+Contention
+~~~~~~~~~~
+
+=======================================  ============================================================
+Requests that meet                       Outcome
+=======================================  ============================================================
+fill write and window read on one bank   the read goes first; the write waits. When the oldest
+                                         waiting write has waited 8 cycles, the read issue pauses
+                                         for one cycle. Output data does not depend on the order.
+two windows that miss on one tile        one fill; the second window waits for it
+a refill of a slot and a queued window   not possible: see the reuse rule above
+that reads its old tile
+register write during a pass             goes to the staging set; the running pass is unchanged
+``START`` during a pass                  queues one pass (``PENDING``); a second ``START`` fails
+read of ``STATUS`` during a pass         allowed at any time
+=======================================  ============================================================
+
+Resets
+------
+
+Each reset is asynchronous at its port and is synchronized to its own clock on both edges
+by two flip-flops, so its effect starts at the second or third rising edge of that clock
+after it falls and ends at the second or third rising edge after it rises. ``scan_mode``
+bypasses both synchronizers.
+
+====================  ======================================================================
+Reset                 Effect
+====================  ======================================================================
+``rst_n`` alone       The running pass and any pending pass are abandoned. The tags, the request
+                      queue, the write buffer, the AXI master and the output stage are cleared;
+                      ``out_valid``, ``axi_arvalid`` and ``axi_rready`` fall. All registers
+                      except ``ID`` return to 0. The reference bus keeps running. The APB port
+                      keeps answering: an access that the core has not performed when it sees
+                      the reset completes with ``apb_pslverr`` and has no effect.
+``apb_presetn`` alone The APB port returns to idle with ``apb_pready`` 0. A transfer in flight is
+                      abandoned; the core may still perform it. The running pass goes on.
+both                  Both of the above. The reference bus keeps running.
+====================  ======================================================================
+
+``rst_n`` is also the ARESETn of the AXI fabric, so reads that are outstanding when it falls
+are dropped by the fabric and never return.
+
+Minimum lengths, with both clocks running: ``rst_n`` low for at least 40 ns (four
+``apb_pclk`` cycles), and ``apb_presetn`` low for at least 40 ns. A shorter ``rst_n`` can let
+an APB access that was waiting at the reset take effect after it.
+
+Transfers in flight at a reset:
+
+- An output beat can still be accepted in the first two cycles after ``rst_n`` falls; from
+  the third rising edge on, ``out_valid`` is 0.
+- An APB access in flight when ``rst_n`` falls completes either normally, when the core
+  performed it before its reset (a read then returns the value read, which the reset does not
+  clear), or with ``apb_pslverr`` and no lasting effect. It never stalls.
+- An APB access that starts while ``rst_n`` is low, or fewer than five ``apb_pclk`` cycles
+  after it rises, may complete with ``apb_pslverr``; one that starts later completes
+  normally.
+- An output beat or an AXI transfer in the first cycle after the reset ends follows the
+  normal rules: ``axi_rready`` and ``out_valid`` stay 0 until there is work.
+
+Scan
+----
+
+With ``scan_mode`` at 1 and ``scan_en`` at 1, the flip-flops form 16 chains on ``clk``
+(``scan_in[15:0]`` to ``scan_out[15:0]``) and one on ``apb_pclk`` (``scan_in[16]`` to
+``scan_out[16]``). Synchronizer flip-flops are not on a chain. ``scan_en`` opens every clock
+gate. In functional use both inputs must be 0.
