@@ -196,7 +196,7 @@ k      A_k      k      A_k     k      A_k    k      A_k
 
 **Source position.** In units of 1/64 sample:
 
-- sx = ((lon + 2^21) x W) >> 16) - 32
+- sx = (((lon + 2^21) x W) >> 16) - 32
 - sy = (((2^20 - lat) x H) >> 15) - 32
 
 The integer parts are xi = sx >> 6 and yi = sy >> 6, and the fractions fx = sx mod 64 and
@@ -219,8 +219,11 @@ fx and wy from fy.
 v = (sum over k of wy_k h_k + 128) >> 8, clamped to [0, 1023].
 
 **Accuracy.** The model compares sx / 64 and sy / 64 with the ideal projection of the
-sample centre in double precision. Its figures for whole faces are in the run records;
-they are the reference for any change of n.
+sample centre in double precision. At n = 14, over the six luma faces, the position is
+within 0.32 samples of the ideal direction, with an RMS error of about 0.1 sample in x and
+in y. Next to the poles, where all longitudes meet, the longitude alone can be off by up to
+7.6 samples while the direction is still within 0.29 samples. The figures for n = 12 to 16
+are in the model's accuracy record.
 
 Tile cache and fills
 --------------------
@@ -232,7 +235,10 @@ windows touch at least once. A tile that is in the cache, or being filled, is no
 again, and every window that needs a tile being filled waits for that fill. All slots are
 emptied when a pass starts, so no data is carried from one pass to the next.
 
-A slot is reused only when no window that has been looked up still needs its tile. The
+A slot is reused only when no window that has been looked up still needs its tile. Among
+the free slots, the one whose last use is oldest is taken, and of slots last used by the
+same window, the lower-numbered one. The choice changes only the timing, never the
+output. The
 lookup of a window, the slots that it pins and the slots that it allocates take effect
 before the next window is looked up, so a window that hits a slot can never see it
 reallocated before it reads it.
