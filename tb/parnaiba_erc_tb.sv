@@ -1,0 +1,1267 @@
+// Parnaiba-ERC testbench
+
+`timescale 1ns/1ps
+
+module parnaiba_erc_tb;
+
+  localparam int VECTOR_WORDS = 1 << 16;
+  localparam int MAX_PASSES = 256;
+  localparam logic [63:0] UNUSED_WORD = 64'hffff_ffff_ffff_ffff;
+
+  localparam logic [11:0] ID_ADDRESS = 12'h000;
+  localparam logic [11:0] CONTROL_ADDRESS = 12'h004;
+  localparam logic [11:0] STATUS_ADDRESS = 12'h008;
+  localparam logic [11:0] BASE_LO_ADDRESS = 12'h010;
+  localparam logic [11:0] BASE_HI_ADDRESS = 12'h014;
+  localparam logic [11:0] STRIDE_ADDRESS = 12'h018;
+  localparam logic [11:0] SIZE_ADDRESS = 12'h01c;
+  localparam logic [11:0] FACE_ADDRESS = 12'h020;
+  localparam logic [11:0] REGION_ADDRESS = 12'h024;
+  localparam logic [31:0] ID_VALUE = 32'h4552_4301;
+
+  localparam int COMPLETE = 0;
+  localparam int ABANDONED = 1;
+  localparam int STALLED = 2;
+
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_STRETCHES = 2;
+  localparam int READY_SPARSE = 3;
+  localparam int READY_LOW = 4;
+
+  // Descriptor registers in file order
+  logic [11:0] descriptor_address [6] = '{BASE_LO_ADDRESS, BASE_HI_ADDRESS, STRIDE_ADDRESS, SIZE_ADDRESS,
+                                          FACE_ADDRESS, REGION_ADDRESS};
+  logic [31:0] descriptor_mask [6] = '{32'hffff_ffc0, 32'h0000_00ff, 32'h0000_ffff, 32'h01ff_00ff,
+                                       32'h0000_ff37, 32'hffff_7f7f};
+
+  // Run options
+  string  test_name = "workload";
+  int     seed = 1;
+  real    period_ns = 0.889;
+  real    apb_half_ns = 5.0;
+  real    last_clk_rise = 0.0;
+  real    last_pclk_rise = 0.0;
+
+  // Ports
+  logic         clk = 0;
+  logic         rst_n = 0;
+  logic         apb_pclk = 0;
+  logic         apb_presetn = 0;
+  logic         apb_psel = 0;
+  logic         apb_penable = 0;
+  logic         apb_pwrite = 0;
+  logic [11:0]  apb_paddr = 0;
+  logic [31:0]  apb_pwdata = 0;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [4:0]   axi_arid;
+  logic [39:0]  axi_araddr;
+  logic [7:0]   axi_arlen;
+  logic [2:0]   axi_arsize;
+  logic [1:0]   axi_arburst;
+  logic         axi_rvalid;
+  logic         axi_rready;
+  logic [4:0]   axi_rid;
+  logic [255:0] axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic         axi_rlast;
+  logic         out_valid;
+  logic         out_ready = 0;
+  logic [63:0]  out_data;
+  logic [511:0] ref_in;
+  logic [511:0] ref_out;
+  logic         scan_en = 0;
+  logic         scan_mode = 0;
+  logic [16:0]  scan_in = 0;
+  logic [16:0]  scan_out;
+
+  parnaiba_erc dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .apb_pclk    (apb_pclk),
+    .apb_presetn (apb_presetn),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_arid    (axi_arid),
+    .axi_araddr  (axi_araddr),
+    .axi_arlen   (axi_arlen),
+    .axi_arsize  (axi_arsize),
+    .axi_arburst (axi_arburst),
+    .axi_rvalid  (axi_rvalid),
+    .axi_rready  (axi_rready),
+    .axi_rid     (axi_rid),
+    .axi_rdata   (axi_rdata),
+    .axi_rresp   (axi_rresp),
+    .axi_rlast   (axi_rlast),
+    .out_valid   (out_valid),
+    .out_ready   (out_ready),
+    .out_data    (out_data),
+    .ref_in      (ref_in),
+    .ref_out     (ref_out),
+    .scan_en     (scan_en),
+    .scan_mode   (scan_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  int frame_index;
+  int fabric_errors;
+  int reference_errors;
+
+  axi_read_fabric fabric (
+    .clk         (clk),
+    .aresetn     (rst_n),
+    .arvalid     (axi_arvalid),
+    .arready     (axi_arready),
+    .arid        (axi_arid),
+    .araddr      (axi_araddr),
+    .arlen       (axi_arlen),
+    .arsize      (axi_arsize),
+    .arburst     (axi_arburst),
+    .rvalid      (axi_rvalid),
+    .rready      (axi_rready),
+    .rid         (axi_rid),
+    .rdata       (axi_rdata),
+    .rresp       (axi_rresp),
+    .rlast       (axi_rlast),
+    .frame_index (frame_index),
+    .error_count (fabric_errors)
+  );
+
+  reference_bus_checker reference_bus (
+    .clk         (clk),
+    .ref_in      (ref_in),
+    .ref_out     (ref_out),
+    .error_count (reference_errors)
+  );
+
+  // Vectors and passes
+  logic [63:0] vectors [VECTOR_WORDS];
+  int          pass_total = 0;
+  logic [31:0] pass_descriptor [MAX_PASSES][6];
+  logic [63:0] pass_flags [MAX_PASSES];
+  int          pass_beats [MAX_PASSES];
+  int          pass_offset [MAX_PASSES];
+  int          pass_samples [MAX_PASSES];
+
+  // Bench state
+  int          error_count = 0;
+  bit          finished = 0;
+  bit          judging = 0;
+  longint      cycle = 0;
+  int          reset_low_edges = 0;
+  int          apb_reset_low_edges = 0;
+  int          core_reset_falls = 0;
+  int          expect_pass = 0;
+  int          expect_beat = 0;
+  longint      accept_cycle[$];
+  longint      end_cycle[$];
+  longint      error_beat_cycle[$];
+  longint      done_clear_start = -1;
+  longint      done_clear_end = -1;
+  longint      error_clear_start = -1;
+  longint      error_clear_end = -1;
+  bit          start_in_flight = 0;
+  bit          output_waiting = 0;
+  logic [63:0] output_waiting_data = 0;
+  longint      beats_accepted = 0;
+  longint      samples_accepted = 0;
+  longint      first_ar_cycle = -1;
+  longint      last_beat_cycle = -1;
+  int          stall_cycles = 0;
+  int          watchdog_limit = 6000;
+  int          ready_mode = READY_ALWAYS;
+  int          ready_count = 0;
+  int          ready_percent = 100;
+  logic [63:0] ready_state = 64'h5851f42d4c957f2d;
+  logic [63:0] apb_state = 64'h14057b7ef767814f;
+  logic [63:0] clock_state = 64'hda942042e4dd58b5;
+  logic [63:0] run_key = 64'h0;
+  bit          apb_abort = 0;
+  longint      ar_handshakes = 0;
+  longint      beat_mismatches = 0;
+
+  function automatic bit is_running();
+    return start_in_flight || accept_cycle.size() > end_cycle.size();
+  endfunction
+
+  // Tell the fabric which pass owns new requests, half a cycle after each edge
+  always @(negedge clk)
+    frame_index = is_running() ? expect_pass : -1;
+
+  // Report a failure and keep going
+  task automatic fail(string message);
+    error_count++;
+    if (error_count <= 40)
+      $display("ERROR cycle %0d (%0t): %s", cycle, $realtime, message);
+    if (error_count == 200) begin
+      $display("too many errors, stopping");
+      finish_run();
+    end
+  endtask
+
+  task automatic finish_run();
+    finished = 1;
+    $finish;
+  endtask
+
+  // Verdict last, after the simulator's own $finish line
+  final begin
+    int total = error_count + fabric_errors + reference_errors;
+    $display("summary: test %s seed %0d, %0d beats, %0d samples, %0d AR, errors: bench %0d, fabric %0d, reference bus %0d",
+             test_name, seed, beats_accepted, samples_accepted, ar_handshakes, error_count, fabric_errors,
+             reference_errors);
+    if (total == 0 && finished)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+  end
+
+  function automatic logic [63:0] step_random(ref logic [63:0] state);
+    state ^= state << 13;
+    state ^= state >> 7;
+    state ^= state << 17;
+    return state;
+  endfunction
+
+  function automatic int unsigned apb_random(int unsigned limit);
+    logic [63:0] value = step_random(apb_state);
+    return int'(value[62:31] % limit);
+  endfunction
+
+  // Clocks
+  initial begin
+    real high_ns;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    clk = 0;
+    forever begin
+      #(period_ns - high_ns);
+      clk = 1;
+      last_clk_rise = $realtime;
+      #(high_ns);
+      clk = 0;
+    end
+  end
+
+  // The APB period wanders a few picoseconds below 10 ns, so the phase to clk never repeats
+  initial begin
+    logic [63:0] jitter;
+    apb_pclk = 0;
+    #(3.217);
+    forever begin
+      apb_pclk = 1;
+      last_pclk_rise = $realtime;
+      #(apb_half_ns);
+      apb_pclk = 0;
+      jitter = step_random(clock_state);
+      #(apb_half_ns - 0.001 * real'(jitter[2:0]));
+    end
+  end
+
+  // Output ready
+  always @(negedge clk) begin
+    logic [63:0] value;
+    value = step_random(ready_state);
+    case (ready_mode)
+      READY_ALWAYS: out_ready = 1;
+      READY_LOW: out_ready = 0;
+      READY_SPARSE: out_ready = value[10:3] == 0;
+      READY_RANDOM: begin
+        if (ready_count == 0) begin
+          ready_count = 50 + int'(value[40:32]);
+          ready_percent = 15 + int'(value[50:44] % 86);
+        end
+        ready_count--;
+        out_ready = int'(value[15:9] % 100) < ready_percent;
+      end
+      READY_STRETCHES: begin
+        if (ready_count == 0) begin
+          out_ready = !out_ready;
+          ready_count = out_ready ? 20 + int'(value[40:32] % 400) : 300 + int'(value[52:41] % 2700);
+        end
+        ready_count--;
+      end
+      default: out_ready = 1;
+    endcase
+  end
+
+  // Outputs, reset behaviour, idle and watchdog at each clk edge
+  always @(posedge clk) begin
+    bit progress;
+    logic [63:0] expected;
+    progress = 0;
+    cycle = cycle + 1;
+    if (!rst_n)
+      reset_low_edges++;
+    else
+      reset_low_edges = 0;
+
+    if (judging) begin
+      if (axi_arvalid && axi_arready) begin
+        ar_handshakes++;
+        progress = 1;
+        if (first_ar_cycle < 0)
+          first_ar_cycle = cycle;
+      end
+      if (axi_rvalid && axi_rready) begin
+        progress = 1;
+        if (axi_rresp[1])
+          error_beat_cycle.push_back(cycle);
+      end
+
+      // Hold until taken
+      if (output_waiting && reset_low_edges < 3) begin
+        if (!out_valid)
+          fail("out_valid fell before out_ready");
+        else if (out_data !== output_waiting_data)
+          fail($sformatf("out_data changed while waiting: %h then %h", output_waiting_data, out_data));
+      end
+
+      // Check each accepted beat against the vectors
+      if (out_valid && out_ready && reset_low_edges < 3) begin
+        progress = 1;
+        beats_accepted++;
+        if (!is_running()) begin
+          fail($sformatf("beat %h while no pass runs", out_data));
+        end
+        else if (expect_pass >= pass_total) begin
+          fail($sformatf("beat %h after the last pass of the file", out_data));
+        end
+        else begin
+          expected = vectors[pass_offset[expect_pass] + expect_beat];
+          if (out_data !== expected) begin
+            beat_mismatches++;
+            fail($sformatf("pass %0d beat %0d: out_data %h, expected %h", expect_pass, expect_beat, out_data,
+                           expected));
+          end
+          expect_beat++;
+          if (expect_beat == pass_beats[expect_pass]) begin
+            end_cycle.push_back(cycle);
+            samples_accepted += pass_samples[expect_pass];
+            last_beat_cycle = cycle;
+            $display("pass %0d done at cycle %0d (%0t)", expect_pass, cycle, $realtime);
+            expect_pass++;
+            expect_beat = 0;
+          end
+        end
+      end
+      else if (out_valid && rst_n && !is_running()) begin
+        fail($sformatf("out_valid with %h while no pass runs", out_data));
+      end
+      output_waiting = out_valid && !out_ready && reset_low_edges < 2;
+      output_waiting_data = out_data;
+
+      // Restart the stream when a core reset has acted
+      if (reset_low_edges == 3)
+        forget_passes();
+      if (reset_low_edges >= 4 && (out_valid || axi_arvalid || axi_rready))
+        fail($sformatf("core reset: out_valid %b axi_arvalid %b axi_rready %b", out_valid, axi_arvalid, axi_rready));
+
+      // Watchdog
+      if (progress)
+        stall_cycles = 0;
+      else if (is_running() && out_ready && rst_n)
+        stall_cycles++;
+      if (stall_cycles == watchdog_limit) begin
+        fail($sformatf("watchdog: no progress for %0d cycles, pass %0d beat %0d", watchdog_limit, expect_pass,
+                       expect_beat));
+        finish_run();
+      end
+    end
+  end
+
+  task automatic forget_passes();
+    expect_pass = 0;
+    expect_beat = 0;
+    accept_cycle.delete();
+    end_cycle.delete();
+    error_beat_cycle.delete();
+    done_clear_start = -1;
+    done_clear_end = -1;
+    error_clear_start = -1;
+    error_clear_end = -1;
+    output_waiting = 0;
+  endtask
+
+  // APB port under its own reset
+  always @(posedge apb_pclk) begin
+    if (!apb_presetn)
+      apb_reset_low_edges++;
+    else
+      apb_reset_low_edges = 0;
+    if (judging && apb_reset_low_edges >= 4 && (apb_pready || apb_pslverr))
+      fail($sformatf("APB reset: apb_pready %b apb_pslverr %b", apb_pready, apb_pslverr));
+  end
+
+  // The APB master is reset with the port
+  always @(negedge apb_presetn) begin
+    apb_abort = 1;
+    apb_psel = 0;
+    apb_penable = 0;
+  end
+
+  always @(negedge rst_n)
+    core_reset_falls++;
+
+  // APB3 transfer
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output bit slverr, output int outcome,
+                              output longint start_cycle, output longint end_cycle_out);
+    int waits = 0;
+    rdata = 0;
+    slverr = 0;
+    outcome = COMPLETE;
+    start_cycle = cycle;
+    end_cycle_out = cycle;
+    @(negedge apb_pclk);
+    if (!apb_presetn) begin
+      outcome = ABANDONED;
+      return;
+    end
+    apb_abort = 0;
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = wdata;
+    start_cycle = cycle;
+    @(negedge apb_pclk);
+    if (apb_abort) begin
+      outcome = ABANDONED;
+      return;
+    end
+    apb_penable = 1;
+    forever begin
+      @(posedge apb_pclk);
+      if (apb_abort) begin
+        outcome = ABANDONED;
+        break;
+      end
+      if (apb_pready) begin
+        rdata = apb_prdata;
+        slverr = apb_pslverr;
+        end_cycle_out = cycle;
+        break;
+      end
+      waits++;
+      if (waits == 100) begin
+        outcome = STALLED;
+        break;
+      end
+    end
+    @(negedge apb_pclk);
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_pwrite = 0;
+    apb_paddr = 12'(apb_random(4096));
+    apb_pwdata = apb_random(32'hffff_ffff);
+    if (outcome == STALLED)
+      fail($sformatf("APB %s at %h stalled for 100 cycles", write ? "write" : "read", address));
+  endtask
+
+  // Registers
+  task automatic write_register(logic [11:0] address, logic [31:0] data, bit expect_error = 0);
+    logic [31:0] rdata;
+    bit slverr;
+    int outcome;
+    longint c0;
+    longint c1;
+    apb_transfer(1, address, data, rdata, slverr, outcome, c0, c1);
+    if (outcome != COMPLETE)
+      fail($sformatf("write %h to %h did not complete", data, address));
+    else if (slverr != expect_error)
+      fail($sformatf("write %h to %h: pslverr %b, expected %b", data, address, slverr, expect_error));
+    if (outcome == COMPLETE && address == STATUS_ADDRESS && !slverr) begin
+      if (data[2]) begin
+        done_clear_start = c0;
+        done_clear_end = c1;
+      end
+      if (data[3]) begin
+        error_clear_start = c0;
+        error_clear_end = c1;
+      end
+    end
+  endtask
+
+  task automatic read_register(logic [11:0] address, output logic [31:0] data, input bit expect_error = 0);
+    bit slverr;
+    int outcome;
+    longint c0;
+    longint c1;
+    int falls = core_reset_falls;
+    bit quiet = rst_n;
+    apb_transfer(0, address, 0, data, slverr, outcome, c0, c1);
+    if (outcome != COMPLETE)
+      fail($sformatf("read of %h did not complete", address));
+    else if (slverr != expect_error)
+      fail($sformatf("read of %h: pslverr %b, expected %b", address, slverr, expect_error));
+    else if (expect_error && data != 0)
+      fail($sformatf("read of %h with pslverr returned %h, expected 0", address, data));
+    else if (address[11:2] == STATUS_ADDRESS[11:2] && quiet && falls == core_reset_falls)
+      check_status(data, c0, c1);
+  endtask
+
+  task automatic expect_register(logic [11:0] address, logic [31:0] expected, string what = "");
+    logic [31:0] data;
+    read_register(address, data);
+    if (data !== expected)
+      fail($sformatf("register %h %s: read %h, expected %h", address, what, data, expected));
+  endtask
+
+  task automatic start_pass(bit expect_accept);
+    logic [31:0] rdata;
+    bit slverr;
+    int outcome;
+    longint c0;
+    longint c1;
+    start_in_flight = 1;
+    apb_transfer(1, CONTROL_ADDRESS, 32'h1, rdata, slverr, outcome, c0, c1);
+    if (outcome == COMPLETE && !slverr)
+      accept_cycle.push_back(c1);
+    start_in_flight = 0;
+    if (outcome != COMPLETE)
+      fail("START did not complete");
+    else if (slverr == expect_accept)
+      fail($sformatf("START: pslverr %b, expected %b", slverr, !expect_accept));
+  endtask
+
+  // STATUS against the bench's record of passes and events
+  function automatic int count_until(ref longint events[$], input longint limit);
+    int count = 0;
+    foreach (events[i])
+      if (events[i] <= limit)
+        count++;
+    return count;
+  endfunction
+
+  function automatic longint latest_until(ref longint events[$], input longint limit);
+    longint latest = -1;
+    foreach (events[i])
+      if (events[i] <= limit)
+        latest = events[i];
+    return latest;
+  endfunction
+
+  task automatic check_sticky(string name, bit value, ref longint events[$], input longint clear_start,
+                              input longint clear_end, input longint c0, input longint c1);
+    longint set_before = latest_until(events, c0 - 2);
+    longint set_by = latest_until(events, c1);
+    bit must_set = set_before >= 0 && (clear_end < 0 || clear_end + 4 < set_before);
+    bit must_clear = set_by < 0 || (clear_start >= 0 && set_by + 4 < clear_start);
+    if (must_set && !value)
+      fail($sformatf("STATUS %s is 0 after an event at cycle %0d (read from %0d)", name, set_before, c0));
+    if (must_clear && value)
+      fail($sformatf("STATUS %s is 1 with no event since reset or clear (read from %0d)", name, c0));
+  endtask
+
+  task automatic check_status(logic [31:0] value, longint c0, longint c1);
+    int accepted_before = count_until(accept_cycle, c0 - 2);
+    int accepted_by = count_until(accept_cycle, c1);
+    int ended_before = count_until(end_cycle, c0 - 2);
+    int ended_by = count_until(end_cycle, c1);
+    int count = int'(value[31:16]);
+    if (value[15:4] != 0)
+      fail($sformatf("STATUS %h: bits 15:4 not 0", value));
+    if (accepted_before > ended_by && !value[0])
+      fail($sformatf("STATUS %h: BUSY 0 while pass %0d runs", value, ended_by));
+    if (accepted_by <= ended_before && value[0])
+      fail($sformatf("STATUS %h: BUSY 1 with no pass", value));
+    if (accepted_before - ended_by >= 2 && !value[1])
+      fail($sformatf("STATUS %h: PENDING 0 with a pass queued", value));
+    if (accepted_by - ended_before <= 1 && value[1])
+      fail($sformatf("STATUS %h: PENDING 1 with no pass queued", value));
+    if (count < (ended_before & 16'hffff) || count > ended_by)
+      fail($sformatf("STATUS %h: PASS_COUNT %0d, expected %0d to %0d", value, count, ended_before, ended_by));
+    check_sticky("DONE", value[2], end_cycle, done_clear_start, done_clear_end, c0, c1);
+    check_sticky("AXI_ERROR", value[3], error_beat_cycle, error_clear_start, error_clear_end, c0, c1);
+  endtask
+
+  task automatic read_status(output logic [31:0] value);
+    read_register(STATUS_ADDRESS, value);
+  endtask
+
+  // Passes of the vector file
+  task automatic load_vectors();
+    string path = {"tests/cases/", test_name, ".hex"};
+    int handle;
+    int index = 1;
+    void'($value$plusargs("vectors=%s", path));
+    for (int i = 0; i < VECTOR_WORDS; i++)
+      vectors[i] = UNUSED_WORD;
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail($sformatf("cannot open %s", path));
+      finish_run();
+    end
+    $fclose(handle);
+    $readmemh(path, vectors);
+    pass_total = int'(vectors[0]);
+    if (vectors[0] == UNUSED_WORD || pass_total < 1 || pass_total > MAX_PASSES) begin
+      fail($sformatf("%s: bad pass count %h", path, vectors[0]));
+      finish_run();
+    end
+    for (int p = 0; p < pass_total; p++) begin
+      logic [7:0] columns;
+      logic [7:0] rows;
+      if (index + 8 >= VECTOR_WORDS) begin
+        fail($sformatf("%s: file too long", path));
+        finish_run();
+      end
+      for (int r = 0; r < 6; r++)
+        pass_descriptor[p][r] = vectors[index + r][31:0];
+      pass_flags[p] = vectors[index + 6];
+      pass_beats[p] = int'(vectors[index + 7]);
+      pass_offset[p] = index + 8;
+      columns = pass_descriptor[p][5][23:16];
+      rows = pass_descriptor[p][5][31:24];
+      pass_samples[p] = 256 * int'(columns) * int'(rows);
+      if (pass_beats[p] != (pass_samples[p] + 5) / 6 || pass_offset[p] + pass_beats[p] > VECTOR_WORDS) begin
+        fail($sformatf("%s: pass %0d has %0d beats for %0d samples", path, p, pass_beats[p], pass_samples[p]));
+        finish_run();
+      end
+      for (int b = 0; b < pass_beats[p]; b++) begin
+        if (vectors[pass_offset[p] + b] == UNUSED_WORD) begin
+          fail($sformatf("%s: pass %0d ends early", path, p));
+          finish_run();
+        end
+      end
+      index = pass_offset[p] + pass_beats[p];
+      fabric.set_frame(p, {pass_descriptor[p][1][7:0], pass_descriptor[p][0][31:6], 6'b0},
+                       pass_descriptor[p][2][15:0], pass_descriptor[p][3][7:0], pass_descriptor[p][3][24:16],
+                       pass_flags[p][0]);
+      $display("pass %0d: SRC_SIZE %h FACE %h REGION %h flags %0h, %0d beats", p, pass_descriptor[p][3],
+               pass_descriptor[p][4], pass_descriptor[p][5], pass_flags[p], pass_beats[p]);
+    end
+    if (vectors[index] != UNUSED_WORD) begin
+      fail($sformatf("%s: words after the last pass", path));
+      finish_run();
+    end
+  endtask
+
+  task automatic program_pass(int p, bit check = 1);
+    for (int r = 0; r < 6; r++)
+      write_register(descriptor_address[r], pass_descriptor[p][r]);
+    if (check)
+      for (int r = 0; r < 6; r++)
+        expect_register(descriptor_address[r], pass_descriptor[p][r] & descriptor_mask[r], "after programming");
+  endtask
+
+  task automatic wait_clk(int cycles);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  task automatic wait_not_pending();
+    logic [31:0] status;
+    forever begin
+      read_status(status);
+      if (!status[1])
+        break;
+      wait_clk(40);
+    end
+  endtask
+
+  task automatic wait_passes_ended(int count);
+    while (end_cycle.size() < count)
+      @(posedge clk);
+  endtask
+
+  // Run passes back to back, each queued while the one before runs
+  task automatic run_passes(int first, int last);
+    int base = end_cycle.size();
+    for (int p = first; p <= last; p++) begin
+      if (p > first)
+        wait_not_pending();
+      program_pass(p, test_name != "workload");
+      start_pass(1);
+      $display("pass %0d started (%0t)", p, $realtime);
+    end
+    wait_passes_ended(base + last - first + 1);
+  endtask
+
+  task automatic check_final_status(int passes, bit errors_expected);
+    logic [31:0] status;
+    wait_clk(4);
+    read_status(status);
+    if (status[0] || status[1] || !status[2] || status[31:16] != 16'(passes) || status[3] != errors_expected)
+      fail($sformatf("final STATUS %h, expected DONE 1, AXI_ERROR %0d, PASS_COUNT %0d", status, errors_expected,
+                     passes));
+    write_register(STATUS_ADDRESS, 32'hc);
+    read_status(status);
+    if (status[3:0] != 0)
+      fail($sformatf("STATUS %h after clearing DONE and AXI_ERROR", status));
+  endtask
+
+  task automatic core_reset_pulse(real length_ns);
+    real since;
+    since = $realtime - last_clk_rise;
+    if (since < 0.05)
+      #(0.05);
+    else if (period_ns - since < 0.05)
+      #(0.1);
+    rst_n = 0;
+    #(length_ns);
+    rst_n = 1;
+  endtask
+
+  task automatic apb_reset_pulse(real length_ns);
+    real since;
+    since = $realtime - last_pclk_rise;
+    if (since < 0.05)
+      #(0.05);
+    else if (2.0 * apb_half_ns - since < 0.05)
+      #(0.1);
+    apb_presetn = 0;
+    #(length_ns);
+    apb_presetn = 1;
+  endtask
+
+  // Put a reset where reads are outstanding, so that the fabric must drop them
+  task automatic wait_reads_outstanding();
+    for (int i = 0; i < 5000 && fabric.bursts.size() == 0 && is_running(); i++)
+      @(posedge clk);
+    if (fabric.bursts.size() == 0)
+      $display("note: no read outstanding at the reset");
+    else
+      $display("reset with %0d reads outstanding", fabric.bursts.size());
+  endtask
+
+  task automatic wait_beats(int beats);
+    longint target = beats_accepted + beats;
+    while (beats_accepted < target && is_running())
+      @(posedge clk);
+  endtask
+
+  // Runs
+
+  task automatic run_workload();
+    real figure;
+    ready_mode = READY_ALWAYS;
+    run_passes(0, pass_total - 1);
+    check_final_status(pass_total, 0);
+    figure = real'(samples_accepted) / real'(last_beat_cycle - first_ar_cycle);
+    $display("workload: %0d samples from cycle %0d to %0d", samples_accepted, first_ar_cycle, last_beat_cycle);
+    $display("FIGURE samples_per_cycle %.4f", figure);
+  endtask
+
+  task automatic run_plain(int mode);
+    ready_mode = mode;
+    run_passes(0, pass_total - 1);
+    ready_mode = READY_ALWAYS;
+    check_final_status(pass_total, 0);
+  endtask
+
+  task automatic run_axi_error();
+    logic [31:0] status;
+    ready_mode = READY_RANDOM;
+    for (int p = 0; p < pass_total; p++) begin
+      program_pass(p);
+      start_pass(1);
+
+      // Clear AXI_ERROR while error beats still arrive
+      while (end_cycle.size() < p + 1) begin
+        write_register(STATUS_ADDRESS, 32'h8);
+        read_status(status);
+        wait_clk(apb_random(300));
+      end
+      wait_clk(4);
+      read_status(status);
+      if (!status[2])
+        fail($sformatf("STATUS %h: DONE 0 after pass %0d", status, p));
+        write_register(STATUS_ADDRESS, 32'hc);
+      read_status(status);
+      if (status[3:2] != 0)
+        fail($sformatf("STATUS %h after clearing", status));
+    end
+    if (error_beat_cycle.size() == 0)
+      fail("no error beat reached the design");
+    $display("axi_error: %0d error beats delivered", error_beat_cycle.size());
+    if (fabric.error_beats == 0)
+      fail("fabric gave no error response");
+  endtask
+
+  // Registers, START checks, PENDING and the staging lock
+  task automatic check_reset_values();
+    expect_register(ID_ADDRESS, ID_VALUE, "ID");
+    expect_register(CONTROL_ADDRESS, 0, "CONTROL");
+    expect_register(STATUS_ADDRESS, 0, "STATUS after reset");
+    for (int r = 0; r < 6; r++)
+      expect_register(descriptor_address[r], 0, "after reset");
+  endtask
+
+  task automatic check_unmapped(logic [11:0] address);
+    logic [31:0] data;
+    read_register(address, data, 1);
+    write_register(address, 32'hffff_ffff, 1);
+  endtask
+
+  task automatic invalid_start(int r, logic [31:0] value, string what);
+    logic [31:0] status;
+    longint ar_before = ar_handshakes;
+    longint beats_before = beats_accepted;
+    int accepted_before = accept_cycle.size();
+    int ended_before = end_cycle.size();
+    write_register(descriptor_address[r], value);
+    start_in_flight = 1;
+    begin
+      logic [31:0] rdata;
+      bit slverr;
+      int outcome;
+      longint c0;
+      longint c1;
+      apb_transfer(1, CONTROL_ADDRESS, 32'h1, rdata, slverr, outcome, c0, c1);
+      if (outcome == COMPLETE && !slverr) begin
+        accept_cycle.push_back(c1);
+        fail($sformatf("START accepted with %s", what));
+      end
+    end
+    start_in_flight = 0;
+    read_status(status);
+    if (accepted_before == ended_before && (ar_handshakes != ar_before || beats_accepted != beats_before))
+      fail($sformatf("traffic after START with %s", what));
+  endtask
+
+  function automatic logic [31:0] region_value(logic [7:0] rows, logic [7:0] columns, logic [6:0] row0,
+                                               logic [6:0] column0);
+    return {rows, columns, 1'b0, row0, 1'b0, column0};
+  endfunction
+
+  task automatic start_checks(int p);
+    logic [31:0] valid [6];
+    for (int r = 0; r < 6; r++)
+      valid[r] = pass_descriptor[p][r];
+    program_pass(p, 0);
+
+    // FACE: FACE_ID, PLANE, FACE_TILES
+    invalid_start(4, {valid[4][31:3], 3'd6}, "FACE_ID 6");
+    invalid_start(4, {valid[4][31:3], 3'd7}, "FACE_ID 7");
+    invalid_start(4, {valid[4][31:6], 2'd3, valid[4][3:0]}, "PLANE 3");
+    invalid_start(4, {valid[4][31:16], 8'd0, valid[4][7:0]}, "FACE_TILES 0");
+    invalid_start(4, {valid[4][31:16], 8'd129, valid[4][7:0]}, "FACE_TILES 129");
+    invalid_start(4, {valid[4][31:16], 8'd255, valid[4][7:0]}, "FACE_TILES 255");
+    write_register(FACE_ADDRESS, valid[4]);
+
+    // SRC_SIZE and SRC_STRIDE
+    invalid_start(3, {valid[3][31:8], 8'd0}, "WIDTH_TILES 0");
+    write_register(STRIDE_ADDRESS, 32'd200);
+    invalid_start(3, {valid[3][31:8], 8'd161}, "WIDTH_TILES 161");
+    invalid_start(3, {valid[3][31:25], 9'd0, valid[3][15:0]}, "HEIGHT_TILES 0");
+    invalid_start(3, {valid[3][31:25], 9'd257, valid[3][15:0]}, "HEIGHT_TILES 257");
+    invalid_start(3, {valid[3][31:25], 9'd511, valid[3][15:0]}, "HEIGHT_TILES 511");
+    write_register(SIZE_ADDRESS, valid[3]);
+    invalid_start(2, 32'(valid[3][7:0]) - 1, "SRC_STRIDE one below WIDTH_TILES");
+    invalid_start(2, 32'h0, "SRC_STRIDE 0");
+    write_register(STRIDE_ADDRESS, valid[2]);
+
+    // REGION
+    invalid_start(5, region_value(1, 0, valid[5][14:8], valid[5][6:0]), "COLS 0");
+    invalid_start(5, region_value(0, 1, valid[5][14:8], valid[5][6:0]), "ROWS 0");
+    invalid_start(5, region_value(1, valid[4][15:8] + 8'd1, 0, 0), "COLS one over FACE_TILES");
+    invalid_start(5, region_value(1, 2, 0, 7'(valid[4][15:8] - 8'd1)), "COL0 + COLS one over FACE_TILES");
+    invalid_start(5, region_value(2, 1, 7'(valid[4][15:8] - 8'd1), 0), "ROW0 + ROWS one over FACE_TILES");
+    invalid_start(5, region_value(1, 255, 0, 1), "COL0 1 and COLS 255");
+    invalid_start(5, region_value(255, 1, 1, 0), "ROW0 1 and ROWS 255");
+    write_register(REGION_ADDRESS, valid[5]);
+  endtask
+
+  task automatic boundary_start(logic [31:0] values [6], string what);
+    logic [31:0] status;
+    logic [31:0] data;
+    for (int r = 0; r < 6; r++)
+      write_register(descriptor_address[r], values[r]);
+    start_pass(1);
+    read_status(status);
+    if (status[1:0] != 2'b11)
+      fail($sformatf("STATUS %h after START with %s queued", status, what));
+
+    // Staging lock while a pass is pending
+    for (int r = 0; r < 6; r++) begin
+      write_register(descriptor_address[r], ~values[r], 1);
+      expect_register(descriptor_address[r], values[r] & descriptor_mask[r], "locked while PENDING");
+    end
+    start_pass(0);
+    write_register(ID_ADDRESS, 32'h0);
+    expect_register(ID_ADDRESS, ID_VALUE, "after a write");
+  endtask
+
+  task automatic run_apb();
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] boundary [6];
+    ready_mode = READY_ALWAYS;
+
+    $display("apb: reset values and unmapped addresses");
+    check_reset_values();
+    check_unmapped(12'h00c);
+    check_unmapped(12'h028);
+    check_unmapped(12'h02c);
+    check_unmapped(12'h100);
+    check_unmapped(12'h810);
+    check_unmapped(12'hffc);
+    check_reset_values();
+
+    $display("apb: read and write every register");
+    for (int r = 0; r < 6; r++) begin
+      write_register(descriptor_address[r], 32'hffff_ffff);
+      expect_register(descriptor_address[r], descriptor_mask[r], "all ones");
+    end
+    for (int r = 0; r < 6; r++)
+      expect_register(descriptor_address[r], descriptor_mask[r], "all ones, again");
+    for (int trial = 0; trial < 3; trial++) begin
+      logic [31:0] pattern [6];
+      for (int r = 0; r < 6; r++) begin
+        pattern[r] = apb_random(32'hffff_ffff) ^ (apb_random(2) << 31);
+        write_register(descriptor_address[r] | 12'(apb_random(4)), pattern[r]);
+      end
+      for (int r = 0; r < 6; r++)
+        expect_register(descriptor_address[r] | 12'(apb_random(4)), pattern[r] & descriptor_mask[r], "pattern");
+    end
+    write_register(ID_ADDRESS, 32'h0);
+    expect_register(ID_ADDRESS, ID_VALUE, "after a write");
+    write_register(STATUS_ADDRESS, 32'hffff_ffff);
+    expect_register(STATUS_ADDRESS, 0, "after writing ones");
+    write_register(CONTROL_ADDRESS, 32'hffff_fffe);
+    expect_register(CONTROL_ADDRESS, 0, "after writing");
+    expect_register(STATUS_ADDRESS, 0, "after a write of CONTROL without START");
+    for (int r = 0; r < 6; r++) begin
+      write_register(descriptor_address[r], 0);
+      expect_register(descriptor_address[r], 0, "zero");
+    end
+
+    $display("apb: START checks with no pass");
+    start_checks(0);
+    wait_clk(200);
+    if (ar_handshakes != 0 || beats_accepted != 0)
+      fail("traffic after rejected STARTs");
+
+    $display("apb: START checks while a pass runs");
+    ready_mode = READY_LOW;
+    program_pass(0);
+    start_pass(1);
+    wait_clk(300);
+    read_register(STATUS_ADDRESS, data);
+    if (data[1:0] != 2'b01)
+      fail($sformatf("STATUS %h while pass 0 is held", data));
+    start_checks(1);
+    read_register(STATUS_ADDRESS, data);
+    if (data[1:0] != 2'b01)
+      fail($sformatf("STATUS %h after rejected STARTs", data));
+
+    $display("apb: largest valid descriptors, PENDING and the staging lock");
+    boundary = '{32'hffff_ffc0, 32'h0000_00ff, 32'd160, {7'd0, 9'd256, 8'd0, 8'd160},
+                 {16'd0, 8'd128, 2'b00, 2'd2, 1'b0, 3'd5}, 32'h0};
+    boundary[5] = region_value(1, 8, 127, 120);
+    boundary_start(boundary, "the largest sizes");
+    core_reset_pulse(100.0);
+    wait_clk(100);
+    check_reset_values();
+
+    $display("apb: smallest valid descriptors");
+    program_pass(0);
+    start_pass(1);
+    boundary = '{32'h0, 32'h0, 32'd1, {7'd0, 9'd1, 8'd0, 8'd1}, {16'd0, 8'd1, 2'b00, 2'd0, 1'b0, 3'd0}, 32'h0};
+    boundary[5] = region_value(1, 1, 0, 0);
+    boundary_start(boundary, "the smallest sizes");
+    core_reset_pulse(100.0);
+    wait_clk(100);
+    check_reset_values();
+
+    $display("apb: pass 0 with pass 1 queued");
+    ready_mode = READY_LOW;
+    program_pass(0);
+    start_pass(1);
+    wait_clk(200);
+    program_pass(1);
+    start_pass(1);
+    read_register(STATUS_ADDRESS, data);
+    if (data[1:0] != 2'b11)
+      fail($sformatf("STATUS %h with pass 1 queued", data));
+    for (int r = 0; r < 6; r++) begin
+      write_register(descriptor_address[r], ~pass_descriptor[1][r], 1);
+      expect_register(descriptor_address[r], pass_descriptor[1][r] & descriptor_mask[r], "locked while PENDING");
+    end
+    start_pass(0);
+    ready_mode = READY_RANDOM;
+    wait_passes_ended(1);
+    wait_not_pending();
+
+    // The running pass keeps its own copy
+    for (int r = 0; r < 6; r++) begin
+      value = apb_random(32'hffff_ffff);
+      write_register(descriptor_address[r], value);
+      expect_register(descriptor_address[r], value & descriptor_mask[r], "while pass 1 runs");
+    end
+    wait_passes_ended(2);
+    ready_mode = READY_ALWAYS;
+    wait_clk(4);
+    read_register(STATUS_ADDRESS, data);
+    if (data != 32'h0002_0004)
+      fail($sformatf("STATUS %h after two passes, expected 00020004", data));
+    write_register(STATUS_ADDRESS, 32'h0);
+    expect_register(STATUS_ADDRESS, 32'h0002_0004, "after writing 0");
+    write_register(STATUS_ADDRESS, 32'h8);
+    expect_register(STATUS_ADDRESS, 32'h0002_0004, "after clearing AXI_ERROR");
+    write_register(STATUS_ADDRESS, 32'h4);
+    expect_register(STATUS_ADDRESS, 32'h0002_0000, "after clearing DONE");
+  endtask
+
+  // Core reset in each cycle of a register access
+  task automatic core_reset_during_access(bit write, logic [11:0] address, real offset, logic [31:0] old_value,
+                                          logic [31:0] new_value);
+    logic [31:0] rdata;
+    bit slverr;
+    int outcome;
+    longint c0;
+    longint c1;
+    if (address == CONTROL_ADDRESS)
+      start_in_flight = 1;
+    @(negedge apb_pclk);
+    fork
+      apb_transfer(write, address, new_value, rdata, slverr, outcome, c0, c1);
+      begin
+        #(offset);
+        core_reset_pulse(40.0);
+      end
+    join
+    if (outcome != COMPLETE)
+      fail($sformatf("%s of %h with a core reset at %.2f ns did not complete", write ? "write" : "read", address,
+                     offset));
+    else if (!write && !slverr && rdata != old_value)
+      fail($sformatf("read of %h with a core reset at %.2f ns: %h, expected %h or pslverr", address, offset,
+                     rdata, old_value));
+    wait_clk(80);
+    start_in_flight = 0;
+    forget_passes();
+    expect_register(address, address == ID_ADDRESS ? ID_VALUE : 0, "after a core reset");
+  endtask
+
+  task automatic access_after_core_reset(bit write, int delay_cycles);
+    logic [31:0] rdata;
+    bit slverr;
+    int outcome;
+    longint c0;
+    longint c1;
+    logic [31:0] value = 32'h0000_5a00 | apb_random(256);
+    @(negedge apb_pclk);
+    #(0.3 + 0.01 * apb_random(400));
+    core_reset_pulse(40.0);
+    repeat (delay_cycles) @(posedge apb_pclk);
+    apb_transfer(write, write ? STRIDE_ADDRESS : ID_ADDRESS, value, rdata, slverr, outcome, c0, c1);
+    if (outcome != COMPLETE) begin
+      fail($sformatf("access %0d cycles after a core reset did not complete", delay_cycles));
+    end
+    else if (delay_cycles >= 5 && slverr) begin
+      fail($sformatf("access %0d cycles after a core reset: pslverr", delay_cycles));
+    end
+    else if (!write && !slverr && rdata != ID_VALUE) begin
+      fail($sformatf("ID read %0d cycles after a core reset: %h", delay_cycles, rdata));
+    end
+    if (write) begin
+      wait_clk(40);
+      expect_register(STRIDE_ADDRESS, slverr ? 0 : value, "written just after a core reset");
+      write_register(STRIDE_ADDRESS, 0);
+    end
+  endtask
+
+  task automatic run_reset_core();
+    logic [31:0] data;
+    ready_mode = READY_RANDOM;
+
+    $display("reset_core: core reset in mid-traffic");
+    program_pass(0);
+    start_pass(1);
+    wait_beats(pass_beats[0] / 3);
+    wait_reads_outstanding();
+    core_reset_pulse(40.0);
+    wait_clk(80);
+    check_reset_values();
+
+    $display("reset_core: core reset in each cycle of a register read and write");
+    for (int step = 0; step < 19; step++) begin
+      real offset = 5.0 * step + 0.001 * apb_random(4000);
+      write_register(STRIDE_ADDRESS, 32'h1234 + step);
+      core_reset_during_access(0, STRIDE_ADDRESS, offset, 32'h1234 + step, 0);
+      core_reset_during_access(0, ID_ADDRESS, offset, ID_VALUE, 0);
+      write_register(STRIDE_ADDRESS, 32'h4321 + step);
+      core_reset_during_access(1, STRIDE_ADDRESS, offset, 32'h4321 + step, 32'h7000 + step);
+      program_pass(0, 0);
+      core_reset_during_access(1, CONTROL_ADDRESS, offset, 0, 1);
+      wait_clk(100);
+      read_register(STATUS_ADDRESS, data);
+      if (data != 0)
+        fail($sformatf("STATUS %h after START was cut by a core reset", data));
+    end
+
+    $display("reset_core: accesses right after a core reset");
+    for (int delay = 0; delay < 7; delay++) begin
+      access_after_core_reset(1, delay);
+      access_after_core_reset(0, delay);
+    end
+
+    $display("reset_core: passes again");
+    forget_passes();
+    run_passes(0, pass_total - 1);
+    check_final_status(pass_total, 0);
+  endtask
+
+  // APB reset in each cycle of a register access, while a pass runs
+  task automatic apb_reset_during_access(bit write, real offset, logic [31:0] old_value, logic [31:0] new_value);
+    logic [31:0] rdata;
+    bit slverr;
+    int outcome;
+    longint c0;
+    longint c1;
+    logic [31:0] first;
+    @(negedge apb_pclk);
+    fork
+      apb_transfer(write, STRIDE_ADDRESS, new_value, rdata, slverr, outcome, c0, c1);
+      begin
+        #(offset);
+        apb_reset_pulse(40.0);
+      end
+    join
+    if (outcome == STALLED)
+      fail($sformatf("%s with an APB reset at %.2f ns stalled", write ? "write" : "read", offset));
+    else if (outcome == COMPLETE && !write && !slverr && rdata != old_value)
+      fail($sformatf("read with an APB reset at %.2f ns: %h, expected %h", offset, rdata, old_value));
+    if (!apb_presetn)
+      @(posedge apb_presetn);
+
+    // Access in the first cycle after the reset
+    apb_transfer(0, STRIDE_ADDRESS, 0, first, slverr, outcome, c0, c1);
+    if (outcome != COMPLETE)
+      fail("read just after an APB reset did not complete");
+    else if (slverr)
+      fail("read just after an APB reset: pslverr");
+    else if (first != old_value && !(write && first == new_value))
+      fail($sformatf("SRC_STRIDE %h after an APB reset, expected %h or %h", first, old_value, new_value));
+    expect_register(STRIDE_ADDRESS, first, "a second time after an APB reset");
+  endtask
+
+  task automatic run_reset_apb();
+    ready_mode = READY_SPARSE;
+    watchdog_limit = 20000;
+
+    $display("reset_apb: APB reset in mid-pass");
+    program_pass(0);
+    start_pass(1);
+    wait_beats(10);
+    apb_reset_pulse(40.0);
+    repeat (5) @(posedge apb_pclk);
+    expect_register(REGION_ADDRESS, pass_descriptor[0][5] & descriptor_mask[5], "after an APB reset");
+
+    $display("reset_apb: APB reset in each cycle of a register access");
+    for (int step = 0; step < 19; step++) begin
+      real offset = 5.0 * step + 0.001 * apb_random(4000);
+      logic [31:0] old_value = 32'h2000 + step;
+      write_register(STRIDE_ADDRESS, old_value);
+      apb_reset_during_access(0, offset, old_value, old_value);
+      apb_reset_during_access(1, offset, old_value, 32'h3000 + step);
+    end
+    if (end_cycle.size() > 0)
+      $display("note: pass 0 ended during the APB reset trials");
+
+    $display("reset_apb: pass 1 queued, APB reset while it runs");
+    ready_mode = READY_RANDOM;
+    program_pass(1);
+    start_pass(1);
+    wait_passes_ended(1);
+    wait_beats(pass_beats[1] / 3);
+    apb_reset_pulse(40.0);
+    wait_passes_ended(2);
+    ready_mode = READY_ALWAYS;
+    check_final_status(2, 0);
+  endtask
+
+  task automatic run_reset_both();
+    ready_mode = READY_RANDOM;
+    $display("reset_both: both resets in mid-traffic");
+    program_pass(0);
+    start_pass(1);
+    wait_beats(pass_beats[0] / 2);
+    wait_reads_outstanding();
+    fork
+      core_reset_pulse(40.0);
+      apb_reset_pulse(40.0);
+    join
+    wait_clk(80);
+    check_reset_values();
+    run_passes(0, pass_total - 1);
+    check_final_status(pass_total, 0);
+  endtask
+
+  // Time limit
+  initial begin
+    real limit_ns;
+    #1;
+    limit_ns = test_name == "workload" ? 1_000_000.0 : 400_000.0;
+    #(limit_ns);
+    fail($sformatf("time limit of %.0f ns reached", limit_ns));
+    finish_run();
+  end
+
+  // Main sequence
+  initial begin
+    real reset_ns;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    clock_state = clock_state ^ (64'(seed) * 64'h94d049bb133111eb);
+    $timeformat(-9, 3, " ns", 0);
+    $display("test %s, seed %0d", test_name, seed);
+    // Draw a different stream for each run and seed
+    for (int i = 0; i < test_name.len(); i++)
+      run_key = run_key * 64'd131 + 64'(test_name[i]);
+    run_key = run_key + 64'(seed) * 64'h9e3779b97f4a7c15;
+    apb_state = apb_state ^ (64'(seed) * 64'h9e3779b97f4a7c15);
+    ready_state = ready_state ^ (64'(seed) * 64'hc2b2ae3d27d4eb4f);
+    fabric.configure(test_name == "workload", run_key + 64'h100);
+    reference_bus.configure(run_key + 64'h200);
+    load_vectors();
+
+    // Both resets from time zero
+    rst_n = 0;
+    apb_presetn = 0;
+    reset_ns = test_name == "reset_both" ? 40.0 : 100.0;
+    #(reset_ns);
+    rst_n = 1;
+    apb_presetn = 1;
+    repeat (4) @(posedge clk);
+    judging = 1;
+    repeat (6) @(posedge apb_pclk);
+    $display("%0t: out of reset, %s run", $realtime, test_name);
+
+    case (test_name)
+      "workload": run_workload();
+      "random": run_plain(READY_RANDOM);
+      "seam": run_plain(READY_RANDOM);
+      "chroma": run_plain(READY_RANDOM);
+      "pole": begin
+        watchdog_limit = 20000;
+        run_plain(READY_STRETCHES);
+      end
+      "axi_error": run_axi_error();
+      "apb": run_apb();
+      "reset_core": run_reset_core();
+      "reset_apb": run_reset_apb();
+      "reset_both": run_reset_both();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_clk(20);
+    $display("%0t: %s run complete", $realtime, test_name);
+    finish_run();
+  end
+
+endmodule

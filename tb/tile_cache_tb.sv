@@ -1,0 +1,561 @@
+// Tile cache testbench
+
+`timescale 1ns/1ps
+
+module tile_cache_tb #(
+  parameter int LATENCY_LIMIT = 4
+);
+
+  localparam int SLOTS = 32;
+
+  typedef struct packed {
+    logic [4:0] slot_tl;
+    logic [4:0] slot_tr;
+    logic [4:0] slot_bl;
+    logic [4:0] slot_br;
+    logic [5:0] col;
+    logic [3:0] row_base;
+    logic [2:0] row_mode;
+    logic [5:0] fx;
+    logic [5:0] fy;
+  } window_t;
+
+  typedef struct packed {
+    logic [1:0]  row_phase;
+    logic [7:0]  address;
+    logic [63:0] data;
+    logic [4:0]  slot;
+    logic [3:0]  row;
+    logic [2:0]  word;
+  } write_t;
+
+  real         period_ns = 0.889;
+  logic        clk = 0;
+  logic        rst = 1;
+  logic        test_enable = 0;
+  logic        issue_valid = 0;
+  window_t     issue = '0;
+  logic [3:0]  wr_valid = 0;
+  logic [7:0]  wr_row_phase = 0;
+  logic [31:0] wr_addr = 0;
+  logic [255:0] wr_data = 0;
+  logic [3:0]  wr_grant;
+  logic        out_valid;
+  logic [159:0] out_window;
+  logic [5:0]  out_fx;
+  logic [5:0]  out_fy;
+
+  tile_cache dut (
+    .clk          (clk),
+    .rst          (rst),
+    .test_enable  (test_enable),
+    .issue_valid  (issue_valid),
+    .slot_tl      (issue.slot_tl),
+    .slot_tr      (issue.slot_tr),
+    .slot_bl      (issue.slot_bl),
+    .slot_br      (issue.slot_br),
+    .col          (issue.col),
+    .row_base     (issue.row_base),
+    .row_mode     (issue.row_mode),
+    .fx           (issue.fx),
+    .fy           (issue.fy),
+    .wr_valid     (wr_valid),
+    .wr_row_phase (wr_row_phase),
+    .wr_addr      (wr_addr),
+    .wr_data      (wr_data),
+    .wr_grant     (wr_grant),
+    .out_valid    (out_valid),
+    .out_window   (out_window),
+    .out_fx       (out_fx),
+    .out_fy       (out_fy)
+  );
+
+  // Samples held by each slot, as written
+  logic [9:0]  contents [SLOTS][16][48];
+  write_t      lane_queue [4][$];
+  window_t     window_pending [$];
+  longint      window_edge [$];
+  logic [159:0] window_expected [$];
+  longint      edge_count = 0;
+  int          latency = -1;
+  int          error_count = 0;
+  int          windows_checked = 0;
+  int          writes_granted = 0;
+  int          grants_held = 0;
+  bit          finished = 0;
+  bit          checking = 0;
+  bit          issued_last_edge = 0;
+  window_t     issue_register = '0;
+  logic [63:0] random_state = 64'h2545f4914f6cdd1d;
+  int          bank_latency_min [16];
+  int          bank_latency_max [16];
+
+  task automatic fail(string message);
+    error_count++;
+    if (error_count <= 30)
+      $display("ERROR edge %0d: %s", edge_count, message);
+    if (error_count == 100)
+      finish_run();
+  endtask
+
+  task automatic finish_run();
+    finished = 1;
+    $finish;
+  endtask
+
+  final begin
+    $display("summary: %0d windows checked, %0d words written, %0d write grants held back, %0d errors",
+             windows_checked, writes_granted, grants_held, error_count);
+    if (error_count == 0 && finished)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+  end
+
+  function automatic logic [63:0] next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state;
+  endfunction
+
+  function automatic int unsigned random_below(int unsigned limit);
+    logic [63:0] value;
+    value = next_random();
+    return int'(value[62:31] % limit);
+  endfunction
+
+  function automatic logic [9:0] fill_sample(int slot, int generation, int row, int column);
+    logic [31:0] value;
+    value = 32'(slot * 65536 + generation * 4096 + row * 64 + column) * 32'h9e3779b1;
+    value = value ^ (value >> 15);
+    value = value * 32'h85ebca6b;
+    value = value ^ (value >> 13);
+    return value[9:0];
+  endfunction
+
+  // Rows and columns of a window in the tile cache
+  function automatic int window_row(window_t window, int k, output bit bottom);
+    int rows_clamped [5][4] = '{'{0, 0, 0, 0}, '{0, 0, 0, 1}, '{0, 0, 1, 2}, '{13, 14, 15, 15}, '{14, 15, 15, 15}};
+    int row;
+    bottom = 0;
+    if (window.row_mode == 0) begin
+      row = int'(window.row_base) + k;
+      if (row >= 16) begin
+        bottom = 1;
+        row -= 16;
+      end
+    end
+    else begin
+      row = rows_clamped[window.row_mode][k];
+    end
+    return row;
+  endfunction
+
+  function automatic int window_column(window_t window, int l, output bit right);
+    int column = int'(window.col) + l;
+    right = column >= 48;
+    return right ? column - 48 : column;
+  endfunction
+
+  function automatic int window_slot(window_t window, bit bottom, bit right);
+    case ({bottom, right})
+      2'b00: return int'(window.slot_tl);
+      2'b01: return int'(window.slot_tr);
+      2'b10: return int'(window.slot_bl);
+      default: return int'(window.slot_br);
+    endcase
+  endfunction
+
+  function automatic logic [159:0] expected_window(window_t window);
+    logic [159:0] samples = 0;
+    bit bottom;
+    bit right;
+    int row;
+    int column;
+    for (int k = 0; k < 4; k++) begin
+      row = window_row(window, k, bottom);
+      for (int l = 0; l < 4; l++) begin
+        column = window_column(window, l, right);
+        samples[(4 * k + l) * 10 +: 10] = contents[window_slot(window, bottom, right)][row][column];
+      end
+    end
+    return samples;
+  endfunction
+
+  function automatic int sample_bank(window_t window, int k, int l);
+    bit bottom;
+    bit right;
+    int row = window_row(window, k, bottom);
+    int column = window_column(window, l, right);
+    return 4 * (row % 4) + (column / 6) % 4;
+  endfunction
+
+  // Banks that a window reads: the rows it uses, or every row phase for the wider set
+  function automatic logic [15:0] banks_read(window_t window, bit all_row_phases);
+    logic [15:0] banks = 0;
+    bit bottom;
+    bit right;
+    int column;
+    int row;
+    for (int l = 0; l < 4; l++) begin
+      column = window_column(window, l, right);
+      for (int k = 0; k < 4; k++) begin
+        row = all_row_phases ? k : window_row(window, k, bottom);
+        banks[4 * (row % 4) + (column / 6) % 4] = 1;
+      end
+    end
+    return banks;
+  endfunction
+
+  // Clock
+  initial begin
+    real high_ns;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    forever begin
+      #(period_ns - high_ns);
+      clk = 1;
+      #(high_ns);
+      clk = 0;
+    end
+  end
+
+  // Grants, writes and outputs at each edge
+  always @(posedge clk) begin
+    logic [15:0] must_wait;
+    logic [15:0] may_wait;
+    write_t head;
+    int bank;
+    edge_count = edge_count + 1;
+    if (checking) begin
+
+      // Check the grant rule against the window in the issue register
+      must_wait = issued_last_edge ? banks_read(issue_register, 0) : 16'h0;
+      may_wait = issued_last_edge ? banks_read(issue_register, issue_register.row_mode != 0) : 16'h0;
+      for (int p = 0; p < 4; p++) begin
+        if (wr_valid[p]) begin
+          head = lane_queue[p][0];
+          bank = 4 * int'(head.row_phase) + p;
+          if (wr_grant[p] && must_wait[bank])
+            fail($sformatf("lane %0d granted on bank %0d, which the window reads", p, bank));
+          if (!wr_grant[p] && !may_wait[bank])
+            fail($sformatf("lane %0d held on bank %0d, which no window reads", p, bank));
+          if (!wr_grant[p])
+            grants_held++;
+          if (wr_grant[p]) begin
+            for (int lane = 0; lane < 6; lane++)
+              contents[head.slot][head.row][6 * head.word + lane] = head.data[10 * lane +: 10];
+            void'(lane_queue[p].pop_front());
+            writes_granted++;
+          end
+        end
+      end
+
+      // Expected output of a window issued at this edge
+      if (issue_valid) begin
+        window_pending.push_back(issue);
+        window_edge.push_back(edge_count);
+        window_expected.push_back(expected_window(issue));
+      end
+      issued_last_edge = issue_valid;
+      issue_register = issue;
+
+      // Compare the output with the window due now
+      if (latency >= 0) begin
+        if (window_edge.size() > 0 && window_edge[0] + latency + 1 == edge_count) begin
+          if (!out_valid)
+            fail($sformatf("no out_valid for the window issued at edge %0d", window_edge[0]));
+          else if (out_window !== window_expected[0] || out_fx !== window_pending[0].fx
+                   || out_fy !== window_pending[0].fy)
+            fail($sformatf("window col %0d row_base %0d mode %0d slots %0d %0d %0d %0d: %h fx %0d fy %0d, expected %h fx %0d fy %0d",
+                           window_pending[0].col, window_pending[0].row_base, window_pending[0].row_mode,
+                           window_pending[0].slot_tl, window_pending[0].slot_tr, window_pending[0].slot_bl,
+                           window_pending[0].slot_br, out_window, out_fx, out_fy, window_expected[0],
+                           window_pending[0].fx, window_pending[0].fy));
+          windows_checked++;
+          void'(window_pending.pop_front());
+          void'(window_edge.pop_front());
+          void'(window_expected.pop_front());
+        end
+        else if (out_valid) begin
+          fail("out_valid with no window due");
+        end
+      end
+    end
+  end
+
+  // Drive the lane heads half a cycle after each edge
+  always @(negedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      wr_valid[p] = lane_queue[p].size() > 0;
+      if (wr_valid[p]) begin
+        wr_row_phase[2 * p +: 2] = lane_queue[p][0].row_phase;
+        wr_addr[8 * p +: 8] = lane_queue[p][0].address;
+        wr_data[64 * p +: 64] = lane_queue[p][0].data;
+      end
+      else begin
+        wr_row_phase[2 * p +: 2] = 2'(next_random());
+        wr_addr[8 * p +: 8] = 8'(next_random());
+        wr_data[64 * p +: 64] = next_random();
+      end
+    end
+  end
+
+  // Queue a whole tile for a slot, row by row
+  task automatic fill_slot(int slot, int generation);
+    write_t entry;
+    logic [63:0] word;
+    for (int row = 0; row < 16; row++) begin
+      for (int w = 0; w < 8; w++) begin
+        word = next_random();
+        for (int lane = 0; lane < 6; lane++)
+          word[10 * lane +: 10] = fill_sample(slot, generation, row, 6 * w + lane);
+        entry.row_phase = 2'(row % 4);
+        entry.address = 8'(8 * slot + 2 * (row / 4) + w / 4);
+        entry.data = word;
+        entry.slot = 5'(slot);
+        entry.row = 4'(row);
+        entry.word = 3'(w);
+        lane_queue[w % 4].push_back(entry);
+      end
+    end
+  endtask
+
+  task automatic wait_writes();
+    while (lane_queue[0].size() + lane_queue[1].size() + lane_queue[2].size() + lane_queue[3].size() > 0)
+      @(posedge clk);
+    @(posedge clk);
+  endtask
+
+  task automatic issue_window(window_t window);
+    @(negedge clk);
+    issue = window;
+    issue_valid = 1;
+    @(negedge clk);
+    issue_valid = 0;
+    issue = window_t'(next_random());
+  endtask
+
+  function automatic window_t random_window(logic [31:0] allowed_slots);
+    window_t window;
+    int pick [4];
+    for (int i = 0; i < 4; i++) begin
+      do
+        pick[i] = random_below(SLOTS);
+      while (!allowed_slots[pick[i]]);
+    end
+    window.slot_tl = 5'(pick[0]);
+    window.slot_tr = 5'(pick[1]);
+    window.slot_bl = 5'(pick[2]);
+    window.slot_br = 5'(pick[3]);
+    window.col = 6'(random_below(48));
+    window.row_mode = random_below(4) == 0 ? 3'(1 + random_below(4)) : 3'd0;
+    window.row_base = clamp_row_base(window.row_mode, 4'(random_below(16)));
+    window.fx = 6'(random_below(64));
+    window.fy = 6'(random_below(64));
+    return window;
+  endfunction
+
+  function automatic logic [3:0] clamp_row_base(logic [2:0] mode, logic [3:0] base);
+    case (mode)
+      3'd0: return base;
+      3'd3: return 4'd13;
+      3'd4: return 4'd14;
+      default: return 4'd0;
+    endcase
+  endfunction
+
+  // Latency of each bank from one window alone
+  task automatic measure_window(window_t window, output int arrival);
+    window_t background;
+    logic [159:0] expected;
+    logic [159:0] previous;
+    int found [16];
+    bit differs;
+    expected = expected_window(window);
+
+    // Read a window of other samples first, so that each bank's arrival shows
+    for (int tries = 0; tries < 64; tries++) begin
+      background = window;
+      background.slot_tl = 5'(random_below(SLOTS));
+      background.slot_tr = background.slot_tl;
+      background.slot_bl = background.slot_tl;
+      background.slot_br = background.slot_tl;
+      previous = expected_window(background);
+      differs = 1;
+      for (int i = 0; i < 16; i++)
+        if (previous[10 * i +: 10] == expected[10 * i +: 10])
+          differs = 0;
+      if (differs)
+        break;
+    end
+    issue_window(background);
+    repeat (10) @(posedge clk);
+
+    issue_window(window);
+    for (int i = 0; i < 16; i++)
+      found[i] = -1;
+    arrival = -1;
+    for (int step = 1; step <= 8; step++) begin
+      @(posedge clk);
+      for (int i = 0; i < 16; i++)
+        if (found[i] < 0 && out_window[10 * i +: 10] == expected[10 * i +: 10])
+          found[i] = step - 1;
+    end
+    for (int k = 0; k < 4; k++) begin
+      for (int l = 0; l < 4; l++) begin
+        int bank = sample_bank(window, k, l);
+        int seen = found[4 * k + l];
+        if (seen < 0) begin
+          fail($sformatf("sample %0d %0d (bank %0d) never arrived", k, l, bank));
+          continue;
+        end
+        if (seen < bank_latency_min[bank])
+          bank_latency_min[bank] = seen;
+        if (seen > bank_latency_max[bank])
+          bank_latency_max[bank] = seen;
+        if (seen != found[0])
+          fail($sformatf("bank %0d arrives after %0d cycles, bank %0d after %0d", bank, seen,
+                         sample_bank(window, 0, 0), found[0]));
+      end
+    end
+    arrival = found[0];
+  endtask
+
+  task automatic stream_windows(int count, logic [31:0] allowed_slots, int duty);
+    for (int i = 0; i < count; i++) begin
+      @(negedge clk);
+      if (random_below(100) < duty) begin
+        issue = random_window(allowed_slots);
+        issue_valid = 1;
+      end
+      else begin
+        issue_valid = 0;
+        issue = window_t'(next_random());
+      end
+    end
+    @(negedge clk);
+    issue_valid = 0;
+  endtask
+
+  initial begin
+    window_t window;
+    int arrival;
+    logic [31:0] first_half = 32'h0000_ffff;
+    logic [31:0] second_half = 32'hffff_0000;
+    for (int b = 0; b < 16; b++) begin
+      bank_latency_min[b] = 1000;
+      bank_latency_max[b] = -1;
+    end
+    for (int s = 0; s < SLOTS; s++)
+      for (int y = 0; y < 16; y++)
+        for (int x = 0; x < 48; x++)
+          contents[s][y][x] = 0;
+
+    // Reset
+    rst = 1;
+    repeat (8) @(posedge clk);
+    @(negedge clk);
+    rst = 0;
+    repeat (2) @(posedge clk);
+    checking = 1;
+
+    $display("tile_cache: filling all %0d slots", SLOTS);
+    for (int s = 0; s < SLOTS; s++)
+      fill_slot(s, 0);
+    wait_writes();
+
+    $display("tile_cache: latency of each bank");
+    for (int i = 0; i < 8; i++) begin
+      window = random_window(32'hffff_ffff);
+      window.row_mode = 0;
+      window.row_base = 4'(i % 2 == 0 ? 0 : 6);
+      window.col = 6'(3 + 6 * (i / 2) + 24 * (i % 2));
+      measure_window(window, arrival);
+      if (i == 0) begin
+        latency = arrival;
+        if (latency < 0 || latency > LATENCY_LIMIT)
+          fail($sformatf("bank latency %0d cycles, limit %0d", latency, LATENCY_LIMIT));
+        window_pending.delete();
+        window_edge.delete();
+        window_expected.delete();
+      end
+    end
+    for (int b = 0; b < 16; b++) begin
+      if (bank_latency_max[b] < 0)
+        fail($sformatf("bank %0d not measured", b));
+      else if (bank_latency_max[b] > LATENCY_LIMIT)
+        fail($sformatf("bank %0d latency %0d cycles, limit %0d", b, bank_latency_max[b], LATENCY_LIMIT));
+      else if (bank_latency_min[b] != latency || bank_latency_max[b] != latency)
+        fail($sformatf("bank %0d latency %0d to %0d cycles, other banks %0d", b, bank_latency_min[b],
+                       bank_latency_max[b], latency));
+    end
+    $display("FIGURE bank_latency_cycles %0d", latency);
+
+    $display("tile_cache: every lane offset, row base and clamp mode");
+    for (int mode = 0; mode < 5; mode++) begin
+      for (int base = 0; base < (mode == 0 ? 16 : 1); base++) begin
+        for (int column = 0; column < 48; column++) begin
+          window = random_window(32'hffff_ffff);
+          window.row_mode = 3'(mode);
+          window.row_base = clamp_row_base(3'(mode), 4'(base));
+          window.col = 6'(column);
+          @(negedge clk);
+          issue = window;
+          issue_valid = 1;
+        end
+      end
+    end
+    @(negedge clk);
+    issue_valid = 0;
+    repeat (10) @(posedge clk);
+
+    $display("tile_cache: right tile crossing with slot 31 beside slot 0");
+    for (int column = 45; column < 48; column++) begin
+      window = random_window(32'hffff_ffff);
+      window.slot_tl = 5'd31;
+      window.slot_tr = 5'd0;
+      window.slot_bl = 5'd0;
+      window.slot_br = 5'd31;
+      window.col = 6'(column);
+      window.row_mode = 0;
+      window.row_base = 4'd14;
+      issue_window(window);
+    end
+    repeat (10) @(posedge clk);
+
+    $display("tile_cache: random windows");
+    stream_windows(3000, 32'hffff_ffff, 80);
+    repeat (10) @(posedge clk);
+
+    $display("tile_cache: refill half the slots while windows read the other half");
+    for (int s = 16; s < SLOTS; s++)
+      fill_slot(s, 1);
+    while (lane_queue[0].size() + lane_queue[1].size() + lane_queue[2].size() + lane_queue[3].size() > 0)
+      stream_windows(100, first_half, 90);
+    repeat (10) @(posedge clk);
+
+    $display("tile_cache: read the refilled slots");
+    stream_windows(2000, second_half, 80);
+    for (int s = 0; s < 16; s++)
+      fill_slot(s, 2);
+    while (lane_queue[0].size() + lane_queue[1].size() + lane_queue[2].size() + lane_queue[3].size() > 0)
+      stream_windows(100, second_half, 100);
+    stream_windows(2000, 32'hffff_ffff, 100);
+    repeat (10) @(posedge clk);
+
+    if (window_pending.size() != 0)
+      fail($sformatf("%0d windows never came out", window_pending.size()));
+    if (grants_held == 0)
+      fail("no write was ever held back by a read");
+    finish_run();
+  end
+
+  initial begin
+    #200_000;
+    fail("time limit");
+    finish_run();
+  end
+
+endmodule
