@@ -1,0 +1,168 @@
+# Parnaiba-ERC build
+
+include tools/tools.mk
+
+export FLOW_ROOT := $(CURDIR)
+export FLOW_DIR := $(CURDIR)/build/flow
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export THREADS ?= 8
+
+# Take the RTL, or with DESIGN_SOURCE=stub the flow's own stand-in under build/flow/stub
+DESIGN_SOURCE ?= rtl
+ifeq ($(DESIGN_SOURCE),stub)
+RTL_FILES ?= $(FLOW_DIR)/stub/parnaiba_erc.sv
+else
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+endif
+
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+SYNTH_NETLIST := $(FLOW_DIR)/synth/parnaiba_erc.v
+FLOORPLAN_DEF := $(FLOW_DIR)/2_floorplan.def
+GLOBAL_DEF := $(FLOW_DIR)/3_1_global.def
+PLACED_DEF := $(FLOW_DIR)/3_3_placed.def
+PLACED_NETLIST := $(FLOW_DIR)/3_3_placed.v
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+
+.PHONY: synth floorplan global place picture check-floorplan check-floorplan-broken check-flow-broken early equivalence equivalence-broken \
+    ci-flow clean-flow
+
+synth: $(SYNTH_NETLIST)
+floorplan: $(FLOORPLAN_DEF)
+global: $(GLOBAL_DEF)
+place: $(PLACED_DEF)
+
+# Record the source list, so that a change of sources resynthesizes
+SOURCE_LIST := $(FLOW_DIR)/sources.txt
+$(SOURCE_LIST): FORCE
+	mkdir -p $(FLOW_DIR)
+	echo "$(RTL_FILES)" | cmp -s - $@ || echo "$(RTL_FILES)" > $@
+FORCE:
+
+# Synthesis
+$(SYNTH_NETLIST): $(RTL_FILES) $(SOURCE_LIST) $(FUNC_SDC) tools/synth.tcl
+	mkdir -p $(FLOW_DIR)/synth
+	$(SYNTHESIS) $(FLOW_DIR)/synth $(FUNC_SDC) $(RTL_FILES) > $(FLOW_DIR)/synth/synth.log 2>&1 \
+	    || (tail -40 $(FLOW_DIR)/synth/synth.log; exit 1)
+	grep -E "FLOW-040|^cells|^area|^worst|^total" $(FLOW_DIR)/synth/synth.log
+
+# Unit instances
+# The flow finds synchronizers and units by module in the RTL's hierarchy, one block of paths a module.
+SCOPE_MODULES := bit_sync reset_sync ref_pipeline ray_generator cordic_vectoring magnitude_scale address_unit \
+    request_queue fill_engine tile_cache bicubic_filter output_packer apb_bridge config_regs
+SCOPES := $(FLOW_DIR)/scopes.txt
+$(SCOPES): $(RTL_FILES) $(SOURCE_LIST)
+	mkdir -p $(FLOW_DIR)
+	rm -f $@
+	yosys -q -p "read_liberty -lib $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(LIB_DIR)/fakeram_256x64.lib; \
+	    read_slang --keep-hierarchy --top parnaiba_erc $(RTL_FILES); hierarchy -top parnaiba_erc; flatten -scopename; \
+	    $(foreach module,$(SCOPE_MODULES),tee -q -a $@ log @$(module); tee -q -a $@ select -list a:module=$(module)\$$*;)"
+	echo "scopes: $$(grep -vc '^@' $@) unit instances"
+
+# Floorplan, macros, pins, power grid and scan swap
+$(FLOORPLAN_DEF): $(SYNTH_NETLIST) $(SCOPES) $(FUNC_SDC) flow/setup.tcl flow/settings.tcl \
+    flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
+	FLOW_INPUT=netlist NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(FUNC_SDC) \
+	    $(ROUTER) flow/floorplan.tcl > $(FLOW_DIR)/2_floorplan.log 2>&1 || (tail -40 $(FLOW_DIR)/2_floorplan.log; exit 1)
+	grep -E "^(floorplan|macros|pins|scan_swap):" $(FLOW_DIR)/2_floorplan.log
+
+# Global placement and scan stitching
+$(GLOBAL_DEF): $(FLOORPLAN_DEF) flow/setup.tcl flow/settings.tcl flow/global.tcl flow/scan_stitch.tcl flow/checks.tcl
+	FLOW_INPUT=$(FLOW_DIR)/2_floorplan.odb SDC_FILE=$(FUNC_SDC) \
+	    $(ROUTER) flow/global.tcl > $(FLOW_DIR)/3_1_global.log 2>&1 || (tail -40 $(FLOW_DIR)/3_1_global.log; exit 1)
+	grep -E "^(scan_stitch|checks|global):" $(FLOW_DIR)/3_1_global.log
+
+# Repair and detailed placement
+$(PLACED_DEF): $(GLOBAL_DEF) flow/setup.tcl flow/settings.tcl flow/place.tcl
+	FLOW_INPUT=$(FLOW_DIR)/3_1_global.odb SDC_FILE=$(FUNC_SDC) \
+	    $(ROUTER) flow/place.tcl > $(FLOW_DIR)/3_3_placed.log 2>&1 || (tail -40 $(FLOW_DIR)/3_3_placed.log; exit 1)
+	grep -E "^(place):" $(FLOW_DIR)/3_3_placed.log
+
+# Layout picture
+picture: doc/images/placed.png
+doc/images/placed.png: $(PLACED_DEF) flow/picture.tcl
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 \
+	    || (tail -20 $(FLOW_DIR)/picture.log; exit 1)
+
+# Floorplan and scan targets
+check-floorplan: $(PLACED_DEF)
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/settings.tcl \
+	    --scopes $(SCOPES)
+
+# Show that the floorplan check fails on a moved macro and on a pin on the wrong edge
+BROKEN_DIR := $(FLOW_DIR)/broken
+check-floorplan-broken: $(PLACED_DEF)
+	mkdir -p $(BROKEN_DIR)
+	perl -pe 'if (!$$done && /fakeram_256x64 \+ FIXED \( (\d+) /) { $$x = $$1 + 6000; s/\( $$1 /( $$x /; $$done = 1 }' \
+	    $(PLACED_DEF) > $(BROKEN_DIR)/macro_moved.def
+	perl -0pe '($$x) = /DIEAREA \( \S+ \S+ \) \( (\d+)/; s/(- ref_in\[0\] [^;]*?\+ (?:PLACED|FIXED) \( )\d+/$$1$$x/' \
+	    $(PLACED_DEF) > $(BROKEN_DIR)/pin_moved.def
+	for case in macro_moved pin_moved; do \
+	    if python3 scripts/check_floorplan.py --def $(BROKEN_DIR)/$$case.def --settings flow/settings.tcl \
+	        --scopes $(SCOPES) | grep FAIL; then echo "$$case: failed as expected"; \
+	    else echo "$$case: the check passed a broken layout"; exit 1; fi; \
+	done
+
+# Show that the flow checks fail on broken constraints, a moved macro and an open supply
+check-flow-broken: $(FLOORPLAN_DEF)
+	mkdir -p $(BROKEN_DIR)
+	cp $(SCOPES) $(FLOW_DIR)/2_floorplan.odb $(BROKEN_DIR)/
+	FLOW_DIR=$(BROKEN_DIR) $(ROUTER) tests/cases/flow_checks/broken_layout.tcl > $(BROKEN_DIR)/layout.log 2>&1
+	if FLOW_DIR=$(BROKEN_DIR) FLOW_INPUT=$(BROKEN_DIR)/2_floorplan_broken.odb SDC_FILE=tests/cases/flow_checks/broken.sdc \
+	    $(ROUTER) flow/global.tcl > $(BROKEN_DIR)/global.log 2>&1; then \
+	    echo "the flow checks passed a broken floorplan"; exit 1; fi
+	grep "^checks:" $(BROKEN_DIR)/global.log
+
+# Constraints before routing
+early: $(PLACED_DEF)
+	signoff run signoff/parnaiba_erc.toml --early $(PLACED_DEF) --out build/signoff_early
+
+# Equivalence of the last netlist against the RTL
+EQUIVALENCE_NETLIST ?= $(PLACED_NETLIST)
+equivalence: $(EQUIVALENCE_NETLIST)
+	$(EQUIVALENCE) $(EQUIVALENCE_NETLIST) $(FLOW_DIR)/synth/stages $(FLOW_DIR)/equivalence $(RTL_FILES)
+
+# Show that the equivalence check fails on a netlist with two bus bits crossed
+equivalence-broken: $(PLACED_NETLIST)
+	mkdir -p $(BROKEN_DIR)
+	perl -pe '$$done = 1 if !$$done && s/\.A\(ref_in\[0\]\)/.A(ref_in[1])/' $(PLACED_NETLIST) > $(BROKEN_DIR)/crossed.v
+	if $(EQUIVALENCE) $(BROKEN_DIR)/crossed.v $(FLOW_DIR)/synth/stages $(BROKEN_DIR)/equivalence $(RTL_FILES) \
+	    > $(BROKEN_DIR)/equivalence.log 2>&1; then echo "the equivalence check passed a broken netlist"; exit 1; fi
+	echo "crossed bus bits: failed as expected"
+
+# Continuous integration part of the flow
+ci-flow:
+	$(MAKE) $(GLOBAL_DEF)
+	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(FLOW_DIR)/3_1_global.v
+	$(MAKE) early
+	$(MAKE) check-floorplan
+
+# Reference model and vectors
+.PHONY: model model-test vectors-check bench tile-cache-bench signoff-ci mutants ci
+model:
+	python3 model/miss_stats.py
+	python3 model/cycle_model.py --queue-depth 128 --buffer-beats 4
+
+model-test:
+	python3 -m pytest -q model/test_model.py
+
+vectors-check:
+	python3 model/make_vectors.py --check
+
+# Testbenches in the simulator
+bench:
+	bash scripts/run_bench.sh
+
+tile-cache-bench:
+	bash scripts/run_bench.sh tile_cache
+
+# Sign-off groups that need only the sources
+signoff-ci:
+	signoff run signoff/parnaiba_erc.toml --only lock,design,bench,mutants --out build/signoff_ci
+
+# Everything that CI runs
+ci: model-test vectors-check bench signoff-ci ci-flow
+
+clean-flow:
+	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/2_* $(FLOW_DIR)/3_* $(FLOW_DIR)/equivalence

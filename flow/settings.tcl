@@ -1,0 +1,33 @@
+# Flow settings
+
+# Floorplan
+set target_utilization 0.52
+set aspect_ratio 1.8
+set core_margin 2.16
+set macro_halo 2.0
+set hold_buffers_per_input 5
+set channel_density 0.5
+set west_band_share 0.6
+set ram_master fakeram_256x64
+set hold_buffer_master BUFx2_ASAP7_75t_R
+set scan_flop_master SDFHx1_ASAP7_75t_R
+
+# Layers
+# Signals stay on M1 to M7, and M8 and M9 carry only the grid.
+set signal_layers M1-M7
+set supply_pin_layer M9
+
+# Pins
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+set bus_layer M6
+
+# Placement
+set placement_density 0.60
+set port_buffer_master BUFx2_ASAP7_75t_R
+set column_density 0.5
+
+# Scan
+set core_chain_count 16
+set apb_chain_count 1
+set scan_buffer_master BUFx2_ASAP7_75t_R

@@ -1,0 +1,93 @@
+# Design setup
+
+source $::env(FLOW_ROOT)/flow/settings.tcl
+set platform_dir $::env(PLATFORM_DIR)
+set flow_dir $::env(FLOW_DIR)
+set lib_dir $platform_dir/lib/NLDM
+
+set_thread_count $::env(THREADS)
+
+# Read the technology and the cells
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $platform_dir/lef/fakeram_256x64.lef
+
+# Read the slow corner
+foreach flavour {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+        read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_SS_nldm_*.lib.gz]
+    }
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib
+}
+read_liberty $lib_dir/fakeram_256x64.lib
+
+# Load the design
+# A stage starts from the database of the stage before it, or from the netlist at the floorplan.
+if {$::env(FLOW_INPUT) eq "netlist"} {
+    read_verilog $::env(NETLIST)
+    link_design parnaiba_erc
+} else {
+    read_db $::env(FLOW_INPUT)
+    set_routing_layers -signal $signal_layers -clock $signal_layers
+}
+
+# Read the constraints and keep their messages for the checks
+with_output_to_variable sdc_messages {
+    read_sdc $::env(SDC_FILE)
+}
+puts -nonewline $sdc_messages
+
+# Set the wire values
+source $platform_dir/setRC.tcl
+
+# The platform leaves M8 and M9 without resistance, which stops the drop analysis of the grid.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# Bar the cells that synthesis may not use
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
+
+# Find the scan twin of a flop
+# The twin keeps the drive strength and threshold flavour. Flops without one return an empty name.
+proc scan_twin {master_name} {
+    if {[regexp {^DFF([HL])QNx([123])_ASAP7_75t_(\w+)$} $master_name -> edge drive flavour]} {
+        return SDF${edge}x${drive}_ASAP7_75t_$flavour
+    }
+    return ""
+}
+
+# Read the unit instances
+# The file lists instance paths by module, such as parnaiba_erc/u_core_reset_sync under @reset_sync.
+set unit_paths [dict create]
+set scope_file [open $flow_dir/scopes.txt]
+foreach line [split [read $scope_file] \n] {
+    set line [string trim $line]
+    if {[string match @* $line]} {
+        set module [string range $line 1 end]
+        dict set unit_paths $module {}
+    } elseif {[regexp {^[^/]+/(.+)$} $line -> path]} {
+        dict lappend unit_paths $module "$path."
+    }
+}
+close $scope_file
+
+proc in_units {inst_name modules} {
+    set plain [string map {\\ ""} $inst_name]
+    foreach module $modules {
+        if {![dict exists $::unit_paths $module]} {
+            continue
+        }
+        foreach prefix [dict get $::unit_paths $module] {
+            if {[string first $prefix $plain] == 0} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+proc is_synchronizer {inst_name} {
+    in_units $inst_name {bit_sync reset_sync}
+}
