@@ -154,7 +154,7 @@ Reprojection arithmetic
 
 All values are integers. ``>>`` is an arithmetic shift right (floor division by a power of
 two) and ``mod`` gives a result in [0, m). No step saturates or overflows except where
-stated. The delivered design has ``CORDIC_ITERATIONS`` = n = 14.
+stated. The delivered design has ``CORDIC_ITERATIONS`` = n = 12.
 
 **Direction.** For output sample (i, j) of face ``FACE_ID``, let a = 2i + 1 - N,
 b = 2j + 1 - N and c = N. The direction (x, y, z) is:
@@ -219,11 +219,12 @@ fx and wy from fy.
 v = (sum over k of wy_k h_k + 128) >> 8, clamped to [0, 1023].
 
 **Accuracy.** The model compares sx / 64 and sy / 64 with the ideal projection of the
-sample centre in double precision. At n = 14, over the six luma faces, the position is
-within 0.32 samples of the ideal direction, with an RMS error of about 0.1 sample in x and
-in y. Next to the poles, where all longitudes meet, the longitude alone can be off by up to
-7.6 samples while the direction is still within 0.29 samples. The figures for n = 12 to 16
-are in the model's accuracy record.
+sample centre in double precision. At n = 12, over the six luma faces, the position is
+within 0.9 samples of the ideal direction, with an RMS error of 0.35 samples in x and in y.
+Each further iteration halves the error roughly, to 0.32 samples at n = 14. Next to the
+poles, where all longitudes meet, the longitude alone can be off by several samples while
+the direction stays within these bounds. The model's accuracy record gives every n from 12
+to 16.
 
 Tile cache and fills
 --------------------

@@ -114,6 +114,11 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 10 -sort_b
 foreach entry [lrange [lsort -real -index 0 $ends] 0 4] {
     puts [format "place: path %.1f ps from %s to %s" {*}$entry]
 }
+# Report the SRAM read cycle, from each SRAM's clock to the filter-input register
+set ram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $ram_master"] -filter "name == clk"]
+set ram_paths [find_timing_paths -from $ram_clock_pins -path_delay max -group_path_count 1]
+puts "place: SRAM read cycle slack [format %.1f [expr {[[lindex $ram_paths 0] slack] * 1e12}]] ps"
+report_checks -from $ram_clock_pins -path_delay max -fields {slew cap fanout} -digits 1 > $flow_dir/3_3_placed_sram_read.rpt
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 \
     > $flow_dir/3_3_placed_setup.rpt
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 > $flow_dir/3_3_placed_hold.rpt

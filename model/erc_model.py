@@ -7,7 +7,7 @@ from dataclasses import dataclass
 
 import numpy as np
 
-CORDIC_ITERATIONS = 14
+CORDIC_ITERATIONS = 12
 
 # Arctangent constants in units of 2^-22 turn
 ANGLE_STEPS = (524288, 309505, 163534, 83012, 41667, 20854, 10430, 5215,

@@ -137,7 +137,7 @@ def test_vectoring_simple_vectors():
     cases = [(65536, 0, 0), (65536, 65536, 1 << 19), (0, 65536, 1 << 20),
              (-65536, 65536, 3 << 19), (0, -65536, -(1 << 20)), (-65536, -1, -(1 << 21))]
     for p, q, expected in cases:
-        m, angle = erc.vectoring(np.array([p]), np.array([q]))
+        m, angle = erc.vectoring(np.array([p]), np.array([q]), 14)
         error = (int(angle[0]) - expected + (1 << 21)) % (1 << 22) - (1 << 21)
         assert abs(error) <= 2 * erc.ANGLE_STEPS[13], (p, q, int(angle[0]))
         assert abs(int(m[0]) - gain * math.hypot(p, q)) <= 0.001 * gain * math.hypot(p, q)

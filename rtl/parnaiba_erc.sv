@@ -1,7 +1,7 @@
 // Parnaiba-ERC top
 
 module parnaiba_erc #(
-  parameter int CORDIC_ITERATIONS = 14
+  parameter int CORDIC_ITERATIONS = 12
 ) (
   input  logic         clk,
   input  logic         rst_n,
