@@ -84,6 +84,7 @@ doc/images/placed.png: $(PLACED_DEF) flow/picture.tcl
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 \
 	    || (tail -20 $(FLOW_DIR)/picture.log; exit 1)
+	convert $(FLOW_DIR)/placed_full.png -resize 900x -colors 32 PNG8:$@
 
 # Floorplan and scan targets
 check-floorplan: $(PLACED_DEF)
@@ -161,8 +162,18 @@ tile-cache-bench:
 signoff-ci:
 	signoff run signoff/parnaiba_erc.toml --only lock,design,bench,mutants --out build/signoff_ci
 
+# Threshold-flavour share of the placed cells, and its check on a layout that breaks it
+.PHONY: check-vt-share check-vt-share-broken
+check-vt-share: $(PLACED_DEF)
+	python3 scripts/check_vt_share.py $(PLACED_DEF)
+
+check-vt-share-broken:
+	if python3 scripts/check_vt_share.py tests/cases/vt_share/slvt_heavy.def; then \
+	    echo "the share check passed a broken layout"; exit 1; fi
+	echo "slvt_heavy: failed as expected"
+
 # Everything that CI runs
-ci: model-test vectors-check bench signoff-ci ci-flow
+ci: model-test vectors-check tile-cache-bench signoff-ci ci-flow check-vt-share check-vt-share-broken
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/2_* $(FLOW_DIR)/3_* $(FLOW_DIR)/equivalence

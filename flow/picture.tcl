@@ -14,4 +14,4 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
     lappend hidden -display_option [list "Layers/$layer" false]
 }
 save_image -resolution 0.2 {*}$hidden -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    $::env(FLOW_ROOT)/doc/images/placed.png
+    $::env(FLOW_DIR)/placed_full.png

@@ -1,0 +1,9 @@
+run,date,commit,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2)
+001_stub_flow,2026-12-25,uncommitted,detailed placement,+11.2,0.0,-7.1,0.096,not routed,13457
+002_reference_bus_repeaters,2026-12-25,uncommitted,detailed placement,-76.0,-117.1,-8.6,0.097,not routed,21231
+003_west_units_unfenced,2026-12-25,uncommitted,detailed placement,-49.3,-68.9,-8.9,0.090,not routed,21259
+004_units_placed,2026-12-25,uncommitted,detailed placement,+14.0,0.0,-8.2,0.097,not routed,21261
+006_rtl_first_placement,2026-12-25,uncommitted,detailed placement,+13.4,0.0,-7.7,0.098,not routed,21621
+007_column_groups,2026-12-25,uncommitted,detailed placement,+17.6,0.0,-7.9,0.098,not routed,21720
+008_cordic_iterations,2026-12-25,4dcb9a1,synthesis,+4 (estimate),0,,,not routed,19326
+009_placed_12_iterations,2026-12-25,40de70f,detailed placement,+11.2,0.0,-8.0,0.098,not routed,21455

@@ -1,0 +1,73 @@
+include = "signoff/parnaiba_erc.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/synth/parnaiba_erc.v"
+def = "build/flow/6_final.def"
+gds = "build/flow/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# The project's own SRAM model, in which a write replaces the word
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# Scan is stitched in the layout
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Fixed AXI burst form
+[[allow]]
+what = "constant_output"
+names = ["axi_arlen", "axi_arsize", "axi_arburst"]
+reason = "every fill burst is two beats of 32 bytes, INCR, so these outputs are constants"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset, asynchronous at the port, synchronized on both edges by u_core_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_presetn"]
+modes = ["func"]
+reason = "APB reset, asynchronous at the port, synchronized on both edges by u_apb_reset_sync"
+
+# Scan ports in functional mode
+# They idle with scan_en held at 0 but stay timed, with the budget of the output stream that shares
+# their south edge.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+
+# Register access handshake between apb_clk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request", "u_apb_bridge.ack", "u_core_reset_sync.sync_out"]
+reason = "four-phase request and acknowledge, and the core reset state seen by the APB side, each through a two-flop bit_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.held_write", "u_apb_bridge.held_addr", "u_apb_bridge.held_wdata"]
+reason = "held on the APB side from the request until the acknowledge falls, and used by the core only in the cycle that the synchronized request starts"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.ack_rdata", "u_apb_bridge.ack_error"]
+reason = "held on the core side from the access until the next request, and captured on apb_clk only when the synchronized acknowledge is seen"
