@@ -8,3 +8,9 @@ ROUTER = laypnr -exit
 
 # Equivalence
 EQUIVALENCE = tools/equivalence.sh
+
+# Four-state simulation of RTL and netlists
+SIMULATOR = tools/simulate.sh
+
+# Verilator-compatible builds of the testbenches
+VERILATE = poppy verilate
