@@ -24,7 +24,8 @@ PLACED_DEF := $(FLOW_DIR)/3_3_placed.def
 PLACED_NETLIST := $(FLOW_DIR)/3_3_placed.v
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 
-.PHONY: synth floorplan global place picture check-floorplan check-floorplan-broken check-flow-broken early equivalence equivalence-broken \
+.PHONY: synth floorplan global place cts route final gds handoff routed-picture check-clock-tree \
+    check-clock-tree-broken check-utilization check-utilization-broken scan-sim xprop-sim signoff picture check-floorplan check-floorplan-broken check-flow-broken early equivalence equivalence-broken \
     ci-flow clean-flow
 
 synth: $(SYNTH_NETLIST)
@@ -77,6 +78,147 @@ $(PLACED_DEF): $(GLOBAL_DEF) flow/setup.tcl flow/settings.tcl flow/place.tcl
 	FLOW_INPUT=$(FLOW_DIR)/3_1_global.odb SDC_FILE=$(FUNC_SDC) \
 	    $(ROUTER) flow/place.tcl > $(FLOW_DIR)/3_3_placed.log 2>&1 || (tail -40 $(FLOW_DIR)/3_3_placed.log; exit 1)
 	grep -E "^(place):" $(FLOW_DIR)/3_3_placed.log
+
+# Clock tree, setup and hold repair at both corners
+CTS_DEF := $(FLOW_DIR)/4_cts.def
+cts: $(CTS_DEF)
+$(CTS_DEF): $(PLACED_DEF) flow/setup.tcl flow/settings.tcl flow/clock.tcl
+	FLOW_INPUT=$(FLOW_DIR)/3_3_placed.odb SDC_FILE=$(FUNC_SDC) \
+	    $(ROUTER) flow/clock.tcl > $(FLOW_DIR)/4_cts.log 2>&1 || (tail -40 $(FLOW_DIR)/4_cts.log; exit 1)
+	grep -E "^(clock):" $(FLOW_DIR)/4_cts.log
+
+# Global routing, judged on overflow and timing
+GLOBAL_ROUTE_ODB := $(FLOW_DIR)/5_1_global_route.odb
+$(GLOBAL_ROUTE_ODB): $(CTS_DEF) flow/setup.tcl flow/settings.tcl flow/global_route.tcl
+	FLOW_INPUT=$(FLOW_DIR)/4_cts.odb SDC_FILE=$(FUNC_SDC) \
+	    $(ROUTER) flow/global_route.tcl > $(FLOW_DIR)/5_1_global_route.log 2>&1 \
+	    || (tail -40 $(FLOW_DIR)/5_1_global_route.log; exit 1)
+	grep -E "^(global_route):" $(FLOW_DIR)/5_1_global_route.log
+
+# Detailed routing and fill
+ROUTE_ODB := $(FLOW_DIR)/5_2_route.odb
+route: $(ROUTE_ODB)
+$(ROUTE_ODB): $(GLOBAL_ROUTE_ODB) flow/setup.tcl flow/settings.tcl flow/route.tcl
+	FLOW_INPUT=$(GLOBAL_ROUTE_ODB) SDC_FILE=$(FUNC_SDC) \
+	    $(ROUTER) flow/route.tcl > $(FLOW_DIR)/5_2_route.log 2>&1 || (tail -40 $(FLOW_DIR)/5_2_route.log; exit 1)
+	grep -E "^(route):" $(FLOW_DIR)/5_2_route.log
+
+# Timing repair on the routed design
+ECO_ODB := $(FLOW_DIR)/5_3_eco.odb
+$(ECO_ODB): $(ROUTE_ODB) flow/setup.tcl flow/settings.tcl flow/eco.tcl
+	FLOW_INPUT=$(ROUTE_ODB) SDC_FILE=$(FUNC_SDC) \
+	    $(ROUTER) flow/eco.tcl > $(FLOW_DIR)/5_3_eco.log 2>&1 || (tail -40 $(FLOW_DIR)/5_3_eco.log; exit 1)
+	grep -E "^(eco):" $(FLOW_DIR)/5_3_eco.log
+
+# Final database, DEF, netlist and parasitics
+FINAL_DEF := $(FLOW_DIR)/6_final.def
+final: $(FINAL_DEF)
+$(FINAL_DEF): $(ECO_ODB) flow/setup.tcl flow/settings.tcl flow/finish.tcl
+	FLOW_INPUT=$(ECO_ODB) SDC_FILE=$(FUNC_SDC) \
+	    $(ROUTER) flow/finish.tcl > $(FLOW_DIR)/6_final.log 2>&1 || (tail -40 $(FLOW_DIR)/6_final.log; exit 1)
+	grep -E "^(final):" $(FLOW_DIR)/6_final.log
+
+# GDS, merged with the cells' layouts
+FINAL_GDS := $(FLOW_DIR)/6_final.gds
+gds: $(FINAL_GDS)
+$(FINAL_GDS): $(FINAL_DEF) flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $(FINAL_DEF) $@ > $(FLOW_DIR)/6_gds.log 2>&1 || (tail -20 $(FLOW_DIR)/6_gds.log; exit 1)
+	grep -E "^gds:" $(FLOW_DIR)/6_gds.log
+
+# Hand-off views: GDS, netlist, parasitics, constraints, abstract and timing models
+# The timing models are written without the port drivers of the constraints, which the top supplies.
+HANDOFF_DIR := build/handoff
+handoff: $(FINAL_GDS) flow/handoff.tcl
+	mkdir -p $(HANDOFF_DIR)
+	grep -v "^set_driving_cell" $(FUNC_SDC) > $(FLOW_DIR)/7_handoff.sdc
+	for corner in SS FF TT; do \
+	    FLOW_INPUT=$(FLOW_DIR)/6_final.odb SDC_FILE=$(FLOW_DIR)/7_handoff.sdc CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) \
+	        $(ROUTER) flow/handoff.tcl > $(FLOW_DIR)/7_handoff_$$corner.log 2>&1 \
+	        || (tail -20 $(FLOW_DIR)/7_handoff_$$corner.log; exit 1); \
+	done
+	cp $(FINAL_GDS) $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_DIR)/
+	ls $(HANDOFF_DIR)
+
+# Routed layout picture
+routed-picture: doc/images/routed.png
+doc/images/routed.png: $(FINAL_DEF) flow/routed_picture.tcl
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/routed_picture.tcl > $(FLOW_DIR)/routed_picture.log 2>&1 \
+	    || (tail -20 $(FLOW_DIR)/routed_picture.log; exit 1)
+	convert $(FLOW_DIR)/routed_full.png -resize 900x -colors 32 PNG8:$@
+
+# Clock tree at every corner and mode: insertion delay, skew and port registers against the mean arrival
+CLOCK_CORNERS := SS FF TT
+check-clock-tree: $(FINAL_DEF)
+	for mode in func shift; do \
+	    for corner in $(CLOCK_CORNERS); do \
+	        DEF_FILE=$(FINAL_DEF) SPEF_FILE=$(FLOW_DIR)/6_final.spef SDC_FILE=constraints/$$mode.sdc CORNER=$$corner \
+	            openroad -exit -no_init scripts/check_clock_tree.tcl > $(FLOW_DIR)/clock_tree_$${mode}_$$corner.log 2>&1 & \
+	    done; \
+	done; \
+	wait
+	status=0; \
+	for mode in func shift; do \
+	    for corner in $(CLOCK_CORNERS); do \
+	        echo "clock_tree: $$mode mode"; \
+	        grep -E "^clock_tree:|rror" $(FLOW_DIR)/clock_tree_$${mode}_$$corner.log; \
+	        grep -q "^clock_tree: passed" $(FLOW_DIR)/clock_tree_$${mode}_$$corner.log || status=1; \
+	    done; \
+	done; \
+	exit $$status
+
+# Show that the clock check fails on a port register clocked from the root
+check-clock-tree-broken: $(FINAL_DEF)
+	mkdir -p $(BROKEN_DIR)
+	perl -0pe 's/\( u_ref_pipeline\.stage_west\\\[0\\\]\$$_DFF_P_ CLK \)//; s/(- clk \( PIN clk \))/$$1 ( u_ref_pipeline.stage_west\\[0\\]\$$_DFF_P_ CLK )/' \
+	    $(FINAL_DEF) > $(BROKEN_DIR)/root_clocked.def
+	if DEF_FILE=$(BROKEN_DIR)/root_clocked.def SPEF_FILE=$(FLOW_DIR)/6_final.spef SDC_FILE=$(FUNC_SDC) CORNER=SS \
+	    openroad -exit -no_init scripts/check_clock_tree.tcl > $(BROKEN_DIR)/clock_tree.log 2>&1; then \
+	    echo "the clock check passed a broken tree"; exit 1; fi
+	grep -E "FAIL" $(BROKEN_DIR)/clock_tree.log
+	echo "root_clocked: failed as expected"
+
+# Utilization of the routed layout, and its check on a shrunk die
+check-utilization: $(FINAL_DEF)
+	python3 scripts/check_utilization.py --def $(FINAL_DEF) --settings flow/settings.tcl
+
+check-utilization-broken: $(FINAL_DEF)
+	mkdir -p $(BROKEN_DIR)
+	perl -pe 's/^DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)/"DIEAREA ( $$1 $$2 ) ( " . int(0.8 * $$3) . " $$4 )"/e' \
+	    $(FINAL_DEF) > $(BROKEN_DIR)/shrunk.def
+	if python3 scripts/check_utilization.py --def $(BROKEN_DIR)/shrunk.def --settings flow/settings.tcl \
+	    > $(BROKEN_DIR)/utilization.log; then echo "the utilization check passed a broken layout"; exit 1; fi
+	grep "FAIL .*%" $(BROKEN_DIR)/utilization.log
+	echo "shrunk: failed as expected"
+
+# Scan shift simulation through every chain
+# The chain lengths come from the stitching log and are checked against the netlist's own connections.
+SIMULATION_DIR ?= build/verif2
+SCAN_NETLIST ?= $(PLACED_NETLIST)
+SCAN_STITCH_LOG ?= $(FLOW_DIR)/3_1_global.log
+scan-sim:
+	python3 scripts/scan_shift_sim.py --netlist $(SCAN_NETLIST) --stitch-log $(SCAN_STITCH_LOG) \
+	    --cell-models $(PLATFORM_DIR)/verilog/stdcell --sram-model tb/models/fakeram_256x64.sv \
+	    --work $(SIMULATION_DIR)/scan --simulator "$(SIMULATOR)"
+
+# Four-state simulation of the control outputs after reset
+xprop-sim:
+	SIMULATOR="$(SIMULATOR)" XPROP_WORK=$(SIMULATION_DIR)/xprop bash scripts/xprop_sim.sh
+
+# Whole sign-off from a clean build
+# Every stage is rebuilt from the committed files. The own checks all run, and the target fails at the end
+# if the sign-off run or any of them failed.
+SIGNOFF_OUT := build/signoff/parnaiba_erc
+OWN_CHECKS := check-vt-share check-utilization check-clock-tree scan-sim xprop-sim
+signoff:
+	$(MAKE) clean-flow
+	$(MAKE) gds routed-picture
+	status=0; \
+	signoff run signoff/parnaiba_erc.toml --out $(SIGNOFF_OUT) -j 4 || status=1; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
 
 # Layout picture
 picture: doc/images/placed.png
@@ -153,10 +295,10 @@ vectors-check:
 
 # Testbenches in the simulator
 bench:
-	bash scripts/run_bench.sh
+	VERILATE="$(VERILATE)" bash scripts/run_bench.sh
 
 tile-cache-bench:
-	bash scripts/run_bench.sh tile_cache
+	VERILATE="$(VERILATE)" bash scripts/run_bench.sh tile_cache
 
 # Sign-off groups that need only the sources
 signoff-ci:
@@ -176,4 +318,15 @@ check-vt-share-broken:
 ci: model-test vectors-check tile-cache-bench signoff-ci ci-flow check-vt-share check-vt-share-broken
 
 clean-flow:
-	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/2_* $(FLOW_DIR)/3_* $(FLOW_DIR)/equivalence
+	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/2_* $(FLOW_DIR)/3_* $(FLOW_DIR)/4_* $(FLOW_DIR)/5_* $(FLOW_DIR)/6_* \
+	    $(FLOW_DIR)/7_* $(FLOW_DIR)/equivalence
+
+# Address unit and request queue bench, all slots but one pinned and alternating hits and misses
+ADDRESS_UNIT_SOURCE ?= rtl/address_unit.sv
+BENCH_SEED ?= 1
+.PHONY: address-unit-bench
+address-unit-bench:
+	mkdir -p $(SIMULATION_DIR)
+	timeout 1200 $(SIMULATOR) --seed $(BENCH_SEED) address_unit_tb tb/address_unit_bench.f $(ADDRESS_UNIT_SOURCE) \
+	    +seed=$(BENCH_SEED) 2>&1 | tee $(SIMULATION_DIR)/address_unit_bench.log
+	tail -n 1 $(SIMULATION_DIR)/address_unit_bench.log | grep -qx "BENCH PASS"

@@ -131,3 +131,81 @@ Scan
 Flops are swapped for scan flops after the floorplan and stitched by location after the
 first global placement, into 16 chains on ``core_clk`` and one on ``apb_clk``. ``scan_en``
 drives the test enable of every clock gate. Synchronizer flops stay out of the chains.
+
+Timing budgets
+--------------
+
+Every port budget is counted from the mean clock arrival at the registers, with 27 ps of
+setup uncertainty and 5% derates. What remains of the 889 ps cycle for the path inside the
+block sets where its register stands:
+
+===================  =========  ===========================  ==========================================
+Interface            Budget     Left for the inside path     Consequence
+===================  =========  ===========================  ==========================================
+AXI inputs, outputs  480 ps     382 ps                       AXI registers along the north edge, no
+                                                             logic between port and register
+Output stream        355 ps     507 ps                       output register and ``out_ready`` flop
+                                                             near the south edge
+Reference bus in     400 ps     462 ps                       first stage in a column at the west edge
+Reference bus across            862 ps                       about 270 um of M6 with repeaters, from
+                                                             the west column to the east column
+Reference bus out    400 ps     462 ps                       second stage in a column at the east edge
+APB                  4.0 ns     5.97 ns of the 10 ns cycle   no constraint on placement
+===================  =========  ===========================  ==========================================
+
+The SRAM read cycle (SRAM output register to the filter-input register) holds the SRAM's
+access time of 218 ps, 240 ps with the 10% derate of a typical-only view, about 100 um of
+wire to the central channel and the bank and lane muxes. Its selects are registered in the
+bank-side stage, so only muxes lie on it.
+
+Floorplan
+---------
+
+The core area is the synthesized cell area with scan flops (9,500 um2) plus the sixteen
+SRAMs (11,236 um2), divided by the starting utilization of 0.52: 39,877 um2. At 1.8:1 this
+gives a core of about 268 x 149 um and, with the margin for the rows' end caps, a die of
+274.1 x 152.3 um. The outline is fixed at RTL freeze.
+
+The SRAMs (16.72 x 42 um, every pin on one long edge on M4) stand in two rows of eight, in
+four face-to-face pairs each: the west SRAM of a pair is mirrored, so that the pins of both
+face the pair's vertical channel. The channel holds the pair's bank-side registers and the
+hold buffers of the SRAM inputs. Its width follows from the 74 inputs of each SRAM: room
+for one flop and five hold buffers an input on both sides, at half density in the 42 um
+height, plus the halos, is 9.18 um. Pairs are 4.05 um apart. The horizontal channel
+between the rows (21.5 um) holds the issue register, the alignment and the filter input.
+
+The macro field (182.6 x 105.3 um) stands east of the middle, so that the ray generator
+and both CORDICs have a band of their own to the west, and the address unit and the request
+queue sit east and beside the central channel. The fill engine and AXI registers are along
+the north edge, the output packer, the registers and the APB bridge along the south edge.
+The first reference-bus stage is held in a column at the west edge and the second in a
+column at the east edge; the bus pins stand at a pitch of 0.289 um on M6, and the bus
+crosses the field on M6 over the SRAMs, which block only M1 to M4.
+
+==========  =====  ==========================================================
+Edge        Pins   Ports
+==========  =====  ==========================================================
+West        512    ``ref_in``
+East        512    ``ref_out``
+North       326    ``axi_*``
+South       187    ``out_*``, ``apb_*``, ``clk``, ``rst_n``, ``scan_*``
+==========  =====  ==========================================================
+
+Signals use M1 to M7; M8 and M9 carry only power.
+
+Power grid
+----------
+
+=======  ==============  ==========  =============================================
+Layer    Width           Pitch       Role
+=======  ==============  ==========  =============================================
+M1, M2   0.018 um        0.54 um     cell rails
+M5       0.12 um         5.4 um      straps, also over the SRAMs to their M4 pins
+M6       0.288 um        5.4 um      straps
+M7       0.544 um        10.8 um     straps
+M8, M9   1.6 um          21.6 um     mesh; the M9 straps are the supply pins
+=======  ==============  ==========  =============================================
+
+The static drop must stay within 3% of the supply at the SS corner with 3 mW for each
+SRAM. The 48 mW of the SRAMs is drawn at the M4 pins of the field, which the M5 straps at
+5.4 um tie to the mesh above.

@@ -8,6 +8,7 @@ cd "$root"
 work=${BENCH_WORK:-build/tb}
 period_ns=${PERIOD_NS:-0.889}
 only=${1:-}
+verilate=${VERILATE:?run the benches through make, which takes the simulator from tools/tools.mk}
 
 runs=(
   "+test=workload +seed=1"
@@ -25,56 +26,61 @@ runs=(
 
 mkdir -p "$work/logs"
 
-# Build
-echo "building parnaiba_erc_tb in $work"
-rtl_files=$(ls rtl/*.sv)
-start=$(date +%s)
-if ! verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps --x-initial unique \
-    --top-module parnaiba_erc_tb -Mdir "$work/obj" -o parnaiba_erc_tb \
-    -f tb/bench.f $rtl_files > "$work/logs/build.log" 2>&1; then
-  grep -E "%Error" "$work/logs/build.log" | head -20
-  echo "build failed, see $work/logs/build.log"
-  echo "0 passed, ${#runs[@]} failed"
-  exit 1
-fi
-echo "built in $(( $(date +%s) - start )) s"
-
-# Run each entry from the project root
 passed=0
 failed=0
 total_ms=0
-for run in "${runs[@]}"; do
-  name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
-  if [ -n "$only" ] && [[ "$name" != *"$only"* ]]; then
-    continue
+
+# Build and run the top-level bench, unless only the tile cache bench is asked for
+if [ "$only" != "tile_cache" ]; then
+  # Build
+  echo "building parnaiba_erc_tb in $work"
+  rtl_files=$(ls rtl/*.sv)
+  start=$(date +%s)
+  if ! $verilate --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --timescale 1ns/1ps \
+      --x-initial unique --top-module parnaiba_erc_tb -Mdir "$work/obj" -o parnaiba_erc_tb \
+      -f tb/models.f $rtl_files -f tb/bench.f > "$work/logs/build.log" 2>&1; then
+    grep -E "%Error" "$work/logs/build.log" | head -20
+    echo "build failed, see $work/logs/build.log"
+    echo "0 passed, ${#runs[@]} failed"
+    exit 1
   fi
-  log="$work/logs/$(echo "$name" | tr '=,' '_-').log"
-  # Start the reset_both run from a random state, as the gate-level runs do
-  extra=""
-  if [[ "$run" == *reset_both* ]]; then
-    extra="+verilator+rand+reset+2 +verilator+seed+7"
-  fi
-  t0=$(date +%s%N)
-  "$work/obj/parnaiba_erc_tb" $run $extra +period_ns=$period_ns > "$log" 2>&1
-  t1=$(date +%s%N)
-  ms=$(( (t1 - t0) / 1000000 ))
-  total_ms=$(( total_ms + ms ))
-  last=$(grep -v '^- ' "$log" | tail -n 1)
-  figure=$(grep '^FIGURE' "$log" | tr '\n' ' ')
-  if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
-    passed=$(( passed + 1 ))
-    printf '%-28s PASS  %6.2f s  %s\n' "$name" "$(echo "$ms / 1000" | bc -l)" "$figure"
-  else
-    failed=$(( failed + 1 ))
-    printf '%-28s FAIL  %6.2f s  %s\n' "$name" "$(echo "$ms / 1000" | bc -l)" "$figure"
-    grep -m 3 "ERROR" "$log" | sed 's/^/    /'
-  fi
-done
+  echo "built in $(( $(date +%s) - start )) s"
+
+  # Run each entry from the project root
+  for run in "${runs[@]}"; do
+    name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
+    if [ -n "$only" ] && [[ "$name" != *"$only"* ]]; then
+      continue
+    fi
+    log="$work/logs/$(echo "$name" | tr '=,' '_-').log"
+    # Start the reset_both run from a random state, as the gate-level runs do
+    extra=""
+    if [[ "$run" == *reset_both* ]]; then
+      extra="+verilator+rand+reset+2 +verilator+seed+7"
+    fi
+    t0=$(date +%s%N)
+    "$work/obj/parnaiba_erc_tb" $run $extra +period_ns=$period_ns > "$log" 2>&1
+    t1=$(date +%s%N)
+    ms=$(( (t1 - t0) / 1000000 ))
+    total_ms=$(( total_ms + ms ))
+    last=$(grep -v '^- ' "$log" | tail -n 1)
+    figure=$(grep '^FIGURE' "$log" | tr '\n' ' ')
+    if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+      passed=$(( passed + 1 ))
+      printf '%-28s PASS  %6.2f s  %s\n' "$name" "$(echo "$ms / 1000" | bc -l)" "$figure"
+    else
+      failed=$(( failed + 1 ))
+      printf '%-28s FAIL  %6.2f s  %s\n' "$name" "$(echo "$ms / 1000" | bc -l)" "$figure"
+      grep -m 3 "ERROR" "$log" | sed 's/^/    /'
+    fi
+  done
+
+fi
 
 # Tile cache testbench
 if [ -z "$only" ] || [[ "tile_cache" == *"$only"* ]]; then
   echo "building tile_cache_tb"
-  if verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps --top-module tile_cache_tb \
+  if $verilate --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module tile_cache_tb \
       -Mdir "$work/tile_cache_obj" -o tile_cache_tb -f tb/tile_cache_bench.f > "$work/logs/tile_cache_build.log" 2>&1; then
     log="$work/logs/tile_cache.log"
     t0=$(date +%s%N)

@@ -362,12 +362,12 @@ module axi_read_fabric #(
   end
 
   always @(negedge clk) begin
-    arready_drive = arready_next;
-    rvalid_drive = rvalid_next;
-    rid_drive = rid_next;
-    rdata_drive = rdata_next;
-    rresp_drive = rresp_next;
-    rlast_drive = rlast_next;
+    arready_drive <= arready_next;
+    rvalid_drive <= rvalid_next;
+    rid_drive <= rid_next;
+    rdata_drive <= rdata_next;
+    rresp_drive <= rresp_next;
+    rlast_drive <= rlast_next;
   end
 
 endmodule

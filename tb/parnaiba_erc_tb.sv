@@ -274,28 +274,31 @@ module parnaiba_erc_tb;
   // Output ready
   always @(negedge clk) begin
     logic [63:0] value;
+    logic        ready_next;
+    ready_next = out_ready;
     value = step_random(ready_state);
     case (ready_mode)
-      READY_ALWAYS: out_ready = 1;
-      READY_LOW: out_ready = 0;
-      READY_SPARSE: out_ready = value[10:3] == 0;
+      READY_ALWAYS: ready_next = 1;
+      READY_LOW: ready_next = 0;
+      READY_SPARSE: ready_next = value[10:3] == 0;
       READY_RANDOM: begin
         if (ready_count == 0) begin
           ready_count = 50 + int'(value[40:32]);
           ready_percent = 15 + int'(value[50:44] % 86);
         end
         ready_count--;
-        out_ready = int'(value[15:9] % 100) < ready_percent;
+        ready_next = int'(value[15:9] % 100) < ready_percent;
       end
       READY_STRETCHES: begin
         if (ready_count == 0) begin
-          out_ready = !out_ready;
-          ready_count = out_ready ? 20 + int'(value[40:32] % 400) : 300 + int'(value[52:41] % 2700);
+          ready_next = !ready_next;
+          ready_count = ready_next ? 20 + int'(value[40:32] % 400) : 300 + int'(value[52:41] % 2700);
         end
         ready_count--;
       end
-      default: out_ready = 1;
+      default: ready_next = 1;
     endcase
+    out_ready <= ready_next;
   end
 
   // Outputs, reset behaviour, idle and watchdog at each clk edge

@@ -1,0 +1,2 @@
+tb/models/fakeram_256x64.sv
+tb/models/ICGx1_ASAP7_75t_R.sv
