@@ -64,7 +64,8 @@ Registers
 
 Registers are 32 bits wide, accessed over APB3 with ``apb_pready`` wait states. Fields not
 listed read as 0 and ignore writes. An access to an address outside the map completes with
-``apb_pslverr`` set, returns 0 and has no effect. Writes to a read-only register are ignored
+``apb_pslverr`` set and has no effect. Every completion with ``apb_pslverr`` set returns
+``apb_prdata`` = 0, whatever its cause. Writes to a read-only register are ignored
 and complete without error.
 
 =======  ===============  ======  ============================================================

@@ -457,6 +457,8 @@ module parnaiba_erc_tb;
         rdata = apb_prdata;
         slverr = apb_pslverr;
         end_cycle_out = cycle;
+        if (slverr && rdata != 0)
+          fail($sformatf("APB error completion at 0x%03x returned data 0x%08x, not 0", address, rdata));
         break;
       end
       waits++;
