@@ -24,7 +24,8 @@ RTL, and the test or run that covers it. Bench runs are those of the verificatio
      - A window pins every slot that it hits at lookup, with the queue number it will take.
        Its misses are allocated together, and the address unit waits for that many free
        slots.
-     - Bench run ``pole`` with the output held back until the queue is full.
+     - Bench run ``pole`` with the output held back until the queue is full; the address
+       unit bench (``make address-unit-bench``) with every slot but one pinned.
    * - R2
      - With a one-beat write buffer a fill takes about 200 cycles, not 144, because each
        beat waits for its banks. The sustained rate falls to about 0.79.
@@ -72,7 +73,7 @@ RTL, and the test or run that covers it. Bench runs are those of the verificatio
      - medium
      - Bank select, lane offsets and clamp selects are registered beside the SRAM access,
        so the cycle holds only muxes and wire.
-     - Placed timing of that path at SS in the placement run records.
+     - Placed timing of that path at SS: +146.8 ps in run 009.
    * - S1
      - Each reset asserted asynchronously drives synchronous reset inputs, so registers
        can leave the stream at different edges or go metastable, and a corrupt beat can be
@@ -89,7 +90,8 @@ RTL, and the test or run that covers it. Bench runs are those of the verificatio
      - high
      - The specification requires each window's lookup, pins and allocation to take effect
        before the next lookup; the address unit forwards or stalls accordingly.
-     - Bench run ``pole``; the directed all-but-one-pinned test listed for R1.
+     - The address unit bench, whose alternating hit-and-miss windows reach this case (27
+       times with seed 1), and bench run ``pole``.
    * - S3
      - Zeroing both beats of a burst is impossible when only the second beat reports the
        error after the first was written, and holding first beats can deadlock the buffer.

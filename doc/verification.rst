@@ -92,3 +92,35 @@ reset_both         Both resets together at their minimum length from a random st
 Every run also checks that ``ref_out`` equals ``ref_in`` two cycles earlier in every cycle,
 through every reset, and ends with ``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends a run
 that stops making progress.
+
+Other benches and checks
+------------------------
+
+=============================  ================================================================
+Check                          What it does
+=============================  ================================================================
+``tile_cache_tb``              Fills slots through the write lanes and reads windows at every
+                               lane offset, across tile edges and with clamped rows; measures
+                               the latency of every bank (limit 4 cycles) and checks that the
+                               eight banks of a window arrive together; refills a slot over
+                               non-zero data.
+``address_unit_tb``            Drives the address unit and the request queue at their ports,
+                               with every slot but one pinned and with alternating hits and
+                               misses, and checks from the fill requests that every issued
+                               window reads the tiles it needs.
+``make xprop-sim``             The RTL in four states from an unknown start: no control output
+                               may be unknown once the resets have acted.
+``make scan-sim``              Shifts a random pattern through each of the 17 scan chains of a
+                               netlist and fails on any lost, extra or flipped bit.
+=============================  ================================================================
+
+Known gaps
+----------
+
+The sign-off mutant run leaves two survivors that the top-level bench cannot see, because
+each changes only the timing and never the output data. One inverts a bit of the choice of
+the least recently used slot, and the other holds the wait count of one write-buffer lane
+below eight, so that a waiting fill word never pauses the read issue. The bench does not
+check the slot choice (``axi_arid``) against a model of the tags, nor the pause rule. The
+set-wins rule of the W1C status bits is not observable at the ports, and ``PASS_COUNT`` is
+not run to its wrap.
