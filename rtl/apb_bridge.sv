@@ -136,7 +136,7 @@ module apb_bridge (
 
   always_ff @(posedge clk) begin
     if (perform) begin
-      ack_rdata <= reg_rdata;
+      ack_rdata <= reg_error ? '0 : reg_rdata;
       ack_error <= reg_error;
     end
   end

@@ -219,7 +219,8 @@ module parnaiba_erc_tb;
 
   // Verdict last, after the simulator's own $finish line
   final begin
-    int total = error_count + fabric_errors + reference_errors;
+    int total;
+    total = error_count + fabric_errors + reference_errors;
     $display("summary: test %s seed %0d, %0d beats, %0d samples, %0d AR, errors: bench %0d, fabric %0d, reference bus %0d",
              test_name, seed, beats_accepted, samples_accepted, ar_handshakes, error_count, fabric_errors,
              reference_errors);
