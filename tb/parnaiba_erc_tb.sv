@@ -1097,12 +1097,17 @@ module parnaiba_erc_tb;
     $display("reset_core: core reset in each cycle of a register read and write");
     for (int step = 0; step < 19; step++) begin
       real offset = 5.0 * step + 0.001 * apb_random(4000);
+      // A read of ID first leaves non-zero data held in the core, which an error completion must not show
       write_register(STRIDE_ADDRESS, 32'h1234 + step);
+      read_register(ID_ADDRESS, data);
       core_reset_during_access(0, STRIDE_ADDRESS, offset, 32'h1234 + step, 0);
+      read_register(ID_ADDRESS, data);
       core_reset_during_access(0, ID_ADDRESS, offset, ID_VALUE, 0);
       write_register(STRIDE_ADDRESS, 32'h4321 + step);
+      read_register(ID_ADDRESS, data);
       core_reset_during_access(1, STRIDE_ADDRESS, offset, 32'h4321 + step, 32'h7000 + step);
       program_pass(0, 0);
+      read_register(ID_ADDRESS, data);
       core_reset_during_access(1, CONTROL_ADDRESS, offset, 0, 1);
       wait_clk(100);
       read_register(STATUS_ADDRESS, data);
