@@ -34,6 +34,33 @@ what = "constant_output"
 names = ["axi_arlen", "axi_arsize", "axi_arburst"]
 reason = "every fill burst is two beats of 32 bytes, INCR, so these outputs are constants"
 
+# Tile rows start on 64-byte boundaries
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]"]
+reason = "every fill burst reads one 64-byte tile row, whose address is a multiple of 64"
+
+# Inputs that the specification leaves unused
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words and the specification ignores the byte offset"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the bridge takes the transfer in its setup phase and answers with apb_pready, so the enable phase adds nothing"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rlast", "axi_rresp[0]"]
+reason = "fills count their own beats, and only rresp[1] separates an error (SLVERR, DECERR) from OKAY and EXOKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rdata[60]", "axi_rdata[61]", "axi_rdata[62]", "axi_rdata[63]", "axi_rdata[124]", "axi_rdata[125]", "axi_rdata[126]", "axi_rdata[127]", "axi_rdata[188]", "axi_rdata[189]", "axi_rdata[190]", "axi_rdata[191]", "axi_rdata[252]", "axi_rdata[253]", "axi_rdata[254]", "axi_rdata[255]"]
+reason = "bits 63:60 of each 64-bit source word hold no sample and are ignored by the specification"
+
 # Resets
 [[crossing]]
 scheme = "reset"
