@@ -13,8 +13,9 @@ set hold_buffer_master BUFx2_ASAP7_75t_R
 set scan_flop_master SDFHx1_ASAP7_75t_R
 
 # Layers
-# Signals stay on M1 to M7, and M8 and M9 carry only the grid.
-set signal_layers M1-M7
+# Signals stay on M2 to M7, and M8 and M9 carry only the grid. M1 holds the cells' pins and rails, and a
+# router wire on it over a cell's V0 broke the kit's rule V0.M1.AUX.3.
+set signal_layers M2-M7
 set supply_pin_layer M9
 
 # Pins

@@ -14,14 +14,28 @@ foreach flavour {R L SL} {
 }
 read_lef $platform_dir/lef/fakeram_256x64.lef
 
-# Read the slow corner
-foreach flavour {RVT LVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE} {
-        read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_SS_nldm_*.lib.gz]
-    }
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib
+# Read the corners
+# Stages up to placement time the slow corner alone. From the clock tree on, a stage sets corners to
+# SS and FF before it sources this file, so that repair sees setup and hold at both. The SRAM has one view.
+if {![info exists corners]} {
+    set corners SS
 }
-read_liberty $lib_dir/fakeram_256x64.lib
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+}
+foreach corner $corners {
+    set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach flavour {RVT LVT SLVT} {
+        foreach group {AO INVBUF OA SIMPLE} {
+            # The FF corner has a second, later RVT view of the simple cells. The first, of the same release as the
+            # other groups, is taken.
+            read_liberty {*}$corner_option \
+                [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib.gz]] 0]
+        }
+        read_liberty {*}$corner_option [glob $lib_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_*.lib]
+    }
+    read_liberty {*}$corner_option $lib_dir/fakeram_256x64.lib
+}
 
 # Load the design
 # A stage starts from the database of the stage before it, or from the netlist at the floorplan.
@@ -34,13 +48,17 @@ if {$::env(FLOW_INPUT) eq "netlist"} {
 }
 
 # Read the constraints and keep their messages for the checks
+# A stage behind the clock tree sets clock_tree_built first, so that the clocks are propagated and the port
+# budgets count from the mean arrival. It reads them again once the wires are estimated.
 with_output_to_variable sdc_messages {
     read_sdc $::env(SDC_FILE)
 }
 puts -nonewline $sdc_messages
 
 # Set the wire values
+# The platform's clock wire value, 51 ohm/um, is no layer's. The tree is routed mostly on M5, which has 19.
 source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
 
 # The platform leaves M8 and M9 without resistance, which stops the drop analysis of the grid.
 set_layer_rc -layer M8 -resistance 8.4e-3
@@ -90,4 +108,20 @@ proc in_units {inst_name modules} {
 
 proc is_synchronizer {inst_name} {
     in_units $inst_name {bit_sync reset_sync}
+}
+
+# Report the worst setup and hold slack of each corner
+proc report_corners {stage} {
+    foreach corner $::corners {
+        set worst [dict create max {} min {}]
+        foreach side {max min} {
+            foreach path_end [find_timing_paths -corner $corner -path_delay $side -group_path_count 1] {
+                dict lappend worst $side [expr {[$path_end slack] * 1e12}]
+            }
+        }
+        puts [format "%s: %s setup %.1f ps, hold %.1f ps" $stage $corner \
+            [tcl::mathfunc::min {*}[dict get $worst max]] [tcl::mathfunc::min {*}[dict get $worst min]]]
+    }
+    puts [format "%s: setup TNS %.1f ps, hold TNS %.1f ps" $stage [sta::total_negative_slack -max] \
+        [sta::total_negative_slack -min]]
 }

@@ -1,0 +1,130 @@
+# Clock tree check
+
+set platform_dir $::env(PLATFORM_DIR)
+set lib_dir $platform_dir/lib/NLDM
+set corner $::env(CORNER)
+
+# A port register may lie 5% of the period or 30 ps from the mean arrival, whichever is more.
+set share 0.05
+set least 30.0
+
+# Read the layout and the libraries of the corner
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $platform_dir/lef/fakeram_256x64.lef
+foreach flavour {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+        read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib.gz]] 0]
+    }
+    read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_*.lib]
+}
+read_liberty $lib_dir/fakeram_256x64.lib
+read_def $::env(DEF_FILE)
+set clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+read_spef $::env(SPEF_FILE)
+puts "clock_tree: $corner corner, [file tail $::env(DEF_FILE)]"
+
+# Find the registers on port paths
+# The scan controls are held constant in both modes and reach every flop, so they are left out.
+set clock_ports [get_ports {clk apb_pclk}]
+set inputs {}
+foreach port [all_inputs] {
+    if {[get_name $port] ni {clk apb_pclk scan_en scan_mode}} {
+        lappend inputs $port
+    }
+}
+set port_registers [dict create]
+foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set name [get_full_name [get_property $path_end endpoint]]
+    dict set port_registers [string range $name 0 [string last / $name]-1] 1
+}
+foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set name [get_full_name [get_property $path_end startpoint]]
+    if {[string last / $name] > 0} {
+        dict set port_registers [string range $name 0 [string last / $name]-1] 1
+    }
+}
+puts "clock_tree: [dict size $port_registers] registers on port paths"
+
+# Read the arrival of each register's clock edge
+# The arrival is taken midway between early and late, as for the port budgets. Clock gates and the SRAMs
+# are no registers of the tree.
+set failures 0
+foreach clock [all_clocks] {
+    set clock_name [get_name $clock]
+    set period [get_property $clock period]
+    set bar [expr {max($share * $period, $least)}]
+    set arrivals [dict create]
+    set slews {}
+    foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
+        set cell [$pin instance]
+        set master [get_property $cell ref_name]
+        if {[string match ICG* $master] || $master eq "fakeram_256x64"} {
+            continue
+        }
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6} {
+            continue
+        }
+        dict set arrivals [get_name $cell] [expr {($early + $late) / 2.0}]
+        lappend slews [list [get_property $pin slew_max_rise] [get_full_name $pin]]
+    }
+    if {![dict size $arrivals]} {
+        puts "clock_tree: FAIL $clock_name reaches no register"
+        incr failures
+        continue
+    }
+    set values [dict values $arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+    set earliest [tcl::mathfunc::min {*}$values]
+    set latest [tcl::mathfunc::max {*}$values]
+    puts [format "clock_tree: %s %s insertion mean %.1f ps, %.1f to %.1f ps, skew %.1f ps, %d registers,\
+        clock pin slew up to %.1f ps" $corner $clock_name $mean $earliest $latest [expr {$latest - $earliest}] \
+        [llength $values] [lindex [lsort -real -decreasing -index 0 $slews] 0 0]]
+    foreach entry [lrange [lsort -real -decreasing -index 0 $slews] 0 2] {
+        puts [format "clock_tree: %s slew %.1f ps at %s" $corner {*}$entry]
+    }
+
+    # Hold the port registers to the mean
+    set worst 0.0
+    set worst_name ""
+    set over 0
+    set counted 0
+    set offsets {}
+    dict for {name arrival} $arrivals {
+        if {![dict exists $port_registers $name]} {
+            continue
+        }
+        incr counted
+        set offset [expr {abs($arrival - $mean)}]
+        lappend offsets [list $offset $name $arrival]
+        if {$offset > $worst} {
+            set worst $offset
+            set worst_name $name
+        }
+        if {$offset > $bar} {
+            incr over
+        }
+    }
+    foreach entry [lrange [lsort -real -decreasing -index 0 $offsets] 0 [expr {min($over, 10) - 1}]] {
+        puts [format "clock_tree: %s %.1f ps from the mean at %s (%.1f ps)" $corner {*}$entry]
+    }
+    set verdict [expr {$over ? "FAIL" : "pass"}]
+    puts [format "clock_tree: %s %s %s port registers within %.1f ps of the mean: worst %.1f ps at %s,\
+        %d of %d over" $verdict $corner $clock_name $bar $worst $worst_name $over $counted]
+    if {$over} {
+        incr failures
+    }
+}
+
+if {$failures} {
+    puts "clock_tree: $failures failed"
+    exit 1
+}
+puts "clock_tree: passed"
