@@ -52,10 +52,13 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(SOURCE_LIST) $(FUNC_SDC) tools/synth.tcl
 SCOPE_MODULES := bit_sync reset_sync ref_pipeline ray_generator cordic_vectoring magnitude_scale address_unit \
     request_queue fill_engine tile_cache bicubic_filter output_packer apb_bridge config_regs
 SCOPES := $(FLOW_DIR)/scopes.txt
+# The RTL instantiates kit cells (the AND-OR of each reset bypass), so their library is read as well.
+SCOPE_LIBS := $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(LIB_DIR)/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/fakeram_256x64.lib
 $(SCOPES): $(RTL_FILES) $(SOURCE_LIST)
 	mkdir -p $(FLOW_DIR)
 	rm -f $@
-	yosys -q -p "read_liberty -lib $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(LIB_DIR)/fakeram_256x64.lib; \
+	yosys -q -p "read_liberty -lib $(SCOPE_LIBS); \
 	    read_slang --keep-hierarchy --top parnaiba_erc $(RTL_FILES); hierarchy -top parnaiba_erc; flatten -scopename; \
 	    $(foreach module,$(SCOPE_MODULES),tee -q -a $@ log @$(module); tee -q -a $@ select -list a:module=$(module)\$$*;)"
 	echo "scopes: $$(grep -vc '^@' $@) unit instances"
@@ -206,17 +209,17 @@ xprop-sim:
 	SIMULATOR="$(SIMULATOR)" XPROP_WORK=$(SIMULATION_DIR)/xprop bash scripts/xprop_sim.sh
 
 # Whole sign-off from a clean build
-# Every stage is rebuilt from the committed files. The own checks all run, and the target fails at the end
-# if the sign-off run or any of them failed.
+# Every stage is rebuilt from the committed files. The own checks all run on the layout that the sign-off
+# run judged, without remaking it, and the target fails at the end if the sign-off run or any of them failed.
 SIGNOFF_OUT := build/signoff/parnaiba_erc
-OWN_CHECKS := check-vt-share check-utilization check-clock-tree scan-sim xprop-sim
+OWN_CHECKS := check-vt-share check-utilization check-clock-tree scan-sim xprop-sim tile-cache-bench address-unit-bench
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) gds routed-picture
 	status=0; \
-	signoff run signoff/parnaiba_erc.toml --out $(SIGNOFF_OUT) -j 4 || status=1; \
+	signoff run signoff/parnaiba_erc.toml --out $(SIGNOFF_OUT) -j 4 $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
-	    $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
+	    $(MAKE) -o $(FINAL_DEF) -o $(PLACED_DEF) $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
 

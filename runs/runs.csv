@@ -7,3 +7,9 @@ run,date,commit,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,are
 007_column_groups,2026-12-25,uncommitted,detailed placement,+17.6,0.0,-7.9,0.098,not routed,21720
 008_cordic_iterations,2026-12-25,4dcb9a1,synthesis,+4 (estimate),0,,,not routed,19326
 009_placed_12_iterations,2026-12-25,40de70f,detailed placement,+11.2,0.0,-8.0,0.098,not routed,21455
+010_first_route,2026-12-25,uncommitted,detailed routing,+36.4 (sign-off),0.0,-1.9 (FF),0 (7 gcell edges over the adjusted capacity),0,22652
+011_bus_column_hold,2026-12-25,uncommitted,global routing (stopped),+14.6,0.0,-22.4 (FF),0,not routed,
+012_sram_clock_branch,2026-12-25,uncommitted,detailed routing,+19.3,0.0,+8.3 (FF),0 (21 gcell edges over the adjusted capacity),0,22763
+013_first_signoff,2026-12-25,uncommitted,sign-off (GDS),+23.7 (sign-off SS),0.0,+7.9 (sign-off FF),0,0,22763
+014_second_signoff,2026-12-25,uncommitted,sign-off (GDS),+27.5 (sign-off SS),0.0,+8.0 (sign-off FF),0,1 (V0.M1.AUX.3),22988
+015_signals_from_m2,2026-12-25,uncommitted,sign-off (drc slack electrical routing only),+24.0 (sign-off SS),0.0,+4.3 (sign-off FF),0,0,

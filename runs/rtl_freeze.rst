@@ -1,0 +1,26 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit e23b4b8. Its last two changes came from failures: the zero read
+data of an APB error completion from a mutant that survived the bench, and the kit cell of
+the reset synchronizers' scan bypass from the crossings check of the first whole sign-off
+run (run 013). Later RTL changes need a reason from a report, a review or a failing test.
+
+The outline follows from the frozen RTL's synthesis at the slow corner, with the scan flops
+counted at their own size, and the sixteen SRAMs, at 52% starting utilization and 1.8:1:
+
+=====================================  =====================
+Figure                                 Value
+=====================================  =====================
+Cells from synthesis                   54,344 (16,225 registers)
+Cell area with scan flops              9,657.0 um2
+SRAM area (16 x 16.72 x 42 um)         11,235.8 um2
+Core area at 52%                       40,178.5 um2 (rows: 40,207.3 um2)
+Core width x height                    270.756 x 148.500 um
+Die width x height                     275.076 x 152.820 um
+Die area                               42,037.1 um2
+=====================================  =====================
+
+The figures are those of the floorplan stage (``floorplan:`` lines of its log) and of the
+sign-off run on the layout built from that commit. The core's rows round the computed area
+up to whole rows and sites.
