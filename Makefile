@@ -333,3 +333,10 @@ address-unit-bench:
 	timeout 1200 $(SIMULATOR) --seed $(BENCH_SEED) address_unit_tb tb/address_unit_bench.f $(ADDRESS_UNIT_SOURCE) \
 	    +seed=$(BENCH_SEED) 2>&1 | tee $(SIMULATION_DIR)/address_unit_bench.log
 	tail -n 1 $(SIMULATION_DIR)/address_unit_bench.log | grep -qx "BENCH PASS"
+
+# SRAM read cycle on the final layout (design review R8)
+.PHONY: report-sram-read
+report-sram-read: $(FINAL_DEF)
+	FLOW_INPUT=$(FLOW_DIR)/6_final.odb SDC_FILE=$(FUNC_SDC) \
+	    $(ROUTER) scripts/report_sram_read.tcl > $(FLOW_DIR)/sram_read.log 2>&1 || (tail -20 $(FLOW_DIR)/sram_read.log; exit 1)
+	grep "^sram_read:" $(FLOW_DIR)/sram_read.log
