@@ -114,9 +114,13 @@ Clocks and resets
 
 ``core_clk`` (port ``clk``, 889 ps) has one tree. Clock gates sit at each pipeline stage's
 enable and at each group of eight request-queue entries. The SRAM clock pins are taken off
-the macro tree and hung on the register tree of their pair, so that each SRAM is clocked with
-the bank-side registers that feed it. ``apb_clk`` (port ``apb_pclk``, 10 ns) clocks only the
-APB half of the bridge.
+the net before the tree is built, so that the tree builder does not give them a macro tree of
+their own. After the tree, each SRAM gets a buffer of its own beside its clock pin, driven
+from the net that feeds the leaf buffer of its bank-side registers, so that it is clocked at
+the depth of the registers that feed it without loading their leaf net (runs 012 and 016).
+The tree uses the M5 wire values and a skew bound of 30 ps; at sign-off the skew is 41 ps and
+every port register lies within 15 ps of the mean arrival. ``apb_clk`` (port ``apb_pclk``,
+10 ns) clocks only the APB half of the bridge.
 
 A register access crosses from APB to the core as a four-phase handshake through two-flop
 synchronizers; address, data and direction are held in registers that no reset clears, and
