@@ -219,7 +219,8 @@ signoff:
 	status=0; \
 	signoff run signoff/parnaiba_erc.toml --out $(SIGNOFF_OUT) -j 4 $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
-	    $(MAKE) -o $(FINAL_DEF) -o $(PLACED_DEF) $$check || { echo "signoff: $$check failed"; status=1; }; \
+	    $(MAKE) -o $(FINAL_DEF) -o $(PLACED_DEF) SCAN_NETLIST=$(FLOW_DIR)/6_final.v $$check \
+	        || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
 

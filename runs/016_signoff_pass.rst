@@ -57,3 +57,8 @@ recently used slot choice and the pause of the read issue for a waiting write). 
 shows the held read data on an APB access that a core reset ends with an error; the
 reset_core run catches it when the bench is built by the simulator named in the tool layer,
 but not in the sign-off command's Verilator build, and the cause was not found.
+
+The scan shift simulation of this run read the placed netlist. It was run again on the final
+netlist of the same layout (``make scan-sim SCAN_NETLIST=build/flow/6_final.v``), with the
+clock tree and the repair buffers in: all 17 chains passed (15 of 1,009 flops and one of 1,000
+on ``clk``, one of 80 on ``apb_pclk``). ``make signoff`` now runs it on the final netlist.
