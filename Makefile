@@ -140,6 +140,7 @@ handoff: $(FINAL_GDS) flow/handoff.tcl
 	        || (tail -20 $(FLOW_DIR)/7_handoff_$$corner.log; exit 1); \
 	done
 	cp $(FINAL_GDS) $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_DIR)/
+	python3 scripts/pin_order.py $(FINAL_DEF) $(HANDOFF_DIR)/pin_order.csv
 	ls $(HANDOFF_DIR)
 
 # Routed layout picture

@@ -61,5 +61,9 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the GDS, the netlist, the LEF abstract, a Liberty timing model for
-each corner, the SPEF and the SDC of each mode into ``build/handoff``. The pin order is
-written beside them as a table of pin, edge, layer and position.
+each corner (SS, TT, FF), the SPEF and the SDC of each mode into ``build/handoff``. The
+Liberty models are written from an SDC without the port driving cells, so that the driver
+is not counted into every arc. The pin order is written beside them as ``pin_order.csv``
+(pin, direction, edge, layer and position in um), sorted by edge and along it: 326 pins
+north, 512 east, 187 south and 512 west. The views were written once from the layout of the
+sign-off run and have not been checked against the SoC's own flow.
