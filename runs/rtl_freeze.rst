@@ -9,17 +9,17 @@ run (run 013). Later RTL changes need a reason from a report, a review or a fail
 The outline follows from the frozen RTL's synthesis at the slow corner, with the scan flops
 counted at their own size, and the sixteen SRAMs, at 52% starting utilization and 1.8:1:
 
-=====================================  =====================
+=====================================  ==================================================
 Figure                                 Value
-=====================================  =====================
-Cells from synthesis                   54,344 (16,225 registers)
+=====================================  ==================================================
+Cells from synthesis                   54,344 (16,225 registers; 54,328 by the sign-off count)
 Cell area with scan flops              9,657.0 um2
 SRAM area (16 x 16.72 x 42 um)         11,235.8 um2
 Core area at 52%                       40,178.5 um2 (rows: 40,207.3 um2)
 Core width x height                    270.756 x 148.500 um
 Die width x height                     275.076 x 152.820 um
 Die area                               42,037.1 um2
-=====================================  =====================
+=====================================  ==================================================
 
 The figures are those of the floorplan stage (``floorplan:`` lines of its log) and of the
 sign-off run on the layout built from that commit. The core's rows round the computed area
