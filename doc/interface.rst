@@ -21,7 +21,7 @@ Port                          Dir    Clock       Function                       
 ============================  =====  ==========  ======================================  ===========
 ``clk``                       in                 core clock, 1.125 GHz
 ``rst_n``                     in     async       core reset, active low
-``apb_pclk``                  in                 APB clock, 100 MHz, asynchronous to clk
+``apb_pclk``                  in                 APB clock, 100 MHz, asynchronous
 ``apb_presetn``               in     async       APB reset, active low
 ``apb_psel``                  in     apb_pclk    APB3 select
 ``apb_penable``               in     apb_pclk    APB3 enable
@@ -288,18 +288,19 @@ Resets
 Each reset is asynchronous at its port and is synchronized to its own clock on both edges
 by two flip-flops, so its effect starts at the second or third rising edge of that clock
 after it falls and ends at the second or third rising edge after it rises. ``scan_mode``
-bypasses both synchronizers.
+bypasses both synchronizers. The table gives the effect of each reset asserted alone, and
+of both together.
 
 ====================  ======================================================================
 Reset                 Effect
 ====================  ======================================================================
-``rst_n`` alone       The running pass and any pending pass are abandoned. The tags, the request
+``rst_n``             The running pass and any pending pass are abandoned. The tags, the request
                       queue, the write buffer, the AXI master and the output stage are cleared;
                       ``out_valid``, ``axi_arvalid`` and ``axi_rready`` fall. All registers
                       except ``ID`` return to 0. The reference bus keeps running. The APB port
                       keeps answering: an access that the core has not performed when it sees
                       the reset completes with ``apb_pslverr`` and has no effect.
-``apb_presetn`` alone The APB port returns to idle with ``apb_pready`` 0. A transfer in flight is
+``apb_presetn``       The APB port returns to idle with ``apb_pready`` 0. A transfer in flight is
                       abandoned; the core may still perform it. The running pass goes on.
 both                  Both of the above. The reference bus keeps running.
 ====================  ======================================================================

@@ -78,8 +78,8 @@ Cycle  Register                                        Place
 1      bank-side address, write data and enables,      channel of each SRAM pair
        and the registered alignment selects
 2      SRAM output register                            SRAM
-3      filter-input register, after bank select and   central channel
-       six-way alignment
+3      filter-input register, after bank select        central channel
+       and six-way alignment
 =====  ==============================================  =======================================
 
 The bank latency is three cycles for every bank, one under the limit of four. Back-pressure
@@ -151,7 +151,7 @@ AXI inputs, outputs  480 ps     382 ps                       AXI registers along
 Output stream        355 ps     507 ps                       output register and ``out_ready`` flop
                                                              near the south edge
 Reference bus in     400 ps     462 ps                       first stage in a column at the west edge
-Reference bus across            862 ps                       about 270 um of M6 with repeaters, from
+Bus, west to east               862 ps                       about 270 um of M6 with repeaters, from
                                                              the west column to the east column
 Reference bus out    400 ps     462 ps                       second stage in a column at the east edge
 APB                  4.0 ns     5.97 ns of the 10 ns cycle   no constraint on placement
@@ -165,10 +165,11 @@ bank-side stage, so only muxes lie on it.
 Floorplan
 ---------
 
-The core area is the synthesized cell area with scan flops (9,500 um2) plus the sixteen
-SRAMs (11,236 um2), divided by the starting utilization of 0.52: 39,877 um2. At 1.8:1 this
-gives a core of about 268 x 149 um and, with the margin for the rows' end caps, a die of
-274.1 x 152.3 um. The outline is fixed at RTL freeze.
+The core area is the synthesized cell area of the frozen RTL with scan flops (9,657 um2)
+plus the sixteen SRAMs (11,236 um2), divided by the starting utilization of 0.52:
+40,179 um2. At 1.8:1 this gives a core of 270.8 x 148.5 um in whole rows and sites and, with
+the margin for the rows' end caps, a die of 275.1 x 152.8 um. The outline is frozen with the
+RTL.
 
 The SRAMs (16.72 x 42 um, every pin on one long edge on M4) stand in two rows of eight, in
 four face-to-face pairs each: the west SRAM of a pair is mirrored, so that the pins of both
@@ -176,9 +177,9 @@ face the pair's vertical channel. The channel holds the pair's bank-side registe
 hold buffers of the SRAM inputs. Its width follows from the 74 inputs of each SRAM: room
 for one flop and five hold buffers an input on both sides, at half density in the 42 um
 height, plus the halos, is 9.18 um. Pairs are 4.05 um apart. The horizontal channel
-between the rows (21.5 um) holds the issue register, the alignment and the filter input.
+between the rows (21.4 um) holds the issue register, the alignment and the filter input.
 
-The macro field (182.6 x 105.3 um) stands east of the middle, so that the ray generator
+The macro field (182.6 x 105.5 um) stands east of the middle, so that the ray generator
 and both CORDICs have a band of their own to the west, and the address unit and the request
 queue sit east and beside the central channel. The fill engine and AXI registers are along
 the north edge, the output packer, the registers and the APB bridge along the south edge.
