@@ -87,3 +87,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 0.8
+
+# Outline frozen at RTL freeze: 275.076 x 152.820 um at 1.8:1, from 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 42030.0
+max = 42045.0
