@@ -9,6 +9,8 @@ work=${BENCH_WORK:-build/tb}
 period_ns=${PERIOD_NS:-0.889}
 only=${1:-}
 verilate=${VERILATE:?run the benches through make, which takes the simulator from tools/tools.mk}
+rtl_files=${BENCH_RTL:-$(ls rtl/*.sv)}
+fill_engine=${FILL_ENGINE_SOURCE:-rtl/fill_engine.sv}
 
 runs=(
   "+test=workload +seed=1"
@@ -34,7 +36,6 @@ total_ms=0
 if [ "$only" != "tile_cache" ]; then
   # Build
   echo "building parnaiba_erc_tb in $work"
-  rtl_files=$(ls rtl/*.sv)
   start=$(date +%s)
   if ! $verilate --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --timescale 1ns/1ps \
       --x-initial unique --top-module parnaiba_erc_tb -Mdir "$work/obj" -o parnaiba_erc_tb \
@@ -81,7 +82,8 @@ fi
 if [ -z "$only" ] || [[ "tile_cache" == *"$only"* ]]; then
   echo "building tile_cache_tb"
   if $verilate --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module tile_cache_tb \
-      -Mdir "$work/tile_cache_obj" -o tile_cache_tb -f tb/tile_cache_bench.f > "$work/logs/tile_cache_build.log" 2>&1; then
+      -Mdir "$work/tile_cache_obj" -o tile_cache_tb -f tb/tile_cache_bench.f "$fill_engine" \
+      > "$work/logs/tile_cache_build.log" 2>&1; then
     log="$work/logs/tile_cache.log"
     t0=$(date +%s%N)
     "$work/tile_cache_obj/tile_cache_tb" +period_ns=$period_ns > "$log" 2>&1

@@ -782,6 +782,81 @@ module address_unit_tb;
     return count;
   endfunction
 
+  // Least recently used free slot by the specification, the lower-numbered one on a tie
+  function automatic int least_recent_free();
+    int choice = -1;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (held_state[slot] == FILLING || pinned(slot))
+        continue;
+      if (choice < 0 || held_last_use[slot] < held_last_use[choice])
+        choice = slot;
+    end
+    return choice;
+  endfunction
+
+  // Hit the tiles of the slots in the given order, then check the slot that each of a few misses takes
+  // Every window touches one tile and is drained before the next, so each use has a window of its own and
+  // every slot is free when a miss is looked up.
+  task automatic lru_round(string name, int order[$], int misses, ref int next_tc);
+    int fills_before;
+    int expected;
+    int taken;
+
+    // Hit the slots in order
+    foreach (order[n]) begin
+      fills_before = fill_count;
+      send_tile(held_tc[order[n]], held_tr[order[n]]);
+      drain(name);
+      if (fill_count != fills_before)
+        fail($sformatf("%s: a hit on slot %0d started a fill", name, order[n]));
+    end
+
+    // Miss new tiles, each into the oldest free slot
+    for (int m = 0; m < misses; m++) begin
+      expected = least_recent_free();
+      fills_before = fill_count;
+      send_tile(next_tc, 60);
+      drain(name);
+      taken = slot_of(next_tc, 60);
+      if (fill_count != fills_before + 1)
+        fail($sformatf("%s: miss %0d started %0d fills, expected 1", name, m, fill_count - fills_before));
+      else if (taken != expected)
+        fail($sformatf("%s: miss %0d took slot %0d, the least recently used free slot is %0d", name, m, taken,
+                       expected));
+      else
+        $display("%s: miss %0d took slot %0d", name, m, taken);
+      next_tc++;
+    end
+  endtask
+
+  // LRU choice: slot 22 oldest with slot 18 right behind it, then a random order of use
+  task automatic case_lru();
+    int order[$];
+    int next_tc = 0;
+
+    start_pass();
+    issue_ready <= 1;
+
+    // Use every slot once in this pass, so that the order of use is known
+    for (int k = 0; k < SLOTS; k++)
+      send_tile(100 + k, 50);
+    drain("lru warm-up");
+    for (int slot = 0; slot < SLOTS; slot++)
+      if (held_state[slot] != FILLED || held_last_use[slot] < 0)
+        fail($sformatf("lru warm-up left slot %0d %s", slot, held_state[slot].name()));
+
+    // Make slot 22 the oldest and slot 18 the next
+    order = {22, 18};
+    for (int slot = 0; slot < SLOTS; slot++)
+      if (slot != 18 && slot != 22)
+        order.push_back(slot);
+    lru_round("lru 22 then 18", order, 6, next_tc);
+
+    // Use every slot again in a random order
+    order.shuffle();
+    lru_round("lru shuffled", order, 8, next_tc);
+  endtask
+
   // Random windows at the seam and the poles with random back-pressure
   task automatic random_windows(int count);
     logic signed [21:0] lon;
@@ -898,6 +973,7 @@ module address_unit_tb;
       case_r1();
       case_s2_single();
       case_s2_alternating();
+      case_lru();
     end
 
     $display("random: %0d windows after a new pass", random_count);

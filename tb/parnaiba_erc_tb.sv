@@ -421,9 +421,11 @@ module parnaiba_erc_tb;
     core_reset_falls++;
 
   // APB3 transfer
+  // With keep_select set, a completed transfer leaves apb_psel high, so that the next call starts its setup
+  // phase in the cycle right after the completion.
   task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                               output logic [31:0] rdata, output bit slverr, output int outcome,
-                              output longint start_cycle, output longint end_cycle_out);
+                              output longint start_cycle, output longint end_cycle_out, input bit keep_select = 0);
     int waits = 0;
     rdata = 0;
     slverr = 0;
@@ -458,7 +460,7 @@ module parnaiba_erc_tb;
         rdata = apb_prdata;
         slverr = apb_pslverr;
         end_cycle_out = cycle;
-        if (slverr && rdata != 0)
+        if (slverr && rdata !== 0)
           fail($sformatf("APB error completion at 0x%03x returned data 0x%08x, not 0", address, rdata));
         break;
       end
@@ -468,6 +470,8 @@ module parnaiba_erc_tb;
         break;
       end
     end
+    if (keep_select && outcome == COMPLETE)
+      return;
     @(negedge apb_pclk);
     apb_psel = 0;
     apb_penable = 0;
@@ -514,7 +518,7 @@ module parnaiba_erc_tb;
       fail($sformatf("read of %h did not complete", address));
     else if (slverr != expect_error)
       fail($sformatf("read of %h: pslverr %b, expected %b", address, slverr, expect_error));
-    else if (expect_error && data != 0)
+    else if (expect_error && data !== 0)
       fail($sformatf("read of %h with pslverr returned %h, expected 0", address, data));
     else if (address[11:2] == STATUS_ADDRESS[11:2] && quiet && falls == core_reset_falls)
       check_status(data, c0, c1);
@@ -1013,7 +1017,7 @@ module parnaiba_erc_tb;
     ready_mode = READY_ALWAYS;
     wait_clk(4);
     read_register(STATUS_ADDRESS, data);
-    if (data != 32'h0002_0004)
+    if (data !== 32'h0002_0004)
       fail($sformatf("STATUS %h after two passes, expected 00020004", data));
     write_register(STATUS_ADDRESS, 32'h0);
     expect_register(STATUS_ADDRESS, 32'h0002_0004, "after writing 0");
@@ -1044,7 +1048,7 @@ module parnaiba_erc_tb;
     if (outcome != COMPLETE)
       fail($sformatf("%s of %h with a core reset at %.2f ns did not complete", write ? "write" : "read", address,
                      offset));
-    else if (!write && !slverr && rdata != old_value)
+    else if (!write && !slverr && rdata !== old_value)
       fail($sformatf("read of %h with a core reset at %.2f ns: %h, expected %h or pslverr", address, offset,
                      rdata, old_value));
     wait_clk(80);
@@ -1071,7 +1075,7 @@ module parnaiba_erc_tb;
     else if (delay_cycles >= 5 && slverr) begin
       fail($sformatf("access %0d cycles after a core reset: pslverr", delay_cycles));
     end
-    else if (!write && !slverr && rdata != ID_VALUE) begin
+    else if (!write && !slverr && rdata !== ID_VALUE) begin
       fail($sformatf("ID read %0d cycles after a core reset: %h", delay_cycles, rdata));
     end
     if (write) begin
@@ -1079,6 +1083,42 @@ module parnaiba_erc_tb;
       expect_register(STRIDE_ADDRESS, slverr ? 0 : value, "written just after a core reset");
       write_register(STRIDE_ADDRESS, 0);
     end
+  endtask
+
+  // Core reset in each cycle of a read of ID, with a second read of ID back to back
+  // When the core performs the first read just before its reset, the second read starts while the first one's
+  // acknowledge is still crossing back. An error completion there must not show the ID that the core holds.
+  task automatic core_reset_back_to_back(real offset, ref int errors_seen);
+    logic [31:0] first_data;
+    logic [31:0] second_data;
+    bit first_error;
+    bit second_error;
+    int first_outcome;
+    int second_outcome;
+    longint c0;
+    longint c1;
+    @(negedge apb_pclk);
+    fork
+      begin
+        apb_transfer(0, ID_ADDRESS, 0, first_data, first_error, first_outcome, c0, c1, 1);
+        apb_transfer(0, ID_ADDRESS, 0, second_data, second_error, second_outcome, c0, c1);
+      end
+      begin
+        #(offset);
+        core_reset_pulse(40.0);
+      end
+    join
+    if (first_outcome != COMPLETE || second_outcome != COMPLETE)
+      fail($sformatf("back-to-back reads with a core reset at %.2f ns did not complete", offset));
+    if (first_outcome == COMPLETE && !first_error && first_data !== ID_VALUE)
+      fail($sformatf("first read of ID with a core reset at %.2f ns: %h", offset, first_data));
+    if (second_outcome == COMPLETE && !second_error && second_data !== ID_VALUE)
+      fail($sformatf("back-to-back read of ID with a core reset at %.2f ns: %h", offset, second_data));
+    if (first_outcome == COMPLETE && !first_error && second_outcome == COMPLETE && second_error)
+      errors_seen++;
+    wait_clk(80);
+    forget_passes();
+    expect_register(ID_ADDRESS, ID_VALUE, "after back-to-back reads cut by a core reset");
   endtask
 
   task automatic run_reset_core();
@@ -1111,7 +1151,7 @@ module parnaiba_erc_tb;
       core_reset_during_access(1, CONTROL_ADDRESS, offset, 0, 1);
       wait_clk(100);
       read_register(STATUS_ADDRESS, data);
-      if (data != 0)
+      if (data !== 0)
         fail($sformatf("STATUS %h after START was cut by a core reset", data));
     end
 
@@ -1119,6 +1159,14 @@ module parnaiba_erc_tb;
     for (int delay = 0; delay < 7; delay++) begin
       access_after_core_reset(1, delay);
       access_after_core_reset(0, delay);
+    end
+
+    $display("reset_core: core reset in each cycle of two back-to-back reads");
+    begin
+      int errors_seen = 0;
+      for (int step = 0; step < 12; step++)
+        core_reset_back_to_back(5.0 * step + 0.001 * apb_random(4000), errors_seen);
+      $display("reset_core: %0d of 12 second reads ended with pslverr after a first read without", errors_seen);
     end
 
     $display("reset_core: passes again");
@@ -1145,7 +1193,7 @@ module parnaiba_erc_tb;
     join
     if (outcome == STALLED)
       fail($sformatf("%s with an APB reset at %.2f ns stalled", write ? "write" : "read", offset));
-    else if (outcome == COMPLETE && !write && !slverr && rdata != old_value)
+    else if (outcome == COMPLETE && !write && !slverr && rdata !== old_value)
       fail($sformatf("read with an APB reset at %.2f ns: %h, expected %h", offset, rdata, old_value));
     if (!apb_presetn)
       @(posedge apb_presetn);

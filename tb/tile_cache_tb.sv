@@ -70,6 +70,126 @@ module tile_cache_tb #(
     .out_fy       (out_fy)
   );
 
+  // Fill engine, request queue and a second cache, for the pause of the read issue
+  logic         engine_rst = 1;
+  logic         engine_fill_valid = 0;
+  wire          engine_fill_ready;
+  wire          engine_filled_valid;
+  wire  [4:0]   engine_filled_slot;
+  wire          engine_arvalid;
+  wire  [4:0]   engine_arid;
+  wire  [39:0]  engine_araddr;
+  logic         engine_rvalid = 0;
+  wire          engine_rready;
+  logic [255:0] engine_rdata = 0;
+  wire          engine_axi_error;
+  wire  [3:0]   engine_wr_valid;
+  wire  [7:0]   engine_wr_row_phase;
+  wire  [31:0]  engine_wr_addr;
+  wire  [255:0] engine_wr_data;
+  wire  [3:0]   engine_wr_grant;
+  wire          hold_issue;
+  logic         queue_win_valid = 0;
+  wire          queue_win_ready;
+  window_t      queue_window = '0;
+  wire          queue_issue_valid;
+  wire window_t queue_issue;
+  wire          queue_pop_valid;
+  wire  [7:0]   queue_pop_sequence;
+  wire          engine_out_valid;
+  wire  [159:0] engine_out_window;
+  wire  [5:0]   engine_out_fx;
+  wire  [5:0]   engine_out_fy;
+
+  fill_engine u_fill_engine (
+    .clk          (clk),
+    .rst          (engine_rst),
+    .test_enable  (1'b0),
+    .base_addr_64 (34'd0),
+    .stride       (16'd1),
+    .fill_valid   (engine_fill_valid),
+    .fill_ready   (engine_fill_ready),
+    .fill_slot    (5'd1),
+    .fill_tc      (8'd0),
+    .fill_tr      (8'd0),
+    .filled_valid (engine_filled_valid),
+    .filled_slot  (engine_filled_slot),
+    .axi_arvalid  (engine_arvalid),
+    .axi_arready  (1'b1),
+    .axi_arid     (engine_arid),
+    .axi_araddr   (engine_araddr),
+    .axi_rvalid   (engine_rvalid),
+    .axi_rready   (engine_rready),
+    .axi_rid      (5'd1),
+    .axi_rdata    (engine_rdata),
+    .axi_rresp    (2'd0),
+    .axi_rlast    (1'b0),
+    .axi_error    (engine_axi_error),
+    .wr_valid     (engine_wr_valid),
+    .wr_row_phase (engine_wr_row_phase),
+    .wr_addr      (engine_wr_addr),
+    .wr_data      (engine_wr_data),
+    .wr_grant     (engine_wr_grant),
+    .hold_issue   (hold_issue)
+  );
+
+  request_queue u_request_queue (
+    .clk          (clk),
+    .rst          (engine_rst),
+    .test_enable  (1'b0),
+    .win_valid    (queue_win_valid),
+    .win_ready    (queue_win_ready),
+    .win_slot_tl  (queue_window.slot_tl),
+    .win_slot_tr  (queue_window.slot_tr),
+    .win_slot_bl  (queue_window.slot_bl),
+    .win_slot_br  (queue_window.slot_br),
+    .win_col      (queue_window.col),
+    .win_row_base (queue_window.row_base),
+    .win_row_mode (queue_window.row_mode),
+    .win_fx       (queue_window.fx),
+    .win_fy       (queue_window.fy),
+    .slot_filling (32'd0),
+    .issue_ready  (1'b1),
+    .hold_issue   (hold_issue),
+    .issue_valid  (queue_issue_valid),
+    .slot_tl      (queue_issue.slot_tl),
+    .slot_tr      (queue_issue.slot_tr),
+    .slot_bl      (queue_issue.slot_bl),
+    .slot_br      (queue_issue.slot_br),
+    .col          (queue_issue.col),
+    .row_base     (queue_issue.row_base),
+    .row_mode     (queue_issue.row_mode),
+    .fx           (queue_issue.fx),
+    .fy           (queue_issue.fy),
+    .pop_valid    (queue_pop_valid),
+    .pop_sequence (queue_pop_sequence)
+  );
+
+  tile_cache u_engine_cache (
+    .clk          (clk),
+    .rst          (engine_rst),
+    .test_enable  (1'b0),
+    .issue_valid  (queue_issue_valid),
+    .slot_tl      (queue_issue.slot_tl),
+    .slot_tr      (queue_issue.slot_tr),
+    .slot_bl      (queue_issue.slot_bl),
+    .slot_br      (queue_issue.slot_br),
+    .col          (queue_issue.col),
+    .row_base     (queue_issue.row_base),
+    .row_mode     (queue_issue.row_mode),
+    .fx           (queue_issue.fx),
+    .fy           (queue_issue.fy),
+    .wr_valid     (engine_wr_valid),
+    .wr_row_phase (engine_wr_row_phase),
+    .wr_addr      (engine_wr_addr),
+    .wr_data      (engine_wr_data),
+    .wr_grant     (engine_wr_grant),
+    .out_valid    (engine_out_valid),
+    .out_window   (engine_out_window),
+    .out_fx       (engine_out_fx),
+    .out_fy       (engine_out_fy)
+  );
+
   // Samples held by each slot, as written
   logic [9:0]  contents [SLOTS][16][48];
   write_t      lane_queue [4][$];
@@ -285,6 +405,23 @@ module tile_cache_tb #(
     end
   end
 
+  // Pause check: the issue, the wait and the grant of one lane, and the filter input, at each edge
+  bit pause_recording = 0;
+  int pause_lane = 0;
+  bit pause_issue [$];
+  bit pause_waiting [$];
+  bit pause_granted [$];
+  bit pause_out [$];
+
+  always @(posedge clk) begin
+    if (pause_recording) begin
+      pause_issue.push_back(queue_issue_valid);
+      pause_waiting.push_back(engine_wr_valid[pause_lane] && !engine_wr_grant[pause_lane]);
+      pause_granted.push_back(engine_wr_grant[pause_lane]);
+      pause_out.push_back(engine_out_valid);
+    end
+  end
+
   // Drive the lane heads half a cycle after each edge
   always @(negedge clk) begin
     for (int p = 0; p < 4; p++) begin
@@ -423,6 +560,102 @@ module tile_cache_tb #(
     arrival = found[0];
   endtask
 
+  // One read beat for slot 1 into the fill engine
+  task automatic send_engine_beat();
+    @(negedge clk);
+    engine_rvalid = 1;
+    engine_rdata = {next_random(), next_random(), next_random(), next_random()};
+    do
+      @(posedge clk);
+    while (!engine_rready);
+    @(negedge clk);
+    engine_rvalid = 0;
+  endtask
+
+  // Windows read the banks of one lane in every cycle while a fill word waits for its bank there
+  // The word waits from edge first_wait on. After it has waited 8 cycles the issue must pause for one cycle,
+  // at edge first_wait + 8, and the word is written at first_wait + 9. The filter input misses one window
+  // there, latency + 1 edges after the pause.
+  task automatic check_issue_pause(int lane);
+    window_t window;
+    int first_wait = -1;
+    int pause = -1;
+    int grant = -1;
+    int gap;
+    pause_issue.delete();
+    pause_waiting.delete();
+    pause_granted.delete();
+    pause_out.delete();
+    pause_lane = lane;
+    pause_recording = 1;
+
+    // Stream windows on the lane's banks and send one beat into them
+    fork
+      begin
+        for (int n = 0; n < 40; n++) begin
+          @(negedge clk);
+          window = random_window(32'h0000_0004);
+          window.col = 6'(6 * lane);
+          window.row_mode = 0;
+          window.row_base = 0;
+          queue_window = window;
+          queue_win_valid = 1;
+        end
+        @(negedge clk);
+        queue_win_valid = 0;
+      end
+      begin
+        repeat (12) @(posedge clk);
+        send_engine_beat();
+      end
+    join
+    repeat (40) @(posedge clk);
+    pause_recording = 0;
+
+    // Find the first wait, the grant and the first edge without an issue
+    foreach (pause_waiting[e])
+      if (pause_waiting[e]) begin
+        first_wait = e;
+        break;
+      end
+    if (first_wait < 0) begin
+      fail($sformatf("pause, lane %0d: the fill word never waited for its bank", lane));
+      return;
+    end
+    for (int e = first_wait; e < pause_granted.size(); e++)
+      if (pause_granted[e]) begin
+        grant = e;
+        break;
+      end
+    for (int e = first_wait; e < pause_issue.size(); e++)
+      if (!pause_issue[e]) begin
+        pause = e;
+        break;
+      end
+
+    // Compare them with the pause rule
+    if (first_wait < 2 || !pause_issue[first_wait - 1])
+      fail($sformatf("pause, lane %0d: no window issued as the fill word arrived", lane));
+    if (pause < 0)
+      fail($sformatf("pause, lane %0d: the issue never paused", lane));
+    else if (pause != first_wait + 8)
+      fail($sformatf("pause, lane %0d: the issue paused %0d cycles after the fill word began to wait, expected 8",
+                     lane, pause - first_wait));
+    else if (!pause_issue[pause + 1])
+      fail($sformatf("pause, lane %0d: the issue paused for more than one cycle", lane));
+    if (grant < 0)
+      fail($sformatf("pause, lane %0d: the fill word was never written", lane));
+    else if (grant != first_wait + 9)
+      fail($sformatf("pause, lane %0d: the fill word was written after waiting %0d cycles, expected 9", lane,
+                     grant - first_wait));
+    gap = pause + latency + 1;
+    if (pause >= 0 && (gap + 1 >= pause_out.size() || pause_out[gap] || !pause_out[gap - 1] || !pause_out[gap + 1]))
+      fail($sformatf("pause, lane %0d: no one-cycle gap at the filter input %0d edges after the pause", lane,
+                     latency + 1));
+    $display("tile_cache: lane %0d word waited from edge %0d, issue paused at %0d, word written at %0d", lane,
+             first_wait, pause, grant);
+  endtask
+
   task automatic stream_windows(int count, logic [31:0] allowed_slots, int duty);
     for (int i = 0; i < count; i++) begin
       @(negedge clk);
@@ -458,6 +691,7 @@ module tile_cache_tb #(
     repeat (8) @(posedge clk);
     @(negedge clk);
     rst = 0;
+    engine_rst = 0;
     repeat (2) @(posedge clk);
     checking = 1;
 
@@ -549,6 +783,37 @@ module tile_cache_tb #(
       fail($sformatf("%0d windows never came out", window_pending.size()));
     if (grants_held == 0)
       fail("no write was ever held back by a read");
+
+    // Start a fill of slot 1, whose bursts the engine issues at once
+    $display("tile_cache: read issue pause with the fill engine and the request queue");
+    @(negedge clk);
+    engine_fill_valid = 1;
+    do
+      @(posedge clk);
+    while (!engine_fill_ready);
+    @(negedge clk);
+    engine_fill_valid = 0;
+    repeat (40) @(posedge clk);
+
+    // Check the pause on each lane with one beat of the fill
+    for (int lane = 0; lane < 4; lane++)
+      check_issue_pause(lane);
+
+    // Finish the fill, so that the engine reports it
+    fork
+      for (int beat = 4; beat < 32; beat++)
+        send_engine_beat();
+      begin
+        bit filled;
+        filled = 0;
+        for (int n = 0; n < 400 && !filled; n++) begin
+          @(posedge clk);
+          filled = engine_filled_valid && engine_filled_slot == 5'd1;
+        end
+        if (!filled)
+          fail("the fill engine never reported slot 1 filled");
+      end
+    join
     finish_run();
   end
 
