@@ -213,17 +213,24 @@ xprop-sim:
 # Every stage is rebuilt from the committed files. The own checks all run on the layout that the sign-off
 # run judged, without remaking it, and the target fails at the end if the sign-off run or any of them failed.
 SIGNOFF_OUT := build/signoff/parnaiba_erc
-OWN_CHECKS := check-vt-share check-utilization check-clock-tree scan-sim xprop-sim tile-cache-bench address-unit-bench
+# The hand-off views are written from the judged layout and checked last.
+OWN_CHECKS := check-floorplan check-vt-share check-utilization check-clock-tree scan-sim xprop-sim tile-cache-bench \
+    address-unit-bench worst-paths handoff check-views
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) gds routed-picture
 	status=0; \
 	signoff run signoff/parnaiba_erc.toml --out $(SIGNOFF_OUT) -j 4 $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
-	    $(MAKE) -o $(FINAL_DEF) -o $(PLACED_DEF) SCAN_NETLIST=$(FLOW_DIR)/6_final.v $$check \
+	    $(MAKE) -o $(FINAL_DEF) -o $(PLACED_DEF) -o $(FINAL_GDS) SCAN_NETLIST=$(FLOW_DIR)/6_final.v $$check \
 	        || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
+
+# Worst setup paths at SS and hold paths at FF of the last sign-off run, in both modes
+.PHONY: worst-paths
+worst-paths:
+	python3 scripts/worst_paths.py $(SIGNOFF_OUT)/timing --def $(FINAL_DEF) | tee $(FLOW_DIR)/worst_paths.txt
 
 # Layout picture
 picture: doc/images/placed.png
@@ -238,7 +245,7 @@ check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/settings.tcl \
 	    --scopes $(SCOPES)
 
-# Show that the floorplan check fails on a moved macro and on a pin on the wrong edge
+# Show that the floorplan check fails on a moved macro, a pin on the wrong edge and another die
 BROKEN_DIR := $(FLOW_DIR)/broken
 check-floorplan-broken: $(PLACED_DEF)
 	mkdir -p $(BROKEN_DIR)
@@ -246,7 +253,9 @@ check-floorplan-broken: $(PLACED_DEF)
 	    $(PLACED_DEF) > $(BROKEN_DIR)/macro_moved.def
 	perl -0pe '($$x) = /DIEAREA \( \S+ \S+ \) \( (\d+)/; s/(- ref_in\[0\] [^;]*?\+ (?:PLACED|FIXED) \( )\d+/$$1$$x/' \
 	    $(PLACED_DEF) > $(BROKEN_DIR)/pin_moved.def
-	for case in macro_moved pin_moved; do \
+	perl -pe 's/^DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)/"DIEAREA ( $$1 $$2 ) ( " . int(1.05 * $$3) . " $$4 )"/e' \
+	    $(PLACED_DEF) > $(BROKEN_DIR)/die_changed.def
+	for case in macro_moved pin_moved die_changed; do \
 	    if python3 scripts/check_floorplan.py --def $(BROKEN_DIR)/$$case.def --settings flow/settings.tcl \
 	        --scopes $(SCOPES) | grep FAIL; then echo "$$case: failed as expected"; \
 	    else echo "$$case: the check passed a broken layout"; exit 1; fi; \
@@ -307,7 +316,7 @@ tile-cache-bench:
 
 # Sign-off groups that need only the sources
 signoff-ci:
-	signoff run signoff/parnaiba_erc.toml --only lock,design,bench,mutants --out build/signoff_ci
+	signoff run signoff/parnaiba_erc.toml --only lock,design,bench,mutants,coverage --out build/signoff_ci
 
 # Threshold-flavour share of the placed cells, and its check on a layout that breaks it
 .PHONY: check-vt-share check-vt-share-broken
@@ -342,3 +351,47 @@ report-sram-read: $(FINAL_DEF)
 	FLOW_INPUT=$(FLOW_DIR)/6_final.odb SDC_FILE=$(FUNC_SDC) \
 	    $(ROUTER) scripts/report_sram_read.tcl > $(FLOW_DIR)/sram_read.log 2>&1 || (tail -20 $(FLOW_DIR)/sram_read.log; exit 1)
 	grep "^sram_read:" $(FLOW_DIR)/sram_read.log
+
+# Benches on one mutated RTL file each, which must fail
+# Each target copies the file, applies one change with perl and succeeds only when the bench fails on its own
+# check, so a build failure or a crash does not count.
+BENCH_BROKEN_DIR = $(SIMULATION_DIR)/broken
+.PHONY: address-unit-lru-broken tile-cache-wait-broken bench-apb-reset-broken
+
+# Show that the address unit bench fails when slot 18 is taken even though an older free slot 22 is free
+address-unit-lru-broken:
+	mkdir -p $(BENCH_BROKEN_DIR)/lru
+	perl -pe 's/\(!candidate\[j\] \|\| older\[pair\(i, j\)\]\)/(((i == 18 \&\& j == 22) ? candidate[j] : !candidate[j]) || older[pair(i, j)])/' \
+	    rtl/address_unit.sv > $(BENCH_BROKEN_DIR)/lru/address_unit.sv
+	test "$$(grep -c 'i == 18 && j == 22' $(BENCH_BROKEN_DIR)/lru/address_unit.sv)" = 1
+	if $(MAKE) --no-print-directory address-unit-bench ADDRESS_UNIT_SOURCE=$(BENCH_BROKEN_DIR)/lru/address_unit.sv \
+	    SIMULATION_DIR=$(BENCH_BROKEN_DIR)/lru > $(BENCH_BROKEN_DIR)/lru/make.log 2>&1; then \
+	    echo "the address unit bench passed a broken LRU choice"; exit 1; fi
+	tail -n 1 $(BENCH_BROKEN_DIR)/lru/address_unit_bench.log | grep -qx "BENCH FAIL"
+	grep -m 3 "least recently used free slot" $(BENCH_BROKEN_DIR)/lru/address_unit_bench.log
+	echo "lru_slot_18_over_22: failed as expected"
+
+# Show that the tile cache bench fails when bit 1 of the wait count of lane 0 is stuck at 0
+tile-cache-wait-broken:
+	mkdir -p $(BENCH_BROKEN_DIR)/wait
+	perl -pe 's/lane_wait\[p\](?! <=)/(lane_wait[p] & ~4\x27(p == 0 ? 2 : 0))/g' rtl/fill_engine.sv \
+	    > $(BENCH_BROKEN_DIR)/wait/fill_engine.sv
+	test "$$(grep -c 'p == 0 ? 2 : 0' $(BENCH_BROKEN_DIR)/wait/fill_engine.sv)" = 3
+	if BENCH_WORK=$(BENCH_BROKEN_DIR)/wait FILL_ENGINE_SOURCE=$(BENCH_BROKEN_DIR)/wait/fill_engine.sv \
+	    VERILATE="$(VERILATE)" bash scripts/run_bench.sh tile_cache; then \
+	    echo "the tile cache bench passed a broken write-wait pause"; exit 1; fi
+	grep "ERROR.*pause, lane 0" $(BENCH_BROKEN_DIR)/wait/logs/tile_cache.log
+	echo "lane_0_wait_bit_1_stuck: failed as expected"
+
+# Show that the top-level bench fails when an error completion after a core reset returns the held read data
+BROKEN_RTL_FILES = $(filter-out rtl/apb_bridge.sv,$(sort $(wildcard rtl/*.sv))) $(BENCH_BROKEN_DIR)/apb/apb_bridge.sv
+bench-apb-reset-broken:
+	mkdir -p $(BENCH_BROKEN_DIR)/apb
+	perl -0pe 's/^\s*apb_prdata <= (?:\x270|ack_rdata);\n//mg; s/(\n(\s*)case \(state\))/\n$$2if (ack_apb)\n$$2  apb_prdata <= ack_rdata;\n$$2else if (core_reset_apb)\n$$2  apb_prdata <= \x270;$$1/' \
+	    rtl/apb_bridge.sv > $(BENCH_BROKEN_DIR)/apb/apb_bridge.sv
+	test "$$(grep -c 'apb_prdata <=' $(BENCH_BROKEN_DIR)/apb/apb_bridge.sv)" = 2
+	if BENCH_WORK=$(BENCH_BROKEN_DIR)/apb BENCH_RTL="$(BROKEN_RTL_FILES)" VERILATE="$(VERILATE)" \
+	    bash scripts/run_bench.sh reset_core; then \
+	    echo "the top-level bench passed a broken APB error completion"; exit 1; fi
+	grep -m 3 "APB error completion" $(BENCH_BROKEN_DIR)/apb/logs/test_reset_core-seed_1.log
+	echo "apb_error_data_after_core_reset: failed as expected"

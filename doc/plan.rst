@@ -169,7 +169,10 @@ The core area is the synthesized cell area of the frozen RTL with scan flops (9,
 plus the sixteen SRAMs (11,236 um2), divided by the starting utilization of 0.52:
 40,179 um2. At 1.8:1 this gives a core of 270.8 x 148.5 um in whole rows and sites and, with
 the margin for the rows' end caps, a die of 275.1 x 152.8 um. The outline is frozen with the
-RTL.
+RTL: the flow's settings give the die (275.076 x 152.820 um), the core (270.756 x 148.500 um)
+and the 2.16 um margin as numbers, and the floorplan stage stops if the cells of a new
+netlist would not fit the core beside the SRAMs and their halos at the placement density of
+0.60. The floorplan check in CI holds the placed die and rows to the same numbers.
 
 The SRAMs (16.72 x 42 um, every pin on one long edge on M4) stand in two rows of eight, in
 four face-to-face pairs each: the west SRAM of a pair is mirrored, so that the pins of both

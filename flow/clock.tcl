@@ -129,7 +129,7 @@ report_clock_skew -digits 1
 # estimated to extracted wires.
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
+repair_hold 10
 detailed_placement
 optimize_mirroring
 check_placement -verbose

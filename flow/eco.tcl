@@ -8,18 +8,76 @@ set block [ord::get_db_block]
 set rules $platform_dir/rcx_patterns.rules
 
 # Time the extracted wires
-extract_parasitics -for_timing -ext_model_file $rules
-read_sdc $::env(SDC_FILE)
-report_corners eco
+proc time_extracted_wires {} {
+    extract_parasitics -ext_model_file $::rules
+    write_spef $::flow_dir/5_3_eco.spef
+    read_spef $::flow_dir/5_3_eco.spef
+    read_sdc $::env(SDC_FILE)
+    report_corners eco
+}
+time_extracted_wires
 
-# Repair what misses
-# The fillers make way for the repair and are laid again after it. The hold margin is the one of the
-# stages before, so that the fast corner keeps what it had before routing.
+# Decide on a round
+# Hold is repaired before routing against estimated clock wires. The routed tree shifts the arrivals of
+# neighbouring leaves by a few picoseconds, so scan links between gated groups lost up to 5 ps at FF.
+# Ends under the routed hold margin are repaired here on the extracted wires.
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
-if {$setup_slack < 0 || $hold_slack < 0} {
+if {$setup_slack >= 0 && $hold_slack >= $routed_hold_margin} {
+    puts "eco: nothing to repair"
+} else {
+    # Note every cell and where it stands
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [$inst getLocation]
+    }
+
+    # Repair with the routes held
+    # The guides are not kept in the database, so they are laid again first. Repair then times the
+    # extracted wires of every net that it does not change.
     remove_fillers
-    repair_routed_timing -setup_margin 0 -hold_margin 10 -extract_args [list -ext_model_file $rules]
+    global_route
+    read_spef $flow_dir/5_3_eco.spef
+    global_route -start_incremental
+    if {$setup_slack < 0} {
+        repair_timing -setup -setup_margin 0
+    }
+    repair_hold $routed_hold_margin
+    detailed_placement
+    check_placement -verbose
+
+    # Free the wires of every net that touches a new or moved cell
+    set touched [dict create]
+    set new_cells 0
+    set moved_cells 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name]} {
+            if {[dict get $before $name] eq [$inst getLocation]} {
+                continue
+            }
+            incr moved_cells
+        } else {
+            incr new_cells
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "eco: $new_cells new cells, $moved_cells moved, [dict size $touched] nets routed again"
+    global_route -end_incremental
+
+    # Route the freed nets and fill the rows again
+    detailed_route -output_drc $flow_dir/5_3_eco_drc.rpt -droute_time_limit 3600 -verbose 1
     set fill_masters {}
     foreach flavour {R L SL} {
         foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
@@ -29,10 +87,7 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     filler_placement $fill_masters
     global_connect
     check_placement -verbose
-    extract_parasitics -for_timing -ext_model_file $rules
-    report_corners eco
-} else {
-    puts "eco: nothing to repair"
+    time_extracted_wires
 }
 
 # Check the routes again
@@ -45,16 +100,10 @@ foreach line [split [read $report] \n] {
     }
 }
 close $report
-# A loop of wire on one net is neither an open nor a short, and the router does not count it either.
-with_output_to_variable wiring {
-    set faults [check_wiring -verbose]
-}
-set loops [llength [lsearch -all -regexp [split $wiring \n] {^Loop }]]
-set faults [expr {$faults - $loops}]
-puts "eco: $markers violations, $faults wiring faults, $loops loops"
+puts "eco: $markers violations"
 
 # Save the repaired design
-if {$markers || $faults} {
+if {$markers} {
     write_db $flow_dir/5_3_eco_failed.odb
     exit 1
 }

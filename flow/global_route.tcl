@@ -30,7 +30,7 @@ read_sdc $::env(SDC_FILE)
 repair_design
 repair_timing -setup -setup_margin 5
 foreach pass {1 2} {
-    repair_timing -hold -hold_margin 10
+    repair_hold 10
     detailed_placement
     global_route -congestion_report_file $flow_dir/5_1_congestion.rpt
     estimate_parasitics -global_routing

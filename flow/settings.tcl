@@ -1,9 +1,15 @@
 # Flow settings
 
 # Floorplan
+# The outline was derived at RTL freeze from the synthesized cell area at 52% and 1.8:1, and is fixed
+# since. The derivation is kept in the plan and the freeze record; these numbers are the outline.
+set die_width 275.076
+set die_height 152.820
+set core_width 270.756
+set core_height 148.500
+set core_margin 2.16
 set target_utilization 0.52
 set aspect_ratio 1.8
-set core_margin 2.16
 set macro_halo 2.0
 set hold_buffers_per_input 5
 set channel_density 0.5
@@ -32,3 +38,9 @@ set column_density 0.5
 set core_chain_count 16
 set apb_chain_count 1
 set scan_buffer_master BUFx2_ASAP7_75t_R
+
+# Routed timing repair
+# Hold ends under this slack on the extracted wires are repaired once more after routing, in ps. Sign-off
+# read hold at FF 3 ps above the flow's extraction on the same layout, and the SoC reads a block's hold a
+# few picoseconds below the block alone.
+set routed_hold_margin 12

@@ -67,6 +67,15 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # Bar the cells that synthesis may not use
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
 
+# Repair hold with the kit's delay cells
+# The weak cells stay barred for logic. At FF the kit's HB4xp67 delays about three times as long as a BUFx2
+# for 1.4 times its area, so hold repair may take the HB delay cells.
+proc repair_hold {margin} {
+    unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+    repair_timing -hold -hold_margin $margin
+    set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+}
+
 # Find the scan twin of a flop
 # The twin keeps the drive strength and threshold flavour. Flops without one return an empty name.
 proc scan_twin {master_name} {

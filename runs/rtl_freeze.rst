@@ -24,3 +24,7 @@ Die area                               42,037.1 um2
 The figures are those of the floorplan stage (``floorplan:`` lines of its log) and of the
 sign-off run on the layout built from that commit. The core's rows round the computed area
 up to whole rows and sites.
+
+Since then the flow no longer derives the outline: the die, the core and the margin stand
+in the flow's settings as the numbers above, and the floorplan stage only checks that the
+netlist's cells fit the frozen core beside the SRAMs at the placement density (0.60).

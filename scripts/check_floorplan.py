@@ -122,6 +122,18 @@ def main():
     core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
 
+    # Frozen outline
+    frozen_die = (float(settings["die_width"]), float(settings["die_height"]))
+    frozen_core = (margin, margin, margin + float(settings["core_width"]), margin + float(settings["core_height"]))
+    report.check(die[:2] == [0.0, 0.0] and abs(die_width - frozen_die[0]) < 0.0005 and abs(die_height - frozen_die[1]) < 0.0005,
+                 "die %.3f x %.3f um at (%.3f, %.3f), frozen %.3f x %.3f um at the origin"
+                 % (die_width, die_height, die[0], die[1], frozen_die[0], frozen_die[1]))
+    row_core = (min(box[0] for box in row_boxes), min(box[1] for box in row_boxes),
+                max(box[2] for box in row_boxes), max(box[3] for box in row_boxes)) if row_boxes else (0, 0, 0, 0)
+    report.check(all(abs(row_core[index] - frozen_core[index]) < 0.0005 for index in range(4)),
+                 "rows span the core (%.3f, %.3f) to (%.3f, %.3f), frozen (%.3f, %.3f) to (%.3f, %.3f)"
+                 % (row_core + frozen_core))
+
     # Utilization and outline
     cell_area = 0.0
     macro_area = 0.0
