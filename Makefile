@@ -128,20 +128,66 @@ $(FINAL_GDS): $(FINAL_DEF) flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $(FINAL_DEF) $@ > $(FLOW_DIR)/6_gds.log 2>&1 || (tail -20 $(FLOW_DIR)/6_gds.log; exit 1)
 	grep -E "^gds:" $(FLOW_DIR)/6_gds.log
 
-# Hand-off views: GDS, netlist, parasitics, constraints, abstract and timing models
-# The timing models are written without the port drivers of the constraints, which the top supplies.
+# Hand-off views: GDS, netlists, abstract, timing models, parasitics, constraints and pin order
+# The timing models are written from the functional constraints without their port drivers, which the top
+# supplies, so that no driver is counted into the arcs. Each corner is written in a session of its own,
+# because with several corners loaded the fast model took the slow clock-to-output.
+# The kit has a single extraction rules file, so the SPEF of SS, TT and FF are extracted with the same rules.
+# The abstract's obstruction over the whole die on M9 is taken off, because it covers the supply pins and the
+# top could not connect to them. M1 to M8 stay covered.
 HANDOFF_DIR := build/handoff
-handoff: $(FINAL_GDS) flow/handoff.tcl
+handoff: $(FINAL_GDS) flow/handoff.tcl scripts/pin_order.py
 	mkdir -p $(HANDOFF_DIR)
 	grep -v "^set_driving_cell" $(FUNC_SDC) > $(FLOW_DIR)/7_handoff.sdc
-	for corner in SS FF TT; do \
+	for corner in SS TT FF; do \
 	    FLOW_INPUT=$(FLOW_DIR)/6_final.odb SDC_FILE=$(FLOW_DIR)/7_handoff.sdc CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) \
 	        $(ROUTER) flow/handoff.tcl > $(FLOW_DIR)/7_handoff_$$corner.log 2>&1 \
-	        || (tail -20 $(FLOW_DIR)/7_handoff_$$corner.log; exit 1); \
+	        || { tail -20 $(FLOW_DIR)/7_handoff_$$corner.log; exit 1; }; \
+	    echo "handoff: $$corner views written"; \
 	done
-	cp $(FINAL_GDS) $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_DIR)/
+	perl -0pi -e 's/\n    LAYER M9 ;\n(?:     RECT [^\n]*\n)+(?=  END\nEND parnaiba_erc)/\n/' $(HANDOFF_DIR)/parnaiba_erc.lef
+	cp $(FINAL_GDS) $(HANDOFF_DIR)/parnaiba_erc.gds
+	cp $(FUNC_SDC) $(HANDOFF_DIR)/parnaiba_erc_func.sdc
+	cp $(SHIFT_SDC) $(HANDOFF_DIR)/parnaiba_erc_shift.sdc
 	python3 scripts/pin_order.py $(FINAL_DEF) $(HANDOFF_DIR)/pin_order.csv
-	ls $(HANDOFF_DIR)
+	ls -l $(HANDOFF_DIR)
+
+# Check of the hand-off views against the layout and against the block's own timing at every corner
+.PHONY: check-views check-views-broken
+check-views:
+	python3 scripts/check_views.py --handoff $(HANDOFF_DIR) --def $(FINAL_DEF) --sdc $(FUNC_SDC) \
+	    --work $(FLOW_DIR)/check_views --jobs 4
+
+# Show that the view check fails on a pin moved to another edge, on a setup arc shifted by 10 ps and on a
+# hold arc made 5 ps optimistic, which the allowance for pessimistic early figures must not pass
+# Each copy links the good views, replaces one, and is checked at SS.
+VIEWS_BROKEN_DIR = $(BROKEN_DIR)/views
+check-views-broken:
+	rm -rf $(VIEWS_BROKEN_DIR)
+	for case in moved_pin shifted_setup shifted_hold; do \
+	    mkdir -p $(VIEWS_BROKEN_DIR)/$$case; \
+	    ln -s $(abspath $(HANDOFF_DIR))/* $(VIEWS_BROKEN_DIR)/$$case/; \
+	done
+	rm $(VIEWS_BROKEN_DIR)/moved_pin/parnaiba_erc.lef
+	perl -0pe '($$width) = /SIZE (\S+) BY/; s/(PIN ref_in\[0\]\n(?:.*\n)*?\s+RECT\s+)\S+ (\S+) \S+ (\S+) ;/sprintf("%s%.3f %s %.3f %s ;", $$1, $$width - 0.07, $$2, $$width, $$3)/e' \
+	    $(HANDOFF_DIR)/parnaiba_erc.lef > $(VIEWS_BROKEN_DIR)/moved_pin/parnaiba_erc.lef
+	rm $(VIEWS_BROKEN_DIR)/shifted_setup/parnaiba_erc_SS.lib
+	perl -pe '$$pin = /pin\("ref_in\[5\]"\)/ ? 1 : /pin\(/ ? 0 : $$pin; $$setup = $$pin && (/timing_type : setup_rising/ || ($$setup && !/timing\(\)/)); s/(-?\d+(?:\.\d+)?)/$$1 + 10/ge if $$setup && /^\s*(values\()?"/' \
+	    $(HANDOFF_DIR)/parnaiba_erc_SS.lib > $(VIEWS_BROKEN_DIR)/shifted_setup/parnaiba_erc_SS.lib
+	rm $(VIEWS_BROKEN_DIR)/shifted_hold/parnaiba_erc_SS.lib
+	perl -pe '$$pin = /pin\("ref_in\[5\]"\)/ ? 1 : /pin\(/ ? 0 : $$pin; $$hold = $$pin && (/timing_type : hold_rising/ || ($$hold && !/timing\(\)/)); s/(-?\d+(?:\.\d+)?)/$$1 - 5/ge if $$hold && /^\s*(values\()?"/' \
+	    $(HANDOFF_DIR)/parnaiba_erc_SS.lib > $(VIEWS_BROKEN_DIR)/shifted_hold/parnaiba_erc_SS.lib
+	for case in moved_pin shifted_setup shifted_hold; do \
+	    if python3 scripts/check_views.py --handoff $(VIEWS_BROKEN_DIR)/$$case --def $(FINAL_DEF) --sdc $(FUNC_SDC) \
+	        --work $(VIEWS_BROKEN_DIR)/$$case.check --corners SS --jobs 2 > $(VIEWS_BROKEN_DIR)/$$case.log; then \
+	        echo "$$case: the view check passed broken views"; exit 1; fi; \
+	done
+	grep "FAIL pin ref_in\[0\] is on the east edge" $(VIEWS_BROKEN_DIR)/moved_pin.log
+	echo "moved_pin: failed as expected"
+	grep "FAIL SS ref_in\[5\] setup slack" $(VIEWS_BROKEN_DIR)/shifted_setup.log
+	echo "shifted_setup: failed as expected"
+	grep "FAIL SS ref_in\[5\] hold slack" $(VIEWS_BROKEN_DIR)/shifted_hold.log
+	echo "shifted_hold: failed as expected"
 
 # Routed layout picture
 routed-picture: doc/images/routed.png
