@@ -158,6 +158,11 @@ check-views:
 	python3 scripts/check_views.py --handoff $(HANDOFF_DIR) --def $(FINAL_DEF) --sdc $(FUNC_SDC) \
 	    --work $(FLOW_DIR)/check_views --jobs 4
 
+# Port timing of the hand-off models by interface, for the integration notes
+.PHONY: port-timing
+port-timing:
+	python3 scripts/port_timing.py $(FLOW_DIR)/check_views
+
 # Show that the view check fails on a pin moved to another edge, on a setup arc shifted by 10 ps and on a
 # hold arc made 5 ps optimistic, which the allowance for pessimistic early figures must not pass
 # Each copy links the good views, replaces one, and is checked at SS.
