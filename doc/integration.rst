@@ -1,25 +1,52 @@
 Integration notes
 =================
 
-These notes are for the team that places Parnaiba-ERC in the SoC. The interface
-specification gives the behaviour at the ports; this page gives what the floorplan, the
-clocks and the hand-off views of the SoC need.
+These notes are for the team that places two instances of Parnaiba-ERC in the SoC. The
+interface specification gives the behaviour at the ports; this page gives what the SoC's
+floorplan, clock tree, power grid and timing need. Every figure below comes from run 018,
+the whole sign-off of the closing layout, unless a row names another run.
 
-Placement in the SoC
---------------------
+Outline and pins
+----------------
 
-The block is a rectangle at 1.8:1 with its long side east-west. Put it so that its north
-edge faces the memory fabric (AXI read master) and its south edge faces the encoder core
-(output stream, APB, clock, resets and scan). The encoder's reconstructed-reference bus
-enters on the west edge (``ref_in``) and leaves on the east edge (``ref_out``); inside, it
-passes two register stages on ``core_clk``, so it adds exactly two cycles of latency to that
-bus whatever the state of this block.
+The block is a rectangle of 275.076 x 152.820 um (42,037.1 um2), long side east-west, with
+its core 2.16 um inside each edge. The outline was fixed at RTL freeze and does not change
+with later builds. Put the block so that its north edge faces the memory fabric and its
+south edge faces the encoder core.
 
-Signals use M1 to M7 inside the block. M8 and M9 carry only power, and the block's supply
-pins are its M9 straps. Route over the block on M8 and M9 only with power.
+=====  ==========================================  =======================  ==================
+Edge   Ports                                       Layers                   Pins
+=====  ==========================================  =======================  ==================
+West   ``ref_in[511:0]``                           M6                       512
+East   ``ref_out[511:0]``                          M6                       512
+North  ``axi_*``                                   M5 (195), M7 (131)       326
+South  output stream, APB, clocks, resets, scan    M5 (104), M7 (83)        187
+=====  ==========================================  =======================  ==================
 
-Clocks and resets
------------------
+The reference bus stands in bit order from ``ref_in[0]`` at y = 2.320 um upwards, at the
+M6 track pitch, 0.256 and 0.320 um in turn (0.290 um on average over the 148.5 um of the
+core), and each ``ref_out`` bit faces its ``ref_in`` bit at the same height. Run the bus
+on M6 up to both edges. The north and south pins spread along the whole edge between
+x = 2.028 and 273.036 um. ``build/handoff/pin_order.csv`` gives each pin's name, direction,
+edge, layer and position, in order along each edge.
+
+Signals use M2 to M7 inside the block. M8 carries the block's own grid and is blocked over
+the whole block in the abstract. M9 carries the supply pins, so the SoC may run only its
+power over the block, on M9, and must keep its signals off M8 and M9 there.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are 13 straps each on M9, 1.6 um wide at a pitch of 21.6 um, running
+north-south over the whole block. Connect each strap to the SoC's grid. On the workload at
+SS the block draws 122.7 mW (98.6 mW in the sixteen SRAMs, at 3 mW each at full rate by the
+specification), and its own static drop from the M9 straps is 1.40% (8.8 mV).
+The specification allows 3% in all, so the SoC's grid down to the M9 straps may drop by
+1.6% at most. The power figure comes from the workload run of the testbench and the SRAMs'
+typical view, so it is an estimate.
+
+Clocks
+------
 
 ========== ======== ==========================================================
 Clock      Period   Source
@@ -28,20 +55,25 @@ core_clk   889 ps   port ``clk``
 apb_clk    10 ns    port ``apb_pclk``, asynchronous to ``core_clk``
 ========== ======== ==========================================================
 
-Both resets are asynchronous at the ports and synchronized inside on both edges. Keep
-``rst_n`` low for at least 40 ns with both clocks running, and ``apb_presetn`` low for at
-least 40 ns. ``rst_n`` is also the ARESETn of the AXI fabric port of this block: reset the
-fabric's slave port with it, because reads outstanding at the reset are not expected back.
+The block has its own clock trees from ``clk`` and ``apb_pclk``. Balance the SoC's tree to
+the mean arrival at the block's port registers, which lies this far after the edge at the
+port:
 
-In functional use, tie ``scan_en`` and ``scan_mode`` to 0. In scan shift both clocks run at
-10 ns with ``scan_en`` and ``scan_mode`` at 1; chains 0 to 15 are on ``clk`` and chain 16 on
-``apb_pclk``.
+==========  ========  ========  ========
+Clock       SS        TT        FF
+==========  ========  ========  ========
+core_clk    304 ps    229 ps    187 ps
+apb_clk     85 ps     61 ps     48 ps
+==========  ========  ========  ========
 
-Port budgets
-------------
+Every port register lies within 13.1 ps of that mean at SS.
 
-The block is timed with the budgets below, against the mean arrival of its clock at its
-registers. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output loaded with 5 fF.
+Port timing
+-----------
+
+The block was timed with the budgets below, against the mean clock arrival at its
+registers, with every input driven by ``BUFx4_ASAP7_75t_R`` and every output loaded with
+5 fF.
 
 =====================  =========================  ============================
 Interface              Ports                      Budget in functional mode
@@ -53,17 +85,116 @@ APB                    ``apb_*``                  4.0 ns input and output
 Scan (shift mode)      every port                 4.0 ns input and output
 =====================  =========================  ============================
 
+The Liberty models give the timing of each port from the clock edge at the port. The table
+sums them by interface: the largest setup and hold requirement of the inputs, and the
+latest and earliest clock-to-output delay of the outputs, at 5 fF. The hold requirements
+and the clock-to-output delays include the clock insertion delay above, so they are only
+met once the SoC's tree is balanced to it. The figures were written by ``make port-timing``
+from the models of run 018.
+
+=====================  ======  ==========  ==========  ==========  ==========
+Interface              Corner  Setup (ps)  Hold (ps)   Late (ps)   Early (ps)
+=====================  ======  ==========  ==========  ==========  ==========
+Reference bus in       SS           -19.3       242.3           -           -
+Reference bus in       TT           -36.8       184.8           -           -
+Reference bus in       FF           -40.9       156.4           -           -
+Reference bus out      SS               -           -       641.7       381.2
+Reference bus out      TT               -           -       455.2       281.1
+Reference bus out      FF               -           -       349.1       223.2
+AXI inputs             SS            44.1       189.4           -           -
+AXI inputs             TT            12.2       158.6           -           -
+AXI inputs             FF            -0.8       140.4           -           -
+AXI outputs            SS               -           -       554.4       410.1
+AXI outputs            TT               -           -       404.9       304.8
+AXI outputs            FF               -           -       317.6       240.2
+Output stream ready    SS           185.7       198.8           -           -
+Output stream ready    TT           125.1       161.2           -           -
+Output stream ready    FF            98.1       142.8           -           -
+Output stream          SS               -           -       521.2       403.0
+Output stream          TT               -           -       375.0       294.4
+Output stream          FF               -           -       291.5       232.4
+APB inputs             SS           440.6        28.0           -           -
+APB inputs             TT           301.3        29.2           -           -
+APB inputs             FF           222.9        26.9           -           -
+APB outputs            SS               -           -       294.3       201.2
+APB outputs            TT               -           -       197.7       138.6
+APB outputs            FF               -           -       144.0       103.6
+=====================  ======  ==========  ==========  ==========  ==========
+
+The models hold the block's 5% derates on their setup and hold arcs. Their clock-to-output
+arcs carry none, so the SoC applies its own. The hold of ``out_ready`` at SS reads 6.8 ps
+worse in the model than in the block's own timing, because the router timed the two pins of
+one gate that it reaches as switching together; the model is pessimistic there and nowhere
+optimistic by more than 2 ps.
+
 ``axi_arlen``, ``axi_arsize`` and ``axi_arburst`` are constants (two beats of 32 bytes,
 INCR). ``axi_arid`` is the cache slot of the fill, and the block can have up to 32 IDs
 outstanding; the fabric may return different IDs out of order and interleave their beats.
+``apb_penable``, ``apb_paddr[1:0]``, ``axi_rlast``, ``axi_rresp[0]`` and bits 63:60 of each
+64-bit word of ``axi_rdata`` are not read.
+
+Resets
+------
+
+Both resets are asynchronous at the ports and synchronized inside on both edges. Keep
+``rst_n`` low for at least 40 ns with both clocks running, and ``apb_presetn`` low for at
+least 40 ns. Either may be asserted alone or both together, in any order; the interface
+specification gives the effect of each. ``rst_n`` is also the ARESETn of the block's AXI
+port: reset the fabric's slave port with it, because reads outstanding at the reset are not
+expected back.
+
+The block bounds the delay from each reset port to its synchronizer. The Liberty models
+show those paths as setup and hold checks against the clock, which they are not, so keep
+the SoC's own false path or bound on ``rst_n`` and ``apb_presetn``.
+
+Scan and test modes
+-------------------
+
+==============  =======================================  ================================
+Chains          Ports                                    Length
+==============  =======================================  ================================
+0 to 15 on clk  ``scan_in[15:0]`` to ``scan_out[15:0]``  1,009 flops each, chain 9: 1,000
+16 on apb_pclk  ``scan_in[16]`` to ``scan_out[16]``      80 flops
+==============  =======================================  ================================
+
+In functional use, tie ``scan_en`` and ``scan_mode`` to 0. In scan shift both clocks run at
+10 ns with ``scan_en`` and ``scan_mode`` at 1. The block is timed in two modes: functional
+(both inputs at 0) and scan shift (both at 1, every port with 4.0 ns budgets). Capture with
+``scan_mode`` high and at-speed test are not timed. Synchronizer flip-flops are not on a chain, and ``scan_mode`` bypasses the reset
+synchronizers.
+
+Estimates
+---------
+
+The SRAM has a typical view only. Every path into or out of an SRAM is timed at SS and FF
+with that view and a 10% derate, so those paths, the SRAM read cycle (+108.4 ps at SS with
+the flow's extraction of the same layout, ``make report-sram-read``) and the SRAMs' share
+of power are estimates.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the GDS, the netlist, the LEF abstract, a Liberty timing model for
-each corner (SS, TT, FF), the SPEF and the SDC of each mode into ``build/handoff``. The
-Liberty models are written from an SDC without the port driving cells, so that the driver
-is not counted into every arc. The pin order is written beside them as ``pin_order.csv``
-(pin, direction, edge, layer and position in um), sorted by edge and along it: 326 pins
-north, 512 east, 187 south and 512 west. The views were written once from the layout of the
-sign-off run and have not been checked against the SoC's own flow.
+``make handoff`` writes the views of the routed layout into ``build/handoff``, and ``make
+signoff`` writes them from the layout that it judged and checks them with ``make
+check-views``:
+
+==================================  ============================================================
+File                                Contents
+==================================  ============================================================
+``parnaiba_erc.gds``                merged layout, cells included
+``parnaiba_erc.v``                  final netlist without taps, fillers and decaps
+``parnaiba_erc_physical.v``         final netlist with every cell and the supply connections
+``parnaiba_erc.lef``                abstract: size, signal pins, M1 to M8 blocked, M9 supply pins
+``parnaiba_erc_{SS,TT,FF}.lib``     timing models, one corner a session, without port drivers
+``parnaiba_erc_{SS,TT,FF}.spef``    parasitics; the kit has one extraction corner
+``parnaiba_erc_{func,shift}.sdc``   constraints of both modes
+``pin_order.csv``                   pin order along each edge
+==================================  ============================================================
+
+The constraints count port delays from the mean clock arrival with a helper of the sign-off
+command (``/opt/signoff/sdc.tcl``), so outside this flow replace those lines by the
+insertion delays above. The check of the views holds the abstract to the layout's die,
+pins, edges and layers, the pin order to the abstract, each Liberty to the netlist's ports,
+and each model's arcs to the routed block's own timing at that corner, within 2 ps (early
+figures up to 12 ps on the pessimistic side). The views have not been read by the SoC's own
+tools.
