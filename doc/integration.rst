@@ -4,7 +4,8 @@ Integration notes
 These notes are for the team that places two instances of Parnaiba-ERC in the SoC. The
 interface specification gives the behaviour at the ports; this page gives what the SoC's
 floorplan, clock tree, power grid and timing need. Every figure below comes from run 018,
-the whole sign-off of the closing layout, unless a row names another run.
+the whole sign-off of the closing layout, whose layout and figures the release run of 1.0
+(run 019) reproduced exactly.
 
 Outline and pins
 ----------------

@@ -16,3 +16,4 @@ run,date,commit,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,are
 016_signoff_pass,2026-12-25,0eecde9,sign-off (GDS),+24.0 (sign-off SS),0.0,+4.3 (sign-off FF),0,0,22742
 017_hold_delay_cells,2026-12-25,79eff14,sign-off (slack clocks electrical only),+20.4 (sign-off SS),0.0,+13.4 (sign-off FF),0,not run,22656
 018_closing_signoff,2026-12-25,1d98215,sign-off (GDS),+20.4 (sign-off SS),0.0,+13.4 (sign-off FF),0,0,22478
+019_release_1_0,2026-12-25,3c183f4,sign-off (GDS) at the release bars,+20.4 (sign-off SS),0.0,+13.4 (sign-off FF),0,0,22478
