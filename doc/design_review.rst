@@ -73,8 +73,8 @@ RTL, and the test or run that covers it. Bench runs are those of the verificatio
      - medium
      - Bank select, lane offsets and clamp selects are registered beside the SRAM access,
        so the cycle holds only muxes and wire.
-     - Timing of that path at SS: +146.8 ps placed (run 009), +101.9 ps routed (run 016,
-       ``make report-sram-read``).
+     - Timing of that path at SS: +146.8 ps placed (run 009), +101.9 ps routed (run 016)
+       and +108.4 ps on the released layout (run 018, ``make report-sram-read``).
    * - S1
      - Each reset asserted asynchronously drives synchronous reset inputs, so registers
        can leave the stream at different edges or go metastable, and a corrupt beat can be
