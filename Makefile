@@ -25,7 +25,7 @@ PLACED_NETLIST := $(FLOW_DIR)/3_3_placed.v
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 
 .PHONY: synth floorplan global place cts route final gds handoff routed-picture check-clock-tree \
-    check-clock-tree-broken check-utilization check-utilization-broken scan-sim xprop-sim signoff picture check-floorplan check-floorplan-broken check-flow-broken early equivalence equivalence-broken \
+    check-clock-tree-broken check-utilization check-utilization-broken floorplan-stop-broken scan-sim xprop-sim signoff picture check-floorplan check-floorplan-broken check-flow-broken early equivalence equivalence-broken \
     ci-flow clean-flow
 
 synth: $(SYNTH_NETLIST)
@@ -311,6 +311,20 @@ check-floorplan-broken: $(PLACED_DEF)
 	        --scopes $(SCOPES) | grep FAIL; then echo "$$case: failed as expected"; \
 	    else echo "$$case: the check passed a broken layout"; exit 1; fi; \
 	done
+
+# Show that the floorplan stops when the cells would not fit the frozen core, here at a quarter's density
+floorplan-stop-broken: $(SYNTH_NETLIST) $(SCOPES)
+	rm -rf $(BROKEN_DIR)/floorplan_root $(BROKEN_DIR)/floorplan
+	mkdir -p $(BROKEN_DIR)/floorplan_root $(BROKEN_DIR)/floorplan
+	cp -r flow $(BROKEN_DIR)/floorplan_root/
+	perl -pi -e 's/^set placement_density .*/set placement_density 0.25/' $(BROKEN_DIR)/floorplan_root/flow/settings.tcl
+	cp $(SCOPES) $(BROKEN_DIR)/floorplan/
+	if FLOW_ROOT=$(BROKEN_DIR)/floorplan_root FLOW_DIR=$(BROKEN_DIR)/floorplan FLOW_INPUT=netlist NETLIST=$(SYNTH_NETLIST) \
+	    SDC_FILE=$(FUNC_SDC) $(ROUTER) $(BROKEN_DIR)/floorplan_root/flow/floorplan.tcl > $(BROKEN_DIR)/floorplan/floorplan.log 2>&1; then \
+	    echo "the floorplan took a netlist that does not fit"; exit 1; fi
+	grep "^floorplan:" $(BROKEN_DIR)/floorplan/floorplan.log
+	grep -q "does not fit the frozen outline" $(BROKEN_DIR)/floorplan/floorplan.log
+	echo "floorplan_too_dense: failed as expected"
 
 # Show that the flow checks fail on broken constraints, a moved macro and an open supply
 check-flow-broken: $(FLOORPLAN_DEF)

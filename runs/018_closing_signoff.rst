@@ -110,3 +110,29 @@ run. Run 016's record said that the simulator's four-state build caught it; that
 reproduced in any build. The two survivors left change only timing, the least recently used
 slot choice (slot 18 against slot 22) and the read issue pause of lane 0; the address unit
 and tile cache benches catch both, and the sign-off command counts only the top-level bench.
+
+Checks seen to fail
+-------------------
+
+The new and changed checks were run once on broken inputs, on the layout of this run, and
+failed as they must::
+
+   make check-floorplan-broken
+   FAIL die 288.829 x 152.820 um at (0.000, 0.000), frozen 275.076 x 152.820 um at the origin
+   die_changed: failed as expected
+   make check-views-broken
+   check_views: FAIL pin ref_in[0] is on the east edge in the LEF and on the west edge in the DEF
+   check_views: FAIL SS ref_in[5] setup slack: 925.9 ps in the block, 915.8 ps in the model, 10.1 ps apart
+   check_views: FAIL SS ref_in[5] hold slack: -182.0 ps in the block, -176.9 ps in the model, 5.1 ps apart
+   make address-unit-lru-broken
+   ERROR cycle 2111: lru 22 then 18: miss 1 took slot 0, the least recently used free slot is 18
+   make tile-cache-wait-broken
+   ERROR edge 10947: pause, lane 0: the issue paused 28 cycles after the fill word began to wait, expected 8
+   make bench-apb-reset-broken
+   ERROR cycle 43700 (38849.615 ns): APB error completion at 0x000 returned data 0x45524301, not 0
+   make floorplan-stop-broken
+   floorplan: cells need 38627.8 um2 at 25% density, the core leaves 24957.3 um2 beside the SRAMs
+   floorplan: the netlist does not fit the frozen outline of 275.076 x 152.820 um; ...
+
+The last one runs the floorplan stage on the synthesized netlist with the placement density
+lowered to 0.25 in a copy of the settings, so that the cells no longer fit the frozen core.
