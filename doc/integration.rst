@@ -39,12 +39,12 @@ Power
 -----
 
 ``VDD`` and ``VSS`` are 13 straps each on M9, 1.6 um wide at a pitch of 21.6 um, running
-north-south over the whole block. Connect each strap to the SoC's grid. On the workload at
-SS the block draws 122.7 mW (98.6 mW in the sixteen SRAMs, at 3 mW each at full rate by the
-specification), and its own static drop from the M9 straps is 1.40% (8.8 mV).
-The specification allows 3% in all, so the SoC's grid down to the M9 straps may drop by
-1.6% at most. The power figure comes from the workload run of the testbench and the SRAMs'
-typical view, so it is an estimate.
+north-south over the core. Connect each strap to the SoC's grid. On the workload at SS the
+block draws 122.7 mW, 98.6 mW of it in the sixteen SRAMs by their typical view. Its own
+static drop from the M9 straps, with the specification's 3 mW for each SRAM at full rate,
+is 1.40% (8.8 mV). The specification allows 3% in all, so the SoC's grid down to the M9
+straps may drop by 1.6% at most. The power figure comes from the workload run of the
+testbench and the SRAMs' typical view, so it is an estimate.
 
 Clocks
 ------
@@ -161,8 +161,8 @@ Chains          Ports                                    Length
 In functional use, tie ``scan_en`` and ``scan_mode`` to 0. In scan shift both clocks run at
 10 ns with ``scan_en`` and ``scan_mode`` at 1. The block is timed in two modes: functional
 (both inputs at 0) and scan shift (both at 1, every port with 4.0 ns budgets). Capture with
-``scan_mode`` high and at-speed test are not timed. Synchronizer flip-flops are not on a chain, and ``scan_mode`` bypasses the reset
-synchronizers.
+``scan_mode`` high and at-speed test are not timed. Synchronizer flip-flops are not on a
+chain, and ``scan_mode`` bypasses the reset synchronizers.
 
 Estimates
 ---------
