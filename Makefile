@@ -128,6 +128,28 @@ $(FINAL_GDS): $(FINAL_DEF) flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $(FINAL_DEF) $@ > $(FLOW_DIR)/6_gds.log 2>&1 || (tail -20 $(FLOW_DIR)/6_gds.log; exit 1)
 	grep -E "^gds:" $(FLOW_DIR)/6_gds.log
 
+# Release 1.1 sources
+# Release 1.0's RTL and benches stay as they were. The RTL and bench changes are patches in eco/, applied to
+# a copy.
+ECO_SOURCE_DIR := build/eco
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SOURCES := $(ECO_SOURCE_DIR)/patched
+ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_SOURCE_DIR)/rtl/%,$(RTL_FILES))
+.PHONY: eco-sources
+
+# Copy the sources and apply the patches
+# The copied file lists name the copies, so the benches run on them from the project's root.
+eco-sources: $(ECO_SOURCES)
+$(ECO_SOURCES): $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/*.f tb/models/*.sv)
+	rm -rf $(ECO_SOURCE_DIR)
+	mkdir -p $(ECO_SOURCE_DIR)
+	cp -r rtl tb $(ECO_SOURCE_DIR)/
+	for patch in $(ECO_PATCHES); do \
+	    patch --no-backup-if-mismatch -p1 -d $(ECO_SOURCE_DIR) < $$patch || exit 1; \
+	done
+	sed -i -E 's#^(-f )?(rtl|tb)/#\1$(ECO_SOURCE_DIR)/\2/#' $(ECO_SOURCE_DIR)/tb/*.f
+	touch $@
+
 # Hand-off views: GDS, netlists, abstract, timing models, parasitics, constraints and pin order
 # The timing models are written from the functional constraints without their port drivers, which the top
 # supplies, so that no driver is counted into the arcs. Each corner is written in a session of its own,
@@ -257,7 +279,7 @@ scan-sim:
 	    --work $(SIMULATION_DIR)/scan --simulator "$(SIMULATOR)"
 
 # Four-state simulation of the control outputs after reset
-xprop-sim:
+xprop-sim: $(ECO_SOURCES)
 	SIMULATOR="$(SIMULATOR)" XPROP_WORK=$(SIMULATION_DIR)/xprop bash scripts/xprop_sim.sh
 
 # Whole sign-off from a clean build
@@ -373,10 +395,17 @@ vectors-check:
 	python3 model/make_vectors.py --check
 
 # Testbenches in the simulator
-bench:
+# They run on the release 1.1 sources, the copy under build/eco with the patches of eco/ applied. Release
+# 1.0's benches are those of its own commit.
+ECO_RTL_DIR := $(ECO_SOURCE_DIR)/rtl
+export BENCH_TB ?= $(ECO_SOURCE_DIR)/tb
+export BENCH_RTL ?= $(ECO_RTL_FILES)
+export XPROP_RTL ?= $(ECO_RTL_FILES)
+export FILL_ENGINE_SOURCE ?= $(ECO_RTL_DIR)/fill_engine.sv
+bench: $(ECO_SOURCES)
 	VERILATE="$(VERILATE)" bash scripts/run_bench.sh
 
-tile-cache-bench:
+tile-cache-bench: $(ECO_SOURCES)
 	VERILATE="$(VERILATE)" bash scripts/run_bench.sh tile_cache
 
 # Sign-off groups that need only the sources
@@ -398,15 +427,15 @@ ci: model-test vectors-check tile-cache-bench signoff-ci ci-flow check-vt-share 
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/2_* $(FLOW_DIR)/3_* $(FLOW_DIR)/4_* $(FLOW_DIR)/5_* $(FLOW_DIR)/6_* \
-	    $(FLOW_DIR)/7_* $(FLOW_DIR)/equivalence
+	    $(FLOW_DIR)/7_* $(FLOW_DIR)/equivalence $(ECO_SOURCE_DIR)
 
 # Address unit and request queue bench, all slots but one pinned and alternating hits and misses
-ADDRESS_UNIT_SOURCE ?= rtl/address_unit.sv
+ADDRESS_UNIT_SOURCE ?= $(ECO_RTL_DIR)/address_unit.sv
 BENCH_SEED ?= 1
 .PHONY: address-unit-bench
-address-unit-bench:
+address-unit-bench: $(ECO_SOURCES)
 	mkdir -p $(SIMULATION_DIR)
-	timeout 1200 $(SIMULATOR) --seed $(BENCH_SEED) address_unit_tb tb/address_unit_bench.f $(ADDRESS_UNIT_SOURCE) \
+	timeout 1200 $(SIMULATOR) --seed $(BENCH_SEED) address_unit_tb $(BENCH_TB)/address_unit_bench.f $(ADDRESS_UNIT_SOURCE) \
 	    +seed=$(BENCH_SEED) 2>&1 | tee $(SIMULATION_DIR)/address_unit_bench.log
 	tail -n 1 $(SIMULATION_DIR)/address_unit_bench.log | grep -qx "BENCH PASS"
 
@@ -421,13 +450,17 @@ report-sram-read: $(FINAL_DEF)
 # Each target copies the file, applies one change with perl and succeeds only when the bench fails on its own
 # check, so a build failure or a crash does not count.
 BENCH_BROKEN_DIR = $(SIMULATION_DIR)/broken
-.PHONY: address-unit-lru-broken tile-cache-wait-broken bench-apb-reset-broken
+.PHONY: address-unit-lru-broken tile-cache-wait-broken bench-apb-reset-broken bench-lru-broken bench-wait-broken \
+    slot-order-release-1-0
+
+# Changes shared by the unit and top-level targets
+LRU_CHANGE = 's/\(!candidate\[j\] \|\| older\[pair\(i, j\)\]\)/(((i == 18 \&\& j == 22) ? candidate[j] : !candidate[j]) || older[pair(i, j)])/'
+WAIT_CHANGE = 's/lane_wait\[p\](?! <=)/(lane_wait[p] & ~4\x27(p == 0 ? 2 : 0))/g'
 
 # Show that the address unit bench fails when slot 18 is taken even though an older free slot 22 is free
-address-unit-lru-broken:
+address-unit-lru-broken: $(ECO_SOURCES)
 	mkdir -p $(BENCH_BROKEN_DIR)/lru
-	perl -pe 's/\(!candidate\[j\] \|\| older\[pair\(i, j\)\]\)/(((i == 18 \&\& j == 22) ? candidate[j] : !candidate[j]) || older[pair(i, j)])/' \
-	    rtl/address_unit.sv > $(BENCH_BROKEN_DIR)/lru/address_unit.sv
+	perl -pe $(LRU_CHANGE) $(ECO_RTL_DIR)/address_unit.sv > $(BENCH_BROKEN_DIR)/lru/address_unit.sv
 	test "$$(grep -c 'i == 18 && j == 22' $(BENCH_BROKEN_DIR)/lru/address_unit.sv)" = 1
 	if $(MAKE) --no-print-directory address-unit-bench ADDRESS_UNIT_SOURCE=$(BENCH_BROKEN_DIR)/lru/address_unit.sv \
 	    SIMULATION_DIR=$(BENCH_BROKEN_DIR)/lru > $(BENCH_BROKEN_DIR)/lru/make.log 2>&1; then \
@@ -437,10 +470,9 @@ address-unit-lru-broken:
 	echo "lru_slot_18_over_22: failed as expected"
 
 # Show that the tile cache bench fails when bit 1 of the wait count of lane 0 is stuck at 0
-tile-cache-wait-broken:
+tile-cache-wait-broken: $(ECO_SOURCES)
 	mkdir -p $(BENCH_BROKEN_DIR)/wait
-	perl -pe 's/lane_wait\[p\](?! <=)/(lane_wait[p] & ~4\x27(p == 0 ? 2 : 0))/g' rtl/fill_engine.sv \
-	    > $(BENCH_BROKEN_DIR)/wait/fill_engine.sv
+	perl -pe $(WAIT_CHANGE) $(ECO_RTL_DIR)/fill_engine.sv > $(BENCH_BROKEN_DIR)/wait/fill_engine.sv
 	test "$$(grep -c 'p == 0 ? 2 : 0' $(BENCH_BROKEN_DIR)/wait/fill_engine.sv)" = 3
 	if BENCH_WORK=$(BENCH_BROKEN_DIR)/wait FILL_ENGINE_SOURCE=$(BENCH_BROKEN_DIR)/wait/fill_engine.sv \
 	    VERILATE="$(VERILATE)" bash scripts/run_bench.sh tile_cache; then \
@@ -449,14 +481,55 @@ tile-cache-wait-broken:
 	echo "lane_0_wait_bit_1_stuck: failed as expected"
 
 # Show that the top-level bench fails when an error completion after a core reset returns the held read data
-BROKEN_RTL_FILES = $(filter-out rtl/apb_bridge.sv,$(sort $(wildcard rtl/*.sv))) $(BENCH_BROKEN_DIR)/apb/apb_bridge.sv
-bench-apb-reset-broken:
+BROKEN_RTL_FILES = $(filter-out $(ECO_RTL_DIR)/apb_bridge.sv,$(ECO_RTL_FILES)) $(BENCH_BROKEN_DIR)/apb/apb_bridge.sv
+bench-apb-reset-broken: $(ECO_SOURCES)
 	mkdir -p $(BENCH_BROKEN_DIR)/apb
 	perl -0pe 's/^\s*apb_prdata <= (?:\x270|ack_rdata);\n//mg; s/(\n(\s*)case \(state\))/\n$$2if (ack_apb)\n$$2  apb_prdata <= ack_rdata;\n$$2else if (core_reset_apb)\n$$2  apb_prdata <= \x270;$$1/' \
-	    rtl/apb_bridge.sv > $(BENCH_BROKEN_DIR)/apb/apb_bridge.sv
+	    $(ECO_RTL_DIR)/apb_bridge.sv > $(BENCH_BROKEN_DIR)/apb/apb_bridge.sv
 	test "$$(grep -c 'apb_prdata <=' $(BENCH_BROKEN_DIR)/apb/apb_bridge.sv)" = 2
 	if BENCH_WORK=$(BENCH_BROKEN_DIR)/apb BENCH_RTL="$(BROKEN_RTL_FILES)" VERILATE="$(VERILATE)" \
 	    bash scripts/run_bench.sh reset_core; then \
 	    echo "the top-level bench passed a broken APB error completion"; exit 1; fi
 	grep -m 3 "APB error completion" $(BENCH_BROKEN_DIR)/apb/logs/test_reset_core-seed_1.log
 	echo "apb_error_data_after_core_reset: failed as expected"
+
+# Show that the top-level bench fails on the change of address-unit-lru-broken, in the slot of a fill
+LRU_BROKEN_RTL_FILES = $(filter-out $(ECO_RTL_DIR)/address_unit.sv,$(ECO_RTL_FILES)) \
+    $(BENCH_BROKEN_DIR)/bench_lru/address_unit.sv
+bench-lru-broken: $(ECO_SOURCES)
+	mkdir -p $(BENCH_BROKEN_DIR)/bench_lru
+	perl -pe $(LRU_CHANGE) $(ECO_RTL_DIR)/address_unit.sv > $(BENCH_BROKEN_DIR)/bench_lru/address_unit.sv
+	test "$$(grep -c 'i == 18 && j == 22' $(BENCH_BROKEN_DIR)/bench_lru/address_unit.sv)" = 1
+	if BENCH_WORK=$(BENCH_BROKEN_DIR)/bench_lru BENCH_RTL="$(LRU_BROKEN_RTL_FILES)" VERILATE="$(VERILATE)" \
+	    bash scripts/run_bench.sh; then \
+	    echo "the top-level bench passed a broken LRU choice"; exit 1; fi
+	cat $(BENCH_BROKEN_DIR)/bench_lru/logs/test_*.log | grep -m 3 "ERROR fill slot .*least recently used slot"
+	echo "bench_lru_slot_18_over_22: failed as expected"
+
+# Show that the top-level bench fails on the change of tile-cache-wait-broken, in the pause of the read issue
+WAIT_BROKEN_RTL_FILES = $(filter-out $(ECO_RTL_DIR)/fill_engine.sv,$(ECO_RTL_FILES)) \
+    $(BENCH_BROKEN_DIR)/bench_wait/fill_engine.sv
+bench-wait-broken: $(ECO_SOURCES)
+	mkdir -p $(BENCH_BROKEN_DIR)/bench_wait
+	perl -pe $(WAIT_CHANGE) $(ECO_RTL_DIR)/fill_engine.sv > $(BENCH_BROKEN_DIR)/bench_wait/fill_engine.sv
+	test "$$(grep -c 'p == 0 ? 2 : 0' $(BENCH_BROKEN_DIR)/bench_wait/fill_engine.sv)" = 3
+	if BENCH_WORK=$(BENCH_BROKEN_DIR)/bench_wait BENCH_RTL="$(WAIT_BROKEN_RTL_FILES)" VERILATE="$(VERILATE)" \
+	    bash scripts/run_bench.sh; then \
+	    echo "the top-level bench passed a broken write-wait pause"; exit 1; fi
+	cat $(BENCH_BROKEN_DIR)/bench_wait/logs/test_*.log | grep -m 3 "ERROR.*pause of the read issue, lane 0"
+	echo "bench_lane_0_wait_bit_1_stuck: failed as expected"
+
+# Show that the release 1.1 benches fail on release 1.0's address unit, which orders a window's slots by
+# allocation
+RELEASE_1_0_RTL_FILES = $(filter-out $(ECO_RTL_DIR)/address_unit.sv,$(ECO_RTL_FILES)) rtl/address_unit.sv
+slot-order-release-1-0: $(ECO_SOURCES)
+	mkdir -p $(BENCH_BROKEN_DIR)/release_1_0
+	if $(MAKE) --no-print-directory address-unit-bench ADDRESS_UNIT_SOURCE=rtl/address_unit.sv \
+	    SIMULATION_DIR=$(BENCH_BROKEN_DIR)/release_1_0 > $(BENCH_BROKEN_DIR)/release_1_0/make.log 2>&1; then \
+	    echo "the address unit bench passed release 1.0's slot order"; exit 1; fi
+	grep -m 1 "ERROR .*lru two misses" $(BENCH_BROKEN_DIR)/release_1_0/address_unit_bench.log
+	if BENCH_WORK=$(BENCH_BROKEN_DIR)/release_1_0/bench BENCH_RTL="$(RELEASE_1_0_RTL_FILES)" VERILATE="$(VERILATE)" \
+	    bash scripts/run_bench.sh workload; then \
+	    echo "the top-level bench passed release 1.0's slot order"; exit 1; fi
+	grep -m 1 "ERROR fill slot" $(BENCH_BROKEN_DIR)/release_1_0/bench/logs/test_workload-seed_1.log
+	echo "release_1_0_slot_order: failed as expected"

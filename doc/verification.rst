@@ -2,9 +2,10 @@ Verification plan
 =================
 
 The top-level testbench drives Parnaiba-ERC at its ports, as the SoC would, and compares
-every output beat with the vectors that the reference model writes. It is written from
-the interface specification and from this plan, not from the RTL. The tile cache has a
-testbench of its own for the bank latency.
+every output beat with the vectors that the reference model writes, and the slot and tile
+of every fill with the fills that the model works out. It is written from the interface
+specification and from this plan, not from the RTL. The tile cache has a testbench of its
+own for the bank latency.
 
 Source memory
 -------------
@@ -61,6 +62,23 @@ then for each pass         ``SRC_BASE_LO``, ``SRC_BASE_HI``, ``SRC_STRIDE``,
 The testbench programs the six registers of each pass and writes ``START``, and it
 compares the stream of beats, pass after pass, with the file.
 
+Next to it the model writes ``tests/cases/RUN_fills.hex``, the fills of the same passes run
+in order after a core reset, in the same format:
+
+=========================  ===========================================================
+Word                       Content
+=========================  ===========================================================
+0                          number of passes P
+then for each pass         number of fills F, ``SRC_STRIDE``, then F fill words
+fill word                  bits 60:56 the slot, bits 55:48 the tile column, bits 47:40
+                           the tile row, bits 39:0 the address of the first burst
+=========================  ===========================================================
+
+The slot of each fill is the one that the rule of the interface specification, Tile cache
+and fills, gives at the miss. A slot keeps its last use when a pass starts and empties it.
+The model takes the missing tiles of a window in the order top-left, top-right,
+bottom-left, bottom-right, which the specification leaves open.
+
 Runs
 ----
 
@@ -88,6 +106,9 @@ reset_apb          ``apb_presetn`` alone in mid-traffic at its minimum length, i
                    cycle of a register access; the pass goes on unchanged.
 reset_both         Both resets together at their minimum length from a random start
                    state.
+lru                250 passes of one tile each, picked by the model so that the slots
+                   meet in many orders of last use (see below), with ``out_ready``
+                   held at 1.
 =================  ======================================================================
 
 Every run also checks that ``ref_out`` equals ``ref_in`` two cycles earlier in every cycle,
@@ -101,6 +122,36 @@ cycle after the first completes. When the core performed the first read just bef
 reset, the second read meets the reset while the acknowledge of the first is still crossing
 to the APB clock, and its error completion must not show the ``ID`` value that the core
 still holds. The run prints how many of the twelve second reads ended that way.
+
+Slot of every fill
+------------------
+
+``tb/fill_slot_checker.sv`` takes the first burst of each fill at the AXI port, by an ID
+that has no fill under way, and compares ``axi_arid`` and ``axi_araddr`` with the next
+fill of the run's fills file. At the last beat of each pass it checks that every fill of
+the pass has started, and a fill beyond the end of the file fails too. A core reset takes
+it back to the first fill of the file, because the passes then start again from pass 0.
+The run prints the number of fills checked, and a run that completes a pass without
+checking any fill fails.
+
+The expected slot does not depend on the fabric's timing. A slot is free once every window
+that used it has read it, and windows read their tiles in the order of their lookups, so
+the free slots are always the ones used longest ago. The oldest free slot is then the
+oldest slot of all, and the slot that each miss takes follows from the order of the
+windows alone.
+
+The check is kept at the ports instead of being bound to the address unit's lookup. The
+sign-off command rejects a testbench that reaches inside the design, and its mutation and
+gate-level checks run the testbench on flattened netlists, in which no unit's signals
+remain.
+
+A fault in the comparison of two slots in the least recently used choice shows only at a
+miss where those two are the oldest and the next oldest slot. The model counts these
+ordered pairs. For the lru run it draws, for each pass, 48 random one-tile regions from
+the luma and chroma frames and keeps the one that adds the most pairs not yet met, in the
+other runs or earlier in this run, for its cost in samples and fills (a fill costs about
+as much as 40 samples). The draw has a fixed seed, so ``make vectors-check`` sees the same
+file. With the lru run, the runs meet 912 of the 992 ordered pairs.
 
 Other benches and checks
 ------------------------
@@ -116,8 +167,8 @@ Check                          What it does
 ``address_unit_tb``            Drives the address unit and the request queue at their ports,
                                with every slot but one pinned and with alternating hits and
                                misses, and checks from the fill requests that every issued
-                               window reads the tiles it needs. Then checks the slot that
-                               each miss takes (see below).
+                               window reads the tiles it needs. Then checks the slots that
+                               the misses of windows of one to four tiles take (see below).
 ``make xprop-sim``             The RTL in four states from an unknown start: no control output
                                may be unknown once the resets have acted.
 ``make scan-sim``              Shifts a random pattern through each of the 17 scan chains of a
@@ -136,13 +187,41 @@ and at no edge before, the word must be written at edge t + 9, and the filter in
 exactly one window, latency + 1 edges after the pause. The bench then finishes the fill and
 expects the engine to report the slot filled.
 
+The project's own builds of the top-level bench (``make bench`` and the targets below) also
+bind ``tb/issue_pause_checker.sv`` into the fill engine, which checks the same rule on all
+four lanes in every run. If a lane's head word (``wr_valid`` and not ``wr_grant``) starts
+to wait at edge t and still waits at edge t + 7, ``hold_issue`` must be 1 at edge t + 8,
+and at no other edge may it be 1. The word must be written by edge t + 9. The checker
+reports through the bench's own error count, so the run ends with ``BENCH FAIL``, and it
+prints the first pause on each lane. It also prints a line at the start of every run, and
+``scripts/run_bench.sh`` fails a run without that line, so a build that leaves the checker
+out cannot pass. The testbench of the sign-off command leaves this file out (see Known
+gaps).
+
 **Least recently used slot.** In a new pass, the address unit bench first sends 32 windows
-on 32 new tiles, so that every slot has a use in the pass. It then sends hits in a chosen
-order and a few windows on new tiles, one window at a time and each drained before the
-next, so that every window uses exactly one slot and every slot is free at a lookup. Each
-miss must start exactly one fill, into the free slot whose last use is oldest. The first
-order makes slot 22 the oldest and slot 18 the next, followed by every other slot by number.
-The second is a random order of all 32 slots.
+on 32 new tiles, so that every slot has a use in the pass. It then sends windows one at a
+time, each drained before the next, so that every slot is free at a lookup. Every slot that
+a window hits or allocates counts as last used by that window, and the misses of a window
+must start one fill each, into the free slots whose last use is oldest and, of slots last
+used by one window, the lower-numbered first.
+
+The first two rounds use windows of one tile. One order makes slot 22 the oldest and slot 18
+the next, followed by every other slot by number, and the other is a random order of all
+32 slots. Three cases then leave two slots that one window used as the two oldest, with
+the higher-numbered one used first, and miss into them:
+
+============  ========================================================  ================
+Case          Window                                                    Next misses take
+============  ========================================================  ================
+two misses    misses two tiles, into slots 9 and 4, with 9 the oldest   4, then 9
+hit and miss  hits slot 20 and misses into slot 3, with 20 the oldest   3, then 20
+two hits      hits slots 25 and 5, with 25 used before 5                5, then 25
+============  ========================================================  ================
+
+A window with four misses and one with two hits and two misses follow, and then 300 random
+windows of one to four tiles over 45 tiles. The bench prints how many windows had two or
+more misses, hits and misses together, and a choice decided by slot number, and fails when
+any count is 0.
 
 Broken designs
 --------------
@@ -163,7 +242,15 @@ Target                        Change                                        Fail
                               older
 ``tile-cache-wait-broken``    ``fill_engine.sv``: bit 1 of the wait count   pause of the read issue,
                               of lane 0 reads as 0                          lane 0
+``bench-lru-broken``          ``address_unit.sv``: as                       slot of a fill, in the lru
+                              ``address-unit-lru-broken``                   run
+``bench-wait-broken``         ``fill_engine.sv``: as                        pause of the read issue,
+                              ``tile-cache-wait-broken``                    lane 0, in the top-level
+                                                                            bench
 ============================  ============================================  =============================
+
+The unit and top-level targets of one change share its ``perl`` expression (``LRU_CHANGE``
+and ``WAIT_CHANGE`` in the Makefile).
 
 ``scripts/run_bench.sh`` takes ``BENCH_RTL`` (the RTL files of the top-level bench) and
 ``FILL_ENGINE_SOURCE`` (the fill engine of the tile cache bench), and ``make
@@ -172,20 +259,29 @@ address-unit-bench`` takes ``ADDRESS_UNIT_SOURCE``, for these targets.
 Known gaps
 ----------
 
-The top-level bench cannot see the choice of the least recently used slot nor the pause of
-the read issue, because both change only the timing and never the output data. It does not
-check ``axi_arid`` against a model of the tags. A pass cannot be steered into a given order
-of slot use, because the windows' tiles follow from the reprojection arithmetic, and which
-slots are pinned at a miss depends on the fabric's timing. The sign-off mutation check counts
-only the top-level bench, so it still reports a mutant in each of these two places as a
-survivor. The unit benches above catch both.
+The top-level bench sees the least recently used choice only through the fills of its
+runs. A fault in the comparison of two slots passes it when no run brings those two
+together as the oldest and the next oldest slot at a miss, which is the case for 80 of the
+992 ordered pairs. A pass cannot be steered into a given order of slot use, because the
+windows' tiles follow from the reprojection arithmetic.
 
-The address unit orders the slots that one window allocates by the order of allocation,
-while the specification, Tile cache and fills, takes the lower-numbered one. In a run of the
-address unit bench with one window added that missed two tiles into slots 9 and then 4, the
-next miss took slot 9 where the specification names slot 4. The bench therefore checks the
-slot only in sequences where every window uses one slot, and this difference stays open. It
-changes only the timing.
+The pause of the read issue changes only the timing, never the output data or anything
+else at the ports, so only a checker inside the design can see it. The sign-off command
+builds the top-level bench from the files that ``design.json`` lists, which leave out
+``tb/issue_pause_checker.sv``. With the file listed, its design check fails on the ``bind``
+("places where the bench reaches inside the design"), and in the flattened netlist of its
+mutation check the checker finds no fill engine to attach to. The mutation check therefore
+still reports a stuck bit of a wait count as a survivor, which ``make bench``,
+``bench-wait-broken`` and the tile cache bench catch.
+
+The fill check takes windows to read their tiles in the order of their lookups, fills to
+start in the order of the misses that allocate them, and the tiles of one window to be
+allocated in the model's order. The specification fixes none of these, so an address unit
+that differs there would fail the check while it keeps the slot rule.
+
+Release 1.0 of the address unit ordered the slots of one window by the cycle of their
+reference instead of by number. The current RTL follows the specification, and both
+the address unit bench and the fill check of the top-level bench fail on the 1.0 file.
 
 The set-wins rule of the W1C status bits is not observable at the ports, and ``PASS_COUNT``
 is not run to its wrap.

@@ -32,41 +32,98 @@ def window_tiles(tile_columns, tile_rows):
     return tiles
 
 
-def fills_per_window(tiles, slots=SLOTS):
-    """Fills started by each window with least recently used replacement
+class TileSlots:
+    """Tags and last uses of the cache slots with least recently used replacement
 
-    Each slot keeps the number of the last window that referenced it, and a
-    miss takes the slot with the lowest number, the lowest slot on a tie.
+    Each slot keeps the number of the last window that referenced it, by a hit
+    or by taking a miss, and a miss takes the slot with the lowest number, the
+    lowest slot on a tie. Emptying the slots keeps their last uses.
     """
-    count = tiles.shape[0]
-    fills = np.zeros(count, dtype=np.int8)
 
-    # skip windows whose tiles equal the previous window's, since they only hit
-    changed = np.ones(count, dtype=bool)
-    changed[1:] = np.any(tiles[1:] != tiles[:-1], axis=1)
-    indices = np.flatnonzero(changed)
-    last_use = [-1] * slots
-    slot_tile = [-1] * slots
-    tag = {}
-    for index, row in zip(indices.tolist(), tiles[indices].tolist()):
+    def __init__(self, slots=SLOTS):
+        self.last_use = [-1] * slots
+        self.empty()
+
+    def empty(self):
+        self.slot_tile = [-1] * len(self.last_use)
+        self.tag = {}
+
+    def look_up(self, index, tiles, pairs=None):
+        """Reference the tiles of window `index` and return (slot, tile) of each miss, in tile order
+
+        With a set as `pairs`, each miss adds to it the oldest slot and the next
+        oldest, in that order.
+        """
         missing = []
-        for tile in row:
+        for tile in tiles:
             if tile < 0:
                 continue
-            slot = tag.get(tile)
+            slot = self.tag.get(tile)
             if slot is None:
                 missing.append(tile)
             else:
-                last_use[slot] = index
+                self.last_use[slot] = index
+        fills = []
         for tile in missing:
-            slot = min(range(slots), key=lambda s: (last_use[s], s))
-            if slot_tile[slot] >= 0:
-                del tag[slot_tile[slot]]
-            tag[tile] = slot
-            slot_tile[slot] = tile
-            last_use[slot] = index
-        fills[index] = len(missing)
+            if pairs is None:
+                slot = min(range(len(self.last_use)), key=lambda s: (self.last_use[s], s))
+            else:
+                slot, following = sorted(range(len(self.last_use)), key=lambda s: (self.last_use[s], s))[:2]
+                pairs.add((slot, following))
+            if self.slot_tile[slot] >= 0:
+                del self.tag[self.slot_tile[slot]]
+            self.tag[tile] = slot
+            self.slot_tile[slot] = tile
+            self.last_use[slot] = index
+            fills.append((slot, tile))
+        return fills
+
+
+def changed_windows(tiles):
+    """Indices of the windows whose tiles differ from the previous window's
+
+    The others only hit the slots that the window before them just used.
+    """
+    changed = np.ones(tiles.shape[0], dtype=bool)
+    changed[1:] = np.any(tiles[1:] != tiles[:-1], axis=1)
+    return np.flatnonzero(changed)
+
+
+def fills_per_window(tiles, slots=SLOTS):
+    """Fills started by each window of one pass with least recently used replacement"""
+    fills = np.zeros(tiles.shape[0], dtype=np.int8)
+    indices = changed_windows(tiles)
+    model = TileSlots(slots)
+    for index, row in zip(indices.tolist(), tiles[indices].tolist()):
+        fills[index] = len(model.look_up(index, row))
     return fills
+
+
+def pass_windows(pass_):
+    """Tiles of the windows of a pass that differ from the window before"""
+    tile_columns, tile_rows, _, _ = pass_footprint(pass_)
+    tiles = window_tiles(tile_columns, tile_rows)
+    return tiles[changed_windows(tiles)].tolist()
+
+
+def run_fills(passes, slots=SLOTS, pairs=None):
+    """Slot and tile of every fill of passes run in order after a reset, a list for each pass
+
+    Every pass starts with the slots emptied, and the last uses carry over from
+    the passes before. `pairs` collects the oldest and next oldest slot at each
+    miss.
+    """
+    model = TileSlots(slots)
+    window = 0
+    result = []
+    for pass_ in passes:
+        model.empty()
+        fills = []
+        for row in pass_windows(pass_):
+            window += 1
+            fills += model.look_up(window, row, pairs)
+        result.append(fills)
+    return result
 
 
 def pass_fills(pass_, slots=SLOTS):

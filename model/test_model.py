@@ -280,6 +280,23 @@ def test_least_recently_used_tie():
     assert miss_stats.fills_per_window(tiles).tolist() == [2] + [1] * 31 + [0, 1]
 
 
+def test_slots_keep_last_use_when_emptied():
+    # slot 1 is used again last, so after the slots are emptied at a pass start it goes last
+    model = miss_stats.TileSlots(4)
+    assert model.look_up(1, [10, 11, -1, -1]) == [(0, 10), (1, 11)]
+    assert model.look_up(2, [12, 13, -1, -1]) == [(2, 12), (3, 13)]
+    assert model.look_up(3, [11, -1, -1, -1]) == []
+    model.empty()
+    assert model.look_up(4, [20, 21, 22, 23]) == [(0, 20), (2, 21), (3, 22), (1, 23)]
+
+
+def test_oldest_pairs():
+    pairs = set()
+    model = miss_stats.TileSlots(3)
+    model.look_up(1, [5, 6, -1, -1], pairs)
+    assert pairs == {(0, 1), (1, 2)}
+
+
 def test_window_tiles_at_corner():
     tiles = miss_stats.window_tiles(np.array([[159, 0]]), np.array([[3, 4]]))
     assert tiles.tolist() == [[159 * 256 + 3, 3, 159 * 256 + 4, 4]]

@@ -11,6 +11,7 @@ only=${1:-}
 verilate=${VERILATE:?run the benches through make, which takes the simulator from tools/tools.mk}
 rtl_files=${BENCH_RTL:-$(ls rtl/*.sv)}
 fill_engine=${FILL_ENGINE_SOURCE:-rtl/fill_engine.sv}
+tb=${BENCH_TB:-tb}
 
 runs=(
   "+test=workload +seed=1"
@@ -24,6 +25,7 @@ runs=(
   "+test=reset_core +seed=1"
   "+test=reset_apb +seed=1"
   "+test=reset_both +seed=1"
+  "+test=lru +seed=1"
 )
 
 mkdir -p "$work/logs"
@@ -39,7 +41,7 @@ if [ "$only" != "tile_cache" ]; then
   start=$(date +%s)
   if ! $verilate --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --timescale 1ns/1ps \
       --x-initial unique --top-module parnaiba_erc_tb -Mdir "$work/obj" -o parnaiba_erc_tb \
-      -f tb/models.f $rtl_files -f tb/bench.f > "$work/logs/build.log" 2>&1; then
+      -f "$tb/models.f" $rtl_files -f "$tb/bench.f" > "$work/logs/build.log" 2>&1; then
     grep -E "%Error" "$work/logs/build.log" | head -20
     echo "build failed, see $work/logs/build.log"
     echo "0 passed, ${#runs[@]} failed"
@@ -66,6 +68,11 @@ if [ "$only" != "tile_cache" ]; then
     total_ms=$(( total_ms + ms ))
     last=$(grep -v '^- ' "$log" | tail -n 1)
     figure=$(grep '^FIGURE' "$log" | tr '\n' ' ')
+    # The pause checker is bound into the fill engine, so a build without it would pass silently
+    if ! grep -q "^read issue pause check in " "$log"; then
+      echo "ERROR the read issue pause checker did not run" >> "$log"
+      last="no pause checker"
+    fi
     if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
       passed=$(( passed + 1 ))
       printf '%-28s PASS  %6.2f s  %s\n' "$name" "$(echo "$ms / 1000" | bc -l)" "$figure"
@@ -82,7 +89,7 @@ fi
 if [ -z "$only" ] || [[ "tile_cache" == *"$only"* ]]; then
   echo "building tile_cache_tb"
   if $verilate --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module tile_cache_tb \
-      -Mdir "$work/tile_cache_obj" -o tile_cache_tb -f tb/tile_cache_bench.f "$fill_engine" \
+      -Mdir "$work/tile_cache_obj" -o tile_cache_tb -f "$tb/tile_cache_bench.f" "$fill_engine" \
       > "$work/logs/tile_cache_build.log" 2>&1; then
     log="$work/logs/tile_cache.log"
     t0=$(date +%s%N)

@@ -12,12 +12,13 @@ mkdir -p "$work"
 
 # List the sources, the bench last
 rtl_files=${XPROP_RTL:-$(ls rtl/*.sv)}
+tb=${BENCH_TB:-tb}
 {
-  ls "$root"/tb/models/*.sv
+  ls "$root/$tb"/models/*.sv
   for file in $rtl_files; do
     realpath "$file"
   done
-  echo "$root/tb/xprop_tb.sv"
+  echo "$root/$tb/xprop_tb.sv"
 } > "$work/files.f"
 
 # Run the bench, every register starting unknown
