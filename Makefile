@@ -128,14 +128,21 @@ $(FINAL_GDS): $(FINAL_DEF) flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $(FINAL_DEF) $@ > $(FLOW_DIR)/6_gds.log 2>&1 || (tail -20 $(FLOW_DIR)/6_gds.log; exit 1)
 	grep -E "^gds:" $(FLOW_DIR)/6_gds.log
 
-# Release 1.1 sources
-# Release 1.0's RTL and benches stay as they were. The RTL and bench changes are patches in eco/, applied to
-# a copy.
+# Release 1.1: slot order ECO on the release 1.0 layout
+# Release 1.0's RTL, benches and flow stay as they were, so the stages above rebuild its routed database,
+# which must match the released one. The RTL and bench changes are patches in eco/, applied to a copy.
 ECO_SOURCE_DIR := build/eco
+ECO_DIR := $(FLOW_DIR)/eco
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_SOURCES := $(ECO_SOURCE_DIR)/patched
 ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_SOURCE_DIR)/rtl/%,$(RTL_FILES))
-.PHONY: eco-sources
+ECO_SYNTH_NETLIST := $(ECO_DIR)/synth/parnaiba_erc.v
+START_DEF := $(FINAL_DEF)
+START_CHECK := $(ECO_DIR)/start_checked
+PATCH_ODB := $(ECO_DIR)/7_1_functional_eco.odb
+ECO_FINAL_DEF := $(ECO_DIR)/6_final.def
+ECO_GDS := $(ECO_DIR)/6_final.gds
+.PHONY: eco-sources eco-synth start functional-eco eco-final eco-gds eco-paths
 
 # Copy the sources and apply the patches
 # The copied file lists name the copies, so the benches run on them from the project's root.
@@ -149,6 +156,72 @@ $(ECO_SOURCES): $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/*.f tb/models/*.sv
 	done
 	sed -i -E 's#^(-f )?(rtl|tb)/#\1$(ECO_SOURCE_DIR)/\2/#' $(ECO_SOURCE_DIR)/tb/*.f
 	touch $@
+
+# Synthesize the patched RTL
+eco-synth: $(ECO_SYNTH_NETLIST)
+$(ECO_SYNTH_NETLIST): $(ECO_SOURCES) $(FUNC_SDC) tools/synth.tcl
+	mkdir -p $(ECO_DIR)/synth
+	$(SYNTHESIS) $(ECO_DIR)/synth $(FUNC_SDC) $(ECO_RTL_FILES) > $(ECO_DIR)/synth/synth.log 2>&1 \
+	    || (tail -40 $(ECO_DIR)/synth/synth.log; exit 1)
+	grep -E "^cells|^area|^worst|^total" $(ECO_DIR)/synth/synth.log
+
+# Check that the rebuilt start is release 1.0's routed layout
+start: $(START_CHECK)
+$(START_CHECK): $(START_DEF) eco/release_1_0.md5
+	mkdir -p $(ECO_DIR)
+	cd $(dir $(START_DEF)) && md5sum --quiet -c $(CURDIR)/eco/release_1_0.md5 \
+	    || { echo "start: the rebuilt layout differs from release 1.0's"; exit 1; }
+	echo "start: release 1.0 layout rebuilt" | tee $@
+
+# Change the start's logic, place and route the new cells, and fill again
+functional-eco: $(PATCH_ODB)
+$(PATCH_ODB): $(START_CHECK) $(ECO_SYNTH_NETLIST) flow/functional_eco.tcl flow/setup.tcl flow/settings.tcl
+	cp $(SCOPES) $(ECO_DIR)/scopes.txt
+	FLOW_DIR=$(ECO_DIR) ECO_DIR=$(ECO_DIR) FLOW_INPUT=$(FLOW_DIR)/6_final.odb SDC_FILE=$(FUNC_SDC) \
+	    ECO_REGISTERS=$(ECO_DIR)/synth/registers.tsv START_STITCH_LOG=$(FLOW_DIR)/3_1_global.log \
+	    $(ROUTER) flow/functional_eco.tcl > $(ECO_DIR)/7_1_functional_eco.log 2>&1 \
+	    || (tail -40 $(ECO_DIR)/7_1_functional_eco.log; exit 1)
+	grep -E "^(functional_eco):" $(ECO_DIR)/7_1_functional_eco.log
+
+# Final views and GDS of the ECO layout
+eco-final: $(ECO_FINAL_DEF)
+$(ECO_FINAL_DEF): $(PATCH_ODB) flow/setup.tcl flow/settings.tcl flow/finish.tcl
+	FLOW_DIR=$(ECO_DIR) FLOW_INPUT=$(PATCH_ODB) SDC_FILE=$(FUNC_SDC) \
+	    $(ROUTER) flow/finish.tcl > $(ECO_DIR)/6_final.log 2>&1 || (tail -40 $(ECO_DIR)/6_final.log; exit 1)
+	grep -E "^(final):" $(ECO_DIR)/6_final.log
+
+eco-gds: $(ECO_GDS)
+$(ECO_GDS): $(ECO_FINAL_DEF) flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $(ECO_FINAL_DEF) $@ > $(ECO_DIR)/6_gds.log 2>&1 || (tail -20 $(ECO_DIR)/6_gds.log; exit 1)
+	grep -E "^gds:" $(ECO_DIR)/6_gds.log
+
+# Frozen check exceptions from the ECO's cell list
+FROZEN_EXCEPTIONS := signoff/parnaiba_erc_eco.frozen.toml
+.PHONY: frozen-exceptions
+frozen-exceptions: $(PATCH_ODB)
+	python3 scripts/frozen_exceptions.py $(ECO_DIR)/7_1_functional_eco_cells.txt $(ECO_DIR)/frozen.toml
+	cmp -s $(ECO_DIR)/frozen.toml $(FROZEN_EXCEPTIONS) \
+	    || { echo "frozen-exceptions: $(FROZEN_EXCEPTIONS) differs from the ECO's cell list"; exit 1; }
+	echo "frozen-exceptions: $(FROZEN_EXCEPTIONS) matches the ECO"
+
+# Worst paths through the ECO's cells at SS and FF in both modes
+eco-paths: $(ECO_FINAL_DEF)
+	for mode in func shift; do \
+	    for corner in SS FF; do \
+	        DEF_FILE=$(ECO_FINAL_DEF) SPEF_FILE=$(ECO_DIR)/6_final.spef SDC_FILE=constraints/$$mode.sdc CORNER=$$corner \
+	            CELL_LIST=$(ECO_DIR)/7_1_functional_eco_cells.txt \
+	            openroad -exit -no_init scripts/eco_paths.tcl > $(ECO_DIR)/eco_paths_$${mode}_$$corner.log 2>&1 & \
+	    done; \
+	done; \
+	wait
+	status=0; \
+	for mode in func shift; do \
+	    for corner in SS FF; do \
+	        grep -E "^eco_paths:" $(ECO_DIR)/eco_paths_$${mode}_$$corner.log || status=1; \
+	        grep -q "FAIL" $(ECO_DIR)/eco_paths_$${mode}_$$corner.log && status=1; \
+	    done; \
+	done; \
+	exit $$status
 
 # Hand-off views: GDS, netlists, abstract, timing models, parasitics, constraints and pin order
 # The timing models are written from the functional constraints without their port drivers, which the top
@@ -217,12 +290,11 @@ check-views-broken:
 	echo "shifted_hold: failed as expected"
 
 # Routed layout picture
-routed-picture: doc/images/routed.png
-doc/images/routed.png: $(FINAL_DEF) flow/routed_picture.tcl
+routed-picture: $(FINAL_DEF) flow/routed_picture.tcl
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/routed_picture.tcl > $(FLOW_DIR)/routed_picture.log 2>&1 \
 	    || (tail -20 $(FLOW_DIR)/routed_picture.log; exit 1)
-	convert $(FLOW_DIR)/routed_full.png -resize 900x -colors 32 PNG8:$@
+	convert $(FLOW_DIR)/routed_full.png -resize 900x -colors 32 PNG8:doc/images/routed.png
 
 # Clock tree at every corner and mode: insertion delay, skew and port registers against the mean arrival
 CLOCK_CORNERS := SS FF TT
@@ -283,20 +355,27 @@ xprop-sim: $(ECO_SOURCES)
 	SIMULATOR="$(SIMULATOR)" XPROP_WORK=$(SIMULATION_DIR)/xprop bash scripts/xprop_sim.sh
 
 # Whole sign-off from a clean build
-# Every stage is rebuilt from the committed files. The own checks all run on the layout that the sign-off
-# run judged, without remaking it, and the target fails at the end if the sign-off run or any of them failed.
-SIGNOFF_OUT := build/signoff/parnaiba_erc
-# The hand-off views are written from the judged layout and checked last.
+# Release 1.0 is rebuilt from the committed files and the ECO applied to it. The own checks all run on the
+# ECO layout that the sign-off run judged, without remaking it, and the target fails at the end if the
+# sign-off run or any of them failed. The hand-off views are written from the judged layout and checked last.
+SIGNOFF_CONFIG := signoff/parnaiba_erc_eco.toml
+SIGNOFF_OUT := build/signoff/parnaiba_erc_eco
+JUDGED = -o $(ECO_FINAL_DEF) -o $(ECO_GDS) FLOW_DIR=$(ECO_DIR) PLACED_DEF=$(ECO_FINAL_DEF) \
+    SCAN_NETLIST=$(ECO_DIR)/6_final.v SCAN_STITCH_LOG=$(ECO_DIR)/7_1_functional_eco.log SIGNOFF_OUT=$(SIGNOFF_OUT)
+ECO_CHECKS := frozen-exceptions eco-paths
 OWN_CHECKS := check-floorplan check-vt-share check-utilization check-clock-tree scan-sim xprop-sim tile-cache-bench \
     address-unit-bench worst-paths handoff check-views
 signoff:
 	$(MAKE) clean-flow
-	$(MAKE) gds routed-picture
+	$(MAKE) eco-gds
+	$(MAKE) $(JUDGED) routed-picture
 	status=0; \
-	signoff run signoff/parnaiba_erc.toml --out $(SIGNOFF_OUT) -j 4 $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 4 $(SIGNOFF_ARGS) || status=1; \
+	for check in $(ECO_CHECKS); do \
+	    $(MAKE) -o $(PATCH_ODB) -o $(ECO_FINAL_DEF) $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
 	for check in $(OWN_CHECKS); do \
-	    $(MAKE) -o $(FINAL_DEF) -o $(PLACED_DEF) -o $(FINAL_GDS) SCAN_NETLIST=$(FLOW_DIR)/6_final.v $$check \
-	        || { echo "signoff: $$check failed"; status=1; }; \
+	    $(MAKE) $(JUDGED) $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
 
@@ -383,7 +462,7 @@ ci-flow:
 	$(MAKE) check-floorplan
 
 # Reference model and vectors
-.PHONY: model model-test vectors-check bench tile-cache-bench signoff-ci mutants ci
+.PHONY: model model-test vectors-check bench tile-cache-bench signoff-ci ci-eco mutants ci
 model:
 	python3 model/miss_stats.py
 	python3 model/cycle_model.py --queue-depth 128 --buffer-beats 4
@@ -409,8 +488,8 @@ tile-cache-bench: $(ECO_SOURCES)
 	VERILATE="$(VERILATE)" bash scripts/run_bench.sh tile_cache
 
 # Sign-off groups that need only the sources
-signoff-ci:
-	signoff run signoff/parnaiba_erc.toml --only lock,design,bench,mutants,coverage --out build/signoff_ci
+signoff-ci: $(ECO_SOURCES)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff_ci
 
 # Threshold-flavour share of the placed cells, and its check on a layout that breaks it
 .PHONY: check-vt-share check-vt-share-broken
@@ -422,12 +501,17 @@ check-vt-share-broken:
 	    echo "the share check passed a broken layout"; exit 1; fi
 	echo "slvt_heavy: failed as expected"
 
+# ECO stage on the rebuilt release 1.0 layout, and its frozen check exceptions
+ci-eco:
+	$(MAKE) functional-eco
+	$(MAKE) frozen-exceptions
+
 # Everything that CI runs
-ci: model-test vectors-check tile-cache-bench signoff-ci ci-flow check-vt-share check-vt-share-broken
+ci: model-test vectors-check tile-cache-bench signoff-ci ci-flow ci-eco check-vt-share check-vt-share-broken
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/2_* $(FLOW_DIR)/3_* $(FLOW_DIR)/4_* $(FLOW_DIR)/5_* $(FLOW_DIR)/6_* \
-	    $(FLOW_DIR)/7_* $(FLOW_DIR)/equivalence $(ECO_SOURCE_DIR)
+	    $(FLOW_DIR)/7_* $(FLOW_DIR)/equivalence $(ECO_DIR) $(ECO_SOURCE_DIR)
 
 # Address unit and request queue bench, all slots but one pinned and alternating hits and misses
 ADDRESS_UNIT_SOURCE ?= $(ECO_RTL_DIR)/address_unit.sv

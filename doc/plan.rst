@@ -217,3 +217,56 @@ M8, M9   1.6 um          21.6 um     mesh; the M9 straps are the supply pins
 The static drop must stay within 3% of the supply at the SS corner with 3 mW for each
 SRAM. The 48 mW of the SRAMs is drawn at the M4 pins of the field, which the M5 straps at
 5.4 um tie to the mesh above.
+
+Slot order ECO
+--------------
+
+Release 1.1 changes the address unit's choice of slot, so that slots last used by one window
+rank by slot number, as the interface specification, Tile cache and fills, requires. The
+change goes into the release 1.0 layout as an ECO. The frozen RTL, benches and flow stay as
+they are, so ``make`` rebuilds the release 1.0 database and checks that its DEF matches the
+released one. The RTL and bench changes are patches in ``eco/``, applied to a copy under
+``build/eco``, and the patched RTL is synthesized again for the equivalence checks.
+
+In the RTL, the register ``window_slots`` collects the slots that the window in stage 5 has
+referenced, and is cleared in each lookup cycle (``a_first``) and on reset. For each pair
+i < j, ``older`` takes ``window_slots[j] | referenced[j]`` whenever slot i or slot j is
+referenced, and holds otherwise. Bit 0 of the window set is read by no pair, so synthesis
+drops it.
+
+The gate-level patch is written by hand from this difference, because each pair's new next
+state needs only per-slot signals that the layout already has. ``referenced[s]`` is the
+enable of the slot's reference clock gate (``g_slot[s].u_reference_gate``), so the patch
+copies no part of the allocation logic. A patch copied from the resynthesized netlist would
+instead bring its own copy of the least recently used choice.
+
+==================================  ======  ====================================================
+Cells                               Count   Function
+==================================  ======  ====================================================
+AO32 and inverter of each pair      2 x 496 next state of ``older``, with the reset folded in
+Inverter of each slot               32      ``referenced`` low
+Buffer of slots 0 to 30             31      ``referenced`` for the pairs
+Scan flop of slots 1 to 31          31      ``window_slots``
+AOI21, AND2, AND3 of slots 1 to 31  3 x 31  next window bit, and both terms with reset
+NAND2                               1       clear of the window set (reset or ``a_first``)
+==================================  ======  ====================================================
+
+The ECO stage (``flow/functional_eco.tcl``) runs on the release 1.0 routed database:
+
+1. It finds the 496 ``older`` registers, ``a_first``, the 32 reference clock gates and the
+   core reset cell ``u_core_reset_sync.u_bypass`` by their RTL names, and stops if one is
+   missing. The names of the new registers come from the resynthesized netlist.
+2. It cuts the ``D`` input of every ``older`` register and removes each gate that then drives
+   nothing. The active-low reset branch nearest to the registers is kept and feeds the new
+   gates.
+3. It adds the cells above next to the register that they feed, or at the centre of the
+   pairs of their slot, and links the window registers into the nearest scan chain, each on
+   the clock and scan enable of its nearest ``older`` register.
+4. It legalizes the new cells with every other cell locked, holds every other cell and net
+   with ``dont_touch``, and repairs design rules, setup and hold (12 ps margin) on placement
+   estimates. Legalization runs again for the repair's cells.
+5. It frees the wires of every net that joins a new cell, routes them inside one incremental
+   routing session, fills the rows again and stops on any routing violation.
+
+The stage writes the list of added and removed cells, from which
+``scripts/frozen_exceptions.py`` writes the frozen check's exceptions.

@@ -28,3 +28,26 @@ up to whole rows and sites.
 Since then the flow no longer derives the outline: the die, the core and the margin stand
 in the flow's settings as the numbers above, and the floorplan stage only checks that the
 netlist's cells fit the frozen core beside the SRAMs at the placement density (0.60).
+
+Release 1.1
+-----------
+
+The RTL of release 1.1 is frozen at commit 28ee526. Release 1.0's files in ``rtl/`` are
+unchanged, and the one change is ``eco/address_unit.patch``, which ``make`` applies to a copy
+of ``rtl/`` under ``build/eco``. It touches the address unit alone.
+
+The reason is a failing test. The interface specification, Tile cache and fills, takes the
+lower-numbered of the free slots last used by the same window, and release 1.0 ranked such
+slots by the cycle of their reference. With the checks of commit 1572fd7, both benches
+fail on release 1.0's address unit (``make slot-order-release-1-0``)::
+
+   ERROR cycle 4054: lru two misses: window 302 hit {} and took {9}, the least recently
+   used free slots are {4}
+   ERROR fill slot cycle 8829: fill 34 of pass 0, tile (70, 155): axi_arid 5, the least
+   recently used slot is 2
+
+The patch adds the register ``window_slots``, the set of slots that the window in stage 5
+has referenced, and changes the update of each ``older`` bit of a pair i < j to
+``window_slots[j] | referenced[j]`` whenever slot i or slot j is referenced. Synthesis keeps
+31 of the 32 new bits, because no pair reads bit 0. The change goes into the release 1.0
+layout as an ECO (implementation plan, Slot order ECO), so the outline stays as frozen.
