@@ -489,6 +489,8 @@ repair_design
 repair_timing -setup -setup_margin 0
 repair_hold $routed_hold_margin
 report_corners eco_repaired
+unset_dont_touch [get_cells *]
+unset_dont_touch [get_nets *]
 place_new_cells
 check_placement -verbose
 
@@ -532,6 +534,19 @@ foreach flavour {R L SL} {
 filler_placement $fill_masters
 global_connect
 check_placement -verbose
+
+# Check that every cell is on the supply
+set unconnected 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr unconnected
+        }
+    }
+}
+if {$unconnected} {
+    stop "$unconnected supply pins are on no net"
+}
 
 # Check the routes
 drt::check_drc -output_file $eco_dir/7_1_functional_eco_check.rpt
