@@ -227,44 +227,80 @@ eco-paths: $(ECO_FINAL_DEF)
 # The timing models are written from the functional constraints without their port drivers, which the top
 # supplies, so that no driver is counted into the arcs. Each corner is written in a session of its own,
 # because with several corners loaded the fast model took the slow clock-to-output.
-# The kit has a single extraction rules file, so the SPEF of SS, TT and FF are extracted with the same rules.
-# The abstract's obstruction over the whole die on M9 is taken off, because it covers the supply pins and the
-# top could not connect to them. M1 to M8 stay covered.
+# The parasitics are the sign-off command's, of the run that judged the layout, so the views time the ports as
+# the sign-off did. The kit has a single extraction rules file, so the SPEF of SS, TT and FF are the same.
+# The router's abstract covers M9 over the whole die, supply pins included, so the top could not connect to
+# them. The handed-off copy leaves that obstruction out, and M1 to M8 stay covered.
+# The constraints of each mode and corner are the project's, with the clock arrival that their port budgets
+# count from measured on the hand-off netlist and parasitics of that corner and written in as numbers, so that
+# they read without the sign-off command's helper. The folder is emptied first, so that no earlier view stays.
 HANDOFF_DIR := build/handoff
-handoff: $(FINAL_GDS) flow/handoff.tcl scripts/pin_order.py
+HANDOFF_ABSTRACT := $(FLOW_DIR)/7_abstract.lef
+SIGNOFF_SPEF_DIR = $(SIGNOFF_OUT)/parasitics
+handoff: $(FINAL_GDS) flow/handoff.tcl scripts/uncover_supply_pins.py scripts/handoff_sdc.py \
+    scripts/clock_insertion.tcl scripts/pin_order.py timing-libraries
+	for corner in SS TT FF; do \
+	    test -s $(SIGNOFF_SPEF_DIR)/$$corner.spef \
+	        || { echo "handoff: $(SIGNOFF_SPEF_DIR)/$$corner.spef is missing, run the sign-off first"; exit 1; }; \
+	done
+	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	grep -v "^set_driving_cell" $(FUNC_SDC) > $(FLOW_DIR)/7_handoff.sdc
 	for corner in SS TT FF; do \
+	    cp $(SIGNOFF_SPEF_DIR)/$$corner.spef $(HANDOFF_DIR)/parnaiba_erc_$$corner.spef; \
 	    FLOW_INPUT=$(FLOW_DIR)/6_final.odb SDC_FILE=$(FLOW_DIR)/7_handoff.sdc CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) \
-	        $(ROUTER) flow/handoff.tcl > $(FLOW_DIR)/7_handoff_$$corner.log 2>&1 \
+	        ABSTRACT=$(HANDOFF_ABSTRACT) $(ROUTER) flow/handoff.tcl > $(FLOW_DIR)/7_handoff_$$corner.log 2>&1 \
 	        || { tail -20 $(FLOW_DIR)/7_handoff_$$corner.log; exit 1; }; \
 	    echo "handoff: $$corner views written"; \
 	done
-	perl -0pi -e 's/\n    LAYER M9 ;\n(?:     RECT [^\n]*\n)+(?=  END\nEND parnaiba_erc)/\n/' $(HANDOFF_DIR)/parnaiba_erc.lef
+	python3 scripts/uncover_supply_pins.py $(HANDOFF_ABSTRACT) $(HANDOFF_DIR)/parnaiba_erc.lef
 	cp $(FINAL_GDS) $(HANDOFF_DIR)/parnaiba_erc.gds
-	cp $(FUNC_SDC) $(HANDOFF_DIR)/parnaiba_erc_func.sdc
-	cp $(SHIFT_SDC) $(HANDOFF_DIR)/parnaiba_erc_shift.sdc
+	SEQ_LIB_DIR=$(TIMING_LIB_DIR) python3 scripts/handoff_sdc.py --handoff $(HANDOFF_DIR) --work $(FLOW_DIR)/handoff_sdc \
+	    --jobs 4 $(FUNC_SDC) $(SHIFT_SDC)
 	python3 scripts/pin_order.py $(FINAL_DEF) $(HANDOFF_DIR)/pin_order.csv
 	ls -l $(HANDOFF_DIR)
 
-# Check of the hand-off views against the layout and against the block's own timing at every corner
+# Sequential libraries for plain timing sessions
+# The kit's clock gates carry a when condition on their clock-to-output arcs, under which OpenSTA left 13,427
+# registers unclocked in shift mode. The sessions of the hand-off and of its check read copies without that
+# condition on those arcs, the change that the sign-off command makes to its own copies of the libraries.
+TIMING_LIB_DIR := $(FLOW_DIR)/timing_libraries
+.PHONY: timing-libraries
+timing-libraries:
+	mkdir -p $(TIMING_LIB_DIR)
+	for file in $(foreach flavour,RVT LVT SLVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)_*_nldm_*.lib)); do \
+	    copy=$(TIMING_LIB_DIR)/$$(basename $$file); \
+	    perl -pe 'if (/^\s*(\w+)\s*\(/) { $$group = $$1; $$type = "" } $$type = $$1 if /timing_type : (\w+);/; s/^(\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";$$/$$1/ if $$group eq "timing" && $$type =~ /^combinational/' \
+	        $$file > $$copy; \
+	    test "$$(diff $$file $$copy | grep -c '^<')" -gt 0 || { echo "timing-libraries: no clock gate arc changed in $$file"; exit 1; }; \
+	done
+	echo "timing-libraries: $$(ls $(TIMING_LIB_DIR) | wc -l) sequential libraries without the clock gates' when condition"
+
+# Check of the hand-off views against the layout and against the sign-off timing at every corner
+# The hand-off constraints of each mode are timed with the hand-off netlist and parasitics, and every port's
+# slack is compared with the block's timing under the project's constraints of that mode in the same session
+# setup, and with the port slacks that the sign-off command reported for that mode and corner.
 .PHONY: check-views check-views-broken
-check-views:
-	python3 scripts/check_views.py --handoff $(HANDOFF_DIR) --def $(FINAL_DEF) --sdc $(FUNC_SDC) \
-	    --work $(FLOW_DIR)/check_views --jobs 4
+check-views: timing-libraries
+	SEQ_LIB_DIR=$(TIMING_LIB_DIR) python3 scripts/check_views.py --handoff $(HANDOFF_DIR) --def $(FINAL_DEF) \
+	    --sdc $(FUNC_SDC) --modes func shift --signoff-timing $(SIGNOFF_OUT)/timing --work $(FLOW_DIR)/check_views --jobs 4
 
 # Port timing of the hand-off models by interface, for the integration notes
 .PHONY: port-timing
 port-timing:
 	python3 scripts/port_timing.py $(FLOW_DIR)/check_views
 
-# Show that the view check fails on a pin moved to another edge, on a setup arc shifted by 10 ps and on a
-# hold arc made 5 ps optimistic, which the allowance for pessimistic early figures must not pass
-# Each copy links the good views, replaces one, and is checked at SS.
+# Show that the view check fails on a pin moved to another edge, on a setup arc shifted by 10 ps, on a
+# hold arc made 5 ps optimistic, which the allowance for pessimistic early figures must not pass, on a
+# reference bus input budget raised by 5 ps in the functional constraints, on the project's own functional
+# constraints, which source the sign-off command's helper, and on the router's abstract, whose M9 obstruction
+# covers the supply pins
+# Each copy links the good views, replaces one, and is checked at SS in the functional mode.
 VIEWS_BROKEN_DIR = $(BROKEN_DIR)/views
-check-views-broken:
+VIEWS_BROKEN_CASES = moved_pin shifted_setup shifted_hold changed_budget copied_sdc covered_supply
+check-views-broken: timing-libraries
 	rm -rf $(VIEWS_BROKEN_DIR)
-	for case in moved_pin shifted_setup shifted_hold; do \
+	for case in $(VIEWS_BROKEN_CASES); do \
 	    mkdir -p $(VIEWS_BROKEN_DIR)/$$case; \
 	    ln -s $(abspath $(HANDOFF_DIR))/* $(VIEWS_BROKEN_DIR)/$$case/; \
 	done
@@ -277,9 +313,18 @@ check-views-broken:
 	rm $(VIEWS_BROKEN_DIR)/shifted_hold/parnaiba_erc_SS.lib
 	perl -pe '$$pin = /pin\("ref_in\[5\]"\)/ ? 1 : /pin\(/ ? 0 : $$pin; $$hold = $$pin && (/timing_type : hold_rising/ || ($$hold && !/timing\(\)/)); s/(-?\d+(?:\.\d+)?)/$$1 - 5/ge if $$hold && /^\s*(values\()?"/' \
 	    $(HANDOFF_DIR)/parnaiba_erc_SS.lib > $(VIEWS_BROKEN_DIR)/shifted_hold/parnaiba_erc_SS.lib
-	for case in moved_pin shifted_setup shifted_hold; do \
-	    if python3 scripts/check_views.py --handoff $(VIEWS_BROKEN_DIR)/$$case --def $(FINAL_DEF) --sdc $(FUNC_SDC) \
-	        --work $(VIEWS_BROKEN_DIR)/$$case.check --corners SS --jobs 2 > $(VIEWS_BROKEN_DIR)/$$case.log; then \
+	rm $(VIEWS_BROKEN_DIR)/changed_budget/parnaiba_erc_func_SS.sdc
+	perl -pe 's/^(set_input_delay -clock core_clk -max )(\S+)( \[get_ports ref_in\*\])$$/$$1 . sprintf("%.3f", $$2 + 5) . $$3/e' \
+	    $(HANDOFF_DIR)/parnaiba_erc_func_SS.sdc > $(VIEWS_BROKEN_DIR)/changed_budget/parnaiba_erc_func_SS.sdc
+	! cmp -s $(HANDOFF_DIR)/parnaiba_erc_func_SS.sdc $(VIEWS_BROKEN_DIR)/changed_budget/parnaiba_erc_func_SS.sdc
+	rm $(VIEWS_BROKEN_DIR)/copied_sdc/parnaiba_erc_func_SS.sdc
+	cp $(FUNC_SDC) $(VIEWS_BROKEN_DIR)/copied_sdc/parnaiba_erc_func_SS.sdc
+	rm $(VIEWS_BROKEN_DIR)/covered_supply/parnaiba_erc.lef
+	cp $(HANDOFF_ABSTRACT) $(VIEWS_BROKEN_DIR)/covered_supply/parnaiba_erc.lef
+	for case in $(VIEWS_BROKEN_CASES); do \
+	    if SEQ_LIB_DIR=$(TIMING_LIB_DIR) python3 scripts/check_views.py --handoff $(VIEWS_BROKEN_DIR)/$$case \
+	        --def $(FINAL_DEF) --sdc $(FUNC_SDC) --signoff-timing $(SIGNOFF_OUT)/timing --work $(VIEWS_BROKEN_DIR)/$$case.check \
+	        --corners SS --modes func --jobs 4 > $(VIEWS_BROKEN_DIR)/$$case.log; then \
 	        echo "$$case: the view check passed broken views"; exit 1; fi; \
 	done
 	grep "FAIL pin ref_in\[0\] is on the east edge" $(VIEWS_BROKEN_DIR)/moved_pin.log
@@ -288,6 +333,13 @@ check-views-broken:
 	echo "shifted_setup: failed as expected"
 	grep "FAIL SS ref_in\[5\] hold slack" $(VIEWS_BROKEN_DIR)/shifted_hold.log
 	echo "shifted_hold: failed as expected"
+	grep -m 3 "FAIL SS func ref_in\[[0-9]*\] setup slack" $(VIEWS_BROKEN_DIR)/changed_budget.log
+	echo "changed_budget: failed as expected"
+	grep "FAIL parnaiba_erc_func_SS.sdc line [0-9]* reads another file" $(VIEWS_BROKEN_DIR)/copied_sdc.log
+	grep -m 3 "FAIL SS func .* slack" $(VIEWS_BROKEN_DIR)/copied_sdc.log
+	echo "copied_sdc: failed as expected"
+	grep "FAIL an obstruction on M9 covers supply pin" $(VIEWS_BROKEN_DIR)/covered_supply.log
+	echo "covered_supply: failed as expected"
 
 # Routed layout picture
 routed-picture: $(FINAL_DEF) flow/routed_picture.tcl

@@ -179,23 +179,55 @@ Hand-off views
 signoff`` writes them from the layout that it judged and checks them with ``make
 check-views``:
 
-==================================  ============================================================
-File                                Contents
-==================================  ============================================================
-``parnaiba_erc.gds``                merged layout, cells included
-``parnaiba_erc.v``                  final netlist without taps, fillers and decaps
-``parnaiba_erc_physical.v``         final netlist with every cell and the supply connections
-``parnaiba_erc.lef``                abstract: size, signal pins, M1 to M8 blocked, M9 supply pins
-``parnaiba_erc_{SS,TT,FF}.lib``     timing models, one corner a session, without port drivers
-``parnaiba_erc_{SS,TT,FF}.spef``    parasitics; the kit has one extraction corner
-``parnaiba_erc_{func,shift}.sdc``   constraints of both modes
-``pin_order.csv``                   pin order along each edge
-==================================  ============================================================
+==============================================  =============================================================
+File                                            Contents
+==============================================  =============================================================
+``parnaiba_erc.gds``                            merged layout, cells included
+``parnaiba_erc.v``                              final netlist without taps, fillers and decaps
+``parnaiba_erc_physical.v``                     final netlist with every cell and the supply connections
+``parnaiba_erc.lef``                            abstract: size, signal pins, M1 to M8 blocked, M9 supply pins
+``parnaiba_erc_{SS,TT,FF}.lib``                 timing models, one corner a session, without port drivers
+``parnaiba_erc_{SS,TT,FF}.spef``                parasitics; the kit has one extraction corner
+``parnaiba_erc_{func,shift}_{SS,TT,FF}.sdc``    stand-alone constraints of each mode at each corner
+``pin_order.csv``                               pin order along each edge
+==============================================  =============================================================
 
-The constraints count port delays from the mean clock arrival with a helper of the sign-off
-command (``/opt/signoff/sdc.tcl``), so outside this flow replace those lines by the
-insertion delays above. The check of the views holds the abstract to the layout's die,
-pins, edges and layers, the pin order to the abstract, each Liberty to the netlist's ports,
-and each model's arcs to the routed block's own timing at that corner, within 2 ps (early
-figures up to 12 ps on the pessimistic side). The views have not been read by the SoC's own
-tools.
+The check of the views holds the abstract to the layout's die, pins, edges and layers (M1 to
+M8 blocked over the whole block, the supply pins on M9 and not blocked), the pin order to the
+abstract, each Liberty to the netlist's ports, and each model's arcs to the routed block's
+own timing at that corner, within 2 ps (early figures up to 12 ps on the pessimistic side).
+It also times each hand-off SDC, as described below. The views have not been read by the
+SoC's own tools.
+
+Hand-off constraints
+--------------------
+
+Each SDC holds the project's constraints of one mode at one corner and reads in a plain
+OpenSTA session with the hand-off netlist, the kit's Liberty of that corner, the SRAM's
+Liberty and the hand-off SPEF of that corner. It sources no other file. The port budgets in
+the table under Port timing count from a clock's arrival at the register nearest the mean
+arrival of its registers. In the hand-off SDC that arrival is written in as a number, so
+every port delay counts from the clock's edge at the port: the arrival is added to each
+input delay and taken off each output delay, the late arrival for ``-max`` and the early one
+for ``-min``. The SDC also sets both clocks propagated and keeps the project's driving cell
+(``BUFx4_ASAP7_75t_R``), load, derates and exceptions.
+
+``make handoff`` measures these arrivals in OpenSTA on the hand-off netlist and SPEF of each
+corner, under the project's constraints of each mode, and writes them into the SDC. Each
+file's header lists them with the register they were measured at.
+
+The hand-off SPEF is the sign-off command's own extraction of the layout that it judged, and
+the timing models are written on it, so the views time the ports as the sign-off did. The
+kit's clock gates (``ICG``) carry a ``when`` condition on their arcs from ``CLK`` to
+``GCLK``, under which OpenSTA leaves most registers unclocked once ``scan_en`` is held at 1
+in shift mode (13,427 of 16,241 on the release 1.0 layout). The sign-off command times the
+clock gates without that condition, and so do the hand-off and its check: ``make
+timing-libraries`` writes copies of the kit's sequential libraries with the condition taken
+off those arcs alone. Read shift mode with such copies.
+
+The check of the views times each hand-off SDC in that session and compares every port's
+setup and hold slack twice. First with the same views timed under the project's own
+constraints, as the sign-off command reads them, which covers every port. Then with the port
+slacks that the sign-off command reported for that mode and corner (the worst path into
+every output and from every input that starts one of its reported paths). A port missing on
+one side, or timed on one side only, fails, and every slack must agree within 2 ps.

@@ -14,12 +14,13 @@ from pin_order import edge_of, read_pins
 
 DESIGN = "parnaiba_erc"
 CLOCK_PORTS = ("clk", "apb_pclk")
-COVERED_LAYERS = [f"M{number}" for number in range(1, 8)]
+COVERED_LAYERS = [f"M{number}" for number in range(1, 9)]
 SUPPLY_LAYER = "M9"
 SUPPLY_PINS = {"VDD": "POWER", "VSS": "GROUND"}
 PIN_ORDER_HEADER = ["pin", "direction", "edge", "layer", "x_um", "y_um"]
 EDGES = ("north", "east", "south", "west")
 GRID = 0.001
+CONSTRAINTS_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "constraints")
 
 failures = []
 
@@ -208,11 +209,12 @@ def check_lef(lef_path, def_path, bits):
                    for rect in obstructions.get(layer, [])):
             fail(f"the LEF obstructions leave part of {layer} open")
     for name in SUPPLY_PINS:
-        for _, pin_rect in pins.get(name, {"shapes": []})["shapes"]:
-            for rect in obstructions.get(SUPPLY_LAYER, []):
-                if rect[0] < pin_rect[2] and pin_rect[0] < rect[2] and rect[1] < pin_rect[3] and pin_rect[1] < rect[3]:
-                    fail(f"an obstruction on {SUPPLY_LAYER} covers supply pin {name}")
-                    break
+        shapes = pins.get(name, {"shapes": []})["shapes"]
+        covered = sum(1 for _, pin_rect in shapes if any(
+            rect[0] < pin_rect[2] and pin_rect[0] < rect[2] and rect[1] < pin_rect[3] and pin_rect[1] < rect[3]
+            for rect in obstructions.get(SUPPLY_LAYER, [])))
+        if covered:
+            fail(f"an obstruction on {SUPPLY_LAYER} covers supply pin {name} ({covered} of {len(shapes)} shapes)")
     report("obstructions on " + ", ".join(sorted(obstructions, key=lambda name: (len(name), name))))
     return places
 
@@ -372,9 +374,9 @@ def write_wrapper(ports, output_path):
         handle.write("endmodule\n")
 
 
-def run_session(arguments, corner, view, environment):
-    output = os.path.join(arguments.work, f"{view}_{corner}.csv")
-    log = os.path.join(arguments.work, f"{view}_{corner}.log")
+def run_session(arguments, corner, view, label, environment):
+    output = os.path.join(arguments.work, f"{label}_{corner}.csv")
+    log = os.path.join(arguments.work, f"{label}_{corner}.log")
     if os.path.exists(output):
         os.remove(output)
     environment = dict(os.environ, PLATFORM_DIR=arguments.platform, CORNER=corner, VIEW=view, OUTPUT=output,
@@ -389,7 +391,7 @@ def run_session(arguments, corner, view, environment):
         status = "timed out"
     except OSError as error:
         status = str(error)
-    return corner, view, output, log, status, time.time() - start
+    return corner, label, output, log, status, time.time() - start
 
 
 def read_figures(path):
@@ -447,6 +449,118 @@ def compare_corner(corner, block, model, tolerance, early_allowance, expected):
         fail(f"{corner}: {len(misses) - 10} more figures differ by over {tolerance:.1f} ps")
 
 
+# Hand-off constraints
+
+def check_standalone(sdc_path):
+    """Fail on a hand-off SDC that reads another file or leans on the sign-off command's helper."""
+    name = os.path.basename(sdc_path)
+    with open(sdc_path) as handle:
+        for number, line in enumerate(handle, 1):
+            code = line.split("#", 1)[0]
+            if re.search(r"(^|[\s\[;])(source|include|read_sdc|load|package)\s", code):
+                fail(f"{name} line {number} reads another file: {line.strip()}")
+            elif re.search(r"at_mean_arrival|mean_clock_arrival|clock_tree_built|-reference_pin", code):
+                fail(f"{name} line {number} needs the sign-off command's helper or an inner pin: {line.strip()}")
+
+
+def compare_mode(mode, corner, signoff, handoff, tolerance, expected):
+    """Every port's setup and hold slack under the hand-off constraints against the sign-off timing."""
+    label = f"{corner} {mode}"
+    for port in sorted(expected - set(signoff)):
+        fail(f"{label} port {port} is missing in the sign-off timing")
+    for port in sorted(expected - set(handoff)):
+        fail(f"{label} port {port} is missing in the timing with the hand-off constraints")
+    for port in sorted((set(signoff) | set(handoff)) - expected):
+        fail(f"{label} port {port} is no port of the netlist")
+    differences = []
+    untimed = 0
+    for port in sorted(expected & set(signoff) & set(handoff)):
+        untimed += all(row[column] == "none" for row in (signoff[port], handoff[port]) for column in ("late", "early"))
+        for column, kind in (("late", "setup slack"), ("early", "hold slack")):
+            ours, theirs = signoff[port][column], handoff[port][column]
+            try:
+                ours, theirs = float(ours), float(theirs)
+            except ValueError:
+                if ours != theirs:
+                    fail(f"{label} {port} {kind}: {ours} in the sign-off timing, {theirs} with the hand-off "
+                         f"constraints")
+                continue
+            differences.append((abs(ours - theirs), port, kind, ours, theirs))
+    if not differences:
+        fail(f"{label}: no slack was compared")
+        return None
+
+    # Report the largest difference
+    differences.sort(key=lambda entry: -entry[0])
+    largest, port, kind = differences[0][:3]
+    misses = [entry for entry in differences if entry[0] > tolerance]
+    report(f"{label}: {len(differences)} slacks of {len(expected)} ports compared, {untimed} ports untimed on both "
+           f"sides, largest difference {largest:.3f} ps at {port} ({kind}), {len(misses)} over {tolerance:.1f} ps")
+    for difference, port, kind, ours, theirs in misses[:10]:
+        fail(f"{label} {port} {kind}: {ours:.1f} ps in the sign-off timing, {theirs:.1f} ps with the hand-off "
+             f"constraints, {difference:.1f} ps apart")
+    if len(misses) > 10:
+        fail(f"{label}: {len(misses) - 10} more slacks differ by over {tolerance:.1f} ps")
+    return differences[0]
+
+
+def read_signoff_slacks(path):
+    """Worst setup and hold slack of each port in a timing table of the sign-off command, in ps."""
+    slacks = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] != "slack":
+                continue
+            if len(fields) < 7 or fields[1] not in ("max", "min"):
+                fail(f"{path}: unparsed slack line: {line.strip()}")
+                continue
+            column = "late" if fields[1] == "max" else "early"
+            value = float(fields[4]) * 1000.0
+            for point in fields[5:7]:
+                if "/" not in point:
+                    entry = slacks.setdefault(point, {})
+                    entry[column] = min(entry.get(column, value), value)
+    return slacks
+
+
+def compare_signoff(mode, corner, slacks, handoff, tolerance, expected):
+    """Port slacks under the hand-off constraints against those that the sign-off command reported."""
+    label = f"{corner} {mode}"
+    differences = []
+    for port in sorted(slacks):
+        if port not in expected:
+            fail(f"{label} sign-off port {port} is no port of the netlist")
+            continue
+        for column, kind in (("late", "setup slack"), ("early", "hold slack")):
+            if column not in slacks[port]:
+                continue
+            ours = slacks[port][column]
+            theirs = handoff.get(port, {}).get(column)
+            try:
+                theirs = float(theirs)
+            except (TypeError, ValueError):
+                fail(f"{label} {port} {kind}: {ours:.1f} ps in the sign-off report, {theirs} with the hand-off "
+                     f"constraints")
+                continue
+            differences.append((abs(ours - theirs), port, kind, ours, theirs))
+    if not differences:
+        fail(f"{label}: no port slack of the sign-off report was compared")
+        return None
+    differences.sort(key=lambda entry: -entry[0])
+    largest, port, kind = differences[0][:3]
+    misses = [entry for entry in differences if entry[0] > tolerance]
+    report(f"{label}: {len(differences)} slacks of {len(slacks)} ports in the sign-off report compared, largest "
+           f"difference {largest:.3f} ps at {port} ({kind}), {len(misses)} over {tolerance:.1f} ps; "
+           f"{len(expected - set(slacks))} ports are in no reported path and are held to the session above")
+    for difference, port, kind, ours, theirs in misses[:10]:
+        fail(f"{label} {port} {kind}: {ours:.1f} ps in the sign-off report, {theirs:.1f} ps with the hand-off "
+             f"constraints, {difference:.1f} ps apart")
+    if len(misses) > 10:
+        fail(f"{label}: {len(misses) - 10} more slacks differ from the sign-off report by over {tolerance:.1f} ps")
+    return differences[0]
+
+
 def check_timing(arguments, ports, views):
     os.makedirs(arguments.work, exist_ok=True)
     sdc_path = os.path.join(arguments.work, "check.sdc")
@@ -454,32 +568,64 @@ def check_timing(arguments, ports, views):
     write_check_sdc(arguments.sdc, sdc_path)
     write_wrapper(ports, wrapper_path)
 
-    # Time every corner of the block and of the model in sessions of their own
+    # Time every corner of the block and of the model, and every mode of the block under the project's and
+    # under the hand-off constraints, in sessions of their own
     sessions = []
     for corner in arguments.corners:
-        sessions.append((corner, "block", {"NETLIST": views["netlist"], "SPEF_FILE": views[f"spef_{corner}"],
-                                           "SDC_FILE": sdc_path}))
-        sessions.append((corner, "model", {"NETLIST": wrapper_path, "MODEL_LIB": views[f"lib_{corner}"],
-                                           "SDC_FILE": sdc_path}))
+        block = {"NETLIST": views["netlist"], "SPEF_FILE": views[f"spef_{corner}"]}
+        sessions.append((corner, "block", "block", dict(block, SDC_FILE=sdc_path)))
+        sessions.append((corner, "model", "model", {"NETLIST": wrapper_path, "MODEL_LIB": views[f"lib_{corner}"],
+                                                    "SDC_FILE": sdc_path}))
+        for mode in arguments.modes:
+            sessions.append((corner, "signoff", f"signoff_{mode}",
+                             dict(block, SDC_FILE=os.path.abspath(os.path.join(arguments.constraints, f"{mode}.sdc")))))
+            sessions.append((corner, "handoff", f"handoff_{mode}", dict(block, SDC_FILE=views[f"sdc_{mode}_{corner}"])))
     report(f"timing {len(sessions)} sessions, {arguments.jobs} at a time")
     outputs = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
         futures = [pool.submit(run_session, arguments, *session) for session in sessions]
         for future in concurrent.futures.as_completed(futures):
-            corner, view, output, log, status, seconds = future.result()
+            corner, label, output, log, status, seconds = future.result()
             if status != 0 or not os.path.exists(output):
                 with open(log) as handle:
                     last = handle.read().strip().splitlines()[-1:]
-                fail(f"{corner} {view} session ended with {status} after {seconds:.0f} s ({' '.join(last)}), see {log}")
+                fail(f"{corner} {label} session ended with {status} after {seconds:.0f} s ({' '.join(last)}), see {log}")
                 continue
-            report(f"{corner} {view} timed in {seconds:.0f} s")
-            outputs[corner, view] = read_figures(output)
+            report(f"{corner} {label} timed in {seconds:.0f} s")
+            outputs[corner, label] = read_figures(output)
 
     # Compare the figures port by port
     for corner in arguments.corners:
         if (corner, "block") in outputs and (corner, "model") in outputs:
             compare_corner(corner, outputs[corner, "block"], outputs[corner, "model"], arguments.tolerance,
                            arguments.early_allowance, set(port_bits(ports)) - set(CLOCK_PORTS))
+
+    # Compare every port's slack under the hand-off constraints with the sign-off timing
+    for corner in arguments.corners:
+        largest = []
+        for mode in arguments.modes:
+            signoff, handoff = (corner, f"signoff_{mode}"), (corner, f"handoff_{mode}")
+            if signoff in outputs and handoff in outputs:
+                found = compare_mode(mode, corner, outputs[signoff], outputs[handoff], arguments.tolerance,
+                                     set(port_bits(ports)))
+                if found:
+                    largest.append(found + (mode,))
+        if len(largest) == len(arguments.modes):
+            difference, port, kind, _, _, mode = max(largest)
+            report(f"{corner}: hand-off constraints within {difference:.3f} ps of the sign-off timing, largest at "
+                   f"{port} ({mode} {kind})")
+
+    # Compare every port slack that the sign-off command reported with the hand-off constraints' timing
+    for corner in arguments.corners:
+        for mode in arguments.modes:
+            handoff = (corner, f"handoff_{mode}")
+            table = os.path.join(arguments.signoff_timing, mode, corner, "sta.tsv")
+            if not os.path.exists(table):
+                fail(f"{table} is missing")
+                continue
+            slacks = read_signoff_slacks(table)
+            if handoff in outputs:
+                compare_signoff(mode, corner, slacks, outputs[handoff], arguments.tolerance, set(port_bits(ports)))
 
 
 def main():
@@ -493,6 +639,10 @@ def main():
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR"), help="the kit's platform folder")
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
+    parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--constraints", default=CONSTRAINTS_DIR, help="folder of the project's MODE.sdc")
+    parser.add_argument("--signoff-timing", required=True,
+                        help="timing folder of the sign-off run that judged the layout, with MODE/CORNER/sta.tsv")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1800)
     # Port slews are zero in both views, the first index of the models' tables, so the checks of the inputs are
@@ -517,15 +667,21 @@ def main():
     for corner in arguments.corners:
         views[f"lib_{corner}"] = f"{DESIGN}_{corner}.lib"
         views[f"spef_{corner}"] = f"{DESIGN}_{corner}.spef"
+        for mode in arguments.modes:
+            views[f"sdc_{mode}_{corner}"] = f"{DESIGN}_{mode}_{corner}.sdc"
     views = {key: os.path.abspath(os.path.join(arguments.handoff, name)) for key, name in views.items()}
     needed = list(views.values()) + [arguments.def_path, arguments.sdc, arguments.helper, str(arguments.platform)]
+    needed += [os.path.join(arguments.constraints, f"{mode}.sdc") for mode in arguments.modes]
+    needed += [os.path.join(arguments.signoff_timing, mode, corner, "sta.tsv") for mode in arguments.modes
+               for corner in arguments.corners]
+    needed.append(os.environ.get("SEQ_LIB_DIR", "SEQ_LIB_DIR (unset)"))
     missing = [path for path in needed if not os.path.exists(path)]
     for path in missing:
         fail(f"{path} is missing")
     if missing:
         return 1
 
-    # Check the abstract, the pin order and the models
+    # Check the abstract, the pin order, the models and the constraints
     ports = read_ports(views["netlist"])
     bits = port_bits(ports)
     report(f"{len(ports)} ports, {len(bits)} bits in {views['netlist']}")
@@ -537,6 +693,8 @@ def main():
         check_pin_order(views["pin_order"], places)
     for corner in arguments.corners:
         check_liberty(views[f"lib_{corner}"], ports)
+        for mode in arguments.modes:
+            check_standalone(views[f"sdc_{mode}_{corner}"])
 
     # Check the models' port timing
     check_timing(arguments, ports, views)

@@ -1,16 +1,16 @@
-# Port timing of the block or of its model
+# Port timing of the block, its model or its constraints
 
 set corner $::env(CORNER)
 set view $::env(VIEW)
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 
 # Read the block with its cells and wires, or the model in a wrapper
-if {$view eq "block"} {
+if {$view ne "model"} {
     foreach flavour {RVT LVT SLVT} {
         foreach group {AO INVBUF OA SIMPLE} {
             read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib.gz]] 0]
         }
-        read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_*.lib]
+        read_liberty [glob $::env(SEQ_LIB_DIR)/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_*.lib]
     }
     read_liberty $lib_dir/fakeram_256x64.lib
     read_verilog $::env(NETLIST)
@@ -23,28 +23,45 @@ if {$view eq "block"} {
 }
 puts "view_timing: $view at $corner, [llength [get_cells *]] instances"
 
-# Time from the ideal clock edge at the port
-# The constraints measure port delays from the mean clock arrival once the tree is built. Here the delays are
-# zero and count from the clock port, so the tree is marked as not built while they are read.
-set clock_tree_built 0
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+# Read the constraints
+# The block and the model are timed from the ideal clock edge at the port. Their constraints measure port
+# delays from the mean clock arrival once the tree is built, so here, with zero delays, the tree is marked as
+# not built while they are read. The project's constraints are read as the sign-off reads them, behind the
+# built tree and with its checks, and the hand-off constraints as they are, in a plain session.
+if {$view eq "signoff"} {
+    set clock_tree_built 1
+    read_sdc $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
+    set_operating_conditions -analysis_type on_chip_variation
+    set sta_recovery_removal_checks_enabled 1
+    set sta_gated_clock_checks_enabled 1
+} elseif {$view eq "handoff"} {
+    read_sdc $::env(SDC_FILE)
+} else {
+    set clock_tree_built 0
+    read_sdc $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
+}
 
-# Read the worst slack at an input or the extreme arrival at an output
+# Read the worst slack at an input or the extreme arrival at an output, or with slack_only the worst slack
+# at any port
 # A port that no path leaves or reaches reads "none", and so does an input that drives nothing, which the
 # timer gives a slack of 0. One held by case analysis reads "constant".
-proc port_figure {pin side} {
+proc port_figure {pin side slack_only} {
     set vertex [lindex [$pin vertices] 0]
     if {$vertex eq ""} {
         return none
     }
-    if {[get_property $pin direction] eq "input"} {
+    set input [expr {[get_property $pin direction] eq "input"}]
+    if {$input} {
         set edges [$vertex out_edge_iterator]
         set loaded [$edges has_next]
         $edges finish
         if {!$loaded} {
             return none
         }
+    }
+    if {$input || $slack_only} {
         set path [sta::vertex_worst_slack_path $vertex $side]
     } else {
         set path [sta::vertex_worst_arrival_path $vertex $side]
@@ -52,21 +69,24 @@ proc port_figure {pin side} {
     if {$path eq "NULL" || $path eq ""} {
         return none
     }
-    set value [expr {[get_property $pin direction] eq "input" ? [$path slack] : [$path arrival]}]
+    set value [expr {$input || $slack_only ? [$path slack] : [$path arrival]}]
     if {abs($value) > 1.0} {
         return none
     }
     return [format %.3f [sta::time_sta_ui $value]]
 }
 
-# Write the figures of every port but the clocks
+# Write the figures of every port
+# The block and the model leave the clocks out. Under the project's and the hand-off constraints every port
+# reads its setup and hold slack, the clocks with that of the paths that they launch and capture.
 sta::find_requireds
+set slack_only [expr {$view in {signoff handoff}}]
 set output [open $::env(OUTPUT) w]
 puts $output "port,direction,late,early"
 set count 0
 foreach port [get_ports *] {
     set name [get_full_name $port]
-    if {$name in {clk apb_pclk}} {
+    if {!$slack_only && $name in {clk apb_pclk}} {
         continue
     }
     set pin [[sta::top_instance] find_pin $name]
@@ -74,7 +94,7 @@ foreach port [get_ports *] {
     if {[sta::pin_case_logic_value $pin] ne "X"} {
         puts $output "$name,$direction,constant,constant"
     } else {
-        puts $output "$name,$direction,[port_figure $pin max],[port_figure $pin min]"
+        puts $output "$name,$direction,[port_figure $pin max $slack_only],[port_figure $pin min $slack_only]"
     }
     incr count
 }
