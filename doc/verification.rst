@@ -223,6 +223,18 @@ windows of one to four tiles over 45 tiles. The bench prints how many windows ha
 more misses, hits and misses together, and a choice decided by slot number, and fails when
 any count is 0.
 
+Release 1.1 sources
+-------------------
+
+Every bench runs on the sources of release 1.1. Release 1.0's ``rtl/`` and ``tb/`` stay as
+they were, and ``make eco-sources`` copies both to ``build/eco`` and applies the patches of
+``eco/``: ``address_unit.patch`` (the slot order) and ``bench.patch`` (the checks of this
+plan that are new in release 1.1). ``eco/design.json`` lists the copies for the sign-off
+command, and the bench targets of the Makefile take them by default (``BENCH_TB``,
+``BENCH_RTL``, ``ADDRESS_UNIT_SOURCE``, ``FILL_ENGINE_SOURCE`` and ``XPROP_RTL``). The
+vectors and fills in ``tests/cases`` serve both releases, because release 1.0's bench does
+not read the fills.
+
 Broken designs
 --------------
 
@@ -247,6 +259,9 @@ Target                        Change                                        Fail
 ``bench-wait-broken``         ``fill_engine.sv``: as                        pause of the read issue,
                               ``tile-cache-wait-broken``                    lane 0, in the top-level
                                                                             bench
+``slot-order-release-1-0``    ``address_unit.sv`` of release 1.0 in place   slot taken by a miss (address
+                              of the patched file                           unit bench), slot of a fill
+                                                                            (workload run)
 ============================  ============================================  =============================
 
 The unit and top-level targets of one change share its ``perl`` expression (``LRU_CHANGE``
@@ -267,7 +282,7 @@ windows' tiles follow from the reprojection arithmetic.
 
 The pause of the read issue changes only the timing, never the output data or anything
 else at the ports, so only a checker inside the design can see it. The sign-off command
-builds the top-level bench from the files that ``design.json`` lists, which leave out
+builds the top-level bench from the files that ``eco/design.json`` lists, which leave out
 ``tb/issue_pause_checker.sv``. With the file listed, its design check fails on the ``bind``
 ("places where the bench reaches inside the design"), and in the flattened netlist of its
 mutation check the checker finds no fill engine to attach to. The mutation check therefore
@@ -280,7 +295,7 @@ allocated in the model's order. The specification fixes none of these, so an add
 that differs there would fail the check while it keeps the slot rule.
 
 Release 1.0 of the address unit ordered the slots of one window by the cycle of their
-reference instead of by number. The current RTL follows the specification, and both
+reference instead of by number. Release 1.1's address unit follows the specification, and both
 the address unit bench and the fill check of the top-level bench fail on the 1.0 file.
 
 The set-wins rule of the W1C status bits is not observable at the ports, and ``PASS_COUNT``
