@@ -240,16 +240,16 @@ enable of the slot's reference clock gate (``g_slot[s].u_reference_gate``), so t
 copies no part of the allocation logic. A patch copied from the resynthesized netlist would
 instead bring its own copy of the least recently used choice.
 
-==================================  ======  ====================================================
-Cells                               Count   Function
-==================================  ======  ====================================================
-AO32 and inverter of each pair      2 x 496 next state of ``older``, with the reset folded in
-Inverter of each slot               32      ``referenced`` low
-Buffer of slots 0 to 30             31      ``referenced`` for the pairs
-Scan flop of slots 1 to 31          31      ``window_slots``
-AOI21, AND2, AND3 of slots 1 to 31  3 x 31  next window bit, and both terms with reset
-NAND2                               1       clear of the window set (reset or ``a_first``)
-==================================  ======  ====================================================
+==================================  =======  ====================================================
+Cells                               Count    Function
+==================================  =======  ====================================================
+AO32 and inverter of each pair      2 x 496  next state of ``older``, with the reset folded in
+Inverter of each slot               32       ``referenced`` low
+Buffer of slots 0 to 30             31       ``referenced`` for the pairs
+Scan flop of slots 1 to 31          31       ``window_slots``
+AOI21, AND2, AND3 of slots 1 to 31  3 x 31   next window bit, and both terms with reset
+NAND2                               1        clear of the window set (reset or ``a_first``)
+==================================  =======  ====================================================
 
 The ECO stage (``flow/functional_eco.tcl``) runs on the release 1.0 routed database:
 
