@@ -204,12 +204,13 @@ frozen-exceptions: $(PATCH_ODB)
 	    || { echo "frozen-exceptions: $(FROZEN_EXCEPTIONS) differs from the ECO's cell list"; exit 1; }
 	echo "frozen-exceptions: $(FROZEN_EXCEPTIONS) matches the ECO"
 
-# Worst paths through the ECO's cells at SS and FF in both modes
-eco-paths: $(ECO_FINAL_DEF)
+# Worst paths through the ECO's cells at SS and FF in both modes, on the parasitics of the sign-off run
+eco-paths: $(ECO_FINAL_DEF) timing-libraries
 	for mode in func shift; do \
 	    for corner in SS FF; do \
-	        DEF_FILE=$(ECO_FINAL_DEF) SPEF_FILE=$(ECO_DIR)/6_final.spef SDC_FILE=constraints/$$mode.sdc CORNER=$$corner \
-	            CELL_LIST=$(ECO_DIR)/7_1_functional_eco_cells.txt \
+	        test -s $(SIGNOFF_OUT)/parasitics/$$corner.spef || { echo "eco_paths: FAIL no sign-off parasitics"; exit 1; }; \
+	        DEF_FILE=$(ECO_FINAL_DEF) SPEF_FILE=$(SIGNOFF_OUT)/parasitics/$$corner.spef SDC_FILE=constraints/$$mode.sdc \
+	            CORNER=$$corner CELL_LIST=$(ECO_DIR)/7_1_functional_eco_cells.txt SEQ_LIB_DIR=$(TIMING_LIB_DIR) \
 	            openroad -exit -no_init scripts/eco_paths.tcl > $(ECO_DIR)/eco_paths_$${mode}_$$corner.log 2>&1 & \
 	    done; \
 	done; \

@@ -14,7 +14,7 @@ foreach flavour {RVT LVT SLVT} {
     foreach group {AO INVBUF OA SIMPLE} {
         read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib.gz]] 0]
     }
-    read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_*.lib]
+    read_liberty [glob $::env(SEQ_LIB_DIR)/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_*.lib]
 }
 read_liberty $lib_dir/fakeram_256x64.lib
 read_def $::env(DEF_FILE)
