@@ -3,9 +3,9 @@ Integration notes
 
 These notes are for the team that places two instances of Parnaiba-ERC in the SoC. The
 interface specification gives the behaviour at the ports; this page gives what the SoC's
-floorplan, clock tree, power grid and timing need. Every figure below comes from run 018,
-the whole sign-off of the closing layout, whose layout and figures the release run of 1.0
-(run 019) reproduced exactly.
+floorplan, clock tree, power grid and timing need. Every figure below comes from run 021,
+the whole sign-off of the release 1.1 layout, which is release 1.0's layout with the slot
+order ECO. The ECO changed no pin, no edge of the outline and no cell of the clock tree.
 
 Outline and pins
 ----------------
@@ -40,7 +40,7 @@ Power
 
 ``VDD`` and ``VSS`` are 13 straps each on M9, 1.6 um wide at a pitch of 21.6 um, running
 north-south over the core. Connect each strap to the SoC's grid. On the workload at SS the
-block draws 122.7 mW, 98.6 mW of it in the sixteen SRAMs by their typical view. Its own
+block draws 122.8 mW, 98.6 mW of it in the sixteen SRAMs by their typical view. Its own
 static drop from the M9 straps, with the specification's 3 mW for each SRAM at full rate,
 is 1.40% (8.8 mV). The specification allows 3% in all, so the SoC's grid down to the M9
 straps may drop by 1.6% at most. The power figure comes from the workload run of the
@@ -67,7 +67,7 @@ core_clk    304 ps    229 ps    187 ps
 apb_clk     85 ps     61 ps     48 ps
 ==========  ========  ========  ========
 
-Every port register lies within 13.1 ps of that mean at SS.
+Every port register lies within 13.2 ps of that mean at SS.
 
 Port timing
 -----------
@@ -91,39 +91,39 @@ sums them by interface: the largest setup and hold requirement of the inputs, an
 latest and earliest clock-to-output delay of the outputs, at 5 fF. The hold requirements
 and the clock-to-output delays include the clock insertion delay above, so they are only
 met once the SoC's tree is balanced to it. The figures were written by ``make port-timing``
-from the models of run 018.
+from the models of run 021, which are timed on the sign-off command's parasitics.
 
 =====================  ======  ==========  ==========  ==========  ==========
 Interface              Corner  Setup (ps)  Hold (ps)   Late (ps)   Early (ps)
 =====================  ======  ==========  ==========  ==========  ==========
-Reference bus in       SS           -19.3       242.3           -           -
-Reference bus in       TT           -36.8       184.8           -           -
-Reference bus in       FF           -40.9       156.4           -           -
-Reference bus out      SS               -           -       641.7       381.2
-Reference bus out      TT               -           -       455.2       281.1
-Reference bus out      FF               -           -       349.1       223.2
-AXI inputs             SS            44.1       189.4           -           -
-AXI inputs             TT            12.2       158.6           -           -
-AXI inputs             FF            -0.8       140.4           -           -
-AXI outputs            SS               -           -       554.4       410.1
-AXI outputs            TT               -           -       404.9       304.8
-AXI outputs            FF               -           -       317.6       240.2
-Output stream ready    SS           185.7       198.8           -           -
-Output stream ready    TT           125.1       161.2           -           -
-Output stream ready    FF            98.1       142.8           -           -
-Output stream          SS               -           -       521.2       403.0
-Output stream          TT               -           -       375.0       294.4
-Output stream          FF               -           -       291.5       232.4
-APB inputs             SS           440.6        28.0           -           -
-APB inputs             TT           301.3        29.2           -           -
-APB inputs             FF           222.9        26.9           -           -
-APB outputs            SS               -           -       294.3       201.2
-APB outputs            TT               -           -       197.7       138.6
-APB outputs            FF               -           -       144.0       103.6
+Reference bus in       SS           -24.7       245.2           -           -
+Reference bus in       TT           -41.5       183.7           -           -
+Reference bus in       FF           -44.2       157.6           -           -
+Reference bus out      SS               -           -       647.3       381.4
+Reference bus out      TT               -           -       455.5       281.7
+Reference bus out      FF               -           -       351.1       224.1
+AXI inputs             SS            36.5       197.5           -           -
+AXI inputs             TT             6.5       164.6           -           -
+AXI inputs             FF            -5.3       145.2           -           -
+AXI outputs            SS               -           -       549.4       415.7
+AXI outputs            TT               -           -       402.9       305.1
+AXI outputs            FF               -           -       317.0       240.8
+Output stream ready    SS           177.3       204.9           -           -
+Output stream ready    TT           118.8       165.5           -           -
+Output stream ready    FF            93.4       146.0           -           -
+Output stream          SS               -           -       521.9       405.7
+Output stream          TT               -           -       376.0       296.7
+Output stream          FF               -           -       292.7       234.4
+APB inputs             SS           432.1        29.1           -           -
+APB inputs             TT           296.1        29.9           -           -
+APB inputs             FF           219.5        27.4           -           -
+APB outputs            SS               -           -       289.6       199.4
+APB outputs            TT               -           -       194.6       137.7
+APB outputs            FF               -           -       141.9       103.1
 =====================  ======  ==========  ==========  ==========  ==========
 
 The models hold the block's 5% derates on their setup and hold arcs. Their clock-to-output
-arcs carry none, so the SoC applies its own. The hold of ``out_ready`` at SS reads 6.8 ps
+arcs carry none, so the SoC applies its own. The hold of ``out_ready`` at SS reads 7.7 ps
 worse in the model than in the block's own timing, because the router timed the two pins of
 one gate that it reaches as switching together; the model is pessimistic there and nowhere
 optimistic by more than 2 ps.
@@ -154,7 +154,8 @@ Scan and test modes
 ==============  =======================================  ================================
 Chains          Ports                                    Length
 ==============  =======================================  ================================
-0 to 15 on clk  ``scan_in[15:0]`` to ``scan_out[15:0]``  1,009 flops each, chain 9: 1,000
+0 to 15 on clk  ``scan_in[15:0]`` to ``scan_out[15:0]``  1,009 flops each, chain 9: 1,000,
+                                                         chain 15: 1,040
 16 on apb_pclk  ``scan_in[16]`` to ``scan_out[16]``      80 flops
 ==============  =======================================  ================================
 

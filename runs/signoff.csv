@@ -13,3 +13,17 @@ parnaiba_erc,setup_slack_ns,0.020441
 parnaiba_erc,synth_cells,54328
 parnaiba_erc,timed_endpoints,68660
 parnaiba_erc,wire_length_um,624445
+parnaiba_erc_eco,bench_samples_per_cycle,0.8525
+parnaiba_erc_eco,cell_area_um2,11241.4
+parnaiba_erc_eco,core_area_um2,40207.3
+parnaiba_erc_eco,die_area_um2,42037.1
+parnaiba_erc_eco,excepted_endpoints,3916
+parnaiba_erc_eco,exceptions,18
+parnaiba_erc_eco,hold_slack_ns,0.01341
+parnaiba_erc_eco,max_delays_ns,10.889
+parnaiba_erc_eco,period_ns,0.889
+parnaiba_erc_eco,power_mw,122.794
+parnaiba_erc_eco,setup_slack_ns,0.020295
+parnaiba_erc_eco,synth_cells,55774
+parnaiba_erc_eco,timed_endpoints,68784
+parnaiba_erc_eco,wire_length_um,627391
