@@ -188,7 +188,7 @@ File                                            Contents
 ``parnaiba_erc_physical.v``                     final netlist with every cell and the supply connections
 ``parnaiba_erc.lef``                            abstract: size, signal pins, M1 to M8 blocked, M9 supply pins
 ``parnaiba_erc_{SS,TT,FF}.lib``                 timing models, one corner a session, without port drivers
-``parnaiba_erc_{SS,TT,FF}.spef``                parasitics; the kit has one extraction corner
+``parnaiba_erc_{SS,TT,FF}.spef``                sign-off parasitics; the kit has one extraction corner
 ``parnaiba_erc_{func,shift}_{SS,TT,FF}.sdc``    stand-alone constraints of each mode at each corner
 ``pin_order.csv``                               pin order along each edge
 ==============================================  =============================================================
