@@ -142,7 +142,7 @@ START_CHECK := $(ECO_DIR)/start_checked
 PATCH_ODB := $(ECO_DIR)/7_1_functional_eco.odb
 ECO_FINAL_DEF := $(ECO_DIR)/6_final.def
 ECO_GDS := $(ECO_DIR)/6_final.gds
-.PHONY: eco-sources eco-synth start functional-eco eco-final eco-gds eco-paths
+.PHONY: eco-sources eco-synth start functional-eco eco-final eco-gds eco-paths functional-eco-broken
 
 # Copy the sources and apply the patches
 # The copied file lists name the copies, so the benches run on them from the project's root.
@@ -194,6 +194,33 @@ eco-gds: $(ECO_GDS)
 $(ECO_GDS): $(ECO_FINAL_DEF) flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $(ECO_FINAL_DEF) $@ > $(ECO_DIR)/6_gds.log 2>&1 || (tail -20 $(ECO_DIR)/6_gds.log; exit 1)
 	grep -E "^gds:" $(ECO_DIR)/6_gds.log
+
+# Show that the ECO stage stops on a start without a register that it changes, and on a resynthesized netlist
+# without a new register
+ECO_BROKEN_DIR = $(ECO_DIR)/broken
+.PHONY: functional-eco-broken
+functional-eco-broken: $(START_CHECK) $(ECO_SYNTH_NETLIST)
+	rm -rf $(ECO_BROKEN_DIR)
+	mkdir -p $(ECO_BROKEN_DIR)/renamed $(ECO_BROKEN_DIR)/unlisted
+	cp $(SCOPES) $(ECO_BROKEN_DIR)/renamed/scopes.txt
+	cp $(SCOPES) $(ECO_BROKEN_DIR)/unlisted/scopes.txt
+	INPUT_ODB=$(FLOW_DIR)/6_final.odb OUTPUT_ODB=$(ECO_BROKEN_DIR)/renamed/start.odb PATTERN='u_address_unit.a_first$$*' \
+	    NEW_NAME=u_address_unit.a_first_renamed $(ROUTER) scripts/rename_instance.tcl > $(ECO_BROKEN_DIR)/renamed/rename.log 2>&1
+	grep "^rename_instance:" $(ECO_BROKEN_DIR)/renamed/rename.log
+	if FLOW_DIR=$(ECO_BROKEN_DIR)/renamed ECO_DIR=$(ECO_BROKEN_DIR)/renamed FLOW_INPUT=$(ECO_BROKEN_DIR)/renamed/start.odb \
+	    SDC_FILE=$(FUNC_SDC) ECO_REGISTERS=$(ECO_DIR)/synth/registers.tsv START_STITCH_LOG=$(FLOW_DIR)/3_1_global.log \
+	    $(ROUTER) flow/functional_eco.tcl > $(ECO_BROKEN_DIR)/renamed/eco.log 2>&1; then \
+	    echo "the ECO stage ran on a start without a_first"; exit 1; fi
+	grep "functional_eco: STOP register u_address_unit.a_first is missing" $(ECO_BROKEN_DIR)/renamed/eco.log
+	echo "renamed_register: stopped as expected"
+	grep -v '^u_address_unit\.window_slots\[5\]' $(ECO_DIR)/synth/registers.tsv > $(ECO_BROKEN_DIR)/unlisted/registers.tsv
+	if FLOW_DIR=$(ECO_BROKEN_DIR)/unlisted ECO_DIR=$(ECO_BROKEN_DIR)/unlisted FLOW_INPUT=$(FLOW_DIR)/6_final.odb \
+	    SDC_FILE=$(FUNC_SDC) ECO_REGISTERS=$(ECO_BROKEN_DIR)/unlisted/registers.tsv START_STITCH_LOG=$(FLOW_DIR)/3_1_global.log \
+	    $(ROUTER) flow/functional_eco.tcl > $(ECO_BROKEN_DIR)/unlisted/eco.log 2>&1; then \
+	    echo "the ECO stage ran without window_slots[5] in the resynthesized netlist"; exit 1; fi
+	grep "functional_eco: STOP the resynthesized netlist has no register u_address_unit.window_slots\[5\]" \
+	    $(ECO_BROKEN_DIR)/unlisted/eco.log
+	echo "unlisted_register: stopped as expected"
 
 # Frozen check exceptions from the ECO's cell list
 FROZEN_EXCEPTIONS := signoff/parnaiba_erc_eco.frozen.toml

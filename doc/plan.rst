@@ -256,6 +256,8 @@ The ECO stage (``flow/functional_eco.tcl``) runs on the release 1.0 routed datab
 1. It finds the 496 ``older`` registers, ``a_first``, the 32 reference clock gates and the
    core reset cell ``u_core_reset_sync.u_bypass`` by their RTL names, and stops if one is
    missing. The names of the new registers come from the resynthesized netlist.
+   ``make functional-eco-broken`` shows it stopping on a start whose ``a_first`` was renamed
+   and on a register list without ``window_slots[5]``.
 2. It cuts the ``D`` input of every ``older`` register and removes each gate that then drives
    nothing. The active-low reset branch nearest to the registers is kept and feeds the new
    gates.
