@@ -74,8 +74,9 @@ RTL, and the test or run that covers it. Bench runs are those of the verificatio
      - Bank select, lane offsets and clamp selects are registered beside the SRAM access,
        so the cycle holds only muxes and wire.
      - Timing of that path at SS: +146.8 ps placed (run 009), +101.9 ps routed (run 016)
-       and +108.4 ps on the release 1.0 layout (run 018, ``make report-sram-read``) and on
-       the release 1.1 layout after the slot order ECO (run 021).
+       and +108.4 ps on the release 1.0 layout (run 018, ``make report-sram-read``);
+       +107.7 ps on the release 1.1 layout after the slot order ECO (the final DEF of
+       runs 021 and 022).
    * - S1
      - Each reset asserted asynchronously drives synchronous reset inputs, so registers
        can leave the stream at different edges or go metastable, and a corrupt beat can be

@@ -169,7 +169,7 @@ Estimates
 ---------
 
 The SRAM has a typical view only. Every path into or out of an SRAM is timed at SS and FF
-with that view and a 10% derate, so those paths, the SRAM read cycle (+108.4 ps at SS with
+with that view and a 10% derate, so those paths, the SRAM read cycle (+107.7 ps at SS with
 the flow's extraction of the same layout, ``make report-sram-read``) and the SRAMs' share
 of power are estimates.
 
