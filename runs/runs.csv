@@ -19,3 +19,4 @@ run,date,commit,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,are
 019_release_1_0,2026-12-25,3c183f4,sign-off (GDS) at the release bars,+20.4 (sign-off SS),0.0,+13.4 (sign-off FF),0,0,22478
 020_eco_first_signoff,2026-12-25,c5950a8,sign-off (GDS): grid and ir failed,+20.3 (sign-off SS),0.0,+13.4 (sign-off FF),0,0,22477
 021_eco_record_signoff,2026-12-25,63232cc,sign-off (GDS) with --record,+20.3 (sign-off SS),0.0,+13.4 (sign-off FF),0,0,22477
+022_release_1_1,2026-12-25,99a3ef5,sign-off (GDS) at the release bars,+20.3 (sign-off SS),0.0,+13.4 (sign-off FF),0,0,22477
