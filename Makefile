@@ -128,128 +128,24 @@ $(FINAL_GDS): $(FINAL_DEF) flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $(FINAL_DEF) $@ > $(FLOW_DIR)/6_gds.log 2>&1 || (tail -20 $(FLOW_DIR)/6_gds.log; exit 1)
 	grep -E "^gds:" $(FLOW_DIR)/6_gds.log
 
-# Release 1.1: slot order ECO on the release 1.0 layout
-# Release 1.0's RTL, benches and flow stay as they were, so the stages above rebuild its routed database,
-# which must match the released one. The RTL and bench changes are patches in eco/, applied to a copy.
-ECO_SOURCE_DIR := build/eco
-ECO_DIR := $(FLOW_DIR)/eco
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_SOURCES := $(ECO_SOURCE_DIR)/patched
-ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_SOURCE_DIR)/rtl/%,$(RTL_FILES))
-ECO_SYNTH_NETLIST := $(ECO_DIR)/synth/parnaiba_erc.v
-START_DEF := $(FINAL_DEF)
-START_CHECK := $(ECO_DIR)/start_checked
-PATCH_ODB := $(ECO_DIR)/7_1_functional_eco.odb
-ECO_FINAL_DEF := $(ECO_DIR)/6_final.def
-ECO_GDS := $(ECO_DIR)/6_final.gds
-.PHONY: eco-sources eco-synth start functional-eco eco-final eco-gds eco-paths functional-eco-broken
-
-# Copy the sources and apply the patches
-# The copied file lists name the copies, so the benches run on them from the project's root.
-eco-sources: $(ECO_SOURCES)
-$(ECO_SOURCES): $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/*.f tb/models/*.sv)
-	rm -rf $(ECO_SOURCE_DIR)
-	mkdir -p $(ECO_SOURCE_DIR)
-	cp -r rtl tb $(ECO_SOURCE_DIR)/
-	for patch in $(ECO_PATCHES); do \
-	    patch --no-backup-if-mismatch -p1 -d $(ECO_SOURCE_DIR) < $$patch || exit 1; \
-	done
-	sed -i -E 's#^(-f )?(rtl|tb)/#\1$(ECO_SOURCE_DIR)/\2/#' $(ECO_SOURCE_DIR)/tb/*.f
-	touch $@
-
-# Synthesize the patched RTL
-eco-synth: $(ECO_SYNTH_NETLIST)
-$(ECO_SYNTH_NETLIST): $(ECO_SOURCES) $(FUNC_SDC) tools/synth.tcl
-	mkdir -p $(ECO_DIR)/synth
-	$(SYNTHESIS) $(ECO_DIR)/synth $(FUNC_SDC) $(ECO_RTL_FILES) > $(ECO_DIR)/synth/synth.log 2>&1 \
-	    || (tail -40 $(ECO_DIR)/synth/synth.log; exit 1)
-	grep -E "^cells|^area|^worst|^total" $(ECO_DIR)/synth/synth.log
-
-# Check that the rebuilt start is release 1.0's routed layout
-start: $(START_CHECK)
-$(START_CHECK): $(START_DEF) eco/release_1_0.md5
-	mkdir -p $(ECO_DIR)
-	cd $(dir $(START_DEF)) && md5sum --quiet -c $(CURDIR)/eco/release_1_0.md5 \
-	    || { echo "start: the rebuilt layout differs from release 1.0's"; exit 1; }
-	echo "start: release 1.0 layout rebuilt" | tee $@
-
-# Change the start's logic, place and route the new cells, and fill again
-functional-eco: $(PATCH_ODB)
-$(PATCH_ODB): $(START_CHECK) $(ECO_SYNTH_NETLIST) flow/functional_eco.tcl flow/setup.tcl flow/settings.tcl
-	cp $(SCOPES) $(ECO_DIR)/scopes.txt
-	FLOW_DIR=$(ECO_DIR) ECO_DIR=$(ECO_DIR) FLOW_INPUT=$(FLOW_DIR)/6_final.odb SDC_FILE=$(FUNC_SDC) \
-	    ECO_REGISTERS=$(ECO_DIR)/synth/registers.tsv START_STITCH_LOG=$(FLOW_DIR)/3_1_global.log \
-	    $(ROUTER) flow/functional_eco.tcl > $(ECO_DIR)/7_1_functional_eco.log 2>&1 \
-	    || (tail -40 $(ECO_DIR)/7_1_functional_eco.log; exit 1)
-	grep -E "^(functional_eco):" $(ECO_DIR)/7_1_functional_eco.log
-
-# Final views and GDS of the ECO layout
-eco-final: $(ECO_FINAL_DEF)
-$(ECO_FINAL_DEF): $(PATCH_ODB) flow/setup.tcl flow/settings.tcl flow/finish.tcl
-	FLOW_DIR=$(ECO_DIR) FLOW_INPUT=$(PATCH_ODB) SDC_FILE=$(FUNC_SDC) \
-	    $(ROUTER) flow/finish.tcl > $(ECO_DIR)/6_final.log 2>&1 || (tail -40 $(ECO_DIR)/6_final.log; exit 1)
-	grep -E "^(final):" $(ECO_DIR)/6_final.log
-
-eco-gds: $(ECO_GDS)
-$(ECO_GDS): $(ECO_FINAL_DEF) flow/gds.py
-	$(PYTHON_EXE) flow/gds.py $(ECO_FINAL_DEF) $@ > $(ECO_DIR)/6_gds.log 2>&1 || (tail -20 $(ECO_DIR)/6_gds.log; exit 1)
-	grep -E "^gds:" $(ECO_DIR)/6_gds.log
-
-# Show that the ECO stage stops on a start without a register that it changes, and on a resynthesized netlist
-# without a new register
-ECO_BROKEN_DIR = $(ECO_DIR)/broken
-.PHONY: functional-eco-broken
-functional-eco-broken: $(START_CHECK) $(ECO_SYNTH_NETLIST)
-	rm -rf $(ECO_BROKEN_DIR)
-	mkdir -p $(ECO_BROKEN_DIR)/renamed $(ECO_BROKEN_DIR)/unlisted
-	cp $(SCOPES) $(ECO_BROKEN_DIR)/renamed/scopes.txt
-	cp $(SCOPES) $(ECO_BROKEN_DIR)/unlisted/scopes.txt
-	INPUT_ODB=$(FLOW_DIR)/6_final.odb OUTPUT_ODB=$(ECO_BROKEN_DIR)/renamed/start.odb PATTERN='u_address_unit.a_first$$*' \
-	    NEW_NAME=u_address_unit.a_first_renamed $(ROUTER) scripts/rename_instance.tcl > $(ECO_BROKEN_DIR)/renamed/rename.log 2>&1
-	grep "^rename_instance:" $(ECO_BROKEN_DIR)/renamed/rename.log
-	if FLOW_DIR=$(ECO_BROKEN_DIR)/renamed ECO_DIR=$(ECO_BROKEN_DIR)/renamed FLOW_INPUT=$(ECO_BROKEN_DIR)/renamed/start.odb \
-	    SDC_FILE=$(FUNC_SDC) ECO_REGISTERS=$(ECO_DIR)/synth/registers.tsv START_STITCH_LOG=$(FLOW_DIR)/3_1_global.log \
-	    $(ROUTER) flow/functional_eco.tcl > $(ECO_BROKEN_DIR)/renamed/eco.log 2>&1; then \
-	    echo "the ECO stage ran on a start without a_first"; exit 1; fi
-	grep "functional_eco: STOP register u_address_unit.a_first is missing" $(ECO_BROKEN_DIR)/renamed/eco.log
-	echo "renamed_register: stopped as expected"
-	grep -v '^u_address_unit\.window_slots\[5\]' $(ECO_DIR)/synth/registers.tsv > $(ECO_BROKEN_DIR)/unlisted/registers.tsv
-	if FLOW_DIR=$(ECO_BROKEN_DIR)/unlisted ECO_DIR=$(ECO_BROKEN_DIR)/unlisted FLOW_INPUT=$(FLOW_DIR)/6_final.odb \
-	    SDC_FILE=$(FUNC_SDC) ECO_REGISTERS=$(ECO_BROKEN_DIR)/unlisted/registers.tsv START_STITCH_LOG=$(FLOW_DIR)/3_1_global.log \
-	    $(ROUTER) flow/functional_eco.tcl > $(ECO_BROKEN_DIR)/unlisted/eco.log 2>&1; then \
-	    echo "the ECO stage ran without window_slots[5] in the resynthesized netlist"; exit 1; fi
-	grep "functional_eco: STOP the resynthesized netlist has no register u_address_unit.window_slots\[5\]" \
-	    $(ECO_BROKEN_DIR)/unlisted/eco.log
-	echo "unlisted_register: stopped as expected"
-
-# Frozen check exceptions from the ECO's cell list
-FROZEN_EXCEPTIONS := signoff/parnaiba_erc_eco.frozen.toml
-.PHONY: frozen-exceptions
-frozen-exceptions: $(PATCH_ODB)
-	python3 scripts/frozen_exceptions.py $(ECO_DIR)/7_1_functional_eco_cells.txt $(ECO_DIR)/frozen.toml
-	cmp -s $(ECO_DIR)/frozen.toml $(FROZEN_EXCEPTIONS) \
-	    || { echo "frozen-exceptions: $(FROZEN_EXCEPTIONS) differs from the ECO's cell list"; exit 1; }
-	echo "frozen-exceptions: $(FROZEN_EXCEPTIONS) matches the ECO"
-
-# Worst paths through the ECO's cells at SS and FF in both modes, on the parasitics of the sign-off run
-eco-paths: $(ECO_FINAL_DEF) timing-libraries
-	for mode in func shift; do \
-	    for corner in SS FF; do \
-	        test -s $(SIGNOFF_OUT)/parasitics/$$corner.spef || { echo "eco_paths: FAIL no sign-off parasitics"; exit 1; }; \
-	        DEF_FILE=$(ECO_FINAL_DEF) SPEF_FILE=$(SIGNOFF_OUT)/parasitics/$$corner.spef SDC_FILE=constraints/$$mode.sdc \
-	            CORNER=$$corner CELL_LIST=$(ECO_DIR)/7_1_functional_eco_cells.txt SEQ_LIB_DIR=$(TIMING_LIB_DIR) \
-	            openroad -exit -no_init scripts/eco_paths.tcl > $(ECO_DIR)/eco_paths_$${mode}_$$corner.log 2>&1 & \
-	    done; \
-	done; \
-	wait
-	status=0; \
-	for mode in func shift; do \
-	    for corner in SS FF; do \
-	        grep -E "^eco_paths:" $(ECO_DIR)/eco_paths_$${mode}_$$corner.log || status=1; \
-	        grep -q "FAIL" $(ECO_DIR)/eco_paths_$${mode}_$$corner.log && status=1; \
-	    done; \
-	done; \
-	exit $$status
+# Release 1.1's routed layout, the start of the frozen check of pins and outline
+# It is rebuilt from the release commit in a folder of its own, with the flow's thread count, and must be the
+# released layout. The sub-make gets none of this make's variables.
+RELEASE_1_1 := 99a3ef5
+RELEASE_1_1_DIR := build/release_1_1
+RELEASE_1_1_DEF := $(RELEASE_1_1_DIR)/build/flow/eco/6_final.def
+RELEASE_1_1_MD5 := 28c51aa568fec4a8695279b102d2478d
+.PHONY: release-1-1-layout
+release-1-1-layout: $(RELEASE_1_1_DIR)/layout_checked
+$(RELEASE_1_1_DIR)/layout_checked:
+	rm -rf $(RELEASE_1_1_DIR)
+	mkdir -p $(RELEASE_1_1_DIR)
+	git archive $(RELEASE_1_1) | tar -x -C $(RELEASE_1_1_DIR)
+	env -u MAKEFLAGS -u MAKELEVEL -u FLOW_DIR -u FLOW_ROOT THREADS=8 $(MAKE) -C $(RELEASE_1_1_DIR) eco-final \
+	    > build/release_1_1.log 2>&1 || { tail -20 build/release_1_1.log; exit 1; }
+	echo "$(RELEASE_1_1_MD5)  $(RELEASE_1_1_DEF)" | md5sum --quiet -c \
+	    || { echo "release-1-1-layout: the rebuilt layout differs from release 1.1's"; exit 1; }
+	echo "release-1-1-layout: release 1.1 layout rebuilt from $(RELEASE_1_1)" | tee $@
 
 # Hand-off views: GDS, netlists, abstract, timing models, parasitics, constraints and pin order
 # The timing models are written from the functional constraints without their port drivers, which the top
@@ -431,29 +327,24 @@ scan-sim:
 	    --work $(SIMULATION_DIR)/scan --simulator "$(SIMULATOR)"
 
 # Four-state simulation of the control outputs after reset
-xprop-sim: $(ECO_SOURCES)
+xprop-sim:
 	SIMULATOR="$(SIMULATOR)" XPROP_WORK=$(SIMULATION_DIR)/xprop bash scripts/xprop_sim.sh
 
 # Whole sign-off from a clean build
-# Release 1.0 is rebuilt from the committed files and the ECO applied to it. The own checks all run on the
-# ECO layout that the sign-off run judged, without remaking it, and the target fails at the end if the
-# sign-off run or any of them failed. The hand-off views are written from the judged layout and checked last.
-SIGNOFF_CONFIG := signoff/parnaiba_erc_eco.toml
-SIGNOFF_OUT := build/signoff/parnaiba_erc_eco
-JUDGED = -o $(ECO_FINAL_DEF) -o $(ECO_GDS) FLOW_DIR=$(ECO_DIR) PLACED_DEF=$(ECO_FINAL_DEF) \
-    SCAN_NETLIST=$(ECO_DIR)/6_final.v SCAN_STITCH_LOG=$(ECO_DIR)/7_1_functional_eco.log SIGNOFF_OUT=$(SIGNOFF_OUT)
-ECO_CHECKS := frozen-exceptions eco-paths
+# The own checks all run on the layout that the sign-off run judged, without remaking it, and the target fails
+# at the end if the sign-off run or any of them failed. The hand-off views are written from the judged layout
+# and checked last.
+SIGNOFF_CONFIG := signoff/parnaiba_erc.toml
+SIGNOFF_OUT := build/signoff/parnaiba_erc
+JUDGED = -o $(abspath $(FINAL_DEF)) -o $(abspath $(FINAL_GDS))
 OWN_CHECKS := check-floorplan check-vt-share check-utilization check-clock-tree scan-sim xprop-sim tile-cache-bench \
     address-unit-bench worst-paths handoff check-views
 signoff:
 	$(MAKE) clean-flow
-	$(MAKE) eco-gds
+	$(MAKE) gds
 	$(MAKE) $(JUDGED) routed-picture
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 4 $(SIGNOFF_ARGS) || status=1; \
-	for check in $(ECO_CHECKS); do \
-	    $(MAKE) -o $(PATCH_ODB) -o $(ECO_FINAL_DEF) $$check || { echo "signoff: $$check failed"; status=1; }; \
-	done; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) $(JUDGED) $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
@@ -542,7 +433,7 @@ ci-flow:
 	$(MAKE) check-floorplan
 
 # Reference model and vectors
-.PHONY: model model-test vectors-check bench tile-cache-bench signoff-ci ci-eco mutants ci
+.PHONY: model model-test vectors-check bench tile-cache-bench signoff-ci mutants ci
 model:
 	python3 model/miss_stats.py
 	python3 model/cycle_model.py --queue-depth 128 --buffer-beats 4
@@ -554,21 +445,14 @@ vectors-check:
 	python3 model/make_vectors.py --check
 
 # Testbenches in the simulator
-# They run on the release 1.1 sources, the copy under build/eco with the patches of eco/ applied. Release
-# 1.0's benches are those of its own commit.
-ECO_RTL_DIR := $(ECO_SOURCE_DIR)/rtl
-export BENCH_TB ?= $(ECO_SOURCE_DIR)/tb
-export BENCH_RTL ?= $(ECO_RTL_FILES)
-export XPROP_RTL ?= $(ECO_RTL_FILES)
-export FILL_ENGINE_SOURCE ?= $(ECO_RTL_DIR)/fill_engine.sv
-bench: $(ECO_SOURCES)
+bench:
 	VERILATE="$(VERILATE)" bash scripts/run_bench.sh
 
-tile-cache-bench: $(ECO_SOURCES)
+tile-cache-bench:
 	VERILATE="$(VERILATE)" bash scripts/run_bench.sh tile_cache
 
 # Sign-off groups that need only the sources
-signoff-ci: $(ECO_SOURCES)
+signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff_ci
 
 # Threshold-flavour share of the placed cells, and its check on a layout that breaks it
@@ -581,25 +465,20 @@ check-vt-share-broken:
 	    echo "the share check passed a broken layout"; exit 1; fi
 	echo "slvt_heavy: failed as expected"
 
-# ECO stage on the rebuilt release 1.0 layout, and its frozen check exceptions
-ci-eco:
-	$(MAKE) functional-eco
-	$(MAKE) frozen-exceptions
-
 # Everything that CI runs
-ci: model-test vectors-check tile-cache-bench signoff-ci ci-flow ci-eco check-vt-share check-vt-share-broken
+ci: model-test vectors-check tile-cache-bench signoff-ci ci-flow check-vt-share check-vt-share-broken
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/2_* $(FLOW_DIR)/3_* $(FLOW_DIR)/4_* $(FLOW_DIR)/5_* $(FLOW_DIR)/6_* \
-	    $(FLOW_DIR)/7_* $(FLOW_DIR)/equivalence $(ECO_DIR) $(ECO_SOURCE_DIR)
+	    $(FLOW_DIR)/7_* $(FLOW_DIR)/equivalence
 
 # Address unit and request queue bench, all slots but one pinned and alternating hits and misses
-ADDRESS_UNIT_SOURCE ?= $(ECO_RTL_DIR)/address_unit.sv
+ADDRESS_UNIT_SOURCE ?= rtl/address_unit.sv
 BENCH_SEED ?= 1
 .PHONY: address-unit-bench
-address-unit-bench: $(ECO_SOURCES)
+address-unit-bench:
 	mkdir -p $(SIMULATION_DIR)
-	timeout 1200 $(SIMULATOR) --seed $(BENCH_SEED) address_unit_tb $(BENCH_TB)/address_unit_bench.f $(ADDRESS_UNIT_SOURCE) \
+	timeout 1200 $(SIMULATOR) --seed $(BENCH_SEED) address_unit_tb tb/address_unit_bench.f $(ADDRESS_UNIT_SOURCE) \
 	    +seed=$(BENCH_SEED) 2>&1 | tee $(SIMULATION_DIR)/address_unit_bench.log
 	tail -n 1 $(SIMULATION_DIR)/address_unit_bench.log | grep -qx "BENCH PASS"
 
@@ -622,9 +501,9 @@ LRU_CHANGE = 's/\(!candidate\[j\] \|\| older\[pair\(i, j\)\]\)/(((i == 18 \&\& j
 WAIT_CHANGE = 's/lane_wait\[p\](?! <=)/(lane_wait[p] & ~4\x27(p == 0 ? 2 : 0))/g'
 
 # Show that the address unit bench fails when slot 18 is taken even though an older free slot 22 is free
-address-unit-lru-broken: $(ECO_SOURCES)
+address-unit-lru-broken:
 	mkdir -p $(BENCH_BROKEN_DIR)/lru
-	perl -pe $(LRU_CHANGE) $(ECO_RTL_DIR)/address_unit.sv > $(BENCH_BROKEN_DIR)/lru/address_unit.sv
+	perl -pe $(LRU_CHANGE) rtl/address_unit.sv > $(BENCH_BROKEN_DIR)/lru/address_unit.sv
 	test "$$(grep -c 'i == 18 && j == 22' $(BENCH_BROKEN_DIR)/lru/address_unit.sv)" = 1
 	if $(MAKE) --no-print-directory address-unit-bench ADDRESS_UNIT_SOURCE=$(BENCH_BROKEN_DIR)/lru/address_unit.sv \
 	    SIMULATION_DIR=$(BENCH_BROKEN_DIR)/lru > $(BENCH_BROKEN_DIR)/lru/make.log 2>&1; then \
@@ -634,9 +513,9 @@ address-unit-lru-broken: $(ECO_SOURCES)
 	echo "lru_slot_18_over_22: failed as expected"
 
 # Show that the tile cache bench fails when bit 1 of the wait count of lane 0 is stuck at 0
-tile-cache-wait-broken: $(ECO_SOURCES)
+tile-cache-wait-broken:
 	mkdir -p $(BENCH_BROKEN_DIR)/wait
-	perl -pe $(WAIT_CHANGE) $(ECO_RTL_DIR)/fill_engine.sv > $(BENCH_BROKEN_DIR)/wait/fill_engine.sv
+	perl -pe $(WAIT_CHANGE) rtl/fill_engine.sv > $(BENCH_BROKEN_DIR)/wait/fill_engine.sv
 	test "$$(grep -c 'p == 0 ? 2 : 0' $(BENCH_BROKEN_DIR)/wait/fill_engine.sv)" = 3
 	if BENCH_WORK=$(BENCH_BROKEN_DIR)/wait FILL_ENGINE_SOURCE=$(BENCH_BROKEN_DIR)/wait/fill_engine.sv \
 	    VERILATE="$(VERILATE)" bash scripts/run_bench.sh tile_cache; then \
@@ -645,11 +524,11 @@ tile-cache-wait-broken: $(ECO_SOURCES)
 	echo "lane_0_wait_bit_1_stuck: failed as expected"
 
 # Show that the top-level bench fails when an error completion after a core reset returns the held read data
-BROKEN_RTL_FILES = $(filter-out $(ECO_RTL_DIR)/apb_bridge.sv,$(ECO_RTL_FILES)) $(BENCH_BROKEN_DIR)/apb/apb_bridge.sv
-bench-apb-reset-broken: $(ECO_SOURCES)
+BROKEN_RTL_FILES = $(filter-out rtl/apb_bridge.sv,$(RTL_FILES)) $(BENCH_BROKEN_DIR)/apb/apb_bridge.sv
+bench-apb-reset-broken:
 	mkdir -p $(BENCH_BROKEN_DIR)/apb
 	perl -0pe 's/^\s*apb_prdata <= (?:\x270|ack_rdata);\n//mg; s/(\n(\s*)case \(state\))/\n$$2if (ack_apb)\n$$2  apb_prdata <= ack_rdata;\n$$2else if (core_reset_apb)\n$$2  apb_prdata <= \x270;$$1/' \
-	    $(ECO_RTL_DIR)/apb_bridge.sv > $(BENCH_BROKEN_DIR)/apb/apb_bridge.sv
+	    rtl/apb_bridge.sv > $(BENCH_BROKEN_DIR)/apb/apb_bridge.sv
 	test "$$(grep -c 'apb_prdata <=' $(BENCH_BROKEN_DIR)/apb/apb_bridge.sv)" = 2
 	if BENCH_WORK=$(BENCH_BROKEN_DIR)/apb BENCH_RTL="$(BROKEN_RTL_FILES)" VERILATE="$(VERILATE)" \
 	    bash scripts/run_bench.sh reset_core; then \
@@ -658,11 +537,11 @@ bench-apb-reset-broken: $(ECO_SOURCES)
 	echo "apb_error_data_after_core_reset: failed as expected"
 
 # Show that the top-level bench fails on the change of address-unit-lru-broken, in the slot of a fill
-LRU_BROKEN_RTL_FILES = $(filter-out $(ECO_RTL_DIR)/address_unit.sv,$(ECO_RTL_FILES)) \
+LRU_BROKEN_RTL_FILES = $(filter-out rtl/address_unit.sv,$(RTL_FILES)) \
     $(BENCH_BROKEN_DIR)/bench_lru/address_unit.sv
-bench-lru-broken: $(ECO_SOURCES)
+bench-lru-broken:
 	mkdir -p $(BENCH_BROKEN_DIR)/bench_lru
-	perl -pe $(LRU_CHANGE) $(ECO_RTL_DIR)/address_unit.sv > $(BENCH_BROKEN_DIR)/bench_lru/address_unit.sv
+	perl -pe $(LRU_CHANGE) rtl/address_unit.sv > $(BENCH_BROKEN_DIR)/bench_lru/address_unit.sv
 	test "$$(grep -c 'i == 18 && j == 22' $(BENCH_BROKEN_DIR)/bench_lru/address_unit.sv)" = 1
 	if BENCH_WORK=$(BENCH_BROKEN_DIR)/bench_lru BENCH_RTL="$(LRU_BROKEN_RTL_FILES)" VERILATE="$(VERILATE)" \
 	    bash scripts/run_bench.sh; then \
@@ -671,11 +550,11 @@ bench-lru-broken: $(ECO_SOURCES)
 	echo "bench_lru_slot_18_over_22: failed as expected"
 
 # Show that the top-level bench fails on the change of tile-cache-wait-broken, in the pause of the read issue
-WAIT_BROKEN_RTL_FILES = $(filter-out $(ECO_RTL_DIR)/fill_engine.sv,$(ECO_RTL_FILES)) \
+WAIT_BROKEN_RTL_FILES = $(filter-out rtl/fill_engine.sv,$(RTL_FILES)) \
     $(BENCH_BROKEN_DIR)/bench_wait/fill_engine.sv
-bench-wait-broken: $(ECO_SOURCES)
+bench-wait-broken:
 	mkdir -p $(BENCH_BROKEN_DIR)/bench_wait
-	perl -pe $(WAIT_CHANGE) $(ECO_RTL_DIR)/fill_engine.sv > $(BENCH_BROKEN_DIR)/bench_wait/fill_engine.sv
+	perl -pe $(WAIT_CHANGE) rtl/fill_engine.sv > $(BENCH_BROKEN_DIR)/bench_wait/fill_engine.sv
 	test "$$(grep -c 'p == 0 ? 2 : 0' $(BENCH_BROKEN_DIR)/bench_wait/fill_engine.sv)" = 3
 	if BENCH_WORK=$(BENCH_BROKEN_DIR)/bench_wait BENCH_RTL="$(WAIT_BROKEN_RTL_FILES)" VERILATE="$(VERILATE)" \
 	    bash scripts/run_bench.sh; then \
@@ -683,12 +562,15 @@ bench-wait-broken: $(ECO_SOURCES)
 	cat $(BENCH_BROKEN_DIR)/bench_wait/logs/test_*.log | grep -m 3 "ERROR.*pause of the read issue, lane 0"
 	echo "bench_lane_0_wait_bit_1_stuck: failed as expected"
 
-# Show that the release 1.1 benches fail on release 1.0's address unit, which orders a window's slots by
-# allocation
-RELEASE_1_0_RTL_FILES = $(filter-out $(ECO_RTL_DIR)/address_unit.sv,$(ECO_RTL_FILES)) rtl/address_unit.sv
-slot-order-release-1-0: $(ECO_SOURCES)
+# Show that the benches fail on release 1.0's address unit, which orders a window's slots by allocation
+# The unit is taken from the release 1.0 commit.
+RELEASE_1_0 := 3c183f4
+RELEASE_1_0_ADDRESS_UNIT = $(BENCH_BROKEN_DIR)/release_1_0/address_unit.sv
+RELEASE_1_0_RTL_FILES = $(filter-out rtl/address_unit.sv,$(RTL_FILES)) $(RELEASE_1_0_ADDRESS_UNIT)
+slot-order-release-1-0:
 	mkdir -p $(BENCH_BROKEN_DIR)/release_1_0
-	if $(MAKE) --no-print-directory address-unit-bench ADDRESS_UNIT_SOURCE=rtl/address_unit.sv \
+	git show $(RELEASE_1_0):rtl/address_unit.sv > $(RELEASE_1_0_ADDRESS_UNIT)
+	if $(MAKE) --no-print-directory address-unit-bench ADDRESS_UNIT_SOURCE=$(RELEASE_1_0_ADDRESS_UNIT) \
 	    SIMULATION_DIR=$(BENCH_BROKEN_DIR)/release_1_0 > $(BENCH_BROKEN_DIR)/release_1_0/make.log 2>&1; then \
 	    echo "the address unit bench passed release 1.0's slot order"; exit 1; fi
 	grep -m 1 "ERROR .*lru two misses" $(BENCH_BROKEN_DIR)/release_1_0/address_unit_bench.log

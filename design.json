@@ -28,7 +28,8 @@
   "more_resets": [{"port": "apb_presetn", "active": "low", "sync": false}],
   "bench": {
     "top": "parnaiba_erc_tb",
-    "files": ["tb/axi_read_fabric.sv", "tb/reference_bus_checker.sv", "tb/parnaiba_erc_tb.sv"],
+    "files": ["tb/axi_read_fabric.sv", "tb/reference_bus_checker.sv", "tb/fill_slot_checker.sv",
+              "tb/parnaiba_erc_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
@@ -44,7 +45,8 @@
       "+test=apb",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=reset_both +seed=3"
+      "+test=reset_both +seed=3",
+      "+test=lru"
     ]
   },
   "spec": "doc/interface.rst",

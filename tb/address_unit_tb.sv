@@ -857,6 +857,197 @@ module address_unit_tb;
     lru_round("lru shuffled", order, 8, next_tc);
   endtask
 
+  // Windows of one to four tiles for the LRU checks
+  // Bit 0 of the shape takes the window across a tile column edge, bit 1 across a tile row edge.
+  localparam int ACROSS_COLUMNS = 1;
+  localparam int ACROSS_ROWS = 2;
+
+  typedef int slot_queue_t[$];
+
+  int lru_windows = 0;
+  int lru_multiple_misses = 0;
+  int lru_hits_and_misses = 0;
+  int lru_number_ties = 0;
+
+  function automatic string slot_list(slot_queue_t slots);
+    string text = "";
+    foreach (slots[n])
+      text = {text, n == 0 ? "" : " ", $sformatf("%0d", slots[n])};
+    return {"{", text, "}"};
+  endfunction
+
+  function automatic bit listed(slot_queue_t slots, int slot);
+    foreach (slots[n])
+      if (slots[n] == slot)
+        return 1;
+    return 0;
+  endfunction
+
+  // Every slot but the given ones, by number
+  function automatic slot_queue_t other_slots(int first, int second = -1);
+    slot_queue_t slots;
+    for (int slot = 0; slot < SLOTS; slot++)
+      if (slot != first && slot != second)
+        slots.push_back(slot);
+    return slots;
+  endfunction
+
+  // Send one window, drain it, and check the slots that its misses take
+  // Every slot that the window hits or allocates counts as last used by it. The misses must take the free
+  // slots whose last use is oldest, and of slots last used by the same window, the lower-numbered ones.
+  task automatic lru_window(string name, int tc, int tr, int shape, bit quiet = 0);
+    logic signed [21:0] lon;
+    logic signed [21:0] lat;
+    window_t            window;
+    int                 tile_tc[$];
+    int                 tile_tr[$];
+    slot_queue_t        hits;
+    int                 missed_tc[$];
+    int                 missed_tr[$];
+    slot_queue_t        free_slots;
+    slot_queue_t        expected;
+    slot_queue_t        taken;
+    int                 misses;
+    int                 index;
+    int                 fills_before;
+    bit                 seen;
+
+    aim(48 * tc + ((shape & ACROSS_COLUMNS) ? 47 : 10), 17, 16 * tr + ((shape & ACROSS_ROWS) ? 16 : 5), 9, lon,
+        lat);
+    window = place(lon, lat);
+
+    // Sort the distinct tiles into hits and misses
+    for (int k = 0; k < window.tiles; k++) begin
+      seen = 0;
+      foreach (tile_tc[n])
+        if (tile_tc[n] == window.tile_tc[k] && tile_tr[n] == window.tile_tr[k])
+          seen = 1;
+      if (seen)
+        continue;
+      tile_tc.push_back(window.tile_tc[k]);
+      tile_tr.push_back(window.tile_tr[k]);
+      if (slot_of(window.tile_tc[k], window.tile_tr[k]) >= 0) begin
+        hits.push_back(slot_of(window.tile_tc[k], window.tile_tr[k]));
+      end
+      else begin
+        missed_tc.push_back(window.tile_tc[k]);
+        missed_tr.push_back(window.tile_tr[k]);
+      end
+    end
+    misses = missed_tc.size();
+
+    // Order the free slots by last use, then by number
+    for (int slot = 0; slot < SLOTS; slot++)
+      if (held_state[slot] != FILLING && !pinned(slot) && !listed(hits, slot))
+        free_slots.push_back(slot);
+    free_slots.sort() with (held_last_use[item] * SLOTS + item);
+    for (int m = 0; m < misses && m < free_slots.size(); m++)
+      expected.push_back(free_slots[m]);
+    expected.sort();
+
+    // Count the cases covered
+    lru_windows++;
+    if (misses >= 2)
+      lru_multiple_misses++;
+    if (misses > 0 && hits.size() > 0)
+      lru_hits_and_misses++;
+    if (misses > 0 && misses < free_slots.size()
+        && held_last_use[free_slots[misses - 1]] == held_last_use[free_slots[misses]])
+      lru_number_ties++;
+
+    fills_before = fill_count;
+    index = sent_count;
+    send_window(lon, lat);
+    drain(name);
+
+    foreach (missed_tc[m])
+      taken.push_back(slot_of(missed_tc[m], missed_tr[m]));
+    taken.sort();
+    if (fill_count != fills_before + misses)
+      fail($sformatf("%s: window %0d with %0d misses started %0d fills", name, index, misses,
+                     fill_count - fills_before));
+    else if (taken != expected)
+      fail($sformatf("%s: window %0d hit %s and took %s, the least recently used free slots are %s", name,
+                     index, slot_list(hits), slot_list(taken), slot_list(expected)));
+    else if (misses > 0 && !quiet)
+      $display("%s: window %0d hit %s and took %s", name, index, slot_list(hits), slot_list(taken));
+  endtask
+
+  // Hit the tile of each slot in the given order, one window each
+  task automatic lru_hit_slots(string name, slot_queue_t order);
+    int tiles_tc[$];
+    int tiles_tr[$];
+    foreach (order[n]) begin
+      tiles_tc.push_back(held_tc[order[n]]);
+      tiles_tr.push_back(held_tr[order[n]]);
+    end
+    foreach (tiles_tc[n])
+      lru_window(name, tiles_tc[n], tiles_tr[n], 0);
+  endtask
+
+  // LRU choice after windows that use several slots
+  // Each case leaves two slots last used by one window as the oldest, in the order opposite to their
+  // numbers, and then misses into them.
+  task automatic case_lru_windows();
+    slot_queue_t order;
+    int          next_tc = 20;
+
+    // Two misses in one window take slots 9 and 4
+    order = {9, 4};
+    lru_hit_slots("lru two misses", {order, other_slots(9, 4)});
+    lru_window("lru two misses", next_tc, 64, ACROSS_ROWS);
+    next_tc++;
+    lru_hit_slots("lru two misses", other_slots(9, 4));
+    for (int m = 0; m < 3; m++) begin
+      lru_window("lru two misses", next_tc, 64, 0);
+      next_tc++;
+    end
+
+    // A hit on slot 20, used before slot 3, and a miss into slot 3 in one window
+    order = {20, 3};
+    lru_hit_slots("lru hit and miss", {order, other_slots(3, 20)});
+    if (slot_of(held_tc[20], held_tr[20] + 1) >= 0)
+      fail("lru hit and miss: the tile below slot 20's is cached, so the case is not reached");
+    lru_window("lru hit and miss", held_tc[20], held_tr[20], ACROSS_ROWS);
+    lru_hit_slots("lru hit and miss", other_slots(3, 20));
+    for (int m = 0; m < 3; m++) begin
+      lru_window("lru hit and miss", next_tc, 64, 0);
+      next_tc++;
+    end
+
+    // Two hits in one window on slot 25, used before slot 5
+    order = {5, 25};
+    lru_hit_slots("lru two hits", {order, other_slots(5, 25)});
+    lru_window("lru two hits", next_tc, 64, ACROSS_ROWS);
+    lru_hit_slots("lru two hits", {25, 5});
+    lru_hit_slots("lru two hits", other_slots(5, 25));
+    lru_window("lru two hits", next_tc, 64, ACROSS_ROWS);
+    next_tc++;
+    lru_hit_slots("lru two hits", other_slots(5, 25));
+    for (int m = 0; m < 3; m++) begin
+      lru_window("lru two hits", next_tc, 64, 0);
+      next_tc++;
+    end
+
+    // Four misses in one window, then two hits and two misses
+    lru_window("lru four tiles", next_tc, 64, ACROSS_COLUMNS | ACROSS_ROWS);
+    lru_window("lru four tiles", next_tc + 1, 64, ACROSS_COLUMNS | ACROSS_ROWS);
+    next_tc += 3;
+    for (int m = 0; m < 3; m++) begin
+      lru_window("lru four tiles", next_tc, 64, 0);
+      next_tc++;
+    end
+
+    // Random windows of one to four tiles over 45 tiles
+    for (int n = 0; n < 300; n++)
+      lru_window("lru random", 140 + $urandom_range(7), 70 + $urandom_range(3), $urandom_range(3), 1);
+
+    $display("lru windows: %0d windows, %0d with two or more misses, %0d with hits and misses, %0d ties by number",
+             lru_windows, lru_multiple_misses, lru_hits_and_misses, lru_number_ties);
+    if (lru_multiple_misses == 0 || lru_hits_and_misses == 0 || lru_number_ties == 0)
+      fail("lru windows: a case was not reached");
+  endtask
+
   // Random windows at the seam and the poles with random back-pressure
   task automatic random_windows(int count);
     logic signed [21:0] lon;
@@ -974,6 +1165,7 @@ module address_unit_tb;
       case_s2_single();
       case_s2_alternating();
       case_lru();
+      case_lru_windows();
     end
 
     $display("random: %0d windows after a new pass", random_count);

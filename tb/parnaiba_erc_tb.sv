@@ -119,6 +119,7 @@ module parnaiba_erc_tb;
   int frame_index;
   int fabric_errors;
   int reference_errors;
+  int fill_slot_errors;
 
   axi_read_fabric fabric (
     .clk         (clk),
@@ -145,6 +146,16 @@ module parnaiba_erc_tb;
     .ref_in      (ref_in),
     .ref_out     (ref_out),
     .error_count (reference_errors)
+  );
+
+  fill_slot_checker fill_slots (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .arvalid     (axi_arvalid),
+    .arready     (axi_arready),
+    .arid        (axi_arid),
+    .araddr      (axi_araddr),
+    .error_count (fill_slot_errors)
   );
 
   // Vectors and passes
@@ -220,7 +231,12 @@ module parnaiba_erc_tb;
   // Verdict last, after the simulator's own $finish line
   final begin
     int total;
-    total = error_count + fabric_errors + reference_errors;
+    total = error_count + fabric_errors + reference_errors + fill_slot_errors;
+    if (samples_accepted > 0 && fill_slots.fills_checked == 0) begin
+      $display("ERROR no fill was checked against the slot rule");
+      total++;
+    end
+    $display("fill slots: %0d fills checked, %0d errors", fill_slots.fills_checked, fill_slot_errors);
     $display("summary: test %s seed %0d, %0d beats, %0d samples, %0d AR, errors: bench %0d, fabric %0d, reference bus %0d",
              test_name, seed, beats_accepted, samples_accepted, ar_handshakes, error_count, fabric_errors,
              reference_errors);
@@ -357,6 +373,7 @@ module parnaiba_erc_tb;
             samples_accepted += pass_samples[expect_pass];
             last_beat_cycle = cycle;
             $display("pass %0d done at cycle %0d (%0t)", expect_pass, cycle, $realtime);
+            fill_slots.pass_done(expect_pass);
             expect_pass++;
             expect_beat = 0;
           end
@@ -606,9 +623,12 @@ module parnaiba_erc_tb;
   // Passes of the vector file
   task automatic load_vectors();
     string path = {"tests/cases/", test_name, ".hex"};
+    string fills_path = {"tests/cases/", test_name, "_fills.hex"};
     int handle;
     int index = 1;
     void'($value$plusargs("vectors=%s", path));
+    void'($value$plusargs("fills=%s", fills_path));
+    fill_slots.load(fills_path);
     for (int i = 0; i < VECTOR_WORDS; i++)
       vectors[i] = UNUSED_WORD;
     handle = $fopen(path, "r");
@@ -694,7 +714,7 @@ module parnaiba_erc_tb;
     for (int p = first; p <= last; p++) begin
       if (p > first)
         wait_not_pending();
-      program_pass(p, test_name != "workload");
+      program_pass(p, test_name != "workload" && test_name != "lru");
       start_pass(1);
       $display("pass %0d started (%0t)", p, $realtime);
     end
@@ -1306,6 +1326,7 @@ module parnaiba_erc_tb;
       "random": run_plain(READY_RANDOM);
       "seam": run_plain(READY_RANDOM);
       "chroma": run_plain(READY_RANDOM);
+      "lru": run_plain(READY_ALWAYS);
       "pole": begin
         watchdog_limit = 20000;
         run_plain(READY_STRETCHES);
