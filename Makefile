@@ -65,7 +65,7 @@ $(SCOPES): $(RTL_FILES) $(SOURCE_LIST)
 
 # Floorplan, macros, pins, power grid and scan swap
 $(FLOORPLAN_DEF): $(SYNTH_NETLIST) $(SCOPES) $(FUNC_SDC) flow/setup.tcl flow/settings.tcl \
-    flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
+    flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pins.tsv flow/pdn.tcl flow/scan_swap.tcl
 	FLOW_INPUT=netlist NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(FUNC_SDC) \
 	    $(ROUTER) flow/floorplan.tcl > $(FLOW_DIR)/2_floorplan.log 2>&1 || (tail -40 $(FLOW_DIR)/2_floorplan.log; exit 1)
 	grep -E "^(floorplan|macros|pins|scan_swap):" $(FLOW_DIR)/2_floorplan.log
@@ -77,7 +77,7 @@ $(GLOBAL_DEF): $(FLOORPLAN_DEF) flow/setup.tcl flow/settings.tcl flow/global.tcl
 	grep -E "^(scan_stitch|checks|global):" $(FLOW_DIR)/3_1_global.log
 
 # Repair and detailed placement
-$(PLACED_DEF): $(GLOBAL_DEF) flow/setup.tcl flow/settings.tcl flow/place.tcl
+$(PLACED_DEF): $(GLOBAL_DEF) flow/setup.tcl flow/settings.tcl flow/place.tcl flow/spares.tcl
 	FLOW_INPUT=$(FLOW_DIR)/3_1_global.odb SDC_FILE=$(FUNC_SDC) \
 	    $(ROUTER) flow/place.tcl > $(FLOW_DIR)/3_3_placed.log 2>&1 || (tail -40 $(FLOW_DIR)/3_3_placed.log; exit 1)
 	grep -E "^(place):" $(FLOW_DIR)/3_3_placed.log
@@ -146,6 +146,13 @@ $(RELEASE_1_1_DIR)/layout_checked:
 	echo "$(RELEASE_1_1_MD5)  $(RELEASE_1_1_DEF)" | md5sum --quiet -c \
 	    || { echo "release-1-1-layout: the rebuilt layout differs from release 1.1's"; exit 1; }
 	echo "release-1-1-layout: release 1.1 layout rebuilt from $(RELEASE_1_1)" | tee $@
+
+# Hold the committed pin table to release 1.1's layout
+.PHONY: check-pin-table
+check-pin-table: $(RELEASE_1_1_DIR)/layout_checked
+	python3 scripts/pin_table.py $(RELEASE_1_1_DEF) $(FLOW_DIR)/pins.tsv --source "release 1.1's routed layout (commit $(RELEASE_1_1))"
+	cmp -s $(FLOW_DIR)/pins.tsv flow/pins.tsv || { echo "check-pin-table: flow/pins.tsv differs from release 1.1's pins"; exit 1; }
+	echo "check-pin-table: flow/pins.tsv holds release 1.1's pins"
 
 # Hand-off views: GDS, netlists, abstract, timing models, parasitics, constraints and pin order
 # The timing models are written from the functional constraints without their port drivers, which the top
@@ -331,16 +338,18 @@ xprop-sim:
 	SIMULATOR="$(SIMULATOR)" XPROP_WORK=$(SIMULATION_DIR)/xprop bash scripts/xprop_sim.sh
 
 # Whole sign-off from a clean build
-# The own checks all run on the layout that the sign-off run judged, without remaking it, and the target fails
-# at the end if the sign-off run or any of them failed. The hand-off views are written from the judged layout
-# and checked last.
-SIGNOFF_CONFIG := signoff/parnaiba_erc.toml
-SIGNOFF_OUT := build/signoff/parnaiba_erc
-JUDGED = -o $(abspath $(FINAL_DEF)) -o $(abspath $(FINAL_GDS))
-OWN_CHECKS := check-floorplan check-vt-share check-utilization check-clock-tree scan-sim xprop-sim tile-cache-bench \
-    address-unit-bench worst-paths handoff check-views
+# Release 1.1's layout, the start of the frozen check, is rebuilt from its commit, and the pin table is held to
+# it. The own checks all run on the layout that the sign-off run judged, without remaking it, and the target
+# fails at the end if the sign-off run or any of them failed. The hand-off views are written from the judged
+# layout and checked last.
+SIGNOFF_CONFIG := signoff/parnaiba_erc_1250.toml
+SIGNOFF_OUT := build/signoff/parnaiba_erc_1250
+JUDGED = -o $(abspath $(FINAL_DEF)) -o $(abspath $(FINAL_GDS)) SCAN_NETLIST=$(FLOW_DIR)/6_final.v
+OWN_CHECKS := check-floorplan check-vt-share check-utilization check-clock-tree report-sram-read scan-sim xprop-sim \
+    tile-cache-bench address-unit-bench worst-paths handoff check-views
 signoff:
 	$(MAKE) clean-flow
+	$(MAKE) check-pin-table
 	$(MAKE) gds
 	$(MAKE) $(JUDGED) routed-picture
 	status=0; \
@@ -355,6 +364,14 @@ signoff:
 worst-paths:
 	python3 scripts/worst_paths.py $(SIGNOFF_OUT)/timing --def $(FINAL_DEF) | tee $(FLOW_DIR)/worst_paths.txt
 
+# Setup slack by unit of the placed design, the endpoints under the margin, in ps
+SLACK_MARGIN ?= 40
+.PHONY: slack-by-unit
+slack-by-unit: $(PLACED_DEF)
+	FLOW_INPUT=$(FLOW_DIR)/3_3_placed.odb SDC_FILE=$(FUNC_SDC) SLACK_MARGIN=$(SLACK_MARGIN) \
+	    $(ROUTER) scripts/slack_by_unit.tcl > $(FLOW_DIR)/slack_by_unit.log 2>&1 || (tail -20 $(FLOW_DIR)/slack_by_unit.log; exit 1)
+	grep "^slack_by_unit:" $(FLOW_DIR)/slack_by_unit.log | sort -u
+
 # Layout picture
 picture: doc/images/placed.png
 doc/images/placed.png: $(PLACED_DEF) flow/picture.tcl
@@ -368,7 +385,8 @@ check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/settings.tcl \
 	    --scopes $(SCOPES)
 
-# Show that the floorplan check fails on a moved macro, a pin on the wrong edge and another die
+# Show that the floorplan check fails on a moved macro, a pin on the wrong edge, another die and a spare flop
+# whose inputs are not on a tie cell
 BROKEN_DIR := $(FLOW_DIR)/broken
 check-floorplan-broken: $(PLACED_DEF)
 	mkdir -p $(BROKEN_DIR)
@@ -378,7 +396,9 @@ check-floorplan-broken: $(PLACED_DEF)
 	    $(PLACED_DEF) > $(BROKEN_DIR)/pin_moved.def
 	perl -pe 's/^DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)/"DIEAREA ( $$1 $$2 ) ( " . int(1.05 * $$3) . " $$4 )"/e' \
 	    $(PLACED_DEF) > $(BROKEN_DIR)/die_changed.def
-	for case in macro_moved pin_moved die_changed; do \
+	perl -pe 's/\( (spare_\w+?_0)_tie_2 L \)/( $$1_cell_0 Y )/ if !$$done && /^\s*- spare_\w+_0_tie_net_2 / && ($$done = 1)' \
+	    $(PLACED_DEF) > $(BROKEN_DIR)/spare_untied.def
+	for case in macro_moved pin_moved die_changed spare_untied; do \
 	    if python3 scripts/check_floorplan.py --def $(BROKEN_DIR)/$$case.def --settings flow/settings.tcl \
 	        --scopes $(SCOPES) | grep FAIL; then echo "$$case: failed as expected"; \
 	    else echo "$$case: the check passed a broken layout"; exit 1; fi; \
@@ -410,7 +430,7 @@ check-flow-broken: $(FLOORPLAN_DEF)
 
 # Constraints before routing
 early: $(PLACED_DEF)
-	signoff run signoff/parnaiba_erc.toml --early $(PLACED_DEF) --out build/signoff_early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff_early
 
 # Equivalence of the last netlist against the RTL
 EQUIVALENCE_NETLIST ?= $(PLACED_NETLIST)
@@ -427,8 +447,8 @@ equivalence-broken: $(PLACED_NETLIST)
 
 # Continuous integration part of the flow
 ci-flow:
-	$(MAKE) $(GLOBAL_DEF)
-	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(FLOW_DIR)/3_1_global.v
+	$(MAKE) $(PLACED_DEF)
+	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) check-floorplan
 
@@ -457,8 +477,9 @@ signoff-ci:
 
 # Threshold-flavour share of the placed cells, and its check on a layout that breaks it
 .PHONY: check-vt-share check-vt-share-broken
-check-vt-share: $(PLACED_DEF)
-	python3 scripts/check_vt_share.py $(PLACED_DEF)
+VT_SHARE_DEF ?= $(FINAL_DEF)
+check-vt-share: $(VT_SHARE_DEF)
+	python3 scripts/check_vt_share.py --by-origin $(VT_SHARE_DEF)
 
 check-vt-share-broken:
 	if python3 scripts/check_vt_share.py tests/cases/vt_share/slvt_heavy.def; then \
@@ -466,7 +487,8 @@ check-vt-share-broken:
 	echo "slvt_heavy: failed as expected"
 
 # Everything that CI runs
-ci: model-test vectors-check tile-cache-bench signoff-ci ci-flow check-vt-share check-vt-share-broken
+ci: model-test vectors-check tile-cache-bench signoff-ci ci-flow check-vt-share-broken
+	$(MAKE) check-vt-share VT_SHARE_DEF=$(PLACED_DEF)
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/2_* $(FLOW_DIR)/3_* $(FLOW_DIR)/4_* $(FLOW_DIR)/5_* $(FLOW_DIR)/6_* \

@@ -4,8 +4,9 @@ Parnaiba-ERC implementation plan
 Parnaiba-ERC is the equirectangular-to-cubemap reprojection engine of a 360-degree video
 encoder SoC. The SoC carries two instances, and each produces three faces of a 1536 x 1536
 cube from an 8K source frame at 60 frames/s, luma and 4:2:0 chroma. The block is built flat
-in ASAP7 with a core clock of 1.125 GHz (889 ps), about 52,000 standard cells and sixteen
-256 x 64 SRAMs. The interface specification gives its ports, registers and arithmetic; this
+in ASAP7 with about 52,000 standard cells and sixteen 256 x 64 SRAMs. Releases 1.0 and 1.1
+run the core clock at 1.125 GHz (889 ps); the 2.0 grade runs it at 1.25 GHz (800 ps) in the
+same outline and pins (1.25 GHz grade, below). The interface specification gives its ports, registers and arithmetic; this
 document gives the implementation: units, tile cache, clocks and resets, floorplan and
 power, and the budgets that size them.
 
@@ -13,7 +14,8 @@ Rate
 ----
 
 An instance produces 3 x (1536^2 + 2 x 768^2) = 10.6 million samples a frame, which is
-0.64 Gsamples/s at 60 frames/s, or 0.57 samples per cycle at 1.125 GHz. The peak rate is one
+0.64 Gsamples/s at 60 frames/s, or 0.57 samples per cycle at 1.125 GHz and 0.51 at
+1.25 GHz. The peak rate is one
 sample per cycle, and the sustained rate on the workload, misses included, must be at least
 0.8 samples per cycle, which leaves a margin of 40% over the need.
 
@@ -140,7 +142,7 @@ Timing budgets
 --------------
 
 Every port budget is counted from the mean clock arrival at the registers, with 27 ps of
-setup uncertainty and 5% derates. What remains of the 889 ps cycle for the path inside the
+setup uncertainty and 5% derates. What remains of release 1.1's 889 ps cycle for the path inside the
 block sets where its register stands:
 
 ===================  =========  ===========================  ==========================================
@@ -218,57 +220,207 @@ The static drop must stay within 3% of the supply at the SS corner with 3 mW for
 SRAM. The 48 mW of the SRAMs is drawn at the M4 pins of the field, which the M5 straps at
 5.4 um tie to the mesh above.
 
-Slot order ECO
+Release 1.1 slot order
+----------------------
+
+Release 1.1 changed the address unit's choice among free slots, so that slots last used by
+one window rank by slot number, as the interface specification, Tile cache and fills,
+requires. It went
+into the release 1.0 layout as an ECO, whose stage and cells are in that release's commit.
+The main line has the change in ``rtl/address_unit.sv`` (the register ``window_slots``), and
+the 1.25 GHz grade is built from it like any other RTL.
+
+1.25 GHz grade
 --------------
 
-Release 1.1 changes the address unit's choice of slot, so that slots last used by one window
-rank by slot number, as the interface specification, Tile cache and fills, requires. The
-change goes into the release 1.0 layout as an ECO. The frozen RTL, benches and flow stay as
-they are, so ``make`` rebuilds the release 1.0 database and checks that its DEF matches the
-released one. The RTL and bench changes are patches in ``eco/``, applied to a copy under
-``build/eco``, and the patched RTL is synthesized again for the equivalence checks.
+The 2.0 grade runs the core clock at 1.25 GHz (800 ps) with every other target of the
+specification unchanged, and keeps release 1.1's module, ports, outline, pin positions and
+pin order, so that it takes release 1.1's place in the SoC floorplan. The port budgets stay
+in absolute time, so every core path, inside or at a port, loses the whole 89 ps. The
+static drop is judged with 3.34 mW for each SRAM, the 3 mW at full rate scaled to the new
+clock. The grade is a new layout from the RTL: synthesis, placement, clock tree and routing
+are run again, and only the outline and the pins are taken from release 1.1.
 
-In the RTL, the register ``window_slots`` collects the slots that the window in stage 5 has
-referenced, and is cleared in each lookup cycle (``a_first``) and on reset. For each pair
-i < j, ``older`` takes ``window_slots[j] | referenced[j]`` whenever slot i or slot j is
-referenced, and holds otherwise. Bit 0 of the window set is read by no pair, so synthesis
-drops it.
+What is left for the inside paths at 800 ps, after the 27 ps of uncertainty and the 5% derates
+on about 280 ps of clock insertion (28 ps where the port's launch and the register's capture
+share only the root), and before the register's setup time:
 
-The gate-level patch is written by hand from this difference, because each pair's new next
-state needs only per-slot signals that the layout already has. ``referenced[s]`` is the
-enable of the slot's reference clock gate (``g_slot[s].u_reference_gate``), so the patch
-copies no part of the allocation logic. A patch copied from the resynthesized netlist would
-instead bring its own copy of the least recently used choice.
+===================  =========  ===========================
+Interface            Budget     Left for the inside path
+===================  =========  ===========================
+AXI inputs, outputs  480 ps     265 ps
+Output stream        355 ps     390 ps
+Reference bus in     400 ps     345 ps
+Bus, west to east               759 ps (register to register)
+Reference bus out    400 ps     345 ps
+APB                  4.0 ns     5.97 ns of the 10 ns cycle
+===================  =========  ===========================
 
-==================================  =======  ====================================================
-Cells                               Count    Function
-==================================  =======  ====================================================
-AO32 and inverter of each pair      2 x 496  next state of ``older``, with the reset folded in
-Inverter of each slot               32       ``referenced`` low
-Buffer of slots 0 to 30             31       ``referenced`` for the pairs
-Scan flop of slots 1 to 31          31       ``window_slots``
-AOI21, AND2, AND3 of slots 1 to 31  3 x 31   next window bit, and both terms with reset
-NAND2                               1        clear of the window set (reset or ``a_first``)
-==================================  =======  ====================================================
+The port budgets count from the mean clock arrival at the registers (``at_mean_arrival`` in
+the constraints), at each corner, so a port path does not pay the insertion delay itself.
 
-The ECO stage (``flow/functional_eco.tcl``) runs on the release 1.0 routed database:
+Release 1.1's paths at 800 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-1. It finds the 496 ``older`` registers, ``a_first``, the 32 reference clock gates and the
-   core reset cell ``u_core_reset_sync.u_bypass`` by their RTL names, and stops if one is
-   missing. The names of the new registers come from the resynthesized netlist.
-   ``make functional-eco-broken`` shows it stopping on a start whose ``a_first`` was renamed
-   and on a register list without ``window_slots[5]``.
-2. It cuts the ``D`` input of every ``older`` register and removes each gate that then drives
-   nothing. The active-low reset branch nearest to the registers is kept and feeds the new
-   gates.
-3. It adds the cells above next to the register that they feed, or at the centre of the
-   pairs of their slot, and links the window registers into the nearest scan chain, each on
-   the clock and scan enable of its nearest ``older`` register.
-4. It legalizes the new cells with every other cell locked, holds every other cell and net
-   with ``dont_touch``, and repairs design rules, setup and hold (12 ps margin) on placement
-   estimates. Legalization runs again for the repair's cells.
-5. It frees the wires of every net that joins a new cell, routes them inside one incremental
-   routing session, fills the rows again and stops on any routing violation.
+Release 1.1's sign-off tables (run 022, functional mode at SS) give every setup endpoint's
+slack at 889 ps. With 89 ps less, 928 of the 34,684 endpoints fail
+(``scripts/failing_endpoints.py``). At TT and FF, and in shift mode, none fails.
 
-The stage writes the list of added and removed cells, from which
-``scripts/frozen_exceptions.py`` writes the frozen check's exceptions.
+=====================  =========  =========  ===================================================
+Endpoint unit          Endpoints  Worst      Paths
+=====================  =========  =========  ===================================================
+Bicubic filter         153        -68.7 ps   115 from the filter-input register (weight lookup
+                                             from ``in_fx`` and the row multiply), 38 inside
+Address unit           424        -65.2 ps   least recently used choice and the ``older`` pairs
+Gain correction        28         -64.5 ps   from the longitude CORDIC's last stage
+Latitude CORDIC        37         -63.8 ps   iteration adders
+Longitude CORDIC       33         -61.0 ps   iteration adders
+Output packer          10         -59.2 ps   6 from the registers, 4 from ``out_ready``
+Fill engine            238        -54.1 ps   220 from the AXI read data inputs, 13 from the
+                                             registers, 5 inside
+Request queue          4          -24.2 ps   head compare
+Tile cache             1          -2.7 ps    lane grant from the fill engine
+=====================  =========  =========  ===================================================
+
+These paths were mapped by synthesis for 889 ps: 84.0% of release 1.1's placed cells are
+RVT, 11.5% LVT and 4.5% SLVT. The table therefore shows where the cycle is tight, not what a
+synthesis for 800 ps gives.
+
+The folded sources at 800 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 023 synthesized the folded sources (release 1.1's RTL) at 800 ps and placed and routed
+them with release 1.1's flow unchanged. Synthesis took each of the groups above to faster
+cells and kept the cell count within 1% (56,126 cells, against 55,790 at 889 ps). After
+placement, with scan flops, clock gates, derates and uncertainty in and ideal clocks, no
+endpoint fails at SS, and 123 lie within 40 ps:
+
+=====================  ==================  ==========
+Endpoint unit          Within 40 ps        Worst
+=====================  ==================  ==========
+Bicubic filter         73                  +5.7 ps
+Fill engine            6                   +12.7 ps
+Longitude CORDIC       13                  +15.7 ps
+Address unit           5                   +15.9 ps
+Latitude CORDIC        15                  +18.5 ps
+Request queue          1                   +18.9 ps
+Output packer          1                   +21.4 ps
+Gain correction        9                   +26.5 ps
+=====================  ==================  ==========
+
+The same flow routed the run with +21.6 ps of setup slack at SS and +13.8 ps of hold slack
+at FF on its own extraction. Placement met the bar of 5% of the period (-40 ps) with room,
+so each group closes by cell choice and placement.
+
+RTL changes
+~~~~~~~~~~~
+
+None of the groups needs a stage, a retimed term or a duplicated register, so the grade
+keeps release 1.1's RTL. Each group was weighed:
+
+* Bicubic filter, row multiply. The worst path runs from the tile cache's filter-input
+  register (``out_fx``, the filter's ``in_fx``) through the 64-entry weight table into the
+  9 x 10 product. A register for the looked-up weights ahead of the multiply would cut it, at
+  216 flops (window and weights) and one cycle of output latency. The 800 ps run places it at
+  +5.7 ps and routes it with margin, so the stage is held back as the first change should a
+  routed run of the grade miss on this group. That stage puts 13 cycles between the issue and
+  the output buffer, so the buffer's ready threshold would rise from 14 to 15 free places with
+  it.
+* Address unit. The least recently used loop stays as it is, because the locked bench's fill
+  check assumes the relative order of the address unit's lookups, fills and allocations,
+  which the specification leaves open (it specifies which free slot is taken, not when). It
+  closes by cell choice (+15.9 ps placed). Should it miss, the change would be a copy of the
+  registers that drive its widest fan-out, not a change to the loop.
+* CORDICs and gain correction. Faster adder cells close them (+15.7 ps and more); an extra
+  iteration stage would add latency to every window for no gain.
+* Fill engine. The AXI read data enters ``beat_data`` with no logic ahead of it, so its
+  220 paths are the wire from the north pins within the 293 ps left; they close with the
+  registers placed toward the north edge. The fill engine's worst placed path (+12.7 ps) is
+  inside it.
+* Output packer, request queue and tile cache close by cell choice.
+
+No latency changes: bank latency stays 3 cycles (the limit is 4), the reference bus keeps its
+two stages, and the workload's throughput stays 0.8525 samples per cycle, since the bench
+counts the fabric's latency in core cycles (96 on the workload). A fabric whose latency is
+fixed in time gives more cycles at 1.25 GHz: by the cycle model (``model/cycle_model.py
+--fabric-latency``), 107 cycles (release 1.1's 96 at 889 ps) give 0.834 and 120 cycles 0.809,
+and 130 cycles fall to 0.790. The integration notes give the SoC this bound. The cost is in the cells. Synthesis at 800 ps gives 0.6% more cells, 0.2% more cell area and more LVT
+and SLVT, which raise leakage; dynamic power rises with the clock by 11%.
+
+Threshold plan
+~~~~~~~~~~~~~~
+
+Synthesis reads the RVT, LVT and SLVT views at SS and maps each path to the slowest flavour
+that meets it, the registers and clock gates from RVT. The flow's setup repair may size cells
+and swap their flavour, in both directions; hold repair adds RVT buffers and the kit's HB
+delay cells, and the clock tree is built from LVT buffers. No cap is set in the flow, because
+the share is judged on the final layout, physical-only cells left out
+(``make check-vt-share``). The specification allows 28% SLVT. On run 023's routed layout
+10.4% of the 75,465 cells are SLVT:
+
+=================================  ==============  ===============
+Origin                             SLVT cells      Share of cells
+=================================  ==============  ===============
+Synthesis gates                    5,394           7.1%
+Setup repair                       1,256           1.7%
+Reference bus registers            606             0.8%
+Other registers and clock gates    290             0.4%
+Design rule repair                 284             0.4%
+Port buffers                       19              0.0%
+=================================  ==============  ===============
+
+About 17 points of the budget stay for late setup repair.
+
+Floorplan, grid and clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline, the macro placement, the power grid and the clock tree's build stay as in
+release 1.1, because nothing in run 023 calls for a change: no failing path crosses the
+macro field (the SRAM read cycle has +78.0 ps after placement), global routing had no
+overflow (62 gcell edges used part of the quarter of tracks kept for detailed routing), and the tree's skew and insertion do not depend on the period. The grid's drop was
+1.40% at 3 mW an SRAM on release 1.1, with 122.8 mW in all. The grade draws more, with 11%
+more switching in the cells and the SRAMs and more leakage from LVT and SLVT, but the drop
+grows with the current and would reach 3% only at 2.1 times release 1.1's; the sign-off
+command measures it on the workload.
+
+The pins are no longer placed by the flow. ``flow/pins.tsv`` gives every signal pin's layer
+and shape as in release 1.1's routed layout, and the floorplan stage makes each pin from it
+and stops on a port that it does not list or a pin off its interface's edge. The table is
+generated by ``scripts/pin_table.py``, and ``make check-pin-table`` holds it to the layout
+rebuilt from release 1.1's commit.
+
+Spare cells
+~~~~~~~~~~~
+
+The layout carries 40 groups of spare cells for a later metal-only change, 640 cells, 1.1%
+of the synthesized cells and 0.9% of the placed ones. A group holds two INVx2, a BUFx4, two NAND2x1, two NOR2x1,
+an AND2x2, an OR2x2, an AOI22x1, an OAI22x1 and an XOR2x1 (all LVT), a scan flop (SDFHx1),
+and three tie-low cells on which every input is held. The flop is clocked by ``clk`` and
+sits on no scan chain. The groups go by module, more to the larger units and to those where
+the 800 ps placement left its tightest paths (the bicubic filter, the fill engine and the
+CORDICs), and to the control units where a functional change is most likely (the address
+unit, the tile cache's bank control, the registers):
+
+=====================  ======
+Module                 Groups
+=====================  ======
+``address_unit``       8
+``bicubic_filter``     7
+``fill_engine``        6
+``cordic_vectoring``   6
+``tile_cache``         4
+``magnitude_scale``    2
+``output_packer``      2
+``request_queue``      2
+``ray_generator``      2
+``config_regs``        1
+=====================  ======
+
+``flow/spares.tcl`` adds them at the start of detailed placement, after global placement
+has stitched the scan chains, so no chain takes a spare flop. A module's cells (of all its
+instances) are cut into as many slices by x as it has groups, and each group stands at the
+middle cell of its slice, so that the groups follow the logic. The floorplan check leaves
+the spare flops out of its chain count and checks that their ``D``, ``SI`` and ``SE`` are on
+a tie cell. The gates, ties and tie nets are ``dont_touch``, so no repair
+uses them; the flops stay free, because the tree builder stops on a register that it may not
+touch. Their names are ``spare_<module>_<group>_cell_<n>`` and ``spare_<module>_<group>_tie_<n>``.

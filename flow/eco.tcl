@@ -17,13 +17,60 @@ proc time_extracted_wires {} {
 }
 time_extracted_wires
 
+# Take out hold delay that the extracted wires do not need
+# Hold is repaired before routing on estimated wires. At the AXI inputs the extracted wires left up to 35 ps
+# more hold slack at FF than the margin, which the same delay cells cost over twice at SS. From each end under
+# the setup bar, the chain of delay cells that feeds it alone is walked back, past a port buffer, and a cell
+# goes while the end's hold slack, less the cell's delay and a fifth more for the wire, stays at the margin.
+# Hold repair follows.
+proc trim_hold_delay {setup_bar hold_margin} {
+    set cells {}
+    set nets {}
+    set ends [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max $setup_bar]
+    foreach path_end $ends {
+        set pin [$path_end endpoint]
+        set hold_slack [get_property $pin slack_min]
+        while {1} {
+            set net [get_nets -quiet -of_objects $pin]
+            set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+            if {[llength $driver] != 1 || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] != 1} {
+                break
+            }
+            set name [get_full_name [get_cells -of_objects $driver]]
+            set input [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+            if {[regexp {^input\d+$} $name]} {
+                set pin $input
+                continue
+            }
+            if {![regexp {^hold\d+$} $name]} {
+                break
+            }
+            set delay [expr {min([get_property $driver arrival_min_rise] - [get_property $input arrival_min_rise],
+                [get_property $driver arrival_min_fall] - [get_property $input arrival_min_fall])}]
+            if {$hold_slack - 1.2 * $delay < $hold_margin} {
+                break
+            }
+            set hold_slack [expr {$hold_slack - 1.2 * $delay}]
+            lappend cells $name
+            lappend nets [get_full_name $net] [get_full_name [get_nets -of_objects $input]]
+            set pin $input
+        }
+    }
+    if {[llength $cells]} {
+        remove_buffers $cells
+    }
+    puts "eco: [llength $cells] hold delay cells taken out at [llength $ends] ends under $setup_bar ps"
+    return $nets
+}
+
 # Decide on a round
 # Hold is repaired before routing against estimated clock wires. The routed tree shifts the arrivals of
 # neighbouring leaves by a few picoseconds, so scan links between gated groups lost up to 5 ps at FF.
-# Ends under the routed hold margin are repaired here on the extracted wires.
+# Ends under the routed hold margin are repaired here on the extracted wires, and ends under the setup bar
+# lose the hold delay that they do not need.
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
-if {$setup_slack >= 0 && $hold_slack >= $routed_hold_margin} {
+if {$setup_slack >= $trim_setup_bar && $hold_slack >= $routed_hold_margin} {
     puts "eco: nothing to repair"
 } else {
     # Note every cell and where it stands
@@ -39,6 +86,7 @@ if {$setup_slack >= 0 && $hold_slack >= $routed_hold_margin} {
     global_route
     read_spef $flow_dir/5_3_eco.spef
     global_route -start_incremental
+    set trimmed_nets [trim_hold_delay $trim_setup_bar $routed_hold_margin]
     if {$setup_slack < 0} {
         repair_timing -setup -setup_margin 0
     }
@@ -65,6 +113,12 @@ if {$setup_slack >= 0 && $hold_slack >= $routed_hold_margin} {
             if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
                 dict set touched [$net getName] $net
             }
+        }
+    }
+    foreach name $trimmed_nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            dict set touched $name $net
         }
     }
     dict for {name net} $touched {

@@ -1,40 +1,60 @@
 # Pin placement
 
-# Gather the ports by edge
-set west_pins {}
-set east_pins {}
-set north_pins {}
-set south_pins {}
-foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {[$bterm getSigType] in {POWER GROUND}} {
+# Place every signal pin from the table
+# The grade takes release 1.1's place in the SoC floorplan, so each pin keeps release 1.1's layer, shape and
+# position. The table is generated from that layout (make pin-table).
+set tech [[ord::get_db] getTech]
+set die_box [$block getDieArea]
+set table [open $::env(FLOW_ROOT)/flow/pins.tsv]
+set placed [dict create west 0 east 0 north 0 south 0]
+foreach line [split [read $table] \n] {
+    if {$line eq "" || [string match #* $line]} {
         continue
     }
+    lassign [split $line \t] name layer_name left bottom right top status
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        puts "pins: STOP the table names $name, which the netlist does not have"
+        exit 1
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer_name] $left $bottom $right $top
+    # The database calls the DEF's FIXED status LOCKED
+    $bpin setPlacementStatus [string map {FIXED LOCKED} $status]
+
+    # Check the edge of each interface
+    if {$left == [$die_box xMin]} {
+        set edge west
+    } elseif {$right == [$die_box xMax]} {
+        set edge east
+    } elseif {$top == [$die_box yMax]} {
+        set edge north
+    } elseif {$bottom == [$die_box yMin]} {
+        set edge south
+    } else {
+        puts "pins: STOP $name is on no edge of the die"
+        exit 1
+    }
     switch -glob -- $name {
-        ref_in* { lappend west_pins $name }
-        ref_out* { lappend east_pins $name }
-        axi_* { lappend north_pins $name }
-        default { lappend south_pins $name }
+        ref_in* { set wanted west }
+        ref_out* { set wanted east }
+        axi_* { set wanted north }
+        default { set wanted south }
+    }
+    if {$edge ne $wanted} {
+        puts "pins: STOP $name is on the $edge edge, not the $wanted"
+        exit 1
+    }
+    dict incr placed $edge
+}
+close $table
+
+# Stop on a port that the table leaves out
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+        puts "pins: STOP port [$bterm getName] has no pin in the table"
+        exit 1
     }
 }
-puts "pins: [llength $west_pins] west, [llength $east_pins] east, [llength $north_pins] north,\
-    [llength $south_pins] south"
-
-# Spread the reference bus over the west and east edges
-# The bits stand in order at an even pitch over the core height, on the layer on which the bus crosses the
-# field, and each output faces its input.
-set core_box [$block getCoreArea]
-set die_right [expr {[[$block getDieArea] xMax] / double($dbu)}]
-set bus_width [llength $west_pins]
-set bus_pitch [expr {[$core_box dy] / double($dbu) / $bus_width}]
-for {set bit 0} {$bit < $bus_width} {incr bit} {
-    set y [expr {[$core_box yMin] / double($dbu) + ($bit + 0.5) * $bus_pitch}]
-    place_pin -pin_name "ref_in\[$bit\]" -layer $bus_layer -location [list 0 $y] -force_to_die_boundary
-    place_pin -pin_name "ref_out\[$bit\]" -layer $bus_layer -location [list $die_right $y] -force_to_die_boundary
-}
-puts [format "pins: reference bus on %s at a pitch of %.3f um" $bus_layer $bus_pitch]
-
-set_io_pin_constraint -pin_names $north_pins -region top:*
-set_io_pin_constraint -pin_names $south_pins -region bottom:*
-
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance 2
+puts "pins: [dict get $placed west] west, [dict get $placed east] east, [dict get $placed north] north,\
+    [dict get $placed south] south, from the table"

@@ -4,6 +4,9 @@ source $::env(FLOW_ROOT)/flow/setup.tcl
 
 set block [ord::get_db_block]
 
+# Add the spare cells
+source $::env(FLOW_ROOT)/flow/spares.tcl
+
 # Bound the length of unbuffered wires
 # Repeaters can stand only in rows, and across the macro field the rows are those of the pair channels.
 # A limit of a quarter over the pitch of the pairs lets every long wire take a repeater in each channel that

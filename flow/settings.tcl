@@ -44,3 +44,29 @@ set scan_buffer_master BUFx2_ASAP7_75t_R
 # read hold at FF 3 ps above the flow's extraction on the same layout, and the SoC reads a block's hold a
 # few picoseconds below the block alone.
 set routed_hold_margin 12
+
+# Ends under this setup slack on the extracted wires lose hold delay cells that hold does not need, in ps
+set trim_setup_bar 40
+
+# Spare cells
+# Groups for a later metal-only change, by module where the 800 ps placement left its tightest paths and in
+# the control units. Each group holds twelve gates and a scan flop, with its inputs on tie cells.
+set spare_groups {
+    address_unit 8
+    bicubic_filter 7
+    fill_engine 6
+    cordic_vectoring 6
+    tile_cache 4
+    magnitude_scale 2
+    output_packer 2
+    request_queue 2
+    ray_generator 2
+    config_regs 1
+}
+set spare_masters {
+    INVx2_ASAP7_75t_L INVx2_ASAP7_75t_L BUFx4_ASAP7_75t_L NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L
+    NOR2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L AND2x2_ASAP7_75t_L OR2x2_ASAP7_75t_L AOI22x1_ASAP7_75t_L
+    OAI22x1_ASAP7_75t_L XOR2x1_ASAP7_75t_L SDFHx1_ASAP7_75t_R
+}
+set spare_tie_master TIELOx1_ASAP7_75t_R
+set spare_cells_per_tie 5

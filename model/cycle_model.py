@@ -264,6 +264,7 @@ def main(argv=None):
     parser.add_argument("--queue-depth", type=int, nargs="+", default=[128])
     parser.add_argument("--buffer-beats", type=int, nargs="+", default=[4])
     parser.add_argument("--outstanding-reads", type=int, default=32)
+    parser.add_argument("--fabric-latency", type=int, default=96, help="cycles from a read request to its first beat")
     parser.add_argument("--faces", nargs="*", default=["luma:0", "luma:1", "luma:4", "cb:0", "cb:1", "cb:4"],
                         help="whole faces as PLANE:FACE, or PLANE:FACE:FIRST_ROW:ROWS for a band of tile rows")
     parser.add_argument("--no-workload", action="store_true")
@@ -282,7 +283,8 @@ def main(argv=None):
     jobs = []
     for depth in args.queue_depth:
         for beats in args.buffer_beats:
-            settings = Settings(queue_depth=depth, buffer_beats=beats, outstanding_reads=args.outstanding_reads)
+            settings = Settings(queue_depth=depth, buffer_beats=beats, outstanding_reads=args.outstanding_reads,
+                                fabric_latency=args.fabric_latency)
             jobs.extend((name, passes, settings) for name, passes in cases)
 
     print(f"simulate {len(jobs)} cases on {args.processes} processes", flush=True)

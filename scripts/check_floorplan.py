@@ -266,7 +266,17 @@ def main():
             elif "/" in line and module in ("bit_sync", "reset_sync"):
                 synchronizers.append(line.split("/", 1)[1] + ".")
     master_of = {plain(name): entry[0] for name, entry in components.items()}
-    scan_flops = {plain(name) for name, entry in components.items() if entry[0].startswith("SDF")}
+    # Spare flops stand on no chain, with their data and scan inputs held by tie cells
+    spare_flops = {plain(name) for name, entry in components.items() if entry[0].startswith("SDF") and plain(name).startswith("spare_")}
+    scan_flops = {plain(name) for name, entry in components.items() if entry[0].startswith("SDF")} - spare_flops
+    untied = []
+    for flop in sorted(spare_flops):
+        for pin in ("D", "SI", "SE"):
+            members = nets.get(pin_net.get((flop, pin)), [])
+            if not any(pin_name == "L" and master_of.get(inst, "").startswith("TIELO") for inst, pin_name in members):
+                untied.append("%s/%s" % (flop, pin))
+    report.check(not untied, "every spare flop has D, SI and SE on a tie cell (%d spare flops, %d pins are not, such as %s)"
+                 % (len(spare_flops), len(untied), untied[:3]))
     plain_flops = [plain(name) for name, entry in components.items() if entry[0].startswith("DFF")]
     stray = [name for name in plain_flops if not any(name.startswith(prefix) for prefix in synchronizers)]
     report.check(not stray, "every flop outside the synchronizers is a scan flop (%d are not, such as %s)" % (len(stray), stray[:3]))

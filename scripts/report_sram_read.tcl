@@ -28,3 +28,10 @@ foreach ram $ram_cells {
 puts [format "sram_read: worst %.1f ps at SS" [expr {$worst * 1e12}]]
 report_checks -from [get_pins -of_objects $ram_cells -filter "name == clk"] -path_delay max -corner SS \
     -fields {slew cap fanout} -digits 1 > $flow_dir/6_final_sram_read.rpt
+
+# Fail on a read cycle that misses
+if {$worst < 0} {
+    puts [format "sram_read: FAIL the worst SRAM read cycle misses by %.1f ps" [expr {-$worst * 1e12}]]
+    exit 1
+}
+puts "sram_read: passed"

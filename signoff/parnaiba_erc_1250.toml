@@ -1,4 +1,4 @@
-include = "signoff/parnaiba_erc.limits.toml"
+include = "signoff/parnaiba_erc_1250.limits.toml"
 design = "design.json"
 patience = 3
 
@@ -6,6 +6,13 @@ patience = 3
 synth = "build/flow/synth/parnaiba_erc.v"
 def = "build/flow/6_final.def"
 gds = "build/flow/6_final.gds"
+
+# Same place in the SoC as release 1.1
+# The start is release 1.1's routed layout, rebuilt from its release commit by make release-1-1-layout.
+[frozen]
+start = "build/release_1_1/build/flow/eco/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the 1.25 GHz grade replaces release 1.1 in the SoC floorplan without change, so its module, ports, pin positions, pin order and outline stay; logic, placement, clock tree and routing are new"
 
 # Modes
 [[mode]]
