@@ -103,3 +103,93 @@ RTL, and the test or run that covers it. Bench runs are those of the verificatio
        specification and in the model.
      - Bench run ``axi_error``: the error rule gives errors on first beats alone, second
        beats alone and both.
+
+1.25 GHz grade
+--------------
+
+The plan's section for the 1.25 GHz grade was reviewed in the same way before the grade's
+layout was judged, against the requirements, the plan and the grade's locked limits. Runs
+are those of ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - G1
+     - The decision to change no RTL rests on run 023, whose slack came from the flow's own
+       extraction, with pins that the placer chose and no spare cells; 112 spare cells land
+       among the bicubic filter's tightest ends, and the address unit has no fallback.
+     - high
+     - The grade's layout, with the pin table and the spare cells, is judged by the sign-off
+       command before the decision stands. Run 023 was also judged for slack (36 of 36
+       passed). A copy of the widest fan-out registers is named as the address unit's
+       fallback.
+     - Run 023 (sign-off slack); run 024 (the grade's flow with pins and spares, -0.1 ps at
+       SS, mended by the hold trim); run 025, the grade's first whole sign-off.
+   * - G2
+     - The budget table leaves out the derates on the clock and the spread of the port
+       registers: at 800 ps the AXI paths have about 250 ps, not 293, and an AXI output
+       would fail if the budgets counted from the ideal edge.
+     - medium
+     - The table counts the derates on 280 ps of insertion (265 ps left for AXI) and states
+       that the budgets count from the mean arrival at each corner.
+     - Sign-off sdc and slack (port paths at every corner); ``make check-clock-tree`` (port
+       registers within 40 ps of the mean).
+   * - G3
+     - The SRAM read cycle rests on the SRAM's typical view; its margin goes if the slow
+       corner's access is 1.27 times the typical.
+     - medium
+     - None possible: the kit's SRAM has only a typical view. The SDC derates it by 10%,
+       and every SRAM figure is marked as an estimate; bank latency keeps one spare cycle.
+     - ``make report-sram-read`` on the routed grade; open item in the README.
+   * - G4
+     - With a fabric latency fixed in time, 96 cycles at 889 ps become 107 at 800 ps, and
+       the workload's rate could fall under 0.8.
+     - medium
+     - The cycle model takes the latency as an option: 0.834 at 107 cycles, 0.809 at 120,
+       0.790 at 130. The integration notes give the SoC the bound of 120 cycles.
+     - ``python3 model/cycle_model.py --faces --fabric-latency 107``; bench run
+       ``workload`` (96 cycles, 0.8525).
+   * - G5
+     - The bicubic filter's fallback stage adds a cycle between issue and output buffer, so
+       the buffer's ready threshold of 14 would lose a sample with ``out_ready`` held low
+       after a full-rate burst.
+     - medium
+     - The plan names the threshold of 15 that the stage would need. The stage is not taken.
+     - None while the stage is not taken.
+   * - G6
+     - Spare scan flops either join a chain against their tied inputs, or sit on no chain
+       and fail the chain count; their effect on the equivalence and constraint checks is
+       not stated.
+     - medium
+     - Spares are added after the chains are stitched. The floorplan check leaves them out
+       of the chain count and checks that their ``D``, ``SI`` and ``SE`` are on a tie cell.
+     - ``make check-floorplan`` and ``make check-floorplan-broken`` (``spare_untied``); the
+       equivalence check of the placed netlist with the spares (CI); ``make scan-sim``;
+       sign-off structure, constrained and equiv.
+   * - G7
+     - The spare groups do not follow the tightest ends (the bicubic filter has 59% of them
+       and 17.5% of the groups), and the two CORDICs share one slicing.
+     - low
+     - The plan states the rule: by module size and tight paths, and the control units
+       where a functional change is likely. The CORDICs' six groups fall four in the
+       latitude CORDIC's band and two in the longitude's.
+     - The placed DEF of run 025 (``spare_*`` locations).
+   * - G8
+     - The drop estimate scales only the SRAMs' power, not the cells' switching and leakage.
+     - low
+     - The plan gives the margin (3% needs 2.1 times release 1.1's current) and leaves the
+       figure to the sign-off command.
+     - Sign-off ir and power of run 025.
+   * - G9
+     - The plan says both that the specification requires the slot order and that it
+       leaves the order open.
+     - low
+     - The plan separates the two: which free slot is taken is specified, the relative order
+       of lookups, fills and allocations is not.
+     - None (wording).

@@ -51,3 +51,20 @@ has referenced, and changes the update of each ``older`` bit of a pair i < j to
 ``window_slots[j] | referenced[j]`` whenever slot i or slot j is referenced. Synthesis keeps
 31 of the 32 new bits, because no pair reads bit 0. The change goes into the release 1.0
 layout as an ECO (implementation plan, Slot order ECO), so the outline stays as frozen.
+
+Release 2.0
+-----------
+
+The RTL of the 1.25 GHz grade is frozen at commit 6b23652. It is release 1.1's RTL: that
+commit applies ``eco/address_unit.patch`` of release 1.1 to ``rtl/address_unit.sv`` and copies
+release 1.1's locked bench into ``tb/``, and every bench passed on it (12 top-level runs, the
+tile cache, address unit and four-state benches).
+
+The grade's plan derives no RTL change (implementation plan, 1.25 GHz grade). Release 1.1's
+sign-off tables lose 928 setup endpoints at 800 ps, but the same RTL synthesized for 800 ps
+placed with +5.7 ps and routed with +28.1 ps of sign-off slack at SS (run 023), and the
+grade's own layout closes by cell choice, placement and the routed repair stage. No unit
+bench changed, and the tile cache bench keeps its limit of 4 cycles of bank latency.
+
+The outline is release 1.1's and the flow's settings keep its numbers. The pins come from
+``flow/pins.tsv``, generated from release 1.1's routed layout.

@@ -20,3 +20,5 @@ run,date,commit,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,are
 020_eco_first_signoff,2026-12-25,c5950a8,sign-off (GDS): grid and ir failed,+20.3 (sign-off SS),0.0,+13.4 (sign-off FF),0,0,22477
 021_eco_record_signoff,2026-12-25,63232cc,sign-off (GDS) with --record,+20.3 (sign-off SS),0.0,+13.4 (sign-off FF),0,0,22477
 022_release_1_1,2026-12-25,99a3ef5,sign-off (GDS) at the release bars,+20.3 (sign-off SS),0.0,+13.4 (sign-off FF),0,0,22477
+023_release_1_1_at_800ps,2026-12-25,6b23652 with the period at 800 ps,sign-off (slack electrical clocks frozen only): frozen pins failed,+28.1 (sign-off SS),0.0,+13.4 (sign-off FF),0,0,22795
+024_grade_pins_and_spares,2026-12-25,uncommitted (before 675981c),routed repair stage,-0.1 (flow SS); +18.4 with the hold trim,-0.1; 0.0 with the trim,+14.1 (flow FF),0,0,22766
