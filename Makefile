@@ -154,7 +154,7 @@ check-pin-table: $(RELEASE_1_1_DIR)/layout_checked
 	cmp -s $(FLOW_DIR)/pins.tsv flow/pins.tsv || { echo "check-pin-table: flow/pins.tsv differs from release 1.1's pins"; exit 1; }
 	echo "check-pin-table: flow/pins.tsv holds release 1.1's pins"
 
-# Hand-off views: GDS, netlists, abstract, timing models, parasitics, constraints and pin order
+# Hand-off views: GDS, netlists, abstract, timing models, parasitics, constraints, pin order and spare cells
 # The timing models are written from the functional constraints without their port drivers, which the top
 # supplies, so that no driver is counted into the arcs. Each corner is written in a session of its own,
 # because with several corners loaded the fast model took the slow clock-to-output.
@@ -169,7 +169,7 @@ HANDOFF_DIR := build/handoff
 HANDOFF_ABSTRACT := $(FLOW_DIR)/7_abstract.lef
 SIGNOFF_SPEF_DIR = $(SIGNOFF_OUT)/parasitics
 handoff: $(FINAL_GDS) flow/handoff.tcl scripts/uncover_supply_pins.py scripts/handoff_sdc.py \
-    scripts/clock_insertion.tcl scripts/pin_order.py timing-libraries
+    scripts/clock_insertion.tcl scripts/pin_order.py scripts/spare_list.py timing-libraries
 	for corner in SS TT FF; do \
 	    test -s $(SIGNOFF_SPEF_DIR)/$$corner.spef \
 	        || { echo "handoff: $(SIGNOFF_SPEF_DIR)/$$corner.spef is missing, run the sign-off first"; exit 1; }; \
@@ -189,6 +189,8 @@ handoff: $(FINAL_GDS) flow/handoff.tcl scripts/uncover_supply_pins.py scripts/ha
 	SEQ_LIB_DIR=$(TIMING_LIB_DIR) python3 scripts/handoff_sdc.py --handoff $(HANDOFF_DIR) --work $(FLOW_DIR)/handoff_sdc \
 	    --jobs 4 $(FUNC_SDC) $(SHIFT_SDC)
 	python3 scripts/pin_order.py $(FINAL_DEF) $(HANDOFF_DIR)/pin_order.csv
+	python3 scripts/spare_list.py $(FINAL_DEF) $(HANDOFF_DIR)/spare_cells.csv
+	cp flow/model_errata.csv $(HANDOFF_DIR)/model_errata.csv
 	ls -l $(HANDOFF_DIR)
 
 # Sequential libraries for plain timing sessions
@@ -214,6 +216,7 @@ timing-libraries:
 .PHONY: check-views check-views-broken
 check-views: timing-libraries
 	SEQ_LIB_DIR=$(TIMING_LIB_DIR) python3 scripts/check_views.py --handoff $(HANDOFF_DIR) --def $(FINAL_DEF) \
+	    --errata flow/model_errata.csv \
 	    --sdc $(FUNC_SDC) --modes func shift --signoff-timing $(SIGNOFF_OUT)/timing --work $(FLOW_DIR)/check_views --jobs 4
 
 # Port timing of the hand-off models by interface, for the integration notes
@@ -224,11 +227,11 @@ port-timing:
 # Show that the view check fails on a pin moved to another edge, on a setup arc shifted by 10 ps, on a
 # hold arc made 5 ps optimistic, which the allowance for pessimistic early figures must not pass, on a
 # reference bus input budget raised by 5 ps in the functional constraints, on the project's own functional
-# constraints, which source the sign-off command's helper, and on the router's abstract, whose M9 obstruction
-# covers the supply pins
+# constraints, which source the sign-off command's helper, on the router's abstract, whose M9 obstruction
+# covers the supply pins, and on an out_ready setup 2 ps further off than its listed model error
 # Each copy links the good views, replaces one, and is checked at SS in the functional mode.
 VIEWS_BROKEN_DIR = $(BROKEN_DIR)/views
-VIEWS_BROKEN_CASES = moved_pin shifted_setup shifted_hold changed_budget copied_sdc covered_supply
+VIEWS_BROKEN_CASES = moved_pin shifted_setup shifted_hold changed_budget copied_sdc covered_supply errata_exceeded
 check-views-broken: timing-libraries
 	rm -rf $(VIEWS_BROKEN_DIR)
 	for case in $(VIEWS_BROKEN_CASES); do \
@@ -244,6 +247,9 @@ check-views-broken: timing-libraries
 	rm $(VIEWS_BROKEN_DIR)/shifted_hold/parnaiba_erc_SS.lib
 	perl -pe '$$pin = /pin\("ref_in\[5\]"\)/ ? 1 : /pin\(/ ? 0 : $$pin; $$hold = $$pin && (/timing_type : hold_rising/ || ($$hold && !/timing\(\)/)); s/(-?\d+(?:\.\d+)?)/$$1 - 5/ge if $$hold && /^\s*(values\()?"/' \
 	    $(HANDOFF_DIR)/parnaiba_erc_SS.lib > $(VIEWS_BROKEN_DIR)/shifted_hold/parnaiba_erc_SS.lib
+	rm $(VIEWS_BROKEN_DIR)/errata_exceeded/parnaiba_erc_SS.lib
+	perl -pe '$$pin = /pin\("out_ready"\)/ ? 1 : /pin\(/ ? 0 : $$pin; $$setup = $$pin && (/timing_type : setup_rising/ || ($$setup && !/timing\(\)/)); s/(-?\d+(?:\.\d+)?)/$$1 - 2/ge if $$setup && /^\s*(values\()?"/' \
+	    $(HANDOFF_DIR)/parnaiba_erc_SS.lib > $(VIEWS_BROKEN_DIR)/errata_exceeded/parnaiba_erc_SS.lib
 	rm $(VIEWS_BROKEN_DIR)/changed_budget/parnaiba_erc_func_SS.sdc
 	perl -pe 's/^(set_input_delay -clock core_clk -max )(\S+)( \[get_ports ref_in\*\])$$/$$1 . sprintf("%.3f", $$2 + 5) . $$3/e' \
 	    $(HANDOFF_DIR)/parnaiba_erc_func_SS.sdc > $(VIEWS_BROKEN_DIR)/changed_budget/parnaiba_erc_func_SS.sdc
@@ -254,6 +260,7 @@ check-views-broken: timing-libraries
 	cp $(HANDOFF_ABSTRACT) $(VIEWS_BROKEN_DIR)/covered_supply/parnaiba_erc.lef
 	for case in $(VIEWS_BROKEN_CASES); do \
 	    if SEQ_LIB_DIR=$(TIMING_LIB_DIR) python3 scripts/check_views.py --handoff $(VIEWS_BROKEN_DIR)/$$case \
+	        --errata flow/model_errata.csv \
 	        --def $(FINAL_DEF) --sdc $(FUNC_SDC) --signoff-timing $(SIGNOFF_OUT)/timing --work $(VIEWS_BROKEN_DIR)/$$case.check \
 	        --corners SS --modes func --jobs 4 > $(VIEWS_BROKEN_DIR)/$$case.log; then \
 	        echo "$$case: the view check passed broken views"; exit 1; fi; \
@@ -264,13 +271,15 @@ check-views-broken: timing-libraries
 	echo "shifted_setup: failed as expected"
 	grep "FAIL SS ref_in\[5\] hold slack" $(VIEWS_BROKEN_DIR)/shifted_hold.log
 	echo "shifted_hold: failed as expected"
-	grep -m 3 "FAIL SS func ref_in\[[0-9]*\] setup slack" $(VIEWS_BROKEN_DIR)/changed_budget.log
+	grep -m 3 -E "FAIL SS func ref_in\[[0-9]*\]( to [^ ]*)? setup slack" $(VIEWS_BROKEN_DIR)/changed_budget.log
 	echo "changed_budget: failed as expected"
 	grep "FAIL parnaiba_erc_func_SS.sdc line [0-9]* reads another file" $(VIEWS_BROKEN_DIR)/copied_sdc.log
 	grep -m 3 "FAIL SS func .* slack" $(VIEWS_BROKEN_DIR)/copied_sdc.log
 	echo "copied_sdc: failed as expected"
 	grep "FAIL an obstruction on M9 covers supply pin" $(VIEWS_BROKEN_DIR)/covered_supply.log
 	echo "covered_supply: failed as expected"
+	grep "FAIL SS out_ready setup slack" $(VIEWS_BROKEN_DIR)/errata_exceeded.log
+	echo "errata_exceeded: failed as expected"
 
 # Routed layout picture
 routed-picture: $(FINAL_DEF) flow/routed_picture.tcl

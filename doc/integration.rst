@@ -3,9 +3,32 @@ Integration notes
 
 These notes are for the team that places two instances of Parnaiba-ERC in the SoC. The
 interface specification gives the behaviour at the ports; this page gives what the SoC's
-floorplan, clock tree, power grid and timing need. Every figure below comes from run 021,
-the whole sign-off of the release 1.1 layout, which is release 1.0's layout with the slot
-order ECO. The ECO changed no pin, no edge of the outline and no cell of the clock tree.
+floorplan, clock tree, power grid and timing need. They describe release 2.0, the 1.25 GHz
+grade, and every figure below comes from run 025, its whole sign-off.
+
+What changes from release 1.1
+-----------------------------
+
+The grade takes release 1.1's place without a change to the floorplan: the module, the ports,
+the outline and every pin's layer, position and order are release 1.1's (the sign-off's
+frozen check holds them). What changes:
+
+=======================  ===================================  ===================================
+Item                     Release 1.1                          Release 2.0
+=======================  ===================================  ===================================
+Core clock               889 ps (1.125 GHz)                   800 ps (1.25 GHz)
+Port budgets             AXI 480 ps, output stream 355 ps,    the same, in absolute time
+                         reference bus 400 ps, APB 4.0 ns
+Power on the workload    122.8 mW, 98.6 mW in the SRAMs       137.6 mW, 109.5 mW in the SRAMs
+Leakage (SS)             2.5 mW                               2.8 mW
+Static drop in block     1.40% (3 mW an SRAM)                 1.78% (3.34 mW an SRAM)
+Threshold mix            RVT 83.3%, LVT 11.5%, SLVT 5.2%      RVT 76.7%, LVT 14.2%, SLVT 9.1%
+Clock insertion, SS      304 ps                               279 ps
+Timing models            at 889 ps                            at 800 ps, with one listed error
+Spare cells              none                                 640 cells in 40 groups
+=======================  ===================================  ===================================
+
+The RTL, and so the behaviour at the ports cycle by cycle, is release 1.1's.
 
 Outline and pins
 ----------------
@@ -39,11 +62,12 @@ Power
 -----
 
 ``VDD`` and ``VSS`` are 13 straps each on M9, 1.6 um wide at a pitch of 21.6 um, running
-north-south over the core. Connect each strap to the SoC's grid. On the workload at SS the
-block draws 122.8 mW, 98.6 mW of it in the sixteen SRAMs by their typical view. Its own
-static drop from the M9 straps, with the specification's 3 mW for each SRAM at full rate,
-is 1.40% (8.8 mV). The specification allows 3% in all, so the SoC's grid down to the M9
-straps may drop by 1.6% at most. The power figure comes from the workload run of the
+north-south over the core. Connect each strap to the SoC's grid. On the workload at SS and
+1.25 GHz the block draws 137.6 mW, 109.5 mW of it in the sixteen SRAMs by their typical view
+and 2.8 mW (2.0%) in leakage. Its own static drop from the M9 straps, with 3.34 mW for each
+SRAM (the specification's 3 mW at full rate, scaled to 1.25 GHz), is 1.78% (11.2 mV). The
+specification allows 3% in all, so the SoC's grid down to the M9 straps may drop by 1.2% at
+most. The power figure comes from the workload run of the
 testbench and the SRAMs' typical view, so it is an estimate.
 
 Clocks
@@ -52,7 +76,7 @@ Clocks
 ========== ======== ==========================================================
 Clock      Period   Source
 ========== ======== ==========================================================
-core_clk   889 ps   port ``clk``
+core_clk   800 ps   port ``clk``
 apb_clk    10 ns    port ``apb_pclk``, asynchronous to ``core_clk``
 ========== ======== ==========================================================
 
@@ -63,11 +87,11 @@ port:
 ==========  ========  ========  ========
 Clock       SS        TT        FF
 ==========  ========  ========  ========
-core_clk    304 ps    229 ps    187 ps
-apb_clk     85 ps     61 ps     48 ps
+core_clk    279 ps    205 ps    163 ps
+apb_clk     82 ps     59 ps     46 ps
 ==========  ========  ========  ========
 
-Every port register lies within 13.2 ps of that mean at SS.
+Every port register lies within 12.4 ps of that mean at SS.
 
 Port timing
 -----------
@@ -91,42 +115,42 @@ sums them by interface: the largest setup and hold requirement of the inputs, an
 latest and earliest clock-to-output delay of the outputs, at 5 fF. The hold requirements
 and the clock-to-output delays include the clock insertion delay above, so they are only
 met once the SoC's tree is balanced to it. The figures were written by ``make port-timing``
-from the models of run 021, which are timed on the sign-off command's parasitics.
+from the models of run 025, which are timed on the sign-off command's parasitics.
 
 =====================  ======  ==========  ==========  ==========  ==========
 Interface              Corner  Setup (ps)  Hold (ps)   Late (ps)   Early (ps)
 =====================  ======  ==========  ==========  ==========  ==========
-Reference bus in       SS           -24.7       245.2           -           -
-Reference bus in       TT           -41.5       183.7           -           -
-Reference bus in       FF           -44.2       157.6           -           -
-Reference bus out      SS               -           -       647.3       381.4
-Reference bus out      TT               -           -       455.5       281.7
-Reference bus out      FF               -           -       351.1       224.1
-AXI inputs             SS            36.5       197.5           -           -
-AXI inputs             TT             6.5       164.6           -           -
-AXI inputs             FF            -5.3       145.2           -           -
-AXI outputs            SS               -           -       549.4       415.7
-AXI outputs            TT               -           -       402.9       305.1
-AXI outputs            FF               -           -       317.0       240.8
-Output stream ready    SS           177.3       204.9           -           -
-Output stream ready    TT           118.8       165.5           -           -
-Output stream ready    FF            93.4       146.0           -           -
-Output stream          SS               -           -       521.9       405.7
-Output stream          TT               -           -       376.0       296.7
-Output stream          FF               -           -       292.7       234.4
-APB inputs             SS           432.1        29.1           -           -
-APB inputs             TT           296.1        29.9           -           -
-APB inputs             FF           219.5        27.4           -           -
-APB outputs            SS               -           -       289.6       199.4
-APB outputs            TT               -           -       194.6       137.7
-APB outputs            FF               -           -       141.9       103.1
+Reference bus in       SS           -13.3       216.8           -           -
+Reference bus in       TT           -24.3       163.2           -           -
+Reference bus in       FF           -25.3       135.6           -           -
+Reference bus out      SS               -           -       527.5       325.4
+Reference bus out      TT               -           -       386.3       238.8
+Reference bus out      FF               -           -       302.8       189.2
+AXI inputs             SS            22.6       171.5           -           -
+AXI inputs             TT             4.2       137.8           -           -
+AXI inputs             FF             4.4       119.6           -           -
+AXI outputs            SS               -           -       452.2       348.2
+AXI outputs            TT               -           -       323.6       253.2
+AXI outputs            FF               -           -       252.8       199.1
+Output stream ready    SS           117.4       177.7           -           -
+Output stream ready    TT            84.3       140.7           -           -
+Output stream ready    FF            70.9       117.4           -           -
+Output stream          SS               -           -       461.2       358.5
+Output stream          TT               -           -       326.8       258.2
+Output stream          FF               -           -       250.5       200.7
+APB inputs             SS           362.4        34.2           -           -
+APB inputs             TT           243.8        32.4           -           -
+APB inputs             FF           179.6        28.9           -           -
+APB outputs            SS               -           -       297.8       198.0
+APB outputs            TT               -           -       198.8       137.9
+APB outputs            FF               -           -       142.8       103.3
 =====================  ======  ==========  ==========  ==========  ==========
 
 The models hold the block's 5% derates on their setup and hold arcs. Their clock-to-output
-arcs carry none, so the SoC applies its own. The hold of ``out_ready`` at SS reads 7.7 ps
-worse in the model than in the block's own timing, because the router timed the two pins of
-one gate that it reaches as switching together; the model is pessimistic there and nowhere
-optimistic by more than 2 ps.
+arcs carry none, so the SoC applies its own. The setup of ``out_ready`` reads 4.2, 3.7 and
+2.7 ps lower in the models than in the block's timing at SS, TT and FF (``model_errata.csv``),
+so the table's setup for the output stream ready is up to 4.5, 4.0 and 3.0 ps too low there.
+Every other figure agrees with the block within 2 ps.
 
 ``axi_arlen``, ``axi_arsize`` and ``axi_arburst`` are constants (two beats of 32 bytes,
 INCR). ``axi_arid`` is the cache slot of the fill, and the block can have up to 32 IDs
@@ -154,8 +178,7 @@ Scan and test modes
 ==============  =======================================  ================================
 Chains          Ports                                    Length
 ==============  =======================================  ================================
-0 to 15 on clk  ``scan_in[15:0]`` to ``scan_out[15:0]``  1,009 flops each, chain 9: 1,000,
-                                                         chain 15: 1,040
+0 to 15 on clk  ``scan_in[15:0]`` to ``scan_out[15:0]``  1,011 flops each, chain 9: 1,001
 16 on apb_pclk  ``scan_in[16]`` to ``scan_out[16]``      80 flops
 ==============  =======================================  ================================
 
@@ -169,9 +192,55 @@ Estimates
 ---------
 
 The SRAM has a typical view only. Every path into or out of an SRAM is timed at SS and FF
-with that view and a 10% derate, so those paths, the SRAM read cycle (+107.7 ps at SS with
-the flow's extraction of the same layout, ``make report-sram-read``) and the SRAMs' share
-of power are estimates.
+with that view and a 10% derate, so those paths, the SRAM read cycle (+73.6 ps at SS and
+800 ps with the flow's extraction of the same layout, ``make report-sram-read``) and the
+SRAMs' share of power are estimates.
+
+Threshold mix and leakage
+-------------------------
+
+Synthesis for 800 ps maps more of the logic to LVT and SLVT than release 1.1's did, and
+setup repair may swap flavours. Of the 74,854 cells (fill, decap and tap cells left out),
+76.7% are RVT, 14.2% LVT and 9.1% SLVT; the specification allows 28% SLVT. The SLVT cells are
+mostly synthesized gates (5.8% of all cells), setup repair (1.6%) and the reference bus's
+east stage (0.9%). Leakage on the workload is 2.8 mW at SS.
+
+Fabric latency
+--------------
+
+The workload's 0.8525 samples per cycle was measured with the fabric returning the first
+beat 96 core cycles after the request. The cycle model of the miss path
+(``model/cycle_model.py --fabric-latency``) gives 0.834 at 107 cycles (release 1.1's 96
+cycles at 889 ps, the same time at 800 ps), 0.809 at 120 cycles and 0.790 at 130. Keep the
+fabric's read latency at 120 core cycles (96 ns) or less for the 0.8 of the specification.
+
+Spare cells
+-----------
+
+The layout carries 40 groups of spare cells for a metal-only change, 640 cells in all. A
+group holds two INVx2, a BUFx4, two NAND2x1, two NOR2x1, an AND2x2, an OR2x2, an AOI22x1, an
+OAI22x1 and an XOR2x1 (LVT), one scan flop (SDFHx1, RVT) and three tie-low cells on which
+every input is held. The flop is clocked by ``clk`` and is on no scan chain. The groups stand
+among the logic of the units where a late fix is most likely:
+
+=====================  ======
+Module                 Groups
+=====================  ======
+``address_unit``       8
+``bicubic_filter``     7
+``fill_engine``        6
+``cordic_vectoring``   6 (both CORDICs)
+``tile_cache``         4
+``magnitude_scale``    2
+``output_packer``      2
+``request_queue``      2
+``ray_generator``      2
+``config_regs``        1
+=====================  ======
+
+``build/handoff/spare_cells.csv`` lists every spare cell with its master, group and place.
+Their outputs are open and their inputs tied, so they add no timing path; the timing models
+and the equivalence check are unaffected.
 
 Hand-off views
 --------------
@@ -191,12 +260,17 @@ File                                            Contents
 ``parnaiba_erc_{SS,TT,FF}.spef``                sign-off parasitics; the kit has one extraction corner
 ``parnaiba_erc_{func,shift}_{SS,TT,FF}.sdc``    stand-alone constraints of each mode at each corner
 ``pin_order.csv``                               pin order along each edge
+``spare_cells.csv``                             spare cells: master, group, place
+``model_errata.csv``                            known errors of the timing models, with bounds
 ==============================================  =============================================================
 
 The check of the views holds the abstract to the layout's die, pins, edges and layers (M1 to
 M8 blocked over the whole block, the supply pins on M9 and not blocked), the pin order to the
 abstract, each Liberty to the netlist's ports, and each model's arcs to the routed block's
-own timing at that corner, within 2 ps (early figures up to 12 ps on the pessimistic side).
+own timing at that corner, within 2 ps (early figures up to 12 ps on the pessimistic side),
+or within the bound of a listed model error. One is listed: the models read the setup of
+``out_ready`` 4.2, 3.7 and 2.7 ps lower than the block at SS, TT and FF, so add 4.5, 4.0 and
+3.0 ps to it at the top.
 It also times each hand-off SDC, as described below. The views have not been read by the
 SoC's own tools.
 
@@ -228,7 +302,9 @@ off those arcs alone. Read shift mode with such copies.
 
 The check of the views times each hand-off SDC in that session and compares every port's
 setup and hold slack twice. First with the same views timed under the project's own
-constraints, as the sign-off command reads them, which covers every port. Then with the port
-slacks that the sign-off command reported for that mode and corner (the worst path into
-every output and from every input that starts one of its reported paths). A port missing on
-one side, or timed on one side only, fails, and every slack must agree within 2 ps.
+constraints, as the sign-off command reads them, which covers every port. Then with the
+paths that the sign-off command reported for that mode and corner: the worst path into every
+output, and each reported path that starts at an input, timed from that input to that
+endpoint. An input's worst slack may lie below its reported paths, since the sign-off reports
+only each endpoint's worst path, but not above them. A port missing on one side, or timed on
+one side only, fails, and every slack must agree within 2 ps.

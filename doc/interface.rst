@@ -19,7 +19,7 @@ while the owning reset is asserted (see `Resets`_).
 ============================  =====  ==========  ======================================  ===========
 Port                          Dir    Clock       Function                                Reset value
 ============================  =====  ==========  ======================================  ===========
-``clk``                       in                 core clock, 1.125 GHz
+``clk``                       in                 core clock, 1.25 GHz (1.125 in 1.x)
 ``rst_n``                     in     async       core reset, active low
 ``apb_pclk``                  in                 APB clock, 100 MHz, asynchronous
 ``apb_presetn``               in     async       APB reset, active low

@@ -355,21 +355,21 @@ that meets it, the registers and clock gates from RVT. The flow's setup repair m
 and swap their flavour, in both directions; hold repair adds RVT buffers and the kit's HB
 delay cells, and the clock tree is built from LVT buffers. No cap is set in the flow, because
 the share is judged on the final layout, physical-only cells left out
-(``make check-vt-share``). The specification allows 28% SLVT. On run 023's routed layout
-10.4% of the 75,465 cells are SLVT:
+(``make check-vt-share``). The specification allows 28% SLVT. On the grade's routed layout
+(run 025) 9.1% of the 74,854 cells are SLVT, against 5.2% for release 1.1 counted the same way:
 
 =================================  ==============  ===============
 Origin                             SLVT cells      Share of cells
 =================================  ==============  ===============
-Synthesis gates                    5,394           7.1%
-Setup repair                       1,256           1.7%
-Reference bus registers            606             0.8%
-Other registers and clock gates    290             0.4%
-Design rule repair                 284             0.4%
-Port buffers                       19              0.0%
+Synthesis gates                    4,347           5.8%
+Setup repair                       1,234           1.6%
+Reference bus registers            647             0.9%
+Other registers and clock gates    350             0.5%
+Design rule repair                 212             0.3%
+Port buffers                       5               0.0%
 =================================  ==============  ===============
 
-About 17 points of the budget stay for late setup repair.
+About 19 points of the budget stay for late setup repair.
 
 Floorplan, grid and clock tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

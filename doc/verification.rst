@@ -223,17 +223,14 @@ windows of one to four tiles over 45 tiles. The bench prints how many windows ha
 more misses, hits and misses together, and a choice decided by slot number, and fails when
 any count is 0.
 
-Release 1.1 sources
--------------------
+Sources and clock
+-----------------
 
-Every bench runs on the sources of release 1.1. Release 1.0's ``rtl/`` and ``tb/`` stay as
-they were, and ``make eco-sources`` copies both to ``build/eco`` and applies the patches of
-``eco/``: ``address_unit.patch`` (the slot order) and ``bench.patch`` (the checks of this
-plan that are new in release 1.1). ``eco/design.json`` lists the copies for the sign-off
-command, and the bench targets of the Makefile take them by default (``BENCH_TB``,
-``BENCH_RTL``, ``ADDRESS_UNIT_SOURCE``, ``FILL_ENGINE_SOURCE`` and ``XPROP_RTL``). The
-vectors and fills in ``tests/cases`` serve both releases, because release 1.0's bench does
-not read the fills.
+Every bench runs on ``rtl/`` and ``tb/``, which hold release 1.1's RTL and its locked bench
+(the slot order checks of release 1.1 included). The benches drive the core clock at 800 ps,
+the 1.25 GHz grade's period (``PERIOD_NS`` in ``scripts/run_bench.sh``), and the APB clock at
+10 ns. The fabric model counts its latency in core cycles, so the workload's rate does not
+depend on the period. Releases 1.0 and 1.1 are tested from their own commits.
 
 Broken designs
 --------------
@@ -259,8 +256,8 @@ Target                        Change                                        Fail
 ``bench-wait-broken``         ``fill_engine.sv``: as                        pause of the read issue,
                               ``tile-cache-wait-broken``                    lane 0, in the top-level
                                                                             bench
-``slot-order-release-1-0``    ``address_unit.sv`` of release 1.0 in place   slot taken by a miss (address
-                              of the patched file                           unit bench), slot of a fill
+``slot-order-release-1-0``    ``address_unit.sv`` of release 1.0 (from      slot taken by a miss (address
+                              its commit) in place of the current file      unit bench), slot of a fill
                                                                             (workload run)
 ============================  ============================================  =============================
 
@@ -282,7 +279,7 @@ windows' tiles follow from the reprojection arithmetic.
 
 The pause of the read issue changes only the timing, never the output data or anything
 else at the ports, so only a checker inside the design can see it. The sign-off command
-builds the top-level bench from the files that ``eco/design.json`` lists, which leave out
+builds the top-level bench from the files that ``design.json`` lists, which leave out
 ``tb/issue_pause_checker.sv``. With the file listed, its design check fails on the ``bind``
 ("places where the bench reaches inside the design"), and in the flattened netlist of its
 mutation check the checker finds no fill engine to attach to. The mutation check therefore

@@ -399,12 +399,24 @@ def read_figures(path):
         return {row["port"]: row for row in csv.DictReader(handle)}
 
 
-def compare_corner(corner, block, model, tolerance, early_allowance, expected):
+def read_errata(path):
+    """Known differences of the models from the block, by corner, port and figure: bound in ps and reason."""
+    errata = {}
+    if not path:
+        return errata
+    with open(path, newline="") as handle:
+        for row in csv.DictReader(line for line in handle if not line.startswith("#")):
+            errata[row["corner"], row["port"], row["figure"]] = (float(row["bound_ps"]), row["reason"])
+    return errata
+
+
+def compare_corner(corner, block, model, tolerance, early_allowance, expected, errata):
     kinds = {"input": ("setup slack", "hold slack"), "output": ("max arrival", "min arrival")}
     for port in sorted(expected - set(block)):
         fail(f"{corner} port {port} is missing in the block's timing")
     differences = []
     allowed = []
+    used = set()
     for port, row in sorted(block.items()):
         other = model.get(port)
         if other is None:
@@ -424,7 +436,20 @@ def compare_corner(corner, block, model, tolerance, early_allowance, expected):
                 allowed.append((ours - theirs, port, kind, ours, theirs))
                 if ours - theirs <= early_allowance:
                     continue
+            # A listed model error passes up to its bound and is reported; one that has gone fails, so that the
+            # list stays true.
+            if (corner, port, kind) in errata:
+                bound, reason = errata[corner, port, kind]
+                used.add((corner, port, kind))
+                if abs(ours - theirs) <= tolerance:
+                    fail(f"{corner} {port} {kind}: listed as a model error, but the model is within {tolerance:.1f} ps")
+                elif abs(ours - theirs) <= bound:
+                    report(f"{corner} {port} {kind}: {ours:.1f} ps in the block, {theirs:.1f} ps in the model, "
+                           f"{abs(ours - theirs):.1f} ps apart, a listed model error within {bound:.1f} ps ({reason})")
+                    continue
             differences.append((abs(ours - theirs), port, kind, ours, theirs))
+    for key in sorted(set(key for key in errata if key[0] == corner) - used):
+        fail(f"{key[0]} {key[1]} {key[2]}: listed as a model error, but not compared")
     for port in sorted(set(model) - set(block)):
         fail(f"{corner} port {port} is timed in the model only")
     if not differences:
@@ -504,6 +529,37 @@ def compare_mode(mode, corner, signoff, handoff, tolerance, expected):
     return differences[0]
 
 
+def read_signoff_pairs(path):
+    """Slack of each reported path that starts at an input port, by port, endpoint and side, in ps."""
+    pairs = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] != "slack" or len(fields) < 7 or fields[1] not in ("max", "min"):
+                continue
+            endpoint, start = fields[5], fields[6]
+            if "/" in start or "/" not in endpoint:
+                continue
+            key = (start, endpoint, "late" if fields[1] == "max" else "early")
+            value = float(fields[4]) * 1000.0
+            pairs[key] = min(pairs.get(key, value), value)
+    return pairs
+
+
+def write_pairs(pairs, path):
+    with open(path, "w") as out:
+        for start, endpoint, column in sorted(pairs):
+            out.write(f"{'max' if column == 'late' else 'min'} {start} {endpoint}\n")
+
+
+def read_pair_slacks(path):
+    slacks = {}
+    with open(path, newline="") as handle:
+        for row in csv.DictReader(handle):
+            slacks[row["start"], row["endpoint"], "late" if row["side"] == "max" else "early"] = row["slack"]
+    return slacks
+
+
 def read_signoff_slacks(path):
     """Worst setup and hold slack of each port in a timing table of the sign-off command, in ps."""
     slacks = {}
@@ -524,10 +580,25 @@ def read_signoff_slacks(path):
     return slacks
 
 
-def compare_signoff(mode, corner, slacks, handoff, tolerance, expected):
-    """Port slacks under the hand-off constraints against those that the sign-off command reported."""
+def compare_signoff(mode, corner, slacks, handoff, tolerance, expected, pairs, pair_slacks):
+    """Port slacks under the hand-off constraints against those that the sign-off command reported.
+
+    The sign-off reports the worst path of each endpoint. An input whose worst endpoint has its worst path
+    from elsewhere is reported only on its other paths, so inputs are compared path by path, and their worst
+    slack under the hand-off constraints may lie below the reported paths but not above them."""
     label = f"{corner} {mode}"
     differences = []
+    paired = {(start, column) for start, _, column in pairs}
+    for (start, endpoint, column), ours in sorted(pairs.items()):
+        kind = "setup slack" if column == "late" else "hold slack"
+        theirs = pair_slacks.get((start, endpoint, column))
+        try:
+            theirs = float(theirs)
+        except (TypeError, ValueError):
+            fail(f"{label} {start} to {endpoint} {kind}: {ours:.1f} ps in the sign-off report, {theirs} with the "
+                 f"hand-off constraints")
+            continue
+        differences.append((abs(ours - theirs), f"{start} to {endpoint}", kind, ours, theirs))
     for port in sorted(slacks):
         if port not in expected:
             fail(f"{label} sign-off port {port} is no port of the netlist")
@@ -537,6 +608,14 @@ def compare_signoff(mode, corner, slacks, handoff, tolerance, expected):
                 continue
             ours = slacks[port][column]
             theirs = handoff.get(port, {}).get(column)
+            if (port, column) in paired:
+                try:
+                    if float(theirs) > ours + tolerance:
+                        fail(f"{label} {port} {kind}: {float(theirs):.1f} ps with the hand-off constraints, above "
+                             f"the {ours:.1f} ps of its worst path in the sign-off report")
+                except (TypeError, ValueError):
+                    fail(f"{label} {port} {kind}: {theirs} with the hand-off constraints")
+                continue
             try:
                 theirs = float(theirs)
             except (TypeError, ValueError):
@@ -550,7 +629,7 @@ def compare_signoff(mode, corner, slacks, handoff, tolerance, expected):
     differences.sort(key=lambda entry: -entry[0])
     largest, port, kind = differences[0][:3]
     misses = [entry for entry in differences if entry[0] > tolerance]
-    report(f"{label}: {len(differences)} slacks of {len(slacks)} ports in the sign-off report compared, largest "
+    report(f"{label}: {len(differences)} slacks of {len(slacks)} ports in the sign-off report compared, inputs by path, largest "
            f"difference {largest:.3f} ps at {port} ({kind}), {len(misses)} over {tolerance:.1f} ps; "
            f"{len(expected - set(slacks))} ports are in no reported path and are held to the session above")
     for difference, port, kind, ours, theirs in misses[:10]:
@@ -571,6 +650,7 @@ def check_timing(arguments, ports, views):
     # Time every corner of the block and of the model, and every mode of the block under the project's and
     # under the hand-off constraints, in sessions of their own
     sessions = []
+    pairs = {}
     for corner in arguments.corners:
         block = {"NETLIST": views["netlist"], "SPEF_FILE": views[f"spef_{corner}"]}
         sessions.append((corner, "block", "block", dict(block, SDC_FILE=sdc_path)))
@@ -579,7 +659,12 @@ def check_timing(arguments, ports, views):
         for mode in arguments.modes:
             sessions.append((corner, "signoff", f"signoff_{mode}",
                              dict(block, SDC_FILE=os.path.abspath(os.path.join(arguments.constraints, f"{mode}.sdc")))))
-            sessions.append((corner, "handoff", f"handoff_{mode}", dict(block, SDC_FILE=views[f"sdc_{mode}_{corner}"])))
+            table = os.path.join(arguments.signoff_timing, mode, corner, "sta.tsv")
+            pairs_path = os.path.join(arguments.work, f"pairs_{mode}_{corner}.txt")
+            pairs[mode, corner] = read_signoff_pairs(table) if os.path.exists(table) else {}
+            write_pairs(pairs[mode, corner], pairs_path)
+            sessions.append((corner, "handoff", f"handoff_{mode}", dict(block, SDC_FILE=views[f"sdc_{mode}_{corner}"],
+                             PAIRS=pairs_path, PAIRS_OUTPUT=os.path.join(arguments.work, f"handoff_{mode}_{corner}_pairs.csv"))))
     report(f"timing {len(sessions)} sessions, {arguments.jobs} at a time")
     outputs = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
@@ -598,7 +683,8 @@ def check_timing(arguments, ports, views):
     for corner in arguments.corners:
         if (corner, "block") in outputs and (corner, "model") in outputs:
             compare_corner(corner, outputs[corner, "block"], outputs[corner, "model"], arguments.tolerance,
-                           arguments.early_allowance, set(port_bits(ports)) - set(CLOCK_PORTS))
+                           arguments.early_allowance, set(port_bits(ports)) - set(CLOCK_PORTS),
+                           read_errata(arguments.errata))
 
     # Compare every port's slack under the hand-off constraints with the sign-off timing
     for corner in arguments.corners:
@@ -624,8 +710,12 @@ def check_timing(arguments, ports, views):
                 fail(f"{table} is missing")
                 continue
             slacks = read_signoff_slacks(table)
-            if handoff in outputs:
-                compare_signoff(mode, corner, slacks, outputs[handoff], arguments.tolerance, set(port_bits(ports)))
+            pairs_output = os.path.join(arguments.work, f"handoff_{mode}_{corner}_pairs.csv")
+            if handoff in outputs and not os.path.exists(pairs_output):
+                fail(f"{corner} {mode}: the hand-off session wrote no path slacks")
+            elif handoff in outputs:
+                compare_signoff(mode, corner, slacks, outputs[handoff], arguments.tolerance, set(port_bits(ports)),
+                                pairs[mode, corner], read_pair_slacks(pairs_output))
 
 
 def main():
@@ -649,6 +739,7 @@ def main():
     # read without interpolation. The clock-to-output arcs are read between load points, which came to under
     # 1 ps, and the tables give 0.01 ps. 2 ps covers both.
     parser.add_argument("--tolerance", type=float, default=2.0, help="largest difference in ps")
+    parser.add_argument("--errata", help="CSV of known model errors: corner, port, figure, bound_ps, reason")
     # The router times a net that reaches several pins of one gate as switching them together, which shortens
     # the gate's early delay, while the timer here takes each pin alone. On out_ready, which reaches two pins
     # of an OA332x1, the model read hold 9.1 ps lower than the block at SS. Early figures may therefore be

@@ -100,3 +100,48 @@ foreach port [get_ports *] {
 }
 close $output
 puts "view_timing: wrote $count ports to $::env(OUTPUT)"
+
+# Time each listed path from an input port to an endpoint
+# The paths of one input are timed together, one for each endpoint. A pattern matches a bracket of the
+# netlist's escaped names neither as itself nor as ?, so each bracket stands as * and the exact name is
+# picked from the pins found.
+if {[info exists ::env(PAIRS)]} {
+    set pairs [open $::env(PAIRS)]
+    set wanted [dict create]
+    foreach line [split [read $pairs] \n] {
+        if {$line ne ""} {
+            lassign $line side start endpoint
+            dict lappend wanted [list $side $start] $endpoint
+        }
+    }
+    close $pairs
+    set output [open $::env(PAIRS_OUTPUT) w]
+    puts $output "side,start,endpoint,slack"
+    set count 0
+    dict for {key endpoints} $wanted {
+        lassign $key side start
+        set pins {}
+        foreach endpoint $endpoints {
+            foreach pin [get_pins -quiet [string map {[ * ] *} $endpoint]] {
+                if {[string map {\\ ""} [get_full_name $pin]] eq $endpoint} {
+                    lappend pins $pin
+                }
+            }
+        }
+        set slacks [dict create]
+        if {[llength $pins]} {
+            foreach path_end [find_timing_paths -from [get_ports $start] -to $pins -path_delay $side \
+                -group_path_count [llength $pins] -endpoint_path_count 1] {
+                dict set slacks [string map {\\ ""} [get_full_name [$path_end pin]]] \
+                    [format %.3f [sta::time_sta_ui [$path_end slack]]]
+            }
+        }
+        foreach endpoint $endpoints {
+            set slack [expr {[dict exists $slacks $endpoint] ? [dict get $slacks $endpoint] : "none"}]
+            puts $output "$side,$start,$endpoint,$slack"
+            incr count
+        }
+    }
+    close $output
+    puts "view_timing: wrote $count paths to $::env(PAIRS_OUTPUT)"
+}
