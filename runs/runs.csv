@@ -23,3 +23,4 @@ run,date,commit,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,are
 023_release_1_1_at_800ps,2026-12-25,6b23652 with the period at 800 ps,sign-off (slack electrical clocks frozen only): frozen pins failed,+28.1 (sign-off SS),0.0,+13.4 (sign-off FF),0,0,22795
 024_grade_pins_and_spares,2026-12-25,uncommitted (before 675981c),routed repair stage,-0.1 (flow SS); +18.4 with the hold trim,-0.1; 0.0 with the trim,+14.1 (flow FF),0,0,22766
 025_grade_first_signoff,2026-12-25,21c8d60,sign-off (GDS): record had no row; view check failed,+19.7 (sign-off SS),0.0,+12.6 (sign-off FF),0,0,22746
+026_grade_record_signoff,2026-12-25,205ec59,sign-off (GDS) with --record,+19.7 (sign-off SS),0.0,+12.6 (sign-off FF),0,0,22746

@@ -13,6 +13,20 @@ parnaiba_erc,setup_slack_ns,0.020441
 parnaiba_erc,synth_cells,54328
 parnaiba_erc,timed_endpoints,68660
 parnaiba_erc,wire_length_um,624445
+parnaiba_erc_1250,bench_samples_per_cycle,0.8525
+parnaiba_erc_1250,cell_area_um2,11331.7
+parnaiba_erc_1250,core_area_um2,40207.3
+parnaiba_erc_1250,die_area_um2,42037.1
+parnaiba_erc_1250,excepted_endpoints,3916
+parnaiba_erc_1250,exceptions,18
+parnaiba_erc_1250,hold_slack_ns,0.012619
+parnaiba_erc_1250,max_delays_ns,10.8
+parnaiba_erc_1250,period_ns,0.8
+parnaiba_erc_1250,power_mw,137.632
+parnaiba_erc_1250,setup_slack_ns,0.019721
+parnaiba_erc_1250,synth_cells,56110
+parnaiba_erc_1250,timed_endpoints,68784
+parnaiba_erc_1250,wire_length_um,628242
 parnaiba_erc_eco,bench_samples_per_cycle,0.8525
 parnaiba_erc_eco,cell_area_um2,11241.4
 parnaiba_erc_eco,core_area_um2,40207.3
