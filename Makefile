@@ -150,6 +150,7 @@ $(RELEASE_1_1_DIR)/layout_checked:
 # Hold the committed pin table to release 1.1's layout
 .PHONY: check-pin-table
 check-pin-table: $(RELEASE_1_1_DIR)/layout_checked
+	mkdir -p $(FLOW_DIR)
 	python3 scripts/pin_table.py $(RELEASE_1_1_DEF) $(FLOW_DIR)/pins.tsv --source "release 1.1's routed layout (commit $(RELEASE_1_1))"
 	cmp -s $(FLOW_DIR)/pins.tsv flow/pins.tsv || { echo "check-pin-table: flow/pins.tsv differs from release 1.1's pins"; exit 1; }
 	echo "check-pin-table: flow/pins.tsv holds release 1.1's pins"

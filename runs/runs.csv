@@ -24,3 +24,4 @@ run,date,commit,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,are
 024_grade_pins_and_spares,2026-12-25,uncommitted (before 675981c),routed repair stage,-0.1 (flow SS); +18.4 with the hold trim,-0.1; 0.0 with the trim,+14.1 (flow FF),0,0,22766
 025_grade_first_signoff,2026-12-25,21c8d60,sign-off (GDS): record had no row; view check failed,+19.7 (sign-off SS),0.0,+12.6 (sign-off FF),0,0,22746
 026_grade_record_signoff,2026-12-25,205ec59,sign-off (GDS) with --record,+19.7 (sign-off SS),0.0,+12.6 (sign-off FF),0,0,22746
+027_release_2_0_stopped,2026-12-25,96f0ad9,stopped before synthesis (pin table check without its folder),not run,not run,not run,not run,not run,not run
