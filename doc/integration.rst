@@ -4,7 +4,8 @@ Integration notes
 These notes are for the team that places two instances of Parnaiba-ERC in the SoC. The
 interface specification gives the behaviour at the ports; this page gives what the SoC's
 floorplan, clock tree, power grid and timing need. They describe release 2.0, the 1.25 GHz
-grade, and every figure below comes from run 025, its whole sign-off.
+grade, and every figure below comes from run 028, its release run, whose figures equal those
+of runs 025 and 026.
 
 What changes from release 1.1
 -----------------------------
@@ -115,7 +116,7 @@ sums them by interface: the largest setup and hold requirement of the inputs, an
 latest and earliest clock-to-output delay of the outputs, at 5 fF. The hold requirements
 and the clock-to-output delays include the clock insertion delay above, so they are only
 met once the SoC's tree is balanced to it. The figures were written by ``make port-timing``
-from the models of run 025, which are timed on the sign-off command's parasitics.
+from the models of runs 025 and 028, which are timed on the sign-off command's parasitics.
 
 =====================  ======  ==========  ==========  ==========  ==========
 Interface              Corner  Setup (ps)  Hold (ps)   Late (ps)   Early (ps)
