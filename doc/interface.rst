@@ -71,10 +71,13 @@ and complete without error.
 =======  ===============  ======  ============================================================
 Offset   Name             Access  Fields
 =======  ===============  ======  ============================================================
-0x000    ``ID``           RO      31:0 constant 0x4552_4301
+0x000    ``ID``           RO      31:0 constant: 0x4552_4302 from release 2.1,
+                                  0x4552_4301 in releases 1.0 to 2.0
 0x004    ``CONTROL``      WO      0 ``START``: write 1 to request a pass; reads as 0
 0x008    ``STATUS``       RO/W1C  0 ``BUSY``, 1 ``PENDING``, 2 ``DONE`` (W1C),
-                                  3 ``AXI_ERROR`` (W1C), 31:16 ``PASS_COUNT``
+                                  3 ``AXI_ERROR`` (W1C), 4 ``DECODE_ERROR`` (W1C, from
+                                  release 2.1; reads 0 in releases 1.0 to 2.0),
+                                  31:16 ``PASS_COUNT``
 0x010    ``SRC_BASE_LO``  RW      31:6 source plane base address bits 31:6
 0x014    ``SRC_BASE_HI``  RW      7:0 source plane base address bits 39:32
 0x018    ``SRC_STRIDE``   RW      15:0 row stride in 64-byte units
@@ -109,9 +112,13 @@ pass starts with the staging set as it stands, and ``PENDING`` falls.
 
 A pass ends in the cycle in which its last output beat is accepted. ``DONE`` is then set,
 ``PASS_COUNT`` counts up by one (wrapping at 65,536) and ``BUSY`` falls unless a pending pass
-starts. ``AXI_ERROR`` is set by every read beat with an error response (see `Fills`_). A
-write of 1 to ``DONE`` or ``AXI_ERROR`` clears it; when the same cycle also sets it, the bit
-stays 1. The STATUS bits reach the register within two clk cycles of the event.
+starts. ``AXI_ERROR`` is set by every read beat with an error response, SLVERR or DECERR
+(see `Fills`_). From release 2.1, ``DECODE_ERROR`` is set by every read beat whose response
+is DECERR (``axi_rresp`` = 3), which tells a fill address that maps to no memory (a wrong
+descriptor) from a fault in the memory. A DECERR beat sets both bits. A write of 1 to
+``DONE``, ``AXI_ERROR`` or ``DECODE_ERROR`` clears that bit alone; when the same cycle also
+sets it, the bit stays 1. The STATUS bits reach the register within two clk cycles of the
+event.
 
 Register accesses cross to the core clock, so a transfer takes about six ``apb_pclk`` cycles.
 
@@ -261,7 +268,8 @@ interleaved, as AXI4 allows. Fills of different slots may overlap and complete i
 ``axi_arvalid`` stays 1 with its address unchanged until ``axi_arready`` is 1.
 
 A beat whose ``axi_rresp[1]`` is 1 (SLVERR or DECERR) writes zeros in place of its four
-words and sets ``AXI_ERROR``. It still counts toward the fill, and the pass goes on with the
+words and sets ``AXI_ERROR``; a DECERR beat (``axi_rresp`` = 3) also sets ``DECODE_ERROR``
+from release 2.1. It still counts toward the fill, and the pass goes on with the
 zeros as source samples. The other beat of the same burst is written as it arrives, with its
 own response deciding. ``axi_rlast`` is not used.
 

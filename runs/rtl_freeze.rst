@@ -68,3 +68,33 @@ bench changed, and the tile cache bench keeps its limit of 4 cycles of bank late
 
 The outline is release 1.1's and the flow's settings keep its numbers. The pins come from
 ``flow/pins.tsv``, generated from release 1.1's routed layout.
+
+Release 2.1
+-----------
+
+The RTL of release 2.1 is release 2.0's (commit 6b23652) with ``eco/decode_error.patch``,
+which ``make eco-sources`` applies to a copy of ``rtl/`` under ``build/eco``. The files in
+``rtl/``, ``tb/`` and ``flow/`` stay release 2.0's, so the main line still rebuilds release
+2.0.
+
+The reason is a change of the specification: the SoC's software must tell a decode error
+of the memory fabric from a slave error, and read the block's revision (interface
+specification, Registers). With the checks of ``eco/bench.patch``, the two new top-level runs
+fail on release 2.0's RTL (``make decode-error-release-2-0``)::
+
+   ERROR cycle 260 (208.154 ns): ID read 0x45524301 expected 0x4552_4302
+   ERROR ...: STATUS.DECODE_ERROR not set by a DECERR beat at cycle 2937 (read from 2947)
+
+The patch changes three files:
+
+- ``fill_engine.sv``: the register ``beat_resp_low`` samples ``axi_rresp[0]`` every cycle, and
+  the output ``axi_decode_error`` is ``axi_error`` and ``beat_resp_low``.
+- ``config_regs.sv``: ``decode_error_seen`` and ``decode_error_flag`` follow the two registers
+  of ``AXI_ERROR``, with the clear from bit 4 of a STATUS write; STATUS bit 4 reads the flag;
+  the ID constant is 0x4552_4302.
+- ``parnaiba_erc.sv``: the new signal between the two.
+
+The registers are written to match the gate patch of the metal ECO (implementation plan,
+Release 2.1 metal ECO). Sampling the response bit in a register of its own keeps the AXI
+handshake paths as they are, and synthesis of the patched RTL gives the three registers that
+the gate patch builds from spare flops, so that the equivalence check matches them.

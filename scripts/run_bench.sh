@@ -28,6 +28,15 @@ runs=(
   "+test=lru +seed=1"
 )
 
+# Add the runs of BENCH_EXTRA_RUNS, entries separated by semicolons
+IFS=';' read -r -a extra_runs <<< "${BENCH_EXTRA_RUNS:-}"
+for entry in "${extra_runs[@]}"; do
+  read -r -a words <<< "$entry"
+  if [ ${#words[@]} -gt 0 ]; then
+    runs+=("${words[*]}")
+  fi
+done
+
 mkdir -p "$work/logs"
 
 passed=0
