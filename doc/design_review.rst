@@ -193,3 +193,73 @@ are those of ``runs/``.
      - The plan separates the two: which free slot is taken is specified, the relative order
        of lookups, fills and allocations is not.
      - None (wording).
+
+Release 2.1 metal ECO
+---------------------
+
+The plan's section for the release 2.1 metal ECO was reviewed before the ECO was judged,
+against the interface specification, the RTL patch, the gate patch, the ECO stage and a
+trial run of it on release 2.0's routed database. The review evaluated the gate patch's
+next-state functions against the RTL patch over every state at the patch's boundary (2^24)
+and over random states of the full cones, traced all 17 chains, and timed the new paths in
+both modes; it found the logic equal, the change wire-only and the chains as planned. Its
+findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - The plan says that nothing changes at the ports, but ``axi_rresp[0]``, unloaded in
+       release 2.0, now drives 100 um of wire (10.6 fF) and gains timing arcs; the
+       integration notes still call it unread and say that the spares add no timing path.
+     - medium
+     - The plan states the port's new load and arcs. The hand-off views are written from
+       the ECO layout, the spare list marks the used cells, and the integration notes give
+       the pin, the new arcs and the spares left.
+     - ``make handoff check-views`` on the ECO layout (sign-off run of release 2.1);
+       ``build/handoff/spare_cells.csv``.
+   * - E2
+     - The plan cites run figures that no record holds, and the trial's folder kept files
+       of an older ECO, such as an empty electrical report, beside the new ones.
+     - medium
+     - The trial is recorded as run 029. The ECO stage empties its outputs before it runs,
+       and the sign-off target starts from an empty ECO folder.
+     - ``runs/029_metal_eco_trial.rst``; ``make metal-eco`` from a clean folder.
+   * - E3
+     - The stage took ``dont_touch`` off the tie nets that it changed and left it off, so
+       nine tie nets of unused spares were open to repair; three tie cells lose their last
+       load.
+     - low
+     - The stage sets ``dont_touch`` again on every tie net that it changed. The loadless
+       tie cells stay, since the change may remove no cell, and the plan says so.
+     - The ECO stage's log of run 029 and of the sign-off run; sign-off structure.
+   * - E4
+     - The stage checks no slew, capacitance or fanout, no shift mode and no TT corner,
+       accepts a spare flop behind a clock gate, and reroutes whole nets, so untouched paths
+       move (worst FF hold +14.1 to +13.6 ps).
+     - low
+     - The stage stops on any slew, capacitance or fanout violation and on a spare flop
+       whose clock passes anything but buffers. Shift mode, TT and the moved paths are left
+       to the sign-off, and the plan says so. Every seed of the further DRC draws is
+       recorded.
+     - ``make metal-eco-broken``; sign-off slack, electrical and drc of release 2.1;
+       ``make eco-drc-draws``.
+   * - E5
+     - The plan says that the patch assumes nothing of the capture mux's other inputs, but
+       bits 1 and 4 rely on A2 and A3 being 1 for every access to ``ID`` and STATUS.
+     - low
+     - The plan names the assumption, and the stage stops when a capture mux is not the
+       AND-OR cell. The equivalence checks prove the result.
+     - Sign-off equiv and rtl of release 2.1.
+   * - E6
+     - The plan gave 45 to 60 um to the capture muxes (one is 65 um away), and does not say
+       why chain 9, the shortest, takes no new flop.
+     - low
+     - The plan gives 45 to 65 um and the reason for the chains.
+     - None (wording).

@@ -424,3 +424,171 @@ the spare flops out of its chain count and checks that their ``D``, ``SI`` and `
 a tie cell. The gates, ties and tie nets are ``dont_touch``, so no repair
 uses them; the flops stay free, because the tree builder stops on a register that it may not
 touch. Their names are ``spare_<module>_<group>_cell_<n>`` and ``spare_<module>_<group>_tie_<n>``.
+
+Release 2.1 metal ECO
+---------------------
+
+Release 2.1 adds STATUS bit 4 ``DECODE_ERROR`` and the ID 0x4552_4302 to release 2.0 as a
+metal-only change: every cell of release 2.0, fill included, keeps its master, place and
+orientation, and the change is made of spare cells and new wires on M1 to M7. The interface
+specification (Registers) gives both. The figures below come from the ECO stage's own
+extraction (run 029); the sign-off figures are in the README.
+
+Logic
+~~~~~
+
+The RTL patch and the gate patch describe the same registers, so that the equivalence check
+can match them:
+
+- ``u_fill_engine.beat_resp_low`` samples ``axi_rresp[0]`` every cycle, without a reset. It
+  counts only together with ``u_fill_engine.axi_error``, which marks an accepted error beat
+  (SLVERR or DECERR) in the same cycle, so ``axi_decode_error`` = ``axi_error`` AND
+  ``beat_resp_low`` is a DECERR beat. Sampling the response bit alone keeps the new flop off
+  the AXI handshake paths, which have 43.6 ps of setup slack at SS in release 2.0: a first
+  trial that took the D pin of ``axi_error`` into a spare AND gate lost 60 ps and failed by
+  16 ps at global routing.
+- ``u_config_regs.decode_error_seen`` and ``decode_error_flag`` copy the two registers of
+  ``AXI_ERROR``, so bit 4 reaches STATUS two clk cycles after the beat, in the same cycle as
+  bit 3. The flag's clear is a write of 1 to bit 4 of STATUS, and a set in the same cycle
+  wins.
+- The read data of an access is captured by ``u_apb_bridge.ack_rdata``, each bit through
+  an AND-OR capture mux whose input A1 carries the register data, gated by the mux's other
+  inputs with the access strobe and the absence of an error. The patch changes the A1 input
+  of bits 0, 1 and 4: bit 0 is cleared and bit 1 set for the word of ``ID``, and bit 4 takes
+  the flag for the word of STATUS. A first trial that took over the D pins of these flops
+  instead put the weak mux output on a 100 um detour and failed setup by 93 ps at global
+  routing.
+
+The word decode uses the held address (``u_apb_bridge.held_addr[11:2]``) in full, so that the
+patch relies on no more of the mux than its form: input A3 is the access strobe
+(``perform``) and input A2 is 1 for every access to ``ID`` and STATUS, which carry no error.
+The stage stops if a capture mux is not that AND-OR cell. The clear needs the access strobe, which
+the patch builds again from its registers: the synchronized request
+(``u_apb_bridge.u_sync_request.sync_out``), the acknowledge (``u_apb_bridge.ack``) and the
+core reset. Every flop of the design is a scan flop without a reset pin, and the spare flops
+are too, so the two copied registers take their reset through the D logic, from the nearest
+branch of the core reset tree in true polarity, as every other register does.
+``beat_resp_low`` needs none. The reset adds no port and no pin. In scan mode the core reset
+bypasses its synchronizer, so ``rst_n`` reaches two more loads through its existing tree,
+under the same constraint.
+
+One port changes: ``axi_rresp[0]``, unread and unloaded up to release 2.0, now drives about
+100 um of wire into the first spare stage (10.6 fF against about 0.5 fF for a port buffer)
+and gains setup and hold arcs to ``clk``. The timing models and the integration notes of
+release 2.1 show it.
+
+Gate patch
+~~~~~~~~~~
+
+``eco/gate_patch.tsv`` lists the 36 cells. The spare cells have only QN outputs on their
+flops, and unused inputs stay on their tie-lows, so an OR2 or an XOR2 with one input low is a
+buffer, a NOR2 an inverter, and an AOI22 or OAI22 with two inputs low a NAND2.
+
+=================  ==========================  =================================================
+Group              Cells used                  Logic
+=================  ==========================  =================================================
+fill_engine 0      BUF, XOR2, 2 NOR2, INV,     ``axi_rresp[0]`` through four stages of hold
+                   OR2, flop                   delay into ``beat_resp_low``; the OR2 forms
+                                               NOT (``axi_error`` AND ``beat_resp_low``)
+address_unit 1     AOI22, INV, INV, OR2, 2     ``decode_error_seen`` with its reset; the access
+                   NOR2, AND2, NAND2, flop     strobe and write of bit 4; bit 4 of the read
+                                               data; the inverted word-0 hit
+address_unit 0     2 NAND2, AOI22, OAI22,      ``held_addr[11:4]`` all zero; the flag's keep
+                   2 NOR2, AND2, OR2           term
+config_regs 0      2 NAND2, 2 INV, 2 NOR2,     the words of ``ID`` and STATUS, bits 0 and 1 of
+                   AND2, OR2, AOI22, OAI22,    the read data, the clear, ``decode_error_flag``
+                   BUF, flop                   with its reset
+=================  ==========================  =================================================
+
+The groups are taken by distance to the nets that they join. ``fill_engine`` group 0 at
+(46.4, 94.8) um is 24 um from ``u_fill_engine.axi_error``; the fill engine's other five
+groups lie along the north edge from x = 119 um, over 70 um away. ``config_regs`` group 0 at
+(39.5, 52.6) um and ``address_unit`` groups 0 and 1 at (37.6, 64.0) and (44.6, 62.4) um are
+the groups nearest the register file: 5 to 15 um from ``sync_out`` and ``ack``, 15 to 60 um
+from the held address, and 45 to 65 um from the capture muxes of ``ack_rdata`` at x = 30 um,
+y = 7 to 16 um, where no group stands closer. What the patch leaves:
+
+=====================  =====================================================================
+Group                  Cells left
+=====================  =====================================================================
+fill_engine 0          INV, 2 NAND2, AND2, AOI22, OAI22
+address_unit 1         BUF, NAND2, OAI22, XOR2
+address_unit 0         2 INV, BUF, XOR2, flop
+config_regs 0          XOR2
+=====================  =====================================================================
+
+The address unit keeps six untouched groups and the fill engine five. Three tie-low cells of
+the used groups (``spare_address_unit_1_tie_1``, ``spare_config_regs_0_tie_0`` and ``_tie_1``)
+lose their last load and stay in place, since a metal-only change removes no cell; every tie
+net keeps ``dont_touch``. The register file has
+no complete group left, so a later change there takes the address unit's groups 2 and 3, at
+(48.7, 64.3) and (50.7, 62.6) um.
+
+Scan
+~~~~
+
+Each new flop joins the chain of its nearest register by metal: it takes the scan input
+that followed that register, and the next flop's scan input moves to its QN. A spare
+inverter or buffer sits in each new link, because the direct links read 5.5 to 13 ps of hold
+at FF at global routing, under the 8 ps that the block keeps:
+
+=============================  ===================================  =====  ===============  =========
+Flop                           Behind                               Chain  Length           Link cell
+=============================  ===================================  =====  ===============  =========
+``beat_resp_low``              ``u_fill_engine.gen_request[0].tc``  13     1011 to 1013     INV
+``decode_error_seen``          ``u_address_unit.a_tc_right[6]``     13                      INV
+``decode_error_flag``          ``u_address_unit.s4_tr_bottom[0]``   12     1011 to 1012     BUF
+=============================  ===================================  =====  ===============  =========
+
+The first register is bit 2 of ``tc`` in ``gen_request[0]``.
+
+Full scan stays: every register but the synchronizers is on a chain. The longest chain
+grows from 1011 to 1013 flops, so a load takes two more shift cycles. Chain 9, the shortest
+(1001 flops), runs more than 200 um east of the new flops, so it takes none of them. The scan shift
+simulation traces the chains in the ECO netlist, inversions included, and expects one more
+flop on each chain that the ECO log names.
+
+Timing
+~~~~~~
+
+At 800 ps, on the ECO stage's extraction (run 029):
+
+================================  ============  ===========
+End                               Setup at SS   Hold at FF
+================================  ============  ===========
+``beat_resp_low`` D               +90.8 ps      +24.2 ps
+``decode_error_seen`` D           +482.7 ps     +41.3 ps
+``decode_error_flag`` D           +334.7 ps     +22.4 ps
+``ack_rdata[0]`` D                +62.7 ps      +45.7 ps
+``ack_rdata[1]`` D                +106.6 ps     +45.9 ps
+``ack_rdata[4]`` D                +166.6 ps     +35.8 ps
+new scan links (6)                >+589 ps      +19.0 to +23.6 ps
+block                             +18.2 ps      +13.6 ps
+================================  ============  ===========
+
+The path from the fill engine to the registers runs 50 um from (46, 95) to (40, 53) um
+through ``decode_error_seen`` and has over 300 ps to spare, so it needs no spare buffer.
+The stage reroutes each changed net whole, the two reset branches (27 and 22 loads) and the
+held address nets among them, so paths that the patch does not reach can move by a few
+picoseconds: the block's worst hold at FF went from +14.1 to +13.6 ps, on
+``apb_pwdata[23]`` into ``held_wdata[23]``. The
+hold of ``axi_rresp[0]`` is the binding case: an AXI input into a register needed about 48 ps
+of data delay in release 2.0 (run 024), and here the port lies at the die's north-west corner
+(2.0, 152.8) um, 100 um of wire from the group. The BUF, XOR2 and two NOR2 stages of
+``fill_engine`` group 0 and that wire give +24.2 ps of hold at FF; a first trial with six
+stages gave +49.4 ps at global routing and left less setup margin.
+
+Routing
+~~~~~~~
+
+``eco/metal_eco.tcl`` finds every object by name, resolves all of them before it changes
+anything, and stops on a missing register, pin or port, a spare of another master, or a
+spare whose inputs are off their tie-lows or whose output drives a net. It lays the guides
+of release 2.0 again, opens an incremental global route, connects the patch, destroys the
+wires of every net whose pins changed (39 nets) and routes those and the 36 new nets. No
+placement or fill step runs, and the stage fails if any cell was added, removed, moved,
+resized or changed, if a spare flop's clock passes a clock gate, or on any slew, capacitance
+or fanout violation. M8 and M9 carry only the supply mesh, which the router does not touch;
+``make eco-wires`` compares the wiring with release 2.0's and fails on a change there.
+The stage times the functional mode at SS and FF; shift mode and TT are left to the
+sign-off.
