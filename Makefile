@@ -235,7 +235,7 @@ metal-eco-broken: $(ECO_FINAL_DEF)
 	    grep "^metal_eco: STOP" $(METAL_ECO_BROKEN_DIR)/$$case.log; \
 	done
 	grep -q "STOP no register u_apb_bridge.held_addr\[12\]" $(METAL_ECO_BROKEN_DIR)/missing_register.log
-	grep -q "STOP id_n: spare address_unit/0/3 is taken twice\|STOP .*spare address_unit/0/3 is taken twice" $(METAL_ECO_BROKEN_DIR)/spare_twice.log
+	grep -q "STOP write_n: spare address_unit/0/3 is taken twice" $(METAL_ECO_BROKEN_DIR)/spare_twice.log
 	grep -q "STOP spare .* is in use" $(METAL_ECO_BROKEN_DIR)/used_spares.log
 	echo "metal-eco-broken: failed as expected"
 
@@ -586,8 +586,16 @@ signoff:
 	$(MAKE) $(JUDGED) routed-picture
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 4 $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+# Own checks of the judged ECO layout, each run even when another fails
+# Those from worst-paths on read the sign-off run's reports.
+.PHONY: own-checks
+own-checks:
+	status=0; \
 	for check in $(OWN_CHECKS); do \
-	    $(MAKE) $(JUDGED) $$check || { echo "signoff: $$check failed"; status=1; }; \
+	    $(MAKE) $(JUDGED) $$check || { echo "own-checks: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
 

@@ -83,6 +83,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--scopes", required=True)
+    parser.add_argument("--patch", help="gate patch whose spare flops must stand on chains like any register")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7"))
     args = parser.parse_args()
     report = Report()
@@ -268,6 +269,17 @@ def main():
     master_of = {plain(name): entry[0] for name, entry in components.items()}
     # Spare flops stand on no chain, with their data and scan inputs held by tie cells
     spare_flops = {plain(name) for name, entry in components.items() if entry[0].startswith("SDF") and plain(name).startswith("spare_")}
+    if args.patch:
+        used = set()
+        with open(args.patch) as handle:
+            for line in handle:
+                fields = line.rstrip("\n").split("\t")
+                if len(fields) == 4 and fields[0] != "gate" and not line.startswith("#"):
+                    module_group, cell = fields[1].rsplit("/", 1)
+                    used.add("spare_%s_cell_%s" % (module_group.replace("/", "_"), cell))
+        patch_flops = used & spare_flops
+        report.check(bool(patch_flops), "the patch uses %d spare flops" % len(patch_flops))
+        spare_flops -= patch_flops
     scan_flops = {plain(name) for name, entry in components.items() if entry[0].startswith("SDF")} - spare_flops
     untied = []
     for flop in sorted(spare_flops):

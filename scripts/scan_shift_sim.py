@@ -153,6 +153,7 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--expect-length", action="append", default=[], metavar="CHAIN=LENGTH",
                         help="expected length of a chain, in place of the flow's figure")
+    parser.add_argument("--joined-log", help="log of a metal ECO whose flops joined chains, one more flop each")
     args = parser.parse_args()
 
     os.makedirs(args.work, exist_ok=True)
@@ -171,6 +172,14 @@ def main():
 
     # Compare with the flow's lengths
     expected = flow_lengths(args.stitch_log)
+    if args.joined_log:
+        joined = 0
+        for line in open(args.joined_log):
+            match = re.search(r"joins scan chain (\d+) ", line)
+            if match:
+                expected[int(match.group(1))] = expected.get(int(match.group(1)), 0) + 1
+                joined += 1
+        print(f"scan: {joined} flops of the ECO joined chains")
     for item in args.expect_length:
         chain, length = item.split("=")
         expected[int(chain)] = int(length)

@@ -1,0 +1,91 @@
+#!/usr/bin/env python3
+"""DRC draws of the sign-off command: result of each draw and the windows covered"""
+
+import argparse
+import glob
+import json
+import os
+import re
+import statistics
+import sys
+
+import klayout.db as db
+
+def windows_of(drc_dir):
+    """Windows of a draw, each named by the lower left corner of its clip."""
+    found = set()
+    for path in glob.glob(os.path.join(drc_dir, "window*.gds")):
+        layout = db.Layout()
+        layout.read(path)
+        top = layout.top_cell()
+        lefts = []
+        bottoms = []
+        # Layers that run on past the clip, such as straps and rails, are no guide to it
+        for layer in layout.layer_indexes():
+            box = top.dbbox_per_layer(layer)
+            if box.empty():
+                continue
+            if box.width() < 15:
+                lefts.append(box.left)
+            if box.height() < 15:
+                bottoms.append(box.bottom)
+        if not lefts or not bottoms:
+            raise SystemExit("drc_draws: FAIL no clip found in %s" % path)
+        found.add((round(statistics.median(lefts)), round(statistics.median(bottoms))))
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("draws", help="folder with one seed_N output folder for each draw")
+    parser.add_argument("seeds", nargs="+")
+    parser.add_argument("--main", help="output folder of the whole sign-off run, whose draw counts too")
+    args = parser.parse_args()
+
+    runs = [("seed %s" % seed, os.path.join(args.draws, "seed_%s" % seed)) for seed in args.seeds]
+    if args.main:
+        runs.insert(0, ("sign-off run", args.main))
+    covered = set()
+    total = None
+    failures = 0
+    print("%-14s %-6s %10s %8s %12s" % ("draw", "result", "violations", "windows", "new windows"))
+    for name, folder in runs:
+        report_path = os.path.join(folder, "report.json")
+        if not os.path.exists(report_path):
+            print("%-14s FAIL   no report at %s" % (name, report_path))
+            failures += 1
+            continue
+        check = json.load(open(report_path))["checks"].get("drc")
+        if not check:
+            print("%-14s FAIL   no drc check in %s" % (name, report_path))
+            failures += 1
+            continue
+        violations = check.get("figures", {}).get("drc_violations", {}).get("value")
+        notes = " ".join(check.get("notes", []))
+        match = re.search(r"ran on (\d+) of the die's (\d+) windows", notes)
+        if not match or violations is None:
+            print("%-14s FAIL   the report gives no window count or violation figure" % name)
+            failures += 1
+            continue
+        total = int(match.group(2))
+        windows = windows_of(os.path.join(folder, "drc"))
+        if len(windows) != int(match.group(1)):
+            print("%-14s FAIL   %d window clips found for %s windows" % (name, len(windows), match.group(1)))
+            failures += 1
+            continue
+        new = windows - covered
+        covered |= windows
+        passed = check["status"] == "pass" and violations == 0
+        failures += not passed
+        print("%-14s %-6s %10d %8d %12d" % (name, "pass" if passed else "FAIL", violations, len(windows), len(new)))
+    if total:
+        print("drc_draws: %d of %d windows checked at least once (%.1f%%)" % (len(covered), total, 100.0 * len(covered) / total))
+    if failures:
+        print("drc_draws: FAIL %d draws failed or could not be read" % failures)
+        return 1
+    print("drc_draws: every draw passed")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
