@@ -189,7 +189,7 @@ $(ECO_SYNTH_NETLIST): $(ECO_SOURCES) $(FUNC_SDC) tools/synth.tcl
 
 # Check that the rebuilt start is release 2.0's routed layout
 ECO_START_CHECK := $(ECO_DIR)/start_checked
-.PHONY: eco-start metal-eco eco-gds eco-wires
+.PHONY: eco-start metal-eco eco-gds eco-wires eco-wires-broken scan-joined-broken
 eco-start: $(ECO_START_CHECK)
 $(ECO_START_CHECK): $(FINAL_DEF) eco/release_2_0.md5
 	mkdir -p $(ECO_DIR)
@@ -216,6 +216,26 @@ $(ECO_GDS): $(ECO_FINAL_DEF) flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $(ECO_FINAL_DEF) $@ > $(ECO_DIR)/6_gds.log 2>&1 || (tail -20 $(ECO_DIR)/6_gds.log; exit 1)
 	grep -E "^gds:" $(ECO_DIR)/6_gds.log
 
+# Show that the wiring comparison fails on an M8 supply strap moved by 1 nm
+eco-wires-broken: $(ECO_FINAL_DEF)
+	mkdir -p $(BROKEN_DIR)
+	perl -pe 'if (!$$done && /^(\s+(?:\+ ROUTED|NEW) M8 \d+ \+ SHAPE STRIPE \( )(\d+)/) { $$x = $$2 + 1; s/\( $$2 /( $$x /; $$done = 1 }' \
+	    $(ECO_FINAL_DEF) > $(BROKEN_DIR)/moved_strap.def
+	! cmp -s $(ECO_FINAL_DEF) $(BROKEN_DIR)/moved_strap.def
+	if python3 scripts/eco_wire_diff.py $(FINAL_DEF) $(BROKEN_DIR)/moved_strap.def > $(BROKEN_DIR)/moved_strap.log; then \
+	    echo "the wiring comparison passed a moved strap"; exit 1; fi
+	grep "supply wiring CHANGED" $(BROKEN_DIR)/moved_strap.log
+	echo "moved_strap: failed as expected"
+
+# Show that the scan simulation fails on the ECO netlist when it is not told of the flops that joined chains
+scan-joined-broken: $(ECO_FINAL_DEF)
+	if python3 scripts/scan_shift_sim.py --netlist $(ECO_DIR)/6_final.v --stitch-log $(FLOW_DIR)/3_1_global.log \
+	    --cell-models $(PLATFORM_DIR)/verilog/stdcell --sram-model tb/models/fakeram_256x64.sv \
+	    --work $(SIMULATION_DIR)/broken/scan_joined --simulator "$(SIMULATOR)" > $(BROKEN_DIR)/scan_joined.log 2>&1; then \
+	    echo "the scan simulation passed chains of unexpected length"; exit 1; fi
+	grep "chain 13 traces to 1013 flops, the flow reports 1011" $(BROKEN_DIR)/scan_joined.log
+	echo "scan_joined_unlisted: failed as expected"
+
 # Show that the ECO stage stops on a register that the netlist lacks, on a spare taken twice and on a database
 # whose spares the patch has already taken
 METAL_ECO_BROKEN_DIR = $(BROKEN_DIR)/metal_eco
@@ -241,7 +261,9 @@ metal-eco-broken: $(ECO_FINAL_DEF)
 
 # Nets and layers that the ECO changed, against release 2.0's routed DEF
 eco-wires: $(ECO_FINAL_DEF)
-	python3 scripts/eco_wire_diff.py $(FINAL_DEF) $(ECO_FINAL_DEF) | tee $(ECO_DIR)/wire_diff.txt
+	python3 scripts/eco_wire_diff.py $(FINAL_DEF) $(ECO_FINAL_DEF) > $(ECO_DIR)/wire_diff.txt \
+	    || { cat $(ECO_DIR)/wire_diff.txt; exit 1; }
+	cat $(ECO_DIR)/wire_diff.txt
 
 # Release 2.1 benches: the patched bench on the patched RTL, on release 2.0's RTL and on mutants of the new RTL
 # The new runs are added to the fixed list of runs, so that the sign-off command's list and this one agree.
@@ -576,13 +598,13 @@ JUDGED = FLOW_DIR=$(ECO_DIR) SIGNOFF_OUT=$(SIGNOFF_OUT) PLACED_DEF=$(ECO_FINAL_D
     SCAN_STITCH_LOG=$(FLOW_DIR)/3_1_global.log SCAN_ARGS="--joined-log $(METAL_ECO_LOG)" \
     FLOORPLAN_ARGS="--patch eco/gate_patch.tsv" XPROP_RTL="$(ECO_RTL_FILES)" XPROP_TB=$(ECO_SOURCE_DIR)/tb \
     FILL_ENGINE_SOURCE=$(ECO_SOURCE_DIR)/rtl/fill_engine.sv
-OWN_CHECKS := check-floorplan check-vt-share check-utilization check-clock-tree report-sram-read scan-sim xprop-sim \
-    tile-cache-bench address-unit-bench worst-paths handoff check-views check-eco-views
+OWN_CHECKS := eco-wires check-floorplan check-vt-share check-utilization check-clock-tree report-sram-read scan-sim \
+    xprop-sim eco-bench decode-error-release-2-0 eco-bench-broken address-unit-bench worst-paths handoff check-views \
+    check-eco-views
 signoff:
 	$(MAKE) clean-flow
 	rm -rf $(ECO_DIR) $(ECO_SOURCE_DIR)
 	$(MAKE) eco-gds
-	$(MAKE) eco-wires
 	$(MAKE) $(JUDGED) routed-picture
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 4 $(SIGNOFF_ARGS) || status=1; \
