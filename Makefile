@@ -376,6 +376,7 @@ decode-error-id-broken: $(ECO_SOURCES)
 # count from measured on the hand-off netlist and parasitics of that corner and written in as numbers, so that
 # they read without the sign-off command's helper. The folder is emptied first, so that no earlier view stays.
 HANDOFF_DIR := build/handoff
+MODEL_ERRATA ?= flow/model_errata.csv
 HANDOFF_ABSTRACT := $(FLOW_DIR)/7_abstract.lef
 SIGNOFF_SPEF_DIR = $(SIGNOFF_OUT)/parasitics
 handoff: $(FINAL_GDS) flow/handoff.tcl scripts/uncover_supply_pins.py scripts/handoff_sdc.py \
@@ -400,7 +401,7 @@ handoff: $(FINAL_GDS) flow/handoff.tcl scripts/uncover_supply_pins.py scripts/ha
 	    --jobs 4 $(FUNC_SDC) $(SHIFT_SDC)
 	python3 scripts/pin_order.py $(FINAL_DEF) $(HANDOFF_DIR)/pin_order.csv
 	python3 scripts/spare_list.py $(FINAL_DEF) $(HANDOFF_DIR)/spare_cells.csv
-	cp flow/model_errata.csv $(HANDOFF_DIR)/model_errata.csv
+	cp $(MODEL_ERRATA) $(HANDOFF_DIR)/model_errata.csv
 	ls -l $(HANDOFF_DIR)
 
 # Sequential libraries for plain timing sessions
@@ -426,7 +427,7 @@ timing-libraries:
 .PHONY: check-views check-views-broken
 check-views: timing-libraries
 	SEQ_LIB_DIR=$(TIMING_LIB_DIR) python3 scripts/check_views.py --handoff $(HANDOFF_DIR) --def $(FINAL_DEF) \
-	    --errata flow/model_errata.csv \
+	    --errata $(MODEL_ERRATA) \
 	    --sdc $(FUNC_SDC) --modes func shift --signoff-timing $(SIGNOFF_OUT)/timing --work $(FLOW_DIR)/check_views --jobs 4
 
 # Port timing of the hand-off models by interface, for the integration notes
@@ -470,7 +471,7 @@ check-views-broken: timing-libraries
 	cp $(HANDOFF_ABSTRACT) $(VIEWS_BROKEN_DIR)/covered_supply/parnaiba_erc.lef
 	for case in $(VIEWS_BROKEN_CASES); do \
 	    if SEQ_LIB_DIR=$(TIMING_LIB_DIR) python3 scripts/check_views.py --handoff $(VIEWS_BROKEN_DIR)/$$case \
-	        --errata flow/model_errata.csv \
+	        --errata $(MODEL_ERRATA) \
 	        --def $(FINAL_DEF) --sdc $(FUNC_SDC) --signoff-timing $(SIGNOFF_OUT)/timing --work $(VIEWS_BROKEN_DIR)/$$case.check \
 	        --corners SS --modes func --jobs 4 > $(VIEWS_BROKEN_DIR)/$$case.log; then \
 	        echo "$$case: the view check passed broken views"; exit 1; fi; \
@@ -597,7 +598,7 @@ JUDGED = FLOW_DIR=$(ECO_DIR) SIGNOFF_OUT=$(SIGNOFF_OUT) PLACED_DEF=$(ECO_FINAL_D
     -o $(abspath $(ECO_FINAL_DEF)) -o $(abspath $(ECO_GDS)) SCAN_NETLIST=$(ECO_DIR)/6_final.v \
     SCAN_STITCH_LOG=$(FLOW_DIR)/3_1_global.log SCAN_ARGS="--joined-log $(METAL_ECO_LOG)" \
     FLOORPLAN_ARGS="--patch eco/gate_patch.tsv" XPROP_RTL="$(ECO_RTL_FILES)" XPROP_TB=$(ECO_SOURCE_DIR)/tb \
-    FILL_ENGINE_SOURCE=$(ECO_SOURCE_DIR)/rtl/fill_engine.sv
+    FILL_ENGINE_SOURCE=$(ECO_SOURCE_DIR)/rtl/fill_engine.sv MODEL_ERRATA=eco/model_errata.csv
 OWN_CHECKS := eco-wires check-floorplan check-vt-share check-utilization check-clock-tree report-sram-read scan-sim \
     xprop-sim eco-bench decode-error-release-2-0 eco-bench-broken address-unit-bench worst-paths handoff check-views \
     check-eco-views

@@ -3,12 +3,39 @@ Integration notes
 
 These notes are for the team that places two instances of Parnaiba-ERC in the SoC. The
 interface specification gives the behaviour at the ports; this page gives what the SoC's
-floorplan, clock tree, power grid and timing need. They describe release 2.0, the 1.25 GHz
-grade, and every figure below comes from run 028, its release run, whose figures equal those
-of runs 025 and 026.
+floorplan, clock tree, power grid and timing need. They describe release 2.1, a metal-only
+change of release 2.0, the 1.25 GHz grade. Figures marked 2.1 come from run 032, the release
+run of 2.1; the others are release 2.0's (run 028), which the change leaves as they were.
 
-What changes from release 1.1
+What changes from release 2.0
 -----------------------------
+
+Release 2.1 is release 2.0's layout with new wiring on M1 to M7 and 36 of its spare cells
+connected: every cell, its place, its orientation, the fill, the outline, the pins, the pin
+order and the supply mesh on M8 and M9 are release 2.0's (the sign-off's frozen check holds
+them), so the LEF abstract and the pin order are the same files. What changes:
+
+=======================  ===================================  ===================================
+Item                     Release 2.0                          Release 2.1
+=======================  ===================================  ===================================
+``ID``                   0x4552_4301                          0x4552_4302
+STATUS bit 4             reads 0                              ``DECODE_ERROR`` (W1C), set by
+                                                              DECERR beats
+W1C mask of STATUS       bits 2 and 3                         bits 2, 3 and 4
+``axi_rresp[0]``         not read, no load                    read: about 10.6 fF of wire and a
+                                                              spare buffer, setup and hold arcs
+                                                              to ``clk`` in the timing models
+Scan chains 12 and 13    1,011 flops each                     1,012 and 1,013 flops
+Spare cells free         640 in 40 groups                     604: four groups partly used
+=======================  ===================================  ===================================
+
+Software that clears the error bits writes 0x18 to STATUS (0x8 alone leaves
+``DECODE_ERROR`` set), and software that tells the releases apart reads ``ID``. Setup and
+hold slack, power, static drop, throughput and the clock tree are release 2.0's within the
+figures below.
+
+What changed from release 1.1 to 2.0
+------------------------------------
 
 The grade takes release 1.1's place without a change to the floorplan: the module, the ports,
 the outline and every pin's layer, position and order are release 1.1's (the sign-off's
@@ -116,33 +143,37 @@ sums them by interface: the largest setup and hold requirement of the inputs, an
 latest and earliest clock-to-output delay of the outputs, at 5 fF. The hold requirements
 and the clock-to-output delays include the clock insertion delay above, so they are only
 met once the SoC's tree is balanced to it. The figures were written by ``make port-timing``
-from the models of runs 025 and 028, which are timed on the sign-off command's parasitics.
+from release 2.1's models (runs 030 and 032), which are timed on the sign-off command's
+parasitics. The AXI inputs' hold requirement rose from release 2.0's 171.5, 137.8 and 119.6 ps
+to 199.3, 152.8 and 125.7 ps at SS, TT and FF: it is ``axi_rresp[0]``'s, which release 2.0 did
+not read, and it stays inside the block's budget, which counts from the clock's mean arrival
+(278.5 ps at SS).
 
 =====================  ======  ==========  ==========  ==========  ==========
 Interface              Corner  Setup (ps)  Hold (ps)   Late (ps)   Early (ps)
 =====================  ======  ==========  ==========  ==========  ==========
-Reference bus in       SS           -13.3       216.8           -           -
-Reference bus in       TT           -24.3       163.2           -           -
+Reference bus in       SS           -13.4       216.9           -           -
+Reference bus in       TT           -24.4       163.3           -           -
 Reference bus in       FF           -25.3       135.6           -           -
 Reference bus out      SS               -           -       527.5       325.4
 Reference bus out      TT               -           -       386.3       238.8
 Reference bus out      FF               -           -       302.8       189.2
-AXI inputs             SS            22.6       171.5           -           -
-AXI inputs             TT             4.2       137.8           -           -
-AXI inputs             FF             4.4       119.6           -           -
-AXI outputs            SS               -           -       452.2       348.2
-AXI outputs            TT               -           -       323.6       253.2
-AXI outputs            FF               -           -       252.8       199.1
+AXI inputs             SS            22.6       199.3           -           -
+AXI inputs             TT             4.1       152.8           -           -
+AXI inputs             FF             4.4       125.7           -           -
+AXI outputs            SS               -           -       452.3       348.3
+AXI outputs            TT               -           -       323.7       253.3
+AXI outputs            FF               -           -       252.8       199.2
 Output stream ready    SS           117.4       177.7           -           -
 Output stream ready    TT            84.3       140.7           -           -
 Output stream ready    FF            70.9       117.4           -           -
-Output stream          SS               -           -       461.2       358.5
-Output stream          TT               -           -       326.8       258.2
-Output stream          FF               -           -       250.5       200.7
-APB inputs             SS           362.4        34.2           -           -
-APB inputs             TT           243.8        32.4           -           -
-APB inputs             FF           179.6        28.9           -           -
-APB outputs            SS               -           -       297.8       198.0
+Output stream          SS               -           -       461.6       358.9
+Output stream          TT               -           -       327.1       258.6
+Output stream          FF               -           -       250.7       201.0
+APB inputs             SS           363.0        34.2           -           -
+APB inputs             TT           244.2        32.3           -           -
+APB inputs             FF           179.8        28.9           -           -
+APB outputs            SS               -           -       297.7       197.9
 APB outputs            TT               -           -       198.8       137.9
 APB outputs            FF               -           -       142.8       103.3
 =====================  ======  ==========  ==========  ==========  ==========
@@ -151,13 +182,16 @@ The models hold the block's 5% derates on their setup and hold arcs. Their clock
 arcs carry none, so the SoC applies its own. The setup of ``out_ready`` reads 4.2, 3.7 and
 2.7 ps lower in the models than in the block's timing at SS, TT and FF (``model_errata.csv``),
 so the table's setup for the output stream ready is up to 4.5, 4.0 and 3.0 ps too low there.
-Every other figure agrees with the block within 2 ps.
+From release 2.1 the models read the hold slack of ``axi_rresp[0]`` 2.2 ps higher than the
+block at SS, so add 2.5 ps to its hold requirement there. Every other figure agrees with the
+block within 2 ps.
 
 ``axi_arlen``, ``axi_arsize`` and ``axi_arburst`` are constants (two beats of 32 bytes,
 INCR). ``axi_arid`` is the cache slot of the fill, and the block can have up to 32 IDs
 outstanding; the fabric may return different IDs out of order and interleave their beats.
-``apb_penable``, ``apb_paddr[1:0]``, ``axi_rlast``, ``axi_rresp[0]`` and bits 63:60 of each
-64-bit word of ``axi_rdata`` are not read.
+``apb_penable``, ``apb_paddr[1:0]``, ``axi_rlast`` and bits 63:60 of each 64-bit word of
+``axi_rdata`` are not read. ``axi_rresp[0]`` is read from release 2.1 on; its pin lies at the
+north-west corner, and its wire runs about 100 um into the block.
 
 Resets
 ------
@@ -179,7 +213,9 @@ Scan and test modes
 ==============  =======================================  ================================
 Chains          Ports                                    Length
 ==============  =======================================  ================================
-0 to 15 on clk  ``scan_in[15:0]`` to ``scan_out[15:0]``  1,011 flops each, chain 9: 1,001
+0 to 15 on clk  ``scan_in[15:0]`` to ``scan_out[15:0]``  1,011 flops each; chain 9: 1,001,
+                                                         chain 12: 1,012 and chain 13:
+                                                         1,013 from release 2.1
 16 on apb_pclk  ``scan_in[16]`` to ``scan_out[16]``      80 flops
 ==============  =======================================  ================================
 
@@ -239,9 +275,29 @@ Module                 Groups
 ``config_regs``        1
 =====================  ======
 
-``build/handoff/spare_cells.csv`` lists every spare cell with its master, group and place.
-Their outputs are open and their inputs tied, so they add no timing path; the timing models
-and the equivalence check are unaffected.
+Release 2.1 uses 36 spare cells of four groups (implementation plan, Release 2.1 metal
+ECO). The spares left, by module:
+
+=====================  ==========  =====================================================
+Module                 Cells free  Groups used by release 2.1, and what each has left
+=====================  ==========  =====================================================
+``address_unit``       87 of 104   group 0: two INV, BUF, XOR2, flop; group 1: BUF,
+                                   NAND2, OAI22, XOR2
+``bicubic_filter``     91 of 91
+``config_regs``        1 of 13     group 0: XOR2
+``cordic_vectoring``   78 of 78
+``fill_engine``        71 of 78    group 0: INV, two NAND2, AND2, AOI22, OAI22
+``magnitude_scale``    26 of 26
+``output_packer``      26 of 26
+``request_queue``      26 of 26
+``ray_generator``      26 of 26
+``tile_cache``         52 of 52
+=====================  ==========  =====================================================
+
+A later change in the register file takes the address unit's groups 2 and 3, the nearest
+complete groups. ``build/handoff/spare_cells.csv`` lists every spare cell with its master,
+group, place and state (free, used or tie). The free cells have open outputs and tied
+inputs, so they add no timing path.
 
 Hand-off views
 --------------
@@ -261,7 +317,7 @@ File                                            Contents
 ``parnaiba_erc_{SS,TT,FF}.spef``                sign-off parasitics; the kit has one extraction corner
 ``parnaiba_erc_{func,shift}_{SS,TT,FF}.sdc``    stand-alone constraints of each mode at each corner
 ``pin_order.csv``                               pin order along each edge
-``spare_cells.csv``                             spare cells: master, group, place
+``spare_cells.csv``                             spare cells: master, group, place, state
 ``model_errata.csv``                            known errors of the timing models, with bounds
 ==============================================  =============================================================
 
@@ -269,9 +325,10 @@ The check of the views holds the abstract to the layout's die, pins, edges and l
 M8 blocked over the whole block, the supply pins on M9 and not blocked), the pin order to the
 abstract, each Liberty to the netlist's ports, and each model's arcs to the routed block's
 own timing at that corner, within 2 ps (early figures up to 12 ps on the pessimistic side),
-or within the bound of a listed model error. One is listed: the models read the setup of
+or within the bound of a listed model error. Two are listed: the models read the setup of
 ``out_ready`` 4.2, 3.7 and 2.7 ps lower than the block at SS, TT and FF, so add 4.5, 4.0 and
-3.0 ps to it at the top.
+3.0 ps to it at the top, and from release 2.1 the hold slack of ``axi_rresp[0]`` 2.2 ps higher
+at SS, so add 2.5 ps to its hold requirement there.
 It also times each hand-off SDC, as described below. The views have not been read by the
 SoC's own tools.
 
