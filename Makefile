@@ -605,6 +605,7 @@ OWN_CHECKS := eco-wires check-floorplan check-vt-share check-utilization check-c
 signoff:
 	$(MAKE) clean-flow
 	rm -rf $(ECO_DIR) $(ECO_SOURCE_DIR)
+	$(MAKE) eco-synth
 	$(MAKE) eco-gds
 	$(MAKE) $(JUDGED) routed-picture
 	status=0; \
