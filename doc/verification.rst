@@ -111,6 +111,26 @@ lru                250 passes of one tile each, picked by the model so that the 
                    held at 1.
 =================  ======================================================================
 
+Release 2.1 adds two runs to a patched copy of the bench (``eco/bench.patch``), and the
+patched bench checks ``DECODE_ERROR`` on every STATUS read of every run and the new ``ID``
+value:
+
+==================  ======================================================================
+Run                 What it does
+==================  ======================================================================
+decode_error        The ``ID`` read; SLVERR beats alone in mid-traffic, with bit 4 held at
+                    0; error beats held back and released one at a time as SLVERR or
+                    DECERR, with bits 3 and 4 cleared each alone; a set and a clear of
+                    bit 4 in the same cycle; the rest of both passes with SLVERR and DECERR
+                    mixed, on the vectors of axi_error.
+decode_error_reset  A DECERR beat on every beat of the first fill after the power-on
+                    reset, after ``rst_n`` alone and after both resets, with bit 4 read 0
+                    after ``rst_n`` and kept through ``apb_presetn`` alone.
+==================  ======================================================================
+
+The sign-off command takes at most 12 runs, so release 2.1's design file lists these two in
+place of axi_error and of random with seed 2; ``make eco-bench`` runs all 14.
+
 Every run also checks that ``ref_out`` equals ``ref_in`` two cycles earlier in every cycle,
 through every reset, and ends with ``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends a run
 that stops making progress.
@@ -295,5 +315,9 @@ Release 1.0 of the address unit ordered the slots of one window by the cycle of 
 reference instead of by number. Release 1.1's address unit follows the specification, and both
 the address unit bench and the fill check of the top-level bench fail on the 1.0 file.
 
-The set-wins rule of the W1C status bits is not observable at the ports, and ``PASS_COUNT``
-is not run to its wrap.
+The set-wins rule of the W1C status bits is not observable at the ports for ``DONE`` and
+``AXI_ERROR``, and ``PASS_COUNT`` is not run to its wrap. For ``DECODE_ERROR`` the decode_error
+run sweeps the delay of a DECERR beat against a write of 1 to bit 4 and finds the cycle in
+which both meet by the set-wins rule of bit 3; it hit that cycle in 3 of 13 trials, and the
+run fails if it never does. A design that set bit 4 a cycle after bit 3 would still meet the
+two-cycle rule but fail this run.
