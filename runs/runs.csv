@@ -28,3 +28,4 @@ run,date,commit,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,are
 028_release_2_0,2026-12-25,59e2a96,sign-off (GDS) at the release bars,+19.7 (sign-off SS),0.0,+12.6 (sign-off FF),0,0,22746
 029_metal_eco_trial,2026-12-25,uncommitted (after 78b322f),metal ECO stage (flow extraction),+18.2 (flow SS),0.0,+13.6 (flow FF),n/a (incremental),0,22746
 030_eco_first_signoff,2026-12-25,ce88d8a,sign-off (GDS): design listed 14 runs; record had no row,+19.9 (sign-off SS),0.0,+13.3 (sign-off FF),0,0,22746
+031_eco_record_signoff,2026-12-26,18e8625,sign-off (GDS) with --record,+19.9 (sign-off SS),0.0,+13.3 (sign-off FF),0,0,22746

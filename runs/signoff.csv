@@ -27,6 +27,20 @@ parnaiba_erc_1250,setup_slack_ns,0.019721
 parnaiba_erc_1250,synth_cells,56110
 parnaiba_erc_1250,timed_endpoints,68784
 parnaiba_erc_1250,wire_length_um,628242
+parnaiba_erc_1250_eco,bench_samples_per_cycle,0.8525
+parnaiba_erc_1250_eco,cell_area_um2,11331.7
+parnaiba_erc_1250_eco,core_area_um2,40207.3
+parnaiba_erc_1250_eco,die_area_um2,42037.1
+parnaiba_erc_1250_eco,excepted_endpoints,3924
+parnaiba_erc_1250_eco,exceptions,18
+parnaiba_erc_1250_eco,hold_slack_ns,0.013342
+parnaiba_erc_1250_eco,max_delays_ns,10.8
+parnaiba_erc_1250_eco,period_ns,0.8
+parnaiba_erc_1250_eco,power_mw,137.633
+parnaiba_erc_1250_eco,setup_slack_ns,0.019935
+parnaiba_erc_1250_eco,synth_cells,55876
+parnaiba_erc_1250_eco,timed_endpoints,68796
+parnaiba_erc_1250_eco,wire_length_um,629250
 parnaiba_erc_eco,bench_samples_per_cycle,0.8525
 parnaiba_erc_eco,cell_area_um2,11241.4
 parnaiba_erc_eco,core_area_um2,40207.3
