@@ -43,7 +43,7 @@ Mutants, all / control                30 of 30 / 19 of 20         30 of 30 / 19 
 Coverage, lines / branches            98.6% / 96.6%               98.6% / 96.6%
 ====================================  ==========================  ==========================
 
-Of the 30 mutants of the whole design, 28 were caught by a failing run and one hung, which the
+Of the 30 mutants of the whole design, 29 were caught by a failing run and one hung, which the
 command counts as caught; one more was equivalent. The control survivor is release 2.0's,
 ``u_fill_engine.lane_wait[1]`` stuck at 0, which changes only the timing of a pause. The
 frozen check held ports, pins, pin order, outline and base layers to release 2.0's routed
