@@ -624,9 +624,10 @@ own-checks:
 	exit $$status
 
 # Further DRC draws of the ECO layout
-# The sign-off's DRC checks a fifth of the die's 10 um windows. Each further draw checks another fifth, so
-# that 14 draws and the sign-off's own check about 96% of them at least once. A draw takes about a quarter of
-# an hour at 4 jobs, so the draws run after the sign-off, on its GDS, three at a time in folders of their own.
+# The sign-off's DRC checks a fifth of the die's 10 um windows, and each further draw another fifth. The draws
+# overlap more than independent ones would (70% of the windows after 15 draws, run 033), so the summary also
+# gives the share of the ECO's changed wiring in checked windows. A draw takes about a quarter of an hour at 4
+# jobs, so the draws run after the sign-off, on its GDS, three at a time in folders of their own.
 DRC_SEEDS := 1 2 3 4 5 6 7 8 9 10 11 12 13 14
 DRC_DRAWS_DIR := build/signoff_drc
 .PHONY: eco-drc-draws
@@ -637,7 +638,8 @@ eco-drc-draws:
 	    'signoff run $(SIGNOFF_CONFIG) --only drc --seed SEED -j 4 --out $(DRC_DRAWS_DIR)/seed_SEED \
 	    > $(DRC_DRAWS_DIR)/seed_SEED.log 2>&1; echo "seed SEED: $$(tail -n 1 $(DRC_DRAWS_DIR)/seed_SEED.log)"'
 	status=0; \
-	$(PYTHON_EXE) scripts/drc_draws.py $(DRC_DRAWS_DIR) $(DRC_SEEDS) --main $(SIGNOFF_OUT) > $(DRC_DRAWS_DIR)/summary.txt \
+	$(PYTHON_EXE) scripts/drc_draws.py $(DRC_DRAWS_DIR) $(DRC_SEEDS) --main $(SIGNOFF_OUT) \
+	    --changes $(FINAL_DEF) $(ECO_FINAL_DEF) > $(DRC_DRAWS_DIR)/summary.txt \
 	    || status=1; \
 	cat $(DRC_DRAWS_DIR)/summary.txt; \
 	md5sum $(ECO_GDS) | tee -a $(DRC_DRAWS_DIR)/summary.txt; \

@@ -35,11 +35,41 @@ def windows_of(drc_dir):
     return found
 
 
+def report_changes(covered, start_def, final_def):
+    """Share of the changed nets' wire points that lie in a checked window."""
+    sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+    import eco_wire_diff
+
+    start, _ = eco_wire_diff.read_nets(start_def)
+    final, _ = eco_wire_diff.read_nets(final_def)
+    changed = [name for name in final if name not in start or start[name] != final[name]]
+    points = []
+    for name in changed:
+        for layer, coordinates, tail in final[name][1]:
+            last_x = last_y = None
+            for x, y in re.findall(r"\(\s*([-\d*]+)\s+([-\d*]+)", coordinates):
+                x = last_x if x == "*" else int(x) / 1000.0
+                y = last_y if y == "*" else int(y) / 1000.0
+                points.append((name, x, y))
+                last_x, last_y = x, y
+
+    # A clip is a window of 10 um with a margin, named by its lower left corner
+    def checked(x, y):
+        return any(left - 0.3 <= x <= left + 10.7 and bottom - 0.3 <= y <= bottom + 10.7 for left, bottom in covered)
+
+    inside = [point for point in points if checked(point[1], point[2])]
+    unseen = set(point[0] for point in points) - set(point[0] for point in inside)
+    print("drc_draws: %d of %d wire points of the %d changed nets lie in checked windows (%.1f%%), %d nets have none"
+          % (len(inside), len(points), len(changed), 100.0 * len(inside) / max(1, len(points)), len(unseen)))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("draws", help="folder with one seed_N output folder for each draw")
     parser.add_argument("seeds", nargs="+")
     parser.add_argument("--main", help="output folder of the whole sign-off run, whose draw counts too")
+    parser.add_argument("--changes", nargs=2, metavar=("START_DEF", "FINAL_DEF"),
+                        help="report how much of the wiring that changed between two DEFs the draws checked")
     args = parser.parse_args()
 
     runs = [("seed %s" % seed, os.path.join(args.draws, "seed_%s" % seed)) for seed in args.seeds]
@@ -80,6 +110,8 @@ def main():
         print("%-14s %-6s %10d %8d %12d" % (name, "pass" if passed else "FAIL", violations, len(windows), len(new)))
     if total:
         print("drc_draws: %d of %d windows checked at least once (%.1f%%)" % (len(covered), total, 100.0 * len(covered) / total))
+    if args.changes:
+        report_changes(covered, *args.changes)
     if failures:
         print("drc_draws: FAIL %d draws failed or could not be read" % failures)
         return 1
