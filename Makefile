@@ -599,7 +599,7 @@ JUDGED = FLOW_DIR=$(ECO_DIR) SIGNOFF_OUT=$(SIGNOFF_OUT) PLACED_DEF=$(ECO_FINAL_D
     SCAN_STITCH_LOG=$(FLOW_DIR)/3_1_global.log SCAN_ARGS="--joined-log $(METAL_ECO_LOG)" \
     FLOORPLAN_ARGS="--patch eco/gate_patch.tsv" XPROP_RTL="$(ECO_RTL_FILES)" XPROP_TB=$(ECO_SOURCE_DIR)/tb \
     FILL_ENGINE_SOURCE=$(ECO_SOURCE_DIR)/rtl/fill_engine.sv MODEL_ERRATA=eco/model_errata.csv
-OWN_CHECKS := eco-wires check-floorplan check-vt-share check-utilization check-clock-tree report-sram-read scan-sim \
+OWN_CHECKS := check-floorplan check-vt-share check-utilization check-clock-tree report-sram-read scan-sim \
     xprop-sim eco-bench decode-error-release-2-0 eco-bench-broken address-unit-bench worst-paths handoff check-views \
     check-eco-views
 signoff:
@@ -610,6 +610,7 @@ signoff:
 	$(MAKE) $(JUDGED) routed-picture
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 4 $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) eco-wires || { echo "signoff: eco-wires failed"; status=1; }; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
