@@ -4,7 +4,7 @@ Integration notes
 These notes are for the team that places two instances of Parnaiba-ERC in the SoC. The
 interface specification gives the behaviour at the ports; this page gives what the SoC's
 floorplan, clock tree, power grid and timing need. They describe release 2.1, a metal-only
-change of release 2.0, the 1.25 GHz grade. Figures marked 2.1 come from run 032, the release
+change of release 2.0, the 1.25 GHz grade. Figures marked 2.1 come from run 034, the release
 run of 2.1; the others are release 2.0's (run 028), which the change leaves as they were.
 
 What changes from release 2.0
@@ -143,7 +143,7 @@ sums them by interface: the largest setup and hold requirement of the inputs, an
 latest and earliest clock-to-output delay of the outputs, at 5 fF. The hold requirements
 and the clock-to-output delays include the clock insertion delay above, so they are only
 met once the SoC's tree is balanced to it. The figures were written by ``make port-timing``
-from release 2.1's models (runs 030 and 032), which are timed on the sign-off command's
+from release 2.1's models (runs 030 and 034), which are timed on the sign-off command's
 parasitics. The AXI inputs' hold requirement rose from release 2.0's 171.5, 137.8 and 119.6 ps
 to 199.3, 152.8 and 125.7 ps at SS, TT and FF: it is ``axi_rresp[0]``'s, which release 2.0 did
 not read, and it stays inside the block's budget, which counts from the clock's mean arrival
