@@ -155,211 +155,132 @@ check-pin-table: $(RELEASE_1_1_DIR)/layout_checked
 	cmp -s $(FLOW_DIR)/pins.tsv flow/pins.tsv || { echo "check-pin-table: flow/pins.tsv differs from release 1.1's pins"; exit 1; }
 	echo "check-pin-table: flow/pins.tsv holds release 1.1's pins"
 
-# Release 2.1: metal-only ECO on the release 2.0 layout
-# Release 2.0's RTL, benches and flow stay on the main line, so the stages above rebuild its routed database,
-# which must match the released one. The RTL and bench changes are patches in eco/, applied to a copy.
-ECO_SOURCE_DIR := build/eco
-ECO_DIR := $(FLOW_DIR)/eco
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_SOURCES := $(ECO_SOURCE_DIR)/patched
-ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_SOURCE_DIR)/rtl/%,$(RTL_FILES))
-ECO_SYNTH_NETLIST := $(ECO_DIR)/synth/parnaiba_erc.v
-.PHONY: eco-sources eco-synth
+# Releases 2.1 and 2.0, rebuilt from their release commits
+# Release 2.1's routed layout is the start of the frozen check of pins, pin order and outline. Each release is
+# rebuilt in a folder of its own from its commit's files, with the flow's thread count of those runs, and must be
+# the released layout. The sub-make gets none of this make's variables.
+RELEASE_2_1 := 5e9b01b
+RELEASE_2_1_DIR := build/release_2_1
+RELEASE_2_1_DEF := $(RELEASE_2_1_DIR)/build/flow/eco/6_final.def
+RELEASE_2_1_ODB := $(RELEASE_2_1_DIR)/build/flow/eco/6_final.odb
+RELEASE_2_1_MD5 := 13c121359b295716e5ec9766833df444
+RELEASE_2_0 := 59e2a96
+RELEASE_2_0_DIR := build/release_2_0
+RELEASE_2_0_DEF := $(RELEASE_2_0_DIR)/build/flow/6_final.def
+RELEASE_2_0_MD5 := 7ce974462392145c73520c457b79054c
+.PHONY: release-2-1-layout release-2-0-layout
+release-2-1-layout: $(RELEASE_2_1_DIR)/layout_checked
+$(RELEASE_2_1_DIR)/layout_checked:
+	rm -rf $(RELEASE_2_1_DIR)
+	mkdir -p $(RELEASE_2_1_DIR)
+	git archive $(RELEASE_2_1) | tar -x -C $(RELEASE_2_1_DIR)
+	env -u MAKEFLAGS -u MAKELEVEL -u FLOW_DIR -u FLOW_ROOT THREADS=8 $(MAKE) -C $(RELEASE_2_1_DIR) metal-eco \
+	    > build/release_2_1.log 2>&1 || { tail -20 build/release_2_1.log; exit 1; }
+	echo "$(RELEASE_2_1_MD5)  $(RELEASE_2_1_DEF)" | md5sum --quiet -c \
+	    || { echo "release-2-1-layout: the rebuilt layout differs from release 2.1's"; exit 1; }
+	echo "release-2-1-layout: release 2.1 layout rebuilt from $(RELEASE_2_1)" | tee $@
 
-# Copy the sources and apply the patches
-# The copied file lists name the copies, so the benches run on them from the project's root.
-eco-sources: $(ECO_SOURCES)
-$(ECO_SOURCES): $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/*.f tb/models/*.sv)
-	rm -rf $(ECO_SOURCE_DIR)
-	mkdir -p $(ECO_SOURCE_DIR)
-	cp -r rtl tb $(ECO_SOURCE_DIR)/
-	for patch in $(ECO_PATCHES); do \
-	    patch --no-backup-if-mismatch -p1 -d $(ECO_SOURCE_DIR) < $$patch || exit 1; \
-	done
-	sed -i -E 's#^(-f )?(rtl|tb)/#\1$(ECO_SOURCE_DIR)/\2/#' $(ECO_SOURCE_DIR)/tb/*.f
-	touch $@
+release-2-0-layout: $(RELEASE_2_0_DIR)/layout_checked
+$(RELEASE_2_0_DIR)/layout_checked:
+	rm -rf $(RELEASE_2_0_DIR)
+	mkdir -p $(RELEASE_2_0_DIR)
+	git archive $(RELEASE_2_0) | tar -x -C $(RELEASE_2_0_DIR)
+	env -u MAKEFLAGS -u MAKELEVEL -u FLOW_DIR -u FLOW_ROOT THREADS=8 $(MAKE) -C $(RELEASE_2_0_DIR) final \
+	    > build/release_2_0.log 2>&1 || { tail -20 build/release_2_0.log; exit 1; }
+	echo "$(RELEASE_2_0_MD5)  $(RELEASE_2_0_DEF)" | md5sum --quiet -c \
+	    || { echo "release-2-0-layout: the rebuilt layout differs from release 2.0's"; exit 1; }
+	echo "release-2-0-layout: release 2.0 layout rebuilt from $(RELEASE_2_0)" | tee $@
 
-# Synthesize the patched RTL
-eco-synth: $(ECO_SYNTH_NETLIST)
-$(ECO_SYNTH_NETLIST): $(ECO_SOURCES) $(FUNC_SDC) tools/synth.tcl
-	mkdir -p $(ECO_DIR)/synth
-	$(SYNTHESIS) $(ECO_DIR)/synth $(FUNC_SDC) $(ECO_RTL_FILES) > $(ECO_DIR)/synth/synth.log 2>&1 \
-	    || (tail -40 $(ECO_DIR)/synth/synth.log; exit 1)
-	grep -E "^cells|^area|^worst|^total" $(ECO_DIR)/synth/synth.log
-
-# Check that the rebuilt start is release 2.0's routed layout
-ECO_START_CHECK := $(ECO_DIR)/start_checked
-.PHONY: eco-start metal-eco eco-gds eco-wires eco-wires-broken scan-joined-broken
-eco-start: $(ECO_START_CHECK)
-$(ECO_START_CHECK): $(FINAL_DEF) eco/release_2_0.md5
-	mkdir -p $(ECO_DIR)
-	cd $(FLOW_DIR) && md5sum --quiet -c $(CURDIR)/eco/release_2_0.md5 \
-	    || { echo "eco-start: the rebuilt layout differs from release 2.0's"; exit 1; }
-	echo "eco-start: release 2.0 layout rebuilt" | tee $@
-
-# Connect the spare cells of the gate patch and route the changed nets, on release 2.0's routed database
-ECO_FINAL_DEF := $(ECO_DIR)/6_final.def
-ECO_GDS := $(ECO_DIR)/6_final.gds
-METAL_ECO_LOG := $(ECO_DIR)/7_2_metal_eco.log
-metal-eco: $(ECO_FINAL_DEF)
-$(ECO_FINAL_DEF): $(ECO_START_CHECK) eco/metal_eco.tcl eco/gate_patch.tsv flow/setup.tcl flow/settings.tcl
-	rm -f $(ECO_DIR)/6_* $(ECO_DIR)/7_*
-	cp $(SCOPES) $(ECO_DIR)/scopes.txt
-	FLOW_DIR=$(ECO_DIR) ECO_DIR=$(ECO_DIR) FLOW_INPUT=$(FLOW_DIR)/6_final.odb SDC_FILE=$(FUNC_SDC) \
-	    GATE_PATCH=eco/gate_patch.tsv $(ROUTER) eco/metal_eco.tcl > $(METAL_ECO_LOG) 2>&1 \
-	    || (tail -40 $(METAL_ECO_LOG); exit 1)
-	grep -E "^metal_eco:" $(METAL_ECO_LOG)
-
-# GDS of the ECO layout
-eco-gds: $(ECO_GDS)
-$(ECO_GDS): $(ECO_FINAL_DEF) flow/gds.py
-	$(PYTHON_EXE) flow/gds.py $(ECO_FINAL_DEF) $@ > $(ECO_DIR)/6_gds.log 2>&1 || (tail -20 $(ECO_DIR)/6_gds.log; exit 1)
-	grep -E "^gds:" $(ECO_DIR)/6_gds.log
-
-# Show that the wiring comparison fails on an M8 supply strap moved by 1 nm
-eco-wires-broken: $(ECO_FINAL_DEF)
-	mkdir -p $(BROKEN_DIR)
-	perl -pe 'if (!$$done && /^(\s+(?:\+ ROUTED|NEW) M8 \d+ \+ SHAPE STRIPE \( )(\d+)/) { $$x = $$2 + 1; s/\( $$2 /( $$x /; $$done = 1 }' \
-	    $(ECO_FINAL_DEF) > $(BROKEN_DIR)/moved_strap.def
-	! cmp -s $(ECO_FINAL_DEF) $(BROKEN_DIR)/moved_strap.def
-	if python3 scripts/eco_wire_diff.py $(FINAL_DEF) $(BROKEN_DIR)/moved_strap.def > $(BROKEN_DIR)/moved_strap.log; then \
-	    echo "the wiring comparison passed a moved strap"; exit 1; fi
-	grep "supply wiring CHANGED" $(BROKEN_DIR)/moved_strap.log
-	echo "moved_strap: failed as expected"
-
-# Show that the scan simulation fails on the ECO netlist when it is not told of the flops that joined chains
-scan-joined-broken: $(ECO_FINAL_DEF)
-	if python3 scripts/scan_shift_sim.py --netlist $(ECO_DIR)/6_final.v --stitch-log $(FLOW_DIR)/3_1_global.log \
-	    --cell-models $(PLATFORM_DIR)/verilog/stdcell --sram-model tb/models/fakeram_256x64.sv \
-	    --work $(SIMULATION_DIR)/broken/scan_joined --simulator "$(SIMULATOR)" > $(BROKEN_DIR)/scan_joined.log 2>&1; then \
-	    echo "the scan simulation passed chains of unexpected length"; exit 1; fi
-	grep "chain 13 traces to 1013 flops, the flow reports 1011" $(BROKEN_DIR)/scan_joined.log
-	echo "scan_joined_unlisted: failed as expected"
-
-# Show that the ECO stage stops on a register that the netlist lacks, on a spare taken twice and on a database
-# whose spares the patch has already taken
-METAL_ECO_BROKEN_DIR = $(BROKEN_DIR)/metal_eco
-.PHONY: metal-eco-broken
-metal-eco-broken: $(ECO_FINAL_DEF)
-	rm -rf $(METAL_ECO_BROKEN_DIR)
-	mkdir -p $(METAL_ECO_BROKEN_DIR)
-	cp $(SCOPES) $(METAL_ECO_BROKEN_DIR)/scopes.txt
-	perl -pe 's/held_addr\[11\]/held_addr[12]/' eco/gate_patch.tsv > $(METAL_ECO_BROKEN_DIR)/missing_register.tsv
-	perl -pe 's#address_unit/1/3\t#address_unit/0/3\t#' eco/gate_patch.tsv > $(METAL_ECO_BROKEN_DIR)/spare_twice.tsv
-	for case in missing_register spare_twice used_spares; do \
-	    patch_file=$(METAL_ECO_BROKEN_DIR)/$$case.tsv; start=$(FLOW_DIR)/6_final.odb; \
-	    if [ $$case = used_spares ]; then patch_file=eco/gate_patch.tsv; start=$(ECO_DIR)/6_final.odb; fi; \
-	    if FLOW_DIR=$(METAL_ECO_BROKEN_DIR) ECO_DIR=$(METAL_ECO_BROKEN_DIR) FLOW_INPUT=$$start SDC_FILE=$(FUNC_SDC) \
-	        GATE_PATCH=$$patch_file ECO_STOP=global_route $(ROUTER) eco/metal_eco.tcl > $(METAL_ECO_BROKEN_DIR)/$$case.log 2>&1; then \
-	        echo "$$case: the ECO stage ran on a broken input"; exit 1; fi; \
-	    grep "^metal_eco: STOP" $(METAL_ECO_BROKEN_DIR)/$$case.log; \
-	done
-	grep -q "STOP no register u_apb_bridge.held_addr\[12\]" $(METAL_ECO_BROKEN_DIR)/missing_register.log
-	grep -q "STOP write_n: spare address_unit/0/3 is taken twice" $(METAL_ECO_BROKEN_DIR)/spare_twice.log
-	grep -q "STOP spare .* is in use" $(METAL_ECO_BROKEN_DIR)/used_spares.log
-	echo "metal-eco-broken: failed as expected"
-
-# Nets and layers that the ECO changed, against release 2.0's routed DEF
-eco-wires: $(ECO_FINAL_DEF)
-	python3 scripts/eco_wire_diff.py $(FINAL_DEF) $(ECO_FINAL_DEF) > $(ECO_DIR)/wire_diff.txt \
-	    || { cat $(ECO_DIR)/wire_diff.txt; exit 1; }
-	cat $(ECO_DIR)/wire_diff.txt
-
-# Release 2.1 benches: the patched bench on the patched RTL, on release 2.0's RTL and on mutants of the new RTL
-# The new runs are added to the fixed list of runs, so that the sign-off command's list and this one agree.
-# The targets read the ECO_ variables of the release 2.1 section above, so this block must come after it.
-DECODE_ERROR_RUNS := +test=decode_error +seed=1;+test=decode_error_reset +seed=1
-ECO_BENCH = BENCH_TB=$(ECO_SOURCE_DIR)/tb BENCH_EXTRA_RUNS="$(DECODE_ERROR_RUNS)" VERILATE="$(VERILATE)"
-ECO_BENCH_DIR = $(SIMULATION_DIR)/eco_bench
-.PHONY: eco-bench decode-error-release-2-0 eco-bench-broken decode-error-any-error-broken \
+# DECODE_ERROR (release 2.1): the runs on release 2.0's RTL and on mutants of the new RTL
+# The runs decode_error and decode_error_reset are in the bench's run list.
+BENCH_RUN = VERILATE="$(VERILATE)" bash scripts/run_bench.sh
+.PHONY: decode-error-release-2-0 decode-error-broken decode-error-any-error-broken \
     decode-error-clear-bit-broken decode-error-clear-wins-broken decode-error-reset-broken decode-error-id-broken
 
-# Run every top-level run and the tile cache bench on the patched sources
-eco-bench: $(ECO_SOURCES)
-	BENCH_WORK=$(ECO_BENCH_DIR) BENCH_RTL="$(ECO_RTL_FILES)" FILL_ENGINE_SOURCE=$(ECO_SOURCE_DIR)/rtl/fill_engine.sv \
-	    $(ECO_BENCH) bash scripts/run_bench.sh
-
-# Show that the new runs fail on release 2.0's RTL, the main line's, and pass on the patched RTL
+# Show that the runs fail on release 2.0's RTL, whose changed files are taken from its commit
+RELEASE_2_0_RTL_DIR = $(BENCH_BROKEN_DIR)/release_2_0/rtl
+RELEASE_2_0_CHANGED := config_regs.sv fill_engine.sv parnaiba_erc.sv
+RELEASE_2_0_RTL_FILES = $(filter-out $(addprefix rtl/,$(RELEASE_2_0_CHANGED)),$(RTL_FILES)) \
+    $(addprefix $(RELEASE_2_0_RTL_DIR)/,$(RELEASE_2_0_CHANGED))
 RELEASE_2_0_LOGS = $(BENCH_BROKEN_DIR)/release_2_0/logs
-decode-error-release-2-0: $(ECO_SOURCES)
-	mkdir -p $(BENCH_BROKEN_DIR)/release_2_0
-	if BENCH_WORK=$(BENCH_BROKEN_DIR)/release_2_0 BENCH_RTL="$(RTL_FILES)" $(ECO_BENCH) \
-	    bash scripts/run_bench.sh decode_error; then \
+decode-error-release-2-0:
+	mkdir -p $(RELEASE_2_0_RTL_DIR)
+	for file in $(RELEASE_2_0_CHANGED); do git show $(RELEASE_2_0):rtl/$$file > $(RELEASE_2_0_RTL_DIR)/$$file || exit 1; done
+	if BENCH_WORK=$(BENCH_BROKEN_DIR)/release_2_0 BENCH_RTL="$(RELEASE_2_0_RTL_FILES)" $(BENCH_RUN) decode_error; then \
 	    echo "the new runs passed release 2.0's RTL"; exit 1; fi
 	grep -m 1 "ERROR .*ID read 0x45524301 expected 0x4552_4302" $(RELEASE_2_0_LOGS)/test_decode_error-seed_1.log
 	grep -m 1 "ERROR .*STATUS.DECODE_ERROR not set by a DECERR beat" $(RELEASE_2_0_LOGS)/test_decode_error-seed_1.log
 	grep -m 1 "ERROR .*STATUS.DECODE_ERROR not set by a DECERR beat on the first fill" \
 	    $(RELEASE_2_0_LOGS)/test_decode_error_reset-seed_1.log
-	BENCH_WORK=$(BENCH_BROKEN_DIR)/release_2_1 BENCH_RTL="$(ECO_RTL_FILES)" $(ECO_BENCH) \
-	    bash scripts/run_bench.sh decode_error
-	echo "release_2_0_decode_error: failed as expected, and passed on the patched RTL"
+	BENCH_WORK=$(BENCH_BROKEN_DIR)/release_2_1 $(BENCH_RUN) decode_error
+	echo "release_2_0_decode_error: failed as expected, and passed on the main line's RTL"
 
-# Mutants of the new RTL, one file each, which the new runs must fail on their own check
+# Mutants of the DECODE_ERROR logic, one file each, which the new runs must fail on their own check
 # The first argument names the changed file, the second the mutant's folder.
-eco_broken_rtl = $(filter-out $(ECO_SOURCE_DIR)/rtl/$(1),$(ECO_RTL_FILES)) $(BENCH_BROKEN_DIR)/$(2)/$(1)
-eco-bench-broken: decode-error-any-error-broken decode-error-clear-bit-broken decode-error-clear-wins-broken \
+broken_rtl = $(filter-out rtl/$(1),$(RTL_FILES)) $(BENCH_BROKEN_DIR)/$(2)/$(1)
+decode-error-broken: decode-error-any-error-broken decode-error-clear-bit-broken decode-error-clear-wins-broken \
     decode-error-reset-broken decode-error-id-broken
 
 # Show that the bench fails when DECODE_ERROR is set by every error beat, SLVERR included
 # The change takes bit 1 of the response where the engine tells DECERR, by comparing the response with 3 or by
 # sampling its bit 0 next to the error flag.
-decode-error-any-error-broken: $(ECO_SOURCES)
+decode-error-any-error-broken:
 	mkdir -p $(BENCH_BROKEN_DIR)/decode_any_error
 	perl -pe 's/\(axi_rresp == 2\x27b11\)/axi_rresp[1]/; s/(<= axi_rresp)\[0\]/$$1\[1\]/' \
-	    $(ECO_SOURCE_DIR)/rtl/fill_engine.sv > $(BENCH_BROKEN_DIR)/decode_any_error/fill_engine.sv
+	    rtl/fill_engine.sv > $(BENCH_BROKEN_DIR)/decode_any_error/fill_engine.sv
 	test "$$(grep -c 'axi_rresp\[1\]' $(BENCH_BROKEN_DIR)/decode_any_error/fill_engine.sv)" \
-	    = "$$(( $$(grep -c 'axi_rresp\[1\]' $(ECO_SOURCE_DIR)/rtl/fill_engine.sv) + 1 ))"
-	if BENCH_WORK=$(BENCH_BROKEN_DIR)/decode_any_error BENCH_RTL="$(call eco_broken_rtl,fill_engine.sv,decode_any_error)" \
-	    $(ECO_BENCH) bash scripts/run_bench.sh decode_error,; then \
+	    = "$$(( $$(grep -c 'axi_rresp\[1\]' rtl/fill_engine.sv) + 1 ))"
+	if BENCH_WORK=$(BENCH_BROKEN_DIR)/decode_any_error BENCH_RTL="$(call broken_rtl,fill_engine.sv,decode_any_error)" \
+	    $(BENCH_RUN) decode_error,; then \
 	    echo "the bench passed a DECODE_ERROR set by SLVERR beats"; exit 1; fi
 	grep -m 3 "ERROR .*STATUS.DECODE_ERROR set by a SLVERR beat" $(BENCH_BROKEN_DIR)/decode_any_error/logs/test_decode_error-seed_1.log
 	echo "decode_error_any_error: failed as expected"
 
 # Show that the bench fails when the clear of DECODE_ERROR is taken from bit 3 of the write
-decode-error-clear-bit-broken: $(ECO_SOURCES)
+decode-error-clear-bit-broken:
 	mkdir -p $(BENCH_BROKEN_DIR)/decode_clear_bit
-	perl -pe 's/(clear_decode_error = .*reg_wdata)\[4\]/$$1\[3\]/' $(ECO_SOURCE_DIR)/rtl/config_regs.sv \
+	perl -pe 's/(clear_decode_error = .*reg_wdata)\[4\]/$$1\[3\]/' rtl/config_regs.sv \
 	    > $(BENCH_BROKEN_DIR)/decode_clear_bit/config_regs.sv
 	test "$$(grep -c 'clear_decode_error = .*reg_wdata\[3\]' $(BENCH_BROKEN_DIR)/decode_clear_bit/config_regs.sv)" = 1
-	if BENCH_WORK=$(BENCH_BROKEN_DIR)/decode_clear_bit BENCH_RTL="$(call eco_broken_rtl,config_regs.sv,decode_clear_bit)" \
-	    $(ECO_BENCH) bash scripts/run_bench.sh decode_error,; then \
+	if BENCH_WORK=$(BENCH_BROKEN_DIR)/decode_clear_bit BENCH_RTL="$(call broken_rtl,config_regs.sv,decode_clear_bit)" \
+	    $(BENCH_RUN) decode_error,; then \
 	    echo "the bench passed a DECODE_ERROR cleared by bit 3"; exit 1; fi
 	grep -m 3 "ERROR .*STATUS.DECODE_ERROR clear" $(BENCH_BROKEN_DIR)/decode_clear_bit/logs/test_decode_error-seed_1.log
 	echo "decode_error_clear_bit_3: failed as expected"
 
 # Show that the bench fails when a clear of DECODE_ERROR wins over a set in the same cycle
-decode-error-clear-wins-broken: $(ECO_SOURCES)
+decode-error-clear-wins-broken:
 	mkdir -p $(BENCH_BROKEN_DIR)/decode_clear_wins
 	perl -pe 's/decode_error_flag <= decode_error_seen \|\| \(decode_error_flag && !clear_decode_error\)/decode_error_flag <= (decode_error_seen || decode_error_flag) \&\& !clear_decode_error/' \
-	    $(ECO_SOURCE_DIR)/rtl/config_regs.sv > $(BENCH_BROKEN_DIR)/decode_clear_wins/config_regs.sv
+	    rtl/config_regs.sv > $(BENCH_BROKEN_DIR)/decode_clear_wins/config_regs.sv
 	test "$$(grep -c '(decode_error_seen || decode_error_flag) && !clear_decode_error' $(BENCH_BROKEN_DIR)/decode_clear_wins/config_regs.sv)" = 1
-	if BENCH_WORK=$(BENCH_BROKEN_DIR)/decode_clear_wins BENCH_RTL="$(call eco_broken_rtl,config_regs.sv,decode_clear_wins)" \
-	    $(ECO_BENCH) bash scripts/run_bench.sh decode_error,; then \
+	if BENCH_WORK=$(BENCH_BROKEN_DIR)/decode_clear_wins BENCH_RTL="$(call broken_rtl,config_regs.sv,decode_clear_wins)" \
+	    $(BENCH_RUN) decode_error,; then \
 	    echo "the bench passed a DECODE_ERROR clear that wins over a set"; exit 1; fi
 	grep -m 3 "ERROR .*STATUS.DECODE_ERROR set and clear in the same cycle" \
 	    $(BENCH_BROKEN_DIR)/decode_clear_wins/logs/test_decode_error-seed_1.log
 	echo "decode_error_clear_wins: failed as expected"
 
 # Show that the bench fails when the core reset leaves DECODE_ERROR alone
-decode-error-reset-broken: $(ECO_SOURCES)
+decode-error-reset-broken:
 	mkdir -p $(BENCH_BROKEN_DIR)/decode_reset
-	test "$$(grep -c 'decode_error_flag <= 1.b0;' $(ECO_SOURCE_DIR)/rtl/config_regs.sv)" = 1
-	perl -ne 'print unless /^\s*decode_error_flag <= 1\x27b0;/' $(ECO_SOURCE_DIR)/rtl/config_regs.sv \
+	test "$$(grep -c 'decode_error_flag <= 1.b0;' rtl/config_regs.sv)" = 1
+	perl -ne 'print unless /^\s*decode_error_flag <= 1\x27b0;/' rtl/config_regs.sv \
 	    > $(BENCH_BROKEN_DIR)/decode_reset/config_regs.sv
 	test "$$(grep -c 'decode_error_flag <= 1.b0;' $(BENCH_BROKEN_DIR)/decode_reset/config_regs.sv)" = 0
-	if BENCH_WORK=$(BENCH_BROKEN_DIR)/decode_reset BENCH_RTL="$(call eco_broken_rtl,config_regs.sv,decode_reset)" \
-	    $(ECO_BENCH) bash scripts/run_bench.sh decode_error_reset; then \
+	if BENCH_WORK=$(BENCH_BROKEN_DIR)/decode_reset BENCH_RTL="$(call broken_rtl,config_regs.sv,decode_reset)" \
+	    $(BENCH_RUN) decode_error_reset; then \
 	    echo "the bench passed a DECODE_ERROR kept through rst_n"; exit 1; fi
 	grep -m 3 "ERROR .*STATUS.DECODE_ERROR after rst_n" $(BENCH_BROKEN_DIR)/decode_reset/logs/test_decode_error_reset-seed_1.log
 	echo "decode_error_not_reset: failed as expected"
 
 # Show that the bench fails on the ID of releases 1.0 to 2.0
-decode-error-id-broken: $(ECO_SOURCES)
+decode-error-id-broken:
 	mkdir -p $(BENCH_BROKEN_DIR)/decode_id
-	perl -pe 's/32\x27h4552_4302/32\x27h4552_4301/' $(ECO_SOURCE_DIR)/rtl/config_regs.sv > $(BENCH_BROKEN_DIR)/decode_id/config_regs.sv
+	perl -pe 's/32\x27h4552_4302/32\x27h4552_4301/' rtl/config_regs.sv > $(BENCH_BROKEN_DIR)/decode_id/config_regs.sv
 	test "$$(grep -c '32.h4552_4301' $(BENCH_BROKEN_DIR)/decode_id/config_regs.sv)" = 1
-	if BENCH_WORK=$(BENCH_BROKEN_DIR)/decode_id BENCH_RTL="$(call eco_broken_rtl,config_regs.sv,decode_id)" \
-	    $(ECO_BENCH) bash scripts/run_bench.sh decode_error,; then \
+	if BENCH_WORK=$(BENCH_BROKEN_DIR)/decode_id BENCH_RTL="$(call broken_rtl,config_regs.sv,decode_id)" \
+	    $(BENCH_RUN) decode_error,; then \
 	    echo "the bench passed the ID of release 2.0"; exit 1; fi
 	grep -m 3 "ERROR .*ID read 0x45524301 expected 0x4552_4302" $(BENCH_BROKEN_DIR)/decode_id/logs/test_decode_error-seed_1.log
 	echo "decode_error_old_id: failed as expected"
@@ -492,28 +413,27 @@ check-views-broken: timing-libraries
 	grep "FAIL SS out_ready setup slack" $(VIEWS_BROKEN_DIR)/errata_exceeded.log
 	echo "errata_exceeded: failed as expected"
 
-# Hand-off abstract and pin order of the ECO layout against release 2.0's
-# Release 2.0's views are written from its routed database in the main flow folder, which the ECO started from.
-START_FLOW_DIR := $(CURDIR)/build/flow
-ECO_VIEWS_DIR := $(START_FLOW_DIR)/eco_views
-.PHONY: check-eco-views check-eco-views-broken
-check-eco-views:
-	mkdir -p $(ECO_VIEWS_DIR)
-	FLOW_INPUT=$(START_FLOW_DIR)/6_final.odb ABSTRACT=$(ECO_VIEWS_DIR)/release_2_0_abstract.lef \
-	    $(ROUTER) scripts/abstract_lef.tcl > $(ECO_VIEWS_DIR)/abstract.log 2>&1 || (tail -20 $(ECO_VIEWS_DIR)/abstract.log; exit 1)
-	python3 scripts/uncover_supply_pins.py $(ECO_VIEWS_DIR)/release_2_0_abstract.lef $(ECO_VIEWS_DIR)/release_2_0.lef
-	python3 scripts/pin_order.py $(START_FLOW_DIR)/6_final.def $(ECO_VIEWS_DIR)/release_2_0_pin_order.csv
+# Hand-off abstract and pin order against release 2.1's
+# Release 2.1's views are written from its routed database, rebuilt from its commit by make release-2-1-layout.
+RELEASE_VIEWS_DIR := $(FLOW_DIR)/release_views
+.PHONY: check-release-views check-release-views-broken
+check-release-views: $(RELEASE_2_1_DIR)/layout_checked
+	mkdir -p $(RELEASE_VIEWS_DIR)
+	FLOW_INPUT=$(RELEASE_2_1_ODB) ABSTRACT=$(RELEASE_VIEWS_DIR)/release_2_1_abstract.lef \
+	    $(ROUTER) scripts/abstract_lef.tcl > $(RELEASE_VIEWS_DIR)/abstract.log 2>&1 || (tail -20 $(RELEASE_VIEWS_DIR)/abstract.log; exit 1)
+	python3 scripts/uncover_supply_pins.py $(RELEASE_VIEWS_DIR)/release_2_1_abstract.lef $(RELEASE_VIEWS_DIR)/release_2_1.lef
+	python3 scripts/pin_order.py $(RELEASE_2_1_DEF) $(RELEASE_VIEWS_DIR)/release_2_1_pin_order.csv
 	status=0; \
-	python3 scripts/same_views.py LEF $(ECO_VIEWS_DIR)/release_2_0.lef $(HANDOFF_DIR)/parnaiba_erc.lef || status=1; \
-	python3 scripts/same_views.py "pin order" $(ECO_VIEWS_DIR)/release_2_0_pin_order.csv $(HANDOFF_DIR)/pin_order.csv || status=1; \
+	python3 scripts/same_views.py LEF $(RELEASE_VIEWS_DIR)/release_2_1.lef $(HANDOFF_DIR)/parnaiba_erc.lef || status=1; \
+	python3 scripts/same_views.py "pin order" $(RELEASE_VIEWS_DIR)/release_2_1_pin_order.csv $(HANDOFF_DIR)/pin_order.csv || status=1; \
 	exit $$status
 
 # Show that the view comparison fails on a LEF with one pin moved by 70 nm
-check-eco-views-broken:
-	mkdir -p $(ECO_VIEWS_DIR)
+check-release-views-broken:
+	mkdir -p $(RELEASE_VIEWS_DIR)
 	perl -0pe 's/(PIN ref_in\[0\]\n(?:.*\n)*?\s+RECT\s+)(\S+)/$$1 . sprintf("%.3f", $$2 + 0.07)/e' \
-	    $(HANDOFF_DIR)/parnaiba_erc.lef > $(ECO_VIEWS_DIR)/moved_pin.lef
-	if python3 scripts/same_views.py LEF $(HANDOFF_DIR)/parnaiba_erc.lef $(ECO_VIEWS_DIR)/moved_pin.lef; then \
+	    $(HANDOFF_DIR)/parnaiba_erc.lef > $(RELEASE_VIEWS_DIR)/moved_pin.lef
+	if python3 scripts/same_views.py LEF $(HANDOFF_DIR)/parnaiba_erc.lef $(RELEASE_VIEWS_DIR)/moved_pin.lef; then \
 	    echo "the view comparison passed a moved pin"; exit 1; fi
 	echo "moved_pin_lef: failed as expected"
 
@@ -586,35 +506,60 @@ xprop-sim:
 	SIMULATOR="$(SIMULATOR)" XPROP_WORK=$(SIMULATION_DIR)/xprop XPROP_RTL="$(XPROP_RTL)" BENCH_TB=$(XPROP_TB) \
 	    bash scripts/xprop_sim.sh
 
-# Whole sign-off of release 2.1 from a clean build
-# Release 2.0's routed layout is rebuilt from the main line and held to its checksum, and the metal ECO runs on
-# it. The own checks run on the ECO layout that the sign-off run judged, in its folder, without remaking it:
-# the floorplan check takes the patch's spare flops as scan flops, the scan simulation adds one flop to each
-# chain that a patch flop joined, and the four-state simulation and tile cache bench take the patched sources.
-# The target fails at the end if the sign-off run or any own check failed.
-SIGNOFF_CONFIG := signoff/parnaiba_erc_1250_eco.toml
-SIGNOFF_OUT := build/signoff/parnaiba_erc_1250_eco
-JUDGED = FLOW_DIR=$(ECO_DIR) SIGNOFF_OUT=$(SIGNOFF_OUT) PLACED_DEF=$(ECO_FINAL_DEF) \
-    -o $(abspath $(ECO_FINAL_DEF)) -o $(abspath $(ECO_GDS)) SCAN_NETLIST=$(ECO_DIR)/6_final.v \
-    SCAN_STITCH_LOG=$(FLOW_DIR)/3_1_global.log SCAN_ARGS="--joined-log $(METAL_ECO_LOG)" \
-    FLOORPLAN_ARGS="--patch eco/gate_patch.tsv" XPROP_RTL="$(ECO_RTL_FILES)" XPROP_TB=$(ECO_SOURCE_DIR)/tb \
-    FILL_ENGINE_SOURCE=$(ECO_SOURCE_DIR)/rtl/fill_engine.sv MODEL_ERRATA=eco/model_errata.csv
+# Bank activity on the workload, from the monitor bound into the tile cache
+BANK_ACTIVITY_DIR = $(SIMULATION_DIR)/bank_activity
+BANK_ACTIVITY_RTL ?= $(RTL_FILES)
+.PHONY: bank-activity power-analysis power-analysis-2-1
+bank-activity:
+	rm -f $(BANK_ACTIVITY_DIR)/banks.tsv
+	BENCH_WORK=$(BANK_ACTIVITY_DIR) BENCH_RTL="$(BANK_ACTIVITY_RTL) tb/bank_activity.sv" \
+	    BENCH_PLUSARGS=+bank_activity=$(abspath $(BANK_ACTIVITY_DIR))/banks.tsv $(BENCH_RUN) workload
+	test -s $(BANK_ACTIVITY_DIR)/banks.tsv || { echo "bank-activity: no bank table written"; exit 1; }
+
+# Power of the judged layout on the workload, by class, unit, bank and clock gate
+POWER_LIMITS := signoff/parnaiba_erc_1250_lp.limits.toml
+power-analysis: bank-activity
+	python3 scripts/power_analysis.py --run $(SIGNOFF_OUT) --netlist $(FLOW_DIR)/6_final.v \
+	    --banks $(BANK_ACTIVITY_DIR)/banks.tsv --lib-dir $(LIB_DIR) --limits $(POWER_LIMITS) \
+	    | tee $(SIGNOFF_OUT)/power_analysis.txt
+
+# Power of release 2.1, from a power run of the sign-off on its rebuilt layout, with release 2.1's RTL
+# The main line's RTL before release 2.2 is release 2.1's, so its bank activity is taken from that commit.
+RELEASE_2_1_POWER := $(RELEASE_2_1_DIR)/build/signoff/power_2_1
+power-analysis-2-1: $(RELEASE_2_1_DIR)/layout_checked
+	env -u MAKEFLAGS -u MAKELEVEL $(MAKE) -C $(RELEASE_2_1_DIR) eco-sources > build/release_2_1_sources.log 2>&1 \
+	    || { tail -20 build/release_2_1_sources.log; exit 1; }
+	cd $(RELEASE_2_1_DIR) && signoff run signoff/parnaiba_erc_1250_eco.toml --only power --out build/signoff/power_2_1 -j 4 \
+	    > build/power_2_1.log 2>&1; tail -n 1 build/power_2_1.log
+	grep -q "SIGNOFF PARTIAL" $(RELEASE_2_1_DIR)/build/power_2_1.log
+	$(MAKE) bank-activity BANK_ACTIVITY_RTL="$(patsubst rtl/%,$(RELEASE_2_1_DIR)/build/eco/rtl/%,$(RTL_FILES))" \
+	    SIMULATION_DIR=$(SIMULATION_DIR)/release_2_1
+	python3 scripts/power_analysis.py --run $(RELEASE_2_1_POWER) --netlist $(RELEASE_2_1_DIR)/build/flow/eco/6_final.v \
+	    --banks $(SIMULATION_DIR)/release_2_1/bank_activity/banks.tsv --lib-dir $(LIB_DIR) --limits $(POWER_LIMITS) \
+	    | tee $(RELEASE_2_1_POWER)/power_analysis.txt
+
+# Whole sign-off of release 2.2 from a clean build
+# Release 2.1's routed layout, the start of the frozen check, is rebuilt from its commit and held to its
+# checksum. The own checks run on the layout that the sign-off run judged, without remaking it. The target fails
+# at the end if the sign-off run or any own check failed.
+SIGNOFF_CONFIG := signoff/parnaiba_erc_1250_lp.toml
+SIGNOFF_OUT := build/signoff/parnaiba_erc_1250_lp
+JUDGED = SIGNOFF_OUT=$(SIGNOFF_OUT) -o $(abspath $(FINAL_DEF)) -o $(abspath $(FINAL_GDS)) \
+    SCAN_NETLIST=$(FLOW_DIR)/6_final.v
 OWN_CHECKS := check-floorplan check-vt-share check-utilization check-clock-tree report-sram-read scan-sim \
-    xprop-sim eco-bench decode-error-release-2-0 eco-bench-broken address-unit-bench worst-paths handoff check-views \
-    check-eco-views
+    xprop-sim bench decode-error-release-2-0 decode-error-broken bank-clock-broken address-unit-bench worst-paths \
+    power-analysis handoff check-views check-release-views
 signoff:
 	$(MAKE) clean-flow
-	rm -rf $(ECO_DIR) $(ECO_SOURCE_DIR)
-	$(MAKE) eco-synth
-	$(MAKE) eco-gds
+	$(MAKE) release-2-1-layout
+	$(MAKE) gds
 	$(MAKE) $(JUDGED) routed-picture
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 4 $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) eco-wires || { echo "signoff: eco-wires failed"; status=1; }; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-# Own checks of the judged ECO layout, each run even when another fails
+# Own checks of the judged layout, each run even when another fails
 # Those from worst-paths on read the sign-off run's reports.
 .PHONY: own-checks
 own-checks:
@@ -624,15 +569,15 @@ own-checks:
 	done; \
 	exit $$status
 
-# Further DRC draws of the ECO layout
+# Further DRC draws of the layout
 # The sign-off's DRC checks a fifth of the die's 10 um windows, and each further draw another fifth. The draws
-# overlap more than independent ones would (70% of the windows after 15 draws, run 033), so the summary also
-# gives the share of the ECO's changed wiring in checked windows. A draw takes about a quarter of an hour at 4
-# jobs, so the draws run after the sign-off, on its GDS, three at a time in folders of their own.
+# overlap more than independent ones would (70% of the windows after 15 draws on release 2.1, run 033). A draw
+# takes about a quarter of an hour at 4 jobs, so the draws run after the sign-off, on its GDS, three at a time
+# in folders of their own.
 DRC_SEEDS := 1 2 3 4 5 6 7 8 9 10 11 12 13 14
 DRC_DRAWS_DIR := build/signoff_drc
-.PHONY: eco-drc-draws
-eco-drc-draws:
+.PHONY: drc-draws
+drc-draws:
 	rm -rf $(DRC_DRAWS_DIR)
 	mkdir -p $(DRC_DRAWS_DIR)
 	echo $(DRC_SEEDS) | tr ' ' '\n' | xargs -P 3 -I SEED sh -c \
@@ -640,32 +585,9 @@ eco-drc-draws:
 	    > $(DRC_DRAWS_DIR)/seed_SEED.log 2>&1; echo "seed SEED: $$(tail -n 1 $(DRC_DRAWS_DIR)/seed_SEED.log)"'
 	status=0; \
 	$(PYTHON_EXE) scripts/drc_draws.py $(DRC_DRAWS_DIR) $(DRC_SEEDS) --main $(SIGNOFF_OUT) \
-	    --changes $(FINAL_DEF) $(ECO_FINAL_DEF) > $(DRC_DRAWS_DIR)/summary.txt \
-	    || status=1; \
+	    > $(DRC_DRAWS_DIR)/summary.txt || status=1; \
 	cat $(DRC_DRAWS_DIR)/summary.txt; \
-	md5sum $(ECO_GDS) | tee -a $(DRC_DRAWS_DIR)/summary.txt; \
-	exit $$status
-
-# Whole sign-off of release 2.0 on its own
-# Release 1.1's layout, the start of its frozen check, is rebuilt from its commit, and the pin table is held
-# to it. The own checks run on the layout that the sign-off run judged, without remaking it.
-SIGNOFF_2_0_CONFIG := signoff/parnaiba_erc_1250.toml
-SIGNOFF_2_0_OUT := build/signoff/parnaiba_erc_1250
-JUDGED_2_0 = SIGNOFF_OUT=$(SIGNOFF_2_0_OUT) -o $(abspath $(FINAL_DEF)) -o $(abspath $(FINAL_GDS)) \
-    SCAN_NETLIST=$(FLOW_DIR)/6_final.v
-OWN_CHECKS_2_0 := check-floorplan check-vt-share check-utilization check-clock-tree report-sram-read scan-sim xprop-sim \
-    tile-cache-bench address-unit-bench worst-paths handoff check-views
-.PHONY: signoff-2-0
-signoff-2-0:
-	$(MAKE) clean-flow
-	$(MAKE) check-pin-table
-	$(MAKE) gds
-	$(MAKE) $(JUDGED_2_0) routed-picture
-	status=0; \
-	signoff run $(SIGNOFF_2_0_CONFIG) --out $(SIGNOFF_2_0_OUT) -j 4 $(SIGNOFF_ARGS) || status=1; \
-	for check in $(OWN_CHECKS_2_0); do \
-	    $(MAKE) $(JUDGED_2_0) $$check || { echo "signoff-2-0: $$check failed"; status=1; }; \
-	done; \
+	md5sum $(FINAL_GDS) | tee -a $(DRC_DRAWS_DIR)/summary.txt; \
 	exit $$status
 
 # Worst setup paths at SS and hold paths at FF of the last sign-off run, in both modes
@@ -740,7 +662,7 @@ check-flow-broken: $(FLOORPLAN_DEF)
 
 # Constraints before routing
 early: $(PLACED_DEF)
-	signoff run $(SIGNOFF_2_0_CONFIG) --early $(PLACED_DEF) --out build/signoff_early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff_early
 
 # Equivalence of the last netlist against the RTL
 EQUIVALENCE_NETLIST ?= $(PLACED_NETLIST)
@@ -782,8 +704,22 @@ FILL_ENGINE_SOURCE ?= rtl/fill_engine.sv
 tile-cache-bench:
 	VERILATE="$(VERILATE)" FILL_ENGINE_SOURCE=$(FILL_ENGINE_SOURCE) bash scripts/run_bench.sh tile_cache
 
-# Sign-off groups of release 2.1 that need only the patched sources
-signoff-ci: $(ECO_SOURCES)
+# Show that the tile cache bench fails on release 2.1's tile cache, whose banks are clocked in every cycle
+# Every error must be an idle edge, so that a failed data, latency or missed-access check does not count.
+TILE_CACHE_2_1_DIR = $(BENCH_BROKEN_DIR)/tile_cache_release_2_1
+.PHONY: tile-cache-release-2-1
+tile-cache-release-2-1:
+	mkdir -p $(TILE_CACHE_2_1_DIR)
+	git show $(RELEASE_2_1):rtl/tile_cache.sv > $(TILE_CACHE_2_1_DIR)/tile_cache.sv
+	if BENCH_WORK=$(TILE_CACHE_2_1_DIR) TILE_CACHE_SOURCE=$(TILE_CACHE_2_1_DIR)/tile_cache.sv $(BENCH_RUN) tile_cache; then \
+	    echo "the tile cache bench passed release 2.1's free-running bank clocks"; exit 1; fi
+	grep -m 3 "ERROR .*bank [0-9]* clocked while idle" $(TILE_CACHE_2_1_DIR)/logs/tile_cache.log
+	if grep "^ERROR" $(TILE_CACHE_2_1_DIR)/logs/tile_cache.log | grep -v "clocked while idle"; then \
+	    echo "the tile cache bench failed release 2.1's tile cache on another check"; exit 1; fi
+	echo "tile_cache_release_2_1: failed as expected"
+
+# Sign-off groups that need no layout
+signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff_ci
 
 # Threshold-flavour share of the placed cells, and its check on a layout that breaks it

@@ -37,11 +37,11 @@
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
-      "+test=random +seed=2",
+      "+test=decode_error_reset",
       "+test=seam",
       "+test=pole",
       "+test=chroma",
-      "+test=axi_error",
+      "+test=decode_error",
       "+test=apb",
       "+test=reset_core",
       "+test=reset_apb",

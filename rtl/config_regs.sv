@@ -26,10 +26,11 @@ module config_regs (
   output logic [7:0]  cols,
   output logic [7:0]  rows,
   input  logic        pass_end,
-  input  logic        axi_error
+  input  logic        axi_error,
+  input  logic        axi_decode_error
 );
 
-  localparam logic [31:0] IDENTITY = 32'h4552_4301;
+  localparam logic [31:0] IDENTITY = 32'h4552_4302;
 
   // Word offsets
   localparam logic [9:0] ADDR_ID = 10'h000;
@@ -63,6 +64,8 @@ module config_regs (
   logic [15:0] pass_count;
   logic        pass_end_seen;
   logic        axi_error_seen;
+  logic        decode_error_flag;
+  logic        decode_error_seen;
 
   logic [9:0]  word;
   logic        is_descriptor;
@@ -76,6 +79,7 @@ module config_regs (
   logic [8:0]  row_end;
   logic        clear_done;
   logic        clear_axi_error;
+  logic        clear_decode_error;
 
   assign word = reg_addr[11:2];
   assign write_access = reg_access && reg_write;
@@ -123,7 +127,7 @@ module config_regs (
     reg_rdata = '0;
     case (word)
       ADDR_ID: reg_rdata = IDENTITY;
-      ADDR_STATUS: reg_rdata = {pass_count, 12'd0, axi_error_flag, done, pending, busy};
+      ADDR_STATUS: reg_rdata = {pass_count, 11'd0, decode_error_flag, axi_error_flag, done, pending, busy};
       ADDR_BASE_LO: reg_rdata = {stage_base_lo, 6'd0};
       ADDR_BASE_HI: reg_rdata = {24'd0, stage_base_hi};
       ADDR_STRIDE: reg_rdata = {16'd0, stage_stride};
@@ -179,9 +183,11 @@ module config_regs (
     if (rst) begin
       pass_end_seen <= 1'b0;
       axi_error_seen <= 1'b0;
+      decode_error_seen <= 1'b0;
     end else begin
       pass_end_seen <= pass_end;
       axi_error_seen <= axi_error;
+      decode_error_seen <= axi_decode_error;
     end
   end
 
@@ -215,14 +221,17 @@ module config_regs (
   // Clear on a write of 1, unless the same cycle sets the bit
   assign clear_done = write_access && (word == ADDR_STATUS) && reg_wdata[2];
   assign clear_axi_error = write_access && (word == ADDR_STATUS) && reg_wdata[3];
+  assign clear_decode_error = write_access && (word == ADDR_STATUS) && reg_wdata[4];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       done <= 1'b0;
       axi_error_flag <= 1'b0;
+      decode_error_flag <= 1'b0;
     end else begin
       done <= pass_end_seen || (done && !clear_done);
       axi_error_flag <= axi_error_seen || (axi_error_flag && !clear_axi_error);
+      decode_error_flag <= decode_error_seen || (decode_error_flag && !clear_decode_error);
     end
   end
 

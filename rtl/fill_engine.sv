@@ -23,12 +23,13 @@ module fill_engine (
   output logic         axi_rready,
   input  logic [4:0]   axi_rid,
   input  logic [255:0] axi_rdata,
-  // Only bit 1 of the response and not the last flag decide anything
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [1:0]   axi_rresp,
+  // Fills count their own beats
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic         axi_rlast,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic         axi_error,
+  output logic         axi_decode_error,
 
   output logic [3:0]   wr_valid,
   output logic [7:0]   wr_row_phase,
@@ -241,6 +242,17 @@ module fill_engine (
       axi_error <= beat_accept && axi_rresp[1];
     end
   end
+
+  // Tell DECERR from SLVERR
+  // The low response bit is sampled every cycle, so it needs no reset: it counts only with axi_error, which
+  // marks an accepted error beat in the same cycle.
+  logic         beat_resp_low;
+
+  always_ff @(posedge clk) begin
+    beat_resp_low <= axi_rresp[0];
+  end
+
+  assign axi_decode_error = axi_error && beat_resp_low;
 
   always_ff @(posedge beat_gclk) begin
     beat_id <= axi_rid;

@@ -83,6 +83,7 @@ module parnaiba_erc #(
   /* verilator lint_on UNUSEDSIGNAL */
   logic        pass_end;
   logic        axi_error;
+  logic        axi_decode_error;
   logic [33:0] base_addr_64;
   logic [15:0] stride;
   logic [7:0]  width_tiles;
@@ -139,7 +140,8 @@ module parnaiba_erc #(
     .cols(cols),
     .rows(rows),
     .pass_end(pass_end),
-    .axi_error(axi_error)
+    .axi_error(axi_error),
+    .axi_decode_error(axi_decode_error)
   );
 
   // Generate directions
@@ -381,6 +383,7 @@ module parnaiba_erc #(
     .axi_rresp(axi_rresp),
     .axi_rlast(axi_rlast),
     .axi_error(axi_error),
+    .axi_decode_error(axi_decode_error),
     .wr_valid(wr_valid),
     .wr_row_phase(wr_row_phase),
     .wr_addr(wr_addr),

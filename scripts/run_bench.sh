@@ -11,6 +11,7 @@ only=${1:-}
 verilate=${VERILATE:?run the benches through make, which takes the simulator from tools/tools.mk}
 rtl_files=${BENCH_RTL:-$(ls rtl/*.sv)}
 fill_engine=${FILL_ENGINE_SOURCE:-rtl/fill_engine.sv}
+tile_cache=${TILE_CACHE_SOURCE:-rtl/tile_cache.sv}
 tb=${BENCH_TB:-tb}
 
 runs=(
@@ -26,6 +27,8 @@ runs=(
   "+test=reset_apb +seed=1"
   "+test=reset_both +seed=1"
   "+test=lru +seed=1"
+  "+test=decode_error +seed=1"
+  "+test=decode_error_reset +seed=1"
 )
 
 # Add the runs of BENCH_EXTRA_RUNS, entries separated by semicolons
@@ -71,7 +74,7 @@ if [ "$only" != "tile_cache" ]; then
       extra="+verilator+rand+reset+2 +verilator+seed+7"
     fi
     t0=$(date +%s%N)
-    "$work/obj/parnaiba_erc_tb" $run $extra +period_ns=$period_ns > "$log" 2>&1
+    "$work/obj/parnaiba_erc_tb" $run $extra ${BENCH_PLUSARGS:-} +period_ns=$period_ns > "$log" 2>&1
     t1=$(date +%s%N)
     ms=$(( (t1 - t0) / 1000000 ))
     total_ms=$(( total_ms + ms ))
@@ -97,14 +100,21 @@ fi
 # Tile cache testbench
 if [ -z "$only" ] || [[ "tile_cache" == *"$only"* ]]; then
   echo "building tile_cache_tb"
+  # Take the tile cache from TILE_CACHE_SOURCE in a copy of the file list
+  sed "s#^rtl/tile_cache\.sv\$#$tile_cache#" "$tb/tile_cache_bench.f" > "$work/tile_cache_bench.f"
+  if ! grep -qxF "$tile_cache" "$work/tile_cache_bench.f"; then
+    echo "no rtl/tile_cache.sv line in $tb/tile_cache_bench.f"
+    exit 1
+  fi
   if $verilate --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module tile_cache_tb \
-      -Mdir "$work/tile_cache_obj" -o tile_cache_tb -f "$tb/tile_cache_bench.f" "$fill_engine" \
+      -Mdir "$work/tile_cache_obj" -o tile_cache_tb -f "$work/tile_cache_bench.f" "$fill_engine" \
       > "$work/logs/tile_cache_build.log" 2>&1; then
     log="$work/logs/tile_cache.log"
     t0=$(date +%s%N)
     "$work/tile_cache_obj/tile_cache_tb" +period_ns=$period_ns > "$log" 2>&1
     ms=$(( ($(date +%s%N) - t0) / 1000000 ))
-    figure=$(grep '^FIGURE' "$log" | tr '\n' ' ')
+    # Leave the per-bank clock lines to the log
+    figure=$(grep '^FIGURE' "$log" | grep -v '^FIGURE bank_clock [0-9]' | tr '\n' ' ')
     if [ "$(grep -v '^- ' "$log" | tail -n 1)" = "BENCH PASS" ]; then
       passed=$(( passed + 1 ))
       printf '%-28s PASS  %6.2f s  %s\n' "tile_cache" "$(echo "$ms / 1000" | bc -l)" "$figure"

@@ -27,12 +27,18 @@ module axi_read_fabric #(
   output int           error_count
 );
 
+  localparam int unsigned ERRORS_RULE = 0;
+  localparam int unsigned ERRORS_MIXED = 1;
+  localparam int unsigned ERRORS_SLVERR = 2;
+  localparam int unsigned ERRORS_DECERR = 3;
+
   typedef struct packed {
     logic [4:0]  id;
     logic [39:0] addr;
     logic [31:0] ready_cycle;
     logic        errors;
     logic        beat;
+    logic        first_fill;
   } burst_t;
 
   // Settings
@@ -44,6 +50,18 @@ module axi_read_fabric #(
   int unsigned long_latency_percent = 5;
   int unsigned outstanding_limit = 48;
   logic [63:0] random_state = 64'h9e3779b97f4a7c15;
+
+  // Error responses and held error beats
+  // Every beat of the first fill after a reset answers first_fill_response when it is not 0. With hold_errors
+  // set, a beat that the address rule makes an error is kept back until the bench releases it, with
+  // release_response as its response. With quiet set, no other beat is shown.
+  int unsigned error_mode = ERRORS_RULE;
+  logic [1:0]  first_fill_response = 2'd0;
+  bit          hold_errors = 0;
+  bit          quiet = 0;
+  int          release_count = 0;
+  logic [1:0]  release_response = 2'd3;
+  logic [63:0] mix_state = 64'hbf58476d1ce4e5b9;
 
   // Frames of the passes
   logic [39:0] frame_base [MAX_FRAMES];
@@ -57,6 +75,8 @@ module axi_read_fabric #(
   burst_t      bursts[$];
   logic [31:0] edge_cycle = 0;
   int          reset_edges = 0;
+  int          first_fill_id = -1;
+  bit          first_fill_open = 0;
   logic        ar_waiting = 0;
   logic [4:0]  ar_waiting_id = 0;
   logic [39:0] ar_waiting_addr = 0;
@@ -69,6 +89,7 @@ module axi_read_fabric #(
   int unsigned bursts_accepted = 0;
   int unsigned beats_delivered = 0;
   int unsigned error_beats = 0;
+  int unsigned decode_beats = 0;
 
   // Port drive, changed half a cycle after the sampling edge
   logic         arready_drive = 0;
@@ -144,6 +165,47 @@ module axi_read_fabric #(
     return 2'd0;
   endfunction
 
+  // Response of a beat under the error mode, taken when the beat is first shown
+  function automatic logic [1:0] shown_response(burst_t entry);
+    logic [1:0] response = entry.errors ? beat_response(entry.addr, entry.beat) : 2'd0;
+    logic [63:0] value;
+    if (first_fill_response != 0 && entry.first_fill)
+      return first_fill_response;
+    if (response == 0 || error_mode == ERRORS_RULE)
+      return response;
+    if (error_mode == ERRORS_MIXED) begin
+      mix_state ^= mix_state << 13;
+      mix_state ^= mix_state >> 7;
+      mix_state ^= mix_state << 17;
+      value = mix_state;
+      return value[40] ? 2'd3 : 2'd2;
+    end
+    return 2'(error_mode);
+  endfunction
+
+  function automatic bit beat_held(burst_t entry);
+    return hold_errors && entry.errors && beat_response(entry.addr, entry.beat) != 0;
+  endfunction
+
+  // Find the error beats that wait for a release and could be shown now, one per ID
+  function automatic void find_held(ref int found[$]);
+    logic [31:0] seen = 0;
+    found.delete();
+    for (int i = 0; i < bursts.size(); i++) begin
+      if (!seen[bursts[i].id]) begin
+        seen[bursts[i].id] = 1;
+        if (beat_held(bursts[i]) && (bursts[i].beat || bursts[i].ready_cycle <= edge_cycle + 1))
+          found.push_back(i);
+      end
+    end
+  endfunction
+
+  function automatic int held_beats();
+    int found[$];
+    find_held(found);
+    return found.size();
+  endfunction
+
   task automatic fail(string message);
     error_count++;
     if (error_count <= 20)
@@ -156,6 +218,7 @@ module axi_read_fabric #(
     if (random_state == 0)
       random_state = 64'h1;
     void'(next_random());
+    mix_state = random_state ^ 64'hbf58476d1ce4e5b9;
     if (workload) begin
       outstanding_limit = 32;
     end
@@ -236,19 +299,28 @@ module axi_read_fabric #(
     logic [1:0] response;
     logic [39:0] address;
     present_valid = 0;
-    if (workload_timing) begin
-      if (bursts.size() > 0 && (bursts[0].beat || bursts[0].ready_cycle <= edge_cycle + 1))
-        candidates.push_back(0);
+
+    // Show a released error beat first
+    if (release_count > 0) begin
+      find_held(candidates);
+      if (candidates.size() > 0) begin
+        candidates = candidates[0:0];
+        release_count--;
+      end
     end
-    else begin
-      if (present_gap > 0) begin
+    if (candidates.size() == 0 && !quiet) begin
+      if (workload_timing) begin
+        if (bursts.size() > 0 && (bursts[0].beat || bursts[0].ready_cycle <= edge_cycle + 1) && !beat_held(bursts[0]))
+          candidates.push_back(0);
+      end
+      else if (present_gap > 0) begin
         present_gap--;
       end
       else begin
         for (int i = 0; i < bursts.size(); i++) begin
           if (!seen[bursts[i].id]) begin
             seen[bursts[i].id] = 1;
-            if (bursts[i].beat || bursts[i].ready_cycle <= edge_cycle + 1)
+            if ((bursts[i].beat || bursts[i].ready_cycle <= edge_cycle + 1) && !beat_held(bursts[i]))
               candidates.push_back(i);
           end
         end
@@ -274,7 +346,7 @@ module axi_read_fabric #(
     present_valid = 1;
     present_id = entry.id;
     address = entry.addr + (entry.beat ? 40'd32 : 40'd0);
-    response = entry.errors ? beat_response(entry.addr, entry.beat) : 2'd0;
+    response = beat_held(entry) ? release_response : shown_response(entry);
     rvalid_next = 1;
     rid_next = entry.id;
     rresp_next = response;
@@ -291,6 +363,8 @@ module axi_read_fabric #(
       ar_waiting = 0;
       present_valid = 0;
       present_gap = 0;
+      first_fill_id = -1;
+      first_fill_open = 0;
       for (int i = 0; i < 32; i++)
         fill_active[i] = 0;
       arready_next = 0;
@@ -312,6 +386,15 @@ module axi_read_fabric #(
         entry.addr = araddr;
         entry.errors = errors;
         entry.beat = 0;
+
+        // Mark the bursts of the first fill after a reset
+        if (first_fill_id < 0) begin
+          first_fill_id = arid;
+          first_fill_open = 1;
+        end
+        entry.first_fill = first_fill_open && arid == first_fill_id;
+        if (entry.first_fill && !fill_active[arid])
+          first_fill_open = 0;
         if (workload_timing)
           entry.ready_cycle = edge_cycle + 96;
         else if (random_below(100) < long_latency_percent)
@@ -338,6 +421,8 @@ module axi_read_fabric #(
         beats_delivered++;
         if (rresp[1])
           error_beats++;
+        if (rresp == 2'd3)
+          decode_beats++;
         if (index < 0) begin
           fail("beat without a burst");
         end

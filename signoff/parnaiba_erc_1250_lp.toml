@@ -1,4 +1,4 @@
-include = "signoff/parnaiba_erc_1250.limits.toml"
+include = "signoff/parnaiba_erc_1250_lp.limits.toml"
 design = "design.json"
 patience = 3
 
@@ -7,12 +7,13 @@ synth = "build/flow/synth/parnaiba_erc.v"
 def = "build/flow/6_final.def"
 gds = "build/flow/6_final.gds"
 
-# Same place in the SoC as release 1.1
-# The start is release 1.1's routed layout, rebuilt from its release commit by make release-1-1-layout.
+# Same place in the SoC as release 2.1
+# The start is release 2.1's routed layout, rebuilt from its release commit by make release-2-1-layout and held
+# to its checksum there.
 [frozen]
-start = "build/release_1_1/build/flow/eco/6_final.def"
+start = "build/release_2_1/build/flow/eco/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the 1.25 GHz grade replaces release 1.1 in the SoC floorplan without change, so its module, ports, pin positions, pin order and outline stay; logic, placement, clock tree and routing are new"
+reason = "release 2.2 replaces release 2.1 in the SoC floorplan without change, so its module, ports, pin positions, pin order and outline stay; logic, placement, clock tree and routing are new"
 
 # Modes
 [[mode]]
@@ -60,8 +61,8 @@ reason = "the bridge takes the transfer in its setup phase and answers with apb_
 
 [[allow]]
 what = "unread_input"
-names = ["axi_rlast", "axi_rresp[0]"]
-reason = "fills count their own beats, and only rresp[1] separates an error (SLVERR, DECERR) from OKAY and EXOKAY"
+names = ["axi_rlast"]
+reason = "fills count their own beats"
 
 [[allow]]
 what = "unread_input"
