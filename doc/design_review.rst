@@ -263,3 +263,72 @@ findings:
      - low
      - The plan gives 45 to 65 um and the reason for the chains.
      - None (wording).
+
+Release 2.2 power recovery
+--------------------------
+
+The plan's section on power recovery was reviewed before its RTL was written, against the
+requirements, the plan and the interface specification. The review recomputed the
+release 2.1 figures and the budget (86.2 pJ, 16% under the goal; 97.6 pJ with the clock
+gates alone) and found them right. It worked through the gate's enable edge, fill writes
+between a read and its repeat, a repeat in the cycle after its fresh read, clamped pole
+rows, seam and tile edges, back-pressure and the write pause, scan shift and capture, both
+resets, the four-state simulation, the clock balance and the compare's timing without a
+fault. Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - P1
+     - With a gated clock the project's SRAM model keeps its output between edges, so a
+       design that reads the macro's output in place of the held word (a select stuck on
+       the macro, a held word reloaded on every read) passes every data check.
+     - high
+     - The tile cache bench reads the macros through a model whose output is valid for one
+       clock period after a read edge and random after it.
+     - Tile cache bench; ``make held-select-broken`` and ``make held-reload-broken``.
+   * - P2
+     - If the address register loaded in idle cycles, a bank idle in one window with the
+       unused word's address in its field would suppress the next real read of that word
+       and return the old word.
+     - high
+     - The address register loads only on a macro access (fresh read or write); the plan
+       says so.
+     - Tile cache bench; ``make repeat-idle-load-broken``.
+   * - P3
+     - The plan put the valid and fresh-read flags on the held word's gate, on which the
+       valid flag could not be cleared by a write or by reset, and the fresh flag could not
+       fall on a suppressed read.
+     - medium
+     - The 32 flags run on the free clock with the core reset; only the held words are
+       gated.
+     - Tile cache bench (writes between a read and its repeat, resets during repeats);
+       ``make repeat-write-broken``.
+   * - P4
+     - No check saw whether ``scan_en`` opens the macro gates: the macros are on no chain.
+     - low
+     - The tile cache bench holds ``test_enable`` high for a stretch and expects an edge
+       at every macro in every cycle.
+     - Tile cache bench; ``make bank-gate-test-broken``.
+   * - P5
+     - The plan did not say where the held words and selects stand; in the pair channel
+       they would take the room of the macro inputs' hold buffers, and a 2:1 select in
+       series lengthens the read cycle.
+     - low
+     - The read stage splits each word select into a macro select and a held select, so
+       the macro's output passes no extra gate; the placement is checked for the held
+       words' position and the hold buffers.
+     - ``make report-sram-read`` on the routed layout; placement record of release 2.2.
+   * - P6
+     - An activity estimate of a gated clock from its enable's density would read the
+       macros' clock power about 50% high.
+     - low
+     - The power analysis compares the annotated edges at each macro's clock pin with the
+       bench's count of macro accesses and fails on a difference.
+     - ``make power-analysis``.

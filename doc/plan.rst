@@ -592,3 +592,133 @@ or fanout violation. M8 and M9 carry only the supply mesh, which the router does
 ``make eco-wires`` compares the wiring with release 2.0's and fails on a change there.
 The stage times the functional mode at SS and FF; shift mode and TT are left to the
 sign-off.
+
+Power recovery (release 2.2)
+----------------------------
+
+Release 2.2 is a new layout of release 2.1's function, outline and pins that spends at
+least 20% less energy per output sample on the workload: at most 103.0 pJ, against release
+2.1's 129.2 pJ (137.6 mW at SS and 1.25 GHz for 0.8525 samples per cycle). The goal divides
+the power by the throughput, so the throughput stays 0.8525 and every bank's latency stays
+three cycles (the limit is four).
+
+Where release 2.1's power goes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/power_analysis.py`` read release 2.1's sign-off power table and workload activity
+(release run 034) with the bank activity monitor (``tb/bank_activity.sv``) on the workload;
+the figures are those of run 035.
+
+==============================================  ========  =====================================
+Part                                            mW        Follows
+==============================================  ========  =====================================
+SRAM fixed term (3.34 mW each, sign-off's)      53.44     nothing the design does
+SRAM clock pins (1.345 pJ an edge, both edges)  53.80     every cycle: the clock runs free
+SRAM other pins, switching, leakage             2.28      leakage 2.06 of it
+clock buffers and inverters (914)               5.64      the tree
+clock gates (185)                               0.65      the tree
+registers (16,296)                              11.48     4.92 of it their clock pins (estimate)
+gates                                           10.33     data
+total                                           137.63
+==============================================  ========  =====================================
+
+Each bank is read in 32% of the cycles and written in 4.4%, and is idle in the other 63.6%
+while its clock pin still takes 2.69 pJ a cycle. Of the reads, 75.8% read the same word as
+the bank's previous read with no write between: neighbouring output samples share most of
+their 4 x 4 source window, so a bank sees the same address for several cycles in a row.
+Only 12.1% of the bank cycles need the macro. Outside the reference bus, which must clock
+its 1,024 registers every cycle, 1,845 registers run on the free clock, with an estimated
+1.31 mW at their clock pins; every other register is already behind a stage's clock gate.
+
+Measures
+~~~~~~~~
+
+1. **A clock gate in front of each SRAM (taken).** The bank's ``bank_ce`` register, which
+   holds the access the macro takes at the next edge, enables a clock gate whose output is
+   the macro's clock pin; ``scan_en`` (the tile cache's ``test_enable``) forces it open, as
+   on every gate of the block. The macro then sees an edge exactly when ``ce_in`` is high
+   at that edge, and none in an idle cycle, so nothing changes at its pins but the idle
+   edges, which did nothing. The flow takes the gate's clock pin off the tree, as it did
+   the macro's, hangs it after the tree on the branch that feeds the leaf buffer of the
+   bank-side registers, where release 2.1 put a buffer, and places it beside the macro's
+   clock pin; the gate's own delay replaces the buffer's. Saving: 53.80 to 19.54 mW of
+   clock pin power (34.3 mW, 32 pJ a sample).
+
+2. **Suppress a read that repeats the bank's previous read (taken).** A bank read whose
+   address equals the bank's address register, with a valid flag that a read sets and a
+   write or reset clears, gives the macro no access: ``bank_ce`` stays low. The address
+   register loads only on a macro access, so in an idle or suppressed cycle it keeps the
+   address of the last access. The macro's output is not relied on to hold between
+   edges (its views say nothing of it, and the project's model drives X at an edge with
+   ``ce_in`` low): each bank keeps the 60 bits of its last fresh read in a held-word
+   register, loaded through its own clock gate in the cycle after the macro's read edge.
+   The read stage splits each word select into a select of the macro's output, set when
+   the macro reads at that edge, and a select of the held word, so the macro's output
+   passes no extra gate on its way to the filter-input register. The valid flags and
+   the flags of a macro read (32 registers) run on the free clock with the core reset. A
+   write grant still waits for a bank that is being read, suppressed or not, so the fill
+   order, the throughput and the latency stay release 2.1's. While ``scan_en`` is high
+   every gate is open and the held words follow the macro's output, so read data are
+   undefined in shift; functional operation after scan starts with a reset, as for every
+   other register. Saving: 19.54 to 6.51 mW of clock pin power (13.0 mW, 12.2 pJ a
+   sample), for 960 held-word registers clocked in 7.7% of the cycles.
+
+3. **Clock gates on registers whose data stands still (not taken).** The 1,845 free-running
+   registers outside the reference bus (address unit 1,009, configuration 243, fill
+   engine 229, APB bridge 120 at 100 MHz, others 244) hold state that changes every few
+   cycles (the LRU order, the fill counters) or must follow reset and the register map.
+   Their clock pins draw an estimated 1.31 mW (address unit 0.76, configuration 0.18, fill
+   engine 0.17); gates on them would save at most that, 1.2 pJ a sample, for new enables
+   on control state. Left for a later release.
+
+4. **A clock tree with fewer buffers (not taken).** The tree's 914 buffers draw 5.64 mW.
+   Fewer, larger clusters would save about a fifth (1.1 mW, 1 pJ a sample) against the 30
+   ps skew bound that keeps every port register inside the sign-off's window; the saving is
+   below the margin of measures 1 and 2, so the tree keeps release 2.0's settings.
+
+Budget
+~~~~~~
+
+==============================================  ==========  ==========
+Part                                            mW          pJ/sample
+==============================================  ==========  ==========
+release 2.1                                     137.63      129.2
+SRAM clock gates                                -34.3       -32.2
+repeated reads suppressed                       -13.0       -12.2
+held words, flags, 32 gates                     +0.6        +0.6
+compare, selects, hold buffers at the macros    +0.9        +0.8
+release 2.2 (estimate)                          91.8        86.2
+goal                                            109.8       103.0
+==============================================  ==========  ==========
+
+The estimate leaves 16% below the goal. Measure 1 alone would give 97.6 pJ, 5% below it,
+so measure 2 is what gives the margin for the estimate's errors (activity of the new
+registers, hold buffers, the change of the tree).
+
+Costs
+~~~~~
+
+Timing: the macro's clock passes the gate in place of a BUFx12, and the read cycle (design
+review R8, +73.6 ps at SS in release 2.1) loses the difference of the two delays and gains
+the load of the held-word register on each output bit; the expected slack is +45 to +65 ps.
+The hold of the macro's inputs grows by the same difference, which the flow's repair at
+both corners covers. The gate's enable comes from ``bank_ce`` beside the macro, a full
+cycle. The compare of eight address bits joins the path from the issue register to
+``bank_ce``; it is judged at placement. Area: about 2,600 cells (992 registers, twice the
+word selects, 16 compares, 32 gates), 3.5% more cells and about 1.5 points of
+utilization; the placer puts the held words between the macros' pins and the word selects,
+and the placement is checked for the room left to the hold buffers of the macro inputs.
+Test: the gates are open in shift; the held-word registers join the chains; the tile cache
+bench counts the edges at each macro's clock pin against the accesses of its own model and
+reads the macros through a model whose output is valid for one cycle after a read edge;
+mutants of the new logic (a gate stuck closed, the enable a cycle late, ``test_enable``
+ignored, a suppressed read whose word changed, and the cases of the design review) must
+each fail a named check.
+
+Layout
+~~~~~~
+
+Release 2.0's floorplan, grid, pin table, threshold plan, 40 spare groups and 17 scan
+chains stay; the cell count rises by about 3%, inside the core sized at 52%. Each idea is
+judged at placement or global routing with an estimate of power on the workload's
+activity before routing.
