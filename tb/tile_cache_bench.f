@@ -1,4 +1,6 @@
--f tb/models.f
+tb/models/ICGx1_ASAP7_75t_R.sv
+tb/models/AO22x1_ASAP7_75t_R.sv
+tb/fakeram_256x64_volatile.sv
 rtl/clock_gate.sv
 rtl/sram_256x64.sv
 rtl/tile_cache.sv

@@ -196,12 +196,16 @@ module tile_cache_tb #(
   window_t     window_pending [$];
   longint      window_edge [$];
   logic [159:0] window_expected [$];
+  bit          window_test_mode [$];
   longint      edge_count = 0;
   int          latency = -1;
   int          error_count = 0;
   int          windows_checked = 0;
   int          writes_granted = 0;
   int          grants_held = 0;
+  int          windows_reset = 0;
+  int          windows_test_mode = 0;
+  int          generation_next = 10;
   bit          finished = 0;
   bit          checking = 0;
   bit          issued_last_edge = 0;
@@ -224,8 +228,8 @@ module tile_cache_tb #(
   endtask
 
   final begin
-    $display("summary: %0d windows checked, %0d words written, %0d write grants held back, %0d errors",
-             windows_checked, writes_granted, grants_held, error_count);
+    $display("summary: %0d windows checked, %0d dropped by a reset, %0d not checked in test mode, %0d words written, %0d write grants held back, %0d errors",
+             windows_checked, windows_reset, windows_test_mode, writes_granted, grants_held, error_count);
     if (error_count == 0 && finished)
       $display("BENCH PASS");
     else
@@ -373,19 +377,29 @@ module tile_cache_tb #(
       end
 
       // Expected output of a window issued at this edge
-      if (issue_valid) begin
+      if (issue_valid && !rst) begin
         window_pending.push_back(issue);
         window_edge.push_back(edge_count);
         window_expected.push_back(expected_window(issue));
+        window_test_mode.push_back(0);
       end
-      issued_last_edge = issue_valid;
+      issued_last_edge = issue_valid && !rst;
       issue_register = issue;
+
+      // Leave out the data of every window in flight while test_enable is set
+      // The scan enable opens every clock gate, so the held words load the macro output, which is undefined
+      // without an access, in every cycle.
+      if (test_enable)
+        foreach (window_test_mode[i])
+          window_test_mode[i] = 1;
 
       // Compare the output with the window due now
       if (latency >= 0) begin
         if (window_edge.size() > 0 && window_edge[0] + latency + 1 == edge_count) begin
           if (!out_valid)
             fail($sformatf("no out_valid for the window issued at edge %0d", window_edge[0]));
+          else if (window_test_mode[0])
+            windows_test_mode++;
           else if (out_window !== window_expected[0] || out_fx !== window_pending[0].fx
                    || out_fy !== window_pending[0].fy)
             fail($sformatf("window col %0d row_base %0d mode %0d slots %0d %0d %0d %0d: %h fx %0d fy %0d, expected %h fx %0d fy %0d",
@@ -393,14 +407,25 @@ module tile_cache_tb #(
                            window_pending[0].slot_tl, window_pending[0].slot_tr, window_pending[0].slot_bl,
                            window_pending[0].slot_br, out_window, out_fx, out_fy, window_expected[0],
                            window_pending[0].fx, window_pending[0].fy));
-          windows_checked++;
+          if (!window_test_mode[0])
+            windows_checked++;
           void'(window_pending.pop_front());
           void'(window_edge.pop_front());
           void'(window_expected.pop_front());
+          void'(window_test_mode.pop_front());
         end
         else if (out_valid) begin
           fail("out_valid with no window due");
         end
+      end
+
+      // Drop the windows that a reset at this edge removes from the pipeline
+      if (rst) begin
+        windows_reset += window_pending.size();
+        window_pending.delete();
+        window_edge.delete();
+        window_expected.delete();
+        window_test_mode.delete();
       end
     end
   end
@@ -422,7 +447,280 @@ module tile_cache_tb #(
     end
   end
 
+  // Find the word address that a window reads in each of its banks, from the sample map
+  function automatic logic [15:0] window_addresses(window_t window, output logic [15:0][7:0] address);
+    logic [15:0] banks = 0;
+    logic [7:0] word_address;
+    bit bottom;
+    bit right;
+    int row;
+    int column;
+    int bank;
+    address = '0;
+    for (int k = 0; k < 4; k++) begin
+      row = window_row(window, k, bottom);
+      for (int l = 0; l < 4; l++) begin
+        column = window_column(window, l, right);
+        bank = 4 * (row % 4) + (column / 6) % 4;
+        word_address = 8'(8 * window_slot(window, bottom, right) + 2 * (row / 4) + column / 24);
+        if (banks[bank] && address[bank] != word_address) begin
+          error_count++;
+          if (error_count <= 30)
+            $display("ERROR edge %0d: bench model reads bank %0d at %0d and %0d in one window", edge_count, bank,
+                     address[bank], word_address);
+        end
+        banks[bank] = 1;
+        address[bank] = word_address;
+      end
+    end
+    return banks;
+  endfunction
+
+  // Count the rising edges at each macro's clock pin until the check half a cycle later
+  logic [15:0] macro_clk;
+  logic [15:0] macro_clk_last = '0;
+  int          macro_edges [16];
+
+  assign macro_clk[0] = dut.u_bank0.u_ram.clk;
+  assign macro_clk[1] = dut.u_bank1.u_ram.clk;
+  assign macro_clk[2] = dut.u_bank2.u_ram.clk;
+  assign macro_clk[3] = dut.u_bank3.u_ram.clk;
+  assign macro_clk[4] = dut.u_bank4.u_ram.clk;
+  assign macro_clk[5] = dut.u_bank5.u_ram.clk;
+  assign macro_clk[6] = dut.u_bank6.u_ram.clk;
+  assign macro_clk[7] = dut.u_bank7.u_ram.clk;
+  assign macro_clk[8] = dut.u_bank8.u_ram.clk;
+  assign macro_clk[9] = dut.u_bank9.u_ram.clk;
+  assign macro_clk[10] = dut.u_bank10.u_ram.clk;
+  assign macro_clk[11] = dut.u_bank11.u_ram.clk;
+  assign macro_clk[12] = dut.u_bank12.u_ram.clk;
+  assign macro_clk[13] = dut.u_bank13.u_ram.clk;
+  assign macro_clk[14] = dut.u_bank14.u_ram.clk;
+  assign macro_clk[15] = dut.u_bank15.u_ram.clk;
+
+  always @(macro_clk) begin
+    for (int b = 0; b < 16; b++)
+      if (macro_clk[b] === 1'b1 && macro_clk_last[b] !== 1'b1)
+        macro_edges[b]++;
+    macro_clk_last = macro_clk;
+  end
+
+  // Bank access model
+  // A window registered at edge e and the writes granted in cycle e are registered in the bank-side registers
+  // at edge e + 1 and reach the macros at edge e + 2. The model runs at edge e + 1, so its accesses are due one
+  // edge later. A reset at the registering edge drops the accesses and clears every bank's previous read.
+  bit          model_window_valid = 0;
+  window_t     model_window = '0;
+  logic [15:0] fresh_next = '0;
+  logic [15:0] suppressed_next = '0;
+  logic [15:0] written_next = '0;
+  logic [15:0] fresh_due = '0;
+  logic [15:0] suppressed_due = '0;
+  logic [15:0] written_due = '0;
+  bit          test_mode_due = 0;
+  logic [7:0]  previous_read [16];
+  bit          previous_valid [16];
+  logic [7:0]  last_read [16];
+  bit          last_read_known [16];
+  int          cleared_by [16];
+  int          suppressed_run [16];
+
+  // Totals of the checked edges
+  longint      clock_edges [16];
+  longint      accesses [16];
+  longint      fresh_reads [16];
+  longint      suppressed_reads [16];
+  longint      writes [16];
+  longint      idle_edges [16];
+  longint      missed_accesses [16];
+  longint      test_cycles = 0;
+  longint      test_unclocked [16];
+  int          clock_reports [3];
+  int          longest_run = 0;
+  int          repeats_after_write_same = 0;
+  int          repeats_after_write_other = 0;
+  int          repeats_after_reset = 0;
+  int          clamped_suppressed = 0;
+  int          spanning_suppressed = 0;
+
+  initial begin
+    for (int b = 0; b < 16; b++) begin
+      macro_edges[b] = 0;
+      previous_valid[b] = 0;
+      last_read_known[b] = 0;
+      cleared_by[b] = 0;
+      suppressed_run[b] = 0;
+      clock_edges[b] = 0;
+      accesses[b] = 0;
+      fresh_reads[b] = 0;
+      suppressed_reads[b] = 0;
+      writes[b] = 0;
+      idle_edges[b] = 0;
+      missed_accesses[b] = 0;
+      test_unclocked[b] = 0;
+    end
+    clock_reports = '{0, 0, 0};
+  end
+
+  always @(posedge clk) begin
+    logic [15:0] reads;
+    logic [15:0][7:0] address;
+    int bank;
+    fresh_due = fresh_next;
+    suppressed_due = suppressed_next;
+    written_due = written_next;
+    test_mode_due = test_enable;
+    fresh_next = '0;
+    suppressed_next = '0;
+    written_next = '0;
+
+    if (rst) begin
+      for (int b = 0; b < 16; b++) begin
+        if (last_read_known[b])
+          cleared_by[b] = 3;
+        previous_valid[b] = 0;
+      end
+    end
+    else begin
+
+      // Read the banks of the registered window, suppressing a repeat of a bank's previous read
+      reads = model_window_valid ? window_addresses(model_window, address) : 16'h0;
+      for (int b = 0; b < 16; b++) begin
+        if (!reads[b])
+          continue;
+        if (previous_valid[b] && previous_read[b] == address[b]) begin
+          suppressed_next[b] = 1;
+          suppressed_run[b]++;
+          if (suppressed_run[b] > longest_run)
+            longest_run = suppressed_run[b];
+          if (model_window.row_mode != 0)
+            clamped_suppressed++;
+          if (model_window.col % 6 >= 3)
+            spanning_suppressed++;
+        end
+        else begin
+          fresh_next[b] = 1;
+          suppressed_run[b] = 0;
+          if (last_read_known[b] && last_read[b] == address[b]) begin
+            case (cleared_by[b])
+              1: repeats_after_write_same++;
+              2: repeats_after_write_other++;
+              3: repeats_after_reset++;
+              default: ;
+            endcase
+          end
+        end
+        previous_read[b] = address[b];
+        previous_valid[b] = 1;
+        last_read[b] = address[b];
+        last_read_known[b] = 1;
+        cleared_by[b] = 0;
+      end
+
+      // Apply the granted writes, which clear the bank's previous read
+      for (int p = 0; p < 4; p++) begin
+        if (wr_grant[p] !== 1'b1)
+          continue;
+        bank = 4 * int'(wr_row_phase[2 * p +: 2]) + p;
+        written_next[bank] = 1;
+        if (last_read_known[bank] && cleared_by[bank] != 1)
+          cleared_by[bank] = wr_addr[8 * p +: 8] == last_read[bank] ? 1 : 2;
+        previous_valid[bank] = 0;
+      end
+    end
+
+    model_window_valid = issue_valid && !rst;
+    model_window = issue;
+  end
+
+  task automatic clock_error(int kind, int bank, string what);
+    if (clock_reports[kind] < 8)
+      $display("ERROR edge %0d: bank %0d %s", edge_count, bank, what);
+    clock_reports[kind]++;
+  endtask
+
+  // Compare the macro edges of the last core edge with the accesses due there
+  always @(negedge clk) begin
+    logic [15:0] access;
+    int edges;
+    access = fresh_due | written_due;
+    if (checking && test_mode_due)
+      test_cycles++;
+    for (int b = 0; b < 16; b++) begin
+      edges = macro_edges[b];
+      macro_edges[b] = 0;
+      if (!checking)
+        continue;
+      if (test_mode_due) begin
+        if (edges == 0) begin
+          test_unclocked[b]++;
+          clock_error(2, b, "not clocked in test mode");
+        end
+        continue;
+      end
+      clock_edges[b] += edges;
+      accesses[b] += longint'(access[b]);
+      fresh_reads[b] += longint'(fresh_due[b]);
+      suppressed_reads[b] += longint'(suppressed_due[b]);
+      writes[b] += longint'(written_due[b]);
+      if (edges > int'(access[b])) begin
+        idle_edges[b] += edges - int'(access[b]);
+        clock_error(0, b, "clocked while idle");
+      end
+      if (access[b] && edges == 0) begin
+        missed_accesses[b]++;
+        clock_error(1, b, "missed an access");
+      end
+    end
+  end
+
+  // Report the totals of the edge checks and check that the traffic reached every case
+  task automatic report_bank_clocks();
+    longint total [7] = '{0, 0, 0, 0, 0, 0, 0};
+    longint unclocked = 0;
+    for (int b = 0; b < 16; b++) begin
+      $display("FIGURE bank_clock %0d edges %0d accesses %0d fresh_reads %0d suppressed_reads %0d writes %0d",
+               b, clock_edges[b], accesses[b], fresh_reads[b], suppressed_reads[b], writes[b]);
+      total[0] += clock_edges[b];
+      total[1] += accesses[b];
+      total[2] += fresh_reads[b];
+      total[3] += suppressed_reads[b];
+      total[4] += writes[b];
+      total[5] += idle_edges[b];
+      total[6] += missed_accesses[b];
+      unclocked += test_unclocked[b];
+    end
+    $display("FIGURE bank_clock_total edges %0d accesses %0d fresh_reads %0d suppressed_reads %0d writes %0d idle_edges %0d missed %0d",
+             total[0], total[1], total[2], total[3], total[4], total[5], total[6]);
+    $display("FIGURE bank_clock_test_mode cycles %0d unclocked %0d", test_cycles, unclocked);
+    $display("tile_cache: longest run of suppressed reads %0d, fresh repeats after a write to the word %0d, to another word %0d, after a reset %0d",
+             longest_run, repeats_after_write_same, repeats_after_write_other, repeats_after_reset);
+    $display("tile_cache: suppressed reads in clamped windows %0d, in windows of two words %0d",
+             clamped_suppressed, spanning_suppressed);
+
+    for (int b = 0; b < 16; b++) begin
+      if (idle_edges[b] > 0)
+        fail($sformatf("bank %0d clocked while idle at %0d of %0d edges", b, idle_edges[b], clock_edges[b]));
+      if (missed_accesses[b] > 0)
+        fail($sformatf("bank %0d missed an access %0d times in %0d accesses", b, missed_accesses[b], accesses[b]));
+      if (test_unclocked[b] > 0)
+        fail($sformatf("bank %0d not clocked in test mode in %0d of %0d cycles", b, test_unclocked[b], test_cycles));
+    end
+    if (test_cycles < 100)
+      fail($sformatf("only %0d cycles in test mode", test_cycles));
+    if (longest_run < 32)
+      fail($sformatf("longest run of suppressed reads %0d, expected at least 32", longest_run));
+    if (repeats_after_write_same == 0 || repeats_after_write_other == 0 || repeats_after_reset == 0)
+      fail("no repeated read after a write to its word, after a write to another word, or after a reset");
+    if (clamped_suppressed == 0 || spanning_suppressed == 0)
+      fail("no suppressed read in a clamped window or in a window of two words");
+  endtask
+
   // Drive the lane heads half a cycle after each edge
+  // An idle lane carries a random address, or idle_address while idle_address_set is on.
+  bit          idle_address_set = 0;
+  logic [7:0]  idle_address [4];
+
   always @(negedge clk) begin
     for (int p = 0; p < 4; p++) begin
       wr_valid[p] = lane_queue[p].size() > 0;
@@ -433,30 +731,33 @@ module tile_cache_tb #(
       end
       else begin
         wr_row_phase[2 * p +: 2] = 2'(next_random());
-        wr_addr[8 * p +: 8] = 8'(next_random());
+        wr_addr[8 * p +: 8] = idle_address_set ? idle_address[p] : 8'(next_random());
         wr_data[64 * p +: 64] = next_random();
       end
     end
   end
 
-  // Queue a whole tile for a slot, row by row
-  task automatic fill_slot(int slot, int generation);
+  // Queue one word of a tile on the lane of its word phase
+  task automatic queue_word(int slot, int row, int w, int generation);
     write_t entry;
     logic [63:0] word;
-    for (int row = 0; row < 16; row++) begin
-      for (int w = 0; w < 8; w++) begin
-        word = next_random();
-        for (int lane = 0; lane < 6; lane++)
-          word[10 * lane +: 10] = fill_sample(slot, generation, row, 6 * w + lane);
-        entry.row_phase = 2'(row % 4);
-        entry.address = 8'(8 * slot + 2 * (row / 4) + w / 4);
-        entry.data = word;
-        entry.slot = 5'(slot);
-        entry.row = 4'(row);
-        entry.word = 3'(w);
-        lane_queue[w % 4].push_back(entry);
-      end
-    end
+    word = next_random();
+    for (int lane = 0; lane < 6; lane++)
+      word[10 * lane +: 10] = fill_sample(slot, generation, row, 6 * w + lane);
+    entry.row_phase = 2'(row % 4);
+    entry.address = 8'(8 * slot + 2 * (row / 4) + w / 4);
+    entry.data = word;
+    entry.slot = 5'(slot);
+    entry.row = 4'(row);
+    entry.word = 3'(w);
+    lane_queue[w % 4].push_back(entry);
+  endtask
+
+  // Queue a whole tile for a slot, row by row
+  task automatic fill_slot(int slot, int generation);
+    for (int row = 0; row < 16; row++)
+      for (int w = 0; w < 8; w++)
+        queue_word(slot, row, w, generation);
   endtask
 
   task automatic wait_writes();
@@ -672,6 +973,152 @@ module tile_cache_tb #(
     issue_valid = 0;
   endtask
 
+  function automatic bit lanes_empty();
+    return lane_queue[0].size() + lane_queue[1].size() + lane_queue[2].size() + lane_queue[3].size() == 0;
+  endfunction
+
+  // Issue one window in every cycle, with a new fx and fy each time
+  task automatic repeat_window(window_t window, int cycles);
+    for (int i = 0; i < cycles; i++) begin
+      @(negedge clk);
+      issue = window;
+      issue.fx = 6'(random_below(64));
+      issue.fy = 6'(random_below(64));
+      issue_valid = 1;
+    end
+    @(negedge clk);
+    issue_valid = 0;
+    issue = window_t'(next_random());
+  endtask
+
+  // Write the word of a window's first sample, or another word of its bank, between reads of the window
+  task automatic write_between_repeats(window_t window, bit same_word);
+    bit bottom;
+    bit right;
+    int row = window_row(window, 0, bottom);
+    int column = window_column(window, 0, right);
+    int slot = window_slot(window, bottom, right);
+    if (!same_word)
+      row = (row + 4) % 16;
+    repeat_window(window, 4);
+    queue_word(slot, row, column / 6, generation_next++);
+    wait_writes();
+    repeat_window(window, 4);
+  endtask
+
+  // Read a window, leave its banks idle for a cycle, then read the same place in another slot
+  // In the idle cycle every lane carries the word address that the second window reads on it, so a bank whose
+  // address register loads without an access takes the second read for a repeat of the first.
+  task automatic idle_between_reads(int column);
+    window_t first = random_window(32'hffff_ffff);
+    window_t second;
+    logic [15:0][7:0] address;
+    first.row_mode = 0;
+    first.row_base = 0;
+    first.col = 6'(column);
+    first.slot_tr = first.slot_tl;
+    first.slot_bl = first.slot_tl;
+    first.slot_br = first.slot_tl;
+    second = first;
+    second.slot_tl = 5'((int'(first.slot_tl) + 1 + random_below(SLOTS - 1)) % SLOTS);
+    second.slot_tr = second.slot_tl;
+    second.slot_bl = second.slot_tl;
+    second.slot_br = second.slot_tl;
+    void'(window_addresses(second, address));
+
+    // Rows 0 to 3 lie in one row group, so the banks of a lane share one address
+    wait_writes();
+    for (int p = 0; p < 4; p++)
+      idle_address[p] = address[p];
+    idle_address_set = 1;
+    issue_window(first);
+    issue_window(second);
+    repeat (2) @(negedge clk);
+    idle_address_set = 0;
+  endtask
+
+  // Reset the cache for a few cycles while one window is issued in every cycle
+  // The lanes are emptied first, because a write granted in a reset cycle is lost.
+  task automatic reset_during_repeats(window_t window, int reset_start, int reset_cycles);
+    wait_writes();
+    for (int i = 0; i < reset_start + reset_cycles + 12; i++) begin
+      @(negedge clk);
+      rst = i >= reset_start && i < reset_start + reset_cycles;
+      issue = window;
+      issue.fx = 6'(random_below(64));
+      issue.fy = 6'(random_below(64));
+      issue_valid = 1;
+    end
+    @(negedge clk);
+    issue_valid = 0;
+  endtask
+
+  // Windows that mostly repeat or move by one column, with single-word writes and short resets among them
+  task automatic stream_repeats(int count, logic [31:0] allowed_slots, bit resets);
+    window_t window = random_window(allowed_slots);
+    int reset_left = 0;
+    int choice;
+    bit bottom;
+    bit right;
+    int row;
+    int column;
+    for (int i = 0; i < count; i++) begin
+      @(negedge clk);
+
+      // Hold a reset only while no write waits
+      rst = 0;
+      if (reset_left > 0) begin
+        rst = 1;
+        reset_left--;
+      end
+      else if (resets && random_below(300) == 0 && lanes_empty()) begin
+        rst = 1;
+        reset_left = random_below(3);
+      end
+
+      // Pick the window
+      choice = random_below(100);
+      if (choice < 15) begin
+        issue_valid = 0;
+        issue = window_t'(next_random());
+      end
+      else begin
+        if (choice >= 60 && choice < 85) begin
+          if (window.col == 0 || (window.col < 47 && random_below(2) == 0))
+            window.col = window.col + 1;
+          else
+            window.col = window.col - 1;
+        end
+        else if (choice >= 85) begin
+          window = random_window(allowed_slots);
+        end
+        issue = window;
+        issue.fx = 6'(random_below(64));
+        issue.fy = 6'(random_below(64));
+        issue_valid = 1;
+      end
+
+      // Write a word that the window reads, or any word of an allowed slot
+      if (!rst && random_below(100) < 4) begin
+        if (random_below(2) == 0) begin
+          row = window_row(window, int'(random_below(4)), bottom);
+          column = window_column(window, int'(random_below(4)), right);
+          queue_word(window_slot(window, bottom, right), row, column / 6, generation_next++);
+        end
+        else begin
+          int slot;
+          do
+            slot = random_below(SLOTS);
+          while (!allowed_slots[slot]);
+          queue_word(slot, random_below(16), random_below(8), generation_next++);
+        end
+      end
+    end
+    @(negedge clk);
+    rst = 0;
+    issue_valid = 0;
+  endtask
+
   initial begin
     window_t window;
     int arrival;
@@ -714,6 +1161,7 @@ module tile_cache_tb #(
         window_pending.delete();
         window_edge.delete();
         window_expected.delete();
+        window_test_mode.delete();
       end
     end
     for (int b = 0; b < 16; b++) begin
@@ -779,6 +1227,56 @@ module tile_cache_tb #(
     stream_windows(2000, 32'hffff_ffff, 100);
     repeat (10) @(posedge clk);
 
+    $display("tile_cache: long runs of one window, one or two words, every clamp mode");
+    for (int i = 0; i < 6; i++) begin
+      window = random_window(32'hffff_ffff);
+      window.row_mode = 3'(i < 2 ? 0 : i - 1);
+      window.row_base = clamp_row_base(window.row_mode, window.row_base);
+      window.col = 6'(6 * random_below(8) + (i % 2 == 0 ? 1 : 4));
+      repeat_window(window, 40);
+    end
+    repeat (10) @(posedge clk);
+
+    $display("tile_cache: writes between a read and its repeat");
+    for (int i = 0; i < 8; i++)
+      write_between_repeats(random_window(32'hffff_ffff), i % 2 == 0);
+    repeat (10) @(posedge clk);
+
+    $display("tile_cache: idle banks with the next read's address on their lanes");
+    for (int i = 0; i < 8; i++)
+      idle_between_reads(int'(random_below(48)));
+    repeat (10) @(posedge clk);
+
+    $display("tile_cache: resets between repeated reads");
+    for (int i = 0; i < 6; i++)
+      reset_during_repeats(random_window(32'hffff_ffff), 4 + i, 1 + i % 3);
+    repeat (10) @(posedge clk);
+
+    $display("tile_cache: repeated windows with writes and resets");
+    stream_repeats(3000, 32'hffff_ffff, 1);
+    wait_writes();
+    repeat (10) @(posedge clk);
+
+    $display("tile_cache: repeated windows with test_enable set, data not checked");
+    @(negedge clk);
+    test_enable = 1;
+    stream_repeats(400, 32'hffff_ffff, 0);
+    wait_writes();
+    repeat (10) @(posedge clk);
+    @(negedge clk);
+    test_enable = 0;
+    repeat (4) @(posedge clk);
+
+    // Reset the cache after test mode, which leaves the held words undefined
+    $display("tile_cache: reset after test mode, then repeated windows");
+    @(negedge clk);
+    rst = 1;
+    repeat (4) @(negedge clk);
+    rst = 0;
+    stream_repeats(400, 32'hffff_ffff, 0);
+    wait_writes();
+    repeat (10) @(posedge clk);
+
     if (window_pending.size() != 0)
       fail($sformatf("%0d windows never came out", window_pending.size()));
     if (grants_held == 0)
@@ -814,6 +1312,7 @@ module tile_cache_tb #(
           fail("the fill engine never reported slot 1 filled");
       end
     join
+    report_bank_clocks();
     finish_run();
   end
 
