@@ -718,6 +718,109 @@ tile-cache-release-2-1:
 	    echo "the tile cache bench failed release 2.1's tile cache on another check"; exit 1; fi
 	echo "tile_cache_release_2_1: failed as expected"
 
+# Mutants of the bank clock gates, the repeat suppression and the held words, which the tile cache bench must fail
+# Each target copies the tile cache, applies one change with perl and succeeds only when the bench fails and its
+# log shows the check that names the fault. The data of a suppressed read show only because the bench's SRAM
+# model scrambles its output one cycle after an edge.
+TILE_CACHE_BROKEN_DIR = $(BENCH_BROKEN_DIR)/tile_cache
+tile_cache_mutant = $(TILE_CACHE_BROKEN_DIR)/$(1)/tile_cache.sv
+tile_cache_mutant_run = BENCH_WORK=$(TILE_CACHE_BROKEN_DIR)/$(1) TILE_CACHE_SOURCE=$(call tile_cache_mutant,$(1)) \
+    $(BENCH_RUN) tile_cache
+tile_cache_mutant_log = $(TILE_CACHE_BROKEN_DIR)/$(1)/logs/tile_cache.log
+.PHONY: bank-clock-broken bank-gate-stuck-broken bank-gate-late-broken bank-gate-test-broken repeat-compare-broken \
+    repeat-write-broken repeat-idle-load-broken held-select-broken held-reload-broken
+bank-clock-broken: bank-gate-stuck-broken bank-gate-late-broken bank-gate-test-broken repeat-compare-broken \
+    repeat-write-broken repeat-idle-load-broken held-select-broken held-reload-broken
+
+# Show that the bench fails when the clock gate of bank 5 never opens
+bank-gate-stuck-broken:
+	mkdir -p $(TILE_CACHE_BROKEN_DIR)/gate_stuck
+	perl -pe 's/\.clk\(macro_clk\[5\]\)/.clk(1\x27b0)/' rtl/tile_cache.sv > $(call tile_cache_mutant,gate_stuck)
+	test "$$(grep -c '\.clk(1.b0)' $(call tile_cache_mutant,gate_stuck))" = 1
+	if $(call tile_cache_mutant_run,gate_stuck); then \
+	    echo "the tile cache bench passed a bank clock stuck low"; exit 1; fi
+	grep -m 3 "ERROR .*bank 5 missed an access" $(call tile_cache_mutant_log,gate_stuck)
+	echo "bank_5_gate_stuck_closed: failed as expected"
+
+# Show that the bench fails when the macro clock gates are enabled from a register of bank_ce, a cycle late
+bank-gate-late-broken:
+	mkdir -p $(TILE_CACHE_BROKEN_DIR)/gate_late
+	perl -pe 's/^(\s*)logic \[15:0\] macro_clk;/$$&\n$${1}logic [15:0] bank_ce_late;\n\n$${1}always_ff \@(posedge clk) bank_ce_late <= bank_ce;/; s/\.enable\(bank_ce\[b\]\)/.enable(bank_ce_late[b])/' \
+	    rtl/tile_cache.sv > $(call tile_cache_mutant,gate_late)
+	test "$$(grep -c 'bank_ce_late' $(call tile_cache_mutant,gate_late))" = 3
+	if $(call tile_cache_mutant_run,gate_late); then \
+	    echo "the tile cache bench passed macro clock gates enabled a cycle late"; exit 1; fi
+	grep -m 3 "ERROR .*bank [0-9]* missed an access" $(call tile_cache_mutant_log,gate_late)
+	echo "bank_gate_enable_late: failed as expected"
+
+# Show that the bench fails when test_enable does not open the macro clock gates
+bank-gate-test-broken:
+	mkdir -p $(TILE_CACHE_BROKEN_DIR)/gate_test
+	perl -0pe 's/(\.enable\(bank_ce\[b\]\),\n\s*\.test_enable\()test_enable/$${1}1\x27b0/' \
+	    rtl/tile_cache.sv > $(call tile_cache_mutant,gate_test)
+	test "$$(grep -c 'test_enable(1.b0)' $(call tile_cache_mutant,gate_test))" = 1
+	if $(call tile_cache_mutant_run,gate_test); then \
+	    echo "the tile cache bench passed macro clock gates that ignore test_enable"; exit 1; fi
+	grep -m 3 "ERROR .*bank [0-9]* not clocked in test mode" $(call tile_cache_mutant_log,gate_test)
+	echo "bank_gate_test_enable_ignored: failed as expected"
+
+# Show that the bench fails when the repeat compare ignores bit 0 of the word address
+repeat-compare-broken:
+	mkdir -p $(TILE_CACHE_BROKEN_DIR)/repeat_compare
+	perl -pe 's/bank_addr\[b\] == read_addr\[b\]/bank_addr[b][7:1] == read_addr[b][7:1]/' \
+	    rtl/tile_cache.sv > $(call tile_cache_mutant,repeat_compare)
+	test "$$(grep -c 'bank_addr\[b\]\[7:1\] == read_addr\[b\]\[7:1\]' $(call tile_cache_mutant,repeat_compare))" = 1
+	if $(call tile_cache_mutant_run,repeat_compare); then \
+	    echo "the tile cache bench passed a repeat compare without address bit 0"; exit 1; fi
+	grep -m 3 "ERROR .*window col .*expected" $(call tile_cache_mutant_log,repeat_compare)
+	echo "repeat_compare_without_bit_0: failed as expected"
+
+# Show that the bench fails when a write leaves last_read_valid set
+repeat-write-broken:
+	mkdir -p $(TILE_CACHE_BROKEN_DIR)/repeat_write
+	perl -pe 's/last_read_valid <= \(last_read_valid \| bank_read\) & ~bank_write;/last_read_valid <= last_read_valid | bank_read;/' \
+	    rtl/tile_cache.sv > $(call tile_cache_mutant,repeat_write)
+	test "$$(grep -c 'last_read_valid <= last_read_valid | bank_read;' $(call tile_cache_mutant,repeat_write))" = 1
+	if $(call tile_cache_mutant_run,repeat_write); then \
+	    echo "the tile cache bench passed a write that keeps last_read_valid"; exit 1; fi
+	grep -m 3 "ERROR .*window col .*expected" $(call tile_cache_mutant_log,repeat_write)
+	echo "repeat_valid_kept_by_write: failed as expected"
+
+# Show that the bench fails when the bank address register loads in every cycle, idle ones included
+repeat-idle-load-broken:
+	mkdir -p $(TILE_CACHE_BROKEN_DIR)/repeat_idle_load
+	perl -pe 's/\.enable\(read_fresh\[b\] \|\| bank_write\[b\]\)/.enable(1\x27b1)/' \
+	    rtl/tile_cache.sv > $(call tile_cache_mutant,repeat_idle_load)
+	test "$$(grep -c '\.enable(1.b1)' $(call tile_cache_mutant,repeat_idle_load))" = 1
+	if $(call tile_cache_mutant_run,repeat_idle_load); then \
+	    echo "the tile cache bench passed an address register loaded in idle cycles"; exit 1; fi
+	grep -m 3 "ERROR .*window col .*expected" $(call tile_cache_mutant_log,repeat_idle_load)
+	echo "repeat_address_loaded_when_idle: failed as expected"
+
+# Show that the bench fails when the read stage takes the macro output for suppressed reads too
+held-select-broken:
+	mkdir -p $(TILE_CACHE_BROKEN_DIR)/held_select
+	perl -pe 's/(read_(first|second)_fresh\[q\] <= access_\2_select) & macro_read\[4 \* q \+: 4\]/$$1/; s/(read_(first|second)_held\[q\] <=) access_\2_select & ~macro_read\[4 \* q \+: 4\]/$$1 \x270/' \
+	    rtl/tile_cache.sv > $(call tile_cache_mutant,held_select)
+	test "$$(grep -c '_held\[q\] <= .0;' $(call tile_cache_mutant,held_select))" = 2
+	test "$$(grep -c 'macro_read\[4 \* q' $(call tile_cache_mutant,held_select))" = 0
+	if $(call tile_cache_mutant_run,held_select); then \
+	    echo "the tile cache bench passed suppressed reads that take the macro output"; exit 1; fi
+	grep -m 3 "ERROR .*window col .*expected" $(call tile_cache_mutant_log,held_select)
+	echo "held_word_never_selected: failed as expected"
+
+# Show that the bench fails when the held words load after every read, suppressed ones included
+held-reload-broken:
+	mkdir -p $(TILE_CACHE_BROKEN_DIR)/held_reload
+	perl -pe 's/^(\s*)logic \[15:0\](\s+)read_taken;/$$&\n$${1}logic [15:0]$${2}read_issued;/; s/^(\s*)read_taken <= (.0|macro_read);/$${1}read_taken <= $${2};\n$${1}read_issued <= $${2};/; s/read_taken <= macro_read;/read_taken <= read_issued;/; s/read_issued <= macro_read;/read_issued <= bank_read;/' \
+	    rtl/tile_cache.sv > $(call tile_cache_mutant,held_reload)
+	test "$$(grep -c 'read_issued' $(call tile_cache_mutant,held_reload))" = 4
+	test "$$(grep -c 'read_taken <= read_issued;' $(call tile_cache_mutant,held_reload))" = 1
+	if $(call tile_cache_mutant_run,held_reload); then \
+	    echo "the tile cache bench passed held words loaded after suppressed reads"; exit 1; fi
+	grep -m 3 "ERROR .*window col .*expected" $(call tile_cache_mutant_log,held_reload)
+	echo "held_word_loaded_on_every_read: failed as expected"
+
 # Sign-off groups that need no layout
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff_ci

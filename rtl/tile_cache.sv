@@ -191,12 +191,30 @@ module tile_cache (
   logic [15:0][59:0] bank_wdata;
   logic [15:0][63:0] bank_rdata;
 
+  // Find reads that repeat the bank's last read
+  // The address register loads only on a macro access, so with no write since the last read it still holds
+  // that read's word address. Such a read takes the held word and gives the macro no access.
+  logic [15:0] last_read_valid;
+  logic [15:0] read_fresh;
+
+  for (genvar b = 0; b < 16; b++) begin : gen_repeat
+    assign read_fresh[b] = bank_read[b] && !(last_read_valid[b] && bank_addr[b] == read_addr[b]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_read_valid <= '0;
+    end else begin
+      last_read_valid <= (last_read_valid | bank_read) & ~bank_write;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       bank_ce <= '0;
       bank_we <= '0;
     end else begin
-      bank_ce <= bank_read | bank_write;
+      bank_ce <= read_fresh | bank_write;
       bank_we <= bank_write;
     end
   end
@@ -209,7 +227,7 @@ module tile_cache (
 
     clock_gate u_addr_gate (
       .clk(clk),
-      .enable(bank_read[b] || bank_write[b]),
+      .enable(read_fresh[b] || bank_write[b]),
       .test_enable(test_enable),
       .gclk(addr_gclk)
     );
@@ -233,9 +251,54 @@ module tile_cache (
     assign bank_wdata[b] = wdata;
   end
 
+  // Macro clock gates
+  // Each macro is clocked only in a cycle whose bank-side registers hold an access.
+  logic [15:0] macro_clk;
+
+  for (genvar b = 0; b < 16; b++) begin : gen_macro_gate
+    clock_gate u_macro_gate (
+      .clk(clk),
+      .enable(bank_ce[b]),
+      .test_enable(test_enable),
+      .gclk(macro_clk[b])
+    );
+  end
+
+  // Held words
+  // The macro's output is used only in the cycle after its read edge, so each bank keeps the word of its last
+  // fresh read for the reads that repeat it.
+  logic [15:0]       macro_read;
+  logic [15:0]       read_taken;
+  logic [15:0][59:0] held_word;
+
+  assign macro_read = bank_ce & ~bank_we;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_taken <= '0;
+    end else begin
+      read_taken <= macro_read;
+    end
+  end
+
+  for (genvar b = 0; b < 16; b++) begin : gen_held
+    logic held_gclk;
+
+    clock_gate u_held_gate (
+      .clk(clk),
+      .enable(read_taken[b]),
+      .test_enable(test_enable),
+      .gclk(held_gclk)
+    );
+
+    always_ff @(posedge held_gclk) begin
+      held_word[b] <= bank_rdata[b][59:0];
+    end
+  end
+
   // Banks
   sram_256x64 u_bank0 (
-    .clk(clk),
+    .clk(macro_clk[0]),
     .ce(bank_ce[0]),
     .we(bank_we[0]),
     .addr(bank_addr[0]),
@@ -244,7 +307,7 @@ module tile_cache (
   );
 
   sram_256x64 u_bank1 (
-    .clk(clk),
+    .clk(macro_clk[1]),
     .ce(bank_ce[1]),
     .we(bank_we[1]),
     .addr(bank_addr[1]),
@@ -253,7 +316,7 @@ module tile_cache (
   );
 
   sram_256x64 u_bank2 (
-    .clk(clk),
+    .clk(macro_clk[2]),
     .ce(bank_ce[2]),
     .we(bank_we[2]),
     .addr(bank_addr[2]),
@@ -262,7 +325,7 @@ module tile_cache (
   );
 
   sram_256x64 u_bank3 (
-    .clk(clk),
+    .clk(macro_clk[3]),
     .ce(bank_ce[3]),
     .we(bank_we[3]),
     .addr(bank_addr[3]),
@@ -271,7 +334,7 @@ module tile_cache (
   );
 
   sram_256x64 u_bank4 (
-    .clk(clk),
+    .clk(macro_clk[4]),
     .ce(bank_ce[4]),
     .we(bank_we[4]),
     .addr(bank_addr[4]),
@@ -280,7 +343,7 @@ module tile_cache (
   );
 
   sram_256x64 u_bank5 (
-    .clk(clk),
+    .clk(macro_clk[5]),
     .ce(bank_ce[5]),
     .we(bank_we[5]),
     .addr(bank_addr[5]),
@@ -289,7 +352,7 @@ module tile_cache (
   );
 
   sram_256x64 u_bank6 (
-    .clk(clk),
+    .clk(macro_clk[6]),
     .ce(bank_ce[6]),
     .we(bank_we[6]),
     .addr(bank_addr[6]),
@@ -298,7 +361,7 @@ module tile_cache (
   );
 
   sram_256x64 u_bank7 (
-    .clk(clk),
+    .clk(macro_clk[7]),
     .ce(bank_ce[7]),
     .we(bank_we[7]),
     .addr(bank_addr[7]),
@@ -307,7 +370,7 @@ module tile_cache (
   );
 
   sram_256x64 u_bank8 (
-    .clk(clk),
+    .clk(macro_clk[8]),
     .ce(bank_ce[8]),
     .we(bank_we[8]),
     .addr(bank_addr[8]),
@@ -316,7 +379,7 @@ module tile_cache (
   );
 
   sram_256x64 u_bank9 (
-    .clk(clk),
+    .clk(macro_clk[9]),
     .ce(bank_ce[9]),
     .we(bank_we[9]),
     .addr(bank_addr[9]),
@@ -325,7 +388,7 @@ module tile_cache (
   );
 
   sram_256x64 u_bank10 (
-    .clk(clk),
+    .clk(macro_clk[10]),
     .ce(bank_ce[10]),
     .we(bank_we[10]),
     .addr(bank_addr[10]),
@@ -334,7 +397,7 @@ module tile_cache (
   );
 
   sram_256x64 u_bank11 (
-    .clk(clk),
+    .clk(macro_clk[11]),
     .ce(bank_ce[11]),
     .we(bank_we[11]),
     .addr(bank_addr[11]),
@@ -343,7 +406,7 @@ module tile_cache (
   );
 
   sram_256x64 u_bank12 (
-    .clk(clk),
+    .clk(macro_clk[12]),
     .ce(bank_ce[12]),
     .we(bank_we[12]),
     .addr(bank_addr[12]),
@@ -352,7 +415,7 @@ module tile_cache (
   );
 
   sram_256x64 u_bank13 (
-    .clk(clk),
+    .clk(macro_clk[13]),
     .ce(bank_ce[13]),
     .we(bank_we[13]),
     .addr(bank_addr[13]),
@@ -361,7 +424,7 @@ module tile_cache (
   );
 
   sram_256x64 u_bank14 (
-    .clk(clk),
+    .clk(macro_clk[14]),
     .ce(bank_ce[14]),
     .we(bank_we[14]),
     .addr(bank_addr[14]),
@@ -370,7 +433,7 @@ module tile_cache (
   );
 
   sram_256x64 u_bank15 (
-    .clk(clk),
+    .clk(macro_clk[15]),
     .ce(bank_ce[15]),
     .we(bank_we[15]),
     .addr(bank_addr[15]),
@@ -430,10 +493,14 @@ module tile_cache (
   end
 
   // Read stage
+  // Each word select is split by whether the bank's macro reads at this edge or the held word stands in, so
+  // that the macro's output passes no extra gate.
   logic            read_gclk;
   logic            read_valid;
-  logic [3:0][3:0] read_first_select;
-  logic [3:0][3:0] read_second_select;
+  logic [3:0][3:0] read_first_fresh;
+  logic [3:0][3:0] read_first_held;
+  logic [3:0][3:0] read_second_fresh;
+  logic [3:0][3:0] read_second_held;
   logic [3:0][5:0] read_offset_select;
   logic [3:0][3:0] read_row_select;
   logic [5:0]      read_fx;
@@ -456,8 +523,10 @@ module tile_cache (
 
   always_ff @(posedge read_gclk) begin
     for (int q = 0; q < 4; q++) begin
-      read_first_select[q] <= access_first_select;
-      read_second_select[q] <= access_second_select;
+      read_first_fresh[q] <= access_first_select & macro_read[4 * q +: 4];
+      read_first_held[q] <= access_first_select & ~macro_read[4 * q +: 4];
+      read_second_fresh[q] <= access_second_select & macro_read[4 * q +: 4];
+      read_second_held[q] <= access_second_select & ~macro_read[4 * q +: 4];
       read_offset_select[q] <= access_offset_select;
     end
     read_row_select <= access_row_select;
@@ -474,8 +543,10 @@ module tile_cache (
       first_data[q] = '0;
       second_data[q] = '0;
       for (int p = 0; p < 4; p++) begin
-        first_data[q] = first_data[q] | ({60{read_first_select[q][p]}} & bank_rdata[4 * q + p][59:0]);
-        second_data[q] = second_data[q] | ({60{read_second_select[q][p]}} & bank_rdata[4 * q + p][59:0]);
+        first_data[q] = first_data[q] | ({60{read_first_fresh[q][p]}} & bank_rdata[4 * q + p][59:0])
+                      | ({60{read_first_held[q][p]}} & held_word[4 * q + p]);
+        second_data[q] = second_data[q] | ({60{read_second_fresh[q][p]}} & bank_rdata[4 * q + p][59:0])
+                       | ({60{read_second_held[q][p]}} & held_word[4 * q + p]);
       end
     end
   end

@@ -98,3 +98,34 @@ The registers are written to match the gate patch of the metal ECO (implementati
 Release 2.1 metal ECO). Sampling the response bit in a register of its own keeps the AXI
 handshake paths as they are, and synthesis of the patched RTL gives the three registers that
 the gate patch builds from spare flops, so that the equivalence check matches them.
+
+Release 2.2
+-----------
+
+From release 2.2 the main line's ``rtl/`` and ``tb/`` carry release 2.1's change itself
+(``rtl/config_regs.sv``, ``rtl/fill_engine.sv``, ``rtl/parnaiba_erc.sv`` and the locked
+bench), and releases 2.0 and 2.1 are rebuilt from their commits.
+
+Release 2.2 changes only ``tile_cache.sv``, for the power recovery (implementation plan,
+Power recovery). The reasons are the figures of release 2.1's power run: the SRAM clock pins
+draw 53.8 mW of 137.6 mW while each bank needs its macro in 12.1% of the cycles. The
+extended tile cache bench fails on release 2.1's tile cache (``make
+tile-cache-release-2-1``)::
+
+   ERROR edge 10: bank 0 clocked while idle
+
+The changes, each with the plan's measure that it serves:
+
+- ``gen_macro_gate``: a clock gate in front of each macro, enabled by ``bank_ce`` and opened
+  by ``test_enable`` (measure 1).
+- ``gen_repeat`` and ``last_read_valid``: a read of the bank's last read address with no
+  write between gives the macro no access; the address register's gate opens only on a
+  macro access (measure 2, design review P2 and P3).
+- ``read_taken`` and ``gen_held``: the word of each fresh read is kept in ``held_word``,
+  loaded through its own gate in the cycle after the read edge (measure 2, P1).
+- ``read_first_fresh``, ``read_first_held``, ``read_second_fresh``, ``read_second_held``: the
+  read stage's word selects, split so that the macro's output passes no extra gate (P5).
+
+On the top-level bench every run passes unchanged and the workload keeps 0.8525 samples per
+cycle; the bank activity monitor counts 336,253 macro edges on the workload, exactly the
+fresh reads and writes, 12.1% of the bank cycles against 100% in release 2.1.
