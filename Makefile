@@ -509,7 +509,7 @@ xprop-sim:
 # Bank activity on the workload, from the monitor bound into the tile cache
 BANK_ACTIVITY_DIR = $(SIMULATION_DIR)/bank_activity
 BANK_ACTIVITY_RTL ?= $(RTL_FILES)
-.PHONY: bank-activity power-analysis power-analysis-2-1
+.PHONY: bank-activity power-analysis power-analysis-broken power-analysis-2-1
 bank-activity:
 	rm -f $(BANK_ACTIVITY_DIR)/banks.tsv
 	BENCH_WORK=$(BANK_ACTIVITY_DIR) BENCH_RTL="$(BANK_ACTIVITY_RTL) tb/bank_activity.sv" \
@@ -522,6 +522,19 @@ power-analysis: bank-activity
 	python3 scripts/power_analysis.py --run $(SIGNOFF_OUT) --netlist $(FLOW_DIR)/6_final.v \
 	    --banks $(BANK_ACTIVITY_DIR)/banks.tsv --lib-dir $(LIB_DIR) --limits $(POWER_LIMITS) \
 	    | tee $(SIGNOFF_OUT)/power_analysis.txt
+
+# Show that the power analysis fails when the bench's count of macro edges differs from the power run's
+# The bank table's edge column is replaced by its cycle count, as if every macro ran on the free clock.
+power-analysis-broken: bank-activity
+	mkdir -p $(BROKEN_DIR)
+	awk -F '\t' -v OFS='\t' 'NR > 1 { $$7 = $$2 } { print }' $(BANK_ACTIVITY_DIR)/banks.tsv > $(BROKEN_DIR)/free_banks.tsv
+	mkdir -p $(BROKEN_DIR)/logs
+	cp $(BANK_ACTIVITY_DIR)/logs/test_workload-seed_1.log $(BROKEN_DIR)/logs/
+	if python3 scripts/power_analysis.py --run $(SIGNOFF_OUT) --netlist $(FLOW_DIR)/6_final.v \
+	    --banks $(BROKEN_DIR)/free_banks.tsv --lib-dir $(LIB_DIR) --limits $(POWER_LIMITS) > $(BROKEN_DIR)/power_analysis.log; then \
+	    echo "the power analysis passed a bank table that disagrees with the power run"; exit 1; fi
+	grep "ERROR .*the power run clocks it in" $(BROKEN_DIR)/power_analysis.log
+	echo "free_running_bank_table: failed as expected"
 
 # Power of release 2.1, from a power run of the sign-off on its rebuilt layout, with release 2.1's RTL
 # The main line's RTL before release 2.2 is release 2.1's, so its bank activity is taken from that commit.

@@ -32,3 +32,4 @@ run,date,commit,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,are
 033_eco_drc_draws,2026-12-26,f875572,14 further DRC draws of the run 031 GDS,n/a,n/a,n/a,n/a,0 (15 draws; 314 of 448 windows),22746
 032_release_2_1_first,2026-12-26,f875572,sign-off (GDS) at the release bars: PASS; own check eco-wires ran in the wrong folder,+19.9 (sign-off SS),0.0,+13.3 (sign-off FF),0,0,22746
 034_release_2_1,2026-12-26,5e9b01b,sign-off (GDS) at the release bars,+19.9 (sign-off SS),0.0,+13.3 (sign-off FF),0,0,22746
+035_power_analysis_2_1,2026-12-26,0671de7,power of release 2.1's rebuilt layout on the workload: 137.63 mW; 129.2 pJ per sample,n/a,n/a,n/a,n/a,n/a,22746

@@ -199,9 +199,19 @@ def main():
     if not os.path.isfile(report_path):
         fail(f"no sign-off report {report_path}")
     figures = json.load(open(report_path)).get("figures", {})
-    if "power_mw" not in figures or "bench_samples_per_cycle" not in figures:
-        fail(f"{report_path} gives no power_mw or bench_samples_per_cycle")
-    args.samples_per_cycle = figures["bench_samples_per_cycle"]
+    if "power_mw" not in figures:
+        fail(f"{report_path} gives no power_mw")
+
+    # Throughput of the workload run beside the bank table, which must be the sign-off's when it ran the bench
+    workload_log = os.path.join(os.path.dirname(args.banks), "logs", "test_workload-seed_1.log")
+    if not os.path.isfile(workload_log):
+        fail(f"no workload log {workload_log}")
+    found = re.findall(r"^FIGURE samples_per_cycle (\S+)$", open(workload_log).read(), re.M)
+    if len(found) != 1:
+        fail(f"{workload_log} gives {len(found)} samples_per_cycle figures")
+    args.samples_per_cycle = float(found[0])
+    if "bench_samples_per_cycle" in figures and abs(figures["bench_samples_per_cycle"] - args.samples_per_cycle) > 1e-4:
+        fail(f"the sign-off ran {figures['bench_samples_per_cycle']} samples per cycle, the workload run {args.samples_per_cycle}")
 
     rows = read_table(os.path.join(args.run, "power", "instances.tsv"))
     activity = read_activity(os.path.join(args.run, "activity", "activity.tcl"))
@@ -291,6 +301,14 @@ def main():
               f" {values['repeat_read']:7d} {values['clock_rising_edges']:7d}"
               f" {100.0 * (values['read'] + values['write']) / values['cycles']:8.1f}"
               f" {100.0 * values['repeat_read'] / max(values['read'], 1):17.1f}")
+    # The power run's edges at each macro's clock pin must be the bench's
+    for bank in banks:
+        name = f"u_tile_cache.u_bank{bank['bank']}.u_ram"
+        annotated = activity[f"{name}.clk"][0] / clock_rate
+        counted = int(bank["clock_rising_edges"]) / int(bank["cycles"])
+        if abs(annotated - counted) > 0.02 * max(counted, 0.01):
+            fail(f"{name}: the power run clocks it in {100 * annotated:.2f}% of the cycles, the bench in {100 * counted:.2f}%")
+    print("  the power run's clock edges at every macro agree with the bench's count within 2%")
     access = (totals["read"] + totals["write"]) / totals["cycles"]
     fresh = (totals["read"] - totals["repeat_read"] + totals["write"]) / totals["cycles"]
     edges = totals["clock_rising_edges"] / totals["cycles"]
