@@ -37,15 +37,26 @@ proc driving_register {iterm} {
     return ""
 }
 
-# Take the SRAM clock pins off the tree
-# The tree builder would put the SRAMs on a macro tree of their own, clocked well before the registers that
-# feed them. The bank-side registers that share an SRAM's clock are noted, to hang it on their branch later.
+# Take the SRAM clock gates off the tree
+# Each SRAM is clocked through a clock gate of its own. The tree builder would put the gates and SRAMs on a tree
+# of their own, clocked well before the registers that feed them, so the gate's clock pin is taken off the net.
+# The bank-side registers that share the gate's clock are noted, to hang the gate on their branch later.
+set ram_gates [dict create]
 set ram_feeders [dict create]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $ram_master} {
         continue
     }
-    set clock_pin [$inst findITerm clk]
+    set gate ""
+    foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            set gate [$iterm getInst]
+        }
+    }
+    if {$gate eq ""} {
+        error "clock: [$inst getName] is not clocked through a clock gate"
+    }
+    set clock_pin [$gate findITerm CLK]
     set clock_net [$clock_pin getNet]
     set feeders {}
     foreach iterm [$inst getITerms] {
@@ -56,9 +67,11 @@ foreach inst [$block getInsts] {
             }
         }
     }
+    dict set ram_gates [$inst getName] [$gate getName]
     dict set ram_feeders [$inst getName] [lsort -unique $feeders]
     $clock_pin disconnect
-    puts "clock: [$inst getName] taken off [$clock_net getName], [llength [lsort -unique $feeders]] bank-side registers"
+    puts "clock: [$gate getName] of [$inst getName] taken off [$clock_net getName],\
+        [llength [lsort -unique $feeders]] bank-side registers"
 }
 
 # Build the trees
@@ -66,13 +79,14 @@ foreach inst [$block getInsts] {
 # sign-off window of 30 ps about the mean arrival.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L -max_skew 30
 
-# Hang each SRAM on the branch of its bank-side registers
-# The SRAM gets a buffer of its own beside its clock pin, driven from the net that feeds the leaf buffer of
-# those registers, so that it is clocked at their level. Its clock pin on the leaf net itself slowed the
-# edge at the registers and made them the latest on the tree.
-set ram_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+# Hang each SRAM's clock gate on the branch of its bank-side registers
+# The gate stands beside the SRAM's clock pin and is driven from the net that feeds the leaf buffer of those
+# registers, so that the SRAM is clocked at their level; the gate's delay takes the place of the buffer that
+# release 2.1 had there. Its clock pin on the leaf net itself slowed the edge at the registers.
+set ram_gate_master [[ord::get_db] findMaster $ram_gate_cell]
 dict for {name feeders} $ram_feeders {
     set inst [$block findInst $name]
+    set gate [$block findInst [dict get $ram_gates $name]]
     set counts [dict create]
     foreach register $feeders {
         dict incr counts [[[$register findITerm CLK] getNet] getName]
@@ -87,17 +101,12 @@ dict for {name feeders} $ram_feeders {
             set branch_net [[[$iterm getInst] findITerm A] getNet]
         }
     }
-    set suffix [string map {. _ \\ "" [ _ ] _} $name]
-    set buffer [odb::dbInst_create $block $ram_buffer clkbuf_ram_$suffix]
-    set net [odb::dbNet_create $block clknet_ram_$suffix]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $branch_net
-    [$buffer findITerm Y] connect $net
-    set clock_pin [$inst findITerm clk]
-    $clock_pin connect $net
-    $buffer setLocation {*}[lrange [$clock_pin getAvgXY] 1 2]
-    $buffer setPlacementStatus PLACED
-    puts "clock: $name hung on [$branch_net getName] beside [$leaf_net getName]"
+    $gate swapMaster $ram_gate_master
+    [$gate findITerm CLK] connect $branch_net
+    [[$gate findITerm GCLK] getNet] setSigType CLOCK
+    $gate setLocation {*}[lrange [[$inst findITerm clk] getAvgXY] 1 2]
+    $gate setPlacementStatus PLACED
+    puts "clock: [$gate getName] of $name hung on [$branch_net getName] beside [$leaf_net getName]"
 }
 global_connect
 
@@ -123,6 +132,33 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 read_sdc $::env(SDC_FILE)
 report_clock_skew -digits 1
+
+# Clock each SRAM at the level of its bank-side registers
+# A clock gate is slower than the buffer that clocked the SRAM in release 2.1: on the routed layout of the
+# first trial it took 63 ps at FF and about 100 ps at SS, two tree buffers' worth, so on the branch net it
+# clocked the SRAM 52 ps after the registers that feed it, which cost 4,900 hold buffers and time in the read
+# cycle. Each gate therefore takes its clock from the net one buffer further up. The estimate before routing
+# reads the gate's delay at about half, so the level is set here, not searched.
+dict for {name feeders} $ram_feeders {
+    set gate [$block findInst [dict get $ram_gates $name]]
+    set net [[$gate findITerm CLK] getNet]
+    for {set level 0} {$level < $ram_gate_levels_up} {incr level} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            error "clock: no tree buffer above [$net getName] for [$gate getName]"
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $net
+    puts "clock: [$gate getName] clocked from [$net getName], $ram_gate_levels_up levels above its branch"
+}
+estimate_parasitics -placement
 
 # Repair setup and hold at both corners
 # The SRAM inputs need about 50 ps of hold, which their Liberty gives. The margin covers the change from

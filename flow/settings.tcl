@@ -15,6 +15,8 @@ set hold_buffers_per_input 5
 set channel_density 0.5
 set west_band_share 0.6
 set ram_master fakeram_256x64
+set ram_gate_cell ICGx4_ASAP7_75t_L
+set ram_gate_levels_up 1
 set hold_buffer_master BUFx2_ASAP7_75t_R
 set scan_flop_master SDFHx1_ASAP7_75t_R
 
