@@ -446,11 +446,11 @@ routed-picture: $(FINAL_DEF) flow/routed_picture.tcl
 
 # Clock tree at every corner and mode: insertion delay, skew and port registers against the mean arrival
 CLOCK_CORNERS := SS FF TT
-check-clock-tree: $(FINAL_DEF)
+check-clock-tree: $(FINAL_DEF) timing-libraries
 	for mode in func shift; do \
 	    for corner in $(CLOCK_CORNERS); do \
 	        DEF_FILE=$(FINAL_DEF) SPEF_FILE=$(FLOW_DIR)/6_final.spef SDC_FILE=constraints/$$mode.sdc CORNER=$$corner \
-	            openroad -exit -no_init scripts/check_clock_tree.tcl > $(FLOW_DIR)/clock_tree_$${mode}_$$corner.log 2>&1 & \
+	            SEQ_LIB_DIR=$(TIMING_LIB_DIR) openroad -exit -no_init scripts/check_clock_tree.tcl > $(FLOW_DIR)/clock_tree_$${mode}_$$corner.log 2>&1 & \
 	    done; \
 	done; \
 	wait
@@ -850,7 +850,8 @@ check-vt-share-broken:
 	echo "slvt_heavy: failed as expected"
 
 # Everything that CI runs
-ci: model-test vectors-check tile-cache-bench signoff-ci ci-flow check-vt-share-broken
+ci: model-test vectors-check tile-cache-bench tile-cache-release-2-1 bank-clock-broken decode-error-release-2-0 \
+    decode-error-broken signoff-ci ci-flow check-vt-share-broken
 	$(MAKE) check-vt-share VT_SHARE_DEF=$(PLACED_DEF)
 
 clean-flow:

@@ -4,9 +4,20 @@ set platform_dir $::env(PLATFORM_DIR)
 set lib_dir $platform_dir/lib/NLDM
 set corner $::env(CORNER)
 
+# Clock gates held open by scan_en pass no edge in OpenSTA under the kit's when condition, so copies of the
+# sequential libraries without it can be given.
+set seq_lib_dir $lib_dir
+if {[info exists ::env(SEQ_LIB_DIR)]} {
+    set seq_lib_dir $::env(SEQ_LIB_DIR)
+}
+
 # A port register may lie 5% of the period or 30 ps from the mean arrival, whichever is more.
 set share 0.05
 set least 30.0
+
+# An SRAM may be clocked up to 60 ps from the registers that drive its inputs. Its first gated trial was 52 ps
+# late at FF, and its inputs' hold cost 4,900 buffers.
+set ram_bar 60.0
 
 # Read the layout and the libraries of the corner
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -18,7 +29,7 @@ foreach flavour {RVT LVT SLVT} {
     foreach group {AO INVBUF OA SIMPLE} {
         read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib.gz]] 0]
     }
-    read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_*.lib]
+    read_liberty [glob $seq_lib_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_*.lib]
 }
 read_liberty $lib_dir/fakeram_256x64.lib
 read_def $::env(DEF_FILE)
@@ -121,6 +132,68 @@ foreach clock [all_clocks] {
     if {$over} {
         incr failures
     }
+}
+
+# Check each SRAM's gated branch against the registers that drive its inputs
+set rams [get_cells -hierarchical -filter "ref_name == fakeram_256x64"]
+if {[llength $rams] != 16} {
+    puts "clock_tree: FAIL found [llength $rams] SRAMs, expected 16"
+    incr failures
+}
+set ram_over 0
+set ram_worst 0.0
+foreach ram $rams {
+    set name [get_full_name $ram]
+    set clock_pin [get_pins -of_objects $ram -filter "name == clk"]
+    set driver [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
+    if {[llength $driver] != 1 || ![string match ICG* [get_property [get_cells -of_objects $driver] ref_name]]} {
+        puts "clock_tree: FAIL $name is not clocked by a clock gate"
+        incr failures
+        continue
+    }
+    set early [get_property $clock_pin arrival_min_rise]
+    set late [get_property $clock_pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6} {
+        puts "clock_tree: FAIL $name has no clock arrival"
+        incr failures
+        continue
+    }
+    set arrival [expr {($early + $late) / 2.0}]
+    # Take the registers from the paths first, since reading arrivals retimes and frees the paths
+    set starts {}
+    foreach path_end [find_timing_paths -to [get_pins -of_objects $ram -filter "direction == input && name != clk"] \
+        -path_delay min -group_path_count 1000 -endpoint_path_count 1] {
+        lappend starts [get_cells -of_objects [get_property $path_end startpoint]]
+    }
+    set feeders [dict create]
+    foreach cell $starts {
+        set start [get_pins -quiet -of_objects $cell -filter "name == CLK"]
+        if {[llength $start] == 1} {
+            dict set feeders [get_full_name $start] [expr {([get_property $start arrival_min_rise] + \
+                [get_property $start arrival_max_rise]) / 2.0}]
+        }
+    }
+    if {![dict size $feeders]} {
+        puts "clock_tree: FAIL $name has no register on its inputs"
+        incr failures
+        continue
+    }
+    set values [dict values $feeders]
+    set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+    set offset [expr {$arrival - $mean}]
+    set ram_worst [expr {max($ram_worst, abs($offset))}]
+    puts [format "clock_tree: %s %s through %s at %.1f ps, slew %.1f ps, %+.1f ps from its %d input registers" \
+        $corner $name [get_full_name [get_cells -of_objects $driver]] $arrival [get_property $clock_pin slew_max_rise] \
+        $offset [dict size $feeders]]
+    if {abs($offset) > $ram_bar} {
+        incr ram_over
+    }
+}
+set verdict [expr {$ram_over ? "FAIL" : "pass"}]
+puts [format "clock_tree: %s %s SRAMs within %.1f ps of their input registers: worst %.1f ps, %d of %d over" \
+    $verdict $corner $ram_bar $ram_worst $ram_over [llength $rams]]
+if {$ram_over} {
+    incr failures
 }
 
 if {$failures} {
