@@ -464,16 +464,23 @@ check-clock-tree: $(FINAL_DEF) timing-libraries
 	done; \
 	exit $$status
 
-# Show that the clock check fails on a port register clocked from the root
-check-clock-tree-broken: $(FINAL_DEF)
+# Show that the clock check fails on a port register clocked from the root and on an SRAM clocked from the
+# root, past its clock gate
+check-clock-tree-broken: $(FINAL_DEF) timing-libraries
 	mkdir -p $(BROKEN_DIR)
 	perl -0pe 's/\( u_ref_pipeline\.stage_west\\\[0\\\]\$$_DFF_P_ CLK \)//; s/(- clk \( PIN clk \))/$$1 ( u_ref_pipeline.stage_west\\[0\\]\$$_DFF_P_ CLK )/' \
 	    $(FINAL_DEF) > $(BROKEN_DIR)/root_clocked.def
-	if DEF_FILE=$(BROKEN_DIR)/root_clocked.def SPEF_FILE=$(FLOW_DIR)/6_final.spef SDC_FILE=$(FUNC_SDC) CORNER=SS \
-	    openroad -exit -no_init scripts/check_clock_tree.tcl > $(BROKEN_DIR)/clock_tree.log 2>&1; then \
-	    echo "the clock check passed a broken tree"; exit 1; fi
-	grep -E "FAIL" $(BROKEN_DIR)/clock_tree.log
+	perl -0pe 's/\( u_tile_cache\.u_bank0\.u_ram clk \)//; s/(- clk \( PIN clk \))/$$1 ( u_tile_cache.u_bank0.u_ram clk )/' \
+	    $(FINAL_DEF) > $(BROKEN_DIR)/sram_ungated.def
+	for case in root_clocked sram_ungated; do \
+	    if DEF_FILE=$(BROKEN_DIR)/$$case.def SPEF_FILE=$(FLOW_DIR)/6_final.spef SDC_FILE=$(FUNC_SDC) CORNER=SS \
+	        SEQ_LIB_DIR=$(TIMING_LIB_DIR) openroad -exit -no_init scripts/check_clock_tree.tcl > $(BROKEN_DIR)/$$case.log 2>&1; then \
+	        echo "$$case: the clock check passed a broken tree"; exit 1; fi; \
+	done
+	grep -E "FAIL .*of the mean" $(BROKEN_DIR)/root_clocked.log
 	echo "root_clocked: failed as expected"
+	grep -E "FAIL u_tile_cache.u_bank0.u_ram is not clocked by a clock gate" $(BROKEN_DIR)/sram_ungated.log
+	echo "sram_ungated: failed as expected"
 
 # Utilization of the routed layout, and its check on a shrunk die
 check-utilization: $(FINAL_DEF)
