@@ -111,9 +111,8 @@ lru                250 passes of one tile each, picked by the model so that the 
                    held at 1.
 =================  ======================================================================
 
-Release 2.1 adds two runs to a patched copy of the bench (``eco/bench.patch``), and the
-patched bench checks ``DECODE_ERROR`` on every STATUS read of every run and the new ``ID``
-value:
+Release 2.1 added two runs, and the bench checks ``DECODE_ERROR`` on every STATUS read of
+every run and the ``ID`` value 0x4552_4302:
 
 ==================  ======================================================================
 Run                 What it does
@@ -128,8 +127,8 @@ decode_error_reset  A DECERR beat on every beat of the first fill after the powe
                     after ``rst_n`` and kept through ``apb_presetn`` alone.
 ==================  ======================================================================
 
-The sign-off command takes at most 12 runs, so release 2.1's design file lists these two in
-place of axi_error and of random with seed 2; ``make eco-bench`` runs all 14.
+The sign-off command takes at most 12 runs, so ``design.json`` lists these two in place of
+axi_error and of random with seed 2; ``make bench`` runs all 14 and the tile cache bench.
 
 Every run also checks that ``ref_out`` equals ``ref_in`` two cycles earlier in every cycle,
 through every reset, and ends with ``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends a run
@@ -183,7 +182,10 @@ Check                          What it does
                                lane offset, across tile edges and with clamped rows; measures
                                the latency of every bank (limit 4 cycles) and checks that the
                                eight banks of a window arrive together; refills a slot over
-                               non-zero data. Then checks the read issue pause (see below).
+                               non-zero data. Counts the edges at each SRAM's clock pin against
+                               its own model of the accesses, in which a read of the bank's
+                               last read address with no write between takes no access (see
+                               below). Then checks the read issue pause.
 ``address_unit_tb``            Drives the address unit and the request queue at their ports,
                                with every slot but one pinned and with alternating hits and
                                misses, and checks from the fill requests that every issued
@@ -193,7 +195,30 @@ Check                          What it does
                                may be unknown once the resets have acted.
 ``make scan-sim``              Shifts a random pattern through each of the 17 scan chains of a
                                netlist and fails on any lost, extra or flipped bit.
+``make bank-activity``         Runs the workload with ``tb/bank_activity.sv`` bound into the
+                               tile cache and writes, for each bank, the cycles with a read, a
+                               write or neither, the reads that repeat the bank's last read, and
+                               the edges at its clock pin, for the power analysis.
 =============================  ================================================================
+
+SRAM clock edges
+----------------
+
+The tile cache bench's access model follows each window into the banks it reads and each
+granted write into its bank, and expects the macro's access two edges after the window's
+issue register or the write's grant. At every edge with ``test_enable`` low, an edge at a
+clock pin with no access expected fails ("bank N clocked while idle"), and an expected
+access with no edge fails ("bank N missed an access"); the plan allows no idle edge. With
+``test_enable`` high, every macro must see an edge in every cycle ("bank N not clocked in
+test mode"); the data of those cycles are not checked, since the held words follow the
+macros' output while every gate is open, and the tile cache is reset afterwards. The
+traffic includes runs of 40 equal windows, writes between a read and its repeat at the
+same and at another word, resets during repeats, idle banks that carry another address in
+their field, clamped rows and two-word windows; the bench fails if any of these did not
+occur. The bench reads the macros through ``tb/fakeram_256x64_volatile.sv``, which returns
+a random word from one and a quarter periods after a read edge unless another edge came,
+so a design that relies on the macro holding its output fails the data check. On the
+release 2.2 RTL the bench counts 57,066 edges for 57,066 accesses, 14,953 reads suppressed.
 
 Directed checks
 ---------------
@@ -246,11 +271,11 @@ any count is 0.
 Sources and clock
 -----------------
 
-Every bench runs on ``rtl/`` and ``tb/``, which hold release 1.1's RTL and its locked bench
-(the slot order checks of release 1.1 included). The benches drive the core clock at 800 ps,
+Every bench runs on ``rtl/`` and ``tb/``, which hold release 2.2's RTL and the locked bench
+of release 2.1. The benches drive the core clock at 800 ps,
 the 1.25 GHz grade's period (``PERIOD_NS`` in ``scripts/run_bench.sh``), and the APB clock at
 10 ns. The fabric model counts its latency in core cycles, so the workload's rate does not
-depend on the period. Releases 1.0 and 1.1 are tested from their own commits.
+depend on the period. Releases 1.0 to 2.1 are tested from their own commits.
 
 Broken designs
 --------------
@@ -279,13 +304,31 @@ Target                        Change                                        Fail
 ``slot-order-release-1-0``    ``address_unit.sv`` of release 1.0 (from      slot taken by a miss (address
                               its commit) in place of the current file      unit bench), slot of a fill
                                                                             (workload run)
+``decode-error-release-2-0``  ``config_regs.sv``, ``fill_engine.sv`` and    ``ID`` value, DECODE_ERROR not
+                              ``parnaiba_erc.sv`` of release 2.0            set by a DECERR beat
+``decode-error-broken``       five changes of the DECODE_ERROR logic: set   DECODE_ERROR set by SLVERR,
+                              by SLVERR, clear from bit 3, clear wins, no   clear, set and clear in one
+                              reset, old ``ID``                             cycle, after rst_n, ``ID``
+``tile-cache-release-2-1``    ``tile_cache.sv`` of release 2.1              bank clocked while idle
+``bank-gate-stuck-broken``    bank 5's clock pin tied low                   bank 5 missed an access
+``bank-gate-late-broken``     macro gates enabled from a register of        bank missed an access
+                              ``bank_ce``, a cycle late
+``bank-gate-test-broken``     macro gates ignore ``test_enable``            bank not clocked in test mode
+``repeat-compare-broken``     repeat compare without address bit 0          window data
+``repeat-write-broken``       a write leaves ``last_read_valid`` set        window data
+``repeat-idle-load-broken``   address register loads in every cycle         window data
+``held-select-broken``        the read stage always selects the macro       window data
+``held-reload-broken``        held word loaded on every read, suppressed    window data
+                              ones too
 ============================  ============================================  =============================
+
+``make bank-clock-broken`` runs the eight targets of the tile cache.
 
 The unit and top-level targets of one change share its ``perl`` expression (``LRU_CHANGE``
 and ``WAIT_CHANGE`` in the Makefile).
 
-``scripts/run_bench.sh`` takes ``BENCH_RTL`` (the RTL files of the top-level bench) and
-``FILL_ENGINE_SOURCE`` (the fill engine of the tile cache bench), and ``make
+``scripts/run_bench.sh`` takes ``BENCH_RTL`` (the RTL files of the top-level bench),
+``FILL_ENGINE_SOURCE`` and ``TILE_CACHE_SOURCE`` (for the tile cache bench), and ``make
 address-unit-bench`` takes ``ADDRESS_UNIT_SOURCE``, for these targets.
 
 Known gaps
@@ -321,3 +364,12 @@ run sweeps the delay of a DECERR beat against a write of 1 to bit 4 and finds th
 which both meet by the set-wins rule of bit 3; it hit that cycle in 3 of 13 trials, and the
 run fails if it never does. A design that set bit 4 a cycle after bit 3 would still meet the
 two-cycle rule but fail this run.
+
+The access model of the tile cache bench expects a window to read only the row phases it
+uses, as the RTL does; a design that also read the others for clamped rows would be
+reported as clocked while idle. The bench resets the tile cache only when no write is
+waiting. The reset after the stretch with ``test_enable`` high is not shown to be needed by
+any check: without it the held words happened not to be reused. The top-level bench cannot
+see the SRAM clocks (it may not reach inside the design), so they are checked by the tile
+cache bench alone; ``make power-analysis`` compares the sign-off's annotated edges at each
+macro with the bank activity monitor's count.

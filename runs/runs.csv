@@ -33,3 +33,6 @@ run,date,commit,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,are
 032_release_2_1_first,2026-12-26,f875572,sign-off (GDS) at the release bars: PASS; own check eco-wires ran in the wrong folder,+19.9 (sign-off SS),0.0,+13.3 (sign-off FF),0,0,22746
 034_release_2_1,2026-12-26,5e9b01b,sign-off (GDS) at the release bars,+19.9 (sign-off SS),0.0,+13.3 (sign-off FF),0,0,22746
 035_power_analysis_2_1,2026-12-26,0671de7,power of release 2.1's rebuilt layout on the workload: 137.63 mW; 129.2 pJ per sample,n/a,n/a,n/a,n/a,n/a,22746
+036_gated_layout_trials_a,2026-12-26,c2b0355,routed: SRAM gate on the branch net,+9.3 (flow SS),0.0,+14.0 (flow FF),0,0,n/a
+036_gated_layout_trials_b,2026-12-26,c2b0355,routed: ICGx8DC on the branch net,+6.5 (flow SS),0.0,+13.7 (flow FF),0,0,n/a
+036_gated_layout_trials_c,2026-12-26,3be6ba3,routed: SRAM gate one level up; power 91.96 mW (86.3 pJ),+10.9 (flow SS),0.0,+13.9 (flow FF),0,0,23732
