@@ -319,7 +319,7 @@ handoff: $(FINAL_GDS) flow/handoff.tcl scripts/uncover_supply_pins.py scripts/ha
 	python3 scripts/uncover_supply_pins.py $(HANDOFF_ABSTRACT) $(HANDOFF_DIR)/parnaiba_erc.lef
 	cp $(FINAL_GDS) $(HANDOFF_DIR)/parnaiba_erc.gds
 	SEQ_LIB_DIR=$(TIMING_LIB_DIR) python3 scripts/handoff_sdc.py --handoff $(HANDOFF_DIR) --work $(FLOW_DIR)/handoff_sdc \
-	    --jobs 4 $(FUNC_SDC) $(SHIFT_SDC)
+	    --reference-timing $(SIGNOFF_OUT)/timing --jobs 4 $(FUNC_SDC) $(SHIFT_SDC)
 	python3 scripts/pin_order.py $(FINAL_DEF) $(HANDOFF_DIR)/pin_order.csv
 	python3 scripts/spare_list.py $(FINAL_DEF) $(HANDOFF_DIR)/spare_cells.csv
 	cp $(MODEL_ERRATA) $(HANDOFF_DIR)/model_errata.csv
@@ -343,8 +343,8 @@ timing-libraries:
 
 # Check of the hand-off views against the layout and against the sign-off timing at every corner
 # The hand-off constraints of each mode are timed with the hand-off netlist and parasitics, and every port's
-# slack is compared with the block's timing under the project's constraints of that mode in the same session
-# setup, and with the port slacks that the sign-off command reported for that mode and corner.
+# slack is compared with the block's timing under the constraints that the sign-off command applied in that
+# mode and corner (its effective.sdc) in the same session setup, and with the port slacks that it reported.
 .PHONY: check-views check-views-broken
 check-views: timing-libraries
 	SEQ_LIB_DIR=$(TIMING_LIB_DIR) python3 scripts/check_views.py --handoff $(HANDOFF_DIR) --def $(FINAL_DEF) \
@@ -424,8 +424,8 @@ check-release-views: $(RELEASE_2_1_DIR)/layout_checked
 	python3 scripts/uncover_supply_pins.py $(RELEASE_VIEWS_DIR)/release_2_1_abstract.lef $(RELEASE_VIEWS_DIR)/release_2_1.lef
 	python3 scripts/pin_order.py $(RELEASE_2_1_DEF) $(RELEASE_VIEWS_DIR)/release_2_1_pin_order.csv
 	status=0; \
-	python3 scripts/same_views.py LEF $(RELEASE_VIEWS_DIR)/release_2_1.lef $(HANDOFF_DIR)/parnaiba_erc.lef || status=1; \
-	python3 scripts/same_views.py "pin order" $(RELEASE_VIEWS_DIR)/release_2_1_pin_order.csv $(HANDOFF_DIR)/pin_order.csv || status=1; \
+	python3 scripts/same_views.py LEF 2.1 $(RELEASE_VIEWS_DIR)/release_2_1.lef $(HANDOFF_DIR)/parnaiba_erc.lef || status=1; \
+	python3 scripts/same_views.py "pin order" 2.1 $(RELEASE_VIEWS_DIR)/release_2_1_pin_order.csv $(HANDOFF_DIR)/pin_order.csv || status=1; \
 	exit $$status
 
 # Show that the view comparison fails on a LEF with one pin moved by 70 nm
@@ -433,7 +433,7 @@ check-release-views-broken:
 	mkdir -p $(RELEASE_VIEWS_DIR)
 	perl -0pe 's/(PIN ref_in\[0\]\n(?:.*\n)*?\s+RECT\s+)(\S+)/$$1 . sprintf("%.3f", $$2 + 0.07)/e' \
 	    $(HANDOFF_DIR)/parnaiba_erc.lef > $(RELEASE_VIEWS_DIR)/moved_pin.lef
-	if python3 scripts/same_views.py LEF $(HANDOFF_DIR)/parnaiba_erc.lef $(RELEASE_VIEWS_DIR)/moved_pin.lef; then \
+	if python3 scripts/same_views.py LEF 2.2 $(HANDOFF_DIR)/parnaiba_erc.lef $(RELEASE_VIEWS_DIR)/moved_pin.lef; then \
 	    echo "the view comparison passed a moved pin"; exit 1; fi
 	echo "moved_pin_lef: failed as expected"
 
@@ -593,14 +593,15 @@ own-checks:
 # The sign-off's DRC checks a fifth of the die's 10 um windows, and each further draw another fifth. The draws
 # overlap more than independent ones would (70% of the windows after 15 draws on release 2.1, run 033). A draw
 # takes about a quarter of an hour at 4 jobs, so the draws run after the sign-off, on its GDS, three at a time
-# in folders of their own.
+# in folders of their own (DRC_PARALLEL).
 DRC_SEEDS := 1 2 3 4 5 6 7 8 9 10 11 12 13 14
 DRC_DRAWS_DIR := build/signoff_drc
+DRC_PARALLEL ?= 3
 .PHONY: drc-draws
 drc-draws:
 	rm -rf $(DRC_DRAWS_DIR)
 	mkdir -p $(DRC_DRAWS_DIR)
-	echo $(DRC_SEEDS) | tr ' ' '\n' | xargs -P 3 -I SEED sh -c \
+	echo $(DRC_SEEDS) | tr ' ' '\n' | xargs -P $(DRC_PARALLEL) -I SEED sh -c \
 	    'signoff run $(SIGNOFF_CONFIG) --only drc --seed SEED -j 4 --out $(DRC_DRAWS_DIR)/seed_SEED \
 	    > $(DRC_DRAWS_DIR)/seed_SEED.log 2>&1; echo "seed SEED: $$(tail -n 1 $(DRC_DRAWS_DIR)/seed_SEED.log)"'
 	status=0; \
@@ -748,9 +749,9 @@ tile_cache_mutant_run = BENCH_WORK=$(TILE_CACHE_BROKEN_DIR)/$(1) TILE_CACHE_SOUR
     $(BENCH_RUN) tile_cache
 tile_cache_mutant_log = $(TILE_CACHE_BROKEN_DIR)/$(1)/logs/tile_cache.log
 .PHONY: bank-clock-broken bank-gate-stuck-broken bank-gate-late-broken bank-gate-test-broken repeat-compare-broken \
-    repeat-write-broken repeat-idle-load-broken held-select-broken held-reload-broken
+    repeat-off-broken repeat-write-broken repeat-idle-load-broken held-select-broken held-reload-broken
 bank-clock-broken: bank-gate-stuck-broken bank-gate-late-broken bank-gate-test-broken repeat-compare-broken \
-    repeat-write-broken repeat-idle-load-broken held-select-broken held-reload-broken
+    repeat-off-broken repeat-write-broken repeat-idle-load-broken held-select-broken held-reload-broken
 
 # Show that the bench fails when the clock gate of bank 5 never opens
 bank-gate-stuck-broken:
@@ -794,6 +795,18 @@ repeat-compare-broken:
 	    echo "the tile cache bench passed a repeat compare without address bit 0"; exit 1; fi
 	grep -m 3 "ERROR .*window col .*expected" $(call tile_cache_mutant_log,repeat_compare)
 	echo "repeat_compare_without_bit_0: failed as expected"
+
+# Show that the bench fails when no read is suppressed, the sign-off's surviving mutant 107 of release 2.2
+# The change costs only power, so the top-level bench, which may not reach inside, cannot see it.
+repeat-off-broken:
+	mkdir -p $(TILE_CACHE_BROKEN_DIR)/repeat_off
+	perl -pe 's/!\(last_read_valid\[b\] && bank_addr\[b\] == read_addr\[b\]\)/!(1\x27b0)/' \
+	    rtl/tile_cache.sv > $(call tile_cache_mutant,repeat_off)
+	test "$$(grep -c '!(1.b0)' $(call tile_cache_mutant,repeat_off))" = 1
+	if $(call tile_cache_mutant_run,repeat_off); then \
+	    echo "the tile cache bench passed a tile cache that suppresses no read"; exit 1; fi
+	grep -m 3 "ERROR .*bank [0-9]* clocked while idle" $(call tile_cache_mutant_log,repeat_off)
+	echo "repeat_suppression_off: failed as expected"
 
 # Show that the bench fails when a write leaves last_read_valid set
 repeat-write-broken:

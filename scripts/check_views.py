@@ -657,8 +657,11 @@ def check_timing(arguments, ports, views):
         sessions.append((corner, "model", "model", {"NETLIST": wrapper_path, "MODEL_LIB": views[f"lib_{corner}"],
                                                     "SDC_FILE": sdc_path}))
         for mode in arguments.modes:
-            sessions.append((corner, "signoff", f"signoff_{mode}",
-                             dict(block, SDC_FILE=os.path.abspath(os.path.join(arguments.constraints, f"{mode}.sdc")))))
+            effective = os.path.abspath(os.path.join(arguments.signoff_timing, mode, corner, "effective.sdc"))
+            if not os.path.isfile(effective):
+                fail(f"{effective} is missing")
+                continue
+            sessions.append((corner, "signoff", f"signoff_{mode}", dict(block, SDC_FILE=effective)))
             table = os.path.join(arguments.signoff_timing, mode, corner, "sta.tsv")
             pairs_path = os.path.join(arguments.work, f"pairs_{mode}_{corner}.txt")
             pairs[mode, corner] = read_signoff_pairs(table) if os.path.exists(table) else {}

@@ -20,6 +20,17 @@ puts "clock_insertion: $::env(MODE) at $corner, [llength [get_cells *]] instance
 set clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
+# Registers given for the clocks, as CLOCK=PIN separated by semicolons
+set references [dict create]
+if {[info exists ::env(REFERENCE_PINS)]} {
+    foreach entry [split $::env(REFERENCE_PINS) ";"] {
+        if {$entry ne ""} {
+            set split [string first = $entry]
+            dict set references [string range $entry 0 $split-1] [string range $entry $split+1 end]
+        }
+    }
+}
+
 # Write the register that each clock's port budgets count from, with its early and late arrival
 # A clock whose first edge is not at 0 would need that edge taken off the arrivals, so it stops the step.
 set output [open $::env(OUTPUT) w]
@@ -35,6 +46,14 @@ foreach clock [all_clocks] {
         error "clock_insertion: $name has no built tree"
     }
     set pin [lindex $words $at+1]
+    if {[dict exists $references $name]} {
+        set nearest [get_full_name $pin]
+        set pin [get_pins -quiet [dict get $references $name]]
+        if {[llength $pin] != 1} {
+            error "clock_insertion: no register pin [dict get $references $name] for $name"
+        }
+        puts "clock_insertion: $name counts from [get_full_name $pin] (this session's nearest: $nearest)"
+    }
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
     puts $output [format "%s,%s,%.3f,%.3f" $name [get_full_name $pin] $early $late]

@@ -30,7 +30,9 @@ def run_session(arguments, mode, corner, sdc_path):
     environment = dict(os.environ, PLATFORM_DIR=arguments.platform, MODE=mode, CORNER=corner, OUTPUT=output,
                        NETLIST=os.path.join(arguments.handoff, f"{DESIGN}.v"),
                        SPEF_FILE=os.path.join(arguments.handoff, f"{DESIGN}_{corner}.spef"),
-                       SDC_FILE=os.path.abspath(sdc_path))
+                       SDC_FILE=os.path.abspath(sdc_path),
+                       REFERENCE_PINS=";".join(f"{clock}={pin}" for clock, pin in
+                                               sorted(arguments.references[mode, corner].items())))
     start = time.time()
     try:
         with open(log, "w") as handle:
@@ -44,6 +46,23 @@ def run_session(arguments, mode, corner, sdc_path):
     return mode, corner, output, log, status, time.time() - start
 
 
+def read_references(path):
+    """Register of each clock that the sign-off's port delays count from, from its effective constraints."""
+    pattern = re.compile(r"set_(?:input|output)_delay .*-clock \[get_clocks \{(\S+)\}\].*"
+                         r"-reference_pin \[get_pins \{([^}]+)\}\]")
+    references = {}
+    with open(path) as handle:
+        for line in handle:
+            match = pattern.search(line)
+            if match:
+                clock, pin = match.groups()
+                if references.setdefault(clock, pin) != pin:
+                    raise RewriteError(f"{path}: {clock} counts from {references[clock]} and from {pin}")
+    if not references:
+        raise RewriteError(f"{path}: no port delay counts from a reference pin")
+    return references
+
+
 def read_arrivals(path):
     with open(path, newline="") as handle:
         return {row["clock"]: (row["register"], float(row["early"]), float(row["late"]))
@@ -55,7 +74,8 @@ def insertion_block(corner, arrivals):
     lines = [
         f"# Clock insertion delay at {corner}",
         "# The port budgets count from each clock's arrival at the register nearest the mean arrival of its",
-        "# registers, early for -min and late for -max. Each delay below is its budget with that arrival added at",
+        "# registers, the one that the sign-off's timing of this mode and corner took, early for -min and late",
+        "# for -max. Each delay below is its budget with that arrival added at",
         "# an input and taken off at an output, so that it counts from the clock's edge at the port.",
         "#",
         f"#   {'Clock':10s}{'Register':{width}s}  Early (ps)   Late (ps)",
@@ -129,6 +149,8 @@ def main():
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR"), help="the kit's platform folder")
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
+    parser.add_argument("--reference-timing", required=True,
+                        help="the sign-off run's timing folder, whose MODE/CORNER/effective.sdc names each clock's register")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1800)
     arguments = parser.parse_args()
@@ -145,6 +167,22 @@ def main():
     if missing:
         return 1
     modes = {os.path.splitext(os.path.basename(path))[0]: path for path in arguments.sdc}
+
+    # Take each clock's register from the sign-off's timing of the same mode and corner
+    # Several registers lie within a fraction of a picosecond of the mean arrival, with early and late arrivals
+    # that differ by a few picoseconds, so a session of its own may pick another one.
+    arguments.references = {}
+    for mode in modes:
+        for corner in arguments.corners:
+            path = os.path.join(arguments.reference_timing, mode, corner, "effective.sdc")
+            if not os.path.isfile(path):
+                report(f"FAIL {path} is missing")
+                return 1
+            try:
+                arguments.references[mode, corner] = read_references(path)
+            except RewriteError as error:
+                report(f"FAIL {error}")
+                return 1
 
     # Time every mode and corner in a session of its own
     os.makedirs(arguments.work, exist_ok=True)

@@ -5,10 +5,10 @@ import sys
 
 
 def main():
-    if len(sys.argv) != 4:
-        print("usage: same_views.py NAME START_VIEW ECO_VIEW")
+    if len(sys.argv) != 5:
+        print("usage: same_views.py NAME RELEASE RELEASE_VIEW NEW_VIEW")
         return 2
-    name, start, eco = sys.argv[1:]
+    name, release, start, eco = sys.argv[1:]
     try:
         first = open(start).read().splitlines()
         second = open(eco).read().splitlines()
@@ -20,9 +20,9 @@ def main():
             print(f"same_views: FAIL {name} differs at line {number}: {left.strip()!r} against {right.strip()!r}")
             return 1
     if len(first) != len(second):
-        print(f"same_views: FAIL {name} has {len(first)} lines in release 2.0 and {len(second)} after the ECO")
+        print(f"same_views: FAIL {name} has {len(first)} lines in release {release} and {len(second)} in the new one")
         return 1
-    print(f"same_views: {name} equals release 2.0's ({len(first)} lines)")
+    print(f"same_views: {name} equals release {release}'s ({len(first)} lines)")
     return 0
 
 

@@ -27,10 +27,14 @@ puts "view_timing: $view at $corner, [llength [get_cells *]] instances"
 # The block and the model are timed from the ideal clock edge at the port. Their constraints measure port
 # delays from the mean clock arrival once the tree is built, so here, with zero delays, the tree is marked as
 # not built while they are read. The project's constraints are read as the sign-off reads them, behind the
-# built tree and with its checks, and the hand-off constraints as they are, in a plain session.
+# built tree and with its checks (in the form that the sign-off wrote them out, in ns), and the hand-off
+# constraints as they are, in a plain session.
 if {$view eq "signoff"} {
-    set clock_tree_built 1
+    # The sign-off's effective constraints name the register that each port budget counts from; several lie
+    # within a fraction of a picosecond of the mean, so the helper in another session may pick another one.
+    set_cmd_units -time ns -capacitance fF -resistance kohm
     read_sdc $::env(SDC_FILE)
+    set_cmd_units -time ps -capacitance fF -resistance kohm
     set_propagated_clock [all_clocks]
     set_operating_conditions -analysis_type on_chip_variation
     set sta_recovery_removal_checks_enabled 1
