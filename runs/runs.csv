@@ -36,3 +36,4 @@ run,date,commit,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,are
 036_gated_layout_trials_a,2026-12-26,c2b0355,routed: SRAM gate on the branch net,+9.3 (flow SS),0.0,+14.0 (flow FF),0,0,n/a
 036_gated_layout_trials_b,2026-12-26,c2b0355,routed: ICGx8DC on the branch net,+6.5 (flow SS),0.0,+13.7 (flow FF),0,0,n/a
 036_gated_layout_trials_c,2026-12-26,3be6ba3,routed: SRAM gate one level up; power 91.96 mW (86.3 pJ),+10.9 (flow SS),0.0,+13.9 (flow FF),0,0,23732
+037_record_signoff,2026-12-26,e36342f,sign-off (GDS) with --record: PASS; own check of the views failed (TT register choice; out_ready model),+16.3 (sign-off SS),0.0,+13.0 (sign-off FF),0,0,23732

@@ -41,6 +41,21 @@ parnaiba_erc_1250_eco,setup_slack_ns,0.019935
 parnaiba_erc_1250_eco,synth_cells,55876
 parnaiba_erc_1250_eco,timed_endpoints,68796
 parnaiba_erc_1250_eco,wire_length_um,629250
+parnaiba_erc_1250_lp,bench_samples_per_cycle,0.8525
+parnaiba_erc_1250_lp,cell_area_um2,12317.7
+parnaiba_erc_1250_lp,core_area_um2,40207.3
+parnaiba_erc_1250_lp,die_area_um2,42037.1
+parnaiba_erc_1250_lp,energy_per_sample_pj,86.3001
+parnaiba_erc_1250_lp,excepted_endpoints,3988
+parnaiba_erc_1250_lp,exceptions,18
+parnaiba_erc_1250_lp,hold_slack_ns,0.013046
+parnaiba_erc_1250_lp,max_delays_ns,10.8
+parnaiba_erc_1250_lp,period_ns,0.8
+parnaiba_erc_1250_lp,power_mw,91.9635
+parnaiba_erc_1250_lp,setup_slack_ns,0.016251
+parnaiba_erc_1250_lp,synth_cells,58567
+parnaiba_erc_1250_lp,timed_endpoints,72956
+parnaiba_erc_1250_lp,wire_length_um,672626
 parnaiba_erc_eco,bench_samples_per_cycle,0.8525
 parnaiba_erc_eco,cell_area_um2,11241.4
 parnaiba_erc_eco,core_area_um2,40207.3
