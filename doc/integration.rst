@@ -3,17 +3,49 @@ Integration notes
 
 These notes are for the team that places two instances of Parnaiba-ERC in the SoC. The
 interface specification gives the behaviour at the ports; this page gives what the SoC's
-floorplan, clock tree, power grid and timing need. They describe release 2.1, a metal-only
-change of release 2.0, the 1.25 GHz grade. Figures marked 2.1 come from run 034, the release
-run of 2.1; the others are release 2.0's (run 028), which the change leaves as they were.
+floorplan, clock tree, power grid and timing need. They describe release 2.2, the 1.25 GHz
+grade's power recovery: release 2.1's function, outline and pins in a new layout that
+spends a third less energy per output sample. Figures come from run 037, the record run of
+release 2.2, unless marked otherwise.
 
-What changes from release 2.0
+What changes from release 2.1
 -----------------------------
 
-Release 2.1 is release 2.0's layout with new wiring on M1 to M7 and 36 of its spare cells
-connected: every cell, its place, its orientation, the fill, the outline, the pins, the pin
-order and the supply mesh on M8 and M9 are release 2.0's (the sign-off's frozen check holds
-them), so the LEF abstract and the pin order are the same files. What changes:
+Nothing changes at the pins: the module, the ports, the register map, ``ID``
+(0x4552_4302), the outline, every pin's layer, position and order, and the LEF abstract are
+release 2.1's (the sign-off's frozen check and ``make check-release-views`` hold them). The
+throughput on the workload (0.8525 samples per cycle) and the bank latency (3 cycles) are
+unchanged, and the locked bench of release 2.1 passes unchanged. What changes:
+
+=======================  ===================================  ===================================
+Item                     Release 2.1                          Release 2.2
+=======================  ===================================  ===================================
+Power on the workload    137.6 mW, 129.2 pJ a sample          92.0 mW, 86.3 pJ a sample
+SRAM clocks              every cycle                          gated: 12.1% of the cycles
+Static drop in block     1.78% (11.2 mV)                      1.20% (7.6 mV)
+Leakage (SS)             2.8 mW                               2.8 mW
+Clock insertion, SS      279 ps                               321 ps
+Cells                    74,854                               83,627
+Threshold mix            RVT 76.7%, LVT 14.2%, SLVT 9.1%      RVT 73.8%, LVT 18.8%, SLVT 7.4%
+Scan chains 0 to 15      1,011 flops (chain 9: 1,001; 12      1,075 flops (chain 9: 1,068)
+                         and 13: 1,012, 1,013)
+Spare cells free         604 of 640                           640 of 640 in 40 groups
+Timing models            ``out_ready`` setup 4.2 ps low,      ``out_ready`` setup 7.0 ps low and
+                         ``axi_rresp[0]`` hold 2.2 ps high    hold 18.2 ps low at SS
+=======================  ===================================  ===================================
+
+Each SRAM is clocked through a clock gate of its own, open only in the cycle in which the
+SRAM reads or writes, and a read of the word that the bank read last, with no write
+between, is served from a register instead of the SRAM. The SoC sees this only as lower
+power and a lower static drop. ``scan_en`` opens the SRAM clock gates as it opens every
+other clock gate, so in scan shift the SRAMs are clocked every cycle, as before; the data
+read while ``scan_en`` is high are not defined, and functional operation after scan starts
+with a reset.
+
+What changed from release 2.0 to 2.1
+------------------------------------
+
+Release 2.1 was release 2.0's layout with new wiring and 36 spare cells:
 
 =======================  ===================================  ===================================
 Item                     Release 2.0                          Release 2.1
@@ -22,17 +54,12 @@ Item                     Release 2.0                          Release 2.1
 STATUS bit 4             reads 0                              ``DECODE_ERROR`` (W1C), set by
                                                               DECERR beats
 W1C mask of STATUS       bits 2 and 3                         bits 2, 3 and 4
-``axi_rresp[0]``         not read, no load                    read: about 10.6 fF of wire and a
-                                                              spare buffer, setup and hold arcs
-                                                              to ``clk`` in the timing models
-Scan chains 12 and 13    1,011 flops each                     1,012 and 1,013 flops
-Spare cells free         640 in 40 groups                     604: four groups partly used
+``axi_rresp[0]``         not read, no load                    read; in release 2.2 through a
+                                                              port buffer like the other inputs
 =======================  ===================================  ===================================
 
 Software that clears the error bits writes 0x18 to STATUS (0x8 alone leaves
-``DECODE_ERROR`` set), and software that tells the releases apart reads ``ID``. Setup and
-hold slack, power, static drop, throughput and the clock tree are release 2.0's within the
-figures below.
+``DECODE_ERROR`` set), and software that tells the releases apart reads ``ID``.
 
 What changed from release 1.1 to 2.0
 ------------------------------------
@@ -91,12 +118,32 @@ Power
 
 ``VDD`` and ``VSS`` are 13 straps each on M9, 1.6 um wide at a pitch of 21.6 um, running
 north-south over the core. Connect each strap to the SoC's grid. On the workload at SS and
-1.25 GHz the block draws 137.6 mW, 109.5 mW of it in the sixteen SRAMs by their typical view
-and 2.8 mW (2.0%) in leakage. Its own static drop from the M9 straps, with 3.34 mW for each
-SRAM (the specification's 3 mW at full rate, scaled to 1.25 GHz), is 1.78% (11.2 mV). The
-specification allows 3% in all, so the SoC's grid down to the M9 straps may drop by 1.2% at
-most. The power figure comes from the workload run of the
-testbench and the SRAMs' typical view, so it is an estimate.
+1.25 GHz the block draws 92.0 mW, 86.3 pJ for each output sample:
+
+=====================================  ========  =====================================================
+Part                                   mW        Note
+=====================================  ========  =====================================================
+SRAM fixed term                        53.44     3.34 mW an SRAM, counted whatever the block does
+SRAM clock pins                        6.50      1.345 pJ an edge, in 12.1% of the cycles
+SRAM leakage and other pins            2.25
+clock tree (buffers and gates)         7.35
+registers                              11.65     about 5.0 of it at their clock pins (estimate)
+gates                                  10.77     the reference bus 4.5 of it
+total                                  91.96     leakage 2.84
+=====================================  ========  =====================================================
+
+The fixed term is the specification's static-drop assumption of 3 mW for each SRAM at full
+rate, scaled to 1.25 GHz; the sign-off adds it to the power of every SRAM's Liberty view,
+so it is no power that the SRAM's view charges and it does not change with the design.
+Release 2.1's notes called the 109.5 mW of that release's SRAMs their own power: 53.4 mW of
+it was this term, 53.8 mW their clock pins at every cycle and 2.3 mW the rest. Release 2.2
+saves 45.7 mW: 47.3 mW in the SRAMs, all at their clock pins, less 1.1 mW in a larger clock
+tree and 0.6 mW in the new registers and gates (``runs/037_record_signoff.rst``).
+
+The block's own static drop from the M9 straps, with that power, is 1.20% (7.6 mV). The
+specification allows 3% in all, so the SoC's grid down to the M9 straps may drop by 1.8% at
+most. The power figure comes from the workload run of the testbench and the SRAMs' typical
+view, so it is an estimate.
 
 Clocks
 ------
@@ -115,11 +162,13 @@ port:
 ==========  ========  ========  ========
 Clock       SS        TT        FF
 ==========  ========  ========  ========
-core_clk    279 ps    205 ps    163 ps
-apb_clk     82 ps     59 ps     46 ps
+core_clk    321 ps    236 ps    189 ps
+apb_clk     124 ps    90 ps     71 ps
 ==========  ========  ========  ========
 
-Every port register lies within 12.4 ps of that mean at SS.
+Every port register lies within 16.2 ps of that mean. Each SRAM's clock passes a clock
+gate beside the SRAM and arrives within 45.4 ps of the registers that drive its inputs at
+SS (34.0 ps at FF).
 
 Port timing
 -----------
@@ -143,55 +192,51 @@ sums them by interface: the largest setup and hold requirement of the inputs, an
 latest and earliest clock-to-output delay of the outputs, at 5 fF. The hold requirements
 and the clock-to-output delays include the clock insertion delay above, so they are only
 met once the SoC's tree is balanced to it. The figures were written by ``make port-timing``
-from release 2.1's models (runs 030 and 034), which are timed on the sign-off command's
-parasitics. The AXI inputs' hold requirement rose from release 2.0's 171.5, 137.8 and 119.6 ps
-to 199.3, 152.8 and 125.7 ps at SS, TT and FF: it is ``axi_rresp[0]``'s, which release 2.0 did
-not read, and it stays inside the block's budget, which counts from the clock's mean arrival
-(278.5 ps at SS).
+from release 2.2's models (run 037), which are timed on the sign-off command's parasitics.
+They moved from release 2.1's with the new layout and its later clock (321 ps at SS against
+279): the AXI inputs' hold requirement is 215.5 ps at SS (199.3 in release 2.1), and every
+figure stays inside the block's budgets, which count from the clock's mean arrival.
 
 =====================  ======  ==========  ==========  ==========  ==========
 Interface              Corner  Setup (ps)  Hold (ps)   Late (ps)   Early (ps)
 =====================  ======  ==========  ==========  ==========  ==========
-Reference bus in       SS           -13.4       216.9           -           -
-Reference bus in       TT           -24.4       163.3           -           -
-Reference bus in       FF           -25.3       135.6           -           -
-Reference bus out      SS               -           -       527.5       325.4
-Reference bus out      TT               -           -       386.3       238.8
-Reference bus out      FF               -           -       302.8       189.2
-AXI inputs             SS            22.6       199.3           -           -
-AXI inputs             TT             4.1       152.8           -           -
-AXI inputs             FF             4.4       125.7           -           -
-AXI outputs            SS               -           -       452.3       348.3
-AXI outputs            TT               -           -       323.7       253.3
-AXI outputs            FF               -           -       252.8       199.2
-Output stream ready    SS           117.4       177.7           -           -
-Output stream ready    TT            84.3       140.7           -           -
-Output stream ready    FF            70.9       117.4           -           -
-Output stream          SS               -           -       461.6       358.9
-Output stream          TT               -           -       327.1       258.6
-Output stream          FF               -           -       250.7       201.0
-APB inputs             SS           363.0        34.2           -           -
-APB inputs             TT           244.2        32.3           -           -
-APB inputs             FF           179.8        28.9           -           -
-APB outputs            SS               -           -       297.7       197.9
-APB outputs            TT               -           -       198.8       137.9
-APB outputs            FF               -           -       142.8       103.3
+Reference bus in       SS            12.6       245.4           -           -
+Reference bus in       TT           -14.1       191.3           -           -
+Reference bus in       FF           -27.7       160.9           -           -
+Reference bus out      SS               -           -       540.0       385.1
+Reference bus out      TT               -           -       395.3       282.3
+Reference bus out      FF               -           -       317.1       223.7
+AXI inputs             SS           -23.7       215.5           -           -
+AXI inputs             TT           -23.2       170.2           -           -
+AXI inputs             FF           -17.9       146.9           -           -
+AXI outputs            SS               -           -       505.6       374.4
+AXI outputs            TT               -           -       368.8       276.6
+AXI outputs            FF               -           -       292.2       220.3
+Output stream ready    SS           101.5       228.8           -           -
+Output stream ready    TT            66.5       175.4           -           -
+Output stream ready    FF            52.9       149.4           -           -
+Output stream          SS               -           -       509.8       387.9
+Output stream          TT               -           -       365.7       281.3
+Output stream          FF               -           -       284.9       220.6
+APB inputs             SS           307.1        52.8           -           -
+APB inputs             TT           207.1        49.5           -           -
+APB inputs             FF           151.5        44.8           -           -
+APB outputs            SS               -           -       294.7       225.8
+APB outputs            TT               -           -       202.0       160.2
+APB outputs            FF               -           -       150.4       122.2
 =====================  ======  ==========  ==========  ==========  ==========
 
 The models hold the block's 5% derates on their setup and hold arcs. Their clock-to-output
-arcs carry none, so the SoC applies its own. The setup of ``out_ready`` reads 4.2, 3.7 and
-2.7 ps lower in the models than in the block's timing at SS, TT and FF (``model_errata.csv``),
-so the table's setup for the output stream ready is up to 4.5, 4.0 and 3.0 ps too low there.
-From release 2.1 the models read the hold slack of ``axi_rresp[0]`` 2.2 ps higher than the
-block at SS, so add 2.5 ps to its hold requirement there. Every other figure agrees with the
-block within 2 ps.
+arcs carry none, so the SoC applies its own. The setup of ``out_ready`` reads 7.0, 4.9 and
+3.9 ps lower in the models than in the block's timing at SS, TT and FF, and its hold 18.2 ps
+lower at SS (``model_errata.csv``), so the table's output stream ready figures are up to
+that much pessimistic there. Every other figure agrees with the block within 0.72 ps.
 
 ``axi_arlen``, ``axi_arsize`` and ``axi_arburst`` are constants (two beats of 32 bytes,
 INCR). ``axi_arid`` is the cache slot of the fill, and the block can have up to 32 IDs
 outstanding; the fabric may return different IDs out of order and interleave their beats.
 ``apb_penable``, ``apb_paddr[1:0]``, ``axi_rlast`` and bits 63:60 of each 64-bit word of
-``axi_rdata`` are not read. ``axi_rresp[0]`` is read from release 2.1 on; its pin lies at the
-north-west corner, and its wire runs about 100 um into the block.
+``axi_rdata`` are not read. ``axi_rresp[0]`` is read from release 2.1 on.
 
 Resets
 ------
@@ -213,9 +258,7 @@ Scan and test modes
 ==============  =======================================  ================================
 Chains          Ports                                    Length
 ==============  =======================================  ================================
-0 to 15 on clk  ``scan_in[15:0]`` to ``scan_out[15:0]``  1,011 flops each; chain 9: 1,001,
-                                                         chain 12: 1,012 and chain 13:
-                                                         1,013 from release 2.1
+0 to 15 on clk  ``scan_in[15:0]`` to ``scan_out[15:0]``  1,075 flops each; chain 9: 1,068
 16 on apb_pclk  ``scan_in[16]`` to ``scan_out[16]``      80 flops
 ==============  =======================================  ================================
 
@@ -229,7 +272,7 @@ Estimates
 ---------
 
 The SRAM has a typical view only. Every path into or out of an SRAM is timed at SS and FF
-with that view and a 10% derate, so those paths, the SRAM read cycle (+73.6 ps at SS and
+with that view and a 10% derate, so those paths, the SRAM read cycle (+78.5 ps at SS and
 800 ps with the flow's extraction of the same layout, ``make report-sram-read``) and the
 SRAMs' share of power are estimates.
 
@@ -237,10 +280,10 @@ Threshold mix and leakage
 -------------------------
 
 Synthesis for 800 ps maps more of the logic to LVT and SLVT than release 1.1's did, and
-setup repair may swap flavours. Of the 74,854 cells (fill, decap and tap cells left out),
-76.7% are RVT, 14.2% LVT and 9.1% SLVT; the specification allows 28% SLVT. The SLVT cells are
-mostly synthesized gates (5.8% of all cells), setup repair (1.6%) and the reference bus's
-east stage (0.9%). Leakage on the workload is 2.8 mW at SS.
+setup repair may swap flavours. Of the 83,627 cells (fill, decap and tap cells left out),
+73.8% are RVT, 18.8% LVT and 7.4% SLVT; the specification allows 28% SLVT. The SLVT cells are
+mostly synthesized gates (3.7% of all cells), setup repair (1.9%) and the reference bus's
+east stage (0.7%). Leakage on the workload is 2.8 mW at SS.
 
 Fabric latency
 --------------
@@ -275,27 +318,10 @@ Module                 Groups
 ``config_regs``        1
 =====================  ======
 
-Release 2.1 uses 36 spare cells of four groups (implementation plan, Release 2.1 metal
-ECO). The spares left, by module:
+Release 2.2 is a new layout, so all 640 spare cells are free; the 36 that release 2.1
+connected are not used.
 
-=====================  ==========  =====================================================
-Module                 Cells free  Groups used by release 2.1, and what each has left
-=====================  ==========  =====================================================
-``address_unit``       87 of 104   group 0: two INV, BUF, XOR2, flop; group 1: BUF,
-                                   NAND2, OAI22, XOR2
-``bicubic_filter``     91 of 91
-``config_regs``        1 of 13     group 0: XOR2
-``cordic_vectoring``   78 of 78
-``fill_engine``        71 of 78    group 0: INV, two NAND2, AND2, AOI22, OAI22
-``magnitude_scale``    26 of 26
-``output_packer``      26 of 26
-``request_queue``      26 of 26
-``ray_generator``      26 of 26
-``tile_cache``         52 of 52
-=====================  ==========  =====================================================
-
-A later change in the register file takes the address unit's groups 2 and 3, the nearest
-complete groups. ``build/handoff/spare_cells.csv`` lists every spare cell with its master,
+``build/handoff/spare_cells.csv`` lists every spare cell with its master,
 group, place and state (free, used or tie). The free cells have open outputs and tied
 inputs, so they add no timing path.
 
@@ -325,10 +351,11 @@ The check of the views holds the abstract to the layout's die, pins, edges and l
 M8 blocked over the whole block, the supply pins on M9 and not blocked), the pin order to the
 abstract, each Liberty to the netlist's ports, and each model's arcs to the routed block's
 own timing at that corner, within 2 ps (early figures up to 12 ps on the pessimistic side),
-or within the bound of a listed model error. Two are listed: the models read the setup of
-``out_ready`` 4.2, 3.7 and 2.7 ps lower than the block at SS, TT and FF, so add 4.5, 4.0 and
-3.0 ps to it at the top, and from release 2.1 the hold slack of ``axi_rresp[0]`` 2.2 ps higher
-at SS, so add 2.5 ps to its hold requirement there.
+or within the bound of a listed model error. One port is listed: the models read the setup
+slack of ``out_ready`` 7.0, 4.9 and 3.9 ps lower than the block at SS, TT and FF, and its hold
+slack 18.2 ps lower at SS, so subtract up to 7.5, 5.5 and 4.5 ps from its setup requirement
+and 18.5 ps from its hold requirement at SS at the top if the margin is needed; both errors
+lie on the safe side. The cause in the router's model writer was not found.
 It also times each hand-off SDC, as described below. The views have not been read by the
 SoC's own tools.
 
@@ -339,7 +366,9 @@ Each SDC holds the project's constraints of one mode at one corner and reads in 
 OpenSTA session with the hand-off netlist, the kit's Liberty of that corner, the SRAM's
 Liberty and the hand-off SPEF of that corner. It sources no other file. The port budgets in
 the table under Port timing count from a clock's arrival at the register nearest the mean
-arrival of its registers. In the hand-off SDC that arrival is written in as a number, so
+arrival of its registers, the register that the sign-off's timing of that mode and corner
+took (several lie within a fraction of a picosecond of the mean with early and late
+arrivals a few picoseconds apart, so another session may pick another). In the hand-off SDC that arrival is written in as a number, so
 every port delay counts from the clock's edge at the port: the arrival is added to each
 input delay and taken off each output delay, the late arrival for ``-max`` and the early one
 for ``-min``. The SDC also sets both clocks propagated and keeps the project's driving cell
@@ -359,8 +388,9 @@ timing-libraries`` writes copies of the kit's sequential libraries with the cond
 off those arcs alone. Read shift mode with such copies.
 
 The check of the views times each hand-off SDC in that session and compares every port's
-setup and hold slack twice. First with the same views timed under the project's own
-constraints, as the sign-off command reads them, which covers every port. Then with the
+setup and hold slack twice. First with the same views timed under the constraints that the
+sign-off command applied in that mode and corner (its ``effective.sdc``), which covers every
+port. Then with the
 paths that the sign-off command reported for that mode and corner: the worst path into every
 output, and each reported path that starts at an input, timed from that input to that
 endpoint. An input's worst slack may lie below its reported paths, since the sign-off reports
