@@ -722,3 +722,9 @@ Release 2.0's floorplan, grid, pin table, threshold plan, 40 spare groups and 17
 chains stay; the cell count rises by about 3%, inside the core sized at 52%. Each idea is
 judged at placement or global routing with an estimate of power on the workload's
 activity before routing.
+
+Each SRAM's gate is hung one tree level above the branch that feeds its bank-side
+registers: the gate's routed delay (about 100 ps at SS) is twice the buffer's that it
+replaces, and on the branch itself it clocked the SRAMs 52 ps late at FF (run 036). The
+layout closed at 86.3 pJ a sample (run 037), with more hold and clock buffers than the
+plan expected, from a placement that spread the request queue (run 036).

@@ -315,6 +315,8 @@ Target                        Change                                        Fail
                               ``bank_ce``, a cycle late
 ``bank-gate-test-broken``     macro gates ignore ``test_enable``            bank not clocked in test mode
 ``repeat-compare-broken``     repeat compare without address bit 0          window data
+``repeat-off-broken``         no read suppressed (the sign-off's surviving  bank clocked while idle
+                              control mutant 107)
 ``repeat-write-broken``       a write leaves ``last_read_valid`` set        window data
 ``repeat-idle-load-broken``   address register loads in every cycle         window data
 ``held-select-broken``        the read stage always selects the macro       window data
@@ -322,7 +324,9 @@ Target                        Change                                        Fail
                               ones too
 ============================  ============================================  =============================
 
-``make bank-clock-broken`` runs the eight targets of the tile cache.
+``make bank-clock-broken`` runs the nine targets of the tile cache. The sign-off command's
+mutant count cannot catch ``repeat-off-broken``: the change costs only power, and its bench
+may not reach inside the design.
 
 The unit and top-level targets of one change share its ``perl`` expression (``LRU_CHANGE``
 and ``WAIT_CHANGE`` in the Makefile).
