@@ -380,7 +380,7 @@ check-views-broken: timing-libraries
 	perl -pe '$$pin = /pin\("ref_in\[5\]"\)/ ? 1 : /pin\(/ ? 0 : $$pin; $$hold = $$pin && (/timing_type : hold_rising/ || ($$hold && !/timing\(\)/)); s/(-?\d+(?:\.\d+)?)/$$1 - 5/ge if $$hold && /^\s*(values\()?"/' \
 	    $(HANDOFF_DIR)/parnaiba_erc_SS.lib > $(VIEWS_BROKEN_DIR)/shifted_hold/parnaiba_erc_SS.lib
 	rm $(VIEWS_BROKEN_DIR)/errata_exceeded/parnaiba_erc_SS.lib
-	perl -pe '$$pin = /pin\("out_ready"\)/ ? 1 : /pin\(/ ? 0 : $$pin; $$setup = $$pin && (/timing_type : setup_rising/ || ($$setup && !/timing\(\)/)); s/(-?\d+(?:\.\d+)?)/$$1 - 2/ge if $$setup && /^\s*(values\()?"/' \
+	perl -pe '$$pin = /pin\("out_ready"\)/ ? 1 : /pin\(/ ? 0 : $$pin; $$setup = $$pin && (/timing_type : setup_rising/ || ($$setup && !/timing\(\)/)); s/(-?\d+(?:\.\d+)?)/$$1 + 2/ge if $$setup && /^\s*(values\()?"/' \
 	    $(HANDOFF_DIR)/parnaiba_erc_SS.lib > $(VIEWS_BROKEN_DIR)/errata_exceeded/parnaiba_erc_SS.lib
 	rm $(VIEWS_BROKEN_DIR)/changed_budget/parnaiba_erc_func_SS.sdc
 	perl -pe 's/^(set_input_delay -clock core_clk -max )(\S+)( \[get_ports ref_in\*\])$$/$$1 . sprintf("%.3f", $$2 + 5) . $$3/e' \
