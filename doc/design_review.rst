@@ -197,7 +197,8 @@ are those of ``runs/``.
 Release 2.1 metal ECO
 ---------------------
 
-The plan's section for the release 2.1 metal ECO was reviewed before the ECO was judged,
+The make targets and files of this section are in release 2.1's commit, 5e9b01b. The plan's
+section for the release 2.1 metal ECO was reviewed before the ECO was judged,
 against the interface specification, the RTL patch, the gate patch, the ECO stage and a
 trial run of it on release 2.0's routed database. The review evaluated the gate patch's
 next-state functions against the RTL patch over every state at the patch's boundary (2^24)

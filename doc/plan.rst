@@ -428,6 +428,9 @@ touch. Their names are ``spare_<module>_<group>_cell_<n>`` and ``spare_<module>_
 Release 2.1 metal ECO
 ---------------------
 
+The files that this section names (``eco/`` and its make targets) are in release 2.1's
+commit, 5e9b01b; from release 2.2 the main line carries the RTL change itself.
+
 Release 2.1 adds STATUS bit 4 ``DECODE_ERROR`` and the ID 0x4552_4302 to release 2.0 as a
 metal-only change: every cell of release 2.0, fill included, keeps its master, place and
 orientation, and the change is made of spare cells and new wires on M1 to M7. The interface

@@ -38,3 +38,4 @@ run,date,commit,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,are
 036_gated_layout_trials_c,2026-12-26,3be6ba3,routed: SRAM gate one level up; power 91.96 mW (86.3 pJ),+10.9 (flow SS),0.0,+13.9 (flow FF),0,0,23732
 037_record_signoff,2026-12-26,e36342f,sign-off (GDS) with --record: PASS; own check of the views failed (TT register choice; out_ready model),+16.3 (sign-off SS),0.0,+13.0 (sign-off FF),0,0,23732
 038_release_2_2,2026-12-26,b333302,sign-off (GDS) at the release bars: PASS; every own check and the view check passed,+16.3 (sign-off SS),0.0,+13.0 (sign-off FF),0,0,23732
+039_drc_draws_2_2,2026-12-26,e36342f,14 further DRC draws of the run 037 GDS,n/a,n/a,n/a,n/a,0 (15 draws; 319 of 448 windows),23732
