@@ -191,6 +191,25 @@ $(RELEASE_2_0_DIR)/layout_checked:
 	    || { echo "release-2-0-layout: the rebuilt layout differs from release 2.0's"; exit 1; }
 	echo "release-2-0-layout: release 2.0 layout rebuilt from $(RELEASE_2_0)" | tee $@
 
+# Release 2.2, rebuilt from its release commit
+# Its routed layout is the start of the frozen check of ports and pin order of the compact derivative. It is
+# rebuilt as release 2.1 is, with the thread count of its release run, and must be the released layout.
+RELEASE_2_2 := b333302
+RELEASE_2_2_DIR := build/release_2_2
+RELEASE_2_2_DEF := $(RELEASE_2_2_DIR)/build/flow/6_final.def
+RELEASE_2_2_MD5 := 8701a0f7ffd28382b30276343a8d63c2
+.PHONY: release-2-2-layout
+release-2-2-layout: $(RELEASE_2_2_DIR)/layout_checked
+$(RELEASE_2_2_DIR)/layout_checked:
+	rm -rf $(RELEASE_2_2_DIR)
+	mkdir -p $(RELEASE_2_2_DIR)
+	git archive $(RELEASE_2_2) | tar -x -C $(RELEASE_2_2_DIR)
+	env -u MAKEFLAGS -u MAKELEVEL -u FLOW_DIR -u FLOW_ROOT THREADS=8 $(MAKE) -C $(RELEASE_2_2_DIR) gds \
+	    > build/release_2_2.log 2>&1 || { tail -20 build/release_2_2.log; exit 1; }
+	echo "$(RELEASE_2_2_MD5)  $(RELEASE_2_2_DEF)" | md5sum --quiet -c \
+	    || { echo "release-2-2-layout: the rebuilt layout differs from release 2.2's"; exit 1; }
+	echo "release-2-2-layout: release 2.2 layout rebuilt from $(RELEASE_2_2)" | tee $@
+
 # DECODE_ERROR (release 2.1): the runs on release 2.0's RTL and on mutants of the new RTL
 # The runs decode_error and decode_error_reset are in the bench's run list.
 BENCH_RUN = VERILATE="$(VERILATE)" bash scripts/run_bench.sh
