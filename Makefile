@@ -85,7 +85,7 @@ $(PLACED_DEF): $(GLOBAL_DEF) flow/setup.tcl flow/settings.tcl flow/place.tcl flo
 # Clock tree, setup and hold repair at both corners
 CTS_DEF := $(FLOW_DIR)/4_cts.def
 cts: $(CTS_DEF)
-$(CTS_DEF): $(PLACED_DEF) flow/setup.tcl flow/settings.tcl flow/clock.tcl
+$(CTS_DEF): $(PLACED_DEF) flow/setup.tcl flow/settings.tcl flow/clock.tcl flow/scan_order.tcl
 	FLOW_INPUT=$(FLOW_DIR)/3_3_placed.odb SDC_FILE=$(FUNC_SDC) \
 	    $(ROUTER) flow/clock.tcl > $(FLOW_DIR)/4_cts.log 2>&1 || (tail -40 $(FLOW_DIR)/4_cts.log; exit 1)
 	grep -E "^(clock):" $(FLOW_DIR)/4_cts.log
@@ -147,13 +147,36 @@ $(RELEASE_1_1_DIR)/layout_checked:
 	    || { echo "release-1-1-layout: the rebuilt layout differs from release 1.1's"; exit 1; }
 	echo "release-1-1-layout: release 1.1 layout rebuilt from $(RELEASE_1_1)" | tee $@
 
-# Hold the committed pin table to release 1.1's layout
-.PHONY: check-pin-table
-check-pin-table: $(RELEASE_1_1_DIR)/layout_checked
-	mkdir -p $(FLOW_DIR)
-	python3 scripts/pin_table.py $(RELEASE_1_1_DEF) $(FLOW_DIR)/pins.tsv --source "release 1.1's routed layout (commit $(RELEASE_1_1))"
-	cmp -s $(FLOW_DIR)/pins.tsv flow/pins.tsv || { echo "check-pin-table: flow/pins.tsv differs from release 1.1's pins"; exit 1; }
-	echo "check-pin-table: flow/pins.tsv holds release 1.1's pins"
+# Hold the committed pin table to release 2.2's pins, and the placed pins to release 2.2's order
+# The table is generated from release 2.2's routed layout for the compact outline, whose die comes from the
+# flow's settings in database units.
+COMPACT_DIE = $(shell awk '/^set die_width/ {w = $$3} /^set die_height/ {h = $$3} END {printf "%d %d", w * 1000 + 0.5, h * 1000 + 0.5}' flow/settings.tcl)
+PIN_TABLE_DIR := $(FLOW_DIR)/pin_table
+.PHONY: check-pin-table check-pin-table-broken
+check-pin-table: release-2-2-layout $(PLACED_DEF)
+	mkdir -p $(PIN_TABLE_DIR)
+	python3 scripts/pin_table.py $(RELEASE_2_2_DEF) $(PIN_TABLE_DIR)/release_2_2_pins.tsv \
+	    --source "release 2.2's routed layout (commit $(RELEASE_2_2))"
+	python3 scripts/compact_pins.py $(PIN_TABLE_DIR)/release_2_2_pins.tsv $(PIN_TABLE_DIR)/pins.tsv \
+	    --old-die $$(awk '/^DIEAREA/ {print $$7, $$8}' $(RELEASE_2_2_DEF)) --new-die $(COMPACT_DIE) \
+	    --source "release 2.2's routed layout (commit $(RELEASE_2_2))"
+	cmp -s $(PIN_TABLE_DIR)/pins.tsv flow/pins.tsv || { echo "check-pin-table: flow/pins.tsv is not the table of release 2.2's pins"; exit 1; }
+	echo "check-pin-table: flow/pins.tsv is the compact table of release 2.2's pins"
+	python3 scripts/pin_order.py $(RELEASE_2_2_DEF) $(PIN_TABLE_DIR)/release_2_2_pin_order.csv
+	python3 scripts/pin_order.py $(PLACED_DEF) $(PIN_TABLE_DIR)/placed_pin_order.csv
+	python3 scripts/same_pin_order.py 2.2 $(PIN_TABLE_DIR)/release_2_2_pin_order.csv $(PIN_TABLE_DIR)/placed_pin_order.csv
+
+# Show that the pin order check fails on two neighbouring pins swapped and on release 2.2's table unchanged
+check-pin-table-broken: check-pin-table
+	perl -0pe 's/(- ref_in\[7\] [^;]*?\+ (?:PLACED|FIXED) \( \d+ )(\d+)(.*?- ref_in\[8\] [^;]*?\+ (?:PLACED|FIXED) \( \d+ )(\d+)/$$1$$4$$3$$2/s' \
+	    $(PLACED_DEF) > $(PIN_TABLE_DIR)/swapped.def
+	python3 scripts/pin_order.py $(PIN_TABLE_DIR)/swapped.def $(PIN_TABLE_DIR)/swapped_pin_order.csv
+	if python3 scripts/same_pin_order.py 2.2 $(PIN_TABLE_DIR)/release_2_2_pin_order.csv $(PIN_TABLE_DIR)/swapped_pin_order.csv \
+	    > $(PIN_TABLE_DIR)/swapped.log; then echo "the pin order check passed two swapped pins"; exit 1; fi
+	grep "FAIL west edge" $(PIN_TABLE_DIR)/swapped.log
+	echo "pin_swapped: failed as expected"
+	if cmp -s $(PIN_TABLE_DIR)/release_2_2_pins.tsv flow/pins.tsv; then echo "release 2.2's table passed for the compact one"; exit 1; fi
+	echo "release_2_2_table: differs as expected"
 
 # Releases 2.1 and 2.0, rebuilt from their release commits
 # Release 2.1's routed layout is the start of the frozen check of pins, pin order and outline. Each release is
@@ -209,6 +232,72 @@ $(RELEASE_2_2_DIR)/layout_checked:
 	echo "$(RELEASE_2_2_MD5)  $(RELEASE_2_2_DEF)" | md5sum --quiet -c \
 	    || { echo "release-2-2-layout: the rebuilt layout differs from release 2.2's"; exit 1; }
 	echo "release-2-2-layout: release 2.2 layout rebuilt from $(RELEASE_2_2)" | tee $@
+
+# Area analysis of a routed layout
+# It reads release 2.2's layout by default. For the layout in build/flow, give AREA_ROOT=. AREA_NAME=main
+# AREA_LAYOUT= AREA_INTENT=flow/unit_intent.csv (AREA_LAYOUT= keeps make from rebuilding anything first).
+AREA_ROOT ?= $(RELEASE_2_2_DIR)
+AREA_NAME ?= release_2_2
+AREA_LAYOUT ?= $(RELEASE_2_2_DIR)/layout_checked
+AREA_FLOW_DIR ?= $(AREA_ROOT)/build/flow
+AREA_OUT ?= build/area/$(AREA_NAME)
+AREA_ARRIVALS := $(AREA_OUT)/clock_arrivals.csv
+AREA_INTENT ?= flow/unit_intent_release_2_2.csv
+AREA_ARGS = --flow-dir $(AREA_FLOW_DIR) --settings $(AREA_ROOT)/flow/settings.tcl --intent $(AREA_INTENT) \
+    --platform-dir $(PLATFORM_DIR) --arrivals $(AREA_ARRIVALS)
+.PHONY: area-analysis area-analysis-broken
+area-analysis: $(AREA_ARRIVALS)
+	python3 scripts/area_analysis.py $(AREA_ARGS) --out $(AREA_OUT) $(AREA_CHECK)
+
+# Hold cells of the judged layout by cause, against the plan's bound
+HOLD_LIMIT := 6000
+.PHONY: hold-causes hold-causes-broken
+hold-causes:
+	rm -rf build/area/main
+	$(MAKE) area-analysis AREA_ROOT=. AREA_NAME=main AREA_LAYOUT= AREA_INTENT=flow/unit_intent.csv \
+	    AREA_CHECK="--hold-limit $(HOLD_LIMIT)"
+
+# Show that the bound fails a layout with more hold cells, here by a bound of a tenth
+hold-causes-broken:
+	if $(MAKE) area-analysis AREA_ROOT=. AREA_NAME=main AREA_LAYOUT= AREA_INTENT=flow/unit_intent.csv \
+	    AREA_OUT=build/area/main_broken AREA_CHECK="--hold-limit $$(($(HOLD_LIMIT) / 10))" > $(FLOW_DIR)/hold_causes_broken.log 2>&1; then \
+	    echo "the hold-cell bound passed a layout over it"; exit 1; fi
+	grep "^area: FAIL .* hold cells, more than the plan's" $(FLOW_DIR)/hold_causes_broken.log
+	echo "hold_limit: failed as expected"
+
+# Dump the clock arrivals at FF with the layout's own flow settings and constraints
+$(AREA_ARRIVALS): $(AREA_LAYOUT) scripts/clock_arrivals.tcl
+	mkdir -p $(AREA_OUT)
+	FLOW_ROOT=$(abspath $(AREA_ROOT)) FLOW_DIR=$(abspath $(AREA_FLOW_DIR)) FLOW_INPUT=$(AREA_FLOW_DIR)/6_final.odb \
+	    SDC_FILE=$(AREA_ROOT)/constraints/func.sdc SPEF_FILE=$(AREA_FLOW_DIR)/6_final.spef OUTPUT=$@ \
+	    $(ROUTER) scripts/clock_arrivals.tcl > $(AREA_OUT)/clock_arrivals.log 2>&1 \
+	    || (tail -20 $(AREA_OUT)/clock_arrivals.log; exit 1)
+	grep "^clock_arrivals:" $(AREA_OUT)/clock_arrivals.log
+
+# Show that the analysis fails on an unknown master, a wrong component count and a hold cell made an inverter
+# Each case changes one line of a copy of the DEF. The copies are removed once their run has failed.
+AREA_BROKEN := $(AREA_OUT)/broken
+area-analysis-broken: $(AREA_ARRIVALS)
+	mkdir -p $(AREA_BROKEN)
+	perl -pe '$$seen = 1 if /^COMPONENTS /; $$done = 1 if $$seen && !$$done && s/^(\s+- \S+ )\S+/$${1}NOSUCHx1_ASAP7_75t_R/' \
+	    $(AREA_FLOW_DIR)/6_final.def > $(AREA_BROKEN)/unknown_master.def
+	perl -pe 's/^COMPONENTS (\d+) ;/"COMPONENTS " . ($$1 + 1) . " ;"/e' \
+	    $(AREA_FLOW_DIR)/6_final.def > $(AREA_BROKEN)/component_count.def
+	perl -pe '$$done = 1 if !$$done && s/^(\s+- hold\S+ )HB1xp67_(ASAP7_75t_\w+)/$${1}INVx2_$$2/' \
+	    $(AREA_FLOW_DIR)/6_final.def > $(AREA_BROKEN)/hold_inverter.def
+	for case in unknown_master component_count hold_inverter; do \
+	    if python3 scripts/area_analysis.py $(AREA_ARGS) --def $(AREA_BROKEN)/$$case.def --out $(AREA_BROKEN)/$$case \
+	        > $(AREA_BROKEN)/$$case.log 2>&1; then \
+	        echo "$$case: the analysis passed a broken layout"; exit 1; fi; \
+	    rm -f $(AREA_BROKEN)/$$case.def; \
+	done
+	grep "^area: FAIL .*has the unknown master NOSUCHx1_ASAP7_75t_R" $(AREA_BROKEN)/unknown_master.log
+	echo "unknown_master: failed as expected"
+	grep "^area: FAIL COMPONENTS line gives" $(AREA_BROKEN)/component_count.log
+	echo "component_count: failed as expected"
+	grep "^area: FAIL hold cells that are no single-input buffers take no cause" $(AREA_BROKEN)/hold_inverter.log
+	grep "^area: FAIL hold causes sum to" $(AREA_BROKEN)/hold_inverter.log
+	echo "hold_inverter: failed as expected"
 
 # DECODE_ERROR (release 2.1): the runs on release 2.0's RTL and on mutants of the new RTL
 # The runs decode_error and decode_error_reset are in the bench's run list.
@@ -432,29 +521,25 @@ check-views-broken: timing-libraries
 	grep "FAIL SS out_ready setup slack" $(VIEWS_BROKEN_DIR)/errata_exceeded.log
 	echo "errata_exceeded: failed as expected"
 
-# Hand-off abstract and pin order against release 2.1's
-# Release 2.1's views are written from its routed database, rebuilt from its commit by make release-2-1-layout.
+# Hand-off pin order against release 2.2's
+# The compact outline moves every pin, so the order along each edge is compared, with the ports' names,
+# directions and layers. The abstract is new and is held to the layout by the view check.
 RELEASE_VIEWS_DIR := $(FLOW_DIR)/release_views
 .PHONY: check-release-views check-release-views-broken
-check-release-views: $(RELEASE_2_1_DIR)/layout_checked
+check-release-views: release-2-2-layout
 	mkdir -p $(RELEASE_VIEWS_DIR)
-	FLOW_INPUT=$(RELEASE_2_1_ODB) ABSTRACT=$(RELEASE_VIEWS_DIR)/release_2_1_abstract.lef \
-	    $(ROUTER) scripts/abstract_lef.tcl > $(RELEASE_VIEWS_DIR)/abstract.log 2>&1 || (tail -20 $(RELEASE_VIEWS_DIR)/abstract.log; exit 1)
-	python3 scripts/uncover_supply_pins.py $(RELEASE_VIEWS_DIR)/release_2_1_abstract.lef $(RELEASE_VIEWS_DIR)/release_2_1.lef
-	python3 scripts/pin_order.py $(RELEASE_2_1_DEF) $(RELEASE_VIEWS_DIR)/release_2_1_pin_order.csv
-	status=0; \
-	python3 scripts/same_views.py LEF 2.1 $(RELEASE_VIEWS_DIR)/release_2_1.lef $(HANDOFF_DIR)/parnaiba_erc.lef || status=1; \
-	python3 scripts/same_views.py "pin order" 2.1 $(RELEASE_VIEWS_DIR)/release_2_1_pin_order.csv $(HANDOFF_DIR)/pin_order.csv || status=1; \
-	exit $$status
+	python3 scripts/pin_order.py $(RELEASE_2_2_DEF) $(RELEASE_VIEWS_DIR)/release_2_2_pin_order.csv
+	python3 scripts/same_pin_order.py 2.2 $(RELEASE_VIEWS_DIR)/release_2_2_pin_order.csv $(HANDOFF_DIR)/pin_order.csv
 
-# Show that the view comparison fails on a LEF with one pin moved by 70 nm
-check-release-views-broken:
-	mkdir -p $(RELEASE_VIEWS_DIR)
-	perl -0pe 's/(PIN ref_in\[0\]\n(?:.*\n)*?\s+RECT\s+)(\S+)/$$1 . sprintf("%.3f", $$2 + 0.07)/e' \
-	    $(HANDOFF_DIR)/parnaiba_erc.lef > $(RELEASE_VIEWS_DIR)/moved_pin.lef
-	if python3 scripts/same_views.py LEF 2.2 $(HANDOFF_DIR)/parnaiba_erc.lef $(RELEASE_VIEWS_DIR)/moved_pin.lef; then \
-	    echo "the view comparison passed a moved pin"; exit 1; fi
-	echo "moved_pin_lef: failed as expected"
+# Show that the comparison fails on a hand-off pin order with two neighbouring pins swapped
+check-release-views-broken: check-release-views
+	awk -F , -v OFS=, '$$1 == "ref_out[3]" { held = $$0; next } { print } $$1 == "ref_out[4]" { print held }' \
+	    $(HANDOFF_DIR)/pin_order.csv > $(RELEASE_VIEWS_DIR)/swapped_pin_order.csv
+	if python3 scripts/same_pin_order.py 2.2 $(RELEASE_VIEWS_DIR)/release_2_2_pin_order.csv \
+	    $(RELEASE_VIEWS_DIR)/swapped_pin_order.csv > $(RELEASE_VIEWS_DIR)/swapped.log; then \
+	    echo "the pin order comparison passed two swapped pins"; exit 1; fi
+	grep "FAIL east edge" $(RELEASE_VIEWS_DIR)/swapped.log
+	echo "swapped_handoff_pins: failed as expected"
 
 # Routed layout picture
 routed-picture: $(FINAL_DEF) flow/routed_picture.tcl
@@ -543,7 +628,8 @@ bank-activity:
 	test -s $(BANK_ACTIVITY_DIR)/banks.tsv || { echo "bank-activity: no bank table written"; exit 1; }
 
 # Power of the judged layout on the workload, by class, unit, bank and clock gate
-POWER_LIMITS := signoff/parnaiba_erc_1250_lp.limits.toml
+POWER_LIMITS := signoff/parnaiba_erc_1250_compact.limits.toml
+POWER_LIMITS_2_1 := signoff/parnaiba_erc_1250_lp.limits.toml
 power-analysis: bank-activity
 	python3 scripts/power_analysis.py --run $(SIGNOFF_OUT) --netlist $(FLOW_DIR)/6_final.v \
 	    --banks $(BANK_ACTIVITY_DIR)/banks.tsv --lib-dir $(LIB_DIR) --limits $(POWER_LIMITS) \
@@ -574,23 +660,23 @@ power-analysis-2-1: $(RELEASE_2_1_DIR)/layout_checked
 	$(MAKE) bank-activity BANK_ACTIVITY_RTL="$(patsubst rtl/%,$(RELEASE_2_1_DIR)/build/eco/rtl/%,$(RTL_FILES))" \
 	    SIMULATION_DIR=$(SIMULATION_DIR)/release_2_1
 	python3 scripts/power_analysis.py --run $(RELEASE_2_1_POWER) --netlist $(RELEASE_2_1_DIR)/build/flow/eco/6_final.v \
-	    --banks $(SIMULATION_DIR)/release_2_1/bank_activity/banks.tsv --lib-dir $(LIB_DIR) --limits $(POWER_LIMITS) \
+	    --banks $(SIMULATION_DIR)/release_2_1/bank_activity/banks.tsv --lib-dir $(LIB_DIR) --limits $(POWER_LIMITS_2_1) \
 	    | tee $(RELEASE_2_1_POWER)/power_analysis.txt
 
-# Whole sign-off of release 2.2 from a clean build
-# Release 2.1's routed layout, the start of the frozen check, is rebuilt from its commit and held to its
+# Whole sign-off of release 3.0 from a clean build
+# Release 2.2's routed layout, the start of the frozen check, is rebuilt from its commit and held to its
 # checksum. The own checks run on the layout that the sign-off run judged, without remaking it. The target fails
 # at the end if the sign-off run or any own check failed.
-SIGNOFF_CONFIG := signoff/parnaiba_erc_1250_lp.toml
-SIGNOFF_OUT := build/signoff/parnaiba_erc_1250_lp
+SIGNOFF_CONFIG := signoff/parnaiba_erc_1250_compact.toml
+SIGNOFF_OUT := build/signoff/parnaiba_erc_1250_compact
 JUDGED = SIGNOFF_OUT=$(SIGNOFF_OUT) -o $(abspath $(FINAL_DEF)) -o $(abspath $(FINAL_GDS)) \
     SCAN_NETLIST=$(FLOW_DIR)/6_final.v
 OWN_CHECKS := check-floorplan check-vt-share check-utilization check-clock-tree report-sram-read scan-sim \
     xprop-sim bench decode-error-release-2-0 decode-error-broken bank-clock-broken address-unit-bench worst-paths \
-    power-analysis handoff check-views check-release-views
+    power-analysis handoff check-views check-release-views check-pin-table hold-causes
 signoff:
 	$(MAKE) clean-flow
-	$(MAKE) release-2-1-layout
+	$(MAKE) release-2-2-layout
 	$(MAKE) gds
 	$(MAKE) $(JUDGED) routed-picture
 	status=0; \
@@ -657,11 +743,12 @@ check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/settings.tcl \
 	    --scopes $(SCOPES) $(FLOORPLAN_ARGS)
 
-# Show that the floorplan check fails on a moved macro, a pin on the wrong edge, another die and a spare flop
-# whose inputs are not on a tie cell
+# Show that the floorplan check fails on a moved macro, a pin on the wrong edge, another die, release 2.2's
+# outline and a spare flop whose inputs are not on a tie cell
 BROKEN_DIR := $(FLOW_DIR)/broken
-check-floorplan-broken: $(PLACED_DEF)
+check-floorplan-broken: $(PLACED_DEF) release-2-2-layout
 	mkdir -p $(BROKEN_DIR)
+	cp $(RELEASE_2_2_DIR)/build/flow/3_3_placed.def $(BROKEN_DIR)/release_2_2_outline.def
 	perl -pe 'if (!$$done && /fakeram_256x64 \+ FIXED \( (\d+) /) { $$x = $$1 + 6000; s/\( $$1 /( $$x /; $$done = 1 }' \
 	    $(PLACED_DEF) > $(BROKEN_DIR)/macro_moved.def
 	perl -0pe '($$x) = /DIEAREA \( \S+ \S+ \) \( (\d+)/; s/(- ref_in\[0\] [^;]*?\+ (?:PLACED|FIXED) \( )\d+/$$1$$x/' \
@@ -670,7 +757,7 @@ check-floorplan-broken: $(PLACED_DEF)
 	    $(PLACED_DEF) > $(BROKEN_DIR)/die_changed.def
 	perl -pe 's/\( (spare_\w+?_0)_tie_2 L \)/( $$1_cell_0 Y )/ if !$$done && /^\s*- spare_\w+_0_tie_net_2 / && ($$done = 1)' \
 	    $(PLACED_DEF) > $(BROKEN_DIR)/spare_untied.def
-	for case in macro_moved pin_moved die_changed spare_untied; do \
+	for case in macro_moved pin_moved die_changed release_2_2_outline spare_untied; do \
 	    if python3 scripts/check_floorplan.py --def $(BROKEN_DIR)/$$case.def --settings flow/settings.tcl \
 	        --scopes $(SCOPES) | grep FAIL; then echo "$$case: failed as expected"; \
 	    else echo "$$case: the check passed a broken layout"; exit 1; fi; \

@@ -160,6 +160,10 @@ dict for {name feeders} $ram_feeders {
 }
 estimate_parasitics -placement
 
+# Order the scan chains by the tree
+source $::env(FLOW_ROOT)/flow/scan_order.tcl
+estimate_parasitics -placement
+
 # Repair setup and hold at both corners
 # The SRAM inputs need about 50 ps of hold, which their Liberty gives. The margin covers the change from
 # estimated to extracted wires.

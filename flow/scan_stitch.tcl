@@ -148,6 +148,7 @@ dict for {chain flops} $chains {
     foreach entry $flops {
         set inst [$block findInst [lindex $entry 0]]
         [$inst findITerm SI] connect $previous
+        odb::dbIntProperty_create $inst scan_chain $chain
         set output [$inst findITerm QN]
         set previous [$output getNet]
         if {$previous eq "NULL"} {
@@ -167,6 +168,7 @@ dict for {chain flops} $chains {
     set last [$block findInst [lindex $flops end 0]]
     $buffer setLocation [[$last getBBox] xMin] [[$last getBBox] yMin]
     $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
     puts "scan_stitch: chain $chain has [llength $flops] flops"
 }
 global_connect

@@ -1,14 +1,14 @@
 # Flow settings
 
 # Floorplan
-# The outline was derived at RTL freeze from the synthesized cell area at 52% and 1.8:1, and is fixed
-# since. The derivation is kept in the plan and the freeze record; these numbers are the outline.
-set die_width 275.076
-set die_height 152.820
-set core_width 270.756
-set core_height 148.500
+# The compact outline is 85% of release 2.2's at the same 1.8:1 shape, in whole rows and sites. The plan
+# derives it.
+set die_width 253.476
+set die_height 140.940
+set core_width 249.156
+set core_height 136.620
 set core_margin 2.16
-set target_utilization 0.52
+set target_utilization 0.634
 set aspect_ratio 1.8
 set macro_halo 2.0
 set hold_buffers_per_input 5
@@ -32,14 +32,17 @@ set pin_layers_vertical {M5 M7}
 set bus_layer M6
 
 # Placement
-set placement_density 0.60
+set placement_density 0.68
 set port_buffer_master BUFx2_ASAP7_75t_R
-set column_density 0.5
+set column_density 0.4
 
 # Scan
 set core_chain_count 16
 set apb_chain_count 1
 set scan_buffer_master BUFx2_ASAP7_75t_R
+
+# Leaves whose clock arrives within this window of the latest are chained nearest first, in ps
+set scan_order_window 5
 
 # Routed timing repair
 # Hold ends under this slack on the extracted wires are repaired once more after routing, in ps. Sign-off
