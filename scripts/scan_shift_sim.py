@@ -52,7 +52,7 @@ def trace_chains(instances):
             name, cell, pins = drivers[net]
             if cell.startswith(("BUF", "HB")):
                 net = pins["A"]
-            elif cell.startswith("INV"):
+            elif cell.startswith(("INV", "CKINV")):
                 inverted = not inverted
                 net = pins["A"]
             elif cell.startswith("SDF"):
