@@ -8,9 +8,10 @@ set block [ord::get_db_block]
 
 # Route on the grid of gcells
 # Each layer keeps a quarter of its tracks for the detailed router, as the platform does. A route that
-# ends with overflow stops the stage, because detailed routing would not close it.
+# ends with overflow stops the stage, because detailed routing would not close it. The verbose report gives
+# the usage and overflow of each layer.
 set_global_routing_layer_adjustment $signal_layers 0.25
-global_route -congestion_report_file $flow_dir/5_1_congestion.rpt
+global_route -congestion_report_file $flow_dir/5_1_congestion.rpt -verbose
 
 # Time the global routes
 estimate_parasitics -global_routing
@@ -32,7 +33,7 @@ repair_timing -setup -setup_margin 5
 foreach pass {1 2} {
     repair_hold 10
     detailed_placement
-    global_route -congestion_report_file $flow_dir/5_1_congestion.rpt
+    global_route -congestion_report_file $flow_dir/5_1_congestion.rpt -verbose
     estimate_parasitics -global_routing
     report_corners global_route
 }

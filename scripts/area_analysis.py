@@ -551,13 +551,29 @@ def read_congestion(path, grid, units_per_micron):
 
 def read_route_log(path):
     overflows = []
+    layer_tables = []
     pattern = re.compile(r"GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks")
+    row = re.compile(r"^(M\d+|Total)\s+(\d+)\s+(\d+)\s+([\d.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$")
+    table_rows = None
     with open(path) as handle:
         for line in handle:
             match = pattern.search(line)
             if match:
                 overflows.append((int(match.group(1)), int(match.group(2))))
-    return overflows
+            if "Final congestion report" in line:
+                table_rows = []
+                layer_tables.append(table_rows)
+            elif table_rows is not None:
+                match = row.match(line.strip())
+                if match:
+                    table_rows.append((match.group(1), int(match.group(2)), int(match.group(3)),
+                                       float(match.group(4)), int(match.group(5)), int(match.group(6)),
+                                       int(match.group(7))))
+                    if match.group(1) == "Total":
+                        table_rows = None
+                elif line.strip() and not line.startswith(("Layer", "---")):
+                    raise InputError(f"{path}: unparsed line in a congestion table: {line.strip()}")
+    return overflows, layer_tables
 
 
 def read_router_wire(path):
@@ -1412,7 +1428,17 @@ def run(arguments, failures):
             x, y = entry["centre"]
             if halo_box[0] - 2 * upm <= x <= halo_box[2] + 2 * upm and halo_box[1] - 2 * upm <= y <= halo_box[3] + 2 * upm:
                 entry["near"] = short_name(layout.names[box[4]])
-    overflows = read_route_log(inputs["route log"])
+    overflows, layer_tables = read_route_log(inputs["route log"])
+    if layer_tables:
+        last = layer_tables[-1]
+        say("global route by layer: " + ", ".join(f"{name} {usage:.1f}% overflow {total}"
+                                                  for name, _, _, usage, _, _, total in last))
+        with open(os.path.join(arguments.out, "global_route_layers.csv"), "w", newline="") as handle:
+            writer = csv.writer(handle)
+            writer.writerow(["run", "layer", "resource", "demand", "usage_pct", "max_h", "max_v", "overflow"])
+            for number, rows in enumerate(layer_tables, 1):
+                for entry in rows:
+                    writer.writerow([number, *entry])
     say(f"{guide_nets:,} nets in the guide, {len(congestion)} congested gcell edges in the report, "
         f"GRT overflow by run: {', '.join(f'{edges} edges {tracks} tracks' for edges, tracks in overflows) or 'none'}")
 
@@ -1770,8 +1796,19 @@ def run(arguments, failures):
     layers_named = sorted({entry["layer"] for entry in congestion} - {"-"})
     report.append(f"The congestion report of the last run lists {len(congestion)} edges"
                   + (f" on {', '.join(layers_named)}." if layers_named else ", and names no layer for them (Layer -)."))
-    report.append("Neither file gives usage by layer, so the guide's share of the tracks above stands for it, and the")
-    report.append("overflow is summed by direction and region:")
+    if layer_tables:
+        report.append("The route log's last congestion table gives usage and overflow by layer (all runs in")
+        report.append("global_route_layers.csv):")
+        report.append("")
+        report += table(["Layer", "resource", "demand", "usage", "max H", "max V", "overflow"],
+                        [[name, f"{resource:,}", f"{demand:,}", f"{usage:.2f}%", high, vertical, total]
+                         for name, resource, demand, usage, high, vertical, total in layer_tables[-1]],
+                        ["<", ">", ">", ">", ">", ">", ">"])
+        report.append("")
+        report.append("The congestion report's edges are summed by direction and region:")
+    else:
+        report.append("Neither file gives usage by layer, so the guide's share of the tracks above stands for it, and the")
+        report.append("overflow is summed by direction and region:")
     report.append("")
     summary = collections.defaultdict(lambda: [0, 0, set()])
     for entry in congestion:
