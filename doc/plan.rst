@@ -731,3 +731,212 @@ registers: the gate's routed delay (about 100 ps at SS) is twice the buffer's th
 replaces, and on the branch itself it clocked the SRAMs 52 ps late at FF (run 036). The
 layout closed at 86.3 pJ a sample (run 037), with more hold and clock buffers than the
 plan expected, from a placement that spread the request queue (run 036).
+
+Compact derivative (release 3.0)
+--------------------------------
+
+Release 3.0 is release 2.2's function, ports and pin order in an outline that the SoC's
+cost-down floorplan can take: at most 85% of release 2.2's 42,037.1 um2, at the same 1.8:1
+shape with the long side east-west, at 1.25 GHz, and with no more energy per output sample
+than 88.0 pJ (release 2.2: 86.3 pJ). Every other target, margin and test of the 1.25 GHz
+grade stays: the routed hold margin of 12 ps on the extracted wires, the 27 ps and 8 ps
+uncertainties, the 5% derates, the port budgets, the drivers and loads. The RTL is release
+2.2's.
+
+Where release 2.2's area goes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/area_analysis.py`` read release 2.2's routed layout, rebuilt from its release
+commit by ``make release-2-2-layout``, with its global route and the clock arrivals at FF on
+its extracted wires (run 040):
+
+=========================  ===========  ==========
+Part of the core           um2          Share
+=========================  ===========  ==========
+placed cells               12,317.7     30.6%
+filler and decap           12,273.4     30.5%
+SRAMs                      11,235.8     27.9%
+SRAM halos                 4,014.1      10.0%
+taps, end caps, row cuts   366.2        0.9%
+core                       40,207.3
+=========================  ===========  ==========
+
+==============  =======  ========
+Class           Cells    um2
+==============  =======  ========
+flops           17,283   6,307.9
+logic           40,473   3,952.8
+hold cells      15,531   965.4
+repair buffers  7,561    532.8
+clock buffers   1,454    339.2
+clock gates     217      117.2
+spare cells     640      68.2
+port buffers    468      34.2
+==============  =======  ========
+
+A third of the core is filler, so the 6,169 um2 that the smaller outline takes away
+(34,039.7 um2 of core against 40,207.3) can come out of the filler alone. The cells that
+change with the layout are the hold cells, the repair buffers and the clock tree. Of the
+15,531 hold cells, 11,348 (677 um2) repair scan links, 2,092 port inputs and outputs
+(mostly the reference bus and the AXI read data), 1,009 the SRAM inputs and 1,082
+functional paths. Of the scan links that needed them, 6,986 join flops under different
+clock gates. Their early clock arrivals differ by less than 10 ps, but the hold check
+takes the capture clock late and the launch clock early, and the 5% derates on the part of
+the tree that the two ends do not share open 10 to 30 ps between them. Links between flops
+on one leaf see none of it: 415 of 6,526 such links have a hold cell. The global placement
+spread the request queue from x 79 to 255 um along the south half, and the fill engine
+reached into the macro field. The last global route left 20 horizontal gcell edges one track
+over the adjusted capacity, all at the pin edges of banks 11 and 12.
+
+Outline
+~~~~~~~
+
+The die is 253.476 x 140.940 um (35,724.9 um2, 84.98% of release 2.2's, aspect 1.799):
+4,694 sites by 522 rows of 0.054 x 0.270 um. The core keeps release 2.2's margin of 2.16
+um for the rows' end caps and is 249.156 x 136.620 um, 4,614 sites by 506 rows
+(34,039.7 um2). The flow's settings give these numbers, and the floorplan check holds the
+placed die and rows to them. The synthesized cells with their scan twins (10,345 um2) and
+the SRAMs (11,236 um2) take 63.4% of the core, which is the utilization the checks count
+from. The routed layout may reach 8 points more (71.4%), and the placement density is
+0.68.
+
+Macro field
+~~~~~~~~~~~
+
+The field keeps release 2.2's arrangement: two rows of eight SRAMs in four face-to-face
+pairs, each pair's pins facing its vertical channel. A pair channel must hold, for each of
+its two SRAMs, the 74 bank-side registers of the macro's inputs, the 60 held-word registers
+behind its outputs and the hold cells of its inputs (63 a macro in release 2.2): 52.9 um2 a
+macro, 105.8 um2 a channel. The flow sizes the channel for a scan flop and five BUFx2 an
+input at half density, 107.9 um2 in 42 um of height plus the halos, which gives the same
+9.18 um; the pairs stay 4.05 um apart. The field is 182.6 x 101.5 um. The 52.6 um of the
+core's height beside the two rows is split evenly, so the middle channel between the rows
+is 17.7 um (release 2.2: 21.5 um) and the bands along the north and south edges are 17.5 um.
+Of the 66.6 um of width beside the field, 60% goes to the west band (40.0 um) and 40% to the
+east band (26.6 um). The read cycle, from the SRAM's clock to the filter-input register in
+the middle channel, is no longer than in release 2.2, because the middle channel is
+narrower; its slack is read on every layout (``make report-sram-read``).
+
+Units
+~~~~~
+
+The units keep release 2.2's places along the data flow: the ray generator, both CORDICs
+and the magnitude scale in the west band, the address unit and the request queue east of
+the field, the tile cache in the field and its channels with the filter inputs in the
+middle channel, the fill engine and the AXI registers along the north edge, and the output
+packer, the registers and the APB bridge along the south edge. The reference bus stages
+are fenced in a column at each end of the core. The columns take 40% of their area in flops
+(release 2.2: 50%): with 8% less height each column holds the same 512 flops, and the
+repair cells that join them did not fit at 50%. ``flow/unit_intent.csv`` gives each unit's
+zone in fractions of the core, and the area analysis reports each unit's box against it.
+Global placement is timing driven and free inside the core; a unit outside its zone is
+reported, not fenced.
+
+A region for the request queue was weighed. In the compact trial (run 041) the placer
+kept the queue's 5,849 flops together east of the middle of the field (x from 0.71 to 0.98
+of the core), because the shorter core leaves the east band and the field's east pairs as
+the only room near the address unit, so no region is set.
+
+Pins
+~~~~
+
+The pins stay on the same edges, on the same layers, in the same order.
+``scripts/compact_pins.py`` makes ``flow/pins.tsv`` from release 2.2's pins: each pin's
+centre is scaled with its edge (0.9215 north and south, 0.9223 east and west) and taken to
+the next track of its layer that keeps it past the pin before it and two tracks past the
+last pin on its layer. The depth and width of each pin stay.
+
+==========  =====  ==========================  ===================  =================
+Edge        Pins   Ports                       Layers               Pitch (2.2, 3.0)
+==========  =====  ==========================  ===================  =================
+West        512    ``ref_in``                  M6                   0.289, 0.267 um
+East        512    ``ref_out``                 M6                   0.289, 0.267 um
+North       326    ``axi_*``                   M5, M7               0.83, 0.77 um
+South       187    ``out_*``, ``apb_*``,       M5, M7               1.45, 1.34 um
+                   ``clk``, ``rst_n``,
+                   ``scan_*``
+==========  =====  ==========================  ===================  =================
+
+The bus pins stand four M6 tracks (0.256 um) or more apart. The bus's registers stand in
+the 3.4 um columns behind the pins, about one flop a row, and the AXI read data's 256 bits keep release 2.2's places among the north pins.
+``make check-pin-table`` regenerates the table from release 2.2's layout and holds the
+committed one and the placed pins to it and to release 2.2's order; the same comparison runs
+on the hand-off's pin order (``make check-release-views``).
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps release 2.2's layers, widths and pitches, with the M9 straps as the supply
+pins. The block draws about the same power from an area 15% smaller, so the current per
+strap rises by about a sixth. Release 2.2 dropped 1.20% at 91.96 mW; the estimate for the
+compact outline is 1.4%, against the 3% limit (the compact trial's sign-off power run
+measured 1.43% at 89.3 mW, run 041).
+
+Threshold plan, spare cells and clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The threshold plan stays the grade's (flops and clock gates from RVT, synthesis maps each
+path to the slowest flavour that meets it, clock tree in LVT; at most 28% SLVT). The 640
+spare cells stay in 40 groups by module. The clock tree keeps its settings (BUFx12 on M5,
+a skew bound of 30 ps), and each SRAM's clock gate still hangs one tree level above the
+branch of its bank-side registers, beside the macro's clock pin. The smaller core needs
+fewer tree buffers for the same sinks.
+
+Scan order
+~~~~~~~~~~
+
+The 17 chains keep their count, ports and lengths (16 of 1,075 or 1,068 flops on
+``core_clk``, one of 80 on ``apb_clk``): the stitch after global placement still cuts the
+flops into strips by location. After the tree is built, ``flow/scan_order.tcl`` reorders
+each chain by the tree. Its flops are grouped by the leaf that clocks them, and the leaves
+are taken from the latest early arrival at FF to the earliest. Leaves within 5 ps of the
+latest left are taken nearest first, and inside a leaf the flops follow the nearest
+neighbour. A link then joins two flops on one leaf, whose derated skew is under 2 ps, or
+runs from a later clock to an earlier one, which hold does not mind and which the 10 ns of
+shift (and the 800 ps of the functional mode, where the scan input is also timed) easily
+covers. Repair buffers left on old links are removed. The scan shift simulation and the
+floorplan check trace every chain on the final netlist.
+
+Measures
+~~~~~~~~
+
+1. **Scan order by the tree (taken).** It removes the cause of most hold cells. In the
+   compact trial (run 041) the scan links' hold cells fell from 7,503 with the order by
+   location to 1,467, and all hold cells from 11,655 to 5,012. The links are longer (37.7 mm
+   between the flops' centres), but the routed wire fell from 606 to 593 mm with the hold
+   cells that went.
+
+2. **A region for the request queue (not taken).** See Units: the placer keeps it together.
+
+3. **Fewer clock buffers (not taken as a change of settings).** The smaller core alone took
+   the tree from 1,454 to 1,037 buffers (242 um2) at the same settings and the same 30 ps
+   skew bound, which keeps every port register inside the sign-off's window.
+
+4. **Hold repair with fewer, longer delay cells (not taken).** Hold repair already takes the
+   kit's HB delay cells, and after the scan order the hold cells are 342 um2, 1.0% of the
+   core, so longer cells would save little and would move the repair's slack.
+
+Budget
+~~~~~~
+
+=====================================  ==========  ============  =============================
+Item                                   Release     Compact       Compact trial (run 041)
+                                       2.2         plan          with the scan order
+=====================================  ==========  ============  =============================
+core                                   40,207      34,040        34,040
+SRAMs and halos                        15,250      15,250        15,250
+placed cells                           12,318      11,700        11,519
+of which hold cells                    965         380           342
+of which clock buffers                 339         250           242
+utilization (cells and SRAMs)          58.6%       67.4%         66.8%
+filler                                 12,273      6,800         6,971
+density of the 12 regions              0.49-0.64   up to 0.72    0.58-0.71
+overflow after global routing          20 edges    under 50      21 tracks (18 on M6)
+energy per sample                      86.3 pJ     86.3 pJ       83.8 pJ (trial without the
+                                                                 scan order)
+=====================================  ==========  ============  =============================
+
+The plan's bound for the hold cells, checked on every layout by ``make hold-causes``, is
+6,000. Power follows the cells: the SRAMs, the registers and the gates are release 2.2's,
+the tree and the hold cells are smaller and the wires shorter, so the estimate is release
+2.2's 86.3 pJ, with the 2% of the goal for the new layout unused.
