@@ -39,6 +39,6 @@ run,date,commit,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,are
 037_record_signoff,2026-12-26,e36342f,sign-off (GDS) with --record: PASS; own check of the views failed (TT register choice; out_ready model),+16.3 (sign-off SS),0.0,+13.0 (sign-off FF),0,0,23732
 038_release_2_2,2026-12-26,b333302,sign-off (GDS) at the release bars: PASS; every own check and the view check passed,+16.3 (sign-off SS),0.0,+13.0 (sign-off FF),0,0,23732
 039_drc_draws_2_2,2026-12-26,e36342f,14 further DRC draws of the run 037 GDS,n/a,n/a,n/a,n/a,0 (15 draws; 319 of 448 windows),23732
-040_area_analysis_2_2,2026-12-26,9da6cbe,release 2.2's routed layout read by the area analysis,n/a,n/a,n/a,20 edges,n/a,23554
-041_compact_trials_a,2026-12-26,uncommitted,"routed: compact outline, scan by location; sign-off power 89.33 mW (83.8 pJ), drop 1.43%",+5.9 (sign-off SS),0.0,+12.3 (sign-off FF),35 edges,0,23179
-041_compact_trials_b,2026-12-26,2027966,"routed: compact outline, scan order by the tree",+15.8 (flow SS),0.0,+14.3 (flow FF),21 edges,0,22755
+040_area_analysis_2_2,2026-12-26,9da6cbe,release 2.2's routed layout read by the area analysis,n/a,n/a,n/a,20 edges,n/a,23732
+041_compact_trials_a,2026-12-26,uncommitted,"routed: compact outline, scan by location; sign-off power 89.33 mW (83.8 pJ), drop 1.43%",+5.9 (sign-off SS),0.0,+12.3 (sign-off FF),35 edges,0,23336
+041_compact_trials_b,2026-12-26,2027966,"routed: compact outline, scan order by the tree",+15.8 (flow SS),0.0,+14.3 (flow FF),21 edges,0,22911
