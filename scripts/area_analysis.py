@@ -550,16 +550,11 @@ def read_congestion(path, grid, units_per_micron):
 
 
 def read_route_log(path):
-    overflows = []
     layer_tables = []
-    pattern = re.compile(r"GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks")
     row = re.compile(r"^(M\d+|Total)\s+(\d+)\s+(\d+)\s+([\d.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$")
     table_rows = None
     with open(path) as handle:
         for line in handle:
-            match = pattern.search(line)
-            if match:
-                overflows.append((int(match.group(1)), int(match.group(2))))
             if "Final congestion report" in line:
                 table_rows = []
                 layer_tables.append(table_rows)
@@ -573,6 +568,7 @@ def read_route_log(path):
                         table_rows = None
                 elif line.strip() and not line.startswith(("Layer", "---")):
                     raise InputError(f"{path}: unparsed line in a congestion table: {line.strip()}")
+    overflows = [rows[-1][6] for rows in layer_tables if rows and rows[-1][0] == "Total"]
     return overflows, layer_tables
 
 
@@ -1440,7 +1436,7 @@ def run(arguments, failures):
                 for entry in rows:
                     writer.writerow([number, *entry])
     say(f"{guide_nets:,} nets in the guide, {len(congestion)} congested gcell edges in the report, "
-        f"GRT overflow by run: {', '.join(f'{edges} edges {tracks} tracks' for edges, tracks in overflows) or 'none'}")
+        f"global route overflow by run: {', '.join(f'{tracks} tracks' for tracks in overflows) or 'not in the log'}")
 
     # Count the tracks of each layer in its own direction
     positions = collections.defaultdict(set)
@@ -1791,8 +1787,9 @@ def run(arguments, failures):
                      + [f"{sum(route.vias.get((cut, region), 0) for cut in cuts):,}"]
                      for region in sorted(grid.regions(), key=lambda region: (-region[0], region[1]))])
     report.append("")
-    report.append("Global route overflow, as the route log gives it for each run of the stage:")
-    report.append("; ".join(f"{edges} gcell edges over by {tracks} tracks" for edges, tracks in overflows) + ".")
+    report.append("Global route overflow, as the route log's congestion tables give it for each run of the stage:")
+    report.append(("; ".join(f"{tracks} tracks" for tracks in overflows) + ".") if overflows
+                  else "the log holds no congestion table.")
     layers_named = sorted({entry["layer"] for entry in congestion} - {"-"})
     report.append(f"The congestion report of the last run lists {len(congestion)} edges"
                   + (f" on {', '.join(layers_named)}." if layers_named else ", and names no layer for them (Layer -)."))
