@@ -810,6 +810,8 @@ ci-flow:
 	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-broken
+	$(MAKE) check-pin-table-broken
 
 # Reference model and vectors
 .PHONY: model model-test vectors-check bench tile-cache-bench signoff-ci mutants ci

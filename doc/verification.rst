@@ -335,6 +335,33 @@ and ``WAIT_CHANGE`` in the Makefile).
 ``FILL_ENGINE_SOURCE`` and ``TILE_CACHE_SOURCE`` (for the tile cache bench), and ``make
 address-unit-bench`` takes ``ADDRESS_UNIT_SOURCE``, for these targets.
 
+Layout checks of the compact outline
+------------------------------------
+
+Release 3.0 moves every pin and changes the outline, so the layout's own checks take the
+new numbers from the flow's settings and are each shown to fail once on a bad input:
+
+===============================  ============================================  ================================
+Check                            What it holds                                 Fails on (``-broken`` target)
+===============================  ============================================  ================================
+``make check-floorplan``         die and rows to the settings, aspect, macro   release 2.2's placed layout
+                                 field, halos, pin edges, layers, chains       (``release_2_2_outline``), a
+                                                                               moved macro, a moved pin, a
+                                                                               wider die, an untied spare flop
+``make check-utilization``       the routed layout within 8 points of the      the die cut to 80% of its width
+                                 63.4% start
+``make check-pin-table``         ``flow/pins.tsv`` equal to the table made     two neighbouring bus pins
+                                 from release 2.2's layout, and the placed     swapped in the placed layout
+                                 pins in release 2.2's order on every edge     (``pin_swapped``)
+``make check-release-views``     the hand-off's pin order equal to release     two neighbouring pins swapped
+                                 2.2's on every edge                           in the hand-off's table
+``make hold-causes``             every hold cell traced to one cause, and      a bound of a tenth of the
+                                 no more hold cells than the plan's 6,000      plan's (``hold_limit``)
+``make area-analysis``           every component counted once, the classes     an unknown master, a wrong
+                                 adding up to the cells' area, the core        component count, a hold cell
+                                 balanced (release 2.2's layout by default)    made an inverter
+===============================  ============================================  ================================
+
 Known gaps
 ----------
 
