@@ -671,7 +671,7 @@ SIGNOFF_CONFIG := signoff/parnaiba_erc_1250_compact.toml
 SIGNOFF_OUT := build/signoff/parnaiba_erc_1250_compact
 JUDGED = SIGNOFF_OUT=$(SIGNOFF_OUT) -o $(abspath $(FINAL_DEF)) -o $(abspath $(FINAL_GDS)) \
     SCAN_NETLIST=$(FLOW_DIR)/6_final.v
-OWN_CHECKS := check-floorplan check-vt-share check-utilization check-clock-tree report-sram-read scan-sim \
+OWN_CHECKS := check-floorplan check-floorplan-final check-vt-share check-utilization check-clock-tree report-sram-read scan-sim \
     xprop-sim bench decode-error-release-2-0 decode-error-broken bank-clock-broken address-unit-bench worst-paths \
     power-analysis handoff check-views check-release-views check-pin-table hold-causes
 signoff:
@@ -742,6 +742,11 @@ FLOORPLAN_ARGS ?=
 check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/settings.tcl \
 	    --scopes $(SCOPES) $(FLOORPLAN_ARGS)
+
+# The same check on the routed layout, whose chains the scan order rebuilt after the tree
+.PHONY: check-floorplan-final
+check-floorplan-final: $(FINAL_DEF)
+	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --settings flow/settings.tcl --scopes $(SCOPES)
 
 # Show that the floorplan check fails on a moved macro, a pin on the wrong edge, another die, release 2.2's
 # outline and a spare flop whose inputs are not on a tie cell

@@ -129,3 +129,15 @@ The changes, each with the plan's measure that it serves:
 On the top-level bench every run passes unchanged and the workload keeps 0.8525 samples per
 cycle; the bank activity monitor counts 336,253 macro edges on the workload, exactly the
 fresh reads and writes, 12.1% of the bank cycles against 100% in release 2.1.
+
+Release 3.0
+-----------
+
+Release 3.0 keeps release 2.2's RTL, bench and constraints: ``rtl/``, ``tb/``,
+``design.json`` and ``constraints/`` at its release commit equal those of release 2.2
+(b333302). Neither the area analysis of release 2.2 (run 040) nor the compact trials (run
+041) nor the design review of the compact plan gave a reason for a change: the area that
+the outline takes away is filler, and the hold cells that the layout can save are the flow's
+(the scan order), not the RTL's. The function, the register map and ``ID`` (0x4552_4302)
+are therefore release 2.2's, and so are the locked bench's runs, the coverage and the mutant
+scores.

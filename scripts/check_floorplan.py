@@ -313,7 +313,7 @@ def main():
             if len(reached) > 64:
                 break
             for inst, pin in nets.get(current, []):
-                if pin == "A" and master_of.get(inst, "").startswith(("BUF", "INV", "HB")):
+                if pin == "A" and master_of.get(inst, "").startswith(("BUF", "INV", "CKINV", "HB")):
                     output = pin_net.get((inst, "Y"))
                     if output and output not in reached:
                         reached.append(output)
