@@ -333,3 +333,101 @@ fault. Its findings:
      - The power analysis compares the annotated edges at each macro's clock pin with the
        bench's count of macro accesses and fails on a difference.
      - ``make power-analysis``.
+
+Release 3.0 compact derivative
+------------------------------
+
+The plan's section on the compact derivative was reviewed against the requirements, the
+plan, the locked limits and the interface specification, after the first compact layouts
+(run 041) and before the record run. The review recomputed the outline on the site and row
+grid, the utilization, the area and energy figures, the pin pitches, the bus columns, the
+tracks over the macros, the drop and the SRAM clock gate's enable, and found them right. Its
+findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - C1
+     - Each chain now starts at its latest leaf and ends at its earliest, and in shift every
+       port is timed, so the tree's extreme flops become port registers. With 41 ps of skew
+       one of them lies 20.5 ps or more from the mean arrival.
+     - medium
+     - None needed: in shift the sign-off's window is 5% of the 10 ns period (500 ps), and in
+       the functional mode the chain ends are timed against the 40 ps window like every port
+       register.
+     - ``make check-clock-tree`` on the compact layout: port registers within 28.2 ps of the
+       mean in shift at SS and 24.1 ps in the functional mode; sign-off clocks.
+   * - C2
+     - The east band less the bus column is 3,170 um2 and the request queue's flops need
+       3,135 um2 at the placement density, so the queue stands in the east pairs' channels,
+       which were sized for the tile cache alone, and takes room from those macros' hold
+       cells and read cycle.
+     - medium
+     - The plan states that the queue reaches into the east pairs, and its zone in
+       ``flow/unit_intent.csv`` is the band with those pairs. No blockage is set, because the
+       trial's channels hold their cells at 0.49 to 0.75 and the macros' hold closes.
+     - Area analysis of every layout (channel densities, hold cells at the SRAM inputs);
+       ``make report-sram-read``; sign-off slack.
+   * - C3
+     - The pair channel is sized for 107.9 um2 against 105.8 um2 of need, and leaves out the
+       four clock gates, the flag registers, the compares and about 16 leaf buffers of each
+       channel (about 114.7 um2, 0.53 of the channel's rows).
+     - low
+     - None: the channel's rows take 217.6 um2, so 0.53 still leaves room. The plan's figure
+       stays the flow's rule, and the measured density is read on every layout.
+     - Area analysis, pair channel densities (0.49 to 0.75 in run 041).
+   * - C4
+     - "Later to earlier, which hold does not mind" overstates the scan order: between
+       leaves the derates open 10 to 30 ps, so links between leaves still need hold cells
+       in either direction, and the 5% window allows earlier-to-later links.
+     - low
+     - The plan says that the gain comes from grouping by leaf. A depth-first order over the
+       tree, which the review proposed, was tried: it cut the scan links' hold cells from
+       1,467 to 593 but doubled the links' length and the global route's overflow, so it was
+       not taken.
+     - Run 041, layout C; ``make hold-causes`` (bound 6,000).
+   * - C5
+     - The plan says the bus pins stand four M6 tracks or more apart, but scaling release
+       2.2's gaps of four and five tracks and taking the next free track leaves about 75
+       gaps of three tracks (0.192 um).
+     - low
+     - The plan gives three tracks as the least gap; 0.192 um between 0.032 um pins is
+       legal and leaves the SoC a free track between them.
+     - ``make check-pin-table``; sign-off routing and DRC.
+   * - C6
+     - The specification starts the outline at 52% utilization; the compact outline starts
+       at 63.4%, which the plan did not record as a departure.
+     - low
+     - The plan records it: the locked die area of the compact derivative does not allow
+       52% (that core alone would take 41,502 um2), and the checks count from 63.4%.
+     - ``make check-floorplan`` and ``make check-utilization``.
+   * - C7
+     - The field's heights did not add up: 2 x 42 + 17.7 is 101.7 um, not 101.5, and 17.7 +
+       2 x 17.5 exceeds the 52.62 um beside the rows.
+     - low
+     - The plan gives the placed figures: south band 17.28 um, middle channel 17.71 um,
+       north band 17.63 um, field 182.63 x 101.71 um.
+     - ``make check-floorplan`` (macro rows and channels).
+   * - C8
+     - The power section counts 120 registers on the APB clock, while the APB chain has 80
+       flops; either flops are missing from the chains or on a core chain without lockups.
+     - low
+     - None: the 120 counted the bridge's registers on both clocks. Every scan flop is on a
+       chain, and every chain has one clock.
+     - ``make check-floorplan-final`` on the routed layout (each chain's clock, every scan
+       flop chained); ``make scan-sim``.
+   * - C9
+     - Slips: 6,169 for 6,167.6 um2, an aspect of 1.799 for 1.798, a bound of 6,000 hold
+       cells (410 um2) above the budget's 380 um2, overflow in edges beside tracks, the
+       current per strap "a sixth" higher where the straps are 8% fewer; and the power
+       recovery section had the held words follow the macro's output in shift, where they
+       shift their chains' data.
+     - low
+     - Corrected in the plan; the bound is kept with its reason.
+     - Plan, Compact derivative.

@@ -661,8 +661,8 @@ Measures
    the flags of a macro read (32 registers) run on the free clock with the core reset. A
    write grant still waits for a bank that is being read, suppressed or not, so the fill
    order, the throughput and the latency stay release 2.1's. While ``scan_en`` is high
-   every gate is open and the held words follow the macro's output, so read data are
-   undefined in shift; functional operation after scan starts with a reset, as for every
+   every gate is open and the held words shift with their chains, so read data are
+   undefined after shift; functional operation after scan starts with a reset, as for every
    other register. Saving: 19.54 to 6.51 mW of clock pin power (13.0 mW, 12.2 pJ a
    sample), for 960 held-word registers clocked in 7.7% of the cycles.
 
@@ -775,7 +775,7 @@ port buffers    468      34.2
 ==============  =======  ========
 
 A third of the core is filler, so the 6,169 um2 that the smaller outline takes away
-(34,039.7 um2 of core against 40,207.3) can come out of the filler alone. The cells that
+(34,039.7 um2 of core against 40,207.3, 6,167.6 um2 less) can come out of the filler alone. The cells that
 change with the layout are the hold cells, the repair buffers and the clock tree. Of the
 15,531 hold cells, 11,348 (677 um2) repair scan links, 2,092 port inputs and outputs
 (mostly the reference bus and the AXI read data), 1,009 the SRAM inputs and 1,082
@@ -791,14 +791,17 @@ over the adjusted capacity, all at the pin edges of banks 11 and 12.
 Outline
 ~~~~~~~
 
-The die is 253.476 x 140.940 um (35,724.9 um2, 84.98% of release 2.2's, aspect 1.799):
+The die is 253.476 x 140.940 um (35,724.9 um2, 84.98% of release 2.2's, aspect 1.798):
 4,694 sites by 522 rows of 0.054 x 0.270 um. The core keeps release 2.2's margin of 2.16
 um for the rows' end caps and is 249.156 x 136.620 um, 4,614 sites by 506 rows
 (34,039.7 um2). The flow's settings give these numbers, and the floorplan check holds the
 placed die and rows to them. The synthesized cells with their scan twins (10,345 um2) and
 the SRAMs (11,236 um2) take 63.4% of the core, which is the utilization the checks count
 from. The routed layout may reach 8 points more (71.4%), and the placement density is
-0.68.
+0.68. The specification's outline starts at 52%, which in this outline the locked die area
+does not allow: at 52% the core alone would take 41,502 um2. The compact derivative starts
+at 63.4% by the issue that asks for it, and the floorplan and utilization checks count from
+that figure.
 
 Macro field
 ~~~~~~~~~~~
@@ -809,9 +812,10 @@ its two SRAMs, the 74 bank-side registers of the macro's inputs, the 60 held-wor
 behind its outputs and the hold cells of its inputs (63 a macro in release 2.2): 52.9 um2 a
 macro, 105.8 um2 a channel. The flow sizes the channel for a scan flop and five BUFx2 an
 input at half density, 107.9 um2 in 42 um of height plus the halos, which gives the same
-9.18 um; the pairs stay 4.05 um apart. The field is 182.6 x 101.5 um. The 52.6 um of the
-core's height beside the two rows is split evenly, so the middle channel between the rows
-is 17.7 um (release 2.2: 21.5 um) and the bands along the north and south edges are 17.5 um.
+9.18 um; the pairs stay 4.05 um apart. The 52.62 um of the core's height beside the two
+rows is split evenly and each row is put on the row grid, so the south band is 17.28 um,
+the middle channel between the rows 17.71 um (release 2.2: 21.46 um) and the north band
+17.63 um; the field is 182.63 x 101.71 um.
 Of the 66.6 um of width beside the field, 60% goes to the west band (40.0 um) and 40% to the
 east band (26.6 um). The read cycle, from the SRAM's clock to the filter-input register in
 the middle channel, is no longer than in release 2.2, because the middle channel is
@@ -832,10 +836,16 @@ zone in fractions of the core, and the area analysis reports each unit's box aga
 Global placement is timing driven and free inside the core; a unit outside its zone is
 reported, not fenced.
 
-A region for the request queue was weighed. In the compact trial (run 041) the placer
-kept the queue's 5,849 flops together east of the middle of the field (x from 0.71 to 0.98
-of the core), because the shorter core leaves the east band and the field's east pairs as
-the only room near the address unit, so no region is set.
+A region for the request queue was weighed. The east band beside the bus column is 23.2 x
+136.6 um (3,170 um2), and the queue's 5,849 flops alone take 2,132 um2, 3,135 um2 at the
+placement density, so the band cannot hold the queue, and the queue reaches into the east
+pairs and their channels. In the compact trial (run 041) the placer kept the queue together
+from x 0.71 to 0.98 of the core, beside the address unit's output, so no region is set; the
+zone in ``flow/unit_intent.csv`` is the east band with the east pairs. The queue's cells in
+the east pair channels take room from the hold cells of those macros' inputs, so each
+layout's channel densities (area analysis) and its SRAM read cycle (``make
+report-sram-read``) are read. The trial placed the address unit west of the field, beside
+the CORDICs that feed it, which the analysis reports against its zone.
 
 Pins
 ~~~~
@@ -857,7 +867,8 @@ South       187    ``out_*``, ``apb_*``,       M5, M7               1.45, 1.34 u
                    ``scan_*``
 ==========  =====  ==========================  ===================  =================
 
-The bus pins stand four M6 tracks (0.256 um) or more apart. The bus's registers stand in
+The bus pins stand three M6 tracks (0.192 um) or more apart, and four or five in most
+places, as in release 2.2. The bus's registers stand in
 the 3.4 um columns behind the pins, about one flop a row, and the AXI read data's 256 bits keep release 2.2's places among the north pins.
 ``make check-pin-table`` regenerates the table from release 2.2's layout and holds the
 committed one and the placed pins to it and to release 2.2's order; the same comparison runs
@@ -867,8 +878,8 @@ Power grid
 ~~~~~~~~~~
 
 The grid keeps release 2.2's layers, widths and pitches, with the M9 straps as the supply
-pins. The block draws about the same power from an area 15% smaller, so the current per
-strap rises by about a sixth. Release 2.2 dropped 1.20% at 91.96 mW; the estimate for the
+pins. The block draws about the same power from an area 15% smaller, so the grid has 8% fewer
+straps each way for the same current. Release 2.2 dropped 1.20% at 91.96 mW; the estimate for the
 compact outline is 1.4%, against the 3% limit (the compact trial's sign-off power run
 measured 1.43% at 89.3 mW, run 041).
 
@@ -894,7 +905,10 @@ latest left are taken nearest first, and inside a leaf the flops follow the near
 neighbour. A link then joins two flops on one leaf, whose derated skew is under 2 ps, or
 runs from a later clock to an earlier one, which hold does not mind and which the 10 ns of
 shift (and the 800 ps of the functional mode, where the scan input is also timed) easily
-covers. Repair buffers left on old links are removed. The scan shift simulation and the
+covers. Most of the gain comes from the grouping by leaf: between two leaves the 5% derates
+on the branches that the ends do not share still open 10 to 30 ps, so a link between
+leaves can need a hold cell in either direction (in run 041, 837 of the 1,296 links that
+kept hold cells join different leaves). Repair buffers left on old links are removed. The scan shift simulation and the
 floorplan check trace every chain on the final netlist.
 
 Measures
@@ -931,12 +945,13 @@ of which clock buffers                 339         250           242
 utilization (cells and SRAMs)          58.6%       67.4%         66.8%
 filler                                 12,273      6,800         6,971
 density of the 12 regions              0.49-0.64   up to 0.72    0.58-0.71
-overflow after global routing          20 edges    under 50      21 tracks (18 on M6)
+global route overflow (tracks)         20          under 50      21 (18 on M6)
 energy per sample                      86.3 pJ     86.3 pJ       83.8 pJ (trial without the
                                                                  scan order)
 =====================================  ==========  ============  =============================
 
 The plan's bound for the hold cells, checked on every layout by ``make hold-causes``, is
-6,000. Power follows the cells: the SRAMs, the registers and the gates are release 2.2's,
+6,000 (about 410 um2, above the budget's 380 um2 to leave room for the noise of hold repair
+between layouts). Power follows the cells: the SRAMs, the registers and the gates are release 2.2's,
 the tree and the hold cells are smaller and the wires shorter, so the estimate is release
 2.2's 86.3 pJ, with the 2% of the goal for the new layout unused.

@@ -38,3 +38,23 @@ static drop was 1.43%. Layout B's scan order gives 1,296 scan links with hold ce
 learnt that a CKINV cell is an inverter (repair had put one on a link of chain 15). The
 request queue stays together at x 0.71 to 0.98 of the core, so no region was tried. Layout
 B is the flow's setting (commit 2027966); a rebuild gives the same DEF (76ae31f3...).
+
+Layout C, after the design review, ordered each chain's leaves depth first over the tree,
+with the branches under a buffer or gate taken latest first, so that neighbouring leaves
+share the deepest part of the tree (a trial copy of ``flow/scan_order.tcl``, not committed):
+
+==================================  ===========  ===========
+Figure                              B            C
+==================================  ===========  ===========
+hold cells                          5,012        4,776
+of which on scan links              1,467        593
+links between flops' centres        37.7 mm      65.8 mm
+routed wire                         593.1 mm     621.0 mm
+global route overflow (tracks)      21           41
+flow SS setup, routed (ps)          +15.8        +26.3
+==================================  ===========  ===========
+
+The links between leaves then share more of the tree, but jump further, and the wire and
+the congestion that they add outweigh 236 hold cells (16 um2): the scan inputs hang on the
+flops' functional outputs, so longer links also switch more in the functional mode. Layout
+B stays the flow's setting.
