@@ -521,6 +521,26 @@ check-views-broken: timing-libraries
 	grep "FAIL SS out_ready setup slack" $(VIEWS_BROKEN_DIR)/errata_exceeded.log
 	echo "errata_exceeded: failed as expected"
 
+# Trace of the model error of out_ready
+# The router writes the timing model of a small netlist of out_ready's cells, and OpenSTA times each input in the
+# netlist and in the model. The table gives the slacks and how much lower the model reads them; it judges nothing.
+MODEL_TRACE_DIR := $(FLOW_DIR)/model_adders
+.PHONY: model-adder-trace
+model-adder-trace:
+	mkdir -p $(MODEL_TRACE_DIR)
+	python3 tests/cases/model_adders/make_adders.py $(MODEL_TRACE_DIR)/adders.v
+	CASE_DIR=tests/cases/model_adders NETLIST=$(MODEL_TRACE_DIR)/adders.v MODEL=$(MODEL_TRACE_DIR)/adders_SS.lib \
+	    $(ROUTER) tests/cases/model_adders/write_model.tcl > $(MODEL_TRACE_DIR)/model.log 2>&1 \
+	    || (tail -20 $(MODEL_TRACE_DIR)/model.log; exit 1)
+	for view in netlist model; do \
+	    CASE_DIR=tests/cases/model_adders NETLIST=$(MODEL_TRACE_DIR)/adders.v MODEL=$(MODEL_TRACE_DIR)/adders_SS.lib VIEW=$$view \
+	        sta -exit tests/cases/model_adders/port_slack.tcl 2>&1 | grep "^slack " || exit 1; \
+	done > $(MODEL_TRACE_DIR)/slacks.txt
+	awk '$$2 == "netlist" { setup[$$3] = $$4; hold[$$3] = $$5 } \
+	    $$2 == "model" { printf "model_trace: %s setup %.2f ps, %.2f ps lower in the model; hold %.2f ps, %.2f ps lower in the model\n", \
+	    $$3, setup[$$3], setup[$$3] - $$4, hold[$$3], hold[$$3] - $$5; count++ } \
+	    END { if (count != 7) { print "model_trace: FAIL " count + 0 " of 7 inputs timed"; exit 1 } }' $(MODEL_TRACE_DIR)/slacks.txt
+
 # Hand-off pin order against release 2.2's
 # The compact outline moves every pin, so the order along each edge is compared, with the ports' names,
 # directions and layers. The abstract is new and is held to the layout by the view check.
