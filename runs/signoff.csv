@@ -27,6 +27,21 @@ parnaiba_erc_1250,setup_slack_ns,0.019721
 parnaiba_erc_1250,synth_cells,56110
 parnaiba_erc_1250,timed_endpoints,68784
 parnaiba_erc_1250,wire_length_um,628242
+parnaiba_erc_1250_compact,bench_samples_per_cycle,0.8525
+parnaiba_erc_1250_compact,cell_area_um2,11518.8
+parnaiba_erc_1250_compact,core_area_um2,34039.7
+parnaiba_erc_1250_compact,die_area_um2,35724.9
+parnaiba_erc_1250_compact,energy_per_sample_pj,84.042
+parnaiba_erc_1250_compact,excepted_endpoints,3988
+parnaiba_erc_1250_compact,exceptions,18
+parnaiba_erc_1250_compact,hold_slack_ns,0.013597
+parnaiba_erc_1250_compact,max_delays_ns,10.8
+parnaiba_erc_1250_compact,period_ns,0.8
+parnaiba_erc_1250_compact,power_mw,89.5572
+parnaiba_erc_1250_compact,setup_slack_ns,0.019775
+parnaiba_erc_1250_compact,synth_cells,58567
+parnaiba_erc_1250_compact,timed_endpoints,72956
+parnaiba_erc_1250_compact,wire_length_um,593148
 parnaiba_erc_1250_eco,bench_samples_per_cycle,0.8525
 parnaiba_erc_1250_eco,cell_area_um2,11331.7
 parnaiba_erc_1250_eco,core_area_um2,40207.3
