@@ -3,19 +3,47 @@ Integration notes
 
 These notes are for the team that places two instances of Parnaiba-ERC in the SoC. The
 interface specification gives the behaviour at the ports; this page gives what the SoC's
-floorplan, clock tree, power grid and timing need. They describe release 2.2, the 1.25 GHz
-grade's power recovery: release 2.1's function, outline and pins in a new layout that
-spends a third less energy per output sample. Figures come from run 037, the record run of
-release 2.2, unless marked otherwise.
+floorplan, clock tree, power grid and timing need. They describe release 3.0, the compact
+derivative of the 1.25 GHz grade: release 2.2's function, ports and pin order in an outline
+15% smaller, for the SoC's cost-down floorplan. Figures come from run 042, the record run of
+release 3.0, unless marked otherwise.
 
-What changes from release 2.1
+What changes from release 2.2
 -----------------------------
 
-Nothing changes at the pins: the module, the ports, the register map, ``ID``
-(0x4552_4302), the outline, every pin's layer, position and order, and the LEF abstract are
-release 2.1's (the sign-off's frozen check and ``make check-release-views`` hold them). The
-throughput on the workload (0.8525 samples per cycle) and the bank latency (3 cycles) are
-unchanged, and the locked bench of release 2.1 passes unchanged. What changes:
+The module, the ports, the register map, ``ID`` (0x4552_4302), the throughput (0.8525
+samples per cycle on the workload) and the bank latency (3 cycles) are release 2.2's, and
+every port stays on the same edge, on the same layer, in the same order along it (the
+sign-off's frozen check and ``make check-release-views`` hold them). The outline, the pin
+positions and the LEF are new:
+
+=======================  ===================================  ===================================
+Item                     Release 2.2                          Release 3.0
+=======================  ===================================  ===================================
+Outline                  275.076 x 152.820 um (42,037.1 um2)  253.476 x 140.940 um (35,724.9 um2)
+Reference bus pitch      0.290 um on average                  0.267 um on average
+North and south pins     x = 2.028 to 273.036 um              x = 1.884 to 251.724 um
+Supply straps on M9      13 each                              12 each
+Power on the workload    92.0 mW, 86.3 pJ a sample            89.6 mW, 84.0 pJ a sample
+Static drop in block     1.20% (7.6 mV)                       1.38% (8.7 mV)
+Clock insertion, SS      321 ps                               271 ps
+Cells                    83,627                               71,157
+Threshold mix            RVT 73.8%, LVT 18.8%, SLVT 7.4%      RVT 77.2%, LVT 15.6%, SLVT 7.3%
+Timing models            ``out_ready`` setup 7.0 ps low and   ``out_ready`` setup 6.3 ps low at SS
+                         hold 18.2 ps low at SS               and 3.6 ps at TT
+=======================  ===================================  ===================================
+
+The scan chains keep their ports and lengths, but their order inside the block follows the
+clock tree, so a test program that names the flops of a chain by place must take them from
+release 3.0's netlist.
+
+What changed from release 2.1 to 2.2
+------------------------------------
+
+Nothing changed at the pins: the module, the ports, the register map, ``ID``
+(0x4552_4302), the outline, every pin's layer, position and order, and the LEF abstract
+were release 2.1's. The throughput on the workload (0.8525 samples per cycle) and the bank
+latency (3 cycles) were unchanged. What changed:
 
 =======================  ===================================  ===================================
 Item                     Release 2.1                          Release 2.2
@@ -88,10 +116,9 @@ The RTL, and so the behaviour at the ports cycle by cycle, is release 1.1's.
 Outline and pins
 ----------------
 
-The block is a rectangle of 275.076 x 152.820 um (42,037.1 um2), long side east-west, with
-its core 2.16 um inside each edge. The outline was fixed at RTL freeze and does not change
-with later builds. Put the block so that its north edge faces the memory fabric and its
-south edge faces the encoder core.
+The block is a rectangle of 253.476 x 140.940 um (35,724.9 um2), long side east-west, with
+its core 2.16 um inside each edge. Put the block so that its north edge faces the memory
+fabric and its south edge faces the encoder core.
 
 =====  ==========================================  =======================  ==================
 Edge   Ports                                       Layers                   Pins
@@ -102,11 +129,11 @@ North  ``axi_*``                                   M5 (195), M7 (131)       326
 South  output stream, APB, clocks, resets, scan    M5 (104), M7 (83)        187
 =====  ==========================================  =======================  ==================
 
-The reference bus stands in bit order from ``ref_in[0]`` at y = 2.320 um upwards, at the
-M6 track pitch, 0.256 and 0.320 um in turn (0.290 um on average over the 148.5 um of the
-core), and each ``ref_out`` bit faces its ``ref_in`` bit at the same height. Run the bus
-on M6 up to both edges. The north and south pins spread along the whole edge between
-x = 2.028 and 273.036 um. ``build/handoff/pin_order.csv`` gives each pin's name, direction,
+The reference bus stands in bit order from ``ref_in[0]`` at y = 2.192 um upwards, on the M6
+tracks, 0.192 to 0.320 um apart (0.267 um on average over the 136.6 um of the core), and
+each ``ref_out`` bit faces its ``ref_in`` bit at the same height. Run the bus on M6 up to
+both edges. The north and south pins spread along the whole edge between x = 1.884 and
+251.724 um. ``build/handoff/pin_order.csv`` gives each pin's name, direction,
 edge, layer and position, in order along each edge.
 
 Signals use M2 to M7 inside the block. M8 carries the block's own grid and is blocked over
@@ -116,32 +143,29 @@ power over the block, on M9, and must keep its signals off M8 and M9 there.
 Power
 -----
 
-``VDD`` and ``VSS`` are 13 straps each on M9, 1.6 um wide at a pitch of 21.6 um, running
+``VDD`` and ``VSS`` are 12 straps each on M9, 1.6 um wide at a pitch of 21.6 um, running
 north-south over the core. Connect each strap to the SoC's grid. On the workload at SS and
-1.25 GHz the block draws 92.0 mW, 86.3 pJ for each output sample:
+1.25 GHz the block draws 89.6 mW, 84.0 pJ for each output sample:
 
 =====================================  ========  =====================================================
 Part                                   mW        Note
 =====================================  ========  =====================================================
 SRAM fixed term                        53.44     3.34 mW an SRAM, counted whatever the block does
 SRAM clock pins                        6.50      1.345 pJ an edge, in 12.1% of the cycles
-SRAM leakage and other pins            2.25
-clock tree (buffers and gates)         7.35
-registers                              11.65     about 5.0 of it at their clock pins (estimate)
-gates                                  10.77     the reference bus 4.5 of it
-total                                  91.96     leakage 2.84
+SRAM leakage and other pins            2.26
+clock tree (buffers and gates)         6.43
+registers                              11.63     about 5.0 of it at their clock pins (estimate)
+gates                                  9.30
+total                                  89.56     leakage 2.71
 =====================================  ========  =====================================================
 
 The fixed term is the specification's static-drop assumption of 3 mW for each SRAM at full
 rate, scaled to 1.25 GHz; the sign-off adds it to the power of every SRAM's Liberty view,
-so it is no power that the SRAM's view charges and it does not change with the design.
-Release 2.1's notes called the 109.5 mW of that release's SRAMs their own power: 53.4 mW of
-it was this term, 53.8 mW their clock pins at every cycle and 2.3 mW the rest. Release 2.2
-saves 45.7 mW: 47.3 mW in the SRAMs, all at their clock pins, less 1.1 mW in a larger clock
-tree and 0.6 mW in the new registers and gates (``runs/037_record_signoff.rst``).
+so it does not change with the design. Against release 2.2 the smaller tree, the fewer hold
+and repair cells and the shorter wires save 2.4 mW.
 
-The block's own static drop from the M9 straps, with that power, is 1.20% (7.6 mV). The
-specification allows 3% in all, so the SoC's grid down to the M9 straps may drop by 1.8% at
+The block's own static drop from the M9 straps, with that power, is 1.38% (8.7 mV). The
+specification allows 3% in all, so the SoC's grid down to the M9 straps may drop by 1.6% at
 most. The power figure comes from the workload run of the testbench and the SRAMs' typical
 view, so it is an estimate.
 
@@ -162,13 +186,13 @@ port:
 ==========  ========  ========  ========
 Clock       SS        TT        FF
 ==========  ========  ========  ========
-core_clk    321 ps    236 ps    189 ps
-apb_clk     124 ps    90 ps     71 ps
+core_clk    271 ps    201 ps    162 ps
+apb_clk     78 ps     57 ps     45 ps
 ==========  ========  ========  ========
 
-Every port register lies within 16.2 ps of that mean. Each SRAM's clock passes a clock
-gate beside the SRAM and arrives within 45.4 ps of the registers that drive its inputs at
-SS (34.0 ps at FF).
+Every port register lies within 24.1 ps of that mean (28.2 ps in shift). Each SRAM's clock
+passes a clock gate beside the SRAM and arrives within 40.6 ps of the registers that drive
+its inputs at SS (29.4 ps at FF).
 
 Port timing
 -----------
@@ -192,45 +216,46 @@ sums them by interface: the largest setup and hold requirement of the inputs, an
 latest and earliest clock-to-output delay of the outputs, at 5 fF. The hold requirements
 and the clock-to-output delays include the clock insertion delay above, so they are only
 met once the SoC's tree is balanced to it. The figures were written by ``make port-timing``
-from release 2.2's models (run 037), which are timed on the sign-off command's parasitics.
-They moved from release 2.1's with the new layout and its later clock (321 ps at SS against
-279): the AXI inputs' hold requirement is 215.5 ps at SS (199.3 in release 2.1), and every
-figure stays inside the block's budgets, which count from the clock's mean arrival.
+from release 3.0's models (run 042), which are timed on the sign-off command's parasitics.
+They moved from release 2.2's with the new layout and its earlier clock (271 ps at SS against
+321): the reference bus inputs' hold requirement is 197.1 ps at SS (245.4 in release 2.2),
+and every figure stays inside the block's budgets, which count from the clock's mean
+arrival.
 
 =====================  ======  ==========  ==========  ==========  ==========
 Interface              Corner  Setup (ps)  Hold (ps)   Late (ps)   Early (ps)
 =====================  ======  ==========  ==========  ==========  ==========
-Reference bus in       SS            12.6       245.4           -           -
-Reference bus in       TT           -14.1       191.3           -           -
-Reference bus in       FF           -27.7       160.9           -           -
-Reference bus out      SS               -           -       540.0       385.1
-Reference bus out      TT               -           -       395.3       282.3
-Reference bus out      FF               -           -       317.1       223.7
-AXI inputs             SS           -23.7       215.5           -           -
-AXI inputs             TT           -23.2       170.2           -           -
-AXI inputs             FF           -17.9       146.9           -           -
-AXI outputs            SS               -           -       505.6       374.4
-AXI outputs            TT               -           -       368.8       276.6
-AXI outputs            FF               -           -       292.2       220.3
-Output stream ready    SS           101.5       228.8           -           -
-Output stream ready    TT            66.5       175.4           -           -
-Output stream ready    FF            52.9       149.4           -           -
-Output stream          SS               -           -       509.8       387.9
-Output stream          TT               -           -       365.7       281.3
-Output stream          FF               -           -       284.9       220.6
-APB inputs             SS           307.1        52.8           -           -
-APB inputs             TT           207.1        49.5           -           -
-APB inputs             FF           151.5        44.8           -           -
-APB outputs            SS               -           -       294.7       225.8
-APB outputs            TT               -           -       202.0       160.2
-APB outputs            FF               -           -       150.4       122.2
+Reference bus in       SS           -16.4       197.1           -           -
+Reference bus in       TT           -26.7       154.0           -           -
+Reference bus in       FF           -28.6       134.7           -           -
+Reference bus out      SS               -           -       480.7       331.1
+Reference bus out      TT               -           -       349.1       245.3
+Reference bus out      FF               -           -       275.1       196.4
+AXI inputs             SS             6.9       202.6           -           -
+AXI inputs             TT            -5.0       158.1           -           -
+AXI inputs             FF            -2.2       132.8           -           -
+AXI outputs            SS               -           -       482.9       357.0
+AXI outputs            TT               -           -       344.5       263.1
+AXI outputs            FF               -           -       269.7       209.4
+Output stream ready    SS           111.5       193.1           -           -
+Output stream ready    TT            80.1       148.4           -           -
+Output stream ready    FF            66.6       124.4           -           -
+Output stream          SS               -           -       470.8       368.7
+Output stream          TT               -           -       332.7       265.3
+Output stream          FF               -           -       255.0       206.2
+APB inputs             SS           354.8        16.2           -           -
+APB inputs             TT           240.7        20.6           -           -
+APB inputs             FF           176.9        21.4           -           -
+APB outputs            SS               -           -       273.4       193.6
+APB outputs            TT               -           -       184.6       134.1
+APB outputs            FF               -           -       134.5       100.2
 =====================  ======  ==========  ==========  ==========  ==========
 
 The models hold the block's 5% derates on their setup and hold arcs. Their clock-to-output
-arcs carry none, so the SoC applies its own. The setup of ``out_ready`` reads 7.0, 4.9 and
-3.9 ps lower in the models than in the block's timing at SS, TT and FF, and its hold 18.2 ps
-lower at SS (``model_errata.csv``), so the table's output stream ready figures are up to
-that much pessimistic there. Every other figure agrees with the block within 0.72 ps.
+arcs carry none, so the SoC applies its own. The setup of ``out_ready`` reads 6.3 and 3.6 ps
+lower in the models than in the block's timing at SS and TT (``model_errata.csv``), so the
+table's output stream ready setup figures are up to that much pessimistic there. Every other
+figure agrees with the block within 1.9 ps.
 
 ``axi_arlen``, ``axi_arsize`` and ``axi_arburst`` are constants (two beats of 32 bytes,
 INCR). ``axi_arid`` is the cache slot of the fill, and the block can have up to 32 IDs
@@ -262,7 +287,9 @@ Chains          Ports                                    Length
 16 on apb_pclk  ``scan_in[16]`` to ``scan_out[16]``      80 flops
 ==============  =======================================  ================================
 
-In functional use, tie ``scan_en`` and ``scan_mode`` to 0. In scan shift both clocks run at
+Inside each chain the flops follow the clock tree: flops on one leaf of the tree stand
+together, and the leaves run from the latest clock to the earliest. In functional use, tie
+``scan_en`` and ``scan_mode`` to 0. In scan shift both clocks run at
 10 ns with ``scan_en`` and ``scan_mode`` at 1. The block is timed in two modes: functional
 (both inputs at 0) and scan shift (both at 1, every port with 4.0 ns budgets). Capture with
 ``scan_mode`` high and at-speed test are not timed. Synchronizer flip-flops are not on a
@@ -272,7 +299,7 @@ Estimates
 ---------
 
 The SRAM has a typical view only. Every path into or out of an SRAM is timed at SS and FF
-with that view and a 10% derate, so those paths, the SRAM read cycle (+78.5 ps at SS and
+with that view and a 10% derate, so those paths, the SRAM read cycle (+75.8 ps at SS and
 800 ps with the flow's extraction of the same layout, ``make report-sram-read``) and the
 SRAMs' share of power are estimates.
 
@@ -280,10 +307,10 @@ Threshold mix and leakage
 -------------------------
 
 Synthesis for 800 ps maps more of the logic to LVT and SLVT than release 1.1's did, and
-setup repair may swap flavours. Of the 83,627 cells (fill, decap and tap cells left out),
-73.8% are RVT, 18.8% LVT and 7.4% SLVT; the specification allows 28% SLVT. The SLVT cells are
-mostly synthesized gates (3.7% of all cells), setup repair (1.9%) and the reference bus's
-east stage (0.7%). Leakage on the workload is 2.8 mW at SS.
+setup repair may swap flavours. Of the 71,157 cells (fill, decap and tap cells left out),
+77.2% are RVT, 15.6% LVT and 7.3% SLVT; the specification allows 28% SLVT. The SLVT cells are
+mostly synthesized gates (4.8% of all cells), setup repair (1.3%) and the reference bus's
+registers (0.8%). Leakage on the workload is 2.7 mW at SS.
 
 Fabric latency
 --------------
@@ -318,8 +345,8 @@ Module                 Groups
 ``config_regs``        1
 =====================  ======
 
-Release 2.2 is a new layout, so all 640 spare cells are free; the 36 that release 2.1
-connected are not used.
+Release 3.0 is a new layout, so all 640 spare cells are free, in the same groups by module
+as in release 2.2 and at new places.
 
 ``build/handoff/spare_cells.csv`` lists every spare cell with its master,
 group, place and state (free, used or tie). The free cells have open outputs and tied
@@ -352,10 +379,10 @@ M8 blocked over the whole block, the supply pins on M9 and not blocked), the pin
 abstract, each Liberty to the netlist's ports, and each model's arcs to the routed block's
 own timing at that corner, within 2 ps (early figures up to 12 ps on the pessimistic side),
 or within the bound of a listed model error. One port is listed: the models read the setup
-slack of ``out_ready`` 7.0, 4.9 and 3.9 ps lower than the block at SS, TT and FF, and its hold
-slack 18.2 ps lower at SS, so subtract up to 7.5, 5.5 and 4.5 ps from its setup requirement
-and 18.5 ps from its hold requirement at SS at the top if the margin is needed; both errors
-lie on the safe side. The cause in the router's model writer was not found.
+slack of ``out_ready`` 6.3 and 3.6 ps lower than the block at SS and TT, so subtract up to 7.5
+and 5.5 ps from its setup requirement at the top if the margin is needed; the error lies on
+the safe side. It comes from the router's model of the output packer's chained full adders,
+which only ``out_ready``'s paths pass (run 043).
 It also times each hand-off SDC, as described below. The views have not been read by the
 SoC's own tools.
 

@@ -43,4 +43,4 @@ run,date,commit,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,are
 041_compact_trials_a,2026-12-26,uncommitted,"routed: compact outline, scan by location; sign-off power 89.33 mW (83.8 pJ), drop 1.43%",+5.9 (sign-off SS),0.0,+12.3 (sign-off FF),35 edges,0,23336
 041_compact_trials_b,2026-12-26,2027966,"routed: compact outline, scan order by the tree",+15.8 (flow SS),0.0,+14.3 (flow FF),21 edges,0,22911
 042_record_signoff,2026-12-26,53bea9e,sign-off (GDS) with --record: PASS; own check of the views failed (two out_ready model errors gone),+19.8 (sign-off SS),0.0,+13.6 (sign-off FF),21 tracks,0,22911
-043_out_ready_model,2026-12-26,uncommitted,trace of the out_ready model error on a netlist of its cells,n/a,n/a,n/a,n/a,n/a,n/a
+043_out_ready_model,2026-12-26,ba2f3ff,trace of the out_ready model error on a netlist of its cells,n/a,n/a,n/a,n/a,n/a,n/a
