@@ -955,3 +955,15 @@ The plan's bound for the hold cells, checked on every layout by ``make hold-caus
 between layouts). Power follows the cells: the SRAMs, the registers and the gates are release 2.2's,
 the tree and the hold cells are smaller and the wires shorter, so the estimate is release
 2.2's 86.3 pJ, with the 2% of the goal for the new layout unused.
+
+Outcome
+~~~~~~~
+
+The compact layout closed at the first full sign-off (run 042): 71,157 placed cells in
+11,519 um2 (66.8% with the SRAMs, within the 71.4% bound), 5,012 hold cells against the
+plan's 380 um2 budget (342 um2) and 6,000 bound, 1,037 clock buffers, the regions at a
+density of 0.58 to 0.71 and the pair channels at 0.49 to 0.75, 21 tracks of overflow
+after global routing (18 on M6) and no router violation. Energy came out at 84.0 pJ a
+sample, 2.3 pJ under release 2.2, and the static drop at 1.38%, against the estimate of
+1.4%. Setup closed at +19.8 ps at SS and hold at +13.6 ps at FF, with the routed hold
+margin, the uncertainties, the derates and the port budgets unchanged.
