@@ -20,8 +20,12 @@ def windows_of(drc_dir):
         top = layout.top_cell()
         lefts = []
         bottoms = []
-        # Layers that run on past the clip, such as straps and rails, are no guide to it
+        # Layers that run on past the clip, such as straps and rails, are no guide to it, and nor are the
+        # device layers: over the macro field a clip can hold a single cell from outside the window. The
+        # wires and vias (layers 20 to 99) are cut at the clip's edges.
         for layer in layout.layer_indexes():
+            if not 20 <= layout.get_info(layer).layer < 100:
+                continue
             box = top.dbbox_per_layer(layer)
             if box.empty():
                 continue
