@@ -44,3 +44,5 @@ run,date,commit,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,are
 041_compact_trials_b,2026-12-26,2027966,"routed: compact outline, scan order by the tree",+15.8 (flow SS),0.0,+14.3 (flow FF),21 edges,0,22911
 042_record_signoff,2026-12-26,53bea9e,sign-off (GDS) with --record: PASS; own check of the views failed (two out_ready model errors gone),+19.8 (sign-off SS),0.0,+13.6 (sign-off FF),21 tracks,0,22911
 043_out_ready_model,2026-12-26,ba2f3ff,trace of the out_ready model error on a netlist of its cells,n/a,n/a,n/a,n/a,n/a,n/a
+044_release_3_0,2026-12-26,dfb3668,sign-off (GDS) at the release bars: PASS; every own check and the view check passed,+19.8 (sign-off SS),0.0,+13.6 (sign-off FF),21 tracks (M6 18),0,22911
+045_drc_draws_3_0,2026-12-26,263e941,14 further DRC draws of the release 3.0 layout,n/a,n/a,n/a,n/a,0 (15 draws; 299 of 390 windows),22911
