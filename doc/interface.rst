@@ -252,6 +252,64 @@ lookup of a window, the slots that it pins and the slots that it allocates take 
 before the next window is looked up, so a window that hits a slot can never see it
 reallocated before it reads it.
 
+Banks (release 4.0)
+~~~~~~~~~~~~~~~~~~~
+
+From release 4.0 the cache is eight banks of 256 words of 128 bits (the kit's 256 x 128
+SRAM); releases up to 3.0 use sixteen banks of 256 x 64, and the capacity, the windows'
+timing rules and everything seen at the ports are the same. The organization is not
+visible at the ports. It is given here because the tile cache's own testbench, the cycle
+model in ``model/`` and the bank-conflict check read it.
+
+A cache word is twelve samples: the two 64-bit source words of one half of a fill beat.
+Word w of a tile row, w = 0 to 3, holds tile columns 12 w to 12 w + 11. Its bits 63:0 are
+source word 2 w and its bits 127:64 source word 2 w + 1, each as in the source plane
+format, with bits 63:60 and 127:124 written as zero. Sample (x, y) of the tile in slot s,
+with word w = (x mod 48) div 12 and lane l = (x mod 48) mod 12, lies
+
+- in bank 2 (y mod 4) + (w mod 2), from the row phase y mod 4 and the word phase w mod 2,
+- at address 8 s + 2 ((y mod 16) div 4) + (w div 2),
+- in bits 64 (l div 6) + 10 (l mod 6) + 9 to 64 (l div 6) + 10 (l mod 6) of the word.
+
+Each bank holds 8 words of each of the 32 slots, 256 in all. Because W is a multiple of 48,
+the word phase of a tile word is also the parity of its word index in the whole source row,
+x div 12.
+
+**Every window reads each bank at most once.** A window reads columns x0 to x0 + 3 (taken
+modulo W) of rows y0 to y0 + 3, with rows outside the plane clamped to its first or last
+row. Its columns lie in one word when x0 mod 12 <= 8 and in two consecutive words of the
+source row otherwise (alignments 9, 10 and 11 of the twelve). Two consecutive words have
+different word phases: inside a tile they are w and w + 1; across a tile edge they are
+word 3 of one tile and word 0 of the next; across the longitude seam they are the last
+word of the row, whose index W / 12 - 1 is odd since W / 12 is a multiple of 4, and word 0.
+The four rows of a window away from the poles are consecutive and so have four different
+row phases. A window at a pole has its clamped rows equal to the edge row, whose row phase
+is that row's: the distinct rows are still consecutive, so they have different row phases,
+and a clamped row is read once and repeated in the alignment stage. A window therefore
+reads at most eight (bank, address) pairs, and no two in one bank. ``make bank-conflicts``
+checks this on every window position of a luma and a chroma plane (every column alignment
+of the twelve, every row phase, every tile edge, the seam and both poles) and fails on a
+mapping that would put two reads in one bank; the tile cache's testbench checks that the
+RTL reads each bank once at every alignment.
+
+**Fills.** A 256-bit beat is half a tile row, source words 0 to 3 of it, and so two cache
+words: h = 0 or 1 for the first or second beat of the burst, words 2 h (source words 0 and
+1 of the beat) and 2 h + 1 (source words 2 and 3). They go to banks 2 (y mod 4) and
+2 (y mod 4) + 1, both at address 8 s + 2 ((y mod 16) div 4) + h. The write buffer holds
+four beats as two word lanes, one for each word phase, each writing its oldest word in a
+cycle in which its bank is not read. A window reads one or both word phases in up to four
+row phases, so a lane's word waits while the window stays on a word of its phase. The rule
+of the contention table below is kept: the read goes first, and when the oldest waiting
+word has waited 8 cycles the read issue pauses for one cycle, in which every bank is free.
+A slot counts as filled when the last word of its last beat is written.
+
+**Bank latency.** Every bank answers in three cycles, one under the limit of four: the issue
+register (cycle 0), the bank-side address, write data and enables (1), the SRAM (2), and the
+filter-input register after bank select and twelve-way alignment (3). The cycles from 0 to 3
+never stall; back-pressure stops the issue before cycle 0. Each bank keeps the 120 sample
+bits of its last read word, and a read that repeats it with no write to the bank between
+them is served from that word without clocking the macro.
+
 Fills
 ~~~~~
 
@@ -262,7 +320,8 @@ rho = 0 to 15, issued in that order:
 - ``axi_arid`` = s, ``axi_arlen`` = 1, ``axi_arsize`` = 5, ``axi_arburst`` = 1
 
 The first beat of a burst carries words 0 to 3 of the tile row (samples 0 to 23) and the
-second words 4 to 7. Word w of a beat is ``axi_rdata[64w+63:64w]``. Bursts of one ID return
+second words 4 to 7. Word w of a beat is ``axi_rdata[64w+63:64w]``. From release 4.0 a beat is
+written into the cache as two 128-bit words (see Banks). Bursts of one ID return
 in order, and bursts of different IDs may return in any order, with their beats
 interleaved, as AXI4 allows. Fills of different slots may overlap and complete in any order.
 ``axi_arvalid`` stays 1 with its address unchanged until ``axi_arready`` is 1.
