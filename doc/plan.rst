@@ -967,3 +967,175 @@ after global routing (18 on M6) and no router violation. Energy came out at 84.0
 sample, 2.3 pJ under release 2.2, and the static drop at 1.38%, against the estimate of
 1.4%. Setup closed at +19.8 ps at SS and hold at +13.6 ps at FF, with the routed hold
 margin, the uncertainties, the derates and the port budgets unchanged.
+
+Wide-memory derivative (release 4.0)
+------------------------------------
+
+Release 4.0 builds the tile cache from eight of the kit's 256 x 128 SRAMs
+(``fakeram_256x128``, 16.72 x 84.00 um), the one SRAM type that the SoC keeps for its tile
+caches, in place of sixteen 256 x 64. It is a drop-in for release 3.0: the same outline,
+pins and pin order, the same function, register map and ``ID``, at 1.25 GHz, and at most
+85.7 pJ an output sample (release 3.0: 84.0 pJ). Every other target and margin of the
+compact derivative stays, and every unit but the tile cache, the fill engine's write buffer
+and the top's wiring between them is release 3.0's (``CORDIC_ITERATIONS`` = 12).
+
+Banks
+~~~~~
+
+The specification gives the organization (interface specification, Tile cache and fills,
+Banks). A cache word holds twelve samples, two source words, so a tile row is four words
+and each bank holds eight words of every slot. The bank is 2 (y mod 4) + (w mod 2): banks
+2q and 2q + 1 serve row phase q, and their macros form a pair. A window reads one word of
+each row phase at nine of the twelve column alignments and two at the other three, so
+eight reads at most, one in each bank. A fill beat writes two words, one in each bank of
+its row phase, and the write buffer keeps release 3.0's four beats as two word lanes.
+
+With a word of twelve samples, a lane's word waits while the window stays on a word of its
+phase, longer than with four lanes of six-sample words, and the issue pauses more often.
+The RTL's first workload run on the top-level testbench gave 0.8386 samples a cycle,
+against 0.8525 for release 3.0 and the goal of 0.8. The pause rule of the specification
+(8 cycles) is kept, and the cycle model is run on the new organization.
+
+Macro field
+~~~~~~~~~~~
+
+The eight macros stand in one row of four face-to-face pairs across the middle of the
+core, pair q holding banks 2q (west, mirrored) and 2q + 1 from west to east. Two rows of
+84 um do not fit the core's 136.62 um. Neither macro of a pair is flipped north-south, so
+the read data, on the lowest 37 um of the pin edge, face the south band, and the write
+data (39 to 76 um) and the address and enables (the top 6 um) face the north band, where
+the fill engine stands.
+
+The pair channel holds, for each of its two macros, the bank-side registers of the 130
+driven inputs (120 data bits, 8 address bits, ``ce`` and ``we``; the eight unused data bits
+are tied), the 120 held-word registers and the hold cells of the inputs. From release 3.0's
+area analysis (1,109 hold cells on 1,184 SRAM inputs), that is 250 flops (91.1 um2) and
+about 120 hold cells (8.6 um2) a macro, 199 um2 a channel, against 107 um2 in 42 um of
+height in release 3.0. The flow's rule (a scan flop and five BUFx2 an input at half
+density) gives 201 um2 in 84 um, a channel of 8.80 um with the halos (release 3.0: 9.18
+um), and the same density as release 3.0's channels. The pairs stay 4.05 um apart.
+
+=======================  ===================  ===================
+Field                    Release 3.0          Release 4.0
+=======================  ===================  ===================
+SRAMs                    16, 16.72 x 42 um    8, 16.72 x 84 um
+rows                     2                    1
+pair channel             9.18 um              8.80 um
+field                    182.63 x 101.71 um   181.12 x 84.00 um
+west band, east band     40.0, 26.6 um        40.77, 27.27 um
+south, middle, north     17.28, 17.71,        26.19, none,
+band                     17.63 um             26.43 um
+SRAMs and halos          15,250 um2           14,587 um2
+=======================  ===================  ===================
+
+The field starts 40.77 um from the core's west edge (60% of the width beside it, on the
+site grid) and 26.19 um above its south edge (half of the 52.62 um beside the row, on
+the row grid).
+
+Filter inputs and the read cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The middle channel, which held the filter-input register in release 3.0, is gone. The
+two-way word select and the twelve-way alignment of row phase q need only the two words of
+pair q, so they can stand at the foot of that pair's channel, and only the 40 bits of the
+row phase's four samples cross the south band to the four-way row select and the
+filter-input register. The filter-input register and the bicubic filter stand in the south
+band under the middle of the field, so the farthest pair is about 68 um away along x and
+about 30 um along y. Synthesis places them by timing alone. The read cycle at SS is
+estimated from release 3.0's path (run 044), whose five gates after the SRAM took 431 ps for
+about 90 um of wire:
+
+==================================  =========
+Part                                ps at SS
+==================================  =========
+SRAM clock to output (derated)      240
+word select (fresh or held)         75
+twelve-way alignment (two levels)   155
+wire, about 100 um                  60
+four-way row select                 130
+setup, uncertainty, skew            55
+total                               715
+==================================  =========
+
+The estimate leaves about 85 ps of the 800 ps period. ``make report-sram-read`` reads the
+path on every layout.
+
+North-south wiring
+~~~~~~~~~~~~~~~~~~
+
+The row of macros blocks M1 to M4 over 84 um of the core's 136.62 um. Wires cross it north
+to south in the four pair channels, in the gaps between the pairs, in the west and east
+bands, and on M5 and M7 over the macros. The crossings are the two write lanes (240 bits
+from the fill engine to the four channels, which enter the channels from the north), the
+configuration of the fill engine (55 bits), ``filled_valid`` and ``hold_issue``, and the
+issue's bank addresses, which reach the top of each channel. The sample path stays south
+of the row. East-west, M2 and M4 have 52.6 um of the core's height beside the row, which
+is release 3.0's total of its three bands, and the reference bus keeps M6 across the whole
+die. The overflow expected after global routing is release 3.0's pattern: under 30 tracks,
+most on M6 at the bus columns, a few on M2 and M4 at the channel mouths.
+
+Power grid
+~~~~~~~~~~
+
+The grid is release 3.0's. Each SRAM's M4 rails join the M5 straps that cross it, about
+three pairs of straps a macro. The static drop takes 6.68 mW a macro at full rate, twice
+release 3.0's figure a macro on the same total of 53.44 mW, so each macro draws twice the
+current through the same straps. Release 3.0 dropped 1.38%; the estimate for the taller
+macros is 1.6%, against the 3% limit.
+
+Clock tree, scan and spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree keeps release 3.0's settings (BUFx12 on M5, a skew bound of 30 ps), with eight
+gated SRAM branches: each macro's clock gate, enabled by the bank's registered ``bank_ce``
+and opened by ``test_enable``, hangs one tree level above the branch of its bank-side
+registers, beside the macro's clock pin. The clock pin is at the top of the pin edge, so
+the gate stands at the top of the channel. The scan chains keep their count, ports and
+lengths, and are reordered by the tree after it is built. The 640 spare cells stay in 40
+groups by module, and the threshold plan stays release 3.0's (flops and clock gates RVT,
+synthesis maps each path to the slowest flavour that meets it, the tree in LVT, at most 28%
+SLVT).
+
+Units
+~~~~~
+
+Only the tile cache's place follows from the field: its bank-side registers, held words,
+word selects and alignment belong in the pair channels, and its filter-input register in
+the south band. The placer is left free for every unit, as in release 3.0, where it put
+each unit where its timing wants it. The zone of each unit in ``flow/unit_zones.csv`` is
+written from the first placement of the new field as placed: the box of the central 95%
+of its flops on each axis, widened by 0.05 of the core on each side. ``make
+check-unit-zones`` reads every layout's placement and fails when a unit's flop box leaves
+its zone, that is when a unit moves more than 0.05 of the core (12.5 um east-west, 6.8 um
+north-south) beyond its first place. The tile cache's zone is held to the field and the
+south band, and the reference bus stages to their fenced columns.
+
+Budget
+~~~~~~
+
+==================================  ============  ============  ====================================
+Item                                Release 3.0   Plan          Basis
+==================================  ============  ============  ====================================
+synthesized cells                   58,583        58,531        synthesis of the new RTL
+registers                           17,283        17,161        synthesis of the new RTL
+placed cells                        71,157        71,000        hold and tree as in release 3.0
+placed cells um2                    11,519        11,470        -52 um2 in synthesis
+of which hold cells                 5,012         5,000         SRAM inputs 1,040, bound 6,000
+of which clock buffers              1,037         1,000         fewer macro branches
+utilization                         66.8%         66.7%         cells and SRAMs over the core
+filler and decaps um2                6,971         7,700         smaller halos (14,587 um2)
+pair channel density                0.49-0.75     0.50-0.75     same rule
+global route overflow               21            under 30      M6 at the bus columns
+static drop                         1.38%         1.6%          twice the current a macro
+SRAM clock edges a sample           2.28          1.15          half the words, read and written
+SRAM macro power                    8.76 mW       4.4 mW        clock pin and leakage halve
+energy per sample                   84.0 pJ       81.5 pJ       at 0.8386 samples a cycle
+==================================  ============  ============  ====================================
+
+Release 3.0's workload clocked its sixteen macros 337,653 times in 173,794 cycles (run 044),
+2.28 edges an output sample: 0.82 writes and 1.46 fresh reads. A 128-bit word holds twice
+the samples, so a fill writes half as many words and a window moves to a new word half as
+often, and the estimate is 1.15 edges a sample. The macros' clock-pin energy and leakage
+are the 256 x 64's, so their 8.76 mW become about 4.4 mW. The SRAMs' fixed term is 53.44
+mW either way. With the rest of release 3.0's 89.56 mW unchanged, the block draws about
+85.2 mW, 81.3 pJ a sample at the lower throughput; the plan allows 81.5 pJ.
