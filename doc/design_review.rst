@@ -431,3 +431,101 @@ findings:
      - low
      - Corrected in the plan; the bound is kept with its reason.
      - Plan, Compact derivative.
+
+Release 4.0 wide-memory derivative
+----------------------------------
+
+The organization of the eight banks was checked by the project before the plan's review,
+and the plan's section on the wide-memory derivative was then reviewed against the
+requirements, the plan, the locked limits, the interface specification and the SRAM's views,
+before the first placement of the new field. The review recomputed the conflict-free reads
+at every alignment, the seam and the poles, the latency of the farthest bank, the tracks
+across the row and the hold cells at the macro inputs, and found them right.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - B1
+     - A bank map that takes the word phase from the wrong bit of the word (bank 2 (y mod 4)
+       + ((w div 2) mod 2)) puts both words of a window at alignments 9 to 11 in one bank,
+       and both words of a fill beat too.
+     - high
+     - The specification takes the word phase from w mod 2 and argues every alignment, tile
+       edge, the seam and the poles.
+     - ``make bank-conflicts`` (36,898,560 windows of a luma and a chroma plane) and
+       ``make bank-conflicts-broken`` (the swapped map fails).
+   * - B2
+     - With two lanes a window of one word blocks half the banks, and a lane that waits for
+       every read of its bank pauses the issue four times as often: 0.8386 samples a cycle
+       on the workload against release 3.0's 0.8525.
+     - medium
+     - A lane also writes in a cycle whose read of its bank is served from the held word;
+       the write ends the held word's use.
+     - Workload on the top-level testbench, 0.8764; cycle model, 0.8795; tile cache
+       testbench (a write and a repeated read on one bank in one cycle).
+   * - B3
+     - A write granted beside a repeated read must not reach the read's data: the read
+       stage takes the held word, and the macro writes in the next cycle.
+     - medium
+     - The macro's read is marked only for a clocked read without write, as in release 2.2,
+       and the held word loads only after a clocked read.
+     - Tile cache testbench with the volatile SRAM model, whose output is undefined after a
+       write.
+   * - W1
+     - The fabric latency at which the workload falls to 0.8 samples a cycle was not
+       derived again; carried along release 3.0's curve with two lanes it falls from about
+       125 to 117 cycles, below the 120 that release 3.0's notes give.
+     - medium
+     - Fixed by B2; the bound is derived again with the cycle model on the new organization
+       and given in the integration notes.
+     - Cycle model at 96 to 150 cycles of fabric latency.
+   * - W2
+     - The read-cycle estimate left out the height of the read pins (the highest 35.5 um up
+       the macro, so about 118 um of wire) and the setup and derates: about 750 ps, not 715.
+     - low
+     - Corrected in the plan, with a fourth bank cycle as the fallback.
+     - ``make report-sram-read`` on every layout.
+   * - W3
+     - The pair channels' rows are 4.75 um wide and the M5 straps 5.4 um apart, so with
+       release 3.0's offset the rows of one channel would get no strap of one supply.
+     - medium
+     - The flow takes the M5 offset that puts both supplies' straps over every channel's rows,
+       and the floorplan check counts them.
+     - ``make check-floorplan``; the sign-off's grid and ir checks.
+   * - W4
+     - The channel budget left out the word selects and alignment: about 55 um2 a pair, an
+       average density of 0.63 and up to 0.80 beside the read pins.
+     - low
+     - Budgeted in the plan; the placer may spread them south of the channel.
+     - Area analysis, density of each pair channel.
+   * - W5
+     - The specification never asks for a reset after scan, though scan writes the SRAMs and
+       leaves the held words, valid bits and control state arbitrary.
+     - low
+     - The specification's Scan section now gives the sequence: both resets after the shift,
+       the read port kept from the fabric until then.
+     - ``make reset-after-scan`` (gate-level, every chain shifted, with and without resets).
+   * - W6
+     - The plan kept the chains' lengths, but the design has 122 registers fewer.
+     - low
+     - Corrected: the chains keep their count and ports.
+     - ``make check-floorplan-final`` and ``make scan-sim`` (lengths from the flow).
+   * - W7
+     - The issue register drives the bank addresses at the top of each channel and the
+       alignment selects at its foot, so one of them is a path of about 165 um, and the lane
+       grant needs the read set of the issue.
+     - low
+     - Named in the plan; both paths are read on every layout.
+     - Worst paths at SS by unit (``make worst-paths``).
+   * - W8
+     - The drop estimate assumed twice the current through the same straps; a strap crosses
+       one 84 um macro instead of two of 42 um, so its current is release 3.0's.
+     - low
+     - Corrected in the plan: about 1.4%.
+     - The sign-off's ir check.

@@ -297,11 +297,14 @@ words: h = 0 or 1 for the first or second beat of the burst, words 2 h (source w
 1 of the beat) and 2 h + 1 (source words 2 and 3). They go to banks 2 (y mod 4) and
 2 (y mod 4) + 1, both at address 8 s + 2 ((y mod 16) div 4) + h. The write buffer holds
 four beats as two word lanes, one for each word phase, each writing its oldest word in a
-cycle in which its bank is not read. A window reads one or both word phases in up to four
-row phases, so a lane's word waits while the window stays on a word of its phase. The rule
-of the contention table below is kept: the read goes first, and when the oldest waiting
-word has waited 8 cycles the read issue pauses for one cycle, in which every bank is free.
-A slot counts as filled when the last word of its last beat is written.
+cycle in which its bank's macro is free. A window reads one or both word phases in up to
+four row phases, but most of its reads repeat the word that the bank read last and are
+served from the bank's held word (below), which leaves the macro free. A lane's word
+therefore waits only for a read that needs the macro itself. The rule of the contention
+table below is kept for those reads: the read goes first, and when the oldest waiting word
+has waited 8 cycles the read issue pauses for one cycle, in which every bank is free. A
+write to a bank ends the use of its held word, so the bank's next read takes the macro. A
+slot counts as filled when the last word of its last beat is written.
 
 **Bank latency.** Every bank answers in three cycles, one under the limit of four: the issue
 register (cycle 0), the bank-side address, write data and enables (1), the SRAM (2), and the
@@ -340,7 +343,9 @@ Requests that meet                       Outcome
 =======================================  ============================================================
 fill write and window read on one bank   the read goes first; the write waits. When the oldest
                                          waiting write has waited 8 cycles, the read issue pauses
-                                         for one cycle. Output data does not depend on the order.
+                                         for one cycle. From release 4.0 a read served from the
+                                         bank's held word does not make the write wait. Output
+                                         data does not depend on the order.
 two windows that miss on one tile        one fill; the second window waits for it
 a refill of a slot and a queued window   not possible: see the reuse rule above
 that reads its old tile
@@ -398,4 +403,14 @@ Scan
 With ``scan_mode`` at 1 and ``scan_en`` at 1, the flip-flops form 16 chains on ``clk``
 (``scan_in[15:0]`` to ``scan_out[15:0]``) and one on ``apb_pclk`` (``scan_in[16]`` to
 ``scan_out[16]``). Synchronizer flip-flops are not on a chain. ``scan_en`` opens every clock
-gate. In functional use both inputs must be 0.
+gate, the tile cache's SRAMs' too, so the SRAMs are written during a shift. In functional use
+both inputs must be 0.
+
+After a shift, the flip-flops hold the shifted data and the tile cache's SRAMs and held words
+are undefined, so a pass may be running and the register interface may be stalled. Before
+functional use you must assert both ``rst_n`` and ``apb_presetn`` for at least 40 ns with
+both clocks running, after ``scan_en`` falls (``scan_mode`` may still be 1), then release
+them and wait five ``apb_pclk`` cycles before the first register access. Either reset alone
+is not enough. From the start of the shift until the resets are asserted the block may
+request reads and drive ``out_valid``, so keep its read port away from the fabric
+(``axi_arready`` and ``axi_rvalid`` at 0) and ignore its outputs in that time.

@@ -990,11 +990,18 @@ each row phase at nine of the twelve column alignments and two at the other thre
 eight reads at most, one in each bank. A fill beat writes two words, one in each bank of
 its row phase, and the write buffer keeps release 3.0's four beats as two word lanes.
 
-With a word of twelve samples, a lane's word waits while the window stays on a word of its
-phase, longer than with four lanes of six-sample words, and the issue pauses more often.
-The RTL's first workload run on the top-level testbench gave 0.8386 samples a cycle,
-against 0.8525 for release 3.0 and the goal of 0.8. The pause rule of the specification
-(8 cycles) is kept, and the cycle model is run on the new organization.
+With a word of twelve samples and two lanes, a window of one word blocks half the banks
+instead of a quarter. Had a lane waited for every read of its bank, as in release 3.0, the
+RTL's first workload run would have given 0.8386 samples a cycle (release 3.0: 0.8525) and
+the cycle model 0.8298, with the issue paused four times as often, and the bound on the
+fabric's latency would have fallen below release 3.0's (design review W1). Three reads in
+four, though, repeat the bank's held word and leave the macro idle, so a lane now writes in
+any cycle whose read of its bank is served from the held word. The workload then gives
+0.8764 on the testbench and 0.8795 in the cycle model, the issue pauses 8 times in 167,657
+cycles, and the pause rule of the specification (8 cycles) is kept for the reads that need
+the macro. The grant now depends on the address compare that finds a repeated read, which
+lengthens the path from the issue register to the lanes' pointers and the bank-side
+registers, so that path is read on every layout.
 
 Macro field
 ~~~~~~~~~~~
@@ -1013,7 +1020,12 @@ area analysis (1,109 hold cells on 1,184 SRAM inputs), that is 250 flops (91.1 u
 about 120 hold cells (8.6 um2) a macro, 199 um2 a channel, against 107 um2 in 42 um of
 height in release 3.0. The flow's rule (a scan flop and five BUFx2 an input at half
 density) gives 201 um2 in 84 um, a channel of 8.80 um with the halos (release 3.0: 9.18
-um), and the same density as release 3.0's channels. The pairs stay 4.05 um apart.
+um), and the same density as release 3.0's channels. The pairs stay 4.05 um apart. The
+word selects and the alignment of the pair's row phase, about 560 cells and 55 um2 a pair,
+come on top where they stand in the channel: the average density is then about 0.63, and
+up to 0.80 beside the read pins if the placer packs them all there (design review W4). The
+placer may spread them into the south band below the channel, and the area analysis reads
+the density of each channel on every layout.
 
 =======================  ===================  ===================
 Field                    Release 3.0          Release 4.0
@@ -1040,10 +1052,11 @@ two-way word select and the twelve-way alignment of row phase q need only the tw
 pair q, so they can stand at the foot of that pair's channel, and only the 40 bits of the
 row phase's four samples cross the south band to the four-way row select and the
 filter-input register. The filter-input register and the bicubic filter stand in the south
-band under the middle of the field, so the farthest pair is about 68 um away along x and
-about 30 um along y. Synthesis places them by timing alone. The read cycle at SS is
-estimated from release 3.0's path (run 044), whose five gates after the SRAM took 431 ps for
-about 90 um of wire:
+band under the middle of the field, so the farthest pair is about 69 um away along x. The
+highest read data pin stands 35.5 um above the macro's foot, so the longest wire is about
+118 um. The placer places them by timing alone. The read cycle at SS is estimated from
+release 3.0's path (run 044), whose five gates after the SRAM took 431 ps for about 90 um
+of wire:
 
 ==================================  =========
 Part                                ps at SS
@@ -1051,14 +1064,18 @@ Part                                ps at SS
 SRAM clock to output (derated)      240
 word select (fresh or held)         75
 twelve-way alignment (two levels)   155
-wire, about 100 um                  60
+wire, about 118 um                  71
 four-way row select                 130
-setup, uncertainty, skew            55
-total                               715
+uncertainty                         27
+derates on the clock paths          33
+setup of the filter-input register  20
+total                               751
 ==================================  =========
 
-The estimate leaves about 85 ps of the 800 ps period. ``make report-sram-read`` reads the
-path on every layout.
+The estimate leaves about 50 ps of the 800 ps period (design review W2). ``make
+report-sram-read`` reads the path on every layout. Should a layout miss it, a register after
+the twelve-way alignment would take the bank latency to four cycles, which the limit
+allows, for 160 flops and one more place of the output packer's sample buffer.
 
 North-south wiring
 ~~~~~~~~~~~~~~~~~~
@@ -1071,17 +1088,28 @@ configuration of the fill engine (55 bits), ``filled_valid`` and ``hold_issue``,
 issue's bank addresses, which reach the top of each channel. The sample path stays south
 of the row. East-west, M2 and M4 have 52.6 um of the core's height beside the row, which
 is release 3.0's total of its three bands, and the reference bus keeps M6 across the whole
-die. The overflow expected after global routing is release 3.0's pattern: under 30 tracks,
+die. The issue register drives the bank addresses at the top of each channel and the lanes'
+grants, and its alignment selects reach the foot of the channels a cycle later, so one of
+the two is a path of about 165 um wherever it stands (design review W7). Both are read on
+every layout. The overflow expected after global routing is release 3.0's pattern: under 30 tracks,
 most on M6 at the bus columns, a few on M2 and M4 at the channel mouths.
 
 Power grid
 ~~~~~~~~~~
 
-The grid is release 3.0's. Each SRAM's M4 rails join the M5 straps that cross it, about
-three pairs of straps a macro. The static drop takes 6.68 mW a macro at full rate, twice
-release 3.0's figure a macro on the same total of 53.44 mW, so each macro draws twice the
-current through the same straps. Release 3.0 dropped 1.38%; the estimate for the taller
-macros is 1.6%, against the 3% limit.
+The grid keeps release 3.0's layers, widths and pitches. Each SRAM's M4 rails join the M5
+straps that cross it, about three pairs of straps a macro. The static drop takes 6.68 mW a
+macro at full rate, twice release 3.0's figure a macro on the same total of 53.44 mW, but
+each strap now crosses one macro of 84 um instead of two stacked macros of 42 um, so a strap
+carries the same current as in release 3.0 (design review W8). The estimate is release
+3.0's 1.4%, against the 3% limit.
+
+The rows of a pair channel are 4.75 um wide between the halos, and the M5 straps stand 5.4
+um apart, so with release 3.0's offset the rows of one channel would get no strap of a
+supply (design review W3). The pairs stand 46.29 um apart, 3.09 um off the straps' pitch, so
+the flow takes the M5 offset that puts a VDD and a VSS strap over the rows of every
+channel with the most room at both ends, on the track grid, and the floorplan check counts
+the straps over each channel's rows.
 
 Clock tree, scan and spares
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1090,8 +1118,9 @@ The tree keeps release 3.0's settings (BUFx12 on M5, a skew bound of 30 ps), wit
 gated SRAM branches: each macro's clock gate, enabled by the bank's registered ``bank_ce``
 and opened by ``test_enable``, hangs one tree level above the branch of its bank-side
 registers, beside the macro's clock pin. The clock pin is at the top of the pin edge, so
-the gate stands at the top of the channel. The scan chains keep their count, ports and
-lengths, and are reordered by the tree after it is built. The 640 spare cells stay in 40
+the gate stands at the top of the channel. The scan chains keep their count and ports,
+and their lengths follow the 122 registers fewer (design review W6). They are reordered by
+the tree after it is built. The 640 spare cells stay in 40
 groups by module, and the threshold plan stays release 3.0's (flops and clock gates RVT,
 synthesis maps each path to the slowest flavour that meets it, the tree in LVT, at most 28%
 SLVT).
@@ -1107,8 +1136,7 @@ written from the first placement of the new field as placed: the box of the cent
 of its flops on each axis, widened by 0.05 of the core on each side. ``make
 check-unit-zones`` reads every layout's placement and fails when a unit's flop box leaves
 its zone, that is when a unit moves more than 0.05 of the core (12.5 um east-west, 6.8 um
-north-south) beyond its first place. The tile cache's zone is held to the field and the
-south band, and the reference bus stages to their fenced columns.
+north-south) beyond its first place. The reference bus stages keep their fenced columns.
 
 Budget
 ~~~~~~
@@ -1127,15 +1155,18 @@ filler and decaps um2                6,971         7,700         smaller halos (
 pair channel density                0.49-0.75     0.50-0.75     same rule
 global route overflow               21            under 30      M6 at the bus columns
 static drop                         1.38%         1.6%          twice the current a macro
-SRAM clock edges a sample           2.28          1.15          half the words, read and written
-SRAM macro power                    8.76 mW       4.4 mW        clock pin and leakage halve
-energy per sample                   84.0 pJ       81.5 pJ       at 0.8386 samples a cycle
+SRAM clock edges a sample           2.28          1.61          cycle model, workload
+SRAM macro power                    8.76 mW       5.7 mW        clock edges a cycle, leakage halves
+throughput, samples a cycle         0.8525        0.8764        testbench, workload
+energy per sample                   84.0 pJ       80.0 pJ       at 0.8764 samples a cycle
 ==================================  ============  ============  ====================================
 
 Release 3.0's workload clocked its sixteen macros 337,653 times in 173,794 cycles (run 044),
-2.28 edges an output sample: 0.82 writes and 1.46 fresh reads. A 128-bit word holds twice
-the samples, so a fill writes half as many words and a window moves to a new word half as
-often, and the estimate is 1.15 edges a sample. The macros' clock-pin energy and leakage
-are the 256 x 64's, so their 8.76 mW become about 4.4 mW. The SRAMs' fixed term is 53.44
-mW either way. With the rest of release 3.0's 89.56 mW unchanged, the block draws about
-85.2 mW, 81.3 pJ a sample at the lower throughput; the plan allows 81.5 pJ.
+2.28 edges an output sample. A 128-bit word holds twice the samples, so a fill writes half
+as many words (0.41 a sample against 0.83 in the cycle model), but a window's fresh reads
+fall only from 1.47 to 1.19 a sample, since a window on the edge of two words still reads
+both. The cycle model gives 1.61 accesses a sample, 1.41 a cycle at the new throughput
+against 1.96. The macros' clock-pin energy and leakage are the 256 x 64's, so their 8.76 mW
+(6.50 mW at the clock pins, 2.06 mW leakage) become about 4.7 and 1.0 mW. The SRAMs' fixed
+term is 53.44 mW either way. The rest of release 3.0's 89.56 mW grows with the throughput
+by about 0.4 mW, so the block draws about 87 mW, 80 pJ a sample.
