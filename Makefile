@@ -233,6 +233,26 @@ $(RELEASE_2_2_DIR)/layout_checked:
 	    || { echo "release-2-2-layout: the rebuilt layout differs from release 2.2's"; exit 1; }
 	echo "release-2-2-layout: release 2.2 layout rebuilt from $(RELEASE_2_2)" | tee $@
 
+# Release 3.0, rebuilt from its release commit
+# Its routed layout is the start of the frozen check of ports, pins and outline of the wide-memory
+# derivative. It is rebuilt as release 2.2 is, with the thread count of its release run, and must be the
+# released layout.
+RELEASE_3_0 := dfb3668
+RELEASE_3_0_DIR := build/release_3_0
+RELEASE_3_0_DEF := $(RELEASE_3_0_DIR)/build/flow/6_final.def
+RELEASE_3_0_MD5 := 76ae31f36c61dcf103521ae55fc8cd58
+.PHONY: release-3-0-layout
+release-3-0-layout: $(RELEASE_3_0_DIR)/layout_checked
+$(RELEASE_3_0_DIR)/layout_checked:
+	rm -rf $(RELEASE_3_0_DIR)
+	mkdir -p $(RELEASE_3_0_DIR)
+	git archive $(RELEASE_3_0) | tar -x -C $(RELEASE_3_0_DIR)
+	env -u MAKEFLAGS -u MAKELEVEL -u FLOW_DIR -u FLOW_ROOT THREADS=8 $(MAKE) -C $(RELEASE_3_0_DIR) gds \
+	    > build/release_3_0.log 2>&1 || { tail -20 build/release_3_0.log; exit 1; }
+	echo "$(RELEASE_3_0_MD5)  $(RELEASE_3_0_DEF)" | md5sum --quiet -c \
+	    || { echo "release-3-0-layout: the rebuilt layout differs from release 3.0's"; exit 1; }
+	echo "release-3-0-layout: release 3.0 layout rebuilt from $(RELEASE_3_0)" | tee $@
+
 # Area analysis of a routed layout
 # It reads release 2.2's layout by default. For the layout in build/flow, give AREA_ROOT=. AREA_NAME=main
 # AREA_LAYOUT= AREA_INTENT=flow/unit_intent.csv (AREA_LAYOUT= keeps make from rebuilding anything first).
