@@ -878,19 +878,40 @@ FILL_ENGINE_SOURCE ?= rtl/fill_engine.sv
 tile-cache-bench:
 	VERILATE="$(VERILATE)" FILL_ENGINE_SOURCE=$(FILL_ENGINE_SOURCE) bash scripts/run_bench.sh tile_cache
 
-# Show that the tile cache bench fails on release 2.1's tile cache, whose banks are clocked in every cycle
-# Every error must be an idle edge, so that a failed data, latency or missed-access check does not count.
-TILE_CACHE_2_1_DIR = $(BENCH_BROKEN_DIR)/tile_cache_release_2_1
-.PHONY: tile-cache-release-2-1
-tile-cache-release-2-1:
-	mkdir -p $(TILE_CACHE_2_1_DIR)
-	git show $(RELEASE_2_1):rtl/tile_cache.sv > $(TILE_CACHE_2_1_DIR)/tile_cache.sv
-	if BENCH_WORK=$(TILE_CACHE_2_1_DIR) TILE_CACHE_SOURCE=$(TILE_CACHE_2_1_DIR)/tile_cache.sv $(BENCH_RUN) tile_cache; then \
-	    echo "the tile cache bench passed release 2.1's free-running bank clocks"; exit 1; fi
-	grep -m 3 "ERROR .*bank [0-9]* clocked while idle" $(TILE_CACHE_2_1_DIR)/logs/tile_cache.log
-	if grep "^ERROR" $(TILE_CACHE_2_1_DIR)/logs/tile_cache.log | grep -v "clocked while idle"; then \
-	    echo "the tile cache bench failed release 2.1's tile cache on another check"; exit 1; fi
-	echo "tile_cache_release_2_1: failed as expected"
+# Show that the tile cache bench fails on release 3.0's tile cache, whose cache words are two 64-bit macros
+# A shim offers release 3.0's tile cache and fill engine the two-lane write ports and presents each pair of its
+# macros as one bank, with one clock edge for each clocked macro. The data, latency and pause checks must pass,
+# so every error must come from the bank access checks or from the grant, because release 3.0 holds a write
+# beside a repeated read too.
+TILE_CACHE_3_0_DIR = $(BENCH_BROKEN_DIR)/tile_cache_release_3_0
+TILE_CACHE_3_0_ERRORS = read [0-9]* times for one window|read more than once for one window|written [0-9]* times for one word|written more than once for one word|clocked while idle|missed an access|fill engine cache: .*written [0-9]* times for one word|fill engine cache: [0-9]* write errors|held on bank [0-9]*, whose macro no window reads|held [0-9]* times on a bank whose macro no window reads|no write granted beside a suppressed read
+.PHONY: tile-cache-release-3-0
+tile-cache-release-3-0:
+	rm -rf $(TILE_CACHE_3_0_DIR)
+	mkdir -p $(TILE_CACHE_3_0_DIR)/tb
+	git show $(RELEASE_3_0):rtl/tile_cache.sv | sed 's/^module tile_cache (/module tile_cache_release_3_0 (/' \
+	    > $(TILE_CACHE_3_0_DIR)/tile_cache_release_3_0.sv
+	git show $(RELEASE_3_0):rtl/fill_engine.sv | sed 's/^module fill_engine (/module fill_engine_release_3_0 (/' \
+	    > $(TILE_CACHE_3_0_DIR)/fill_engine_release_3_0.sv
+	git show $(RELEASE_3_0):rtl/sram_256x64.sv > $(TILE_CACHE_3_0_DIR)/sram_256x64.sv
+	test "$$(cat $(TILE_CACHE_3_0_DIR)/*_release_3_0.sv | grep -c '^module .*_release_3_0 (')" = 2
+	sed -e 's#^tb/fakeram_256x128_volatile\.sv$$#tb/fakeram_256x64_volatile.sv#' \
+	    -e 's#^rtl/sram_256x128\.sv$$#$(TILE_CACHE_3_0_DIR)/sram_256x64.sv\n$(TILE_CACHE_3_0_DIR)/tile_cache_release_3_0.sv#' \
+	    tb/tile_cache_bench.f > $(TILE_CACHE_3_0_DIR)/tb/tile_cache_bench.f
+	test "$$(grep -c 'fakeram_256x64_volatile\|sram_256x64\|tile_cache_release_3_0' $(TILE_CACHE_3_0_DIR)/tb/tile_cache_bench.f)" = 3
+	if BENCH_WORK=$(TILE_CACHE_3_0_DIR) BENCH_TB=$(TILE_CACHE_3_0_DIR)/tb TILE_CACHE_SOURCE=tb/tile_cache_release_3_0_shim.sv \
+	    FILL_ENGINE_SOURCE=$(TILE_CACHE_3_0_DIR)/fill_engine_release_3_0.sv $(BENCH_RUN) tile_cache; then \
+	    echo "the tile cache bench passed release 3.0's sixteen banks"; exit 1; fi
+	grep -q "^BENCH FAIL" $(TILE_CACHE_3_0_DIR)/logs/tile_cache.log
+	grep -m 2 "ERROR .*bank [0-9]* read [0-9]* times for one window" $(TILE_CACHE_3_0_DIR)/logs/tile_cache.log
+	grep -m 2 "ERROR .*bank [0-9]* written [0-9]* times for one word" $(TILE_CACHE_3_0_DIR)/logs/tile_cache.log
+	grep -m 2 "ERROR .*bank [0-9]* clocked while idle" $(TILE_CACHE_3_0_DIR)/logs/tile_cache.log
+	grep -m 2 "ERROR .*bank [0-9]* missed an access" $(TILE_CACHE_3_0_DIR)/logs/tile_cache.log
+	grep -m 2 "ERROR .*fill engine cache: bank [0-9]* written [0-9]* times for one word" $(TILE_CACHE_3_0_DIR)/logs/tile_cache.log
+	grep -m 2 "ERROR .*lane [0-9] held on bank [0-9]*, whose macro no window reads" $(TILE_CACHE_3_0_DIR)/logs/tile_cache.log
+	if grep "^ERROR" $(TILE_CACHE_3_0_DIR)/logs/tile_cache.log | grep -Ev "$(TILE_CACHE_3_0_ERRORS)"; then \
+	    echo "the tile cache bench failed release 3.0's tile cache on another check"; exit 1; fi
+	echo "tile_cache_release_3_0: failed as expected"
 
 # Mutants of the bank clock gates, the repeat suppression and the held words, which the tile cache bench must fail
 # Each target copies the tile cache, applies one change with perl and succeeds only when the bench fails and its
@@ -906,25 +927,32 @@ tile_cache_mutant_log = $(TILE_CACHE_BROKEN_DIR)/$(1)/logs/tile_cache.log
 bank-clock-broken: bank-gate-stuck-broken bank-gate-late-broken bank-gate-test-broken repeat-compare-broken \
     repeat-off-broken repeat-write-broken repeat-idle-load-broken held-select-broken held-reload-broken
 
-# Show that the bench fails when the clock gate of bank 5 never opens
+# Show that the bench fails when the clock gate of any one bank never opens
+# Each of the eight macros is tried in turn, and only the stuck bank may miss an access.
 bank-gate-stuck-broken:
-	mkdir -p $(TILE_CACHE_BROKEN_DIR)/gate_stuck
-	perl -pe 's/\.clk\(macro_clk\[5\]\)/.clk(1\x27b0)/' rtl/tile_cache.sv > $(call tile_cache_mutant,gate_stuck)
-	test "$$(grep -c '\.clk(1.b0)' $(call tile_cache_mutant,gate_stuck))" = 1
-	if $(call tile_cache_mutant_run,gate_stuck); then \
-	    echo "the tile cache bench passed a bank clock stuck low"; exit 1; fi
-	grep -m 3 "ERROR .*bank 5 missed an access" $(call tile_cache_mutant_log,gate_stuck)
-	echo "bank_5_gate_stuck_closed: failed as expected"
+	for bank in 0 1 2 3 4 5 6 7; do \
+	    mkdir -p $(TILE_CACHE_BROKEN_DIR)/gate_stuck_$$bank; \
+	    perl -pe "s/\.clk\(macro_clk\[$$bank\]\)/.clk(1\x27b0)/" rtl/tile_cache.sv > $(call tile_cache_mutant,gate_stuck_$$bank); \
+	    test "$$(grep -c '\.clk(1.b0)' $(call tile_cache_mutant,gate_stuck_$$bank))" = 1 || exit 1; \
+	    if $(call tile_cache_mutant_run,gate_stuck_$$bank); then \
+	        echo "the tile cache bench passed the clock of bank $$bank stuck low"; exit 1; fi; \
+	    grep -m 1 "ERROR .*bank $$bank missed an access" $(call tile_cache_mutant_log,gate_stuck_$$bank) || exit 1; \
+	    if grep "ERROR .*bank [0-9]* missed an access" $(call tile_cache_mutant_log,gate_stuck_$$bank) | grep -v "bank $$bank "; then \
+	        echo "the tile cache bench blamed another bank for the stuck clock of bank $$bank"; exit 1; fi; \
+	done
+	echo "bank_gate_stuck_closed, banks 0 to 7: failed as expected"
 
 # Show that the bench fails when the macro clock gates are enabled from a register of bank_ce, a cycle late
 bank-gate-late-broken:
 	mkdir -p $(TILE_CACHE_BROKEN_DIR)/gate_late
-	perl -pe 's/^(\s*)logic \[15:0\] macro_clk;/$$&\n$${1}logic [15:0] bank_ce_late;\n\n$${1}always_ff \@(posedge clk) bank_ce_late <= bank_ce;/; s/\.enable\(bank_ce\[b\]\)/.enable(bank_ce_late[b])/' \
+	perl -pe 's/^(\s*)logic \[7:0\] macro_clk;/$$&\n$${1}logic [7:0] bank_ce_late;\n\n$${1}always_ff \@(posedge clk) bank_ce_late <= bank_ce;/; s/\.enable\(bank_ce\[b\]\)/.enable(bank_ce_late[b])/' \
 	    rtl/tile_cache.sv > $(call tile_cache_mutant,gate_late)
 	test "$$(grep -c 'bank_ce_late' $(call tile_cache_mutant,gate_late))" = 3
 	if $(call tile_cache_mutant_run,gate_late); then \
 	    echo "the tile cache bench passed macro clock gates enabled a cycle late"; exit 1; fi
-	grep -m 3 "ERROR .*bank [0-9]* missed an access" $(call tile_cache_mutant_log,gate_late)
+	for bank in 0 1 2 3 4 5 6 7; do \
+	    grep -m 1 "ERROR .*bank $$bank missed an access" $(call tile_cache_mutant_log,gate_late) || exit 1; \
+	done
 	echo "bank_gate_enable_late: failed as expected"
 
 # Show that the bench fails when test_enable does not open the macro clock gates
@@ -935,7 +963,9 @@ bank-gate-test-broken:
 	test "$$(grep -c 'test_enable(1.b0)' $(call tile_cache_mutant,gate_test))" = 1
 	if $(call tile_cache_mutant_run,gate_test); then \
 	    echo "the tile cache bench passed macro clock gates that ignore test_enable"; exit 1; fi
-	grep -m 3 "ERROR .*bank [0-9]* not clocked in test mode" $(call tile_cache_mutant_log,gate_test)
+	for bank in 0 1 2 3 4 5 6 7; do \
+	    grep -m 1 "ERROR .*bank $$bank not clocked in test mode" $(call tile_cache_mutant_log,gate_test) || exit 1; \
+	done
 	echo "bank_gate_test_enable_ignored: failed as expected"
 
 # Show that the bench fails when the repeat compare ignores bit 0 of the word address
@@ -947,6 +977,7 @@ repeat-compare-broken:
 	if $(call tile_cache_mutant_run,repeat_compare); then \
 	    echo "the tile cache bench passed a repeat compare without address bit 0"; exit 1; fi
 	grep -m 3 "ERROR .*window col .*expected" $(call tile_cache_mutant_log,repeat_compare)
+	grep -m 3 "ERROR .*bank [0-9]* missed an access" $(call tile_cache_mutant_log,repeat_compare)
 	echo "repeat_compare_without_bit_0: failed as expected"
 
 # Show that the bench fails when no read is suppressed, the sign-off's surviving mutant 107 of release 2.2
@@ -986,10 +1017,10 @@ repeat-idle-load-broken:
 # Show that the bench fails when the read stage takes the macro output for suppressed reads too
 held-select-broken:
 	mkdir -p $(TILE_CACHE_BROKEN_DIR)/held_select
-	perl -pe 's/(read_(first|second)_fresh\[q\] <= access_\2_select) & macro_read\[4 \* q \+: 4\]/$$1/; s/(read_(first|second)_held\[q\] <=) access_\2_select & ~macro_read\[4 \* q \+: 4\]/$$1 \x270/' \
+	perl -pe 's/(read_(first|second)_fresh\[q\] <= access_\2_select) & macro_read\[2 \* q \+: 2\]/$$1/; s/(read_(first|second)_held\[q\] <=) access_\2_select & ~macro_read\[2 \* q \+: 2\]/$$1 \x270/' \
 	    rtl/tile_cache.sv > $(call tile_cache_mutant,held_select)
 	test "$$(grep -c '_held\[q\] <= .0;' $(call tile_cache_mutant,held_select))" = 2
-	test "$$(grep -c 'macro_read\[4 \* q' $(call tile_cache_mutant,held_select))" = 0
+	test "$$(grep -c 'macro_read\[2 \* q' $(call tile_cache_mutant,held_select))" = 0
 	if $(call tile_cache_mutant_run,held_select); then \
 	    echo "the tile cache bench passed suppressed reads that take the macro output"; exit 1; fi
 	grep -m 3 "ERROR .*window col .*expected" $(call tile_cache_mutant_log,held_select)
@@ -998,7 +1029,7 @@ held-select-broken:
 # Show that the bench fails when the held words load after every read, suppressed ones included
 held-reload-broken:
 	mkdir -p $(TILE_CACHE_BROKEN_DIR)/held_reload
-	perl -pe 's/^(\s*)logic \[15:0\](\s+)read_taken;/$$&\n$${1}logic [15:0]$${2}read_issued;/; s/^(\s*)read_taken <= (.0|macro_read);/$${1}read_taken <= $${2};\n$${1}read_issued <= $${2};/; s/read_taken <= macro_read;/read_taken <= read_issued;/; s/read_issued <= macro_read;/read_issued <= bank_read;/' \
+	perl -pe 's/^(\s*)logic \[7:0\](\s+)read_taken;/$$&\n$${1}logic [7:0]$${2}read_issued;/; s/^(\s*)read_taken <= (.0|macro_read);/$${1}read_taken <= $${2};\n$${1}read_issued <= $${2};/; s/read_taken <= macro_read;/read_taken <= read_issued;/; s/read_issued <= macro_read;/read_issued <= bank_read;/' \
 	    rtl/tile_cache.sv > $(call tile_cache_mutant,held_reload)
 	test "$$(grep -c 'read_issued' $(call tile_cache_mutant,held_reload))" = 4
 	test "$$(grep -c 'read_taken <= read_issued;' $(call tile_cache_mutant,held_reload))" = 1
@@ -1023,7 +1054,7 @@ check-vt-share-broken:
 	echo "slvt_heavy: failed as expected"
 
 # Everything that CI runs
-ci: model-test vectors-check tile-cache-bench tile-cache-release-2-1 bank-clock-broken decode-error-release-2-0 \
+ci: model-test vectors-check tile-cache-bench tile-cache-release-3-0 bank-clock-broken decode-error-release-2-0 \
     decode-error-broken signoff-ci ci-flow check-vt-share-broken
 	$(MAKE) check-vt-share VT_SHARE_DEF=$(PLACED_DEF)
 

@@ -13,6 +13,7 @@ rtl_files=${BENCH_RTL:-$(ls rtl/*.sv)}
 fill_engine=${FILL_ENGINE_SOURCE:-rtl/fill_engine.sv}
 tile_cache=${TILE_CACHE_SOURCE:-rtl/tile_cache.sv}
 tb=${BENCH_TB:-tb}
+ram_models=${BENCH_RAM_MODELS:-tb/models/fakeram_256x128.sv}
 
 runs=(
   "+test=workload +seed=1"
@@ -53,7 +54,7 @@ if [ "$only" != "tile_cache" ]; then
   start=$(date +%s)
   if ! $verilate --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --timescale 1ns/1ps \
       --x-initial unique --top-module parnaiba_erc_tb -Mdir "$work/obj" -o parnaiba_erc_tb \
-      -f "$tb/models.f" $rtl_files -f "$tb/bench.f" > "$work/logs/build.log" 2>&1; then
+      -f "$tb/models.f" $ram_models $rtl_files -f "$tb/bench.f" > "$work/logs/build.log" 2>&1; then
     grep -E "%Error" "$work/logs/build.log" | head -20
     echo "build failed, see $work/logs/build.log"
     echo "0 passed, ${#runs[@]} failed"

@@ -5,26 +5,28 @@
 module bank_activity (
   input logic              clk,
   input logic              rst,
-  input logic [15:0]       bank_read,
-  input logic [15:0]       bank_write,
-  input logic [15:0][7:0]  read_addr,
-  input logic [15:0]       macro_clk
+  input logic [7:0]       bank_read,
+  input logic [7:0]       bank_write,
+  input logic [7:0][7:0]  read_addr,
+  input logic [7:0]       macro_clk
 );
 
+  localparam int BANKS = 8;
+
   longint unsigned cycles;
-  longint unsigned reads [16];
-  longint unsigned writes [16];
-  longint unsigned repeats [16];
-  longint unsigned edges [16];
-  logic [7:0] last_read [16];
-  logic       last_valid [16];
+  longint unsigned reads [BANKS];
+  longint unsigned writes [BANKS];
+  longint unsigned repeats [BANKS];
+  longint unsigned edges [BANKS];
+  logic [7:0] last_read [BANKS];
+  logic       last_valid [BANKS];
   string      file_name;
   bit         enabled;
 
   initial begin
     enabled = $value$plusargs("bank_activity=%s", file_name);
     cycles = 0;
-    for (int b = 0; b < 16; b++) begin
+    for (int b = 0; b < BANKS; b++) begin
       reads[b] = 0;
       writes[b] = 0;
       repeats[b] = 0;
@@ -36,12 +38,12 @@ module bank_activity (
   // Count the decisions of each cycle
   always @(posedge clk) begin
     if (rst) begin
-      for (int b = 0; b < 16; b++) begin
+      for (int b = 0; b < BANKS; b++) begin
         last_valid[b] = 1'b0;
       end
     end else begin
       cycles++;
-      for (int b = 0; b < 16; b++) begin
+      for (int b = 0; b < BANKS; b++) begin
         if (bank_write[b] === 1'b1) begin
           writes[b]++;
           last_valid[b] = 1'b0;
@@ -57,7 +59,7 @@ module bank_activity (
     end
   end
 
-  for (genvar b = 0; b < 16; b++) begin : gen_edges
+  for (genvar b = 0; b < BANKS; b++) begin : gen_edges
     always @(posedge macro_clk[b]) begin
       if (!rst) begin
         edges[b]++;
@@ -70,7 +72,7 @@ module bank_activity (
     if (enabled) begin
       fd = $fopen(file_name, "w");
       $fwrite(fd, "bank\tcycles\tread\twrite\tidle\trepeat_read\tclock_rising_edges\n");
-      for (int b = 0; b < 16; b++) begin
+      for (int b = 0; b < BANKS; b++) begin
         $fwrite(fd, "%0d\t%0d\t%0d\t%0d\t%0d\t%0d\t%0d\n", b, cycles, reads[b], writes[b],
                 cycles - reads[b] - writes[b], repeats[b], edges[b]);
       end
@@ -86,8 +88,6 @@ bind tile_cache bank_activity u_bank_activity (
   .bank_read  (bank_read),
   .bank_write (bank_write),
   .read_addr  (read_addr),
-  .macro_clk  ({u_bank15.u_ram.clk, u_bank14.u_ram.clk, u_bank13.u_ram.clk, u_bank12.u_ram.clk,
-               u_bank11.u_ram.clk, u_bank10.u_ram.clk, u_bank9.u_ram.clk, u_bank8.u_ram.clk,
-               u_bank7.u_ram.clk, u_bank6.u_ram.clk, u_bank5.u_ram.clk, u_bank4.u_ram.clk,
+  .macro_clk  ({u_bank7.u_ram.clk, u_bank6.u_ram.clk, u_bank5.u_ram.clk, u_bank4.u_ram.clk,
                u_bank3.u_ram.clk, u_bank2.u_ram.clk, u_bank1.u_ram.clk, u_bank0.u_ram.clk})
 );

@@ -3,10 +3,14 @@
 `timescale 1ns/1ps
 
 module tile_cache_tb #(
-  parameter int LATENCY_LIMIT = 4
+  parameter int LATENCY_LIMIT = 4,
+  parameter int LATENCY_EXPECTED = 3
 );
 
   localparam int SLOTS = 32;
+  localparam int BANKS = 8;
+  localparam int LANES = 2;
+  localparam int FILL_SLOT = 1;
 
   typedef struct packed {
     logic [4:0] slot_tl;
@@ -21,29 +25,29 @@ module tile_cache_tb #(
   } window_t;
 
   typedef struct packed {
-    logic [1:0]  row_phase;
-    logic [7:0]  address;
-    logic [63:0] data;
-    logic [4:0]  slot;
-    logic [3:0]  row;
-    logic [2:0]  word;
+    logic [1:0]   row_phase;
+    logic [7:0]   address;
+    logic [127:0] data;
+    logic [4:0]   slot;
+    logic [3:0]   row;
+    logic [1:0]   word;
   } write_t;
 
-  real         period_ns = 0.889;
-  logic        clk = 0;
-  logic        rst = 1;
-  logic        test_enable = 0;
-  logic        issue_valid = 0;
-  window_t     issue = '0;
-  logic [3:0]  wr_valid = 0;
-  logic [7:0]  wr_row_phase = 0;
-  logic [31:0] wr_addr = 0;
+  real          period_ns = 0.889;
+  logic         clk = 0;
+  logic         rst = 1;
+  logic         test_enable = 0;
+  logic         issue_valid = 0;
+  window_t      issue = '0;
+  logic [1:0]   wr_valid = 0;
+  logic [3:0]   wr_row_phase = 0;
+  logic [15:0]  wr_addr = 0;
   logic [255:0] wr_data = 0;
-  logic [3:0]  wr_grant;
-  logic        out_valid;
+  logic [1:0]   wr_grant;
+  logic         out_valid;
   logic [159:0] out_window;
-  logic [5:0]  out_fx;
-  logic [5:0]  out_fy;
+  logic [5:0]   out_fx;
+  logic [5:0]   out_fy;
 
   tile_cache dut (
     .clk          (clk),
@@ -70,7 +74,7 @@ module tile_cache_tb #(
     .out_fy       (out_fy)
   );
 
-  // Fill engine, request queue and a second cache, for the pause of the read issue
+  // Fill engine, request queue and a second cache, for the fill beats and the pause of the read issue
   logic         engine_rst = 1;
   logic         engine_fill_valid = 0;
   wire          engine_fill_ready;
@@ -83,11 +87,11 @@ module tile_cache_tb #(
   wire          engine_rready;
   logic [255:0] engine_rdata = 0;
   wire          engine_axi_error;
-  wire  [3:0]   engine_wr_valid;
-  wire  [7:0]   engine_wr_row_phase;
-  wire  [31:0]  engine_wr_addr;
+  wire  [1:0]   engine_wr_valid;
+  wire  [3:0]   engine_wr_row_phase;
+  wire  [15:0]  engine_wr_addr;
   wire  [255:0] engine_wr_data;
-  wire  [3:0]   engine_wr_grant;
+  wire  [1:0]   engine_wr_grant;
   wire          hold_issue;
   logic         queue_win_valid = 0;
   wire          queue_win_ready;
@@ -109,7 +113,7 @@ module tile_cache_tb #(
     .stride       (16'd1),
     .fill_valid   (engine_fill_valid),
     .fill_ready   (engine_fill_ready),
-    .fill_slot    (5'd1),
+    .fill_slot    (5'(FILL_SLOT)),
     .fill_tc      (8'd0),
     .fill_tr      (8'd0),
     .filled_valid (engine_filled_valid),
@@ -120,7 +124,7 @@ module tile_cache_tb #(
     .axi_araddr   (engine_araddr),
     .axi_rvalid   (engine_rvalid),
     .axi_rready   (engine_rready),
-    .axi_rid      (5'd1),
+    .axi_rid      (5'(FILL_SLOT)),
     .axi_rdata    (engine_rdata),
     .axi_rresp    (2'd0),
     .axi_rlast    (1'b0),
@@ -191,28 +195,26 @@ module tile_cache_tb #(
   );
 
   // Samples held by each slot, as written
-  logic [9:0]  contents [SLOTS][16][48];
-  write_t      lane_queue [4][$];
-  window_t     window_pending [$];
-  longint      window_edge [$];
+  logic [9:0]   contents [SLOTS][16][48];
+  write_t       lane_queue [LANES][$];
+  window_t      window_pending [$];
+  longint       window_edge [$];
   logic [159:0] window_expected [$];
-  bit          window_test_mode [$];
-  longint      edge_count = 0;
-  int          latency = -1;
-  int          error_count = 0;
-  int          windows_checked = 0;
-  int          writes_granted = 0;
-  int          grants_held = 0;
-  int          windows_reset = 0;
-  int          windows_test_mode = 0;
-  int          generation_next = 10;
-  bit          finished = 0;
-  bit          checking = 0;
-  bit          issued_last_edge = 0;
-  window_t     issue_register = '0;
-  logic [63:0] random_state = 64'h2545f4914f6cdd1d;
-  int          bank_latency_min [16];
-  int          bank_latency_max [16];
+  bit           window_test_mode [$];
+  longint       edge_count = 0;
+  int           latency = -1;
+  int           error_count = 0;
+  int           windows_checked = 0;
+  int           writes_granted = 0;
+  int           grants_held = 0;
+  int           windows_reset = 0;
+  int           windows_test_mode = 0;
+  int           generation_next = 10;
+  bit           finished = 0;
+  bit           checking = 0;
+  logic [63:0]  random_state = 64'h2545f4914f6cdd1d;
+  int           bank_latency_min [BANKS];
+  int           bank_latency_max [BANKS];
 
   task automatic fail(string message);
     error_count++;
@@ -249,6 +251,10 @@ module tile_cache_tb #(
     return int'(value[62:31] % limit);
   endfunction
 
+  function automatic logic [127:0] random_word();
+    return {next_random(), next_random()};
+  endfunction
+
   function automatic logic [9:0] fill_sample(int slot, int generation, int row, int column);
     logic [31:0] value;
     value = 32'(slot * 65536 + generation * 4096 + row * 64 + column) * 32'h9e3779b1;
@@ -256,6 +262,24 @@ module tile_cache_tb #(
     value = value * 32'h85ebca6b;
     value = value ^ (value >> 13);
     return value[9:0];
+  endfunction
+
+  // Place of a sample in the banks
+  function automatic int sample_bit(int column);
+    return 64 * ((column % 12) / 6) + 10 * (column % 6);
+  endfunction
+
+  function automatic int column_bank(int row, int column);
+    return 2 * (row % 4) + (column / 12) % 2;
+  endfunction
+
+  function automatic logic [7:0] column_address(int slot, int row, int column);
+    return 8'(8 * slot + 2 * (row / 4) + column / 24);
+  endfunction
+
+  // Keep the sample bits of a cache word and clear the four spare bits of each half
+  function automatic logic [127:0] stored_word(logic [127:0] word);
+    return {4'd0, word[123:64], 4'd0, word[59:0]};
   endfunction
 
   // Rows and columns of a window in the tile cache
@@ -312,24 +336,7 @@ module tile_cache_tb #(
     bit right;
     int row = window_row(window, k, bottom);
     int column = window_column(window, l, right);
-    return 4 * (row % 4) + (column / 6) % 4;
-  endfunction
-
-  // Banks that a window reads: the rows it uses, or every row phase for the wider set
-  function automatic logic [15:0] banks_read(window_t window, bit all_row_phases);
-    logic [15:0] banks = 0;
-    bit bottom;
-    bit right;
-    int column;
-    int row;
-    for (int l = 0; l < 4; l++) begin
-      column = window_column(window, l, right);
-      for (int k = 0; k < 4; k++) begin
-        row = all_row_phases ? k : window_row(window, k, bottom);
-        banks[4 * (row % 4) + (column / 6) % 4] = 1;
-      end
-    end
-    return banks;
+    return column_bank(row, column);
   endfunction
 
   // Clock
@@ -347,29 +354,19 @@ module tile_cache_tb #(
 
   // Grants, writes and outputs at each edge
   always @(posedge clk) begin
-    logic [15:0] must_wait;
-    logic [15:0] may_wait;
     write_t head;
-    int bank;
     edge_count = edge_count + 1;
     if (checking) begin
 
-      // Check the grant rule against the window in the issue register
-      must_wait = issued_last_edge ? banks_read(issue_register, 0) : 16'h0;
-      may_wait = issued_last_edge ? banks_read(issue_register, issue_register.row_mode != 0) : 16'h0;
-      for (int p = 0; p < 4; p++) begin
+      // Take the granted words into the slot contents
+      for (int p = 0; p < LANES; p++) begin
         if (wr_valid[p]) begin
           head = lane_queue[p][0];
-          bank = 4 * int'(head.row_phase) + p;
-          if (wr_grant[p] && must_wait[bank])
-            fail($sformatf("lane %0d granted on bank %0d, which the window reads", p, bank));
-          if (!wr_grant[p] && !may_wait[bank])
-            fail($sformatf("lane %0d held on bank %0d, which no window reads", p, bank));
           if (!wr_grant[p])
             grants_held++;
           if (wr_grant[p]) begin
-            for (int lane = 0; lane < 6; lane++)
-              contents[head.slot][head.row][6 * head.word + lane] = head.data[10 * lane +: 10];
+            for (int lane = 0; lane < 12; lane++)
+              contents[head.slot][head.row][12 * head.word + lane] = head.data[sample_bit(lane) +: 10];
             void'(lane_queue[p].pop_front());
             writes_granted++;
           end
@@ -383,8 +380,6 @@ module tile_cache_tb #(
         window_expected.push_back(expected_window(issue));
         window_test_mode.push_back(0);
       end
-      issued_last_edge = issue_valid && !rst;
-      issue_register = issue;
 
       // Leave out the data of every window in flight while test_enable is set
       // The scan enable opens every clock gate, so the held words load the macro output, which is undefined
@@ -448,8 +443,8 @@ module tile_cache_tb #(
   end
 
   // Find the word address that a window reads in each of its banks, from the sample map
-  function automatic logic [15:0] window_addresses(window_t window, output logic [15:0][7:0] address);
-    logic [15:0] banks = 0;
+  function automatic logic [BANKS-1:0] window_addresses(window_t window, output logic [BANKS-1:0][7:0] address);
+    logic [BANKS-1:0] banks = 0;
     logic [7:0] word_address;
     bit bottom;
     bit right;
@@ -461,8 +456,8 @@ module tile_cache_tb #(
       row = window_row(window, k, bottom);
       for (int l = 0; l < 4; l++) begin
         column = window_column(window, l, right);
-        bank = 4 * (row % 4) + (column / 6) % 4;
-        word_address = 8'(8 * window_slot(window, bottom, right) + 2 * (row / 4) + column / 24);
+        bank = column_bank(row, column);
+        word_address = column_address(window_slot(window, bottom, right), row, column);
         if (banks[bank] && address[bank] != word_address) begin
           error_count++;
           if (error_count <= 30)
@@ -476,30 +471,34 @@ module tile_cache_tb #(
     return banks;
   endfunction
 
-  // Count the rising edges at each macro's clock pin until the check half a cycle later
-  logic [15:0] macro_clk;
-  logic [15:0] macro_clk_last = '0;
-  int          macro_edges [16];
+  // Clock and inputs of each macro
+  logic [BANKS-1:0]        macro_clk;
+  logic [BANKS-1:0]        macro_ce;
+  logic [BANKS-1:0]        macro_we;
+  logic [BANKS-1:0][7:0]   macro_addr;
+  logic [BANKS-1:0][127:0] macro_wd;
 
-  assign macro_clk[0] = dut.u_bank0.u_ram.clk;
-  assign macro_clk[1] = dut.u_bank1.u_ram.clk;
-  assign macro_clk[2] = dut.u_bank2.u_ram.clk;
-  assign macro_clk[3] = dut.u_bank3.u_ram.clk;
-  assign macro_clk[4] = dut.u_bank4.u_ram.clk;
-  assign macro_clk[5] = dut.u_bank5.u_ram.clk;
-  assign macro_clk[6] = dut.u_bank6.u_ram.clk;
-  assign macro_clk[7] = dut.u_bank7.u_ram.clk;
-  assign macro_clk[8] = dut.u_bank8.u_ram.clk;
-  assign macro_clk[9] = dut.u_bank9.u_ram.clk;
-  assign macro_clk[10] = dut.u_bank10.u_ram.clk;
-  assign macro_clk[11] = dut.u_bank11.u_ram.clk;
-  assign macro_clk[12] = dut.u_bank12.u_ram.clk;
-  assign macro_clk[13] = dut.u_bank13.u_ram.clk;
-  assign macro_clk[14] = dut.u_bank14.u_ram.clk;
-  assign macro_clk[15] = dut.u_bank15.u_ram.clk;
+  assign macro_clk = {dut.u_bank7.u_ram.clk, dut.u_bank6.u_ram.clk, dut.u_bank5.u_ram.clk, dut.u_bank4.u_ram.clk,
+                      dut.u_bank3.u_ram.clk, dut.u_bank2.u_ram.clk, dut.u_bank1.u_ram.clk, dut.u_bank0.u_ram.clk};
+  assign macro_ce = {dut.u_bank7.u_ram.ce_in, dut.u_bank6.u_ram.ce_in, dut.u_bank5.u_ram.ce_in,
+                     dut.u_bank4.u_ram.ce_in, dut.u_bank3.u_ram.ce_in, dut.u_bank2.u_ram.ce_in,
+                     dut.u_bank1.u_ram.ce_in, dut.u_bank0.u_ram.ce_in};
+  assign macro_we = {dut.u_bank7.u_ram.we_in, dut.u_bank6.u_ram.we_in, dut.u_bank5.u_ram.we_in,
+                     dut.u_bank4.u_ram.we_in, dut.u_bank3.u_ram.we_in, dut.u_bank2.u_ram.we_in,
+                     dut.u_bank1.u_ram.we_in, dut.u_bank0.u_ram.we_in};
+  assign macro_addr = {dut.u_bank7.u_ram.addr_in, dut.u_bank6.u_ram.addr_in, dut.u_bank5.u_ram.addr_in,
+                       dut.u_bank4.u_ram.addr_in, dut.u_bank3.u_ram.addr_in, dut.u_bank2.u_ram.addr_in,
+                       dut.u_bank1.u_ram.addr_in, dut.u_bank0.u_ram.addr_in};
+  assign macro_wd = {dut.u_bank7.u_ram.wd_in, dut.u_bank6.u_ram.wd_in, dut.u_bank5.u_ram.wd_in,
+                     dut.u_bank4.u_ram.wd_in, dut.u_bank3.u_ram.wd_in, dut.u_bank2.u_ram.wd_in,
+                     dut.u_bank1.u_ram.wd_in, dut.u_bank0.u_ram.wd_in};
+
+  // Count the rising edges at each macro's clock pin until the check half a cycle later
+  logic [BANKS-1:0] macro_clk_last = '0;
+  int               macro_edges [BANKS];
 
   always @(macro_clk) begin
-    for (int b = 0; b < 16; b++)
+    for (int b = 0; b < BANKS; b++)
       if (macro_clk[b] === 1'b1 && macro_clk_last[b] !== 1'b1)
         macro_edges[b]++;
     macro_clk_last = macro_clk;
@@ -509,42 +508,52 @@ module tile_cache_tb #(
   // A window registered at edge e and the writes granted in cycle e are registered in the bank-side registers
   // at edge e + 1 and reach the macros at edge e + 2. The model runs at edge e + 1, so its accesses are due one
   // edge later. A reset at the registering edge drops the accesses and clears every bank's previous read.
-  bit          model_window_valid = 0;
-  window_t     model_window = '0;
-  logic [15:0] fresh_next = '0;
-  logic [15:0] suppressed_next = '0;
-  logic [15:0] written_next = '0;
-  logic [15:0] fresh_due = '0;
-  logic [15:0] suppressed_due = '0;
-  logic [15:0] written_due = '0;
-  bit          test_mode_due = 0;
-  logic [7:0]  previous_read [16];
-  bit          previous_valid [16];
-  logic [7:0]  last_read [16];
-  bit          last_read_known [16];
-  int          cleared_by [16];
-  int          suppressed_run [16];
+  bit                      model_window_valid = 0;
+  window_t                 model_window = '0;
+  logic [BANKS-1:0]        fresh_next = '0;
+  logic [BANKS-1:0]        suppressed_next = '0;
+  logic [BANKS-1:0]        written_next = '0;
+  logic [BANKS-1:0][7:0]   address_next = '0;
+  logic [BANKS-1:0][127:0] data_next = '0;
+  logic [BANKS-1:0]        fresh_due = '0;
+  logic [BANKS-1:0]        suppressed_due = '0;
+  logic [BANKS-1:0]        written_due = '0;
+  logic [BANKS-1:0][7:0]   address_due = '0;
+  logic [BANKS-1:0][127:0] data_due = '0;
+  bit                      test_mode_due = 0;
+  bit                      test_mode_previous = 0;
+  logic [7:0]              previous_read [BANKS];
+  bit                      previous_valid [BANKS];
+  logic [7:0]              last_read [BANKS];
+  bit                      last_read_known [BANKS];
+  int                      cleared_by [BANKS];
+  int                      suppressed_run [BANKS];
 
   // Totals of the checked edges
-  longint      clock_edges [16];
-  longint      accesses [16];
-  longint      fresh_reads [16];
-  longint      suppressed_reads [16];
-  longint      writes [16];
-  longint      idle_edges [16];
-  longint      missed_accesses [16];
+  longint      clock_edges [BANKS];
+  longint      accesses [BANKS];
+  longint      fresh_reads [BANKS];
+  longint      suppressed_reads [BANKS];
+  longint      writes [BANKS];
+  longint      idle_edges [BANKS];
+  longint      missed_accesses [BANKS];
+  longint      repeated_reads [BANKS];
+  longint      repeated_writes [BANKS];
+  longint      wrong_accesses [BANKS];
   longint      test_cycles = 0;
-  longint      test_unclocked [16];
-  int          clock_reports [3];
+  longint      test_unclocked [BANKS];
+  int          clock_reports [6][BANKS];
   int          longest_run = 0;
   int          repeats_after_write_same = 0;
   int          repeats_after_write_other = 0;
   int          repeats_after_reset = 0;
   int          clamped_suppressed = 0;
   int          spanning_suppressed = 0;
+  int          writes_beside_repeats = 0;
+  int          grant_errors [2][LANES] = '{'{0, 0}, '{0, 0}};
 
   initial begin
-    for (int b = 0; b < 16; b++) begin
+    for (int b = 0; b < BANKS; b++) begin
       macro_edges[b] = 0;
       previous_valid[b] = 0;
       last_read_known[b] = 0;
@@ -557,25 +566,31 @@ module tile_cache_tb #(
       writes[b] = 0;
       idle_edges[b] = 0;
       missed_accesses[b] = 0;
+      repeated_reads[b] = 0;
+      repeated_writes[b] = 0;
+      wrong_accesses[b] = 0;
       test_unclocked[b] = 0;
     end
-    clock_reports = '{0, 0, 0};
+    foreach (clock_reports[kind, b])
+      clock_reports[kind][b] = 0;
   end
 
   always @(posedge clk) begin
-    logic [15:0] reads;
-    logic [15:0][7:0] address;
+    logic [BANKS-1:0] reads;
+    logic [BANKS-1:0][7:0] address;
     int bank;
     fresh_due = fresh_next;
     suppressed_due = suppressed_next;
     written_due = written_next;
+    address_due = address_next;
+    data_due = data_next;
     test_mode_due = test_enable;
     fresh_next = '0;
     suppressed_next = '0;
     written_next = '0;
 
     if (rst) begin
-      for (int b = 0; b < 16; b++) begin
+      for (int b = 0; b < BANKS; b++) begin
         if (last_read_known[b])
           cleared_by[b] = 3;
         previous_valid[b] = 0;
@@ -584,8 +599,8 @@ module tile_cache_tb #(
     else begin
 
       // Read the banks of the registered window, suppressing a repeat of a bank's previous read
-      reads = model_window_valid ? window_addresses(model_window, address) : 16'h0;
-      for (int b = 0; b < 16; b++) begin
+      reads = model_window_valid ? window_addresses(model_window, address) : '0;
+      for (int b = 0; b < BANKS; b++) begin
         if (!reads[b])
           continue;
         if (previous_valid[b] && previous_read[b] == address[b]) begin
@@ -595,11 +610,12 @@ module tile_cache_tb #(
             longest_run = suppressed_run[b];
           if (model_window.row_mode != 0)
             clamped_suppressed++;
-          if (model_window.col % 6 >= 3)
+          if (model_window.col % 12 >= 9)
             spanning_suppressed++;
         end
         else begin
           fresh_next[b] = 1;
+          address_next[b] = address[b];
           suppressed_run[b] = 0;
           if (last_read_known[b] && last_read[b] == address[b]) begin
             case (cleared_by[b])
@@ -617,12 +633,29 @@ module tile_cache_tb #(
         cleared_by[b] = 0;
       end
 
+      // Check the grant rule: a lane waits exactly while the window in the issue register reads its bank's macro
+      // test_enable loads the bank address registers in every cycle, so the repeat compare, and the grant
+      // with it, follows the model only from two edges after it falls.
+      for (int p = 0; p < LANES; p++) begin
+        if (!checking || test_enable || test_mode_previous || wr_valid[p] !== 1'b1)
+          continue;
+        bank = 2 * int'(wr_row_phase[2 * p +: 2]) + p;
+        if (wr_grant[p] && fresh_next[bank])
+          grant_error(0, p, $sformatf("granted on bank %0d, whose macro the window reads", bank));
+        if (!wr_grant[p] && !fresh_next[bank])
+          grant_error(1, p, $sformatf("held on bank %0d, whose macro no window reads", bank));
+        if (wr_grant[p] && suppressed_next[bank])
+          writes_beside_repeats++;
+      end
+
       // Apply the granted writes, which clear the bank's previous read
-      for (int p = 0; p < 4; p++) begin
+      for (int p = 0; p < LANES; p++) begin
         if (wr_grant[p] !== 1'b1)
           continue;
-        bank = 4 * int'(wr_row_phase[2 * p +: 2]) + p;
+        bank = 2 * int'(wr_row_phase[2 * p +: 2]) + p;
         written_next[bank] = 1;
+        address_next[bank] = wr_addr[8 * p +: 8];
+        data_next[bank] = stored_word(wr_data[128 * p +: 128]);
         if (last_read_known[bank] && cleared_by[bank] != 1)
           cleared_by[bank] = wr_addr[8 * p +: 8] == last_read[bank] ? 1 : 2;
         previous_valid[bank] = 0;
@@ -631,22 +664,38 @@ module tile_cache_tb #(
 
     model_window_valid = issue_valid && !rst;
     model_window = issue;
+    test_mode_previous = test_enable;
   end
 
-  task automatic clock_error(int kind, int bank, string what);
-    if (clock_reports[kind] < 8)
-      $display("ERROR edge %0d: bank %0d %s", edge_count, bank, what);
-    clock_reports[kind]++;
+  // Print the first two errors of each kind on each bank
+  task automatic grant_error(int kind, int lane, string what);
+    if (grant_errors[kind][lane] < 4)
+      $display("ERROR edge %0d: lane %0d %s", edge_count, lane, what);
+    grant_errors[kind][lane]++;
   endtask
 
-  // Compare the macro edges of the last core edge with the accesses due there
+  task automatic clock_error(int kind, int bank, string what);
+    if (clock_reports[kind][bank] < 2)
+      $display("ERROR edge %0d: bank %0d %s", edge_count, bank, what);
+    clock_reports[kind][bank]++;
+  endtask
+
+  // Compare the macro edges of the last core edge, and the macro inputs half a cycle before it, with the
+  // accesses due there
+  // The bank-side registers change only at core edges, so their values at the falling edge are the ones that
+  // the macro takes at the next rising edge.
+  logic [BANKS-1:0]        input_ce = '0;
+  logic [BANKS-1:0]        input_we = '0;
+  logic [BANKS-1:0][7:0]   input_addr = '0;
+  logic [BANKS-1:0][127:0] input_wd = '0;
+
   always @(negedge clk) begin
-    logic [15:0] access;
+    logic [BANKS-1:0] access;
     int edges;
     access = fresh_due | written_due;
     if (checking && test_mode_due)
       test_cycles++;
-    for (int b = 0; b < 16; b++) begin
+    for (int b = 0; b < BANKS; b++) begin
       edges = macro_edges[b];
       macro_edges[b] = 0;
       if (!checking)
@@ -663,22 +712,55 @@ module tile_cache_tb #(
       fresh_reads[b] += longint'(fresh_due[b]);
       suppressed_reads[b] += longint'(suppressed_due[b]);
       writes[b] += longint'(written_due[b]);
-      if (edges > int'(access[b])) begin
-        idle_edges[b] += edges - int'(access[b]);
+      if (!access[b] && edges > 0) begin
+        idle_edges[b] += edges;
         clock_error(0, b, "clocked while idle");
       end
       if (access[b] && edges == 0) begin
         missed_accesses[b]++;
         clock_error(1, b, "missed an access");
       end
+      if (access[b] && edges > 1) begin
+        if (written_due[b]) begin
+          repeated_writes[b]++;
+          clock_error(4, b, $sformatf("written %0d times for one word", edges));
+        end
+        else begin
+          repeated_reads[b]++;
+          clock_error(3, b, $sformatf("read %0d times for one window", edges));
+        end
+      end
+
+      // Check the kind, address and data of the access
+      if (access[b] && edges > 0) begin
+        if (input_ce[b] !== 1'b1 || input_we[b] !== written_due[b]) begin
+          wrong_accesses[b]++;
+          clock_error(5, b, $sformatf("%s due, macro inputs ce %b we %b", written_due[b] ? "write" : "read",
+                                      input_ce[b], input_we[b]));
+        end
+        else if (input_addr[b] !== address_due[b]) begin
+          wrong_accesses[b]++;
+          clock_error(5, b, $sformatf("%s at address %0d, expected %0d", written_due[b] ? "written" : "read",
+                                      input_addr[b], address_due[b]));
+        end
+        else if (written_due[b] && input_wd[b] !== data_due[b]) begin
+          wrong_accesses[b]++;
+          clock_error(5, b, $sformatf("written at address %0d with %h, expected %h", input_addr[b], input_wd[b],
+                                      data_due[b]));
+        end
+      end
     end
+    input_ce = macro_ce;
+    input_we = macro_we;
+    input_addr = macro_addr;
+    input_wd = macro_wd;
   end
 
   // Report the totals of the edge checks and check that the traffic reached every case
   task automatic report_bank_clocks();
-    longint total [7] = '{0, 0, 0, 0, 0, 0, 0};
+    longint total [10] = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
     longint unclocked = 0;
-    for (int b = 0; b < 16; b++) begin
+    for (int b = 0; b < BANKS; b++) begin
       $display("FIGURE bank_clock %0d edges %0d accesses %0d fresh_reads %0d suppressed_reads %0d writes %0d",
                b, clock_edges[b], accesses[b], fresh_reads[b], suppressed_reads[b], writes[b]);
       total[0] += clock_edges[b];
@@ -688,23 +770,38 @@ module tile_cache_tb #(
       total[4] += writes[b];
       total[5] += idle_edges[b];
       total[6] += missed_accesses[b];
+      total[7] += repeated_reads[b];
+      total[8] += repeated_writes[b];
+      total[9] += wrong_accesses[b];
       unclocked += test_unclocked[b];
     end
-    $display("FIGURE bank_clock_total edges %0d accesses %0d fresh_reads %0d suppressed_reads %0d writes %0d idle_edges %0d missed %0d",
-             total[0], total[1], total[2], total[3], total[4], total[5], total[6]);
+    $display("FIGURE bank_clock_total edges %0d accesses %0d fresh_reads %0d suppressed_reads %0d writes %0d idle_edges %0d missed %0d reads_repeated %0d writes_repeated %0d wrong %0d",
+             total[0], total[1], total[2], total[3], total[4], total[5], total[6], total[7], total[8], total[9]);
     $display("FIGURE bank_clock_test_mode cycles %0d unclocked %0d", test_cycles, unclocked);
     $display("tile_cache: longest run of suppressed reads %0d, fresh repeats after a write to the word %0d, to another word %0d, after a reset %0d",
              longest_run, repeats_after_write_same, repeats_after_write_other, repeats_after_reset);
-    $display("tile_cache: suppressed reads in clamped windows %0d, in windows of two words %0d",
-             clamped_suppressed, spanning_suppressed);
+    $display("tile_cache: suppressed reads in clamped windows %0d, in windows of two words %0d, writes beside a suppressed read %0d",
+             clamped_suppressed, spanning_suppressed, writes_beside_repeats);
 
-    for (int b = 0; b < 16; b++) begin
+    for (int b = 0; b < BANKS; b++) begin
       if (idle_edges[b] > 0)
         fail($sformatf("bank %0d clocked while idle at %0d of %0d edges", b, idle_edges[b], clock_edges[b]));
       if (missed_accesses[b] > 0)
         fail($sformatf("bank %0d missed an access %0d times in %0d accesses", b, missed_accesses[b], accesses[b]));
+      if (repeated_reads[b] > 0)
+        fail($sformatf("bank %0d read more than once for one window %0d times in %0d reads", b, repeated_reads[b],
+                       fresh_reads[b]));
+      if (repeated_writes[b] > 0)
+        fail($sformatf("bank %0d written more than once for one word %0d times in %0d writes", b,
+                       repeated_writes[b], writes[b]));
+      if (wrong_accesses[b] > 0)
+        fail($sformatf("bank %0d accessed with the wrong kind, address or data %0d times in %0d accesses", b,
+                       wrong_accesses[b], accesses[b]));
       if (test_unclocked[b] > 0)
         fail($sformatf("bank %0d not clocked in test mode in %0d of %0d cycles", b, test_unclocked[b], test_cycles));
+      if (fresh_reads[b] == 0 || suppressed_reads[b] == 0 || writes[b] == 0)
+        fail($sformatf("bank %0d saw %0d fresh reads, %0d suppressed reads and %0d writes, expected some of each", b,
+                       fresh_reads[b], suppressed_reads[b], writes[b]));
     end
     if (test_cycles < 100)
       fail($sformatf("only %0d cycles in test mode", test_cycles));
@@ -714,54 +811,67 @@ module tile_cache_tb #(
       fail("no repeated read after a write to its word, after a write to another word, or after a reset");
     if (clamped_suppressed == 0 || spanning_suppressed == 0)
       fail("no suppressed read in a clamped window or in a window of two words");
+    if (writes_beside_repeats == 0)
+      fail("no write granted beside a suppressed read of its bank");
+    for (int p = 0; p < LANES; p++) begin
+      if (grant_errors[0][p] > 0)
+        fail($sformatf("lane %0d granted %0d times on a bank whose macro the window reads", p, grant_errors[0][p]));
+      if (grant_errors[1][p] > 0)
+        fail($sformatf("lane %0d held %0d times on a bank whose macro no window reads", p, grant_errors[1][p]));
+    end
   endtask
 
   // Drive the lane heads half a cycle after each edge
-  // An idle lane carries a random address, or idle_address while idle_address_set is on.
+  // An idle lane carries a random address, or idle_address while idle_address_set is on. The spare bits of
+  // every word are random, so a macro write that keeps them shows.
   bit          idle_address_set = 0;
-  logic [7:0]  idle_address [4];
+  logic [7:0]  idle_address [LANES];
 
   always @(negedge clk) begin
-    for (int p = 0; p < 4; p++) begin
+    for (int p = 0; p < LANES; p++) begin
       wr_valid[p] = lane_queue[p].size() > 0;
       if (wr_valid[p]) begin
         wr_row_phase[2 * p +: 2] = lane_queue[p][0].row_phase;
         wr_addr[8 * p +: 8] = lane_queue[p][0].address;
-        wr_data[64 * p +: 64] = lane_queue[p][0].data;
+        wr_data[128 * p +: 128] = lane_queue[p][0].data;
       end
       else begin
         wr_row_phase[2 * p +: 2] = 2'(next_random());
         wr_addr[8 * p +: 8] = idle_address_set ? idle_address[p] : 8'(next_random());
-        wr_data[64 * p +: 64] = next_random();
+        wr_data[128 * p +: 128] = random_word();
       end
     end
   end
 
-  // Queue one word of a tile on the lane of its word phase
+  // Queue one cache word of a tile on the lane of its word phase
   task automatic queue_word(int slot, int row, int w, int generation);
     write_t entry;
-    logic [63:0] word;
-    word = next_random();
-    for (int lane = 0; lane < 6; lane++)
-      word[10 * lane +: 10] = fill_sample(slot, generation, row, 6 * w + lane);
+    logic [127:0] word;
+    word = random_word();
+    for (int lane = 0; lane < 12; lane++)
+      word[sample_bit(lane) +: 10] = fill_sample(slot, generation, row, 12 * w + lane);
     entry.row_phase = 2'(row % 4);
-    entry.address = 8'(8 * slot + 2 * (row / 4) + w / 4);
+    entry.address = column_address(slot, row, 12 * w);
     entry.data = word;
     entry.slot = 5'(slot);
     entry.row = 4'(row);
-    entry.word = 3'(w);
-    lane_queue[w % 4].push_back(entry);
+    entry.word = 2'(w);
+    lane_queue[w % 2].push_back(entry);
   endtask
 
   // Queue a whole tile for a slot, row by row
   task automatic fill_slot(int slot, int generation);
     for (int row = 0; row < 16; row++)
-      for (int w = 0; w < 8; w++)
+      for (int w = 0; w < 4; w++)
         queue_word(slot, row, w, generation);
   endtask
 
+  function automatic bit lanes_empty();
+    return lane_queue[0].size() + lane_queue[1].size() == 0;
+  endfunction
+
   task automatic wait_writes();
-    while (lane_queue[0].size() + lane_queue[1].size() + lane_queue[2].size() + lane_queue[3].size() > 0)
+    while (!lanes_empty())
       @(posedge clk);
     @(posedge clk);
   endtask
@@ -810,6 +920,7 @@ module tile_cache_tb #(
     logic [159:0] expected;
     logic [159:0] previous;
     int found [16];
+    int reference;
     bit differs;
     expected = expected_window(window);
 
@@ -841,6 +952,11 @@ module tile_cache_tb #(
         if (found[i] < 0 && out_window[10 * i +: 10] == expected[10 * i +: 10])
           found[i] = step - 1;
     end
+
+    // Compare every sample with the first one that arrived
+    reference = 0;
+    while (reference < 15 && found[reference] < 0)
+      reference++;
     for (int k = 0; k < 4; k++) begin
       for (int l = 0; l < 4; l++) begin
         int bank = sample_bank(window, k, l);
@@ -853,19 +969,39 @@ module tile_cache_tb #(
           bank_latency_min[bank] = seen;
         if (seen > bank_latency_max[bank])
           bank_latency_max[bank] = seen;
-        if (seen != found[0])
+        if (seen != found[reference])
           fail($sformatf("bank %0d arrives after %0d cycles, bank %0d after %0d", bank, seen,
-                         sample_bank(window, 0, 0), found[0]));
+                         sample_bank(window, reference / 4, reference % 4), found[reference]));
       end
     end
-    arrival = found[0];
+    arrival = found[reference];
   endtask
 
-  // One read beat for slot 1 into the fill engine
+  // Beats of the fill of one slot through the fill engine, and the cache words each must write
+  logic [9:0]   engine_contents [16][48];
+  logic [127:0] engine_word_expected [int];
+  string        engine_word_name [int];
+  int           engine_word_writes [int];
+  int           engine_beats_sent = 0;
+
+  // Send the next read beat of the fill into the fill engine
   task automatic send_engine_beat();
+    int row = engine_beats_sent / 2;
+    int half = engine_beats_sent % 2;
+    int key;
     @(negedge clk);
     engine_rvalid = 1;
     engine_rdata = {next_random(), next_random(), next_random(), next_random()};
+    for (int p = 0; p < LANES; p++) begin
+      key = 256 * (2 * (row % 4) + p) + int'(column_address(FILL_SLOT, row, 24 * half));
+      engine_word_expected[key] = stored_word(engine_rdata[128 * p +: 128]);
+      engine_word_name[key] = $sformatf("beat %0d (row %0d, half %0d) word %0d", engine_beats_sent, row, half,
+                                        2 * half + p);
+      engine_word_writes[key] = 0;
+    end
+    for (int i = 0; i < 24; i++)
+      engine_contents[row][24 * half + i] = engine_rdata[64 * (i / 6) + 10 * (i % 6) +: 10];
+    engine_beats_sent++;
     do
       @(posedge clk);
     while (!engine_rready);
@@ -873,7 +1009,155 @@ module tile_cache_tb #(
     engine_rvalid = 0;
   endtask
 
+  // Note the engine's report of the filled slot
+  bit engine_filled = 0;
+
+  always @(posedge clk)
+    if (engine_filled_valid && engine_filled_slot == 5'(FILL_SLOT))
+      engine_filled = 1;
+
+  // Writes at the macros of the fill engine's cache, each checked against the word of its beat
+  logic [BANKS-1:0]        engine_macro_clk;
+  logic [BANKS-1:0]        engine_macro_ce;
+  logic [BANKS-1:0]        engine_macro_we;
+  logic [BANKS-1:0][7:0]   engine_macro_addr;
+  logic [BANKS-1:0][127:0] engine_macro_wd;
+  logic [BANKS-1:0]        engine_macro_clk_last = '0;
+  int                      engine_macro_edges [BANKS];
+  logic [BANKS-1:0]        engine_input_write = '0;
+  logic [BANKS-1:0][7:0]   engine_input_addr = '0;
+  logic [BANKS-1:0][127:0] engine_input_wd = '0;
+  int                      engine_write_errors = 0;
+
+  assign engine_macro_clk = {u_engine_cache.u_bank7.u_ram.clk, u_engine_cache.u_bank6.u_ram.clk,
+                             u_engine_cache.u_bank5.u_ram.clk, u_engine_cache.u_bank4.u_ram.clk,
+                             u_engine_cache.u_bank3.u_ram.clk, u_engine_cache.u_bank2.u_ram.clk,
+                             u_engine_cache.u_bank1.u_ram.clk, u_engine_cache.u_bank0.u_ram.clk};
+  assign engine_macro_ce = {u_engine_cache.u_bank7.u_ram.ce_in, u_engine_cache.u_bank6.u_ram.ce_in,
+                            u_engine_cache.u_bank5.u_ram.ce_in, u_engine_cache.u_bank4.u_ram.ce_in,
+                            u_engine_cache.u_bank3.u_ram.ce_in, u_engine_cache.u_bank2.u_ram.ce_in,
+                            u_engine_cache.u_bank1.u_ram.ce_in, u_engine_cache.u_bank0.u_ram.ce_in};
+  assign engine_macro_we = {u_engine_cache.u_bank7.u_ram.we_in, u_engine_cache.u_bank6.u_ram.we_in,
+                            u_engine_cache.u_bank5.u_ram.we_in, u_engine_cache.u_bank4.u_ram.we_in,
+                            u_engine_cache.u_bank3.u_ram.we_in, u_engine_cache.u_bank2.u_ram.we_in,
+                            u_engine_cache.u_bank1.u_ram.we_in, u_engine_cache.u_bank0.u_ram.we_in};
+  assign engine_macro_addr = {u_engine_cache.u_bank7.u_ram.addr_in, u_engine_cache.u_bank6.u_ram.addr_in,
+                              u_engine_cache.u_bank5.u_ram.addr_in, u_engine_cache.u_bank4.u_ram.addr_in,
+                              u_engine_cache.u_bank3.u_ram.addr_in, u_engine_cache.u_bank2.u_ram.addr_in,
+                              u_engine_cache.u_bank1.u_ram.addr_in, u_engine_cache.u_bank0.u_ram.addr_in};
+  assign engine_macro_wd = {u_engine_cache.u_bank7.u_ram.wd_in, u_engine_cache.u_bank6.u_ram.wd_in,
+                            u_engine_cache.u_bank5.u_ram.wd_in, u_engine_cache.u_bank4.u_ram.wd_in,
+                            u_engine_cache.u_bank3.u_ram.wd_in, u_engine_cache.u_bank2.u_ram.wd_in,
+                            u_engine_cache.u_bank1.u_ram.wd_in, u_engine_cache.u_bank0.u_ram.wd_in};
+
+  initial
+    for (int b = 0; b < BANKS; b++)
+      engine_macro_edges[b] = 0;
+
+  always @(engine_macro_clk) begin
+    for (int b = 0; b < BANKS; b++)
+      if (engine_macro_clk[b] === 1'b1 && engine_macro_clk_last[b] !== 1'b1)
+        engine_macro_edges[b]++;
+    engine_macro_clk_last = engine_macro_clk;
+  end
+
+  task automatic engine_write_error(string message);
+    if (engine_write_errors < 8)
+      $display("ERROR edge %0d: %s", edge_count, message);
+    engine_write_errors++;
+  endtask
+
+  always @(negedge clk) begin
+    int key;
+    for (int b = 0; b < BANKS; b++) begin
+      if (engine_macro_edges[b] > 0 && engine_input_write[b] === 1'b1 && !engine_rst) begin
+        key = 256 * b + int'(engine_input_addr[b]);
+        if (engine_macro_edges[b] > 1)
+          engine_write_error($sformatf("fill engine cache: bank %0d written %0d times for one word",
+                                       b, engine_macro_edges[b]));
+        if (!engine_word_expected.exists(key))
+          engine_write_error($sformatf("fill engine cache: bank %0d written at address %0d, where no beat word goes",
+                                       b, engine_input_addr[b]));
+        else if (engine_input_wd[b] !== engine_word_expected[key])
+          engine_write_error($sformatf("fill engine cache: bank %0d address %0d written with %h, expected %s %h", b,
+                                       engine_input_addr[b], engine_input_wd[b], engine_word_name[key],
+                                       engine_word_expected[key]));
+        else if (engine_word_writes[key]++ > 0)
+          engine_write_error($sformatf("fill engine cache: %s written again to bank %0d address %0d",
+                                       engine_word_name[key], b, engine_input_addr[b]));
+      end
+      engine_macro_edges[b] = 0;
+    end
+    engine_input_write = engine_macro_ce & engine_macro_we;
+    engine_input_addr = engine_macro_addr;
+    engine_input_wd = engine_macro_wd;
+  end
+
+  // Windows of the filled slot through the request queue and the fill engine's cache
+  bit           engine_readback = 0;
+  logic [159:0] engine_expected [$];
+  int           engine_windows_checked = 0;
+
+  function automatic logic [159:0] engine_expected_window(window_t window);
+    logic [159:0] samples = 0;
+    bit bottom;
+    bit right;
+    for (int k = 0; k < 4; k++)
+      for (int l = 0; l < 4; l++)
+        samples[(4 * k + l) * 10 +: 10] = engine_contents[window_row(window, k, bottom)][window_column(window, l, right)];
+    return samples;
+  endfunction
+
+  always @(posedge clk) begin
+    if (engine_readback) begin
+      if (engine_out_valid) begin
+        if (engine_expected.size() == 0)
+          fail("fill engine cache: a window came out with none issued");
+        else if (engine_out_window !== engine_expected.pop_front())
+          fail($sformatf("fill engine cache: window %0d of the filled slot differs: %h", engine_windows_checked,
+                         engine_out_window));
+        engine_windows_checked++;
+      end
+      if (queue_issue_valid)
+        engine_expected.push_back(engine_expected_window(queue_issue));
+    end
+  end
+
+  // Check that the fill wrote each word of every beat exactly once, then read the slot back
+  task automatic check_engine_fill();
+    window_t window;
+    foreach (engine_word_expected[key])
+      if (engine_word_writes[key] != 1)
+        engine_write_error($sformatf("fill engine cache: %s written %0d times to bank %0d address %0d",
+                                     engine_word_name[key], engine_word_writes[key], key / 256, key % 256));
+    if (engine_word_expected.size() != 64)
+      fail($sformatf("fill engine cache: %0d words expected from the fill, not 64", engine_word_expected.size()));
+    $display("tile_cache: fill engine wrote %0d words of %0d beats, %0d write errors", engine_word_expected.size(),
+             engine_beats_sent, engine_write_errors);
+    if (engine_write_errors > 0)
+      fail($sformatf("fill engine cache: %0d write errors in the fill of %0d beats", engine_write_errors,
+                     engine_beats_sent));
+
+    engine_readback = 1;
+    for (int n = 0; n < 200; n++) begin
+      @(negedge clk);
+      window = random_window(32'h1 << FILL_SLOT);
+      window.col = 6'(n < 48 ? n : random_below(48));
+      queue_window = window;
+      queue_win_valid = 1;
+    end
+    @(negedge clk);
+    queue_win_valid = 0;
+    repeat (20) @(posedge clk);
+    engine_readback = 0;
+    if (engine_expected.size() != 0 || engine_windows_checked < 200)
+      fail($sformatf("fill engine cache: %0d windows checked, %0d never came out", engine_windows_checked,
+                     engine_expected.size()));
+    $display("tile_cache: fill engine cache read back in %0d windows", engine_windows_checked);
+  endtask
+
   // Windows read the banks of one lane in every cycle while a fill word waits for its bank there
+  // They alternate between two row groups, so that every read takes the macro.
   // The word waits from edge first_wait on. After it has waited 8 cycles the issue must pause for one cycle,
   // at edge first_wait + 8, and the word is written at first_wait + 9. The filter input misses one window
   // there, latency + 1 edges after the pause.
@@ -896,9 +1180,9 @@ module tile_cache_tb #(
         for (int n = 0; n < 40; n++) begin
           @(negedge clk);
           window = random_window(32'h0000_0004);
-          window.col = 6'(6 * lane);
+          window.col = 6'(12 * lane + random_below(9));
           window.row_mode = 0;
-          window.row_base = 0;
+          window.row_base = 4'(4 * (n % 2));
           queue_window = window;
           queue_win_valid = 1;
         end
@@ -973,10 +1257,6 @@ module tile_cache_tb #(
     issue_valid = 0;
   endtask
 
-  function automatic bit lanes_empty();
-    return lane_queue[0].size() + lane_queue[1].size() + lane_queue[2].size() + lane_queue[3].size() == 0;
-  endfunction
-
   // Issue one window in every cycle, with a new fx and fy each time
   task automatic repeat_window(window_t window, int cycles);
     for (int i = 0; i < cycles; i++) begin
@@ -991,7 +1271,7 @@ module tile_cache_tb #(
     issue = window_t'(next_random());
   endtask
 
-  // Write the word of a window's first sample, or another word of its bank, between reads of the window
+  // Write the word of a window's first sample, or another word of its bank, while the window repeats
   task automatic write_between_repeats(window_t window, bit same_word);
     bit bottom;
     bit right;
@@ -1001,7 +1281,8 @@ module tile_cache_tb #(
     if (!same_word)
       row = (row + 4) % 16;
     repeat_window(window, 4);
-    queue_word(slot, row, column / 6, generation_next++);
+    queue_word(slot, row, column / 12, generation_next++);
+    repeat_window(window, 8);
     wait_writes();
     repeat_window(window, 4);
   endtask
@@ -1012,7 +1293,7 @@ module tile_cache_tb #(
   task automatic idle_between_reads(int column);
     window_t first = random_window(32'hffff_ffff);
     window_t second;
-    logic [15:0][7:0] address;
+    logic [BANKS-1:0][7:0] address;
     first.row_mode = 0;
     first.row_base = 0;
     first.col = 6'(column);
@@ -1028,7 +1309,7 @@ module tile_cache_tb #(
 
     // Rows 0 to 3 lie in one row group, so the banks of a lane share one address
     wait_writes();
-    for (int p = 0; p < 4; p++)
+    for (int p = 0; p < LANES; p++)
       idle_address[p] = address[p];
     idle_address_set = 1;
     issue_window(first);
@@ -1103,14 +1384,14 @@ module tile_cache_tb #(
         if (random_below(2) == 0) begin
           row = window_row(window, int'(random_below(4)), bottom);
           column = window_column(window, int'(random_below(4)), right);
-          queue_word(window_slot(window, bottom, right), row, column / 6, generation_next++);
+          queue_word(window_slot(window, bottom, right), row, column / 12, generation_next++);
         end
         else begin
           int slot;
           do
             slot = random_below(SLOTS);
           while (!allowed_slots[slot]);
-          queue_word(slot, random_below(16), random_below(8), generation_next++);
+          queue_word(slot, random_below(16), random_below(4), generation_next++);
         end
       end
     end
@@ -1119,12 +1400,39 @@ module tile_cache_tb #(
     issue_valid = 0;
   endtask
 
+  // Windows across the right and bottom tile edges, four different slots each
+  task automatic tile_edges(logic [4:0] left, logic [4:0] right, logic [4:0] below_left, logic [4:0] below_right);
+    window_t window;
+    for (int mode = 0; mode < 5; mode++) begin
+      for (int base = (mode == 0 ? 12 : 0); base < (mode == 0 ? 16 : 1); base++) begin
+        for (int column = 36; column < 48; column++) begin
+          window = random_window(32'hffff_ffff);
+          window.slot_tl = left;
+          window.slot_tr = right;
+          window.slot_bl = below_left;
+          window.slot_br = below_right;
+          window.col = 6'(column);
+          window.row_mode = 3'(mode);
+          window.row_base = clamp_row_base(3'(mode), 4'(base));
+          @(negedge clk);
+          issue = window;
+          issue_valid = 1;
+        end
+      end
+    end
+    @(negedge clk);
+    issue_valid = 0;
+    repeat (10) @(posedge clk);
+  endtask
+
   initial begin
     window_t window;
     int arrival;
-    logic [31:0] first_half = 32'h0000_ffff;
-    logic [31:0] second_half = 32'hffff_0000;
-    for (int b = 0; b < 16; b++) begin
+    logic [31:0] first_half;
+    logic [31:0] second_half;
+    first_half = 32'h0000_ffff;
+    second_half = 32'hffff_0000;
+    for (int b = 0; b < BANKS; b++) begin
       bank_latency_min[b] = 1000;
       bank_latency_max[b] = -1;
     end
@@ -1147,24 +1455,27 @@ module tile_cache_tb #(
       fill_slot(s, 0);
     wait_writes();
 
+    // Each window spans two words in four row phases, so it reads all eight banks
     $display("tile_cache: latency of each bank");
     for (int i = 0; i < 8; i++) begin
       window = random_window(32'hffff_ffff);
       window.row_mode = 0;
-      window.row_base = 4'(i % 2 == 0 ? 0 : 6);
-      window.col = 6'(3 + 6 * (i / 2) + 24 * (i % 2));
+      window.row_base = 4'(3 * i);
+      window.col = 6'(9 + 12 * (i % 4) + i / 4 + (i % 2));
       measure_window(window, arrival);
       if (i == 0) begin
         latency = arrival;
         if (latency < 0 || latency > LATENCY_LIMIT)
           fail($sformatf("bank latency %0d cycles, limit %0d", latency, LATENCY_LIMIT));
+        else if (latency != LATENCY_EXPECTED)
+          fail($sformatf("bank latency %0d cycles, expected %0d", latency, LATENCY_EXPECTED));
         window_pending.delete();
         window_edge.delete();
         window_expected.delete();
         window_test_mode.delete();
       end
     end
-    for (int b = 0; b < 16; b++) begin
+    for (int b = 0; b < BANKS; b++) begin
       if (bank_latency_max[b] < 0)
         fail($sformatf("bank %0d not measured", b));
       else if (bank_latency_max[b] > LATENCY_LIMIT)
@@ -1175,7 +1486,7 @@ module tile_cache_tb #(
     end
     $display("FIGURE bank_latency_cycles %0d", latency);
 
-    $display("tile_cache: every lane offset, row base and clamp mode");
+    $display("tile_cache: every column alignment, row base and clamp mode");
     for (int mode = 0; mode < 5; mode++) begin
       for (int base = 0; base < (mode == 0 ? 16 : 1); base++) begin
         for (int column = 0; column < 48; column++) begin
@@ -1193,19 +1504,11 @@ module tile_cache_tb #(
     issue_valid = 0;
     repeat (10) @(posedge clk);
 
-    $display("tile_cache: right tile crossing with slot 31 beside slot 0");
-    for (int column = 45; column < 48; column++) begin
-      window = random_window(32'hffff_ffff);
-      window.slot_tl = 5'd31;
-      window.slot_tr = 5'd0;
-      window.slot_bl = 5'd0;
-      window.slot_br = 5'd31;
-      window.col = 6'(column);
-      window.row_mode = 0;
-      window.row_base = 4'd14;
-      issue_window(window);
-    end
-    repeat (10) @(posedge clk);
+    // The last word of a source row has an odd index, so the seam joins word phases 1 and 0 as a tile edge does
+    $display("tile_cache: tile edges, and the longitude seam with the last tile of a row in slot 31 beside slot 0");
+    tile_edges(5'd3, 5'd17, 5'd26, 5'd9);
+    tile_edges(5'd31, 5'd0, 5'd30, 5'd1);
+    tile_edges(5'd0, 5'd0, 5'd0, 5'd0);
 
     $display("tile_cache: random windows");
     stream_windows(3000, 32'hffff_ffff, 80);
@@ -1214,7 +1517,7 @@ module tile_cache_tb #(
     $display("tile_cache: refill half the slots while windows read the other half");
     for (int s = 16; s < SLOTS; s++)
       fill_slot(s, 1);
-    while (lane_queue[0].size() + lane_queue[1].size() + lane_queue[2].size() + lane_queue[3].size() > 0)
+    while (!lanes_empty())
       stream_windows(100, first_half, 90);
     repeat (10) @(posedge clk);
 
@@ -1222,7 +1525,7 @@ module tile_cache_tb #(
     stream_windows(2000, second_half, 80);
     for (int s = 0; s < 16; s++)
       fill_slot(s, 2);
-    while (lane_queue[0].size() + lane_queue[1].size() + lane_queue[2].size() + lane_queue[3].size() > 0)
+    while (!lanes_empty())
       stream_windows(100, second_half, 100);
     stream_windows(2000, 32'hffff_ffff, 100);
     repeat (10) @(posedge clk);
@@ -1232,7 +1535,7 @@ module tile_cache_tb #(
       window = random_window(32'hffff_ffff);
       window.row_mode = 3'(i < 2 ? 0 : i - 1);
       window.row_base = clamp_row_base(window.row_mode, window.row_base);
-      window.col = 6'(6 * random_below(8) + (i % 2 == 0 ? 1 : 4));
+      window.col = 6'(12 * random_below(4) + (i % 2 == 0 ? random_below(9) : 9 + random_below(3)));
       repeat_window(window, 40);
     end
     repeat (10) @(posedge clk);
@@ -1282,7 +1585,7 @@ module tile_cache_tb #(
     if (grants_held == 0)
       fail("no write was ever held back by a read");
 
-    // Start a fill of slot 1, whose bursts the engine issues at once
+    // Start a fill, whose bursts the engine issues at once
     $display("tile_cache: read issue pause with the fill engine and the request queue");
     @(negedge clk);
     engine_fill_valid = 1;
@@ -1294,24 +1597,20 @@ module tile_cache_tb #(
     repeat (40) @(posedge clk);
 
     // Check the pause on each lane with one beat of the fill
-    for (int lane = 0; lane < 4; lane++)
+    for (int lane = 0; lane < LANES; lane++)
       check_issue_pause(lane);
 
     // Finish the fill, so that the engine reports it
-    fork
-      for (int beat = 4; beat < 32; beat++)
-        send_engine_beat();
-      begin
-        bit filled;
-        filled = 0;
-        for (int n = 0; n < 400 && !filled; n++) begin
-          @(posedge clk);
-          filled = engine_filled_valid && engine_filled_slot == 5'd1;
-        end
-        if (!filled)
-          fail("the fill engine never reported slot 1 filled");
-      end
-    join
+    $display("tile_cache: rest of the fill through the fill engine");
+    while (engine_beats_sent < 32)
+      send_engine_beat();
+    for (int n = 0; n < 400 && !engine_filled; n++)
+      @(posedge clk);
+    if (!engine_filled)
+      fail("the fill engine never reported its slot filled");
+    repeat (10) @(posedge clk);
+    check_engine_fill();
+
     report_bank_clocks();
     finish_run();
   end
