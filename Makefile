@@ -870,6 +870,21 @@ model-test:
 vectors-check:
 	python3 model/make_vectors.py --check
 
+# Tile cache banks of every window position of a luma and a chroma plane
+.PHONY: bank-conflicts bank-conflicts-broken
+BANK_CONFLICTS_DIR ?= build/bank_conflicts
+bank-conflicts:
+	python3 scripts/check_bank_conflicts.py
+
+# Show that the check fails on a mapping that takes the bank from bit 1 of the word and the address from bit 0
+bank-conflicts-broken:
+	mkdir -p $(BANK_CONFLICTS_DIR)
+	if python3 scripts/check_bank_conflicts.py --mapping swapped > $(BANK_CONFLICTS_DIR)/swapped.log 2>&1; then \
+	    echo "the bank check passed a mapping with the word bits swapped"; exit 1; fi
+	grep -m 1 "^ERROR luma window x0=[0-9]* y0=-*[0-9]*: bank [0-7] reads .* and " $(BANK_CONFLICTS_DIR)/swapped.log
+	tail -n 1 $(BANK_CONFLICTS_DIR)/swapped.log | grep "^bank-conflicts: FAIL"
+	echo "bank_word_bits_swapped: failed as expected"
+
 # Testbenches in the simulator
 bench:
 	VERILATE="$(VERILATE)" bash scripts/run_bench.sh

@@ -302,10 +302,85 @@ def test_window_tiles_at_corner():
     assert tiles.tolist() == [[159 * 256 + 3, 3, 159 * 256 + 4, 4]]
 
 
-def test_lone_fill_timing():
+def window_at(x0, y0, width=7680, height=3840):
+    columns = (x0 + np.arange(4)) % width
+    rows = np.clip(y0 + np.arange(4), 0, height - 1)
+    return columns[None, :], rows[None, :]
+
+
+@pytest.mark.parametrize("banks,words", [(8, 64), (16, 128)])
+def test_lone_fill_timing(banks, words):
     # lookup at 40, bursts 41 to 56, beats 137 to 168, last word written 169, issue 170
-    tiles = np.array([[5, -1, -1, -1]])
-    result = cycle_model.simulate([(tiles, np.array([1]), np.array([15]))], cycle_model.Settings())
+    windows = cycle_model.footprint(*window_at(12, 80), banks)
+    assert windows[0].tolist() == [[5, -1, -1, -1]]
+    result = cycle_model.simulate([windows], cycle_model.Settings(banks=banks))
     assert result.first_address == 41
     assert result.last_sample == 170 + 12
     assert result.fills == 1
+    assert result.writes == words
+
+
+# Bank organization
+
+def test_bank_address_eight_banks():
+    # sample 25 is in word 2, row 7 in row phase 3 of row group 1
+    assert cycle_model.bank_address(25, 7, 3, 8) == (6, 8 * 3 + 2 + 1)
+    assert cycle_model.bank_address(47, 15, 31, 8) == (7, 255)
+    assert cycle_model.bank_address(48 + 12, 16, 0, 8) == (1, 0)
+
+
+def test_bank_address_sixteen_banks():
+    # sample 25 is in word 4 of 6 samples
+    assert cycle_model.bank_address(25, 7, 3, 16) == (12, 8 * 3 + 2 + 1)
+    assert cycle_model.bank_address(47, 15, 31, 16) == (15, 255)
+
+
+def test_tile_words_fill_every_address_once():
+    for banks in (8, 16):
+        cells = {cycle_model.bank_address(x, y, 0, banks) for x in range(48) for y in range(16)}
+        assert len(cells) == 8 * banks
+        assert {bank for bank, _ in cells} == set(range(banks))
+
+
+@pytest.mark.parametrize("banks,word_samples", [(8, 12), (16, 6)])
+def test_window_words_by_alignment(banks, word_samples):
+    for x0 in range(96, 96 + 2 * word_samples):
+        _, word_mask, row_mask, _, cells = cycle_model.footprint(*window_at(x0, 37), banks)
+        words = 1 if x0 % word_samples <= word_samples - 4 else 2
+        assert bin(int(word_mask[0])).count("1") == words, x0
+        assert int(row_mask[0]) == 15
+        assert len(cells[0]) == 4 * words
+        assert len({code & 15 for code in cells[0]}) == 4 * words
+
+
+def test_window_reads_at_pole_and_seam():
+    _, _, row_mask, _, cells = cycle_model.footprint(*window_at(7677, -1), 8)
+    assert int(row_mask[0]) == 0b111
+    assert len(cells[0]) == 6
+    # word 0 of the row lies in the tile right of the seam
+    assert sorted(code >> 8 for code in cells[0]) == [0, 0, 0, 1, 1, 1]
+    assert len({code & 15 for code in cells[0]}) == 6
+
+
+def windows_at(banks, *positions):
+    columns, rows = zip(*(window_at(x0, y0) for x0, y0 in positions))
+    return cycle_model.footprint(np.concatenate(columns), np.concatenate(rows), banks)
+
+
+def test_repeated_window_reads_held_words():
+    # the second window reads word 1 again and word 2 fresh, the third repeats the second
+    windows = windows_at(8, (12, 80), (21, 80), (22, 80))
+    assert len(windows[4]) == 2
+    result = cycle_model.simulate([windows], cycle_model.Settings())
+    assert result.reads == 4 + 8 + 8
+    assert result.fresh_reads == 4 + 4
+    assert sum(result.bank_accesses) == result.fresh_reads + result.writes
+
+
+def test_fill_write_drops_held_word():
+    # the fill of the second window's tile writes every bank after the first window's reads
+    windows = windows_at(8, (12, 80), (0, 96), (12, 80))
+    assert windows[0][:, 0].tolist() == [5, 6, 5]
+    result = cycle_model.simulate([windows], cycle_model.Settings())
+    assert result.fills == 2
+    assert result.fresh_reads == 3 * 4
