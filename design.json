@@ -4,7 +4,7 @@
     "rtl/bit_sync.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
-    "rtl/sram_256x64.sv",
+    "rtl/sram_256x128.sv",
     "rtl/ref_pipeline.sv",
     "rtl/apb_bridge.sv",
     "rtl/config_regs.sv",
@@ -51,7 +51,7 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/erc_model.py",
-  "macros": ["fakeram_256x64"],
+  "macros": ["fakeram_256x128"],
   "platform": "asap7",
   "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
   "goal": {"figure": "bench_samples_per_cycle", "claimed": null},

@@ -31,11 +31,11 @@ module fill_engine (
   output logic         axi_error,
   output logic         axi_decode_error,
 
-  output logic [3:0]   wr_valid,
-  output logic [7:0]   wr_row_phase,
-  output logic [31:0]  wr_addr,
+  output logic [1:0]   wr_valid,
+  output logic [3:0]   wr_row_phase,
+  output logic [15:0]  wr_addr,
   output logic [255:0] wr_data,
-  input  logic [3:0]   wr_grant,
+  input  logic [1:0]   wr_grant,
   output logic         hold_issue
 );
 
@@ -276,22 +276,22 @@ module fill_engine (
   end
 
   // Write buffer
-  // A beat takes the same entry in all four word lanes, so the lanes share one write pointer and the row
+  // A beat is two cache words, one in each word lane, so the lanes share one write pointer and the row
   // phase and address of each entry. Each lane drains on its own read pointer.
-  logic [2:0]            buffer_write;
-  logic [3:0][2:0]       lane_read;
-  logic [2:0]            buffer_retire;
-  logic [3:0][1:0]       entry_row_phase;
-  logic [3:0][7:0]       entry_addr;
-  logic [3:0]            entry_last;
-  logic [3:0][3:0][59:0] entry_data;
+  logic [2:0]             buffer_write;
+  logic [1:0][2:0]        lane_read;
+  logic [2:0]             buffer_retire;
+  logic [3:0][1:0]        entry_row_phase;
+  logic [3:0][7:0]        entry_addr;
+  logic [3:0]             entry_last;
+  logic [3:0][1:0][119:0] entry_data;
 
   for (genvar e = 0; e < 4; e++) begin : gen_entry
-    logic             entry_gclk;
-    logic [1:0]       row_phase;
-    logic [7:0]       addr;
-    logic             last;
-    logic [3:0][59:0] data;
+    logic              entry_gclk;
+    logic [1:0]        row_phase;
+    logic [7:0]        addr;
+    logic              last;
+    logic [1:0][119:0] data;
 
     clock_gate u_entry_gate (
       .clk(clk),
@@ -305,8 +305,8 @@ module fill_engine (
       row_phase <= beat_number[2:1];
       addr <= {beat_id, beat_number[4:3], beat_number[0]};
       last <= beat_number == 5'd31;
-      for (int p = 0; p < 4; p++) begin
-        data[p] <= beat_error ? '0 : beat_data[64 * p +: 60];
+      for (int p = 0; p < 2; p++) begin
+        data[p] <= beat_error ? '0 : {beat_data[128 * p + 64 +: 60], beat_data[128 * p +: 60]};
       end
     end
 
@@ -325,14 +325,14 @@ module fill_engine (
   end
 
   // Offer the oldest word of each lane
-  for (genvar p = 0; p < 4; p++) begin : gen_lane
+  for (genvar p = 0; p < 2; p++) begin : gen_lane
     logic [1:0] head;
 
     assign head = lane_read[p][1:0];
     assign wr_valid[p] = lane_read[p] != buffer_write;
     assign wr_row_phase[2 * p +: 2] = entry_row_phase[head];
     assign wr_addr[8 * p +: 8] = entry_addr[head];
-    assign wr_data[64 * p +: 64] = {4'd0, entry_data[head][p]};
+    assign wr_data[128 * p +: 128] = {4'd0, entry_data[head][p][119:60], 4'd0, entry_data[head][p][59:0]};
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -344,10 +344,10 @@ module fill_engine (
   end
 
   // Hold the issue once a head word has waited eight cycles
-  logic [3:0][3:0] lane_wait;
-  logic [3:0]      lane_overdue;
+  logic [1:0][3:0] lane_wait;
+  logic [1:0]      lane_overdue;
 
-  for (genvar p = 0; p < 4; p++) begin : gen_wait
+  for (genvar p = 0; p < 2; p++) begin : gen_wait
     assign lane_overdue[p] = wr_valid[p] && !wr_grant[p] && lane_wait[p] == 4'd7;
 
     always_ff @(posedge clk) begin
@@ -369,14 +369,12 @@ module fill_engine (
     end
   end
 
-  // Retire a beat once all four lanes have written it
+  // Retire a beat once both lanes have written it
   logic beat_retire;
 
   assign beat_retire = buffer_retire != buffer_write
                        && lane_read[0] != buffer_retire
-                       && lane_read[1] != buffer_retire
-                       && lane_read[2] != buffer_retire
-                       && lane_read[3] != buffer_retire;
+                       && lane_read[1] != buffer_retire;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -397,14 +395,14 @@ module fill_engine (
   // Accept read data while a beat fits in every lane
   // The count uses the read pointers before this cycle's grants, which is safe and keeps the grants off the
   // path to axi_rready. A beat needs an entry one cycle after the one that accepts it.
-  logic [3:0][2:0] lane_held;
+  logic [1:0][2:0] lane_held;
   logic [2:0]      held_max;
   logic [2:0]      free_entries;
   logic            reads_pending;
 
   always_comb begin
     held_max = '0;
-    for (int p = 0; p < 4; p++) begin
+    for (int p = 0; p < 2; p++) begin
       lane_held[p] = buffer_write + 3'(beat_valid) - lane_read[p];
       if (lane_held[p] > held_max) begin
         held_max = lane_held[p];

@@ -353,11 +353,11 @@ module parnaiba_erc #(
   );
 
   // Fill tiles
-  logic [3:0]   wr_valid;
-  logic [7:0]   wr_row_phase;
-  logic [31:0]  wr_addr;
+  logic [1:0]   wr_valid;
+  logic [3:0]   wr_row_phase;
+  logic [15:0]  wr_addr;
   logic [255:0] wr_data;
-  logic [3:0]   wr_grant;
+  logic [1:0]   wr_grant;
 
   fill_engine u_fill_engine (
     .clk(clk),

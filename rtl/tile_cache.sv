@@ -16,14 +16,14 @@ module tile_cache (
   input  logic [5:0]   fx,
   input  logic [5:0]   fy,
 
-  input  logic [3:0]   wr_valid,
-  input  logic [7:0]   wr_row_phase,
-  input  logic [31:0]  wr_addr,
-  // Bits 63:60 of a word carry no sample and are written as zero
+  input  logic [1:0]   wr_valid,
+  input  logic [3:0]   wr_row_phase,
+  input  logic [15:0]  wr_addr,
+  // Bits 63:60 and 127:124 of a word carry no sample and are written as zero
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [255:0] wr_data,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [3:0]   wr_grant,
+  output logic [1:0]   wr_grant,
 
   output logic         out_valid,
   output logic [159:0] out_window,
@@ -34,11 +34,11 @@ module tile_cache (
   // Decode the column ahead of the issue register
   // The word phase, the lane offset and the use of each word phase are registered with the window, so that
   // the paths from the issue register to wr_grant and to the bank addresses are only a few gates.
-  logic [1:0] word_phase_next;
-  logic [2:0] offset_next;
-  logic [3:0] word_read_next;
-  logic [3:0] word_right_next;
-  logic [3:0] word_high_next;
+  logic       word_phase_next;
+  logic [3:0] offset_next;
+  logic [1:0] word_read_next;
+  logic [1:0] word_right_next;
+  logic [1:0] word_high_next;
   logic [3:0] phase_read_next;
 
   always_comb begin
@@ -49,14 +49,14 @@ module tile_cache (
     word_high_next = '0;
     for (int c = 0; c < 48; c++) begin
       if (col == 6'(c)) begin
-        word_phase_next = 2'((c / 6) % 4);
-        offset_next = 3'(c % 6);
-        word_read_next[(c / 6) % 4] = 1'b1;
-        word_high_next[(c / 6) % 4] = c / 6 >= 4;
-        if (c % 6 >= 3) begin
-          word_read_next[(c / 6 + 1) % 4] = 1'b1;
-          word_high_next[(c / 6 + 1) % 4] = (c / 6 + 1) % 8 >= 4;
-          word_right_next[(c / 6 + 1) % 4] = c / 6 == 7;
+        word_phase_next = 1'((c / 12) % 2);
+        offset_next = 4'(c % 12);
+        word_read_next[(c / 12) % 2] = 1'b1;
+        word_high_next[(c / 12) % 2] = c / 12 >= 2;
+        if (c % 12 >= 9) begin
+          word_read_next[(c / 12 + 1) % 2] = 1'b1;
+          word_high_next[(c / 12 + 1) % 2] = (c / 12 + 1) % 4 >= 2;
+          word_right_next[(c / 12 + 1) % 2] = c / 12 == 3;
         end
       end
     end
@@ -79,11 +79,11 @@ module tile_cache (
   logic [4:0] window_slot_tr;
   logic [4:0] window_slot_bl;
   logic [4:0] window_slot_br;
-  logic [1:0] window_word_phase;
-  logic [2:0] window_offset;
-  logic [3:0] word_read;
-  logic [3:0] word_right;
-  logic [3:0] word_high;
+  logic       window_word_phase;
+  logic [3:0] window_offset;
+  logic [1:0] word_read;
+  logic [1:0] word_right;
+  logic [1:0] word_high;
   logic [3:0] window_row_base;
   logic [2:0] window_row_mode;
   logic [3:0] phase_read;
@@ -152,13 +152,15 @@ module tile_cache (
   end
 
   // Decide the read of every bank
-  logic [15:0]      bank_read;
-  logic [15:0]      bank_write;
-  logic [15:0][7:0] read_addr;
+  logic [7:0]      bank_read;
+  logic [7:0]      bank_write;
+  logic [7:0][7:0] read_addr;
+  logic [7:0]      last_read_valid;
+  logic [7:0]      read_fresh;
 
-  for (genvar b = 0; b < 16; b++) begin : gen_read
-    localparam logic [1:0] ROW_PHASE = 2'(b / 4);
-    localparam logic [1:0] WORD_PHASE = 2'(b % 4);
+  for (genvar b = 0; b < 8; b++) begin : gen_read
+    localparam logic [1:0] ROW_PHASE = 2'(b / 2);
+    localparam logic WORD_PHASE = 1'(b % 2);
 
     logic [4:0] slot;
 
@@ -175,29 +177,27 @@ module tile_cache (
     assign read_addr[b] = {slot, phase_row[ROW_PHASE][3:2], word_high[WORD_PHASE]};
   end
 
-  // Grant each lane whose bank is not read
-  for (genvar p = 0; p < 4; p++) begin : gen_grant
-    assign wr_grant[p] = wr_valid[p] && !bank_read[{wr_row_phase[2 * p +: 2], 2'(p)}];
+  // Grant each lane whose bank's macro is free
+  // A read that repeats the bank's held word gives the macro no access, so a write can take it in that cycle.
+  for (genvar p = 0; p < 2; p++) begin : gen_grant
+    assign wr_grant[p] = wr_valid[p] && !read_fresh[{wr_row_phase[2 * p +: 2], 1'(p)}];
   end
 
-  for (genvar b = 0; b < 16; b++) begin : gen_write
-    assign bank_write[b] = wr_grant[b % 4] && wr_row_phase[2 * (b % 4) +: 2] == 2'(b / 4);
+  for (genvar b = 0; b < 8; b++) begin : gen_write
+    assign bank_write[b] = wr_grant[b % 2] && wr_row_phase[2 * (b % 2) +: 2] == 2'(b / 2);
   end
 
   // Bank-side registers
-  logic [15:0]       bank_ce;
-  logic [15:0]       bank_we;
-  logic [15:0][7:0]  bank_addr;
-  logic [15:0][59:0] bank_wdata;
-  logic [15:0][63:0] bank_rdata;
+  logic [7:0]        bank_ce;
+  logic [7:0]        bank_we;
+  logic [7:0][7:0]   bank_addr;
+  logic [7:0][119:0] bank_wdata;
+  logic [7:0][127:0] bank_rdata;
 
   // Find reads that repeat the bank's last read
   // The address register loads only on a macro access, so with no write since the last read it still holds
   // that read's word address. Such a read takes the held word and gives the macro no access.
-  logic [15:0] last_read_valid;
-  logic [15:0] read_fresh;
-
-  for (genvar b = 0; b < 16; b++) begin : gen_repeat
+  for (genvar b = 0; b < 8; b++) begin : gen_repeat
     assign read_fresh[b] = bank_read[b] && !(last_read_valid[b] && bank_addr[b] == read_addr[b]);
   end
 
@@ -219,11 +219,11 @@ module tile_cache (
     end
   end
 
-  for (genvar b = 0; b < 16; b++) begin : gen_bank_side
-    logic        addr_gclk;
-    logic        data_gclk;
-    logic [7:0]  addr;
-    logic [59:0] wdata;
+  for (genvar b = 0; b < 8; b++) begin : gen_bank_side
+    logic         addr_gclk;
+    logic         data_gclk;
+    logic [7:0]   addr;
+    logic [119:0] wdata;
 
     clock_gate u_addr_gate (
       .clk(clk),
@@ -240,11 +240,11 @@ module tile_cache (
     );
 
     always_ff @(posedge addr_gclk) begin
-      addr <= bank_read[b] ? read_addr[b] : wr_addr[8 * (b % 4) +: 8];
+      addr <= bank_write[b] ? wr_addr[8 * (b % 2) +: 8] : read_addr[b];
     end
 
     always_ff @(posedge data_gclk) begin
-      wdata <= wr_data[64 * (b % 4) +: 60];
+      wdata <= {wr_data[128 * (b % 2) + 64 +: 60], wr_data[128 * (b % 2) +: 60]};
     end
 
     assign bank_addr[b] = addr;
@@ -253,9 +253,9 @@ module tile_cache (
 
   // Macro clock gates
   // Each macro is clocked only in a cycle whose bank-side registers hold an access.
-  logic [15:0] macro_clk;
+  logic [7:0] macro_clk;
 
-  for (genvar b = 0; b < 16; b++) begin : gen_macro_gate
+  for (genvar b = 0; b < 8; b++) begin : gen_macro_gate
     clock_gate u_macro_gate (
       .clk(clk),
       .enable(bank_ce[b]),
@@ -267,9 +267,9 @@ module tile_cache (
   // Held words
   // The macro's output is used only in the cycle after its read edge, so each bank keeps the word of its last
   // fresh read for the reads that repeat it.
-  logic [15:0]       macro_read;
-  logic [15:0]       read_taken;
-  logic [15:0][59:0] held_word;
+  logic [7:0]        macro_read;
+  logic [7:0]        read_taken;
+  logic [7:0][119:0] held_word;
 
   assign macro_read = bank_ce & ~bank_we;
 
@@ -281,7 +281,7 @@ module tile_cache (
     end
   end
 
-  for (genvar b = 0; b < 16; b++) begin : gen_held
+  for (genvar b = 0; b < 8; b++) begin : gen_held
     logic held_gclk;
 
     clock_gate u_held_gate (
@@ -292,167 +292,95 @@ module tile_cache (
     );
 
     always_ff @(posedge held_gclk) begin
-      held_word[b] <= bank_rdata[b][59:0];
+      held_word[b] <= {bank_rdata[b][123:64], bank_rdata[b][59:0]};
     end
   end
 
   // Banks
-  sram_256x64 u_bank0 (
+  sram_256x128 u_bank0 (
     .clk(macro_clk[0]),
     .ce(bank_ce[0]),
     .we(bank_we[0]),
     .addr(bank_addr[0]),
-    .wdata({4'd0, bank_wdata[0]}),
+    .wdata({4'd0, bank_wdata[0][119:60], 4'd0, bank_wdata[0][59:0]}),
     .rdata(bank_rdata[0])
   );
 
-  sram_256x64 u_bank1 (
+  sram_256x128 u_bank1 (
     .clk(macro_clk[1]),
     .ce(bank_ce[1]),
     .we(bank_we[1]),
     .addr(bank_addr[1]),
-    .wdata({4'd0, bank_wdata[1]}),
+    .wdata({4'd0, bank_wdata[1][119:60], 4'd0, bank_wdata[1][59:0]}),
     .rdata(bank_rdata[1])
   );
 
-  sram_256x64 u_bank2 (
+  sram_256x128 u_bank2 (
     .clk(macro_clk[2]),
     .ce(bank_ce[2]),
     .we(bank_we[2]),
     .addr(bank_addr[2]),
-    .wdata({4'd0, bank_wdata[2]}),
+    .wdata({4'd0, bank_wdata[2][119:60], 4'd0, bank_wdata[2][59:0]}),
     .rdata(bank_rdata[2])
   );
 
-  sram_256x64 u_bank3 (
+  sram_256x128 u_bank3 (
     .clk(macro_clk[3]),
     .ce(bank_ce[3]),
     .we(bank_we[3]),
     .addr(bank_addr[3]),
-    .wdata({4'd0, bank_wdata[3]}),
+    .wdata({4'd0, bank_wdata[3][119:60], 4'd0, bank_wdata[3][59:0]}),
     .rdata(bank_rdata[3])
   );
 
-  sram_256x64 u_bank4 (
+  sram_256x128 u_bank4 (
     .clk(macro_clk[4]),
     .ce(bank_ce[4]),
     .we(bank_we[4]),
     .addr(bank_addr[4]),
-    .wdata({4'd0, bank_wdata[4]}),
+    .wdata({4'd0, bank_wdata[4][119:60], 4'd0, bank_wdata[4][59:0]}),
     .rdata(bank_rdata[4])
   );
 
-  sram_256x64 u_bank5 (
+  sram_256x128 u_bank5 (
     .clk(macro_clk[5]),
     .ce(bank_ce[5]),
     .we(bank_we[5]),
     .addr(bank_addr[5]),
-    .wdata({4'd0, bank_wdata[5]}),
+    .wdata({4'd0, bank_wdata[5][119:60], 4'd0, bank_wdata[5][59:0]}),
     .rdata(bank_rdata[5])
   );
 
-  sram_256x64 u_bank6 (
+  sram_256x128 u_bank6 (
     .clk(macro_clk[6]),
     .ce(bank_ce[6]),
     .we(bank_we[6]),
     .addr(bank_addr[6]),
-    .wdata({4'd0, bank_wdata[6]}),
+    .wdata({4'd0, bank_wdata[6][119:60], 4'd0, bank_wdata[6][59:0]}),
     .rdata(bank_rdata[6])
   );
 
-  sram_256x64 u_bank7 (
+  sram_256x128 u_bank7 (
     .clk(macro_clk[7]),
     .ce(bank_ce[7]),
     .we(bank_we[7]),
     .addr(bank_addr[7]),
-    .wdata({4'd0, bank_wdata[7]}),
+    .wdata({4'd0, bank_wdata[7][119:60], 4'd0, bank_wdata[7][59:0]}),
     .rdata(bank_rdata[7])
-  );
-
-  sram_256x64 u_bank8 (
-    .clk(macro_clk[8]),
-    .ce(bank_ce[8]),
-    .we(bank_we[8]),
-    .addr(bank_addr[8]),
-    .wdata({4'd0, bank_wdata[8]}),
-    .rdata(bank_rdata[8])
-  );
-
-  sram_256x64 u_bank9 (
-    .clk(macro_clk[9]),
-    .ce(bank_ce[9]),
-    .we(bank_we[9]),
-    .addr(bank_addr[9]),
-    .wdata({4'd0, bank_wdata[9]}),
-    .rdata(bank_rdata[9])
-  );
-
-  sram_256x64 u_bank10 (
-    .clk(macro_clk[10]),
-    .ce(bank_ce[10]),
-    .we(bank_we[10]),
-    .addr(bank_addr[10]),
-    .wdata({4'd0, bank_wdata[10]}),
-    .rdata(bank_rdata[10])
-  );
-
-  sram_256x64 u_bank11 (
-    .clk(macro_clk[11]),
-    .ce(bank_ce[11]),
-    .we(bank_we[11]),
-    .addr(bank_addr[11]),
-    .wdata({4'd0, bank_wdata[11]}),
-    .rdata(bank_rdata[11])
-  );
-
-  sram_256x64 u_bank12 (
-    .clk(macro_clk[12]),
-    .ce(bank_ce[12]),
-    .we(bank_we[12]),
-    .addr(bank_addr[12]),
-    .wdata({4'd0, bank_wdata[12]}),
-    .rdata(bank_rdata[12])
-  );
-
-  sram_256x64 u_bank13 (
-    .clk(macro_clk[13]),
-    .ce(bank_ce[13]),
-    .we(bank_we[13]),
-    .addr(bank_addr[13]),
-    .wdata({4'd0, bank_wdata[13]}),
-    .rdata(bank_rdata[13])
-  );
-
-  sram_256x64 u_bank14 (
-    .clk(macro_clk[14]),
-    .ce(bank_ce[14]),
-    .we(bank_we[14]),
-    .addr(bank_addr[14]),
-    .wdata({4'd0, bank_wdata[14]}),
-    .rdata(bank_rdata[14])
-  );
-
-  sram_256x64 u_bank15 (
-    .clk(macro_clk[15]),
-    .ce(bank_ce[15]),
-    .we(bank_we[15]),
-    .addr(bank_addr[15]),
-    .wdata({4'd0, bank_wdata[15]}),
-    .rdata(bank_rdata[15])
   );
 
   // Alignment selects for the read cycle
   // They pass two registers so that the cycle from the SRAM output to the filter input sees only muxes with
   // registered selects. The read stage keeps one copy of the word and lane selects for each row phase to
   // split their fan-out.
-  logic [3:0]      first_select;
-  logic [3:0]      second_select;
-  logic [5:0]      offset_select;
+  logic [1:0]      first_select;
+  logic [1:0]      second_select;
+  logic [11:0]     offset_select;
   logic [3:0][3:0] row_select;
 
-  assign first_select = 4'd1 << window_word_phase;
-  assign second_select = 4'd1 << (window_word_phase + 2'd1);
-  assign offset_select = 6'd1 << window_offset;
+  assign first_select = 2'd1 << window_word_phase;
+  assign second_select = 2'd1 << !window_word_phase;
+  assign offset_select = 12'd1 << window_offset;
 
   for (genvar k = 0; k < 4; k++) begin : gen_row_select
     assign row_select[k] = 4'd1 << row_phase[k];
@@ -461,9 +389,9 @@ module tile_cache (
   // Access stage
   logic            access_gclk;
   logic            access_valid;
-  logic [3:0]      access_first_select;
-  logic [3:0]      access_second_select;
-  logic [5:0]      access_offset_select;
+  logic [1:0]      access_first_select;
+  logic [1:0]      access_second_select;
+  logic [11:0]     access_offset_select;
   logic [3:0][3:0] access_row_select;
   logic [5:0]      access_fx;
   logic [5:0]      access_fy;
@@ -497,11 +425,11 @@ module tile_cache (
   // that the macro's output passes no extra gate.
   logic            read_gclk;
   logic            read_valid;
-  logic [3:0][3:0] read_first_fresh;
-  logic [3:0][3:0] read_first_held;
-  logic [3:0][3:0] read_second_fresh;
-  logic [3:0][3:0] read_second_held;
-  logic [3:0][5:0] read_offset_select;
+  logic [3:0][1:0]  read_first_fresh;
+  logic [3:0][1:0]  read_first_held;
+  logic [3:0][1:0]  read_second_fresh;
+  logic [3:0][1:0]  read_second_held;
+  logic [3:0][11:0] read_offset_select;
   logic [3:0][3:0] read_row_select;
   logic [5:0]      read_fx;
   logic [5:0]      read_fy;
@@ -523,10 +451,10 @@ module tile_cache (
 
   always_ff @(posedge read_gclk) begin
     for (int q = 0; q < 4; q++) begin
-      read_first_fresh[q] <= access_first_select & macro_read[4 * q +: 4];
-      read_first_held[q] <= access_first_select & ~macro_read[4 * q +: 4];
-      read_second_fresh[q] <= access_second_select & macro_read[4 * q +: 4];
-      read_second_held[q] <= access_second_select & ~macro_read[4 * q +: 4];
+      read_first_fresh[q] <= access_first_select & macro_read[2 * q +: 2];
+      read_first_held[q] <= access_first_select & ~macro_read[2 * q +: 2];
+      read_second_fresh[q] <= access_second_select & macro_read[2 * q +: 2];
+      read_second_held[q] <= access_second_select & ~macro_read[2 * q +: 2];
       read_offset_select[q] <= access_offset_select;
     end
     read_row_select <= access_row_select;
@@ -535,18 +463,23 @@ module tile_cache (
   end
 
   // Select the two words of each row phase
-  logic [3:0][59:0] first_data;
-  logic [3:0][59:0] second_data;
+  logic [7:0][119:0] fresh_word;
+  logic [3:0][119:0] first_data;
+  logic [3:0][119:0] second_data;
+
+  for (genvar b = 0; b < 8; b++) begin : gen_fresh
+    assign fresh_word[b] = {bank_rdata[b][123:64], bank_rdata[b][59:0]};
+  end
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
       first_data[q] = '0;
       second_data[q] = '0;
-      for (int p = 0; p < 4; p++) begin
-        first_data[q] = first_data[q] | ({60{read_first_fresh[q][p]}} & bank_rdata[4 * q + p][59:0])
-                      | ({60{read_first_held[q][p]}} & held_word[4 * q + p]);
-        second_data[q] = second_data[q] | ({60{read_second_fresh[q][p]}} & bank_rdata[4 * q + p][59:0])
-                       | ({60{read_second_held[q][p]}} & held_word[4 * q + p]);
+      for (int p = 0; p < 2; p++) begin
+        first_data[q] = first_data[q] | ({120{read_first_fresh[q][p]}} & fresh_word[2 * q + p])
+                      | ({120{read_first_held[q][p]}} & held_word[2 * q + p]);
+        second_data[q] = second_data[q] | ({120{read_second_fresh[q][p]}} & fresh_word[2 * q + p])
+                       | ({120{read_second_held[q][p]}} & held_word[2 * q + p]);
       end
     end
   end
@@ -558,11 +491,11 @@ module tile_cache (
     for (int q = 0; q < 4; q++) begin
       for (int l = 0; l < 4; l++) begin
         phase_sample[q][l] = '0;
-        for (int o = 0; o < 6; o++) begin
-          if (o + l < 6) begin
+        for (int o = 0; o < 12; o++) begin
+          if (o + l < 12) begin
             phase_sample[q][l] = phase_sample[q][l] | ({10{read_offset_select[q][o]}} & first_data[q][10 * (o + l) +: 10]);
           end else begin
-            phase_sample[q][l] = phase_sample[q][l] | ({10{read_offset_select[q][o]}} & second_data[q][10 * (o + l - 6) +: 10]);
+            phase_sample[q][l] = phase_sample[q][l] | ({10{read_offset_select[q][o]}} & second_data[q][10 * (o + l - 12) +: 10]);
           end
         end
       end

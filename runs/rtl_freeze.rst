@@ -141,3 +141,36 @@ the outline takes away is filler, and the hold cells that the layout can save ar
 (the scan order), not the RTL's. The function, the register map and ``ID`` (0x4552_4302)
 are therefore release 2.2's, and so are the locked bench's runs, the coverage and the mutant
 scores.
+
+Release 4.0
+-----------
+
+Release 4.0 changes the tile cache and the fill engine's write buffer for the eight
+``fakeram_256x128`` of the wide-memory derivative (implementation plan, Wide-memory
+derivative; interface specification, Tile cache and fills, Banks). The reason is the SoC's
+memory list, which keeps one SRAM type, the 256 x 128, for the tile caches of all its
+blocks. Every other unit, the register map and ``ID`` (0x4552_4302) are release 3.0's, with
+``CORDIC_ITERATIONS`` = 12, and the locked bench is unchanged. The changed tile cache bench
+fails on release 3.0's tile cache (``make tile-cache-release-3-0``)::
+
+   ERROR edge 12: bank 0 written 2 times for one word
+   ERROR edge 1202: bank 0 read 2 times for one window
+   ERROR edge 16350: fill engine cache: bank 1 written 2 times for one word
+
+The changes:
+
+- ``sram_256x128`` replaces ``sram_256x64``; ``tile_cache`` instantiates eight banks,
+  bank 2 (y mod 4) + (w mod 2), and writes and holds 120 sample bits of each 128-bit word
+  (bits 63:60 and 127:124 are written as zero).
+- ``tile_cache``: the column decode gives the word phase, the twelve-way lane offset and the
+  use of each of the two word phases; the read stage selects two words of a row phase from
+  its pair of banks and aligns four samples by one of twelve offsets.
+- ``tile_cache``: a lane is granted when its bank's read in that cycle repeats the held word
+  (``read_fresh`` low), and the bank address register then takes the write address (design
+  review B2). The workload's throughput on the top-level bench went from 0.8386 with the
+  old grant rule to 0.8764.
+- ``fill_engine``: the write buffer keeps four beats as two word lanes of 120 bits, one word
+  of each beat in each lane; ``parnaiba_erc`` carries the two-lane write ports.
+
+Synthesis gives 58,531 cells and 17,161 registers (release 3.0: 58,583 and 17,283). On the
+top-level bench every run passes unchanged, and the workload gives 0.8764 samples per cycle.
