@@ -21,8 +21,8 @@ for flavour in RVT LVT SLVT; do
         lib_list="$lib_list, '$file'"
     done
 done
-libs="$libs --lib $lib_dir/fakeram_256x64.lib"
-lib_list="${lib_list#, }, '$lib_dir/fakeram_256x64.lib'"
+libs="$libs --lib $lib_dir/fakeram_256x128.lib"
+lib_list="${lib_list#, }, '$lib_dir/fakeram_256x128.lib'"
 
 echo "equivalence: reference from the RTL"
 gatesyn ref --top parnaiba_erc $libs --remove-port scan_out --findings "$out/inputs/findings.txt" \

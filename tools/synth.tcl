@@ -17,7 +17,7 @@ foreach flavour {RVT LVT SLVT} {
     }
     read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib]
 }
-read_liberty $lib_dir/fakeram_256x64.lib
+read_liberty $lib_dir/fakeram_256x128.lib
 
 # Bar cells without a scan twin and the platform's weak sizes
 # DFFHQx4 and DFFLQx4 have a Q output that no scan flop offers, and the scan flops are put in by the flow.
