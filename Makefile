@@ -24,6 +24,9 @@ PLACED_DEF := $(FLOW_DIR)/3_3_placed.def
 PLACED_NETLIST := $(FLOW_DIR)/3_3_placed.v
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 
+# The project's model of the tile cache SRAM, in which a write replaces the word
+RAM_MODEL := tb/models/fakeram_256x128.sv
+
 .PHONY: synth floorplan global place cts route final gds handoff routed-picture check-clock-tree \
     check-clock-tree-broken check-utilization check-utilization-broken floorplan-stop-broken scan-sim xprop-sim signoff picture check-floorplan check-floorplan-broken check-flow-broken early equivalence equivalence-broken \
     ci-flow clean-flow
@@ -54,7 +57,7 @@ SCOPE_MODULES := bit_sync reset_sync ref_pipeline ray_generator cordic_vectoring
 SCOPES := $(FLOW_DIR)/scopes.txt
 # The RTL instantiates kit cells (the AND-OR of each reset bypass), so their library is read as well.
 SCOPE_LIBS := $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(LIB_DIR)/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz \
-    $(LIB_DIR)/fakeram_256x64.lib
+    $(LIB_DIR)/fakeram_256x128.lib
 $(SCOPES): $(RTL_FILES) $(SOURCE_LIST)
 	mkdir -p $(FLOW_DIR)
 	rm -f $@
@@ -147,36 +150,47 @@ $(RELEASE_1_1_DIR)/layout_checked:
 	    || { echo "release-1-1-layout: the rebuilt layout differs from release 1.1's"; exit 1; }
 	echo "release-1-1-layout: release 1.1 layout rebuilt from $(RELEASE_1_1)" | tee $@
 
-# Hold the committed pin table to release 2.2's pins, and the placed pins to release 2.2's order
-# The table is generated from release 2.2's routed layout for the compact outline, whose die comes from the
-# flow's settings in database units.
-COMPACT_DIE = $(shell awk '/^set die_width/ {w = $$3} /^set die_height/ {h = $$3} END {printf "%d %d", w * 1000 + 0.5, h * 1000 + 0.5}' flow/settings.tcl)
+# Hold the committed pin table and the placed pins to release 3.0's, and the placed pins to its order
+# Release 4.0 keeps release 3.0's pins, so the table generated from release 3.0's routed layout must equal the
+# committed one, and the placed design's own table must equal both.
 PIN_TABLE_DIR := $(FLOW_DIR)/pin_table
 .PHONY: check-pin-table check-pin-table-broken
-check-pin-table: release-2-2-layout $(PLACED_DEF)
+check-pin-table: release-3-0-layout $(PLACED_DEF)
 	mkdir -p $(PIN_TABLE_DIR)
-	python3 scripts/pin_table.py $(RELEASE_2_2_DEF) $(PIN_TABLE_DIR)/release_2_2_pins.tsv \
-	    --source "release 2.2's routed layout (commit $(RELEASE_2_2))"
-	python3 scripts/compact_pins.py $(PIN_TABLE_DIR)/release_2_2_pins.tsv $(PIN_TABLE_DIR)/pins.tsv \
-	    --old-die $$(awk '/^DIEAREA/ {print $$7, $$8}' $(RELEASE_2_2_DEF)) --new-die $(COMPACT_DIE) \
-	    --source "release 2.2's routed layout (commit $(RELEASE_2_2))"
-	cmp -s $(PIN_TABLE_DIR)/pins.tsv flow/pins.tsv || { echo "check-pin-table: flow/pins.tsv is not the table of release 2.2's pins"; exit 1; }
-	echo "check-pin-table: flow/pins.tsv is the compact table of release 2.2's pins"
-	python3 scripts/pin_order.py $(RELEASE_2_2_DEF) $(PIN_TABLE_DIR)/release_2_2_pin_order.csv
+	python3 scripts/pin_table.py $(RELEASE_3_0_DEF) $(PIN_TABLE_DIR)/release_3_0_pins.tsv \
+	    --source "release 3.0's routed layout (commit $(RELEASE_3_0))"
+	python3 scripts/pin_table.py $(PLACED_DEF) $(PIN_TABLE_DIR)/placed_pins.tsv --source "the placed layout"
+	for table in release_3_0_pins placed_pins; do grep -v '^#' $(PIN_TABLE_DIR)/$$table.tsv > $(PIN_TABLE_DIR)/$$table.rows; done
+	grep -v '^#' flow/pins.tsv > $(PIN_TABLE_DIR)/committed_pins.rows
+	cmp -s $(PIN_TABLE_DIR)/release_3_0_pins.rows $(PIN_TABLE_DIR)/committed_pins.rows \
+	    || { echo "check-pin-table: FAIL flow/pins.tsv is not the table of release 3.0's pins"; exit 1; }
+	echo "check-pin-table: flow/pins.tsv holds release 3.0's pins"
+	diff $(PIN_TABLE_DIR)/release_3_0_pins.rows $(PIN_TABLE_DIR)/placed_pins.rows \
+	    > $(PIN_TABLE_DIR)/placed_diff.txt || { head -5 $(PIN_TABLE_DIR)/placed_diff.txt; \
+	    echo "check-pin-table: FAIL the placed pins differ from release 3.0's"; exit 1; }
+	echo "check-pin-table: the placed pins are release 3.0's, $$(grep -vc '^#' $(PIN_TABLE_DIR)/placed_pins.tsv) pins"
+	python3 scripts/pin_order.py $(RELEASE_3_0_DEF) $(PIN_TABLE_DIR)/release_3_0_pin_order.csv
 	python3 scripts/pin_order.py $(PLACED_DEF) $(PIN_TABLE_DIR)/placed_pin_order.csv
-	python3 scripts/same_pin_order.py 2.2 $(PIN_TABLE_DIR)/release_2_2_pin_order.csv $(PIN_TABLE_DIR)/placed_pin_order.csv
+	python3 scripts/same_pin_order.py 3.0 $(PIN_TABLE_DIR)/release_3_0_pin_order.csv $(PIN_TABLE_DIR)/placed_pin_order.csv
 
-# Show that the pin order check fails on two neighbouring pins swapped and on release 2.2's table unchanged
+# Show that the pin check fails on a pin moved by one track and on two neighbouring pins swapped
+# ref_in[5] stands on M6, whose tracks are 64 nm apart.
 check-pin-table-broken: check-pin-table
+	perl -0pe 's/(- ref_in\[5\] [^;]*?\+ (?:PLACED|FIXED) \( \d+ )(\d+)/$$1 . ($$2 - 64)/se' \
+	    $(PLACED_DEF) > $(PIN_TABLE_DIR)/moved.def
+	python3 scripts/pin_table.py $(PIN_TABLE_DIR)/moved.def $(PIN_TABLE_DIR)/moved_pins.tsv --source "a broken layout"
+	grep -v '^#' $(PIN_TABLE_DIR)/moved_pins.tsv > $(PIN_TABLE_DIR)/moved_pins.rows
+	if cmp -s $(PIN_TABLE_DIR)/release_3_0_pins.rows $(PIN_TABLE_DIR)/moved_pins.rows; then \
+	    echo "the pin check passed a pin moved by one track"; exit 1; fi
+	diff $(PIN_TABLE_DIR)/release_3_0_pins.rows $(PIN_TABLE_DIR)/moved_pins.rows | grep "ref_in\[5\]"
+	echo "pin_moved: failed as expected"
 	perl -0pe 's/(- ref_in\[7\] [^;]*?\+ (?:PLACED|FIXED) \( \d+ )(\d+)(.*?- ref_in\[8\] [^;]*?\+ (?:PLACED|FIXED) \( \d+ )(\d+)/$$1$$4$$3$$2/s' \
 	    $(PLACED_DEF) > $(PIN_TABLE_DIR)/swapped.def
 	python3 scripts/pin_order.py $(PIN_TABLE_DIR)/swapped.def $(PIN_TABLE_DIR)/swapped_pin_order.csv
-	if python3 scripts/same_pin_order.py 2.2 $(PIN_TABLE_DIR)/release_2_2_pin_order.csv $(PIN_TABLE_DIR)/swapped_pin_order.csv \
+	if python3 scripts/same_pin_order.py 3.0 $(PIN_TABLE_DIR)/release_3_0_pin_order.csv $(PIN_TABLE_DIR)/swapped_pin_order.csv \
 	    > $(PIN_TABLE_DIR)/swapped.log; then echo "the pin order check passed two swapped pins"; exit 1; fi
 	grep "FAIL west edge" $(PIN_TABLE_DIR)/swapped.log
 	echo "pin_swapped: failed as expected"
-	if cmp -s $(PIN_TABLE_DIR)/release_2_2_pins.tsv flow/pins.tsv; then echo "release 2.2's table passed for the compact one"; exit 1; fi
-	echo "release_2_2_table: differs as expected"
 
 # Releases 2.1 and 2.0, rebuilt from their release commits
 # Release 2.1's routed layout is the start of the frozen check of pins, pin order and outline. Each release is
@@ -255,7 +269,7 @@ $(RELEASE_3_0_DIR)/layout_checked:
 
 # Area analysis of a routed layout
 # It reads release 2.2's layout by default. For the layout in build/flow, give AREA_ROOT=. AREA_NAME=main
-# AREA_LAYOUT= AREA_INTENT=flow/unit_intent.csv (AREA_LAYOUT= keeps make from rebuilding anything first).
+# AREA_LAYOUT= AREA_INTENT=flow/unit_zones.csv (AREA_LAYOUT= keeps make from rebuilding anything first).
 AREA_ROOT ?= $(RELEASE_2_2_DIR)
 AREA_NAME ?= release_2_2
 AREA_LAYOUT ?= $(RELEASE_2_2_DIR)/layout_checked
@@ -274,12 +288,12 @@ HOLD_LIMIT := 6000
 .PHONY: hold-causes hold-causes-broken
 hold-causes:
 	rm -rf build/area/main
-	$(MAKE) area-analysis AREA_ROOT=. AREA_NAME=main AREA_LAYOUT= AREA_INTENT=flow/unit_intent.csv \
+	$(MAKE) area-analysis AREA_ROOT=. AREA_NAME=main AREA_LAYOUT= AREA_INTENT=flow/unit_zones.csv \
 	    AREA_CHECK="--hold-limit $(HOLD_LIMIT)"
 
 # Show that the bound fails a layout with more hold cells, here by a bound of a tenth
 hold-causes-broken:
-	if $(MAKE) area-analysis AREA_ROOT=. AREA_NAME=main AREA_LAYOUT= AREA_INTENT=flow/unit_intent.csv \
+	if $(MAKE) area-analysis AREA_ROOT=. AREA_NAME=main AREA_LAYOUT= AREA_INTENT=flow/unit_zones.csv \
 	    AREA_OUT=build/area/main_broken AREA_CHECK="--hold-limit $$(($(HOLD_LIMIT) / 10))" > $(FLOW_DIR)/hold_causes_broken.log 2>&1; then \
 	    echo "the hold-cell bound passed a layout over it"; exit 1; fi
 	grep "^area: FAIL .* hold cells, more than the plan's" $(FLOW_DIR)/hold_causes_broken.log
@@ -561,21 +575,28 @@ model-adder-trace:
 	    $$3, setup[$$3], setup[$$3] - $$4, hold[$$3], hold[$$3] - $$5; count++ } \
 	    END { if (count != 7) { print "model_trace: FAIL " count + 0 " of 7 inputs timed"; exit 1 } }' $(MODEL_TRACE_DIR)/slacks.txt
 
-# Hand-off pin order against release 2.2's
-# The compact outline moves every pin, so the order along each edge is compared, with the ports' names,
-# directions and layers. The abstract is new and is held to the layout by the view check.
+# Hand-off abstract and pin order against release 3.0's
+# Release 4.0 keeps release 3.0's outline and pins, so the abstract's outline and every pin shape are compared
+# with release 3.0's routed layout, and the hand-off pin order with its order along each edge.
 RELEASE_VIEWS_DIR := $(FLOW_DIR)/release_views
 .PHONY: check-release-views check-release-views-broken
-check-release-views: release-2-2-layout
+check-release-views: release-3-0-layout
 	mkdir -p $(RELEASE_VIEWS_DIR)
-	python3 scripts/pin_order.py $(RELEASE_2_2_DEF) $(RELEASE_VIEWS_DIR)/release_2_2_pin_order.csv
-	python3 scripts/same_pin_order.py 2.2 $(RELEASE_VIEWS_DIR)/release_2_2_pin_order.csv $(HANDOFF_DIR)/pin_order.csv
+	python3 scripts/same_lef_pins.py --lef $(HANDOFF_DIR)/parnaiba_erc.lef --def $(RELEASE_3_0_DEF) --release 3.0
+	python3 scripts/pin_order.py $(RELEASE_3_0_DEF) $(RELEASE_VIEWS_DIR)/release_3_0_pin_order.csv
+	python3 scripts/same_pin_order.py 3.0 $(RELEASE_VIEWS_DIR)/release_3_0_pin_order.csv $(HANDOFF_DIR)/pin_order.csv
 
-# Show that the comparison fails on a hand-off pin order with two neighbouring pins swapped
+# Show that the comparisons fail on an abstract pin moved by one track and on two neighbouring pins swapped
 check-release-views-broken: check-release-views
+	perl -0pe 's/(PIN ref_in\[5\].*?RECT\s+\S+ )(\S+)( \S+ )(\S+)/$$1 . sprintf("%g", $$2 + 0.064) . $$3 . sprintf("%g", $$4 + 0.064)/se' \
+	    $(HANDOFF_DIR)/parnaiba_erc.lef > $(RELEASE_VIEWS_DIR)/moved.lef
+	if python3 scripts/same_lef_pins.py --lef $(RELEASE_VIEWS_DIR)/moved.lef --def $(RELEASE_3_0_DEF) --release 3.0 \
+	    > $(RELEASE_VIEWS_DIR)/moved.log; then echo "the abstract comparison passed a pin moved by one track"; exit 1; fi
+	grep "FAIL ref_in\[5\]" $(RELEASE_VIEWS_DIR)/moved.log
+	echo "moved_abstract_pin: failed as expected"
 	awk -F , -v OFS=, '$$1 == "ref_out[3]" { held = $$0; next } { print } $$1 == "ref_out[4]" { print held }' \
 	    $(HANDOFF_DIR)/pin_order.csv > $(RELEASE_VIEWS_DIR)/swapped_pin_order.csv
-	if python3 scripts/same_pin_order.py 2.2 $(RELEASE_VIEWS_DIR)/release_2_2_pin_order.csv \
+	if python3 scripts/same_pin_order.py 3.0 $(RELEASE_VIEWS_DIR)/release_3_0_pin_order.csv \
 	    $(RELEASE_VIEWS_DIR)/swapped_pin_order.csv > $(RELEASE_VIEWS_DIR)/swapped.log; then \
 	    echo "the pin order comparison passed two swapped pins"; exit 1; fi
 	grep "FAIL east edge" $(RELEASE_VIEWS_DIR)/swapped.log
@@ -630,7 +651,7 @@ check-clock-tree-broken: $(FINAL_DEF) timing-libraries
 check-utilization: $(FINAL_DEF)
 	python3 scripts/check_utilization.py --def $(FINAL_DEF) --settings flow/settings.tcl
 
-check-utilization-broken: $(FINAL_DEF)
+check-utilization-broken: $(FINAL_DEF) release-3-0-layout
 	mkdir -p $(BROKEN_DIR)
 	perl -pe 's/^DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)/"DIEAREA ( $$1 $$2 ) ( " . int(0.8 * $$3) . " $$4 )"/e' \
 	    $(FINAL_DEF) > $(BROKEN_DIR)/shrunk.def
@@ -638,6 +659,10 @@ check-utilization-broken: $(FINAL_DEF)
 	    > $(BROKEN_DIR)/utilization.log; then echo "the utilization check passed a broken layout"; exit 1; fi
 	grep "FAIL .*%" $(BROKEN_DIR)/utilization.log
 	echo "shrunk: failed as expected"
+	if python3 scripts/check_utilization.py --def $(RELEASE_3_0_DEF) --settings flow/settings.tcl \
+	    > $(BROKEN_DIR)/utilization_release_3_0.log; then echo "the utilization check passed release 3.0's macro field"; exit 1; fi
+	grep "FAIL" $(BROKEN_DIR)/utilization_release_3_0.log
+	echo "release_3_0_field: failed as expected"
 
 # Scan shift simulation through every chain
 # The chain lengths come from the stitching log and are checked against the netlist's own connections.
@@ -647,7 +672,7 @@ SCAN_STITCH_LOG ?= $(FLOW_DIR)/3_1_global.log
 SCAN_ARGS ?=
 scan-sim:
 	python3 scripts/scan_shift_sim.py --netlist $(SCAN_NETLIST) --stitch-log $(SCAN_STITCH_LOG) $(SCAN_ARGS) \
-	    --cell-models $(PLATFORM_DIR)/verilog/stdcell --sram-model tb/models/fakeram_256x64.sv \
+	    --cell-models $(PLATFORM_DIR)/verilog/stdcell --sram-model $(RAM_MODEL) \
 	    --work $(SIMULATION_DIR)/scan --simulator "$(SIMULATOR)"
 
 # Four-state simulation of the control outputs after reset
@@ -668,7 +693,7 @@ bank-activity:
 	test -s $(BANK_ACTIVITY_DIR)/banks.tsv || { echo "bank-activity: no bank table written"; exit 1; }
 
 # Power of the judged layout on the workload, by class, unit, bank and clock gate
-POWER_LIMITS := signoff/parnaiba_erc_1250_compact.limits.toml
+POWER_LIMITS := signoff/parnaiba_erc_1250_w128.limits.toml
 POWER_LIMITS_2_1 := signoff/parnaiba_erc_1250_lp.limits.toml
 power-analysis: bank-activity
 	python3 scripts/power_analysis.py --run $(SIGNOFF_OUT) --netlist $(FLOW_DIR)/6_final.v \
@@ -701,22 +726,24 @@ power-analysis-2-1: $(RELEASE_2_1_DIR)/layout_checked
 	    SIMULATION_DIR=$(SIMULATION_DIR)/release_2_1
 	python3 scripts/power_analysis.py --run $(RELEASE_2_1_POWER) --netlist $(RELEASE_2_1_DIR)/build/flow/eco/6_final.v \
 	    --banks $(SIMULATION_DIR)/release_2_1/bank_activity/banks.tsv --lib-dir $(LIB_DIR) --limits $(POWER_LIMITS_2_1) \
+	    --ram-master fakeram_256x64 --ram-count 16 \
 	    | tee $(RELEASE_2_1_POWER)/power_analysis.txt
 
-# Whole sign-off of release 3.0 from a clean build
-# Release 2.2's routed layout, the start of the frozen check, is rebuilt from its commit and held to its
+# Whole sign-off of release 4.0 from a clean build
+# Release 3.0's routed layout, the start of the frozen check, is rebuilt from its commit and held to its
 # checksum. The own checks run on the layout that the sign-off run judged, without remaking it. The target fails
 # at the end if the sign-off run or any own check failed.
-SIGNOFF_CONFIG := signoff/parnaiba_erc_1250_compact.toml
-SIGNOFF_OUT := build/signoff/parnaiba_erc_1250_compact
+SIGNOFF_CONFIG := signoff/parnaiba_erc_1250_w128.toml
+SIGNOFF_OUT := build/signoff/parnaiba_erc_1250_w128
 JUDGED = SIGNOFF_OUT=$(SIGNOFF_OUT) -o $(abspath $(FINAL_DEF)) -o $(abspath $(FINAL_GDS)) \
     SCAN_NETLIST=$(FLOW_DIR)/6_final.v
-OWN_CHECKS := check-floorplan check-floorplan-final check-vt-share check-utilization check-clock-tree report-sram-read scan-sim \
-    xprop-sim bench decode-error-release-2-0 decode-error-broken bank-clock-broken address-unit-bench worst-paths \
+OWN_CHECKS := check-floorplan check-floorplan-final check-unit-zones check-unit-zones-final check-vt-share \
+    check-utilization check-clock-tree report-sram-read scan-sim xprop-sim bench bank-conflicts \
+    tile-cache-release-3-0 decode-error-release-2-0 decode-error-broken bank-clock-broken address-unit-bench worst-paths \
     power-analysis handoff check-views check-release-views check-pin-table hold-causes
 signoff:
 	$(MAKE) clean-flow
-	$(MAKE) release-2-2-layout
+	$(MAKE) release-3-0-layout
 	$(MAKE) gds
 	$(MAKE) $(JUDGED) routed-picture
 	status=0; \
@@ -788,13 +815,39 @@ check-floorplan: $(PLACED_DEF)
 check-floorplan-final: $(FINAL_DEF)
 	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --settings flow/settings.tcl --scopes $(SCOPES)
 
-# Show that the floorplan check fails on a moved macro, a pin on the wrong edge, another die, release 2.2's
-# outline and a spare flop whose inputs are not on a tie cell
-BROKEN_DIR := $(FLOW_DIR)/broken
-check-floorplan-broken: $(PLACED_DEF) release-2-2-layout
+# Unit zones of the floorplan, held on the placed and the routed layout
+# The zones were written from the first placement of the wide-memory field (make unit-zones), and a unit that
+# moves more than 0.05 of the core beyond its place there fails.
+UNIT_ZONES := flow/unit_zones.csv
+UNIT_ZONES_SOURCE ?= the first placement of the wide-memory field (run 046)
+.PHONY: check-unit-zones check-unit-zones-final check-unit-zones-broken unit-zones
+check-unit-zones: $(PLACED_DEF)
+	python3 scripts/check_unit_zones.py --def $(PLACED_DEF) --zones $(UNIT_ZONES)
+
+check-unit-zones-final: $(FINAL_DEF)
+	python3 scripts/check_unit_zones.py --def $(FINAL_DEF) --zones $(UNIT_ZONES)
+
+unit-zones: $(PLACED_DEF)
+	python3 scripts/check_unit_zones.py --def $(PLACED_DEF) --zones $(UNIT_ZONES) --write \
+	    --source "$(UNIT_ZONES_SOURCE)"
+
+# Show that the zone check fails on a unit moved out of its zone, here the bicubic filter's zone taken to the
+# north edge
+check-unit-zones-broken: $(PLACED_DEF)
 	mkdir -p $(BROKEN_DIR)
-	cp $(RELEASE_2_2_DIR)/build/flow/3_3_placed.def $(BROKEN_DIR)/release_2_2_outline.def
-	perl -pe 'if (!$$done && /fakeram_256x64 \+ FIXED \( (\d+) /) { $$x = $$1 + 6000; s/\( $$1 /( $$x /; $$done = 1 }' \
+	awk -F , -v OFS=, '$$1 == "u_bicubic_filter" { $$3 = 0.800; $$5 = 1.000 } { print }' $(UNIT_ZONES) > $(BROKEN_DIR)/unit_zones.csv
+	if python3 scripts/check_unit_zones.py --def $(PLACED_DEF) --zones $(BROKEN_DIR)/unit_zones.csv \
+	    > $(BROKEN_DIR)/unit_zones.log; then echo "the zone check passed a unit outside its zone"; exit 1; fi
+	grep "u_bicubic_filter .*FAIL outside" $(BROKEN_DIR)/unit_zones.log
+	echo "filter_moved: failed as expected"
+
+# Show that the floorplan check fails on a moved macro, a pin on the wrong edge, another die, release 3.0's
+# macro field and a spare flop whose inputs are not on a tie cell
+BROKEN_DIR := $(FLOW_DIR)/broken
+check-floorplan-broken: $(PLACED_DEF) release-3-0-layout
+	mkdir -p $(BROKEN_DIR)
+	cp $(RELEASE_3_0_DIR)/build/flow/3_3_placed.def $(BROKEN_DIR)/release_3_0_field.def
+	perl -pe 'if (!$$done && /fakeram_256x128 \+ FIXED \( (\d+) /) { $$x = $$1 + 6000; s/\( $$1 /( $$x /; $$done = 1 }' \
 	    $(PLACED_DEF) > $(BROKEN_DIR)/macro_moved.def
 	perl -0pe '($$x) = /DIEAREA \( \S+ \S+ \) \( (\d+)/; s/(- ref_in\[0\] [^;]*?\+ (?:PLACED|FIXED) \( )\d+/$$1$$x/' \
 	    $(PLACED_DEF) > $(BROKEN_DIR)/pin_moved.def
@@ -802,7 +855,7 @@ check-floorplan-broken: $(PLACED_DEF) release-2-2-layout
 	    $(PLACED_DEF) > $(BROKEN_DIR)/die_changed.def
 	perl -pe 's/\( (spare_\w+?_0)_tie_2 L \)/( $$1_cell_0 Y )/ if !$$done && /^\s*- spare_\w+_0_tie_net_2 / && ($$done = 1)' \
 	    $(PLACED_DEF) > $(BROKEN_DIR)/spare_untied.def
-	for case in macro_moved pin_moved die_changed release_2_2_outline spare_untied; do \
+	for case in macro_moved pin_moved die_changed release_3_0_field spare_untied; do \
 	    if python3 scripts/check_floorplan.py --def $(BROKEN_DIR)/$$case.def --settings flow/settings.tcl \
 	        --scopes $(SCOPES) | grep FAIL; then echo "$$case: failed as expected"; \
 	    else echo "$$case: the check passed a broken layout"; exit 1; fi; \
@@ -856,6 +909,8 @@ ci-flow:
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-broken
+	$(MAKE) check-unit-zones
+	$(MAKE) check-unit-zones-broken
 	$(MAKE) check-pin-table-broken
 
 # Reference model and vectors
@@ -1069,8 +1124,8 @@ check-vt-share-broken:
 	echo "slvt_heavy: failed as expected"
 
 # Everything that CI runs
-ci: model-test vectors-check tile-cache-bench tile-cache-release-3-0 bank-clock-broken decode-error-release-2-0 \
-    decode-error-broken signoff-ci ci-flow check-vt-share-broken
+ci: model-test vectors-check bank-conflicts bank-conflicts-broken tile-cache-bench tile-cache-release-3-0 \
+    bank-clock-broken decode-error-release-2-0 decode-error-broken signoff-ci ci-flow check-vt-share-broken
 	$(MAKE) check-vt-share VT_SHARE_DEF=$(PLACED_DEF)
 
 clean-flow:

@@ -16,8 +16,8 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # The SRAM has only a typical view, so its own delays get twice the derate of the cells.
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
 
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -137,8 +137,8 @@ report_clock_skew -digits 1
 # A clock gate is slower than the buffer that clocked the SRAM in release 2.1: on the routed layout of the
 # first trial it took 63 ps at FF and about 100 ps at SS, two tree buffers' worth, so on the branch net it
 # clocked the SRAM 52 ps after the registers that feed it, which cost 4,900 hold buffers and time in the read
-# cycle. Each gate therefore takes its clock from the net one buffer further up. The estimate before routing
-# reads the gate's delay at about half, so the level is set here, not searched.
+# cycle. Each gate therefore takes its clock from a net further up, by the levels that the settings give. The
+# estimate before routing reads the gate's delay at about half, so the level is set there, not searched.
 dict for {name feeders} $ram_feeders {
     set gate [$block findInst [dict get $ram_gates $name]]
     set net [[$gate findITerm CLK] getNet]

@@ -6,7 +6,7 @@ import sys
 
 import klayout.db as db
 
-ALLOWED_EMPTY = {"fakeram_256x64"}
+ALLOWED_EMPTY = {"fakeram_256x128"}
 
 platform_dir = os.environ["PLATFORM_DIR"]
 def_path, gds_path = sys.argv[1], sys.argv[2]
@@ -19,7 +19,7 @@ options = technology.load_layout_options
 lef_dir = os.path.join(platform_dir, "lef")
 options.lefdef_config.lef_files = [os.path.join(lef_dir, "asap7_tech_1x_201209.lef")] + [
     os.path.join(lef_dir, f"asap7sc7p5t_28_{flavour}_1x_220121a.lef") for flavour in ("R", "L", "SL")
-] + [os.path.join(lef_dir, "fakeram_256x64.lef")]
+] + [os.path.join(lef_dir, "fakeram_256x128.lef")]
 options.lefdef_config.read_lef_with_def = False
 layout = db.Layout()
 layout.read(def_path, options)

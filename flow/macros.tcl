@@ -1,7 +1,8 @@
 # Macro placement
 
 # Find the SRAMs
-# They are sorted by instance name, so that banks 0 to 7 form the south row and 8 to 15 the north row.
+# They are sorted by instance name, so that the banks of row phase q (2q and 2q + 1) form the q-th pair from
+# the west.
 set rams {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $ram_master} {
@@ -9,8 +10,8 @@ foreach inst [$block getInsts] {
     }
 }
 set rams [lmap entry [lsort -dictionary -index 0 $rams] {lindex $entry 1}]
-if {[llength $rams] != 16} {
-    error "macros: found [llength $rams] instances of $ram_master, expected 16"
+if {[llength $rams] != $ram_macros} {
+    error "macros: found [llength $rams] instances of $ram_master, expected $ram_macros"
 }
 
 # Size the pair channel
@@ -36,40 +37,35 @@ puts [format "macros: %d inputs a SRAM, pair channel %.3f um, gap between pairs 
     $ram_inputs $channel_width $pair_gap]
 
 # Lay out the field
-# The field sits between a wider west band for the ray generator and CORDICs and an east band for the
-# address unit and queue. The rows leave equal bands north, between them and south.
+# One row of four pairs stands between a wider west band for the ray generator and CORDICs and an east band
+# for the address unit and queue, with equal bands north and south on the row grid.
 set core_box [$block getCoreArea]
 set core_left [expr {[$core_box xMin] / double($dbu)}]
 set core_bottom [expr {[$core_box yMin] / double($dbu)}]
 set core_width [expr {[$core_box dx] / double($dbu)}]
 set core_height [expr {[$core_box dy] / double($dbu)}]
 set field_width [expr {4 * (2 * $ram_width + $channel_width) + 3 * $pair_gap}]
-set spare_height [expr {$core_height - 2 * $ram_height}]
-if {$field_width > $core_width || $spare_height < 3 * 2 * $macro_halo} {
+set spare_height [expr {$core_height - $ram_height}]
+if {$field_width > $core_width || $spare_height < 2 * 2 * $macro_halo} {
     error "macros: the field of [format %.1f $field_width] um does not fit the core"
 }
 set west_band [expr {$west_band_share * ($core_width - $field_width)}]
-set band_height [expr {$spare_height / 3}]
 set field_left [expr {$core_left + floor($west_band / $site_width) * $site_width}]
-set row_bottoms [list \
-    [expr {$core_bottom + floor($band_height / $row_height) * $row_height}] \
-    [expr {$core_bottom + floor((2 * $band_height + $ram_height) / $row_height) * $row_height}]]
-puts [format "macros: field %.1f x %.1f um at x %.3f, central channel %.1f um" $field_width \
-    [expr {2 * $ram_height + $band_height}] $field_left \
-    [expr {[lindex $row_bottoms 1] - [lindex $row_bottoms 0] - $ram_height}]]
+set row_bottom [expr {$core_bottom + floor($spare_height / 2 / $row_height) * $row_height}]
+puts [format "macros: field %.1f x %.1f um at x %.3f, south band %.2f um, north band %.2f um" $field_width \
+    $ram_height $field_left [expr {$row_bottom - $core_bottom}] \
+    [expr {$core_bottom + $core_height - $row_bottom - $ram_height}]]
 
 # Place the pairs face to face
-# The west SRAM of a pair is mirrored, so that its pins on the long west edge face the pair channel.
-foreach row {0 1} {
-    set y [lindex $row_bottoms $row]
-    for {set pair 0} {$pair < 4} {incr pair} {
-        set x [expr {$field_left + $pair * (2 * $ram_width + $channel_width + $pair_gap)}]
-        set west [lindex $rams [expr {8 * $row + 2 * $pair}]]
-        set east [lindex $rams [expr {8 * $row + 2 * $pair + 1}]]
-        place_macro -macro_name [$west getName] -location [list $x $y] -orientation MY
-        place_macro -macro_name [$east getName] -location [list [expr {$x + $ram_width + $channel_width}] $y] \
-            -orientation R0
-        $west setPlacementStatus FIRM
-        $east setPlacementStatus FIRM
-    }
+# The west SRAM of a pair is mirrored, so that its pins on the long west edge face the pair channel. Neither
+# is flipped north-south, so the read data at the foot of that edge face the filter inputs in the south band.
+for {set pair 0} {$pair < 4} {incr pair} {
+    set x [expr {$field_left + $pair * (2 * $ram_width + $channel_width + $pair_gap)}]
+    set west [lindex $rams [expr {2 * $pair}]]
+    set east [lindex $rams [expr {2 * $pair + 1}]]
+    place_macro -macro_name [$west getName] -location [list $x $row_bottom] -orientation MY
+    place_macro -macro_name [$east getName] -location [list [expr {$x + $ram_width + $channel_width}] $row_bottom] \
+        -orientation R0
+    $west setPlacementStatus FIRM
+    $east setPlacementStatus FIRM
 }

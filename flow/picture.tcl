@@ -5,7 +5,7 @@ read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach flavour {R L SL} {
     read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
-read_lef $platform_dir/lef/fakeram_256x64.lef
+read_lef $platform_dir/lef/fakeram_256x128.lef
 read_def $::env(FLOW_DIR)/3_3_placed.def
 
 # Show cells and macros without the grid and the routing layers

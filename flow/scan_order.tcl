@@ -62,7 +62,7 @@ proc centre {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Find the chain flop whose scan input a net reaches, through repair buffers
+# Find the chain flop whose scan input a net reaches, through repair buffers and inverter pairs
 proc next_on_chain {net chain_members} {
     set front [list $net]
     for {set depth 0} {$depth < 6 && [llength $front]} {incr depth} {
@@ -76,7 +76,7 @@ proc next_on_chain {net chain_members} {
                 if {[[$iterm getMTerm] getName] eq "SI" && [dict exists $chain_members [$inst getName]]} {
                     return $inst
                 }
-                if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                if {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
                     set output [[$inst findITerm Y] getNet]
                     if {$output ne "NULL"} {
                         lappend buffers $output

@@ -14,9 +14,13 @@ set macro_halo 2.0
 set hold_buffers_per_input 5
 set channel_density 0.5
 set west_band_share 0.6
-set ram_master fakeram_256x64
+set ram_master fakeram_256x128
+set ram_macros 8
 set ram_gate_cell ICGx4_ASAP7_75t_L
-set ram_gate_levels_up 1
+# Each SRAM's clock gate is driven from this many tree levels above the branch of its bank-side registers. With
+# one level the 256 x 128 macros were clocked 2 ps after their input registers on average at FF and their inputs
+# took 1,668 hold cells; with two they are clocked earlier and took 709 (run 046).
+set ram_gate_levels_up 2
 set hold_buffer_master BUFx2_ASAP7_75t_R
 set scan_flop_master SDFHx1_ASAP7_75t_R
 

@@ -12,7 +12,7 @@ read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach flavour {R L SL} {
     read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
-read_lef $platform_dir/lef/fakeram_256x64.lef
+read_lef $platform_dir/lef/fakeram_256x128.lef
 
 # Read the corners
 # Stages up to placement time the slow corner alone. From the clock tree on, a stage sets corners to
@@ -34,7 +34,7 @@ foreach corner $corners {
         }
         read_liberty {*}$corner_option [glob $lib_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_*.lib]
     }
-    read_liberty {*}$corner_option $lib_dir/fakeram_256x64.lib
+    read_liberty {*}$corner_option $lib_dir/fakeram_256x128.lib
 }
 
 # Load the design

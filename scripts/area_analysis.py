@@ -1070,6 +1070,7 @@ def run(arguments, failures):
         "intent": arguments.intent,
         "tech lef": os.path.join(lef_dir, "asap7_tech_1x_201209.lef"),
         "sram lef": os.path.join(lef_dir, "fakeram_256x64.lef"),
+        "wide sram lef": os.path.join(lef_dir, "fakeram_256x128.lef"),
     }
     for flavour in ("R", "L", "SL"):
         inputs[f"{flavour} lef"] = os.path.join(lef_dir, f"asap7sc7p5t_28_{flavour}_1x_220121a.lef")
@@ -1082,7 +1083,7 @@ def run(arguments, failures):
     # Read the cells and the layout
     masters = {}
     sites = {}
-    for kind in ("R lef", "L lef", "SL lef", "sram lef"):
+    for kind in ("R lef", "L lef", "SL lef", "sram lef", "wide sram lef"):
         read_cell_lef(inputs[kind], masters, sites)
     layers, layer_order, tech_vias = read_tech_lef(inputs["tech lef"])
     routing_layers = [layer for layer in layer_order if layers[layer]["type"] == "ROUTING"]

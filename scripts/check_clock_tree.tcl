@@ -3,6 +3,7 @@
 set platform_dir $::env(PLATFORM_DIR)
 set lib_dir $platform_dir/lib/NLDM
 set corner $::env(CORNER)
+source $::env(FLOW_ROOT)/flow/settings.tcl
 
 # Clock gates held open by scan_en pass no edge in OpenSTA under the kit's when condition, so copies of the
 # sequential libraries without it can be given.
@@ -24,14 +25,14 @@ read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach flavour {R L SL} {
     read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
-read_lef $platform_dir/lef/fakeram_256x64.lef
+read_lef $platform_dir/lef/fakeram_256x128.lef
 foreach flavour {RVT LVT SLVT} {
     foreach group {AO INVBUF OA SIMPLE} {
         read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib.gz]] 0]
     }
     read_liberty [glob $seq_lib_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_*.lib]
 }
-read_liberty $lib_dir/fakeram_256x64.lib
+read_liberty $lib_dir/fakeram_256x128.lib
 read_def $::env(DEF_FILE)
 set clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -62,6 +63,38 @@ foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_pat
 }
 puts "clock_tree: [dict size $port_registers] registers on port paths"
 
+# Tell whether a clock net lies behind a clock gate
+# The net's driver is followed up through the tree's buffers and inverters to a clock gate or the clock port.
+set gated_nets [dict create]
+proc behind_gate {net} {
+    global gated_nets
+    set name [get_full_name $net]
+    if {[dict exists $gated_nets $name]} {
+        return [dict get $gated_nets $name]
+    }
+    set gated 0
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] == 1} {
+        set cell [get_cells -of_objects $driver]
+        set master [get_property $cell ref_name]
+        if {[string match ICG* $master]} {
+            set gated 1
+        } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+            set input [get_pins -of_objects $cell -filter "direction == input"]
+            if {[llength $input] == 1} {
+                set gated [behind_gate [get_nets -of_objects $input]]
+            }
+        }
+    }
+    dict set gated_nets $name $gated
+    return $gated
+}
+
+proc spread {values} {
+    set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+    list $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
+}
+
 # Read the arrival of each register's clock edge
 # The arrival is taken midway between early and late, as for the port budgets. Clock gates and the SRAMs
 # are no registers of the tree.
@@ -71,11 +104,12 @@ foreach clock [all_clocks] {
     set period [get_property $clock period]
     set bar [expr {max($share * $period, $least)}]
     set arrivals [dict create]
+    set sink_gated [dict create]
     set slews {}
     foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
         set cell [$pin instance]
         set master [get_property $cell ref_name]
-        if {[string match ICG* $master] || $master eq "fakeram_256x64"} {
+        if {[string match ICG* $master] || $master eq "fakeram_256x128"} {
             continue
         }
         set early [get_property $pin arrival_min_rise]
@@ -84,6 +118,7 @@ foreach clock [all_clocks] {
             continue
         }
         dict set arrivals [get_name $cell] [expr {($early + $late) / 2.0}]
+        dict set sink_gated [get_name $cell] [behind_gate [get_nets -of_objects $pin]]
         lappend slews [list [get_property $pin slew_max_rise] [get_full_name $pin]]
     }
     if {![dict size $arrivals]} {
@@ -100,6 +135,27 @@ foreach clock [all_clocks] {
         [llength $values] [lindex [lsort -real -decreasing -index 0 $slews] 0 0]]
     foreach entry [lrange [lsort -real -decreasing -index 0 $slews] 0 2] {
         puts [format "clock_tree: %s slew %.1f ps at %s" $corner {*}$entry]
+    }
+
+    # Split the arrivals by sink class
+    set classes [dict create]
+    dict for {name arrival} $arrivals {
+        if {[dict exists $port_registers $name]} {
+            set class "port registers"
+        } elseif {[dict get $sink_gated $name]} {
+            set class "gated registers"
+        } else {
+            set class "free-running registers"
+        }
+        dict lappend classes $class $arrival
+    }
+    foreach class {"free-running registers" "gated registers" "port registers"} {
+        if {[dict exists $classes $class]} {
+            lassign [spread [dict get $classes $class]] class_mean class_first class_last
+            puts [format "clock_tree: %s %s sinks %-22s %5d, insertion mean %.1f ps, %.1f to %.1f ps, skew %.1f ps" \
+                $corner $clock_name $class [llength [dict get $classes $class]] $class_mean $class_first $class_last \
+                [expr {$class_last - $class_first}]]
+        }
     }
 
     # Hold the port registers to the mean
@@ -135,13 +191,14 @@ foreach clock [all_clocks] {
 }
 
 # Check each SRAM's gated branch against the registers that drive its inputs
-set rams [get_cells -hierarchical -filter "ref_name == fakeram_256x64"]
-if {[llength $rams] != 16} {
-    puts "clock_tree: FAIL found [llength $rams] SRAMs, expected 16"
+set rams [get_cells -hierarchical -filter "ref_name == fakeram_256x128"]
+if {[llength $rams] != $ram_macros} {
+    puts "clock_tree: FAIL found [llength $rams] SRAMs, expected $ram_macros"
     incr failures
 }
 set ram_over 0
 set ram_worst 0.0
+set ram_arrivals {}
 foreach ram $rams {
     set name [get_full_name $ram]
     set clock_pin [get_pins -of_objects $ram -filter "name == clk"]
@@ -159,6 +216,7 @@ foreach ram $rams {
         continue
     }
     set arrival [expr {($early + $late) / 2.0}]
+    lappend ram_arrivals $arrival
     # Take the registers from the paths first, since reading arrivals retimes and frees the paths
     set starts {}
     foreach path_end [find_timing_paths -to [get_pins -of_objects $ram -filter "direction == input && name != clk"] \
@@ -188,6 +246,11 @@ foreach ram $rams {
     if {abs($offset) > $ram_bar} {
         incr ram_over
     }
+}
+if {[llength $ram_arrivals]} {
+    lassign [spread $ram_arrivals] class_mean class_first class_last
+    puts [format "clock_tree: %s core_clk sinks %-22s %5d, insertion mean %.1f ps, %.1f to %.1f ps, skew %.1f ps" \
+        $corner SRAMs [llength $ram_arrivals] $class_mean $class_first $class_last [expr {$class_last - $class_first}]]
 }
 set verdict [expr {$ram_over ? "FAIL" : "pass"}]
 puts [format "clock_tree: %s %s SRAMs within %.1f ps of their input registers: worst %.1f ps, %d of %d over" \

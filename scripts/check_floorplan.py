@@ -7,7 +7,8 @@ import re
 import sys
 from collections import defaultdict
 
-RAM_MASTER = "fakeram_256x64"
+RAM_MASTER = "fakeram_256x128"
+RAM_COUNT = 8
 UTILIZATION_TOLERANCE = 0.08
 ASPECT_TOLERANCE = 0.01
 SLVT_LIMIT = 0.28
@@ -57,13 +58,15 @@ def read_lef_macro(path, macro):
     body = re.search(r"MACRO %s\b(.*?)END %s" % (macro, macro), text, re.S).group(1)
     width, height = map(float, re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body).groups())
     pins = []
+    names = []
     for pin in re.finditer(r"PIN (\S+)(.*?)END \1", body, re.S):
         if "USE POWER" in pin.group(2) or "USE GROUND" in pin.group(2):
             continue
         rect = re.search(r"RECT ([\d.]+) ([\d.]+) ([\d.]+) ([\d.]+)", pin.group(2))
         x1, y1, x2, y2 = map(float, rect.groups())
         pins.append(((x1 + x2) / 2, (y1 + y2) / 2))
-    return width, height, pins
+        names.append(pin.group(1))
+    return width, height, pins, names
 
 
 def read_lef_sizes(paths):
@@ -163,8 +166,10 @@ def main():
                  "SLVT cells %d of %d (%.1f%%, at most %.0f%%)" % (slvt, logic_cells, 100.0 * slvt / max(logic_cells, 1), 100 * SLVT_LIMIT))
 
     # Macros, halos and orientation
-    ram_width, ram_height, ram_pins = read_lef_macro(os.path.join(lef_dir, RAM_MASTER + ".lef"), RAM_MASTER)
+    ram_width, ram_height, ram_pins, ram_pin_names = read_lef_macro(os.path.join(lef_dir, RAM_MASTER + ".lef"), RAM_MASTER)
     pins_west = sum(x for x, _ in ram_pins) / len(ram_pins) < ram_width / 2
+    other_rams = sorted({master for master, x, _, _ in components.values() if master.startswith("fakeram") and master != RAM_MASTER})
+    report.check(not other_rams, "no SRAM other than %s is placed (%s are)" % (RAM_MASTER, ", ".join(other_rams) or "none"))
     halo = float(settings["macro_halo"])
     rams = []
     for name, (master, x, y, orient) in components.items():
@@ -173,9 +178,9 @@ def main():
         mirrored = orient in ("FN", "S")
         faces_west = pins_west != mirrored
         if orient not in ("N", "FN"):
-            report.check(False, "%s stands upright (orientation %s)" % (plain(name), orient))
+            report.check(False, "%s stands upright with its read data at the foot of its pin edge (orientation %s)" % (plain(name), orient))
         rams.append((plain(name), x, y, faces_west))
-    report.check(len(rams) == 16, "%d SRAMs placed, 16 expected" % len(rams))
+    report.check(len(rams) == RAM_COUNT, "%d SRAMs placed, %d expected" % (len(rams), RAM_COUNT))
     for name, x, y, _ in rams:
         inside = core[0] <= x and core[1] <= y and x + ram_width <= core[2] and y + ram_height <= core[3]
         if not inside:
@@ -198,8 +203,8 @@ def main():
     ram_rows = defaultdict(list)
     for ram in rams:
         ram_rows[round(ram[2], 1)].append(ram)
-    report.check(len(ram_rows) == 2 and all(len(row) == 8 for row in ram_rows.values()),
-                 "SRAMs stand in two rows of eight (%s)" % [len(row) for row in ram_rows.values()])
+    report.check(len(ram_rows) == 1 and all(len(row) == RAM_COUNT for row in ram_rows.values()),
+                 "SRAMs stand in one row of %d (%s)" % (RAM_COUNT, [len(row) for row in ram_rows.values()]))
     for row_y, row in sorted(ram_rows.items()):
         row.sort(key=lambda ram: ram[1])
         for index in range(0, len(row) - 1, 2):
@@ -208,8 +213,31 @@ def main():
             facing = not west[3] and east[3]
             report.check(facing and channel >= 2 * halo,
                          "pair %s and %s face a %.2f um channel at y %.1f" % (west[0], east[0], channel, row_y))
-    central = sorted(ram_rows)[1] - (sorted(ram_rows)[0] + ram_height) if len(ram_rows) == 2 else 0
-    report.check(central >= 2 * halo, "central channel between the rows is %.2f um" % central)
+    # Supply straps over the pair channels
+    # Each channel's rows join the grid only through the M5 straps that cross them.
+    stripes = defaultdict(list)
+    for statement in statements(text, "SPECIALNETS"):
+        net = statement.split()[1]
+        for x in re.findall(r"M5 \d+ \+ SHAPE STRIPE \( (-?\d+) -?\d+ \) \( \1 -?\d+ \)", statement):
+            stripes[net].append(int(x) / units)
+    for row_y, row in sorted(ram_rows.items()):
+        for index in range(0, len(row) - 1, 2):
+            left, right = row[index][1] + ram_width + halo, row[index + 1][1] - halo
+            counts = {net: sum(1 for x in stripes[net] if left <= x <= right) for net in ("VDD", "VSS")}
+            report.check(all(counts.values()),
+                         "channel %.2f to %.2f um has M5 straps of VDD (%d) and VSS (%d) over its rows"
+                         % (left, right, counts["VDD"], counts["VSS"]))
+
+    # Bands beside the row
+    # The filter inputs stand in the south band, facing the read data, and the fill engine in the north band.
+    row_y = min(ram_rows) if ram_rows else core[1]
+    south = row_y - core[1]
+    north = core[3] - (row_y + ram_height)
+    report.check(min(south, north) >= 2 * halo and abs(south - north) <= 1.0,
+                 "south band %.2f um and north band %.2f um beside the row, within 1 um of each other" % (south, north))
+    read_pins = [y for (_, y), pin in zip(ram_pins, ram_pin_names) if pin.startswith("rd_out")]
+    report.check(bool(read_pins) and max(read_pins) < ram_height / 2,
+                 "read data on the lowest %.1f um of each SRAM's pin edge, facing the south band" % (max(read_pins) if read_pins else 0.0))
 
     # Pins
     signal_layers = settings["signal_layers"].split("-")

@@ -7,7 +7,8 @@ import os
 import re
 import sys
 
-RAM_MASTER = "fakeram_256x64"
+RAM_MASTER = "fakeram_256x128"
+RAM_COUNT = 8
 NOT_LOGIC = ("TAPCELL", "FILLER", "DECAP")
 
 
@@ -59,7 +60,8 @@ def main():
 
     # Add up the areas
     cell_area = macro_area = tap_area = 0.0
-    cells = 0
+    cells = rams = 0
+    other_rams = set()
     unknown = set()
     for match in re.finditer(r"^\s*- (\S+) (\S+)", components, re.M):
         master = match.group(2)
@@ -69,6 +71,9 @@ def main():
         width, height = sizes[master]
         if master == RAM_MASTER:
             macro_area += width * height
+            rams += 1
+        elif master.startswith("fakeram"):
+            other_rams.add(master)
         elif master.startswith("TAPCELL"):
             tap_area += width * height
         elif not master.startswith(NOT_LOGIC):
@@ -76,6 +81,12 @@ def main():
             cells += 1
     if unknown:
         print(f"utilization: FAIL no LEF size for {', '.join(sorted(unknown)[:5])}", flush=True)
+        return 1
+
+    # Count the tile cache's SRAMs
+    if rams != RAM_COUNT or other_rams:
+        print(f"utilization: FAIL {rams} {RAM_MASTER} placed, {RAM_COUNT} expected"
+              + (f", and {', '.join(sorted(other_rams))} in the field" if other_rams else ""), flush=True)
         return 1
 
     # Judge against the start

@@ -12,6 +12,8 @@ import sys
 import tomllib
 
 SRAM = re.compile(r"^fakeram")
+RAM_MASTER = "fakeram_256x128"
+RAM_COUNT = 8
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC)")
 CLOCK_GATE = re.compile(r"^ICG")
 PHYSICAL_ONLY = re.compile(r"^(FILLER|DECAP|TAPCELL)")
@@ -184,13 +186,15 @@ def main():
     parser.add_argument("--banks", required=True, help="bank table of the bank activity monitor")
     parser.add_argument("--lib-dir", required=True)
     parser.add_argument("--limits", required=True, help="sign-off limits, for the SRAM fixed term and the period")
+    parser.add_argument("--ram-master", default=RAM_MASTER, help="the tile cache's SRAM")
+    parser.add_argument("--ram-count", type=int, default=RAM_COUNT, help="the tile cache's SRAMs")
     args = parser.parse_args()
 
     # Fixed SRAM term, core period and the run's own figures
     with open(args.limits, "rb") as handle:
         limits = tomllib.load(handle)
     try:
-        args.macro_mw = limits["power"]["macro_mw"]["fakeram_256x64"]
+        args.macro_mw = limits["power"]["macro_mw"][args.ram_master]
         args.period_ns = next(clock["period_ns"] for clock in limits["timing"]["clock"]
                               if "core_clk" in clock["name"] and "func" in clock["modes"])
     except (KeyError, StopIteration):
@@ -286,8 +290,8 @@ def main():
         fail(f"no bank table {args.banks}")
     with open(args.banks) as handle:
         banks = list(csv.DictReader(handle, delimiter="\t"))
-    if len(banks) != 16:
-        fail(f"{args.banks}: {len(banks)} banks, expected 16")
+    if len(banks) != args.ram_count:
+        fail(f"{args.banks}: {len(banks)} banks, expected {args.ram_count}")
     totals = collections.Counter()
     print(f"  {'bank':>4s} {'cycles':>8s} {'read':>7s} {'write':>7s} {'idle':>7s} {'repeat':>7s} {'edges':>7s}"
           f" {'access %':>8s} {'repeat % of reads':>17s}")

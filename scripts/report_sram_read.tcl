@@ -10,8 +10,8 @@ read_sdc $::env(SDC_FILE)
 
 # Report each SRAM's read cycle at the slow corner
 set ram_cells [get_cells -hierarchical -filter "ref_name == $ram_master"]
-if {[llength $ram_cells] != 16} {
-    error "sram_read: found [llength $ram_cells] SRAMs, expected 16"
+if {[llength $ram_cells] != $ram_macros} {
+    error "sram_read: found [llength $ram_cells] SRAMs, expected $ram_macros"
 }
 set worst 1.0
 foreach ram $ram_cells {

@@ -12,7 +12,7 @@ if {$view ne "model"} {
         }
         read_liberty [glob $::env(SEQ_LIB_DIR)/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_*.lib]
     }
-    read_liberty $lib_dir/fakeram_256x64.lib
+    read_liberty $lib_dir/fakeram_256x128.lib
     read_verilog $::env(NETLIST)
     link_design parnaiba_erc
     read_spef $::env(SPEF_FILE)

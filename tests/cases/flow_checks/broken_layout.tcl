@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 # Move one SRAM onto its neighbour
 set rams {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
         lappend rams $inst
     }
 }
