@@ -675,6 +675,27 @@ scan-sim:
 	    --cell-models $(PLATFORM_DIR)/verilog/stdcell --sram-model $(RAM_MODEL) \
 	    --work $(SIMULATION_DIR)/scan --simulator "$(SIMULATOR)"
 
+# A pass after scan shifting, with and without the resets, on a gate netlist
+# The pass after both resets must equal the reference pass run before the shift, beat for beat, and the
+# other ways out of scan are reported. RAM_MODEL must define the netlist's SRAM macro.
+RESET_SCAN_NETLIST ?= $(PLACED_NETLIST)
+RESET_SCAN_WORK ?= $(SIMULATION_DIR)/reset_after_scan
+RESET_SCAN_ARGS ?=
+RESET_SCAN = python3 scripts/reset_after_scan.py --netlist $(RESET_SCAN_NETLIST) $(RESET_SCAN_ARGS) \
+    --cell-models $(PLATFORM_DIR)/verilog/stdcell --ram-model $(RAM_MODEL) --simulator "$(SIMULATOR)"
+.PHONY: reset-after-scan reset-after-scan-broken
+reset-after-scan:
+	$(RESET_SCAN) --work $(RESET_SCAN_WORK)
+
+# Show that the check fails when the reset after the shift is left out
+reset-after-scan-broken:
+	mkdir -p $(RESET_SCAN_WORK)/broken
+	if $(RESET_SCAN) --skip-reset --work $(RESET_SCAN_WORK)/broken > $(RESET_SCAN_WORK)/broken/run.log 2>&1; then \
+	    echo "the reset-after-scan check passed a pass without the reset"; exit 1; fi
+	tail -n 1 $(RESET_SCAN_WORK)/broken/run.log | grep -qx "RESET AFTER SCAN FAIL"
+	grep "FAIL both_resets differs from the reference" $(RESET_SCAN_WORK)/broken/run.log
+	echo "no_reset_after_scan: failed as expected"
+
 # Four-state simulation of the control outputs after reset
 XPROP_RTL ?= $(RTL_FILES)
 XPROP_TB ?= tb
@@ -736,9 +757,9 @@ power-analysis-2-1: $(RELEASE_2_1_DIR)/layout_checked
 SIGNOFF_CONFIG := signoff/parnaiba_erc_1250_w128.toml
 SIGNOFF_OUT := build/signoff/parnaiba_erc_1250_w128
 JUDGED = SIGNOFF_OUT=$(SIGNOFF_OUT) -o $(abspath $(FINAL_DEF)) -o $(abspath $(FINAL_GDS)) \
-    SCAN_NETLIST=$(FLOW_DIR)/6_final.v
+    SCAN_NETLIST=$(FLOW_DIR)/6_final.v RESET_SCAN_NETLIST=$(FLOW_DIR)/6_final.v
 OWN_CHECKS := check-floorplan check-floorplan-final check-unit-zones check-unit-zones-final check-vt-share \
-    check-utilization check-clock-tree report-sram-read scan-sim xprop-sim bench bank-conflicts \
+    check-utilization check-clock-tree report-sram-read scan-sim reset-after-scan xprop-sim bench bank-conflicts \
     tile-cache-release-3-0 decode-error-release-2-0 decode-error-broken bank-clock-broken address-unit-bench worst-paths \
     power-analysis handoff check-views check-release-views check-pin-table hold-causes
 signoff:
@@ -912,6 +933,8 @@ ci-flow:
 	$(MAKE) check-unit-zones
 	$(MAKE) check-unit-zones-broken
 	$(MAKE) check-pin-table-broken
+	$(MAKE) reset-after-scan
+	$(MAKE) reset-after-scan-broken
 
 # Reference model and vectors
 .PHONY: model model-test vectors-check bench tile-cache-bench signoff-ci mutants ci
