@@ -339,16 +339,16 @@ BENCH_RUN = VERILATE="$(VERILATE)" bash scripts/run_bench.sh
 .PHONY: decode-error-release-2-0 decode-error-broken decode-error-any-error-broken \
     decode-error-clear-bit-broken decode-error-clear-wins-broken decode-error-reset-broken decode-error-id-broken
 
-# Show that the runs fail on release 2.0's RTL, whose changed files are taken from its commit
+# Show that the runs fail on release 2.0's RTL, which is taken whole from its commit
+# Release 2.0's fill engine has four write lanes, so its tile cache comes with it.
 RELEASE_2_0_RTL_DIR = $(BENCH_BROKEN_DIR)/release_2_0/rtl
-RELEASE_2_0_CHANGED := config_regs.sv fill_engine.sv parnaiba_erc.sv
-RELEASE_2_0_RTL_FILES = $(filter-out $(addprefix rtl/,$(RELEASE_2_0_CHANGED)),$(RTL_FILES)) \
-    $(addprefix $(RELEASE_2_0_RTL_DIR)/,$(RELEASE_2_0_CHANGED))
 RELEASE_2_0_LOGS = $(BENCH_BROKEN_DIR)/release_2_0/logs
 decode-error-release-2-0:
+	rm -rf $(RELEASE_2_0_RTL_DIR)
 	mkdir -p $(RELEASE_2_0_RTL_DIR)
-	for file in $(RELEASE_2_0_CHANGED); do git show $(RELEASE_2_0):rtl/$$file > $(RELEASE_2_0_RTL_DIR)/$$file || exit 1; done
-	if BENCH_WORK=$(BENCH_BROKEN_DIR)/release_2_0 BENCH_RTL="$(RELEASE_2_0_RTL_FILES)" $(BENCH_RUN) decode_error; then \
+	git archive $(RELEASE_2_0) rtl | tar -x -C $(BENCH_BROKEN_DIR)/release_2_0
+	test -s $(RELEASE_2_0_RTL_DIR)/config_regs.sv
+	if BENCH_WORK=$(BENCH_BROKEN_DIR)/release_2_0 BENCH_RTL="$$(ls $(RELEASE_2_0_RTL_DIR)/*.sv)" $(BENCH_RUN) decode_error; then \
 	    echo "the new runs passed release 2.0's RTL"; exit 1; fi
 	grep -m 1 "ERROR .*ID read 0x45524301 expected 0x4552_4302" $(RELEASE_2_0_LOGS)/test_decode_error-seed_1.log
 	grep -m 1 "ERROR .*STATUS.DECODE_ERROR not set by a DECERR beat" $(RELEASE_2_0_LOGS)/test_decode_error-seed_1.log
