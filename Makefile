@@ -760,7 +760,7 @@ JUDGED = SIGNOFF_OUT=$(SIGNOFF_OUT) -o $(abspath $(FINAL_DEF)) -o $(abspath $(FI
     SCAN_NETLIST=$(FLOW_DIR)/6_final.v RESET_SCAN_NETLIST=$(FLOW_DIR)/6_final.v
 OWN_CHECKS := check-floorplan check-floorplan-final check-unit-zones check-unit-zones-final check-vt-share \
     check-utilization check-clock-tree report-sram-read scan-sim reset-after-scan xprop-sim bench bank-conflicts \
-    tile-cache-release-3-0 decode-error-release-2-0 decode-error-broken bank-clock-broken address-unit-bench worst-paths \
+    tile-cache-release-3-0 decode-error-release-2-0 decode-error-broken bank-clock-broken address-unit-bench worst-paths worst-paths-broken \
     power-analysis handoff check-views check-release-views check-pin-table hold-causes
 signoff:
 	$(MAKE) clean-flow
@@ -805,9 +805,35 @@ drc-draws:
 	exit $$status
 
 # Worst setup paths at SS and hold paths at FF of the last sign-off run, in both modes
+# The sign-off's reports hold a few paths of each group, so the ten worst endpoints of the functional mode are
+# timed again in a session of each corner with the sign-off's netlist, parasitics and effective constraints,
+# whose worst slack must equal the sign-off's.
+WORST_COUNT := 10
 .PHONY: worst-paths
-worst-paths:
+worst-paths: timing-libraries
 	python3 scripts/worst_paths.py $(SIGNOFF_OUT)/timing --def $(FINAL_DEF) | tee $(FLOW_DIR)/worst_paths.txt
+	for check in setup:SS hold:FF; do \
+	    kind=$${check%:*}; corner=$${check#*:}; \
+	    CORNER=$$corner CHECK=$$kind COUNT=$(WORST_COUNT) NETLIST=$(FLOW_DIR)/6_final.v \
+	        SPEF_FILE=$(SIGNOFF_SPEF_DIR)/$$corner.spef SDC_FILE=$(SIGNOFF_OUT)/timing/func/$$corner/effective.sdc \
+	        SEQ_LIB_DIR=$(TIMING_LIB_DIR) REPORT=$(FLOW_DIR)/worst_func_$${kind}_$$corner.rpt \
+	        sta -exit scripts/report_worst_paths.tcl > $(FLOW_DIR)/worst_func_$${kind}_$$corner.log 2>&1 \
+	        || { tail -20 $(FLOW_DIR)/worst_func_$${kind}_$$corner.log; exit 1; }; \
+	done
+	python3 scripts/worst_paths.py $(SIGNOFF_OUT)/timing --def $(FINAL_DEF) --count $(WORST_COUNT) --reports \
+	    "func, setup at SS=$(FLOW_DIR)/worst_func_setup_SS.rpt=$(SIGNOFF_OUT)/timing/func/SS/setup.rpt" \
+	    "func, hold at FF=$(FLOW_DIR)/worst_func_hold_FF.rpt=$(SIGNOFF_OUT)/timing/func/FF/hold.rpt" \
+	    > $(FLOW_DIR)/worst_paths_func.txt; status=$$?; cat $(FLOW_DIR)/worst_paths_func.txt; exit $$status
+
+# Show that the comparison fails when the session's worst slack is not the sign-off's, here the setup paths at
+# SS held to the hold report at FF
+.PHONY: worst-paths-broken
+worst-paths-broken: worst-paths
+	if python3 scripts/worst_paths.py $(SIGNOFF_OUT)/timing --def $(FINAL_DEF) --count $(WORST_COUNT) --reports \
+	    "func, setup at SS=$(FLOW_DIR)/worst_func_setup_SS.rpt=$(SIGNOFF_OUT)/timing/func/FF/hold.rpt" \
+	    > $(FLOW_DIR)/worst_paths_broken.txt; then echo "the worst-path comparison passed another report"; exit 1; fi
+	grep "^worst_paths: FAIL func, setup at SS worst slack" $(FLOW_DIR)/worst_paths_broken.txt
+	echo "worst_paths_other_reference: failed as expected"
 
 # Setup slack by unit of the placed design, the endpoints under the margin, in ps
 SLACK_MARGIN ?= 40

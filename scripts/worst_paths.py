@@ -78,6 +78,9 @@ def main():
     parser.add_argument("timing_dir", help="the sign-off run's timing folder")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--count", type=int, default=5)
+    parser.add_argument("--reports", nargs="+", metavar="TITLE=FILE=REFERENCE",
+                        help="report files to read in place of the sign-off run's, each with its title and the "
+                             "sign-off report whose worst slack it must repeat")
     args = parser.parse_args()
 
     # Read the placement for the distances
@@ -86,24 +89,37 @@ def main():
 
     # List the worst paths of each mode
     status = 0
-    for mode in ("func", "shift"):
-        for corner, kind in (("SS", "setup"), ("FF", "hold")):
-            report = "%s/%s/%s/%s.rpt" % (args.timing_dir, mode, corner, kind)
-            try:
-                paths = read_paths(report)
-            except (OSError, ValueError, AttributeError) as error:
-                print("worst_paths: FAIL %s: %s" % (report, error))
-                status = 1
-                continue
-            if len(paths) < args.count:
-                print("worst_paths: FAIL %s holds %d paths, %d wanted" % (report, len(paths), args.count))
-                status = 1
-            paths.sort(key=lambda path: path["slack"])
-            print()
-            print("%s, %s at %s" % (mode, kind, corner))
-            for path in paths[:args.count]:
-                print("  %+7.1f ps  depth %2d  %s -> %s" % (1000 * path["slack"], path["depth"], path["start"], path["end"]))
-                print("             %s" % describe(path, locations))
+    if args.reports:
+        reports = [item.split("=") for item in args.reports]
+    else:
+        reports = [("%s, %s at %s" % (mode, kind, corner), "%s/%s/%s/%s.rpt" % (args.timing_dir, mode, corner, kind), "")
+                   for mode in ("func", "shift") for corner, kind in (("SS", "setup"), ("FF", "hold"))]
+    for title, report, reference in reports:
+        try:
+            paths = read_paths(report)
+            reference_paths = read_paths(reference) if reference else []
+        except (OSError, ValueError, AttributeError) as error:
+            print("worst_paths: FAIL %s: %s" % (report, error))
+            status = 1
+            continue
+
+        # Hold the session's worst slack to the sign-off's
+        if reference:
+            worst = min(path["slack"] for path in paths)
+            signed = min(path["slack"] for path in reference_paths)
+            agrees = abs(worst - signed) <= 0.0005
+            print("worst_paths: %s %s worst slack %+.1f ps, the sign-off's %+.1f ps"
+                  % ("pass" if agrees else "FAIL", title, 1000 * worst, 1000 * signed))
+            status |= not agrees
+        if len(paths) < args.count:
+            print("worst_paths: FAIL %s holds %d paths, %d wanted" % (report, len(paths), args.count))
+            status = 1
+        paths.sort(key=lambda path: path["slack"])
+        print()
+        print(title)
+        for path in paths[:args.count]:
+            print("  %+7.1f ps  depth %2d  %s -> %s" % (1000 * path["slack"], path["depth"], path["start"], path["end"]))
+            print("             %s" % describe(path, locations))
     return status
 
 
