@@ -798,7 +798,7 @@ drc-draws:
 	    'signoff run $(SIGNOFF_CONFIG) --only drc --seed SEED -j 4 --out $(DRC_DRAWS_DIR)/seed_SEED \
 	    > $(DRC_DRAWS_DIR)/seed_SEED.log 2>&1; echo "seed SEED: $$(tail -n 1 $(DRC_DRAWS_DIR)/seed_SEED.log)"'
 	status=0; \
-	$(PYTHON_EXE) scripts/drc_draws.py $(DRC_DRAWS_DIR) $(DRC_SEEDS) --main $(SIGNOFF_OUT) \
+	$(PYTHON_EXE) scripts/drc_draws.py $(DRC_DRAWS_DIR) $(DRC_SEEDS) --main $(SIGNOFF_OUT) --unchecked $(FINAL_DEF) \
 	    > $(DRC_DRAWS_DIR)/summary.txt || status=1; \
 	cat $(DRC_DRAWS_DIR)/summary.txt; \
 	md5sum $(FINAL_GDS) | tee -a $(DRC_DRAWS_DIR)/summary.txt; \
