@@ -137,8 +137,9 @@ report_clock_skew -digits 1
 # A clock gate is slower than the buffer that clocked the SRAM in release 2.1: on the routed layout of the
 # first trial it took 63 ps at FF and about 100 ps at SS, two tree buffers' worth, so on the branch net it
 # clocked the SRAM 52 ps after the registers that feed it, which cost 4,900 hold buffers and time in the read
-# cycle. Each gate therefore takes its clock from a net further up, by the levels that the settings give. The
-# estimate before routing reads the gate's delay at about half, so the level is set there, not searched.
+# cycle. Each gate therefore takes its clock from a net further up, by the levels that the settings give, and
+# through a buffer that sets it between two levels. The estimate before routing reads the gate's delay at about
+# half, so the level is set there, not searched.
 dict for {name feeders} $ram_feeders {
     set gate [$block findInst [dict get $ram_gates $name]]
     set net [[$gate findITerm CLK] getNet]
@@ -155,9 +156,22 @@ dict for {name feeders} $ram_feeders {
         set net [[$driver findITerm A] getNet]
     }
     [$gate findITerm CLK] disconnect
-    [$gate findITerm CLK] connect $net
-    puts "clock: [$gate getName] clocked from [$net getName], $ram_gate_levels_up levels above its branch"
+    if {$ram_gate_buffer ne ""} {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $ram_gate_buffer] "[$gate getName]_delay"]
+        set delayed [odb::dbNet_create $block "[$gate getName]_delayed_clk"]
+        $delayed setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $delayed
+        [$gate findITerm CLK] connect $delayed
+        $buffer setLocation [[$gate getBBox] xMin] [[$gate getBBox] yMin]
+        $buffer setPlacementStatus PLACED
+        puts "clock: [$gate getName] clocked from [$net getName] through $ram_gate_buffer, $ram_gate_levels_up levels above its branch"
+    } else {
+        [$gate findITerm CLK] connect $net
+        puts "clock: [$gate getName] clocked from [$net getName], $ram_gate_levels_up levels above its branch"
+    }
 }
+global_connect
 estimate_parasitics -placement
 
 # Order the scan chains by the tree

@@ -17,10 +17,13 @@ set west_band_share 0.6
 set ram_master fakeram_256x128
 set ram_macros 8
 set ram_gate_cell ICGx4_ASAP7_75t_L
-# Each SRAM's clock gate is driven from this many tree levels above the branch of its bank-side registers. With
-# one level the 256 x 128 macros were clocked 2 ps after their input registers on average at FF and their inputs
-# took 1,668 hold cells; with two they are clocked earlier and took 709 (run 046).
+# Each SRAM's clock gate is driven from this many tree levels above the branch of its bank-side registers,
+# through the buffer below, about half a level. With one level the 256 x 128 macros were clocked 3 ps before
+# their input registers on average at FF and their inputs took 1,668 hold cells; with two, and no buffer, one
+# macro came 79 ps early at SS, beyond the clock tree check's 60 ps; with the buffer they come 10 to 50 ps
+# early at SS and took 1,055 (run 046).
 set ram_gate_levels_up 2
+set ram_gate_buffer BUFx4_ASAP7_75t_L
 set hold_buffer_master BUFx2_ASAP7_75t_R
 set scan_flop_master SDFHx1_ASAP7_75t_R
 

@@ -29,6 +29,13 @@ sdc = ["constraints/shift.sdc"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
+# Release 3.0's SRAM, which the frozen check's start holds
+# Release 3.0's routed layout places sixteen of them, so its views are read to read the start. The design has
+# none.
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
 # Scan is stitched in the layout
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
