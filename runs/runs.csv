@@ -46,3 +46,7 @@ run,date,commit,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,are
 043_out_ready_model,2026-12-26,ba2f3ff,trace of the out_ready model error on a netlist of its cells,n/a,n/a,n/a,n/a,n/a,n/a
 044_release_3_0,2026-12-26,dfb3668,sign-off (GDS) at the release bars: PASS; every own check and the view check passed,+19.8 (sign-off SS),0.0,+13.6 (sign-off FF),21 tracks (M6 18),0,22911
 045_drc_draws_3_0,2026-12-26,263e941,14 further DRC draws of the release 3.0 layout,n/a,n/a,n/a,n/a,0 (15 draws; 299 of 390 windows),22911
+046_wide_memory_a,2026-12-26,uncommitted,"routed: one row of eight 256 x 128 SRAMs, gates one level up; sign-off: 28 passed, frozen and record failed",+21.0 (sign-off SS),0.0,+13.9 (sign-off FF),36 tracks (M4 15 M6 17),0,22916
+046_wide_memory_b,2026-12-26,6689a81,"routed: SRAM gates two levels up; bank 0 79 ps early at SS (clock tree check failed)",+17.9 (flow SS),0.0,+14.0 (flow FF),49 tracks (M4 31 M6 13),0,22924
+046_wide_memory_c,2026-12-26,c2ab356,"routed: SRAM gates two levels up through a buffer; sign-off timing groups passed",+6.0 (sign-off SS),0.0,+13.8 (sign-off FF),49 tracks (M4 19 M6 27),0,22837
+046_wide_memory_d,2026-12-26,uncommitted,"routed: as b, bus input column one level earlier; skew 76.7 ps (clock tree check failed)",+16.9 (flow SS),0.0,+14.4 (flow FF),66 tracks (M4 39 M6 15),0,22782
