@@ -719,7 +719,7 @@ POWER_LIMITS_2_1 := signoff/parnaiba_erc_1250_lp.limits.toml
 power-analysis: bank-activity
 	python3 scripts/power_analysis.py --run $(SIGNOFF_OUT) --netlist $(FLOW_DIR)/6_final.v \
 	    --banks $(BANK_ACTIVITY_DIR)/banks.tsv --lib-dir $(LIB_DIR) --limits $(POWER_LIMITS) \
-	    | tee $(SIGNOFF_OUT)/power_analysis.txt
+	    > $(SIGNOFF_OUT)/power_analysis.txt; status=$$?; cat $(SIGNOFF_OUT)/power_analysis.txt; exit $$status
 
 # Show that the power analysis fails when the bench's count of macro edges differs from the power run's
 # The bank table's edge column is replaced by its cycle count, as if every macro ran on the free clock.
@@ -748,7 +748,7 @@ power-analysis-2-1: $(RELEASE_2_1_DIR)/layout_checked
 	python3 scripts/power_analysis.py --run $(RELEASE_2_1_POWER) --netlist $(RELEASE_2_1_DIR)/build/flow/eco/6_final.v \
 	    --banks $(SIMULATION_DIR)/release_2_1/bank_activity/banks.tsv --lib-dir $(LIB_DIR) --limits $(POWER_LIMITS_2_1) \
 	    --ram-master fakeram_256x64 --ram-count 16 \
-	    | tee $(RELEASE_2_1_POWER)/power_analysis.txt
+	    > $(RELEASE_2_1_POWER)/power_analysis.txt; status=$$?; cat $(RELEASE_2_1_POWER)/power_analysis.txt; exit $$status
 
 # Whole sign-off of release 4.0 from a clean build
 # Release 3.0's routed layout, the start of the frozen check, is rebuilt from its commit and held to its
@@ -811,7 +811,8 @@ drc-draws:
 WORST_COUNT := 10
 .PHONY: worst-paths
 worst-paths: timing-libraries
-	python3 scripts/worst_paths.py $(SIGNOFF_OUT)/timing --def $(FINAL_DEF) | tee $(FLOW_DIR)/worst_paths.txt
+	python3 scripts/worst_paths.py $(SIGNOFF_OUT)/timing --def $(FINAL_DEF) > $(FLOW_DIR)/worst_paths.txt; \
+	    status=$$?; cat $(FLOW_DIR)/worst_paths.txt; exit $$status
 	for check in setup:SS hold:FF; do \
 	    kind=$${check%:*}; corner=$${check#*:}; \
 	    CORNER=$$corner CHECK=$$kind COUNT=$(WORST_COUNT) NETLIST=$(FLOW_DIR)/6_final.v \
