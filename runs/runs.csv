@@ -50,3 +50,4 @@ run,date,commit,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,are
 046_wide_memory_b,2026-12-26,6689a81,"routed: SRAM gates two levels up; bank 0 79 ps early at SS (clock tree check failed)",+17.9 (flow SS),0.0,+14.0 (flow FF),49 tracks (M4 31 M6 13),0,22924
 046_wide_memory_c,2026-12-26,c2ab356,"routed: SRAM gates two levels up through a buffer; sign-off timing groups passed",+6.0 (sign-off SS),0.0,+13.8 (sign-off FF),49 tracks (M4 19 M6 27),0,22837
 046_wide_memory_d,2026-12-26,uncommitted,"routed: as b, bus input column one level earlier; skew 76.7 ps (clock tree check failed)",+16.9 (flow SS),0.0,+14.4 (flow FF),66 tracks (M4 39 M6 15),0,22782
+047_record_signoff,2026-12-26,012cd07,sign-off (GDS) with --record: PASS; every own check and the view check passed,+6.0 (sign-off SS),0.0,+13.8 (sign-off FF),49 tracks (M4 19 M6 27),0,22837

@@ -71,6 +71,21 @@ parnaiba_erc_1250_lp,setup_slack_ns,0.016251
 parnaiba_erc_1250_lp,synth_cells,58567
 parnaiba_erc_1250_lp,timed_endpoints,72956
 parnaiba_erc_1250_lp,wire_length_um,672626
+parnaiba_erc_1250_w128,bench_samples_per_cycle,0.8764
+parnaiba_erc_1250_w128,cell_area_um2,11442.3
+parnaiba_erc_1250_w128,core_area_um2,34039.7
+parnaiba_erc_1250_w128,die_area_um2,35724.9
+parnaiba_erc_1250_w128,energy_per_sample_pj,78.8617
+parnaiba_erc_1250_w128,excepted_endpoints,3896
+parnaiba_erc_1250_w128,exceptions,18
+parnaiba_erc_1250_w128,hold_slack_ns,0.013815
+parnaiba_erc_1250_w128,max_delays_ns,10.8
+parnaiba_erc_1250_w128,period_ns,0.8
+parnaiba_erc_1250_w128,power_mw,86.393
+parnaiba_erc_1250_w128,setup_slack_ns,0.005954
+parnaiba_erc_1250_w128,synth_cells,58757
+parnaiba_erc_1250_w128,timed_endpoints,72248
+parnaiba_erc_1250_w128,wire_length_um,547010
 parnaiba_erc_eco,bench_samples_per_cycle,0.8525
 parnaiba_erc_eco,cell_area_um2,11241.4
 parnaiba_erc_eco,core_area_um2,40207.3
