@@ -468,7 +468,7 @@ across the row and the hold cells at the macro inputs, and found them right.
      - A lane also writes in a cycle whose read of its bank is served from the held word;
        the write ends the held word's use.
      - Workload on the top-level testbench, 0.8764; cycle model, 0.8795; tile cache
-       testbench (a write and a repeated read on one bank in one cycle).
+       testbench (a write and a repeated read on one bank in one cycle, 101 in its run).
    * - B3
      - A write granted beside a repeated read must not reach the read's data: the read
        stage takes the held word, and the macro writes in the next cycle.
@@ -484,7 +484,8 @@ across the row and the hold cells at the macro inputs, and found them right.
      - medium
      - Fixed by B2; the bound is derived again with the cycle model on the new organization
        and given in the integration notes.
-     - Cycle model at 96 to 150 cycles of fabric latency.
+     - Cycle model at 96 to 150 cycles of fabric latency: the workload falls to 0.8 at
+       about 129 cycles (release 3.0's organization: about 125).
    * - W2
      - The read-cycle estimate left out the height of the read pins (the highest 35.5 um up
        the macro, so about 118 um of wire) and the setup and derates: about 750 ps, not 715.
@@ -497,20 +498,22 @@ across the row and the hold cells at the macro inputs, and found them right.
      - medium
      - The flow takes the M5 offset that puts both supplies' straps over every channel's rows,
        and the floorplan check counts them.
-     - ``make check-floorplan``; the sign-off's grid and ir checks.
+     - ``make check-floorplan`` (one VDD and one VSS strap over each channel's rows, run
+       046); the sign-off's grid and ir checks.
    * - W4
      - The channel budget left out the word selects and alignment: about 55 um2 a pair, an
        average density of 0.63 and up to 0.80 beside the read pins.
      - low
      - Budgeted in the plan; the placer may spread them south of the channel.
-     - Area analysis, density of each pair channel.
+     - Area analysis, density of each pair channel: 0.51 to 0.74 (run 046, layout C).
    * - W5
      - The specification never asks for a reset after scan, though scan writes the SRAMs and
        leaves the held words, valid bits and control state arbitrary.
      - low
      - The specification's Scan section now gives the sequence: both resets after the shift,
        the read port kept from the fabric until then.
-     - ``make reset-after-scan`` (gate-level, every chain shifted, with and without resets).
+     - ``make reset-after-scan`` (gate-level, every chain shifted, with and without resets):
+       without a reset the pass never completes; after both it equals the reference.
    * - W6
      - The plan kept the chains' lengths, but the design has 122 registers fewer.
      - low
@@ -522,7 +525,8 @@ across the row and the hold cells at the macro inputs, and found them right.
        grant needs the read set of the issue.
      - low
      - Named in the plan; both paths are read on every layout.
-     - Worst paths at SS by unit (``make worst-paths``).
+     - Worst paths at SS by unit (``make worst-paths``); the SRAM read cycle, +88.3 ps at
+       SS on the flow's extraction (run 046, layout C).
    * - W8
      - The drop estimate assumed twice the current through the same straps; a strap crosses
        one 84 um macro instead of two of 42 um, so its current is release 3.0's.

@@ -178,14 +178,19 @@ Other benches and checks
 =============================  ================================================================
 Check                          What it does
 =============================  ================================================================
-``tile_cache_tb``              Fills slots through the write lanes and reads windows at every
-                               lane offset, across tile edges and with clamped rows; measures
-                               the latency of every bank (limit 4 cycles) and checks that the
-                               eight banks of a window arrive together; refills a slot over
-                               non-zero data. Counts the edges at each SRAM's clock pin against
-                               its own model of the accesses, in which a read of the bank's
-                               last read address with no write between takes no access (see
-                               below). Then checks the read issue pause.
+``tile_cache_tb``              Fills slots through the two write lanes and reads windows at
+                               every column of the 48 by every row base and clamp mode, across
+                               tile edges, the seam and the poles; measures the latency of each
+                               of the eight banks (limit 4 cycles); checks that a window reads
+                               each bank at most once and at the address that the specification
+                               gives, and that both words of every beat that the fill engine
+                               takes reach their banks once. Refills a slot over non-zero data.
+                               Counts the edges at each SRAM's clock pin against its own model
+                               of the accesses, in which a read of the bank's last read address
+                               with no write between takes no access (see below), and checks
+                               that a lane is granted exactly when its bank's macro is free,
+                               beside a repeated read too. Then checks the read issue pause on
+                               both lanes.
 ``address_unit_tb``            Drives the address unit and the request queue at their ports,
                                with every slot but one pinned and with alternating hits and
                                misses, and checks from the fill requests that every issued
@@ -195,6 +200,16 @@ Check                          What it does
                                may be unknown once the resets have acted.
 ``make scan-sim``              Shifts a random pattern through each of the 17 scan chains of a
                                netlist and fails on any lost, extra or flipped bit.
+``make reset-after-scan``      On a gate netlist, runs a one-tile pass as reference, shifts
+                               random data through every chain, and runs the pass again without
+                               a reset, with each reset alone, with both, and with both asserted
+                               while ``scan_mode`` is still 1. The pass after both resets must
+                               equal the reference beat for beat; the others are reported.
+``make bank-conflicts``        Reads every window position of a luma and a chroma plane through
+                               the bank map of the specification and fails when two words of a
+                               window share a bank; checks that the 64 words of a tile fill the
+                               eight banks' eight addresses and that a beat's two words take
+                               two banks.
 ``make bank-activity``         Runs the workload with ``tb/bank_activity.sv`` bound into the
                                tile cache and writes, for each bank, the cycles with a read, a
                                write or neither, the reads that repeat the bank's last read, and
@@ -215,10 +230,11 @@ macros' output while every gate is open, and the tile cache is reset afterwards.
 traffic includes runs of 40 equal windows, writes between a read and its repeat at the
 same and at another word, resets during repeats, idle banks that carry another address in
 their field, clamped rows and two-word windows; the bench fails if any of these did not
-occur. The bench reads the macros through ``tb/fakeram_256x64_volatile.sv``, which returns
+occur. The bench reads the macros through ``tb/fakeram_256x128_volatile.sv``, which returns
 a random word from one and a quarter periods after a read edge unless another edge came,
 so a design that relies on the macro holding its output fails the data check. On the
-release 2.2 RTL the bench counts 57,066 edges for 57,066 accesses, 14,953 reads suppressed.
+release 4.0 RTL the bench counts 48,516 edges for 48,516 accesses, 13,789 reads suppressed,
+and fails if no write was granted beside a suppressed read.
 
 Directed checks
 ---------------
@@ -304,13 +320,18 @@ Target                        Change                                        Fail
 ``slot-order-release-1-0``    ``address_unit.sv`` of release 1.0 (from      slot taken by a miss (address
                               its commit) in place of the current file      unit bench), slot of a fill
                                                                             (workload run)
-``decode-error-release-2-0``  ``config_regs.sv``, ``fill_engine.sv`` and    ``ID`` value, DECODE_ERROR not
-                              ``parnaiba_erc.sv`` of release 2.0            set by a DECERR beat
+``decode-error-release-2-0``  the whole RTL of release 2.0 (from its        ``ID`` value, DECODE_ERROR not
+                              commit)                                       set by a DECERR beat
 ``decode-error-broken``       five changes of the DECODE_ERROR logic: set   DECODE_ERROR set by SLVERR,
                               by SLVERR, clear from bit 3, clear wins, no   clear, set and clear in one
                               reset, old ``ID``                             cycle, after rst_n, ``ID``
-``tile-cache-release-2-1``    ``tile_cache.sv`` of release 2.1              bank clocked while idle
-``bank-gate-stuck-broken``    bank 5's clock pin tied low                   bank 5 missed an access
+``tile-cache-release-3-0``    the tile cache and fill engine of release     a bank read twice for one
+                              3.0 behind a shim with the two-lane ports     window or written twice for
+                                                                            one word, idle and missed
+                                                                            edges, a lane held beside a
+                                                                            repeated read
+``bank-gate-stuck-broken``    each bank's clock pin tied low in turn        that bank, and no other,
+                                                                            missed an access
 ``bank-gate-late-broken``     macro gates enabled from a register of        bank missed an access
                               ``bank_ce``, a cycle late
 ``bank-gate-test-broken``     macro gates ignore ``test_enable``            bank not clocked in test mode
@@ -335,26 +356,37 @@ and ``WAIT_CHANGE`` in the Makefile).
 ``FILL_ENGINE_SOURCE`` and ``TILE_CACHE_SOURCE`` (for the tile cache bench), and ``make
 address-unit-bench`` takes ``ADDRESS_UNIT_SOURCE``, for these targets.
 
-Layout checks of the compact outline
-------------------------------------
+Layout checks of the wide-memory field
+--------------------------------------
 
-Release 3.0 moves every pin and changes the outline, so the layout's own checks take the
-new numbers from the flow's settings and are each shown to fail once on a bad input:
+Release 4.0 keeps release 3.0's outline and pins and puts a new macro field in it, so the
+layout's own checks take the new field and are each shown to fail once on a bad input:
 
 ===============================  ============================================  ================================
 Check                            What it holds                                 Fails on (``-broken`` target)
 ===============================  ============================================  ================================
-``make check-floorplan``         die and rows to the settings, aspect, macro   release 2.2's placed layout
-                                 field, halos, pin edges, layers, chains       (``release_2_2_outline``), a
-                                                                               moved macro, a moved pin, a
-                                                                               wider die, an untied spare flop
-``make check-utilization``       the routed layout within 8 points of the      the die cut to 80% of its width
-                                 63.4% start
-``make check-pin-table``         ``flow/pins.tsv`` equal to the table made     two neighbouring bus pins
-                                 from release 2.2's layout, and the placed     swapped in the placed layout
-                                 pins in release 2.2's order on every edge     (``pin_swapped``)
-``make check-release-views``     the hand-off's pin order equal to release     two neighbouring pins swapped
-                                 2.2's on every edge                           in the hand-off's table
+``make check-floorplan``         die and rows to the settings, aspect, one     release 3.0's placed layout
+                                 row of eight SRAMs in facing pairs with the   (``release_3_0_field``), a
+                                 read data south, M5 straps of both supplies   moved macro, a moved pin, a
+                                 over each channel, the bands, halos, pin      wider die, an untied spare flop
+                                 edges, layers, chains
+``make check-unit-zones``        every unit's flops within its zone of         the bicubic filter's zone taken
+                                 ``flow/unit_zones.csv``, placed and routed    to the north edge
+``make check-utilization``       eight 256 x 128 SRAMs and no other, and the   the die cut to 80% of its
+                                 routed layout within 8 points of the 63.4%    width; release 3.0's routed
+                                 start                                         layout
+``make check-pin-table``         ``flow/pins.tsv`` and the placed pins equal   a pin moved by one M6 track
+                                 to the pins of release 3.0's layout, and      (``pin_moved``), two bus pins
+                                 release 3.0's order on every edge             swapped (``pin_swapped``)
+``make check-release-views``     the abstract's outline and pin shapes and     an abstract pin moved by one
+                                 the hand-off's pin order equal to release     track, two pins swapped in the
+                                 3.0's                                         hand-off's table
+``make worst-paths``             the ten worst setup paths at SS and hold      the setup paths held to the
+                                 paths at FF of the functional mode, whose     hold report
+                                 worst slack must be the sign-off's
+``make check-clock-tree``        insertion and skew by corner and sink class,  (``check-clock-tree-broken``)
+                                 port registers, each SRAM within 60 ps of
+                                 its input registers
 ``make hold-causes``             every hold cell traced to one cause, and      a bound of a tenth of the
                                  no more hold cells than the plan's 6,000      plan's (``hold_limit``)
 ``make area-analysis``           every component counted once, the classes     an unknown master, a wrong
@@ -404,3 +436,13 @@ any check: without it the held words happened not to be reused. The top-level be
 see the SRAM clocks (it may not reach inside the design), so they are checked by the tile
 cache bench alone; ``make power-analysis`` compares the sign-off's annotated edges at each
 macro with the bank activity monitor's count.
+
+The locked read issue pause checker has four lanes on its ports. With release 4.0's two write
+lanes, its lanes 2 and 3 are tied to 0 in the top-level bench's build, so it checks the pause
+on lanes 0 and 1 only, which are all the lanes there are; the tile cache bench checks the
+pause on both lanes against its own model.
+
+The reset-after-scan test runs one one-tile pass and one random pattern of the chains. On
+release 3.0's placed netlist a pass after ``rst_n`` alone stalled every register access in
+one of nine patterns, and on release 4.0's it completed with the first pattern; the
+specification asks for both resets after scan, and the test passes only the pass after both.
