@@ -3,13 +3,67 @@ Integration notes
 
 These notes are for the team that places two instances of Parnaiba-ERC in the SoC. The
 interface specification gives the behaviour at the ports; this page gives what the SoC's
-floorplan, clock tree, power grid and timing need. They describe release 3.0, the compact
-derivative of the 1.25 GHz grade: release 2.2's function, ports and pin order in an outline
-15% smaller, for the SoC's cost-down floorplan. Figures come from run 042, the record run of
-release 3.0, unless marked otherwise.
+floorplan, clock tree, power grid and timing need. They describe release 4.0, the
+wide-memory derivative: release 3.0's function, outline, pins and pin order with the tile
+cache on eight 256 x 128 SRAMs. Figures come from run 047, the record run of release 4.0,
+unless marked otherwise; the sections after the first keep the notes of earlier releases.
 
-What changes from release 2.2
+What changes from release 3.0
 -----------------------------
+
+The module, the ports, the register map, ``ID`` (0x4552_4302), the outline (253.476 x
+140.940 um), every pin's layer, shape and place, the pin order and the bank latency (3
+cycles) are release 3.0's. The sign-off's frozen check holds the ports, pins and outline to
+release 3.0's routed layout, and ``make check-release-views`` holds the abstract's outline
+and every pin shape and the hand-off pin order to it. What the SoC sees differently:
+
+=======================  ===================================  ===================================
+Item                     Release 3.0                          Release 4.0
+=======================  ===================================  ===================================
+Memory list              16 x ``fakeram_256x64``              8 x ``fakeram_256x128``
+Throughput, workload     0.8525 samples a cycle               0.8764 samples a cycle
+Power on the workload    89.6 mW, 84.0 pJ a sample            86.4 mW, 78.9 pJ a sample
+SRAM clock edges         2.28 a sample, 12.1% of bank cycles  1.59 a sample, 17.3% of bank cycles
+Static drop in block     1.38% (8.7 mV)                       1.29% (8.1 mV)
+Clock insertion, SS      268 ps (sign-off mean 271 ps)        292 ps (sign-off mean 296 ps)
+Cells                    71,157                               71,256
+Threshold mix            RVT 77.2%, LVT 15.6%, SLVT 7.3%      RVT 79.0%, LVT 12.8%, SLVT 8.3%
+Fabric latency bound     120 cycles (0.8 at about 125)        125 cycles (0.8 at about 129)
+Timing models            ``out_ready`` setup 6.3 ps low at    ``out_ready`` setup 5.1, 4.1 and
+                         SS and 3.6 ps at TT                  3.4 ps low at SS, TT and FF
+=======================  ===================================  ===================================
+
+The SoC's memory list for this block holds eight ``fakeram_256x128`` (16.72 x 84.00 um) in
+one row of four face-to-face pairs in the middle of the block; the SoC's SRAM power
+assumption of 6.68 mW for each at full rate gives the same 53.44 mW as release 3.0's
+sixteen. The SRAMs sit under the block's own M5 to M9 grid and take no connection from the
+top. The static drop is the block's own from its M9 supply pins, with the SRAMs' fixed term
+in.
+
+The bound on the fabric's read latency rises from 120 to 125 cycles (see Fabric latency):
+with 32 reads outstanding and the workload's traffic, the cycle model keeps 0.8 samples a
+cycle up to about 129 cycles from an address to its first beat (0.8207 at 120, 0.7981 at
+130), against about 125 with release 3.0's organization. The throughput at the workload's 96 cycles rose from 0.8525 to 0.8764,
+because a fill word may now be written in a cycle whose read of its bank is served from
+the bank's held word.
+
+After scan, functional use needs both resets, as the interface specification's Scan
+section gives: assert ``rst_n`` and ``apb_presetn`` for at least 40 ns with both clocks
+running once ``scan_en`` has fallen, release them, and wait five ``apb_pclk`` cycles before
+the first register access. From the start of the shift until then, keep the AXI read port
+away from the fabric (``axi_arready`` and ``axi_rvalid`` at 0) and ignore ``out_valid``.
+``make reset-after-scan`` showed on the gate netlist that a pass without the resets never
+completes (the shift leaves a pass running and the staging registers locked), and that a
+pass after both equals a pass without scan, beat for beat.
+
+The scan chains keep their count and ports; their lengths follow the 122 registers fewer
+(1,067 flops on chains 0 to 15 but chain 9 with 1,066, and 80 on chain 16), and their order
+follows the clock tree, so a test program must take the chains from release 4.0's netlist.
+The 640 spare cells stand in 40 groups by module, listed in the hand-off's
+``spare_cells.csv``.
+
+What changed from release 2.2 to 3.0
+------------------------------------
 
 The module, the ports, the register map, ``ID`` (0x4552_4302), the throughput (0.8525
 samples per cycle on the workload) and the bank latency (3 cycles) are release 2.2's, and
@@ -145,26 +199,29 @@ Power
 
 ``VDD`` and ``VSS`` are 12 straps each on M9, 1.6 um wide at a pitch of 21.6 um, running
 north-south over the core. Connect each strap to the SoC's grid. On the workload at SS and
-1.25 GHz the block draws 89.6 mW, 84.0 pJ for each output sample:
+1.25 GHz the block draws 86.4 mW, 78.9 pJ for each output sample:
 
 =====================================  ========  =====================================================
 Part                                   mW        Note
 =====================================  ========  =====================================================
-SRAM fixed term                        53.44     3.34 mW an SRAM, counted whatever the block does
-SRAM clock pins                        6.50      1.345 pJ an edge, in 12.1% of the cycles
-SRAM leakage and other pins            2.26
-clock tree (buffers and gates)         6.43
-registers                              11.63     about 5.0 of it at their clock pins (estimate)
-gates                                  9.30
-total                                  89.56     leakage 2.71
+SRAM fixed term                        53.44     6.68 mW a 256 x 128 SRAM, counted whatever the block
+                                                 does
+SRAM clock pins                        4.65      1.345 pJ an edge, in 17.3% of the cycles
+SRAM leakage and other pins            1.13
+clock tree (buffers and gates)         5.89
+registers                              11.76
+gates                                  9.51
+total                                  86.39     leakage 1.68
 =====================================  ========  =====================================================
 
-The fixed term is the specification's static-drop assumption of 3 mW for each SRAM at full
-rate, scaled to 1.25 GHz; the sign-off adds it to the power of every SRAM's Liberty view,
-so it does not change with the design. Against release 2.2 the smaller tree, the fewer hold
-and repair cells and the shorter wires save 2.4 mW.
+The fixed term is the specification's static-drop assumption of 3 mW for each 64-bit SRAM
+at full rate, scaled to 1.25 GHz and to the 128-bit word; the sign-off adds it to the power
+of every SRAM's Liberty view, so it does not change with the design. On the workload the
+eight macros are clocked 233,983 times for 147,456 output samples, 1.59 edges a sample
+(0.41 writes and 1.17 reads that do not repeat the bank's held word), against 2.29 for
+release 3.0's sixteen.
 
-The block's own static drop from the M9 straps, with that power, is 1.38% (8.7 mV). The
+The block's own static drop from the M9 straps, with that power, is 1.29% (8.1 mV). The
 specification allows 3% in all, so the SoC's grid down to the M9 straps may drop by 1.6% at
 most. The power figure comes from the workload run of the testbench and the SRAMs' typical
 view, so it is an estimate.
@@ -186,13 +243,13 @@ port:
 ==========  ========  ========  ========
 Clock       SS        TT        FF
 ==========  ========  ========  ========
-core_clk    271 ps    201 ps    162 ps
-apb_clk     78 ps     57 ps     45 ps
+core_clk    297 ps    217 ps    173 ps
+apb_clk     85 ps     61 ps     48 ps
 ==========  ========  ========  ========
 
-Every port register lies within 24.1 ps of that mean (28.2 ps in shift). Each SRAM's clock
-passes a clock gate beside the SRAM and arrives within 40.6 ps of the registers that drive
-its inputs at SS (29.4 ps at FF).
+Every port register lies within 27.8 ps of that mean at SS (18.4 ps at FF, the same in
+shift). Each SRAM's clock passes a buffer and a clock gate beside the SRAM and arrives 10 to
+50 ps before the registers that drive its inputs at SS (at most 30.7 ps at FF).
 
 Port timing
 -----------
@@ -216,46 +273,46 @@ sums them by interface: the largest setup and hold requirement of the inputs, an
 latest and earliest clock-to-output delay of the outputs, at 5 fF. The hold requirements
 and the clock-to-output delays include the clock insertion delay above, so they are only
 met once the SoC's tree is balanced to it. The figures were written by ``make port-timing``
-from release 3.0's models (run 042), which are timed on the sign-off command's parasitics.
-They moved from release 2.2's with the new layout and its earlier clock (271 ps at SS against
-321): the reference bus inputs' hold requirement is 197.1 ps at SS (245.4 in release 2.2),
+from release 4.0's models (run 047), which are timed on the sign-off command's parasitics.
+They moved from release 3.0's with the new layout and its later clock (297 ps at SS against
+271): the reference bus inputs' hold requirement is 189.6 ps at SS (197.1 in release 3.0),
 and every figure stays inside the block's budgets, which count from the clock's mean
 arrival.
 
 =====================  ======  ==========  ==========  ==========  ==========
 Interface              Corner  Setup (ps)  Hold (ps)   Late (ps)   Early (ps)
 =====================  ======  ==========  ==========  ==========  ==========
-Reference bus in       SS           -16.4       197.1           -           -
-Reference bus in       TT           -26.7       154.0           -           -
-Reference bus in       FF           -28.6       134.7           -           -
-Reference bus out      SS               -           -       480.7       331.1
-Reference bus out      TT               -           -       349.1       245.3
-Reference bus out      FF               -           -       275.1       196.4
-AXI inputs             SS             6.9       202.6           -           -
-AXI inputs             TT            -5.0       158.1           -           -
-AXI inputs             FF            -2.2       132.8           -           -
-AXI outputs            SS               -           -       482.9       357.0
-AXI outputs            TT               -           -       344.5       263.1
-AXI outputs            FF               -           -       269.7       209.4
-Output stream ready    SS           111.5       193.1           -           -
-Output stream ready    TT            80.1       148.4           -           -
-Output stream ready    FF            66.6       124.4           -           -
-Output stream          SS               -           -       470.8       368.7
-Output stream          TT               -           -       332.7       265.3
-Output stream          FF               -           -       255.0       206.2
-APB inputs             SS           354.8        16.2           -           -
-APB inputs             TT           240.7        20.6           -           -
-APB inputs             FF           176.9        21.4           -           -
-APB outputs            SS               -           -       273.4       193.6
-APB outputs            TT               -           -       184.6       134.1
-APB outputs            FF               -           -       134.5       100.2
+Reference bus in       SS            30.0       189.6           -           -
+Reference bus in       TT             0.1       153.0           -           -
+Reference bus in       FF           -11.4       132.1           -           -
+Reference bus out      SS               -           -       479.1       343.1
+Reference bus out      TT               -           -       342.0       253.0
+Reference bus out      FF               -           -       264.6       201.0
+AXI inputs             SS            21.9       181.2           -           -
+AXI inputs             TT             5.2       146.2           -           -
+AXI inputs             FF             4.1       129.2           -           -
+AXI outputs            SS               -           -       473.4       370.1
+AXI outputs            TT               -           -       341.1       270.6
+AXI outputs            FF               -           -       268.3       212.2
+Output stream ready    SS           132.6       175.8           -           -
+Output stream ready    TT            89.7       143.1           -           -
+Output stream ready    FF            72.4       123.8           -           -
+Output stream          SS               -           -       515.0       379.2
+Output stream          TT               -           -       370.5       271.9
+Output stream          FF               -           -       288.4       211.0
+APB inputs             SS           381.5        30.9           -           -
+APB inputs             TT           260.3        31.3           -           -
+APB inputs             FF           191.8        28.6           -           -
+APB outputs            SS               -           -       275.2       208.6
+APB outputs            TT               -           -       185.5       143.4
+APB outputs            FF               -           -       135.4       106.6
 =====================  ======  ==========  ==========  ==========  ==========
 
 The models hold the block's 5% derates on their setup and hold arcs. Their clock-to-output
-arcs carry none, so the SoC applies its own. The setup of ``out_ready`` reads 6.3 and 3.6 ps
-lower in the models than in the block's timing at SS and TT (``model_errata.csv``), so the
-table's output stream ready setup figures are up to that much pessimistic there. Every other
-figure agrees with the block within 1.9 ps.
+arcs carry none, so the SoC applies its own. The setup of ``out_ready`` reads 5.1, 4.1 and
+3.4 ps lower in the models than in the block's timing at SS, TT and FF
+(``model_errata.csv``), so the table's output stream ready setup figures are up to that much
+pessimistic there. Every other figure agrees with the block within 0.92 ps.
 
 ``axi_arlen``, ``axi_arsize`` and ``axi_arburst`` are constants (two beats of 32 bytes,
 INCR). ``axi_arid`` is the cache slot of the fill, and the block can have up to 32 IDs
@@ -283,7 +340,7 @@ Scan and test modes
 ==============  =======================================  ================================
 Chains          Ports                                    Length
 ==============  =======================================  ================================
-0 to 15 on clk  ``scan_in[15:0]`` to ``scan_out[15:0]``  1,075 flops each; chain 9: 1,068
+0 to 15 on clk  ``scan_in[15:0]`` to ``scan_out[15:0]``  1,067 flops each; chain 9: 1,066
 16 on apb_pclk  ``scan_in[16]`` to ``scan_out[16]``      80 flops
 ==============  =======================================  ================================
 
@@ -293,13 +350,14 @@ together, and the leaves run from the latest clock to the earliest. In functiona
 10 ns with ``scan_en`` and ``scan_mode`` at 1. The block is timed in two modes: functional
 (both inputs at 0) and scan shift (both at 1, every port with 4.0 ns budgets). Capture with
 ``scan_mode`` high and at-speed test are not timed. Synchronizer flip-flops are not on a
-chain, and ``scan_mode`` bypasses the reset synchronizers.
+chain, and ``scan_mode`` bypasses the reset synchronizers. After a shift, functional use
+needs both resets (see What changes from release 3.0).
 
 Estimates
 ---------
 
 The SRAM has a typical view only. Every path into or out of an SRAM is timed at SS and FF
-with that view and a 10% derate, so those paths, the SRAM read cycle (+75.8 ps at SS and
+with that view and a 10% derate, so those paths, the SRAM read cycle (+88.3 ps at SS and
 800 ps with the flow's extraction of the same layout, ``make report-sram-read``) and the
 SRAMs' share of power are estimates.
 
@@ -307,19 +365,20 @@ Threshold mix and leakage
 -------------------------
 
 Synthesis for 800 ps maps more of the logic to LVT and SLVT than release 1.1's did, and
-setup repair may swap flavours. Of the 71,157 cells (fill, decap and tap cells left out),
-77.2% are RVT, 15.6% LVT and 7.3% SLVT; the specification allows 28% SLVT. The SLVT cells are
-mostly synthesized gates (4.8% of all cells), setup repair (1.3%) and the reference bus's
-registers (0.8%). Leakage on the workload is 2.7 mW at SS.
+setup repair may swap flavours. Of the 71,256 cells (fill, decap and tap cells left out),
+79.0% are RVT, 12.8% LVT and 8.3% SLVT; the specification allows 28% SLVT. Leakage on the
+workload is 1.7 mW at SS, less than release 3.0's 2.7 mW with half as many SRAMs.
 
 Fabric latency
 --------------
 
-The workload's 0.8525 samples per cycle was measured with the fabric returning the first
+The workload's 0.8764 samples per cycle was measured with the fabric returning the first
 beat 96 core cycles after the request. The cycle model of the miss path
-(``model/cycle_model.py --fabric-latency``) gives 0.834 at 107 cycles (release 1.1's 96
-cycles at 889 ps, the same time at 800 ps), 0.809 at 120 cycles and 0.790 at 130. Keep the
-fabric's read latency at 120 core cycles (96 ns) or less for the 0.8 of the specification.
+(``model/cycle_model.py --fabric-latency``, release 4.0's eight banks) gives 0.8510 at 107
+cycles (release 1.1's 96 cycles at 889 ps, the same time at 800 ps), 0.8207 at 120 cycles
+and 0.7981 at 130, and crosses 0.8 at about 129 cycles. Keep the fabric's read latency at
+125 core cycles (100 ns) or less for the 0.8 of the specification, which keeps the model's
+margin of release 3.0's bound of 120 cycles (0.809 there).
 
 Spare cells
 -----------
@@ -345,8 +404,8 @@ Module                 Groups
 ``config_regs``        1
 =====================  ======
 
-Release 3.0 is a new layout, so all 640 spare cells are free, in the same groups by module
-as in release 2.2 and at new places.
+Release 4.0 is a new layout, so all 640 spare cells are free, in the same groups by module
+as in release 3.0 and at new places.
 
 ``build/handoff/spare_cells.csv`` lists every spare cell with its master,
 group, place and state (free, used or tie). The free cells have open outputs and tied
@@ -379,9 +438,9 @@ M8 blocked over the whole block, the supply pins on M9 and not blocked), the pin
 abstract, each Liberty to the netlist's ports, and each model's arcs to the routed block's
 own timing at that corner, within 2 ps (early figures up to 12 ps on the pessimistic side),
 or within the bound of a listed model error. One port is listed: the models read the setup
-slack of ``out_ready`` 6.3 and 3.6 ps lower than the block at SS and TT, so subtract up to 7.5
-and 5.5 ps from its setup requirement at the top if the margin is needed; the error lies on
-the safe side. It comes from the router's model of the output packer's chained full adders,
+slack of ``out_ready`` 5.1, 4.1 and 3.4 ps lower than the block at SS, TT and FF, so
+subtract up to 7.5, 5.5 and 4.5 ps from its setup requirement at the top if the margin is
+needed; the error lies on the safe side. It comes from the router's model of the output packer's chained full adders,
 which only ``out_ready``'s paths pass (run 043).
 It also times each hand-off SDC, as described below. The views have not been read by the
 SoC's own tools.
