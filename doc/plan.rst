@@ -1170,3 +1170,25 @@ against 1.96. The macros' clock-pin energy and leakage are the 256 x 64's, so th
 (6.50 mW at the clock pins, 2.06 mW leakage) become about 4.7 and 1.0 mW. The SRAMs' fixed
 term is 53.44 mW either way. The rest of release 3.0's 89.56 mW grows with the throughput
 by about 0.4 mW, so the block draws about 87 mW, 80 pJ a sample.
+
+Outcome
+~~~~~~~
+
+The field of the plan placed and routed at the first attempt once the scan order followed
+inverters (run 046), and the record run signed it off (run 047): 71,256 placed cells in
+11,442 um2 (67.1% with the SRAMs, within the 71.4% bound), setup +6.0 ps at SS and hold
++13.8 ps at FF, 78.9 pJ a sample (86.39 mW at 0.8764 samples a cycle) against the plan's
+80 pJ, a static drop of 1.29% against 1.4%, and the SRAM read cycle at +88.3 ps on the flow's
+extraction against the estimate's 50 ps. The pair channels came out at a density of 0.51
+to 0.74 and the regions at 0.54 to 0.73.
+
+Two figures missed the plan. The SRAM inputs took more hold cells than release 3.0's
+because a macro hung one tree level above its branch was clocked with its input registers,
+not before them; the gate is now driven two levels up through a buffer (run 046), and the
+hold cells came to 5,670, within the bound of 6,000 but over the budget's 5,000, with 1,645
+on the reference bus inputs, whose column is now clocked a little after the mean arrival.
+The global route left 49 tracks of overflow (M4 19, M6 27, M2 3) against the plan's 30,
+most of it in the north band over the field, where the write lanes fan out to the four
+channels; the router finished without a violation. The core clock's skew at SS is 53.3 ps
+(release 3.0: 61.5 ps), and the worst setup path is an AXI input whose flop is clocked
+early at SS and whose hold at FF took three delay cells.
