@@ -706,7 +706,7 @@ xprop-sim:
 # Bank activity on the workload, from the monitor bound into the tile cache
 BANK_ACTIVITY_DIR = $(SIMULATION_DIR)/bank_activity
 BANK_ACTIVITY_RTL ?= $(RTL_FILES)
-.PHONY: bank-activity power-analysis power-analysis-broken power-analysis-2-1
+.PHONY: bank-activity power-analysis power-analysis-broken
 bank-activity:
 	rm -f $(BANK_ACTIVITY_DIR)/banks.tsv
 	BENCH_WORK=$(BANK_ACTIVITY_DIR) BENCH_RTL="$(BANK_ACTIVITY_RTL) tb/bank_activity.sv" \
@@ -715,7 +715,6 @@ bank-activity:
 
 # Power of the judged layout on the workload, by class, unit, bank and clock gate
 POWER_LIMITS := signoff/parnaiba_erc_1250_w128.limits.toml
-POWER_LIMITS_2_1 := signoff/parnaiba_erc_1250_lp.limits.toml
 power-analysis: bank-activity
 	python3 scripts/power_analysis.py --run $(SIGNOFF_OUT) --netlist $(FLOW_DIR)/6_final.v \
 	    --banks $(BANK_ACTIVITY_DIR)/banks.tsv --lib-dir $(LIB_DIR) --limits $(POWER_LIMITS) \
@@ -733,22 +732,6 @@ power-analysis-broken: bank-activity
 	    echo "the power analysis passed a bank table that disagrees with the power run"; exit 1; fi
 	grep "ERROR .*the power run clocks it in" $(BROKEN_DIR)/power_analysis.log
 	echo "free_running_bank_table: failed as expected"
-
-# Power of release 2.1, from a power run of the sign-off on its rebuilt layout, with release 2.1's RTL
-# The main line's RTL before release 2.2 is release 2.1's, so its bank activity is taken from that commit.
-RELEASE_2_1_POWER := $(RELEASE_2_1_DIR)/build/signoff/power_2_1
-power-analysis-2-1: $(RELEASE_2_1_DIR)/layout_checked
-	env -u MAKEFLAGS -u MAKELEVEL $(MAKE) -C $(RELEASE_2_1_DIR) eco-sources > build/release_2_1_sources.log 2>&1 \
-	    || { tail -20 build/release_2_1_sources.log; exit 1; }
-	cd $(RELEASE_2_1_DIR) && signoff run signoff/parnaiba_erc_1250_eco.toml --only power --out build/signoff/power_2_1 -j 4 \
-	    > build/power_2_1.log 2>&1; tail -n 1 build/power_2_1.log
-	grep -q "SIGNOFF PARTIAL" $(RELEASE_2_1_DIR)/build/power_2_1.log
-	$(MAKE) bank-activity BANK_ACTIVITY_RTL="$(patsubst rtl/%,$(RELEASE_2_1_DIR)/build/eco/rtl/%,$(RTL_FILES))" \
-	    SIMULATION_DIR=$(SIMULATION_DIR)/release_2_1
-	python3 scripts/power_analysis.py --run $(RELEASE_2_1_POWER) --netlist $(RELEASE_2_1_DIR)/build/flow/eco/6_final.v \
-	    --banks $(SIMULATION_DIR)/release_2_1/bank_activity/banks.tsv --lib-dir $(LIB_DIR) --limits $(POWER_LIMITS_2_1) \
-	    --ram-master fakeram_256x64 --ram-count 16 \
-	    > $(RELEASE_2_1_POWER)/power_analysis.txt; status=$$?; cat $(RELEASE_2_1_POWER)/power_analysis.txt; exit $$status
 
 # Whole sign-off of release 4.0 from a clean build
 # Release 3.0's routed layout, the start of the frozen check, is rebuilt from its commit and held to its
