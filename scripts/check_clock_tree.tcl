@@ -4,6 +4,10 @@ set platform_dir $::env(PLATFORM_DIR)
 set lib_dir $platform_dir/lib/NLDM
 set corner $::env(CORNER)
 source $::env(FLOW_ROOT)/flow/settings.tcl
+if {[info exists ::env(RAM_MASTER)]} {
+    set ram_master $::env(RAM_MASTER)
+    set ram_macros $::env(RAM_MACROS)
+}
 
 # Clock gates held open by scan_en pass no edge in OpenSTA under the kit's when condition, so copies of the
 # sequential libraries without it can be given.
@@ -25,14 +29,14 @@ read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach flavour {R L SL} {
     read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
-read_lef $platform_dir/lef/fakeram_256x128.lef
+read_lef $platform_dir/lef/$ram_master.lef
 foreach flavour {RVT LVT SLVT} {
     foreach group {AO INVBUF OA SIMPLE} {
         read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib.gz]] 0]
     }
     read_liberty [glob $seq_lib_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_*.lib]
 }
-read_liberty $lib_dir/fakeram_256x128.lib
+read_liberty $lib_dir/$ram_master.lib
 read_def $::env(DEF_FILE)
 set clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -109,7 +113,7 @@ foreach clock [all_clocks] {
     foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
         set cell [$pin instance]
         set master [get_property $cell ref_name]
-        if {[string match ICG* $master] || $master eq "fakeram_256x128"} {
+        if {[string match ICG* $master] || $master eq $ram_master} {
             continue
         }
         set early [get_property $pin arrival_min_rise]
@@ -191,7 +195,7 @@ foreach clock [all_clocks] {
 }
 
 # Check each SRAM's gated branch against the registers that drive its inputs
-set rams [get_cells -hierarchical -filter "ref_name == fakeram_256x128"]
+set rams [get_cells -hierarchical -filter "ref_name == $ram_master"]
 if {[llength $rams] != $ram_macros} {
     puts "clock_tree: FAIL found [llength $rams] SRAMs, expected $ram_macros"
     incr failures
