@@ -48,7 +48,10 @@ placed cells                       71,732        71,658        71,264        70,
 cell area (um2)                    11,522        11,530        11,442        11,387
 =================================  ============  ============  ============  ============
 
-Layout B (commit 6689a81) puts bank 0's macro 79 ps before its registers at SS, beyond the clock tree
+Each layout went to the routed database, which the flow reaches in about three minutes, and
+was judged there with the clock tree check and the hold causes, which need the built tree;
+the global route's overflow is read from the same runs. Layout B (commit 6689a81) puts bank
+0's macro 79 ps before its registers at SS, beyond the clock tree
 check's 60 ps: its gate two levels up lands on a net whose driver stands beside the macro.
 Layout D, which drove each leaf buffer of the input column from the net above its own
 driver, halved the bus inputs' hold cells but loaded the upper nets, and the skew and the
