@@ -41,13 +41,20 @@ def windows_of(drc_dir):
             raise SystemExit("drc_draws: FAIL no clip found in %s" % path)
         left, bottom = round(statistics.median(lefts)), round(statistics.median(bottoms))
         found.add((left, bottom))
-        CENTRES[(left, bottom)] = ((statistics.median(lefts) + statistics.median(rights)) / 2,
-                                   (statistics.median(bottoms) + statistics.median(tops)) / 2)
+        CENTRES[(left, bottom)] = (list(zip(lefts, rights)), list(zip(bottoms, tops)))
     return found
 
 
-# Centre of each clip, by the corner that names it
+# Spans of the cut layers of each clip on each axis, by the corner that names it
 CENTRES = {}
+
+
+def vote(spans, origin, step, count):
+    """The window column or row that holds the most of a clip's cut spans."""
+    def holds(index):
+        low, high = origin + index * step - 0.8, origin + (index + 1) * step + 0.8
+        return sum(1 for start, end in spans if low <= start and end <= high)
+    return max(range(count), key=holds)
 
 
 def report_changes(covered, start_def, final_def):
@@ -92,17 +99,24 @@ def report_unchecked(covered, def_path):
     step_x = (die[2] - die[0]) / columns
     step_y = (die[3] - die[1]) / rows
     windows = {(i, j) for i in range(columns) for j in range(rows)}
-    seen = set()
-    for left, bottom in covered:
-        x, y = CENTRES[(left, bottom)]
-        key = (int((x - die[0]) // step_x), int((y - die[1]) // step_y))
+    # A clip's corner is read from its cut wires to the nearest um, so one window can be named by two corners
+    # a um apart; the window that holds the clip's centre decides.
+    seen = {}
+    for left, bottom in sorted(covered):
+        spans_x, spans_y = CENTRES[(left, bottom)]
+        key = (vote(spans_x, die[0], step_x, columns), vote(spans_y, die[1], step_y, rows))
         if key not in windows:
             raise SystemExit("drc_draws: FAIL the clip at (%d, %d) lies off the die's windows" % (left, bottom))
-        seen.add(key)
-    if len(seen) != len(covered):
-        raise SystemExit("drc_draws: FAIL %d clips fall in %d windows of %.3f x %.3f um"
-                         % (len(covered), len(seen), step_x, step_y))
-    unchecked = sorted(windows - seen)
+        seen.setdefault(key, []).append((left, bottom))
+    for key, corners in sorted(seen.items()):
+        if len(corners) > 1:
+            if max(abs(a[0] - b[0]) + abs(a[1] - b[1]) for a in corners for b in corners) > 12:
+                raise SystemExit("drc_draws: FAIL the clips at %s fall in one window of %.3f x %.3f um"
+                                 % (corners, step_x, step_y))
+            print("drc_draws: the clips named %s are one window" % " and ".join("(%d, %d)" % c for c in corners))
+    print("drc_draws: %d of %d windows of %.3f x %.3f um checked at least once (%.1f%%)"
+          % (len(seen), len(windows), step_x, step_y, 100.0 * len(seen) / len(windows)))
+    unchecked = sorted(windows - set(seen))
 
     def corner(key):
         return die[0] + key[0] * step_x, die[1] + key[1] * step_y
