@@ -51,3 +51,5 @@ run,date,commit,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,are
 046_wide_memory_c,2026-12-26,c2ab356,"routed: SRAM gates two levels up through a buffer; sign-off timing groups passed",+6.0 (sign-off SS),0.0,+13.8 (sign-off FF),49 tracks (M4 19 M6 27),0,22837
 046_wide_memory_d,2026-12-26,uncommitted,"routed: as b, bus input column one level earlier; skew 76.7 ps (clock tree check failed)",+16.9 (flow SS),0.0,+14.4 (flow FF),66 tracks (M4 39 M6 15),0,22782
 047_record_signoff,2026-12-26,012cd07,sign-off (GDS) with --record: PASS; every own check and the view check passed,+6.0 (sign-off SS),0.0,+13.8 (sign-off FF),49 tracks (M4 19 M6 27),0,22837
+048_release_4_0,2026-12-26,1e01151,sign-off (GDS) at the release bars: PASS; record 17 of 17; every own check and the view check passed,+6.0 (sign-off SS),0.0,+13.8 (sign-off FF),49 tracks (M4 19 M6 27),0,22837
+049_drc_draws_4_0,2026-12-26,1e01151,14 further DRC draws of the release 4.0 layout,n/a,n/a,n/a,n/a,0 (15 draws; 283 of 390 windows),22837
