@@ -101,6 +101,67 @@ $(GLOBAL_ROUTE_ODB): $(CTS_DEF) flow/setup.tcl flow/settings.tcl flow/global_rou
 	    || (tail -40 $(FLOW_DIR)/5_1_global_route.log; exit 1)
 	grep -E "^(global_route):" $(FLOW_DIR)/5_1_global_route.log
 
+# Judging a layout at global route, before detailed routing
+# The global route's wires are estimated at SS, FF and TT and written out with a DEF, so that the clock tree check
+# and the hold-cell analysis read the layout as they read a routed one. The summary gives setup and hold by corner
+# in the functional mode, the SRAM read cycle, power at SS on an activity table (an estimate; by default the last
+# sign-off run's, which simulated the routed netlist of the main line), the clock by corner and sink class with the
+# SRAMs against their input registers, hold cells by cause against the plan's bound, and overflow by layer. The
+# target fails if a check fails or a figure is missing. Hold cells that the repair on extracted wires adds after
+# routing are not yet there, and the wire estimates differ from extraction; run 050 compares both with the routed
+# figures.
+JUDGE_DIR := $(FLOW_DIR)/judge
+JUDGE_ACTIVITY ?= $(abspath $(SIGNOFF_OUT))/activity/activity.tcl
+JUDGE_CORNERS := SS FF TT
+.PHONY: judge-global-route judge-global-route-broken
+judge-global-route: $(GLOBAL_ROUTE_ODB) timing-libraries
+	rm -rf $(JUDGE_DIR)
+	mkdir -p $(JUDGE_DIR)
+	FLOW_INPUT=$(GLOBAL_ROUTE_ODB) SDC_FILE=$(FUNC_SDC) JUDGE_DIR=$(JUDGE_DIR) ACTIVITY=$(JUDGE_ACTIVITY) \
+	    $(ROUTER) scripts/judge_global_route.tcl > $(JUDGE_DIR)/judge.log 2>&1 || (tail -20 $(JUDGE_DIR)/judge.log; exit 1)
+	grep "^judge: done" $(JUDGE_DIR)/judge.log > /dev/null
+	for corner in $(JUDGE_CORNERS); do \
+	    DEF_FILE=$(JUDGE_DIR)/5_1_global_route.def SPEF_FILE=$(JUDGE_DIR)/global_route_$$corner.spef SDC_FILE=$(FUNC_SDC) \
+	        CORNER=$$corner SEQ_LIB_DIR=$(TIMING_LIB_DIR) openroad -exit -no_init scripts/check_clock_tree.tcl \
+	        > $(JUDGE_DIR)/clock_tree_$$corner.log 2>&1 & \
+	done; \
+	wait
+	FLOW_INPUT=$(GLOBAL_ROUTE_ODB) SDC_FILE=$(FUNC_SDC) SPEF_FILE=$(JUDGE_DIR)/global_route_FF.spef \
+	    OUTPUT=$(JUDGE_DIR)/clock_arrivals.csv $(ROUTER) scripts/clock_arrivals.tcl > $(JUDGE_DIR)/clock_arrivals.log 2>&1 \
+	    || (tail -20 $(JUDGE_DIR)/clock_arrivals.log; exit 1)
+	status=0; \
+	python3 scripts/area_analysis.py --flow-dir $(FLOW_DIR) --def $(JUDGE_DIR)/5_1_global_route.def \
+	    --settings flow/settings.tcl --intent flow/unit_zones.csv --platform-dir $(PLATFORM_DIR) \
+	    --arrivals $(JUDGE_DIR)/clock_arrivals.csv --out $(JUDGE_DIR)/area --hold-limit $(HOLD_LIMIT) \
+	    > $(JUDGE_DIR)/area.log 2>&1 || status=1; \
+	{ grep "^judge:" $(JUDGE_DIR)/judge.log | grep -v "^judge: done"; \
+	  for corner in $(JUDGE_CORNERS); do \
+	      grep -E "^clock_tree: ($$corner (core_clk (insertion|sinks)|u_tile_cache)|pass|FAIL|passed$$|[0-9]+ failed$$)" \
+	          $(JUDGE_DIR)/clock_tree_$$corner.log | sed -E "s/^clock_tree: (passed|[0-9]+ failed)$$/clock_tree: $$corner \1/"; \
+	      grep -q "^clock_tree: passed" $(JUDGE_DIR)/clock_tree_$$corner.log || status=1; \
+	  done; \
+	  grep -E "^area: (hold cause |[0-9,]+ hold cells|FAIL|global route by layer)" $(JUDGE_DIR)/area.log; \
+	} > $(JUDGE_DIR)/summary.txt; \
+	cat $(JUDGE_DIR)/summary.txt; \
+	for figure in "judge: SS setup" "judge: FF setup" "judge: SRAM read cycle" "judge: power at SS" \
+	    "core_clk sinks SRAMs" "hold cells" "global route by layer"; do \
+	    grep -q "$$figure" $(JUDGE_DIR)/summary.txt || { echo "judge-global-route: no figure for $$figure"; status=1; }; \
+	done; \
+	exit $$status
+
+# Show that the judge stops on an activity table that names another netlist's pins, here with each unit renamed
+judge-global-route-broken: $(GLOBAL_ROUTE_ODB)
+	mkdir -p $(BROKEN_DIR)/judge
+	test -s $(JUDGE_ACTIVITY) || { echo "judge-global-route-broken: no activity table at $(JUDGE_ACTIVITY)"; exit 1; }
+	perl -pe 's/activity\(u_/activity(v_/' $(JUDGE_ACTIVITY) > $(BROKEN_DIR)/judge/renamed_activity.tcl
+	if FLOW_INPUT=$(GLOBAL_ROUTE_ODB) SDC_FILE=$(FUNC_SDC) JUDGE_DIR=$(BROKEN_DIR)/judge \
+	    ACTIVITY=$(BROKEN_DIR)/judge/renamed_activity.tcl $(ROUTER) scripts/judge_global_route.tcl \
+	    > $(BROKEN_DIR)/judge/judge.log 2>&1; then \
+	    echo "the judge passed an activity table of another netlist"; exit 1; fi
+	grep "judge: the activity table names too few of the layout's nets" $(BROKEN_DIR)/judge/judge.log
+	rm -f $(BROKEN_DIR)/judge/renamed_activity.tcl
+	echo "renamed_activity: failed as expected"
+
 # Detailed routing and fill
 ROUTE_ODB := $(FLOW_DIR)/5_2_route.odb
 route: $(ROUTE_ODB)
