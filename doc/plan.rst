@@ -1192,3 +1192,14 @@ most of it in the north band over the field, where the write lanes fan out to th
 channels; the router finished without a violation. The core clock's skew at SS is 53.3 ps
 (release 3.0: 61.5 ps), and the worst setup path is an AXI input whose flop is clocked
 early at SS and whose hold at FF took three delay cells.
+
+The first layouts were judged on the routed database, not at global route as this plan's
+budget asks. Run 050 judged three of them again at global route (``make
+judge-global-route``) beside their routed figures. The judgment there drops layout B, as
+routing did, but it passes layout A, whose routed layout holds 6,192 hold cells, and fails
+layout C, the released one, by 2.9 ps in the clock tree check: the repair on extracted
+wires adds 790 to 1,200 hold cells after global route, and the estimated wires read the
+SRAMs up to 26 ps earlier against their inputs at SS than the extraction does. A trial
+judged at global route in this field therefore needs about 1,200 hold cells and 26 ps of
+SRAM clock offset in hand, or goes on to the routed database, which the flow reaches about
+30 s later.

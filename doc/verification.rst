@@ -392,7 +392,20 @@ Check                            What it holds                                 F
 ``make area-analysis``           every component counted once, the classes     an unknown master, a wrong
                                  adding up to the cells' area, the core        component count, a hold cell
                                  balanced (release 2.2's layout by default)    made an inverter
+``make judge-global-route``      the layout at global route on estimated       an activity table with every
+                                 wires: timing by corner, SRAM read cycle,     unit renamed
+                                 power on an activity table, the clock tree    (``renamed_activity``)
+                                 check and hold cells by cause as above,
+                                 overflow by layer; fails on a failed check
+                                 or a missing figure
 ===============================  ============================================  ================================
+
+The judgment at global route (run 050) reads the clock tree check and the hold cells before
+the repair on extracted wires. On the first layouts of the field it counted 790 to 1,200
+fewer hold cells than the routed layouts and read the SRAMs up to 26 ps earlier against
+their inputs at SS, so it fails the released layout's clock tree check by 2.9 ps (bank 0
+62.9 ps before its inputs, 49.9 routed). Its figures guide a trial; the routed checks
+decide.
 
 Known gaps
 ----------

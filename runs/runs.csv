@@ -53,3 +53,6 @@ run,date,commit,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,are
 047_record_signoff,2026-12-26,012cd07,sign-off (GDS) with --record: PASS; every own check and the view check passed,+6.0 (sign-off SS),0.0,+13.8 (sign-off FF),49 tracks (M4 19 M6 27),0,22837
 048_release_4_0,2026-12-26,1e01151,sign-off (GDS) at the release bars: PASS; record 17 of 17; every own check and the view check passed,+6.0 (sign-off SS),0.0,+13.8 (sign-off FF),49 tracks (M4 19 M6 27),0,22837
 049_drc_draws_4_0,2026-12-26,1e01151,14 further DRC draws of the release 4.0 layout,n/a,n/a,n/a,n/a,0 (15 draws; 283 of 390 windows),22837
+050_global_route_a,2026-12-26,e5606e0,"global route, judged after the fact: as 046 layout a; passes every check there, routed 6,192 hold cells",+11.6 (estimate SS),0.0,+9.9 (estimate FF),36 tracks (M4 15 M6 17),not routed,22865
+050_global_route_b,2026-12-26,e5606e0,"global route, judged after the fact: as 046 layout b; clock tree check fails at SS and TT (SRAM 91.1 ps early)",+16.8 (estimate SS),0.0,+9.1 (estimate FF),49 tracks (M4 31 M6 13),not routed,22884
+050_global_route_c,2026-12-26,e5606e0,"global route, judged after the fact: the released layout; clock tree check fails at SS by 2.9 ps (SRAM 62.9 ps early, routed 49.9)",+13.5 (estimate SS),0.0,+9.8 (estimate FF),49 tracks (M4 19 M6 27),not routed,22789

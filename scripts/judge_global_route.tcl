@@ -33,7 +33,7 @@ if {[llength $spef_files] != [llength $corners]} {
 report_corners judge
 set worst_setup [lindex [find_timing_paths -corner SS -path_delay max -group_path_count 1 -sort_by_slack] 0]
 puts [format "judge: worst setup at SS %.1f ps, %s to %s" [expr {[$worst_setup slack] * 1e12}] \
-    [get_full_name [[$worst_setup startpoint] instance]] [get_full_name [$worst_setup endpoint]]]
+    [get_full_name [$worst_setup startpoint]] [get_full_name [$worst_setup endpoint]]]
 report_checks -path_delay max -corner SS -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 \
     > $out/setup_SS.rpt
 report_checks -path_delay min -corner FF -group_path_count 10 -sort_by_slack -digits 1 > $out/hold_FF.rpt
