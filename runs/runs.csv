@@ -58,3 +58,4 @@ run,date,commit,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,are
 050_global_route_c,2026-12-26,e5606e0,"global route, judged after the fact: the released layout; clock tree check fails at SS by 2.9 ps (SRAM 62.9 ps early, routed 49.9)",+13.5 (estimate SS),0.0,+9.8 (estimate FF),49 tracks (M4 19 M6 27),not routed,22789
 051_release_3_0_rerun,2026-12-26,dfb3668,"release 3.0 whole sign-off again from its commit: FAIL on lock alone (release 4.0 limits file, which the commit predates); 29 groups passed; record 17 of 17; own checks passed",+19.8 (sign-off SS),0.0,+13.6 (sign-off FF),21 tracks (M6 18),0,22911
 052_release_2_2_rerun,2026-12-26,b333302,"release 2.2 whole sign-off again from its commit: FAIL on lock alone (release 3.0 and 4.0 limits files, which the commit predates); 29 groups passed; record 17 of 17; own checks passed",+16.3 (sign-off SS),0.0,+13.0 (sign-off FF),0,0,23732
+053_release_2_1_rerun,2026-12-26,5e9b01b,"release 2.1 whole sign-off again from its commit: FAIL on lock alone (later limits files; two bench files the lock holds with its patch applied); 29 groups passed; record 16 of 16; wiring comparison and own checks passed",+19.9 (sign-off SS),0.0,+13.3 (sign-off FF),0,0,22746
