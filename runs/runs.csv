@@ -59,3 +59,4 @@ run,date,commit,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,are
 051_release_3_0_rerun,2026-12-26,dfb3668,"release 3.0 whole sign-off again from its commit: FAIL on lock alone (release 4.0 limits file, which the commit predates); 29 groups passed; record 17 of 17; own checks passed",+19.8 (sign-off SS),0.0,+13.6 (sign-off FF),21 tracks (M6 18),0,22911
 052_release_2_2_rerun,2026-12-26,b333302,"release 2.2 whole sign-off again from its commit: FAIL on lock alone (release 3.0 and 4.0 limits files, which the commit predates); 29 groups passed; record 17 of 17; own checks passed",+16.3 (sign-off SS),0.0,+13.0 (sign-off FF),0,0,23732
 053_release_2_1_rerun,2026-12-26,5e9b01b,"release 2.1 whole sign-off again from its commit: FAIL on lock alone (later limits files; two bench files the lock holds with its patch applied); 29 groups passed; record 16 of 16; wiring comparison and own checks passed",+19.9 (sign-off SS),0.0,+13.3 (sign-off FF),0,0,22746
+054_release_2_0_rerun,2026-12-26,59e2a96,"release 2.0 whole sign-off again from its commit: FAIL on lock alone (later limits files; two bench files of release 2.1); 29 groups passed; record 16 of 16; own checks passed",+19.7 (sign-off SS),0.0,+12.6 (sign-off FF),0,0,22746
