@@ -435,7 +435,7 @@ Release 2.1 adds STATUS bit 4 ``DECODE_ERROR`` and the ID 0x4552_4302 to release
 metal-only change: every cell of release 2.0, fill included, keeps its master, place and
 orientation, and the change is made of spare cells and new wires on M1 to M7. The interface
 specification (Registers) gives both. The figures below come from the ECO stage's own
-extraction (run 029); the sign-off figures are in the README.
+extraction (run 029); the sign-off figures are in the release history.
 
 Logic
 ~~~~~

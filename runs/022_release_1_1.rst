@@ -38,4 +38,4 @@ Not run or open
 ---------------
 
 The surviving mutant (``lane_wait[1]`` of the fill engine) and the other open items are
-those of run 021 and of the README's release 1.1 section.
+those of run 021 and of the release history's Release 1.1 section.

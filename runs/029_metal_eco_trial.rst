@@ -6,7 +6,7 @@ database, rebuilt from the main line and equal to the released DEF by its checks
 threads and again with 4; both gave the same DEF (md5 ``13c12135...``). Each run took about a
 minute, most of it in reading the database and extraction: detailed routing of the changed
 nets took seconds. The figures below are the stage's own extraction; the sign-off's are in
-the README.
+the release history.
 
 First trial
 -----------

@@ -1,0 +1,391 @@
+Release history
+===============
+
+Parnaiba-ERC has had seven releases. Each is a commit and a release run, ``make signoff
+SIGNOFF_ARGS=--release`` in a fresh clone of that commit with an empty build folder, and
+each was judged against the locked limits of its grade. Release 4.0 is the wide-memory
+derivative of the 1.25 GHz grade: release 3.0's function, registers, outline, pins and pin
+order, with the tile cache on the SoC's one tile-cache SRAM type, the 256 x 128, in place of
+sixteen 256 x 64. Release 3.0 was the compact derivative, release 2.2 gated the SRAM clocks
+for a third less energy, release 2.1 added STATUS bit ``DECODE_ERROR`` and the ID
+0x4552_4302 to release 2.0, and releases 1.0 and 1.1 ran at 1.125 GHz. The newest release
+comes first below. The derivations are in the implementation plan, the changes that the SoC
+sees in the integration notes, and each run in its record under ``runs/``.
+
+Release 4.0: wide-memory derivative
+-----------------------------------
+
+Release 4.0 is commit 1e01151. Its release run (run 048), ``make signoff
+SIGNOFF_ARGS=--release`` in a fresh clone of that commit, ended in SIGNOFF PASS with 30
+checks passed at the release bars, both goals met (die 35,724.9 um2 within the locked
+35,600 to 35,731 um2, 78.9 pJ a sample against 85.7 pJ), and every own check and the check
+of the hand-off views passed. The SoC sees release 3.0's outline, LEF pins and pin order and
+a new memory list (integration notes, What changes from release 3.0).
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+Every figure below comes from the release run, run 048, at commit 1e01151, whose figures
+equal those that run 047 recorded, with release 3.0's figures (run 044) beside them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 24 14 10 8
+
+   * - Target (specification, 1.25 GHz grade, wide-memory derivative)
+     - Limit
+     - Measured (run 048)
+     - Release 3.0
+     - Source
+     - State
+   * - Die area, outline and pins of release 3.0
+     - 35,600 to 35,731 um2 (locked goal); ports, pin shapes and outline of release 3.0
+     - 35,724.9 um2: 253.476 x 140.940 um, core 249.156 x 136.620 um; ports, pins and
+       outline equal
+     - 35,724.9 um2
+     - sign-off goals, frozen; ``make check-pin-table``, ``check-release-views``
+     - closed
+   * - Energy per output sample on the workload, at SS and 1.25 GHz
+     - <= 85.7 pJ (locked goal)
+     - 78.9 pJ: 86.39 mW at 0.8764 samples per cycle
+     - 84.0 pJ (89.56 mW)
+     - sign-off goals, power
+     - closed
+   * - Setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty, 800 ps
+     - WNS >= 0
+     - +6.0 ps (TT +93.9, FF +137.8); shift +4.93 ns
+     - +19.8 ps
+     - sign-off slack
+     - closed
+   * - Hold at SS, TT and FF, 8 ps uncertainty
+     - WNS >= 0
+     - +13.8 ps at FF in both modes (SS +33.4, TT +21.0)
+     - +13.6 ps at FF
+     - sign-off slack
+     - closed
+   * - Port budgets: AXI 480 ps, output 355 ps, reference bus 400 ps, APB 4.0 ns
+     - as specified, in absolute time
+     - met; port registers within 27.8 ps of the mean arrival at SS
+     - 24.1 ps
+     - sign-off sdc, clocks; ``make check-clock-tree``
+     - closed
+   * - SLVT share
+     - <= 28% of cells
+     - 8.3% of 71,256 cells (RVT 79.0%, LVT 12.8%)
+     - 7.3% of 71,157
+     - ``make check-vt-share``
+     - closed
+   * - Static IR drop at SS, 6.68 mW per SRAM
+     - <= 3% per rail
+     - 1.29% (8.1 mV); leakage 1.7 mW
+     - 1.38% (8.7 mV)
+     - sign-off ir, power
+     - closed
+   * - Bank latency, every bank
+     - <= 4 cycles
+     - 3 cycles on all 8 banks
+     - 3 on 16 banks
+     - ``tile_cache_tb``
+     - closed
+   * - Sustained throughput on the workload
+     - >= 0.8 samples per cycle
+     - 0.8764
+     - 0.8525
+     - sign-off bench
+     - closed
+   * - SRAM read cycle (design review R8, W2)
+     - >= 0 at 800 ps
+     - +88.3 ps at SS, routed (estimate, typical SRAM view)
+     - +75.8 ps
+     - ``make report-sram-read``
+     - closed
+   * - Clock tree, core clock at SS / TT / FF, with the eight gated SRAM branches
+     - port registers within 40 ps of the mean; each SRAM within 60 ps of its input
+       registers; slew limits
+     - insertion 292.1 / 213.9 / 169.9 ps, skew 53.3 / 41.3 / 35.6 ps; SRAMs within 49.9 /
+       37.7 / 30.7 ps, all before their registers
+     - 268.4 / 199.1 / 160.2 ps, skew 61.5 at SS
+     - ``make check-clock-tree``, sign-off clocks
+     - closed
+   * - DRC, LVS, routing
+     - no marker beyond a stock block's
+     - 0 markers in the sign-off's draw and in 14 further draws (run 049), which checked 283
+       of the 390 windows (72.6%); LVS 7 of 7; 0 router violations
+     - 0 (15 draws, 76.7%)
+     - sign-off drc, lvs, routing
+     - closed; 107 windows unchecked
+   * - Utilization, size and unit zones
+     - at most 71.4% from the 63.4% start (plan); cells at most 104,000; every unit in its
+       zone
+     - 67.1%; 71,256 placed cells (58,757 synthesized); 640 spare cells; 16 of 16 units in
+       their zones
+     - 66.8%; 71,157; 10 of 18 units outside
+     - ``make check-utilization``, ``check-unit-zones``, sign-off size
+     - closed
+   * - Hold cells (plan, Wide-memory derivative)
+     - at most 6,000, each traced to its cause
+     - 5,670: SRAM inputs 1,055, port inputs and outputs 2,973, scan links 1,325,
+       functional paths 317
+     - 5,012
+     - ``make hold-causes``
+     - closed
+   * - Hand-off views agree with the layout and the sign-off timing; LEF equal to release 3.0's
+     - 2 ps (early figures 12 ps on the pessimistic side); outline, pins and order equal
+     - constraints within 0.001 ps of the sign-off's paths and effective constraints;
+       models within 0.92 ps, but the listed model error of ``out_ready`` (setup 5.1, 4.1
+       and 3.4 ps at SS, TT and FF, pessimistic; run 043); LEF outline, 1,537 pin shapes and
+       pin order equal release 3.0's
+     - 1.9 ps; ``out_ready`` 6.3 and 3.6 ps
+     - ``make check-views``, ``check-release-views``
+     - closed, one model error listed
+   * - Verification: coverage and mutants
+     - 90% lines and branches; 85% and 70% of mutants
+     - 98.6% / 96.7%; 30 of 30 and 18 of 20 caught
+     - the same
+     - sign-off coverage, mutants
+     - closed
+
+Build, runs and CI
+~~~~~~~~~~~~~~~~~~
+
+Release 4.0 is commit 1e01151, built and judged by run 048: ``make signoff
+SIGNOFF_ARGS=--release`` in a fresh clone with an empty build folder, in 63.5 minutes on 15
+cores beside the further DRC draws. Its record check found all 17 figures equal to run
+047's. At that commit ``make signoff`` rebuilds release 3.0's routed layout from its commit
+(dfb3668) under ``build/release_3_0``, holds its DEF to the released one by its checksum
+(``make release-3-0-layout``), builds the wide-memory layout, and judges it with
+``signoff/parnaiba_erc_1250_w128.toml``, which includes the locked wide-memory limits and
+holds the ports, pins and outline to release 3.0's layout. It then runs the project's own
+checks and writes and checks the hand-off views. The record run 047 took 59.6 minutes beside
+CI and two DRC draws. ``make drc-draws`` runs the 14 further DRC draws on its GDS (run 049).
+
+CI (``make ci``) took 11.3 minutes at commit 012cd07 beside the record run and 9.2 minutes
+at commit 4431012. The CI run on record at commit d88ca62 failed after 134 s with no space
+left on the device, because the machine's disk was full of the project's run folders.
+Rerun at that commit in a fresh clone with 87 GB free, it passed in 9.3 minutes and filled
+2.9 GB. ``.ci/run`` now stops at the start, with the figures, when less than 4 GB is free.
+With that check, CI passed at commit 9bb02ca in 9.5 minutes.
+
+Design
+~~~~~~
+
+The interface specification (Tile cache and fills, Banks) gives the eight-bank organization:
+a cache word of twelve samples, bank 2 (y mod 4) + (w mod 2), two words to a fill beat, and
+the argument that every window reads each bank at most once, which ``make bank-conflicts``
+checks on 36,898,560 window positions. The plan (Wide-memory derivative) puts the eight
+macros in one row of four face-to-face pairs with their read data facing the filter inputs
+in the south band, and was reviewed before the first placement (design review, cases B1 to
+B3 and W1 to W8). Review case W1 led to the one change of the contention rule: a fill word
+may be written in a cycle whose read of its bank is served from the bank's held word, which
+took the throughput from 0.8386 to 0.8764. The tile cache testbench was changed first and
+fails on release 3.0's tile cache (``make tile-cache-release-3-0``). The RTL change is in
+``runs/rtl_freeze.rst`` (Release 4.0). The first layouts and three ways to clock the SRAMs
+are run 046. The SRAM gates are now driven two tree levels up through a buffer, which clocks
+each macro 10 to 50 ps before its input registers at SS and took 600 hold cells off their
+inputs. Against release 3.0 the eight macros are clocked 1.59 times a sample instead of
+2.29, and the block draws 3.2 mW less at a higher throughput.
+
+Record
+~~~~~~
+
+The record (run 047 and ``make hold-causes``, ``check-clock-tree``, ``worst-paths``,
+``power-analysis``) gives, against release 3.0: cells by class (flops 17,161, logic 40,687,
+hold 5,670, repair buffers 5,806, clock buffers 845, clock gates 185, spares 640, port
+buffers 262), power by class (SRAM fixed 53.44 mW, SRAM macros 5.78, clock network 5.89,
+registers 11.76, gates 9.51) and by unit (tile cache 8.32 mW with its SRAMs, reference bus
+6.39, clock tree 5.18), the clock by sink class (at SS the free-running registers skew 43.4
+ps, the gated ones 53.3, the port registers 51.9, the eight SRAMs 38.2), wire 547.0 mm and
+49 tracks of global-route overflow (M4 19, M6 27, M2 3), and the ten worst paths of each
+kind. The worst setup path at SS is ``axi_rresp[1]`` to ``u_fill_engine.axi_error`` (+6.0
+ps). It has the AXI input budget of 480 ps, a capture flop clocked early at SS, and three
+hold delay cells that its hold at FF needs. The worst hold paths at FF (+13.8 ps) are scan
+links, held by the flow's routed hold margin.
+
+Open items
+~~~~~~~~~~
+
+Each is listed with its reason.
+
+- The router's timing models read ``out_ready``'s setup 5.1, 4.1 and 3.4 ps (SS, TT, FF)
+  lower than the block, on the safe side, from its model of the output packer's chained full
+  adders (run 043). The error is listed with its bounds in ``flow/model_errata.csv``.
+- The sign-off's mutant count has two survivors among the control mutants (18 of 20, bar
+  14): the read-repeat compare stuck at 0, which changes only the power and which ``make
+  repeat-off-broken`` catches, and a wait-count bit of the fill engine, which changes only
+  the timing and which ``make bench-wait-broken`` catches.
+- Setup at SS closes by 6.0 ps, against 19.8 ps in release 3.0. The worst paths are AXI
+  inputs whose flops are clocked early at SS and carry hold cells for FF.
+- The reference bus's input column is clocked 1 to 3 ps after the mean arrival (release 3.0:
+  4 ps before), so its 512 inputs took 1,645 hold cells against 791. A trial that clocked
+  the column a tree level earlier failed the clock tree check (run 046, layout D).
+- The global route leaves 49 tracks of overflow against the plan's 30. The router finished
+  with none.
+- The 15 DRC draws checked 283 of the 390 windows (72.6%). Of the 107 never checked, 88 lie
+  over the SRAMs and 18 in the pair channels, and they hold 25.7% of the M6 wire (run 049).
+- The first layouts were judged on the routed database, which the flow reaches in about
+  three minutes, not at placement or global route (run 046). Judged again at global route
+  after the fact (run 050, ``make judge-global-route``), layout B fails there as routed,
+  layout A passes though its routed layout holds 6,192 hold cells, over the bound, and the
+  released layout C fails the clock tree check by 2.9 ps (bank 0's SRAM 62.9 ps before its
+  inputs at SS on the estimated wires, 49.9 ps routed). The target fails on the main line
+  for that reason, while the routed checks pass.
+- The SRAM figures rest on its typical view and are estimates, and so are the power figures.
+- Releases 3.0, 2.2, 2.1 and 2.0 are rebuilt from their commits (``make
+  release-3-0-layout``, ``release-2-2-layout``, ``release-2-1-layout``,
+  ``release-2-0-layout``), and their whole sign-offs were run again from their commits
+  beside the present lock (runs 051 to 054). In each, the DEF was equal to the released one,
+  every group but the lock passed, the record's figures were equal, and every own check
+  passed. Their lock groups fail, each only on files that its commit predates (the later
+  releases' limits, and for 2.1 and 2.0 the two bench files with release 2.1's changes), so
+  none of them signs off against the present lock.
+- Release 2.0's other open items below stand (fill check 912 of 992 slot pairs, views not
+  read by an SoC flow, reset ports as clocked checks in the models, shift-mode views need
+  the clock gates without their ``when`` condition, the W1C set-wins rule and ``PASS_COUNT``
+  wrap). The fabric latency bound is now 125 cycles (integration notes, Fabric latency).
+
+Release 3.0: compact derivative
+-------------------------------
+
+Release 3.0 is commit dfb3668, built and judged by run 044 (SIGNOFF PASS at the release
+bars, 30 checks): release 2.2's function, ports and pin order in an outline 15% smaller
+(253.476 x 140.940 um), at 84.0 pJ a sample, setup +19.8 ps at SS, hold +13.6 ps at FF and
+71,157 cells, with each scan chain reordered by the clock tree. To rebuild and judge it,
+check out dfb3668 in a fresh clone beside the lock and run ``make signoff
+SIGNOFF_ARGS=--release`` there. ``make release-3-0-layout`` rebuilds only its routed layout
+and holds it to the released DEF (76ae31f3...). Run 051 ran its whole sign-off again from
+that commit in a fresh clone beside the present lock (``make signoff``, 50.5 minutes): the
+same DEF, 29 groups passed, the record's 17 figures equal, every own check passed, and the
+lock group failed on the one locked file that the commit predates, release 4.0's wide-memory
+limits. Of its open items, release 4.0 closes three: the unit zones are now held by a check,
+the core clock's skew at SS fell from 61.5 to 53.3 ps and is split by sink class, and the
+reset after scan is specified and tested (``make reset-after-scan``). The windows that its
+15 DRC draws never checked all lie over the SRAMs or in the pair channels, and hold 27% of
+its M6 wire (``scripts/drc_draws.py --unchecked`` on run 045's draws).
+
+Release 2.2: power recovery
+---------------------------
+
+Release 2.2 is commit b333302, built and judged by run 038 (SIGNOFF PASS at the release
+bars, 30 checks): release 2.1's function, outline and pins in a new layout with a clock gate
+in front of each SRAM and the suppression of repeated reads, at 86.3 pJ a sample (release
+2.1: 129.2 pJ), setup +16.3 ps at SS, hold +13.0 ps at FF and 83,627 cells. Its RTL was the
+main line's until release 4.0. To rebuild and judge it, check out b333302 in a fresh clone
+beside the lock and run ``make signoff SIGNOFF_ARGS=--release`` there. ``make
+release-2-2-layout`` rebuilds only its routed layout and holds it to the released DEF. The
+lock now also holds the compact and wide-memory limits, which that commit does not. Run 052
+ran its whole sign-off again from that commit beside the present lock (``make signoff``,
+53.2 minutes): the same DEF, 29 groups passed, the record's 17 figures equal, every own
+check passed, and the lock group failed on the two locked files that the commit predates,
+the limits of releases 3.0 and 4.0. Its power analysis of release 2.1 (``make
+power-analysis-2-1``) runs from its own commit, since the main line's bank monitor now has
+eight banks. Its open items were the power-only control mutant, the model error of
+``out_ready``, the cells of a spread request queue, the reset after scan, and the DRC draws'
+71.2% of the windows.
+
+Release 2.1: DECODE_ERROR and the revision in ID
+------------------------------------------------
+
+Release 2.1 is commit 5e9b01b, built and judged by run 034 (SIGNOFF PASS at the release
+bars, 30 checks): a metal-only change of release 2.0 that added STATUS bit ``DECODE_ERROR``
+and the ID 0x4552_4302, with setup +19.9 ps at SS, hold +13.3 ps at FF, 137.6 mW on the
+workload and 74,854 cells. Its RTL and bench changes are in ``rtl/`` and ``tb/`` since
+release 2.2. Its metal ECO stage, patches and configuration stay in its commit. To rebuild
+and judge it, check out 5e9b01b in a fresh clone beside the lock and run ``make signoff
+SIGNOFF_ARGS=--release`` there. ``make release-2-1-layout`` rebuilds only its routed layout
+and holds it to the released DEF. Its lock group compares the clone with the lock in force,
+whose ``tb/`` holds release 2.1's bench changes applied, where that commit keeps them as a
+patch. Run 053 ran its whole sign-off again from that commit beside the present lock (``make
+signoff``, 46.0 minutes): the same DEF, 29 groups passed, the record's 16 figures equal, the
+wiring comparison and every own check passed, and the lock group failed on the three later
+limits files and the two testbench files. Its open items were the DRC draws' 70.1% of the
+windows, the model errors of ``out_ready`` and ``axi_rresp[0]``, and the same-cycle set and
+clear of ``DECODE_ERROR`` reached only by a sweep of beat delays (3 of 13 trials). The
+figures of its metal ECO stage are in the plan (Release 2.1 metal ECO).
+
+Release 2.0: the 1.25 GHz grade
+-------------------------------
+
+Release 2.0 is commit 59e2a96, built and judged by run 028: ``make signoff
+SIGNOFF_ARGS=--release`` in a fresh clone with an empty build folder. To rebuild and judge
+it, do the same in a fresh clone of that commit beside the lock. ``make release-2-0-layout``
+rebuilds only its routed layout and holds it to the released DEF. Run 028 rebuilt release
+1.1's routed layout from its commit and found its DEF equal to the released one, built the
+grade, and passed 30 sign-off checks at the release bars (antenna, rebuilt, levels and
+faults have nothing to judge). The record check found all 16 figures equal to run 026's. It
+took 46 minutes on 15 cores: 4 to the merged GDS, 35 in the sign-off command at 4 jobs, and
+7 in the own checks, the hand-off and its check. CI (``make ci``) took 6 to 7 minutes in a
+fresh clone with an empty home folder. Run 054 ran its whole sign-off again from that commit
+beside the present lock (``make signoff``, 48.9 minutes): the same DEF, 29 groups passed,
+the record's 16 figures equal, every own check passed, and the lock group failed on the
+three later limits files and the two testbench files with release 2.1's changes.
+
+The grade runs the core clock at 800 ps with every other target of the specification
+unchanged and the locked limits of the 1.25 GHz grade
+(``signoff/parnaiba_erc_1250.limits.toml``). It takes release 1.1's place in the SoC
+floorplan: the same module, ports, outline, pin positions and pin order. Its configuration
+(in its commit) holds ports, pins, pin order and outline to release 1.1's routed layout,
+which ``make release-1-1-layout`` rebuilds from its release commit (99a3ef5) under
+``build/`` and holds to the released DEF by its checksum.
+
+The plan (1.25 GHz grade) derives the grade. Release 1.1's own sign-off tables lose 928
+endpoints at 800 ps, but the same RTL synthesized for 800 ps closes every group by cell
+choice (run 023), so the RTL is release 1.1's. The layout is new: synthesis at 800 ps, the
+pins from ``flow/pins.tsv`` (generated from release 1.1's layout), 40 groups of spare cells,
+and a routed repair stage that takes out hold delay cells which the extracted wires do not
+need (run 024). The changes that the SoC sees are in the integration notes (What changed
+from release 1.1 to 2.0).
+
+Its open items, each with its reason:
+
+- The router's timing models read the setup of ``out_ready`` 4.2, 3.7 and 2.7 ps lower than
+  the block at SS, TT and FF. The error is listed with its bound (``flow/model_errata.csv``,
+  handed off with the views), and the view check reports it and fails if it grows. Its cause
+  in the router was not found (run 025).
+- One mutant survives in the sign-off command's count, a stuck bit of the fill engine's wait
+  count, which changes only the timing of a read issue pause. Only a checker inside the
+  design sees it, and the command's bench may not reach inside. ``make bench`` and the tile
+  cache bench catch it (verification plan, Known gaps).
+- The top-level fill check brings 912 of the 992 ordered slot pairs together at a miss, and
+  it assumes an order of lookups, fills and allocation that the specification leaves open.
+- The set-wins rule of the W1C status bits is not observable at the ports, and
+  ``PASS_COUNT`` is not run to its wrap.
+- Paths through the SRAMs, the SRAM read cycle and the SRAMs' power rest on the SRAM's
+  typical view and are estimates.
+- The workload's rate counts the fabric's latency in core cycles (96). By the cycle model
+  it stays at 0.8 or more up to about 120 cycles (integration notes, Fabric latency).
+- The views have not been read by the SoC's own tools, and the Liberty models show the reset
+  ports' paths as clocked checks. Shift-mode timing needs the kit's clock gates without the
+  ``when`` condition on their clock arcs (integration notes, Hand-off constraints).
+
+The hand-off views are the merged GDS, the netlist with and without the physical-only cells,
+the LEF abstract, Liberty and the sign-off command's SPEF at SS, TT and FF, stand-alone
+constraints of both modes at each corner, the pin order, the list of spare cells and the
+list of known model errors. ``make handoff`` writes them from the judged layout into
+``build/handoff``, ``make check-views`` checks them, and ``make signoff`` does both.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 99a3ef5, built and judged by run 022 at 1.125 GHz. To rebuild and
+judge it, check out that commit in a fresh clone and run ``make signoff
+SIGNOFF_ARGS=--release`` there. ``make release-1-1-layout`` rebuilds only its routed layout.
+Release 1.1 is release 1.0's layout with one functional ECO, which took the lower-numbered
+of the free slots last used by one window first, as the interface specification, Tile cache
+and fills, requires. Run 022 passed 30 sign-off checks at the release bars with setup +20.3
+ps at SS, hold +13.4 ps at FF, 74,831 placed cells and mutants 30 of 30 and 19 of 20. Its
+RTL change is in ``rtl/`` since the grade, and its ECO stage stays in its commit.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 3c183f4, built and judged by run 019. To rebuild and judge it, check
+out that commit in a fresh clone and run ``make signoff SIGNOFF_ARGS=--release`` there.
+
+Run 019 was ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone with an empty build
+folder. The release bars allow nothing open, and the record check found all 16 recorded
+figures within 2% of run 018's. It closed every target of the specification, every sign-off
+check (29 passed), the project's own checks and the check of the hand-off views, with setup
++20.4 ps at SS, hold +13.4 ps at FF, 74,735 placed cells and mutants 29 of 30 and 19 of 20.
+Its open items were the two timing-only mutants, the slot order that release 1.1 changes,
+the W1C set-wins rule and ``PASS_COUNT`` wrap, the SRAM estimates, and views whose
+constraints sourced a helper of the sign-off command.

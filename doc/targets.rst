@@ -1,0 +1,99 @@
+Make targets
+============
+
+The Makefile builds the block from the RTL through synthesis, placement, clock tree and
+routing to a merged GDS, judges the layout with the sign-off command and the project's own
+checks, and writes the hand-off views. ``build/`` holds every generated file, and the flow
+redoes a stage when its inputs change. This page lists the targets that you run by hand.
+
+Tests
+-----
+
+The test command, which CI runs, is ``make ci``. It runs the model's tests and the vector
+check, the bank-conflict check and its broken map, the tile cache testbench and its run on
+release 3.0's tile cache, the mutants of the bank clocks and of ``DECODE_ERROR``, the
+sign-off groups that need only the sources (lock, design, bench, mutants and coverage) with
+the sign-off configuration that the Makefile names, the flow through detailed placement with
+its checks, the equivalence check of the placed netlist against the RTL, the early sign-off
+check on the placed DEF, the floorplan check and its broken cases (release 3.0's macro field
+among them), the unit zones and a unit moved out of its zone, the pin table against release
+3.0's pins with a pin moved by one track, the reset after scan on the placed netlist and its
+run without the reset, and the threshold-share checks. It took 11.3 minutes at commit
+012cd07 in a fresh clone with an empty home folder, beside the record run, and 9.5 minutes
+at commit 9bb02ca. It needs about 3 GB of free disk, and ``.ci/run`` checks for 4 GB first
+(``CI_MIN_FREE_MB`` changes the bound).
+
+Sign-off
+--------
+
+``make signoff`` rebuilds the frozen start layout from its release commit and checks it
+against the released DEF, builds the main line's layout, runs the whole sign-off with the
+configuration that the Makefile names and the project's own checks, and writes and checks
+the hand-off views. It took 59.6 minutes in run 047 and runs outside CI. ``make drc-draws``
+then runs the 14 further DRC draws on its GDS and says where the windows that no draw
+checked lie.
+
+The hand-off views are the merged GDS, the netlist with and without the physical-only cells,
+the LEF abstract, Liberty and the sign-off command's SPEF at SS, TT and FF, stand-alone
+constraints of both modes at each corner, the pin order, the list of spare cells and the
+list of known model errors. ``make handoff`` writes them from the judged layout into
+``build/handoff``, ``make check-views`` checks them, and ``make signoff`` does both.
+
+Other targets
+-------------
+
+==============================  =========================================================
+Target                          What it does
+==============================  =========================================================
+``make bench``                  every top-level testbench run and the tile cache testbench
+``make bank-conflicts``         every window of a luma and a chroma plane through the bank
+                                map; ``make bank-conflicts-broken`` a broken map
+``make bank-activity``          the workload with the bank activity monitor bound in
+``make power-analysis``         power of the judged layout by class, unit, bank and clock
+                                gate
+``make bank-clock-broken``      nine mutants of the SRAM clock gates, repeat suppression and
+                                held words; ``make tile-cache-release-3-0`` release 3.0's
+                                tile cache
+``make decode-error-broken``    five mutants of ``DECODE_ERROR``; ``make
+                                decode-error-release-2-0`` release 2.0's RTL
+``make reset-after-scan``       a pass after every chain is shifted, without and with the
+                                resets, on a gate netlist
+``make drc-draws``              14 further DRC draws of the judged GDS
+``make release-4-0-layout``     release 4.0's routed layout, rebuilt from its commit and held
+                                to its released DEF; ``release-3-0-layout``,
+                                ``release-2-2-layout``, ``release-2-1-layout``,
+                                ``release-2-0-layout`` and ``release-1-1-layout`` likewise
+``make area-analysis``          cells and area by class and unit, hold cells by cause, unit
+                                boxes, routing and density of release 2.2's layout (of the
+                                main layout with ``AREA_ROOT=. AREA_NAME=main AREA_LAYOUT=
+                                AREA_INTENT=flow/unit_zones.csv``)
+``make hold-causes``            the area analysis of the judged layout, with the plan's bound
+                                on hold cells
+``make judge-global-route``     the layout at global route on estimated wires: timing, SRAM
+                                read cycle, power on the last sign-off's activity table,
+                                clock tree check, hold cells by cause, overflow by layer
+                                (run 050)
+``make check-unit-zones``       every unit's flops in its zone, placed; ``-final`` routed;
+                                ``make unit-zones`` writes the zones from a placement
+``make check-floorplan-final``  the floorplan and chain check on the routed layout
+``make model-adder-trace``      the router's timing model of out_ready's cells against the
+                                netlist (run 043)
+``make check-release-views``    the hand-off abstract's outline and pins and its pin order
+                                against release 3.0's
+``make check-pin-table``        ``flow/pins.tsv`` and the placed pins against release 3.0's
+``make model``                  the miss statistics and the cycle model of the miss path
+``make synth``, ``place``       synthesis; the flow through detailed placement
+``make slack-by-unit``          setup slack by unit of the placed design
+``make final``, ``gds``         the flow through routing and the merged GDS
+``make handoff``                GDS, netlists, LEF, Liberty and SPEF by corner, SDC by mode
+                                and corner, pin order, spare cells, model errors; ``make
+                                check-views`` checks them
+``make port-timing``            the models' port timing by interface and corner
+``make worst-paths``            the worst paths of the last sign-off run, and the ten worst
+                                setup and hold paths of the functional mode
+``make picture``                the placed picture; ``make routed-picture`` the routed one
+``make early``                  the early sign-off check on the placed DEF
+``make scan-sim``               scan shift of all 17 chains on a netlist
+``make xprop-sim``              four-state simulation of the RTL from an unknown start
+``make report-sram-read``       the SRAM read cycle of the routed layout
+==============================  =========================================================
