@@ -211,28 +211,28 @@ $(RELEASE_1_1_DIR)/layout_checked:
 	    || { echo "release-1-1-layout: the rebuilt layout differs from release 1.1's"; exit 1; }
 	echo "release-1-1-layout: release 1.1 layout rebuilt from $(RELEASE_1_1)" | tee $@
 
-# Hold the committed pin table and the placed pins to release 3.0's, and the placed pins to its order
-# Release 4.0 keeps release 3.0's pins, so the table generated from release 3.0's routed layout must equal the
-# committed one, and the placed design's own table must equal both.
+# Hold the committed pin table and the placed pins to release 4.0's, and the placed pins to its order
+# Release 5.0 keeps release 4.0's pins (release 3.0's), so the table generated from release 4.0's routed layout
+# must equal the committed one, and the placed design's own table must equal both.
 PIN_TABLE_DIR := $(FLOW_DIR)/pin_table
 .PHONY: check-pin-table check-pin-table-broken
-check-pin-table: release-3-0-layout $(PLACED_DEF)
+check-pin-table: release-4-0-layout $(PLACED_DEF)
 	mkdir -p $(PIN_TABLE_DIR)
-	python3 scripts/pin_table.py $(RELEASE_3_0_DEF) $(PIN_TABLE_DIR)/release_3_0_pins.tsv \
-	    --source "release 3.0's routed layout (commit $(RELEASE_3_0))"
+	python3 scripts/pin_table.py $(RELEASE_4_0_DEF) $(PIN_TABLE_DIR)/release_4_0_pins.tsv \
+	    --source "release 4.0's routed layout (commit $(RELEASE_4_0))"
 	python3 scripts/pin_table.py $(PLACED_DEF) $(PIN_TABLE_DIR)/placed_pins.tsv --source "the placed layout"
-	for table in release_3_0_pins placed_pins; do grep -v '^#' $(PIN_TABLE_DIR)/$$table.tsv > $(PIN_TABLE_DIR)/$$table.rows; done
+	for table in release_4_0_pins placed_pins; do grep -v '^#' $(PIN_TABLE_DIR)/$$table.tsv > $(PIN_TABLE_DIR)/$$table.rows; done
 	grep -v '^#' flow/pins.tsv > $(PIN_TABLE_DIR)/committed_pins.rows
-	cmp -s $(PIN_TABLE_DIR)/release_3_0_pins.rows $(PIN_TABLE_DIR)/committed_pins.rows \
-	    || { echo "check-pin-table: FAIL flow/pins.tsv is not the table of release 3.0's pins"; exit 1; }
-	echo "check-pin-table: flow/pins.tsv holds release 3.0's pins"
-	diff $(PIN_TABLE_DIR)/release_3_0_pins.rows $(PIN_TABLE_DIR)/placed_pins.rows \
+	cmp -s $(PIN_TABLE_DIR)/release_4_0_pins.rows $(PIN_TABLE_DIR)/committed_pins.rows \
+	    || { echo "check-pin-table: FAIL flow/pins.tsv is not the table of release 4.0's pins"; exit 1; }
+	echo "check-pin-table: flow/pins.tsv holds release 4.0's pins"
+	diff $(PIN_TABLE_DIR)/release_4_0_pins.rows $(PIN_TABLE_DIR)/placed_pins.rows \
 	    > $(PIN_TABLE_DIR)/placed_diff.txt || { head -5 $(PIN_TABLE_DIR)/placed_diff.txt; \
-	    echo "check-pin-table: FAIL the placed pins differ from release 3.0's"; exit 1; }
-	echo "check-pin-table: the placed pins are release 3.0's, $$(grep -vc '^#' $(PIN_TABLE_DIR)/placed_pins.tsv) pins"
-	python3 scripts/pin_order.py $(RELEASE_3_0_DEF) $(PIN_TABLE_DIR)/release_3_0_pin_order.csv
+	    echo "check-pin-table: FAIL the placed pins differ from release 4.0's"; exit 1; }
+	echo "check-pin-table: the placed pins are release 4.0's, $$(grep -vc '^#' $(PIN_TABLE_DIR)/placed_pins.tsv) pins"
+	python3 scripts/pin_order.py $(RELEASE_4_0_DEF) $(PIN_TABLE_DIR)/release_4_0_pin_order.csv
 	python3 scripts/pin_order.py $(PLACED_DEF) $(PIN_TABLE_DIR)/placed_pin_order.csv
-	python3 scripts/same_pin_order.py 3.0 $(PIN_TABLE_DIR)/release_3_0_pin_order.csv $(PIN_TABLE_DIR)/placed_pin_order.csv
+	python3 scripts/same_pin_order.py 4.0 $(PIN_TABLE_DIR)/release_4_0_pin_order.csv $(PIN_TABLE_DIR)/placed_pin_order.csv
 
 # Show that the pin check fails on a pin moved by one track and on two neighbouring pins swapped
 # ref_in[5] stands on M6, whose tracks are 64 nm apart.
@@ -327,6 +327,25 @@ $(RELEASE_3_0_DIR)/layout_checked:
 	echo "$(RELEASE_3_0_MD5)  $(RELEASE_3_0_DEF)" | md5sum --quiet -c \
 	    || { echo "release-3-0-layout: the rebuilt layout differs from release 3.0's"; exit 1; }
 	echo "release-3-0-layout: release 3.0 layout rebuilt from $(RELEASE_3_0)" | tee $@
+
+# Release 4.0, rebuilt from its release commit
+# Its routed layout is the start of the frozen check of ports, pins and outline of the 1.333 GHz grade. It is
+# rebuilt as release 3.0 is, with the thread count of its release run, and must be the released layout.
+RELEASE_4_0 := 1e01151
+RELEASE_4_0_DIR := build/release_4_0
+RELEASE_4_0_DEF := $(RELEASE_4_0_DIR)/build/flow/6_final.def
+RELEASE_4_0_MD5 := 9b17de3c1e4e5840ec732bcf2aa2c2b5
+.PHONY: release-4-0-layout
+release-4-0-layout: $(RELEASE_4_0_DIR)/layout_checked
+$(RELEASE_4_0_DIR)/layout_checked:
+	rm -rf $(RELEASE_4_0_DIR)
+	mkdir -p $(RELEASE_4_0_DIR)
+	git archive $(RELEASE_4_0) | tar -x -C $(RELEASE_4_0_DIR)
+	env -u MAKEFLAGS -u MAKELEVEL -u FLOW_DIR -u FLOW_ROOT THREADS=8 $(MAKE) -C $(RELEASE_4_0_DIR) gds \
+	    > build/release_4_0.log 2>&1 || { tail -20 build/release_4_0.log; exit 1; }
+	echo "$(RELEASE_4_0_MD5)  $(RELEASE_4_0_DEF)" | md5sum --quiet -c \
+	    || { echo "release-4-0-layout: the rebuilt layout differs from release 4.0's"; exit 1; }
+	echo "release-4-0-layout: release 4.0 layout rebuilt from $(RELEASE_4_0)" | tee $@
 
 # Area analysis of a routed layout
 # It reads release 2.2's layout by default. For the layout in build/flow, give AREA_ROOT=. AREA_NAME=main
@@ -636,28 +655,28 @@ model-adder-trace:
 	    $$3, setup[$$3], setup[$$3] - $$4, hold[$$3], hold[$$3] - $$5; count++ } \
 	    END { if (count != 7) { print "model_trace: FAIL " count + 0 " of 7 inputs timed"; exit 1 } }' $(MODEL_TRACE_DIR)/slacks.txt
 
-# Hand-off abstract and pin order against release 3.0's
-# Release 4.0 keeps release 3.0's outline and pins, so the abstract's outline and every pin shape are compared
-# with release 3.0's routed layout, and the hand-off pin order with its order along each edge.
+# Hand-off abstract and pin order against release 4.0's
+# Release 5.0 keeps release 4.0's outline and pins, so the abstract's outline and every pin shape are compared
+# with release 4.0's routed layout, and the hand-off pin order with its order along each edge.
 RELEASE_VIEWS_DIR := $(FLOW_DIR)/release_views
 .PHONY: check-release-views check-release-views-broken
-check-release-views: release-3-0-layout
+check-release-views: release-4-0-layout
 	mkdir -p $(RELEASE_VIEWS_DIR)
-	python3 scripts/same_lef_pins.py --lef $(HANDOFF_DIR)/parnaiba_erc.lef --def $(RELEASE_3_0_DEF) --release 3.0
-	python3 scripts/pin_order.py $(RELEASE_3_0_DEF) $(RELEASE_VIEWS_DIR)/release_3_0_pin_order.csv
-	python3 scripts/same_pin_order.py 3.0 $(RELEASE_VIEWS_DIR)/release_3_0_pin_order.csv $(HANDOFF_DIR)/pin_order.csv
+	python3 scripts/same_lef_pins.py --lef $(HANDOFF_DIR)/parnaiba_erc.lef --def $(RELEASE_4_0_DEF) --release 4.0
+	python3 scripts/pin_order.py $(RELEASE_4_0_DEF) $(RELEASE_VIEWS_DIR)/release_4_0_pin_order.csv
+	python3 scripts/same_pin_order.py 4.0 $(RELEASE_VIEWS_DIR)/release_4_0_pin_order.csv $(HANDOFF_DIR)/pin_order.csv
 
 # Show that the comparisons fail on an abstract pin moved by one track and on two neighbouring pins swapped
 check-release-views-broken: check-release-views
 	perl -0pe 's/(PIN ref_in\[5\].*?RECT\s+\S+ )(\S+)( \S+ )(\S+)/$$1 . sprintf("%g", $$2 + 0.064) . $$3 . sprintf("%g", $$4 + 0.064)/se' \
 	    $(HANDOFF_DIR)/parnaiba_erc.lef > $(RELEASE_VIEWS_DIR)/moved.lef
-	if python3 scripts/same_lef_pins.py --lef $(RELEASE_VIEWS_DIR)/moved.lef --def $(RELEASE_3_0_DEF) --release 3.0 \
+	if python3 scripts/same_lef_pins.py --lef $(RELEASE_VIEWS_DIR)/moved.lef --def $(RELEASE_4_0_DEF) --release 4.0 \
 	    > $(RELEASE_VIEWS_DIR)/moved.log; then echo "the abstract comparison passed a pin moved by one track"; exit 1; fi
 	grep "FAIL ref_in\[5\]" $(RELEASE_VIEWS_DIR)/moved.log
 	echo "moved_abstract_pin: failed as expected"
 	awk -F , -v OFS=, '$$1 == "ref_out[3]" { held = $$0; next } { print } $$1 == "ref_out[4]" { print held }' \
 	    $(HANDOFF_DIR)/pin_order.csv > $(RELEASE_VIEWS_DIR)/swapped_pin_order.csv
-	if python3 scripts/same_pin_order.py 3.0 $(RELEASE_VIEWS_DIR)/release_3_0_pin_order.csv \
+	if python3 scripts/same_pin_order.py 4.0 $(RELEASE_VIEWS_DIR)/release_4_0_pin_order.csv \
 	    $(RELEASE_VIEWS_DIR)/swapped_pin_order.csv > $(RELEASE_VIEWS_DIR)/swapped.log; then \
 	    echo "the pin order comparison passed two swapped pins"; exit 1; fi
 	grep "FAIL east edge" $(RELEASE_VIEWS_DIR)/swapped.log
@@ -775,7 +794,7 @@ bank-activity:
 	test -s $(BANK_ACTIVITY_DIR)/banks.tsv || { echo "bank-activity: no bank table written"; exit 1; }
 
 # Power of the judged layout on the workload, by class, unit, bank and clock gate
-POWER_LIMITS := signoff/parnaiba_erc_1250_w128.limits.toml
+POWER_LIMITS := signoff/parnaiba_erc_1333_w128.limits.toml
 power-analysis: bank-activity
 	python3 scripts/power_analysis.py --run $(SIGNOFF_OUT) --netlist $(FLOW_DIR)/6_final.v \
 	    --banks $(BANK_ACTIVITY_DIR)/banks.tsv --lib-dir $(LIB_DIR) --limits $(POWER_LIMITS) \
@@ -794,12 +813,12 @@ power-analysis-broken: bank-activity
 	grep "ERROR .*the power run clocks it in" $(BROKEN_DIR)/power_analysis.log
 	echo "free_running_bank_table: failed as expected"
 
-# Whole sign-off of release 4.0 from a clean build
-# Release 3.0's routed layout, the start of the frozen check, is rebuilt from its commit and held to its
-# checksum. The own checks run on the layout that the sign-off run judged, without remaking it. The target fails
+# Whole sign-off of release 5.0 from a clean build
+# Release 4.0's routed layout, the start of the frozen check, is rebuilt from its commit and held to its
+# checksum, and release 3.0's too, which the broken cases of the floorplan and utilization checks read. The own checks run on the layout that the sign-off run judged, without remaking it. The target fails
 # at the end if the sign-off run or any own check failed.
-SIGNOFF_CONFIG := signoff/parnaiba_erc_1250_w128.toml
-SIGNOFF_OUT := build/signoff/parnaiba_erc_1250_w128
+SIGNOFF_CONFIG := signoff/parnaiba_erc_1333_w128.toml
+SIGNOFF_OUT := build/signoff/parnaiba_erc_1333_w128
 JUDGED = SIGNOFF_OUT=$(SIGNOFF_OUT) -o $(abspath $(FINAL_DEF)) -o $(abspath $(FINAL_GDS)) \
     SCAN_NETLIST=$(FLOW_DIR)/6_final.v RESET_SCAN_NETLIST=$(FLOW_DIR)/6_final.v
 OWN_CHECKS := check-floorplan check-floorplan-final check-unit-zones check-unit-zones-final check-vt-share \
@@ -808,7 +827,7 @@ OWN_CHECKS := check-floorplan check-floorplan-final check-unit-zones check-unit-
     power-analysis handoff check-views check-release-views check-pin-table hold-causes
 signoff:
 	$(MAKE) clean-flow
-	$(MAKE) release-3-0-layout
+	$(MAKE) release-3-0-layout release-4-0-layout
 	$(MAKE) gds
 	$(MAKE) $(JUDGED) routed-picture
 	status=0; \
@@ -1037,6 +1056,22 @@ bank-conflicts-broken:
 # Testbenches in the simulator
 bench:
 	VERILATE="$(VERILATE)" bash scripts/run_bench.sh
+
+# Workload rate at another fabric latency
+# The locked fabric returns each of the workload's reads 96 cycles after the request, 85.3 ns at 889 ps (design
+# review G4). A copy that waits FABRIC_LATENCY cycles measures the rate when the same time is counted at 750 ps.
+FABRIC_LATENCY ?= 114
+FABRIC_LATENCY_DIR = $(SIMULATION_DIR)/fabric_latency_$(FABRIC_LATENCY)
+.PHONY: bench-fabric-latency
+bench-fabric-latency:
+	mkdir -p $(FABRIC_LATENCY_DIR)/tb
+	perl -pe 's/edge_cycle \+ 96;/edge_cycle + $(FABRIC_LATENCY);/; s/workload \? 96 :/workload ? $(FABRIC_LATENCY) :/' \
+	    tb/axi_read_fabric.sv > $(FABRIC_LATENCY_DIR)/tb/axi_read_fabric.sv
+	test "$$(diff tb/axi_read_fabric.sv $(FABRIC_LATENCY_DIR)/tb/axi_read_fabric.sv | grep -c '^>')" = 2
+	sed 's#^tb/axi_read_fabric\.sv$$#$(FABRIC_LATENCY_DIR)/tb/axi_read_fabric.sv#' tb/bench.f > $(FABRIC_LATENCY_DIR)/tb/bench.f
+	cp tb/models.f $(FABRIC_LATENCY_DIR)/tb/models.f
+	BENCH_WORK=$(FABRIC_LATENCY_DIR) BENCH_TB=$(FABRIC_LATENCY_DIR)/tb $(BENCH_RUN) workload
+	grep -H "^fabric: workload timing.*latency $(FABRIC_LATENCY)+0" $(FABRIC_LATENCY_DIR)/logs/test_workload-seed_1.log
 
 FILL_ENGINE_SOURCE ?= rtl/fill_engine.sv
 tile-cache-bench:

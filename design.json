@@ -21,7 +21,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.8, "target_ns": 0.8},
+    {"port": "clk", "period_ns": 0.75, "target_ns": 0.75},
     {"port": "apb_pclk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},

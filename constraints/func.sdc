@@ -1,7 +1,7 @@
 # Functional mode constraints
 
 # Clocks
-create_clock -name core_clk -period 800 [get_ports clk]
+create_clock -name core_clk -period 750 [get_ports clk]
 create_clock -name apb_clk -period 10000 [get_ports apb_pclk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -82,7 +82,7 @@ set_input_delay {*}$apb_edge -max 0 [get_ports apb_presetn]
 
 # Both resets are asynchronous at the port and enter a two-flop synchronizer, so the wire to its first flop is
 # bounded by one period of the clock it serves and has no hold check.
-set_max_delay 800 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 750 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports apb_presetn]
 set_false_path -hold -from [get_ports apb_presetn]
@@ -90,11 +90,11 @@ set_false_path -hold -from [get_ports apb_presetn]
 # APB to core crossing
 # The request passes a two-flop synchronizer and the address and data are held until the acknowledge, so the
 # bound only keeps these wires within one core period. No hold applies across asynchronous clocks.
-set_max_delay 800 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_max_delay 750 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 
 # Core to APB crossing
 # The acknowledge passes a two-flop synchronizer and the read data is held until the APB side has taken it,
 # so the same bound applies in this direction.
-set_max_delay 800 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_max_delay 750 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]

@@ -49,7 +49,7 @@ report_design_area
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
 puts [format "global_route: worst slack %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
-if {$setup_slack < -0.05 * 800 || $hold_slack < -10} {
+if {$setup_slack < -0.05 * 750 || $hold_slack < -10} {
     puts "global_route: timing too far off for detailed routing"
     write_db $flow_dir/5_1_global_route_failed.odb
     exit 1

@@ -8,7 +8,7 @@ import os
 import sys
 
 CORNERS = ("SS", "TT", "FF")
-PERIODS_PS = {"core_clk": 800.0, "apb_clk": 10000.0}
+PERIODS_PS = {"core_clk": 750.0, "apb_clk": 10000.0}
 INTERFACES = [
     ("Reference bus in", ["ref_in*"], "core_clk"),
     ("Reference bus out", ["ref_out*"], "core_clk"),

@@ -6,7 +6,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
 work=${BENCH_WORK:-build/tb}
-period_ns=${PERIOD_NS:-0.8}
+period_ns=${PERIOD_NS:-0.75}
 only=${1:-}
 verilate=${VERILATE:?run the benches through make, which takes the simulator from tools/tools.mk}
 rtl_files=${BENCH_RTL:-$(ls rtl/*.sv)}
