@@ -107,34 +107,46 @@ $(GLOBAL_ROUTE_ODB): $(CTS_DEF) flow/setup.tcl flow/settings.tcl flow/global_rou
 # in the functional mode, the SRAM read cycle, power at SS on an activity table (an estimate; by default the last
 # sign-off run's, which simulated the routed netlist of the main line), the clock by corner and sink class with the
 # SRAMs against their input registers, hold cells by cause against the plan's bound, and overflow by layer. The
-# target fails if a check fails or a figure is missing. Hold cells that the repair on extracted wires adds after
-# routing are not yet there, and the wire estimates differ from extraction; run 050 compares both with the routed
-# figures.
+# target fails if a check fails or a figure is missing. The wires are estimated by the flow's extraction rules.
+# To judge another checkout's layout, give JUDGE_FLOW_DIR its flow folder (build/release_4_0/build/flow) with that
+# checkout's FUNC_SDC, and a JUDGE_DIR and TIMING_LIB_DIR outside it, so that nothing there is remade or written.
+JUDGE_FLOW_DIR ?= $(FLOW_DIR)
+JUDGE_INPUT := $(JUDGE_FLOW_DIR)/5_1_global_route.odb
 JUDGE_DIR := $(FLOW_DIR)/judge
 JUDGE_ACTIVITY ?= $(abspath $(SIGNOFF_OUT))/activity/activity.tcl
 JUDGE_CORNERS := SS FF TT
+
+# Guard bands at global route
+# On release 4.0's layout the estimated SRAM offsets stood within 3.9 ps of the routed ones at SS, FF and TT, and
+# the worst port register within 1.5 ps, so the clock tree check's bars are 4 ps tighter here. The repair on
+# extracted wires adds hold cells after routing (1,041 on release 4.0's layout, 790 and 1,201 on run 050's layouts
+# B and A), so the hold cells are held to the plan's bound less 1,200.
+JUDGE_CLOCK_GUARD := 4
+JUDGE_HOLD_GUARD := 1200
 .PHONY: judge-global-route judge-global-route-broken
-judge-global-route: $(GLOBAL_ROUTE_ODB) timing-libraries
+judge-global-route: $(JUDGE_INPUT) timing-libraries
 	rm -rf $(JUDGE_DIR)
 	mkdir -p $(JUDGE_DIR)
-	FLOW_INPUT=$(GLOBAL_ROUTE_ODB) SDC_FILE=$(FUNC_SDC) JUDGE_DIR=$(JUDGE_DIR) ACTIVITY=$(JUDGE_ACTIVITY) \
+	FLOW_DIR=$(JUDGE_FLOW_DIR) FLOW_INPUT=$(JUDGE_INPUT) SDC_FILE=$(FUNC_SDC) JUDGE_DIR=$(JUDGE_DIR) ACTIVITY=$(JUDGE_ACTIVITY) \
 	    $(ROUTER) scripts/judge_global_route.tcl > $(JUDGE_DIR)/judge.log 2>&1 || (tail -20 $(JUDGE_DIR)/judge.log; exit 1)
 	grep "^judge: done" $(JUDGE_DIR)/judge.log > /dev/null
 	for corner in $(JUDGE_CORNERS); do \
 	    DEF_FILE=$(JUDGE_DIR)/5_1_global_route.def SPEF_FILE=$(JUDGE_DIR)/global_route_$$corner.spef SDC_FILE=$(FUNC_SDC) \
-	        CORNER=$$corner SEQ_LIB_DIR=$(TIMING_LIB_DIR) openroad -exit -no_init scripts/check_clock_tree.tcl \
-	        > $(JUDGE_DIR)/clock_tree_$$corner.log 2>&1 & \
+	        CORNER=$$corner MODE=func GUARD_BAND=$(JUDGE_CLOCK_GUARD) SEQ_LIB_DIR=$(TIMING_LIB_DIR) openroad -exit -no_init \
+	        scripts/check_clock_tree.tcl > $(JUDGE_DIR)/clock_tree_$$corner.log 2>&1 & \
 	done; \
 	wait
-	FLOW_INPUT=$(GLOBAL_ROUTE_ODB) SDC_FILE=$(FUNC_SDC) SPEF_FILE=$(JUDGE_DIR)/global_route_FF.spef \
+	FLOW_DIR=$(JUDGE_FLOW_DIR) FLOW_INPUT=$(JUDGE_INPUT) SDC_FILE=$(FUNC_SDC) SPEF_FILE=$(JUDGE_DIR)/global_route_FF.spef \
 	    OUTPUT=$(JUDGE_DIR)/clock_arrivals.csv $(ROUTER) scripts/clock_arrivals.tcl > $(JUDGE_DIR)/clock_arrivals.log 2>&1 \
 	    || (tail -20 $(JUDGE_DIR)/clock_arrivals.log; exit 1)
 	status=0; \
-	python3 scripts/area_analysis.py --flow-dir $(FLOW_DIR) --def $(JUDGE_DIR)/5_1_global_route.def \
+	python3 scripts/area_analysis.py --flow-dir $(JUDGE_FLOW_DIR) --def $(JUDGE_DIR)/5_1_global_route.def \
 	    --settings flow/settings.tcl --intent flow/unit_zones.csv --platform-dir $(PLATFORM_DIR) \
-	    --arrivals $(JUDGE_DIR)/clock_arrivals.csv --out $(JUDGE_DIR)/area --hold-limit $(HOLD_LIMIT) \
+	    --arrivals $(JUDGE_DIR)/clock_arrivals.csv --out $(JUDGE_DIR)/area \
+	    --hold-limit $$(($(HOLD_LIMIT) - $(JUDGE_HOLD_GUARD))) \
 	    > $(JUDGE_DIR)/area.log 2>&1 || status=1; \
 	{ grep "^judge:" $(JUDGE_DIR)/judge.log | grep -v "^judge: done"; \
+	  echo "judge: guard bands: clock bars $(JUDGE_CLOCK_GUARD) ps tighter, hold cells $(JUDGE_HOLD_GUARD) under the plan's $(HOLD_LIMIT)"; \
 	  for corner in $(JUDGE_CORNERS); do \
 	      grep -E "^clock_tree: ($$corner (core_clk (insertion|sinks)|u_tile_cache)|pass|FAIL|passed$$|[0-9]+ failed$$)" \
 	          $(JUDGE_DIR)/clock_tree_$$corner.log | sed -E "s/^clock_tree: (passed|[0-9]+ failed)$$/clock_tree: $$corner \1/"; \
@@ -149,18 +161,25 @@ judge-global-route: $(GLOBAL_ROUTE_ODB) timing-libraries
 	done; \
 	exit $$status
 
-# Show that the judge stops on an activity table that names another netlist's pins, here with each unit renamed
-judge-global-route-broken: $(GLOBAL_ROUTE_ODB)
+# Show that the judge stops on an activity table that names another netlist's pins, here with each unit renamed,
+# and that its clock check takes the guard band, here one as wide as the SRAM bar
+judge-global-route-broken: $(JUDGE_INPUT) timing-libraries
 	mkdir -p $(BROKEN_DIR)/judge
 	test -s $(JUDGE_ACTIVITY) || { echo "judge-global-route-broken: no activity table at $(JUDGE_ACTIVITY)"; exit 1; }
 	perl -pe 's/activity\(u_/activity(v_/' $(JUDGE_ACTIVITY) > $(BROKEN_DIR)/judge/renamed_activity.tcl
-	if FLOW_INPUT=$(GLOBAL_ROUTE_ODB) SDC_FILE=$(FUNC_SDC) JUDGE_DIR=$(BROKEN_DIR)/judge \
+	if FLOW_DIR=$(JUDGE_FLOW_DIR) FLOW_INPUT=$(JUDGE_INPUT) SDC_FILE=$(FUNC_SDC) JUDGE_DIR=$(BROKEN_DIR)/judge \
 	    ACTIVITY=$(BROKEN_DIR)/judge/renamed_activity.tcl $(ROUTER) scripts/judge_global_route.tcl \
 	    > $(BROKEN_DIR)/judge/judge.log 2>&1; then \
 	    echo "the judge passed an activity table of another netlist"; exit 1; fi
 	grep "judge: the activity table names too few of the layout's nets" $(BROKEN_DIR)/judge/judge.log
 	rm -f $(BROKEN_DIR)/judge/renamed_activity.tcl
 	echo "renamed_activity: failed as expected"
+	if DEF_FILE=$(BROKEN_DIR)/judge/5_1_global_route.def SPEF_FILE=$(BROKEN_DIR)/judge/global_route_SS.spef \
+	    SDC_FILE=$(FUNC_SDC) CORNER=SS MODE=func GUARD_BAND=60 SEQ_LIB_DIR=$(TIMING_LIB_DIR) openroad -exit -no_init \
+	    scripts/check_clock_tree.tcl > $(BROKEN_DIR)/judge/guard_band.log 2>&1; then \
+	    echo "the clock check passed every SRAM with a guard band as wide as its bar"; exit 1; fi
+	grep -E "FAIL [A-Z]+ SRAMs within 0.0 ps" $(BROKEN_DIR)/judge/guard_band.log
+	echo "guard_band: failed as expected"
 
 # Detailed routing and fill
 ROUTE_ODB := $(FLOW_DIR)/5_2_route.odb

@@ -24,6 +24,14 @@ set least 30.0
 # late at FF, and its inputs' hold cost 4,900 buffers.
 set ram_bar 60.0
 
+# Narrow the bars at global route
+# GUARD_BAND, in ps, is the error of the wire estimate that the judgment at global route allows for.
+set guard 0.0
+if {[info exists ::env(GUARD_BAND)]} {
+    set guard $::env(GUARD_BAND)
+}
+set ram_bar [expr {$ram_bar - $guard}]
+
 # Read the layout and the libraries of the corner
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach flavour {R L SL} {
@@ -106,7 +114,7 @@ set failures 0
 foreach clock [all_clocks] {
     set clock_name [get_name $clock]
     set period [get_property $clock period]
-    set bar [expr {max($share * $period, $least)}]
+    set bar [expr {max($share * $period, $least) - $guard}]
     set arrivals [dict create]
     set sink_gated [dict create]
     set slews {}

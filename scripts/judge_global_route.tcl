@@ -1,8 +1,9 @@
 # Judge a layout at global route, before detailed routing
 #
-# Reads the global route's database, estimates every wire from its global route at SS, FF and TT, and writes
-# what the later checks need: a DEF and the estimated parasitics of each corner, so that the clock tree check and
-# the hold-cell analysis read the layout as they read a routed one. It reports here, on the estimated wires:
+# Reads the global route's database, estimates every wire from its global route by the flow's extraction rules at
+# SS, FF and TT, and writes what the later checks need: a DEF and the estimated parasitics of each corner, so that
+# the clock tree check and the hold-cell analysis read the layout as they read a routed one. It reports here, on
+# the estimated wires:
 # - setup and hold at each corner in the functional mode (scan flops, clock gates, derates and uncertainty of the
 #   functional constraints), with the start and end of the worst setup path at SS;
 # - the read cycle of each SRAM at SS;
@@ -18,6 +19,15 @@ set clock_tree_built 1
 source $::env(FLOW_ROOT)/flow/setup.tcl
 set out $::env(JUDGE_DIR)
 file mkdir $out
+
+# Estimate by the extraction rules
+# Without rules the estimate takes the platform's layer values, 0.15 to 0.19 fF/um on M2 to M7, where the rules
+# give the tree's routed wires 0.12 to 0.14. On release 4.0's layout that read the clock nets 16% over the flow's
+# extraction (21% on the 100 largest) and the tree 28 ps late at SS. The rules must come after setup.tcl, because
+# a later set_layer_rc or set_wire_rc ends them.
+set rules $platform_dir/rcx_patterns.rules
+set_extraction_rules_file $rules
+puts "judge: wires estimated by the extraction rules [file tail $rules]"
 
 # Estimate the wires from the global routes, and write the layout for the checks that read a DEF
 estimate_parasitics -global_routing -spef_file $out/global_route.spef
@@ -37,6 +47,12 @@ puts [format "judge: worst setup at SS %.1f ps, %s to %s" [expr {[$worst_setup s
 report_checks -path_delay max -corner SS -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 \
     > $out/setup_SS.rpt
 report_checks -path_delay min -corner FF -group_path_count 10 -sort_by_slack -digits 1 > $out/hold_FF.rpt
+
+# Count the hold ends that the repair on extracted wires will take up
+set hold_ends [find_timing_paths -corner FF -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $routed_hold_margin]
+puts [format "judge: %d hold ends at FF under the routed repair's margin of %s ps" [llength $hold_ends] \
+    $routed_hold_margin]
 
 # Read cycle of each SRAM at SS
 set ram_cells [get_cells -hierarchical -filter "ref_name == $ram_master"]
