@@ -161,18 +161,24 @@ module fill_engine (
   end
 
   // Address channel, one burst per tile row
-  // Each row after the first adds the stride to the address of the row above.
+  // Each row after the first adds the stride to the address of the row above. The burst registers hand each
+  // burst to the port stage below, and see only its registered ready.
   logic        burst_gclk;
+  logic        burst_valid;
   logic [33:0] burst_addr;
   logic [3:0]  burst_row;
-  logic        address_free;
+  logic [4:0]  burst_id;
+  logic        burst_free;
+  logic        burst_take;
   logic        next_row;
   logic        burst_load;
+  logic        address_skid_valid;
 
-  assign address_free = !axi_arvalid || axi_arready;
-  assign next_row = axi_arvalid && burst_row != 4'd15;
-  assign fill_start = address_free && !next_row && start_valid;
-  assign burst_load = address_free && (next_row || start_valid);
+  assign burst_take = burst_valid && !address_skid_valid;
+  assign burst_free = !burst_valid || !address_skid_valid;
+  assign next_row = burst_valid && burst_row != 4'd15;
+  assign fill_start = burst_free && !next_row && start_valid;
+  assign burst_load = burst_free && (next_row || start_valid);
 
   clock_gate u_burst_gate (
     .clk(clk),
@@ -183,9 +189,9 @@ module fill_engine (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      axi_arvalid <= 1'b0;
-    end else if (address_free) begin
-      axi_arvalid <= next_row || start_valid;
+      burst_valid <= 1'b0;
+    end else if (burst_free) begin
+      burst_valid <= next_row || start_valid;
     end
   end
 
@@ -196,11 +202,56 @@ module fill_engine (
     end else begin
       burst_addr <= start_addr;
       burst_row <= 4'd0;
-      axi_arid <= start_slot;
+      burst_id <= start_slot;
     end
   end
 
-  assign axi_araddr = {burst_addr, 6'd0};
+  // Hold a burst in the skid entry while the address port waits
+  // A burst taken while axi_arvalid is set and axi_arready low waits here, and the port takes it before any
+  // newer burst. axi_arready selects only the next valid flags and whether the port registers hold.
+  logic        address_skid_gclk;
+  logic [33:0] address_skid_addr;
+  logic [4:0]  address_skid_id;
+  logic        port_gclk;
+  logic [33:0] port_addr;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      axi_arvalid <= 1'b0;
+      address_skid_valid <= 1'b0;
+    end else begin
+      axi_arvalid <= axi_arready ? address_skid_valid || burst_take : axi_arvalid || burst_take;
+      address_skid_valid <= !axi_arready && axi_arvalid && (address_skid_valid || burst_take);
+    end
+  end
+
+  clock_gate u_address_skid_gate (
+    .clk(clk),
+    .enable(burst_take && axi_arvalid),
+    .test_enable(test_enable),
+    .gclk(address_skid_gclk)
+  );
+
+  always_ff @(posedge address_skid_gclk) begin
+    address_skid_addr <= burst_addr;
+    address_skid_id <= burst_id;
+  end
+
+  clock_gate u_port_gate (
+    .clk(clk),
+    .enable(burst_take || address_skid_valid),
+    .test_enable(test_enable),
+    .gclk(port_gclk)
+  );
+
+  always_ff @(posedge port_gclk) begin
+    if (axi_arready || !axi_arvalid) begin
+      port_addr <= address_skid_valid ? address_skid_addr : burst_addr;
+      axi_arid <= address_skid_valid ? address_skid_id : burst_id;
+    end
+  end
+
+  assign axi_araddr = {port_addr, 6'd0};
 
   // Count beats still to come
   logic        address_done;
@@ -217,18 +268,19 @@ module fill_engine (
     end
   end
 
-  // Read data input register
-  logic         beat_accept;
+  // Capture the read data channel
+  // The port registers load in every cycle in which axi_rready is set, so that their clock gate is enabled from a
+  // register and no read data pin reaches a gate enable. beat_valid marks the cycles in which they hold an
+  // accepted beat.
   logic         beat_gclk;
   logic [4:0]   beat_id;
   logic [255:0] beat_data;
   logic         beat_error;
-
-  assign beat_accept = axi_rvalid && axi_rready;
+  logic         beat_resp_low;
 
   clock_gate u_beat_gate (
     .clk(clk),
-    .enable(beat_accept),
+    .enable(axi_rready),
     .test_enable(test_enable),
     .gclk(beat_gclk)
   );
@@ -236,29 +288,23 @@ module fill_engine (
   always_ff @(posedge clk) begin
     if (rst) begin
       beat_valid <= 1'b0;
-      axi_error <= 1'b0;
     end else begin
-      beat_valid <= beat_accept;
-      axi_error <= beat_accept && axi_rresp[1];
+      beat_valid <= axi_rvalid && axi_rready;
     end
   end
-
-  // Tell DECERR from SLVERR
-  // The low response bit is sampled every cycle, so it needs no reset: it counts only with axi_error, which
-  // marks an accepted error beat in the same cycle.
-  logic         beat_resp_low;
-
-  always_ff @(posedge clk) begin
-    beat_resp_low <= axi_rresp[0];
-  end
-
-  assign axi_decode_error = axi_error && beat_resp_low;
 
   always_ff @(posedge beat_gclk) begin
     beat_id <= axi_rid;
     beat_data <= axi_rdata;
     beat_error <= axi_rresp[1];
+    beat_resp_low <= axi_rresp[0];
   end
+
+  // Flag error beats
+  // The flags are gates of the port registers rather than registers of their own, so that the STATUS bits
+  // still follow a beat by two cycles. DECERR is an error beat whose low response bit is set.
+  assign axi_error = beat_valid && beat_error;
+  assign axi_decode_error = axi_error && beat_resp_low;
 
   // Count beats per slot
   // Bursts of one ID return in order, so the count gives row and half of every beat.
@@ -393,11 +439,13 @@ module fill_engine (
   end
 
   // Accept read data while a beat fits in every lane
-  // The count uses the read pointers before this cycle's grants, which is safe and keeps the grants off the
-  // path to axi_rready. A beat needs an entry one cycle after the one that accepts it.
+  // The count takes a beat at the port in every cycle in which axi_rready is set, whether axi_rvalid is or not,
+  // so that axi_rvalid stays off the path to axi_rready. It uses the read pointers before this cycle's grants,
+  // which is safe and keeps the grants off that path too. A beat needs an entry one cycle after the one that
+  // accepts it.
   logic [1:0][2:0] lane_held;
   logic [2:0]      held_max;
-  logic [2:0]      free_entries;
+  logic            entry_free;
   logic            reads_pending;
 
   always_comb begin
@@ -410,14 +458,14 @@ module fill_engine (
     end
   end
 
-  assign free_entries = (held_max + 3'(beat_accept) >= 3'd4) ? 3'd0 : 3'd4 - held_max - 3'(beat_accept);
+  assign entry_free = held_max + 3'(axi_rready) < 3'd4;
   assign reads_pending = axi_arvalid || address_done || outstanding != '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       axi_rready <= 1'b0;
     end else begin
-      axi_rready <= free_entries != '0 && reads_pending;
+      axi_rready <= entry_free && reads_pending;
     end
   end
 

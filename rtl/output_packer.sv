@@ -42,6 +42,10 @@ module output_packer (
   logic [5:0][9:0]      read_samples;
   logic [2:0]           read_count;
   logic [59:0]          beat_samples;
+  logic [63:0]          row_beat;
+  logic                 skid_valid;
+  logic                 skid_clk;
+  logic [63:0]          skid_data;
 
   assign final_sample = in_valid && (remaining == 23'd1);
 
@@ -121,8 +125,10 @@ module output_packer (
   end
 
   // Load a beat from the oldest full row
+  // The rows see only the registered ready of the skid entry, so out_ready reaches neither the row pointers
+  // nor the count of used entries.
   assign beat_accept = out_valid && out_ready;
-  assign beat_load = row_full[read_row] && (!out_valid || out_ready);
+  assign beat_load = row_full[read_row] && !skid_valid;
   assign pass_end = beat_accept && out_data[60];
 
   assign read_samples = buffer_sample[read_row];
@@ -138,29 +144,51 @@ module output_packer (
     end
   end
 
+  assign row_beat = {pass_plane, row_first[read_row], row_last[read_row], beat_samples};
+
   always_ff @(posedge clk) begin
     if (rst) begin
       read_row <= '0;
-      out_valid <= 1'b0;
-    end else begin
-      if (beat_load) begin
-        read_row <= read_row + 2'd1;
-        out_valid <= 1'b1;
-      end else if (out_ready) begin
-        out_valid <= 1'b0;
-      end
+    end else if (beat_load) begin
+      read_row <= read_row + 2'd1;
     end
+  end
+
+  // Hold a beat in the skid entry while the output waits
+  // A beat that leaves the rows while out_valid is set and out_ready low waits here, and the output takes it
+  // before any newer beat. out_ready selects only the next valid flags and whether out_data holds.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      out_valid <= out_ready ? skid_valid || beat_load : out_valid || beat_load;
+      skid_valid <= !out_ready && out_valid && (skid_valid || beat_load);
+    end
+  end
+
+  clock_gate u_gate_skid (
+    .clk(clk),
+    .enable(beat_load && out_valid),
+    .test_enable(test_enable),
+    .gclk(skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= row_beat;
   end
 
   clock_gate u_gate_beat (
     .clk(clk),
-    .enable(beat_load),
+    .enable(beat_load || skid_valid),
     .test_enable(test_enable),
     .gclk(beat_clk)
   );
 
   always_ff @(posedge beat_clk) begin
-    out_data <= {pass_plane, row_first[read_row], row_last[read_row], beat_samples};
+    if (out_ready || !out_valid) begin
+      out_data <= skid_valid ? skid_data : row_beat;
+    end
   end
 
   // Count used entries, the unused lanes of a short last row included

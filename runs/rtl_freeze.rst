@@ -174,3 +174,58 @@ The changes:
 
 Synthesis gives 58,531 cells and 17,161 registers (release 3.0: 58,583 and 17,283). On the
 top-level bench every run passes unchanged, and the workload gives 0.8764 samples per cycle.
+
+Release 5.0
+-----------
+
+Release 5.0 changes the fill engine's AXI ports and the output packer's output stage for the
+1.333 GHz grade (implementation plan, 1.333 GHz grade, Port registers). The reason is the
+port budgets, which stay in absolute time: at 750 ps an AXI input has 243 ps inside the
+block and ``out_ready`` 368 ps, and release 4.0's worst paths were inputs into logic that
+took hold delay cells as well (run 055). Cell choice and threshold close every path inside
+the block (run 055, synthesis at 750 ps), so no other unit changes. The function at the
+ports, the register map, ``ID`` (0x4552_4302), the AXI burst form and the bank latency (three
+cycles on every bank) are kept, and the locked bench passes unchanged.
+
+================================  ==========================  =========  ========  ===================================
+Path at SS                        Endpoint now                Before     After     Change
+================================  ==========================  =========  ========  ===================================
+``axi_rresp[1]`` to               ``beat_error``              -44.0 ps   +25.7 ps  error flag is a gate of the beat
+``u_fill_engine.axi_error``                                                        registers, the pin a plain capture
+``axi_arready`` to the burst      ``port_addr`` (hold mux)    -40.7 ps   +14.7 ps  AR skid entry: the pin selects only
+clock gate                                                                         next valid flags and the hold
+``axi_rvalid`` to ``axi_rready``  ``beat_valid``              -34.4 ps   +61.3 ps  ready counts a beat in every cycle
+                                                                                   in which it is set
+``out_ready`` to the used-entry   ``out_data`` (hold mux)     -29.9 ps   +49.0 ps  output skid entry, the rows see
+count                                                                              its registered ready
+================================  ==========================  =========  ========  ===================================
+
+Before is the sign-off's slack on release 4.0's layout at 750 ps (run 055). After is the
+router's timer on the flow's extraction of the main line's first routed layout of the grade
+(run 057), which read release 4.0's worst path 5.0 ps better than the sign-off.
+
+The changes:
+
+- ``fill_engine``: the beat registers (``beat_valid``, ``beat_id``, ``beat_data``,
+  ``beat_error``, ``beat_resp_low``) are the R channel's port registers. Their clock gate is
+  enabled by the ``axi_rready`` register, and ``axi_error`` and ``axi_decode_error`` are gates
+  of them, so STATUS still follows an error beat by two cycles.
+- ``fill_engine``: ``axi_rready`` takes a beat as arriving in every cycle in which it is set
+  (``entry_free``), so that ``axi_rvalid`` is off its path.
+- ``fill_engine``: the burst registers hand each burst to an address port stage with a skid
+  entry (``address_skid_valid``, ``address_skid_addr``, ``address_skid_id``) and the port
+  registers ``port_addr`` and ``axi_arid``. ``axi_arready`` feeds only ``axi_arvalid``,
+  ``address_skid_valid``, ``address_done`` and the hold of the port registers.
+- ``output_packer``: a skid entry (``skid_valid``, ``skid_data``) behind ``out_valid`` and
+  ``out_data``. The rows see ``skid_valid`` as their ready, so ``out_ready`` reaches neither
+  the row pointers nor the used-entry count.
+
+An address port without the skid entry, which loaded the next burst only while
+``axi_arvalid`` was low and left one idle cycle between bursts, was tried first. It passed
+every run of the locked bench but ``decode_error``, whose sweep looks for an error beat in
+the cycle of a STATUS write and hit it for 64 of 90 seeds and periods against release 4.0's
+71, not on seed 1. The skid entry keeps the bursts back to back and passes every run.
+
+Synthesis gives 59,645 cells and 17,305 registers (release 4.0 at 750 ps: 59,237 and
+17,161). On the top-level bench every run passes unchanged, and the workload gives 0.8746
+samples per cycle (release 4.0: 0.8764).
