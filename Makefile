@@ -713,7 +713,7 @@ CLOCK_CORNERS := SS FF TT
 check-clock-tree: $(FINAL_DEF) timing-libraries
 	for mode in func shift; do \
 	    for corner in $(CLOCK_CORNERS); do \
-	        DEF_FILE=$(FINAL_DEF) SPEF_FILE=$(FLOW_DIR)/6_final.spef SDC_FILE=constraints/$$mode.sdc CORNER=$$corner \
+	        DEF_FILE=$(FINAL_DEF) SPEF_FILE=$(FLOW_DIR)/6_final.spef SDC_FILE=constraints/$$mode.sdc CORNER=$$corner MODE=$$mode \
 	            SEQ_LIB_DIR=$(TIMING_LIB_DIR) openroad -exit -no_init scripts/check_clock_tree.tcl > $(FLOW_DIR)/clock_tree_$${mode}_$$corner.log 2>&1 & \
 	    done; \
 	done; \
@@ -728,8 +728,8 @@ check-clock-tree: $(FINAL_DEF) timing-libraries
 	done; \
 	exit $$status
 
-# Show that the clock check fails on a port register clocked from the root and on an SRAM clocked from the
-# root, past its clock gate
+# Show that the clock check fails on a port register clocked from the root, outside the sign-off's bound and
+# its interface's window, and on an SRAM clocked from the root, past its clock gate
 check-clock-tree-broken: $(FINAL_DEF) timing-libraries
 	mkdir -p $(BROKEN_DIR)
 	perl -0pe 's/\( u_ref_pipeline\.stage_west\\\[0\\\]\$$_DFF_P_ CLK \)//; s/(- clk \( PIN clk \))/$$1 ( u_ref_pipeline.stage_west\\[0\\]\$$_DFF_P_ CLK )/' \
@@ -737,11 +737,12 @@ check-clock-tree-broken: $(FINAL_DEF) timing-libraries
 	perl -0pe 's/\( u_tile_cache\.u_bank0\.u_ram clk \)//; s/(- clk \( PIN clk \))/$$1 ( u_tile_cache.u_bank0.u_ram clk )/' \
 	    $(FINAL_DEF) > $(BROKEN_DIR)/sram_ungated.def
 	for case in root_clocked sram_ungated; do \
-	    if DEF_FILE=$(BROKEN_DIR)/$$case.def SPEF_FILE=$(FLOW_DIR)/6_final.spef SDC_FILE=$(FUNC_SDC) CORNER=SS \
+	    if DEF_FILE=$(BROKEN_DIR)/$$case.def SPEF_FILE=$(FLOW_DIR)/6_final.spef SDC_FILE=$(FUNC_SDC) CORNER=SS MODE=func \
 	        SEQ_LIB_DIR=$(TIMING_LIB_DIR) openroad -exit -no_init scripts/check_clock_tree.tcl > $(BROKEN_DIR)/$$case.log 2>&1; then \
 	        echo "$$case: the clock check passed a broken tree"; exit 1; fi; \
 	done
 	grep -E "FAIL .*of the mean" $(BROKEN_DIR)/root_clocked.log
+	grep -E "FAIL SS input ref_in registers .* 1 outside" $(BROKEN_DIR)/root_clocked.log
 	echo "root_clocked: failed as expected"
 	grep -E "FAIL u_tile_cache.u_bank0.u_ram is not clocked by a clock gate" $(BROKEN_DIR)/sram_ungated.log
 	echo "sram_ungated: failed as expected"

@@ -174,6 +174,199 @@ dict for {name feeders} $ram_feeders {
 global_connect
 estimate_parasitics -placement
 
+# Clock the input port registers early
+# An input's minimum delay of 0 counts from the mean arrival with the early derate, and its register captures with
+# the late one, so a register clocked at the mean needs about 30 ps of hold at FF, three or four delay cells that
+# cost up to 180 ps of the port's budget at SS. Each leaf's input port registers therefore get a buffer of their
+# own, driven from the net above their leaf buffer, so that they are clocked by the plan's window before the mean.
+set input_ports {}
+foreach port [all_inputs] {
+    if {![string match apb_* [get_name $port]] && [get_name $port] ni {clk apb_pclk scan_en scan_mode rst_n}} {
+        lappend input_ports $port
+    }
+}
+set port_groups [dict create]
+foreach path_end [find_timing_paths -from $input_ports -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [get_property $path_end endpoint]
+    if {![string match */D [get_full_name $pin]]} {
+        continue
+    }
+    set inst [$block findInst [get_full_name [get_property $pin instance]]]
+    if {$inst eq "NULL" || ![string match $scan_flop_prefix* [[$inst getMaster] getName]]} {
+        continue
+    }
+    dict lappend port_groups [[[$inst findITerm CLK] getNet] getName] $inst
+}
+# Find the clock net this many buffer levels above a net, or the clock gate met on the way
+proc net_above {net levels} {
+    for {set level 0} {$level < $levels} {incr level} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]} {
+            return [list gate $driver]
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            error "clock: no tree buffer above [$net getName]"
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return [list net $net]
+}
+
+set port_master [[ord::get_db] findMaster $port_branch_buffer]
+set moved 0
+set branches 0
+set port_branches {}
+set moved_gates [dict create]
+dict for {leaf_name registers} $port_groups {
+    lassign [net_above [$block findNet $leaf_name] $port_branch_levels_up] kind found
+
+    # Behind a clock gate, hang the gate higher with every register behind it
+    if {$kind eq "gate"} {
+        if {![dict exists $moved_gates [$found getName]]} {
+            lassign [net_above [[$found findITerm CLK] getNet] $port_gate_levels_up] gate_kind net
+            if {$gate_kind ne "net"} {
+                error "clock: no tree buffer above [$found getName]"
+            }
+            set lower [[$found findITerm CLK] getNet]
+            [$found findITerm CLK] disconnect
+            [$found findITerm CLK] connect $net
+            dict set moved_gates [$found getName] [list $found $lower]
+            puts "clock: [$found getName] of input port registers clocked from [$net getName]"
+        }
+        continue
+    }
+
+    # Split the leaf's port registers into branches of a few sinks, in order along the longer side
+    set registers [lsort -unique $registers]
+    set placed {}
+    foreach register $registers {
+        lappend placed [list $register {*}[$register getLocation]]
+    }
+    lassign [lindex $placed 0] first first_x first_y
+    set xs [lmap entry $placed {lindex $entry 1}]
+    set ys [lmap entry $placed {lindex $entry 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set placed [lsort -integer -index $axis $placed]
+    set count [expr {([llength $placed] + $port_branch_sinks - 1) / $port_branch_sinks}]
+    for {set branch 0} {$branch < $count} {incr branch} {
+        set chunk [lrange $placed [expr {$branch * [llength $placed] / $count}] \
+            [expr {($branch + 1) * [llength $placed] / $count - 1}]]
+        set buffer [odb::dbInst_create $block $port_master "${leaf_name}_port_$branch"]
+        set port_net [odb::dbNet_create $block "${leaf_name}_port_clk_$branch"]
+        $port_net setSigType CLOCK
+        [$buffer findITerm A] connect $found
+        [$buffer findITerm Y] connect $port_net
+        lappend port_branches [list $buffer [lindex [net_above [$block findNet $leaf_name] 1] 1] \
+            [lmap entry $chunk {lindex $entry 0}]]
+        set x 0
+        set y 0
+        foreach entry $chunk {
+            lassign $entry register register_x register_y
+            [$register findITerm CLK] disconnect
+            [$register findITerm CLK] connect $port_net
+            incr x $register_x
+            incr y $register_y
+        }
+        $buffer setLocation [expr {$x / [llength $chunk]}] [expr {$y / [llength $chunk]}]
+        $buffer setPlacementStatus PLACED
+        incr moved [llength $chunk]
+        incr branches
+    }
+}
+puts "clock: $moved input port registers on $branches branches $port_branch_levels_up levels above their leaves\
+    through $port_branch_buffer, [dict size $moved_gates] clock gates of input port registers hung\
+    $port_gate_levels_up levels above theirs"
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# Take back a branch or gate that lands before the window
+# The levels above a leaf differ in delay across the die, so a branch whose registers come out earlier than
+# the window's start at SS is driven from the net one level lower, and a gate is put back on its own net. The
+# late arrival at SS is compared, since the session holds both corners.
+proc mean_arrival {registers} {
+    set sum 0.0
+    foreach register $registers {
+        set pin [get_pins [$register getName]/CLK]
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    expr {$sum / [llength $registers]}
+}
+proc registers_below {net} {
+    global scan_flop_prefix
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match $scan_flop_prefix* $master]} {
+            lappend registers $inst
+        } elseif {[string match BUF* $master]} {
+            lappend registers {*}[registers_below [[$inst findITerm Y] getNet]]
+        }
+    }
+    return $registers
+}
+set all_registers {}
+foreach inst [$block getInsts] {
+    if {[string match $scan_flop_prefix* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] ne "NULL"} {
+        lappend all_registers $inst
+    }
+}
+set tree_mean [mean_arrival $all_registers]
+set lowered 0
+foreach branch $port_branches {
+    lassign $branch buffer lower registers
+    set offset [expr {[mean_arrival $registers] - $tree_mean}]
+    if {$offset < $port_branch_earliest} {
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $lower
+        incr lowered
+        puts [format "clock: %s at %+.1f ps lowered to %s" [$buffer getName] $offset [$lower getName]]
+    } else {
+        puts [format "clock: %s at %+.1f ps" [$buffer getName] $offset]
+    }
+}
+dict for {name entry} $moved_gates {
+    lassign $entry gate lower
+    set registers [registers_below [[$gate findITerm GCLK] getNet]]
+    set offset [expr {[mean_arrival $registers] - $tree_mean}]
+    if {[llength $registers] && $offset < $port_branch_earliest} {
+        [$gate findITerm CLK] disconnect
+        [$gate findITerm CLK] connect $lower
+        incr lowered
+        puts [format "clock: %s at %+.1f ps put back on %s" $name $offset [$lower getName]]
+    } elseif {[llength $registers] && $offset < $port_gate_buffered} {
+        # Set a gate that lands near the window's start half a level later, through a buffer
+        set upper [[$gate findITerm CLK] getNet]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_gate_buffer] "[$gate getName]_delay"]
+        set delayed [odb::dbNet_create $block "[$gate getName]_delayed_clk"]
+        $delayed setSigType CLOCK
+        [$gate findITerm CLK] disconnect
+        [$buffer findITerm A] connect $upper
+        [$buffer findITerm Y] connect $delayed
+        [$gate findITerm CLK] connect $delayed
+        $buffer setLocation [[$gate getBBox] xMin] [[$gate getBBox] yMin]
+        $buffer setPlacementStatus PLACED
+        puts [format "clock: %s at %+.1f ps clocked through %s" $name $offset $port_gate_buffer]
+    } else {
+        puts [format "clock: %s at %+.1f ps" $name $offset]
+    }
+}
+puts [format "clock: mean arrival %.1f ps at SS, %d port branches and gates lowered a level" $tree_mean $lowered]
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
 # Order the scan chains by the tree
 source $::env(FLOW_ROOT)/flow/scan_order.tcl
 estimate_parasitics -placement

@@ -24,6 +24,41 @@ set ram_gate_cell ICGx4_ASAP7_75t_L
 # early at SS and took 1,055 (run 046).
 set ram_gate_levels_up 2
 set ram_gate_buffer BUFx4_ASAP7_75t_L
+# Input port registers get their own buffers, a few sinks each, this many tree levels above their leaf, so that
+# they are clocked before the mean arrival and their inputs need less hold (plan, 1.333 GHz grade, Port
+# registers). Gates of input port registers are hung one level up. The clock tree's estimate then takes a
+# branch back a level where it lands before port_branch_earliest, and sets a gate half a level later through a
+# buffer where it lands before port_gate_buffered (ps at SS on the estimate, which reads the port branches about
+# as early as the routed layout).
+set port_branch_levels_up 2
+set port_branch_buffer BUFx4_ASAP7_75t_L
+set port_branch_sinks 8
+set port_gate_levels_up 1
+set port_branch_earliest -42.0
+set port_gate_buffered -33.0
+set port_gate_buffer BUFx2_ASAP7_75t_L
+set scan_flop_prefix SDF
+
+# Interfaces of the core clock's ports, first match taken
+set port_interfaces {
+    axi_ar* axi_ar  axi_r* axi_r  out_ready out_ready  out_* output_stream  ref_in* ref_in  ref_out* ref_out
+    scan_* scan  rst_n reset
+}
+
+# Windows of the port registers' clock arrival against the mean, in ps, by direction, interface and corner
+# An input register must be clocked no later than the mean, so that its input needs less hold at FF, and no
+# earlier than the sign-off's bound of 5% of the period (plan, 1.333 GHz grade, Port registers). Outputs take
+# the sign-off's bound either way.
+set port_windows [dict create]
+foreach window_corner {SS TT FF} {
+    foreach interface {axi_ar axi_r out_ready output_stream ref_in ref_out scan reset} {
+        dict set port_windows "output $interface $window_corner" {-37.5 37.5}
+        dict set port_windows "input $interface $window_corner" {-37.5 37.5}
+    }
+    foreach interface {axi_ar axi_r out_ready ref_in} {
+        dict set port_windows "input $interface $window_corner" {-37.5 0.0}
+    }
+}
 set hold_buffer_master BUFx2_ASAP7_75t_R
 set scan_flop_master SDFHx1_ASAP7_75t_R
 

@@ -3,6 +3,7 @@
 set platform_dir $::env(PLATFORM_DIR)
 set lib_dir $platform_dir/lib/NLDM
 set corner $::env(CORNER)
+set mode $::env(MODE)
 source $::env(FLOW_ROOT)/flow/settings.tcl
 if {[info exists ::env(RAM_MASTER)]} {
     set ram_master $::env(RAM_MASTER)
@@ -61,16 +62,22 @@ foreach port [all_inputs] {
     }
 }
 set port_registers [dict create]
+set input_registers [dict create]
 foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 \
     -endpoint_path_count 1 -unique_paths_to_endpoint] {
     set name [get_full_name [get_property $path_end endpoint]]
-    dict set port_registers [string range $name 0 [string last / $name]-1] 1
+    set register [string range $name 0 [string last / $name]-1]
+    dict set port_registers $register 1
+    dict set input_registers $register [get_full_name [get_property $path_end startpoint]]
 }
+set output_registers [dict create]
 foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
     -endpoint_path_count 1 -unique_paths_to_endpoint] {
     set name [get_full_name [get_property $path_end startpoint]]
     if {[string last / $name] > 0} {
-        dict set port_registers [string range $name 0 [string last / $name]-1] 1
+        set register [string range $name 0 [string last / $name]-1]
+        dict set port_registers $register 1
+        dict set output_registers $register [get_full_name [get_property $path_end endpoint]]
     }
 }
 puts "clock_tree: [dict size $port_registers] registers on port paths"
@@ -199,6 +206,58 @@ foreach clock [all_clocks] {
         %d of %d over" $verdict $corner $clock_name $bar $worst $worst_name $over $counted]
     if {$over} {
         incr failures
+    }
+
+    # Hold each interface's registers to the plan's window about the mean
+    # A window is signed: arrival minus the mean, per corner. A register on an input and an output path takes
+    # both windows.
+    if {$clock_name eq "core_clk" && $mode eq "func"} {
+        foreach {direction table} [list input $input_registers output $output_registers] {
+            set by_interface [dict create]
+            dict for {name port} $table {
+                if {![dict exists $arrivals $name]} {
+                    continue
+                }
+                set interface ""
+                foreach {pattern group} $port_interfaces {
+                    if {[string match $pattern $port]} {
+                        set interface $group
+                        break
+                    }
+                }
+                if {$interface eq ""} {
+                    puts "clock_tree: FAIL $corner $direction port $port of $name belongs to no interface"
+                    incr failures
+                    continue
+                }
+                dict lappend by_interface $interface [list [expr {[dict get $arrivals $name] - $mean}] $name]
+            }
+            dict for {interface entries} $by_interface {
+                set key "$direction $interface $corner"
+                if {![dict exists $port_windows $key]} {
+                    puts "clock_tree: FAIL no window for $key"
+                    incr failures
+                    continue
+                }
+                lassign [dict get $port_windows $key] low high
+                set offsets [lmap entry $entries {lindex $entry 0}]
+                lassign [spread $offsets] offset_mean offset_first offset_last
+                set outside [lmap entry $entries {
+                    expr {[lindex $entry 0] < $low || [lindex $entry 0] > $high ? $entry : [continue]}
+                }]
+                foreach entry [lrange [lsort -real -index 0 $outside] 0 4] {
+                    puts [format "clock_tree: %s %s %s register %s at %+.1f ps" $corner $direction $interface \
+                        [lindex $entry 1] [lindex $entry 0]]
+                }
+                set verdict [expr {[llength $outside] ? "FAIL" : "pass"}]
+                puts [format "clock_tree: %s %s %s %s registers %d, %+.1f to %+.1f ps from the mean (mean %+.1f),\
+                    window %+.1f to %+.1f ps, %d outside" $verdict $corner $direction $interface [llength $entries] \
+                    $offset_first $offset_last $offset_mean $low $high [llength $outside]]
+                if {[llength $outside]} {
+                    incr failures
+                }
+            }
+        }
     }
 }
 
