@@ -1274,7 +1274,9 @@ check-vt-share-broken:
 
 # Everything that CI runs
 ci: model-test vectors-check bank-conflicts bank-conflicts-broken tile-cache-bench tile-cache-release-3-0 \
-    bank-clock-broken decode-error-release-2-0 decode-error-broken signoff-ci ci-flow check-vt-share-broken
+    bank-clock-broken decode-error-release-2-0 decode-error-broken bench stream-stall-bench backpressure-broken \
+    slot-pairs slot-pairs-broken bench-cases-check status-bench status-clear-wins-broken pass-count-saturate-broken \
+    signoff-ci ci-flow check-vt-share-broken
 	$(MAKE) check-vt-share VT_SHARE_DEF=$(PLACED_DEF)
 
 clean-flow:
@@ -1388,3 +1390,187 @@ slot-order-release-1-0:
 	    echo "the top-level bench passed release 1.0's slot order"; exit 1; fi
 	grep -m 1 "ERROR fill slot" $(BENCH_BROKEN_DIR)/release_1_0/bench/logs/test_workload-seed_1.log
 	echo "release_1_0_slot_order: failed as expected"
+
+# Back-pressure of the output stream and of the fill engine's AXI ports
+# The stream bench runs the vectors of chroma, random and axi_error at the ports with out_ready toggling, held
+# low for hundreds of cycles or random, and with the fabric's axi_arready and axi_rvalid toggling or held low.
+# The tile cache bench runs its fills under the same AXI stalls (make tile-cache-bench).
+STREAM_STALL_DIR ?= build/stream_stall
+STALL_RUN = VERILATE="$(VERILATE)" bash scripts/run_stall_bench.sh
+.PHONY: stream-stall-bench
+stream-stall-bench:
+	BENCH_WORK=$(STREAM_STALL_DIR) $(STALL_RUN)
+
+# Mutants of the output packer and the fill engine that lose, repeat or move a beat under stall
+# Each target copies one file of STALL_RTL_DIR, changes it with perl, checks by the number of lines that differ
+# that the change applied, and succeeds only when the bench fails on the check named. Each perl expression
+# carries the change for the units without port slices and, where it differs, for the units with the skid
+# buffer and the registered axi_arvalid; only one of them matches a given file.
+STALL_RTL_DIR ?= rtl
+STALL_BROKEN_DIR = $(BENCH_BROKEN_DIR)/stall
+stall_mutant = $(STALL_BROKEN_DIR)/$(2)/$(1)
+stall_rtl = $(filter-out $(STALL_RTL_DIR)/$(1),$(sort $(wildcard $(STALL_RTL_DIR)/*.sv))) $(call stall_mutant,$(1),$(2))
+stall_changed = lines=$$(diff $(STALL_RTL_DIR)/$(1) $(call stall_mutant,$(1),$(2)) | grep -c '^[<>]'); \
+    case " $(3) " in *" $$lines "*) ;; *) echo "$(2): the change does not apply to $(STALL_RTL_DIR)/$(1)"; exit 1;; esac
+stall_tile_cache_run = BENCH_WORK=$(STALL_BROKEN_DIR)/$(1) FILL_ENGINE_SOURCE=$(call stall_mutant,fill_engine.sv,$(1)) \
+    TILE_CACHE_SOURCE=$(STALL_RTL_DIR)/tile_cache.sv $(BENCH_RUN) tile_cache
+.PHONY: backpressure-broken stall-drop-broken stall-data-broken stall-repeat-broken fill-arvalid-hold-broken \
+    fill-rready-ignored-broken fill-rid-skew-broken
+backpressure-broken: stall-drop-broken stall-data-broken stall-repeat-broken fill-arvalid-hold-broken \
+    fill-rready-ignored-broken fill-rid-skew-broken
+
+# Show that the stream bench fails when out_valid falls without out_ready, which loses the beat
+stall-drop-broken:
+	mkdir -p $(STALL_BROKEN_DIR)/drop
+	perl -pe 's/end else if \(out_ready\) begin/end else begin/; s/: out_valid \|\| beat_load;/: beat_load;/' \
+	    $(STALL_RTL_DIR)/output_packer.sv > $(call stall_mutant,output_packer.sv,drop)
+	$(call stall_changed,output_packer.sv,drop,2)
+	if BENCH_WORK=$(STALL_BROKEN_DIR)/drop BENCH_RTL="$(call stall_rtl,output_packer.sv,drop)" $(STALL_RUN) toggle; then \
+	    echo "the stream bench passed out_valid falling while out_ready was low"; exit 1; fi
+	grep -m 2 "ERROR .*out_valid fell while out_ready was low" $(STALL_BROKEN_DIR)/drop/logs/test_toggle-seed_1.log
+	grep -m 2 "ERROR .*beats lost" $(STALL_BROKEN_DIR)/drop/logs/test_toggle-seed_1.log
+	echo "out_valid_not_held: failed as expected"
+
+# Show that the stream bench fails when the output register loads while out_ready is low
+stall-data-broken:
+	mkdir -p $(STALL_BROKEN_DIR)/data
+	perl -0pe 's/(u_gate_beat \(\n.*\n\s*\.enable\()beat_load\)/$${1}row_full[read_row])/; s/if \(out_ready \|\| !out_valid\) begin/if (1\x27b1) begin/' \
+	    $(STALL_RTL_DIR)/output_packer.sv > $(call stall_mutant,output_packer.sv,data)
+	$(call stall_changed,output_packer.sv,data,2)
+	if BENCH_WORK=$(STALL_BROKEN_DIR)/data BENCH_RTL="$(call stall_rtl,output_packer.sv,data)" $(STALL_RUN) long_low; then \
+	    echo "the stream bench passed out_data changing while out_ready was low"; exit 1; fi
+	grep -m 3 "ERROR .*out_data changed while out_ready was low" $(STALL_BROKEN_DIR)/data/logs/test_long_low-seed_1.log
+	echo "out_data_not_held: failed as expected"
+
+# Show that the stream bench fails when a beat taken after a stall is shown again
+# Without slices the beat stays in the output register, with them in the skid entry.
+stall-repeat-broken:
+	mkdir -p $(STALL_BROKEN_DIR)/repeat
+	perl -pe 's/^(\s*)(assign beat_load = row_full\[read_row\] && \(!out_valid \|\| )out_ready\);/$${1}logic stall_seen;\n\n$${1}always_ff \@(posedge clk) stall_seen <= out_valid && !out_ready;\n\n$${1}$${2}(out_ready && !stall_seen));/; s/end else if \(out_ready\) begin/end else if (out_ready && !stall_seen) begin/; s/skid_valid <= !out_ready && out_valid && \(skid_valid \|\| beat_load\);/skid_valid <= out_valid && (skid_valid || beat_load && !out_ready);/' \
+	    $(STALL_RTL_DIR)/output_packer.sv > $(call stall_mutant,output_packer.sv,repeat)
+	$(call stall_changed,output_packer.sv,repeat,8 2)
+	if BENCH_WORK=$(STALL_BROKEN_DIR)/repeat BENCH_RTL="$(call stall_rtl,output_packer.sv,repeat)" $(STALL_RUN) toggle; then \
+	    echo "the stream bench passed a beat repeated after a stall"; exit 1; fi
+	grep -m 3 "ERROR .*repeats beat" $(STALL_BROKEN_DIR)/repeat/logs/test_toggle-seed_1.log
+	echo "beat_repeated_after_stall: failed as expected"
+
+# Show that the tile cache bench fails when axi_arvalid or its address moves on before axi_arready
+fill-arvalid-hold-broken:
+	mkdir -p $(STALL_BROKEN_DIR)/arvalid_hold
+	perl -pe 's/assign address_free = !axi_arvalid \|\| axi_arready;/assign address_free = 1\x27b1;/; s/axi_arvalid <= axi_arvalid \? !axi_arready : burst_load;/axi_arvalid <= axi_arvalid ? 1\x27b0 : burst_load;/; s/(axi_arvalid <= axi_arready \? address_skid_valid \|\| burst_take : )axi_arvalid \|\| burst_take;/$${1}burst_take;/' \
+	    $(STALL_RTL_DIR)/fill_engine.sv > $(call stall_mutant,fill_engine.sv,arvalid_hold)
+	$(call stall_changed,fill_engine.sv,arvalid_hold,2)
+	if $(call stall_tile_cache_run,arvalid_hold); then \
+	    echo "the tile cache bench passed an address withdrawn before axi_arready"; exit 1; fi
+	grep -m 2 "ERROR .*fill engine AR: .* changed or withdrawn before axi_arready" $(STALL_BROKEN_DIR)/arvalid_hold/logs/tile_cache.log
+	grep -m 2 "ERROR .*fill engine AR: .* axi_araddr [0-9a-f]*, expected" $(STALL_BROKEN_DIR)/arvalid_hold/logs/tile_cache.log
+	echo "arvalid_not_held: failed as expected"
+
+# Show that the tile cache bench fails when the fill engine takes a beat while axi_rready is low
+fill-rready-ignored-broken:
+	mkdir -p $(STALL_BROKEN_DIR)/rready_ignored
+	perl -pe 's/assign beat_accept = axi_rvalid && axi_rready;/assign beat_accept = axi_rvalid;/; s/beat_valid <= axi_rvalid && axi_rready;/beat_valid <= axi_rvalid;/' \
+	    $(STALL_RTL_DIR)/fill_engine.sv > $(call stall_mutant,fill_engine.sv,rready_ignored)
+	$(call stall_changed,fill_engine.sv,rready_ignored,2)
+	if $(call stall_tile_cache_run,rready_ignored); then \
+	    echo "the tile cache bench passed beats taken while axi_rready was low"; exit 1; fi
+	grep -m 3 "ERROR .*fill engine lane [01]: bank [0-9]* address [0-9]* written with" \
+	    $(STALL_BROKEN_DIR)/rready_ignored/logs/tile_cache.log
+	echo "beat_taken_without_rready: failed as expected"
+
+# Show that the tile cache bench fails when a beat takes the read ID of the cycle before it
+# Back-to-back beats of one ID still land, so only gaps and interleaved IDs show the fault.
+fill-rid-skew-broken:
+	mkdir -p $(STALL_BROKEN_DIR)/rid_skew
+	perl -0pe 's/(\n([ ]*)always_ff \@\(posedge beat_gclk\) begin\n\s*beat_id <= )axi_rid;/\n$${2}logic [4:0] rid_before;\n\n$${2}always_ff \@(posedge clk) rid_before <= axi_rid;\n$${1}rid_before;/' \
+	    $(STALL_RTL_DIR)/fill_engine.sv > $(call stall_mutant,fill_engine.sv,rid_skew)
+	$(call stall_changed,fill_engine.sv,rid_skew,6)
+	if $(call stall_tile_cache_run,rid_skew); then \
+	    echo "the tile cache bench passed beats written under the ID of the cycle before"; exit 1; fi
+	grep -m 3 "ERROR .*fill engine lane [01]: bank [0-9]* address [0-9]* written with .*, expected slot" \
+	    $(STALL_BROKEN_DIR)/rid_skew/logs/tile_cache.log
+	echo "read_id_a_cycle_early: failed as expected"
+
+# Verification gaps: every ordered slot pair at a miss, the set-wins rule of the W1C bits and the PASS_COUNT wrap
+# The slot_pairs run is in the bench's run list. Give the broken targets a SIMULATION_DIR of your own.
+STATUS_RUN = VERILATE="$(VERILATE)" bash scripts/run_status_bench.sh
+.PHONY: slot-pairs slot-pairs-broken bench-cases-check bench-slot-pairs-broken status-bench status-pass-count \
+    status-clear-wins-broken pass-count-saturate-broken status-pass-count-broken
+
+# Count the slot pairs of every run; fails unless all 992 meet at a miss with both slots free
+slot-pairs:
+	python3 model/slot_pairs.py
+
+# Show that the count fails on the locked cases alone
+slot-pairs-broken:
+	mkdir -p $(SIMULATION_DIR)
+	if python3 model/slot_pairs.py tests/cases > $(SIMULATION_DIR)/slot_pairs_locked.log; then \
+	    echo "the pair count passed the locked cases alone"; exit 1; fi
+	grep "^slot-pairs: [0-9]* of 992" $(SIMULATION_DIR)/slot_pairs_locked.log
+	grep "^slot-pairs: FAIL [0-9]* pairs never met" $(SIMULATION_DIR)/slot_pairs_locked.log
+	echo "slot_pairs_locked_cases: failed as expected"
+
+bench-cases-check:
+	python3 model/make_bench_cases.py --check
+
+# Show that the slot_pairs run catches a fault in the comparison of slots 16 and 9, which no locked run brings
+# together at a miss; the target reports how many of the other runs pass the fault
+SLOT_PAIRS_CHANGE = 's/\(!candidate\[j\] \|\| older\[pair\(i, j\)\]\)/(!candidate[j] || older[pair(i, j)] || (i == 9 \&\& j == 16))/'
+SLOT_PAIRS_LOG = test_lru-seed_8-vectors_slot_pairs.hex-fills_slot_pairs_fills.hex.log
+bench-slot-pairs-broken:
+	mkdir -p $(BENCH_BROKEN_DIR)/slot_pairs
+	perl -pe $(SLOT_PAIRS_CHANGE) rtl/address_unit.sv > $(BENCH_BROKEN_DIR)/slot_pairs/address_unit.sv
+	test "$$(grep -c 'i == 9 && j == 16' $(BENCH_BROKEN_DIR)/slot_pairs/address_unit.sv)" = 1
+	if BENCH_WORK=$(BENCH_BROKEN_DIR)/slot_pairs BENCH_RTL="$(call broken_rtl,address_unit.sv,slot_pairs)" \
+	    $(BENCH_RUN) test=; then \
+	    echo "the top-level bench passed a broken LRU choice"; exit 1; fi
+	grep -m 3 "ERROR fill slot .*least recently used slot" $(BENCH_BROKEN_DIR)/slot_pairs/logs/$(SLOT_PAIRS_LOG)
+	cd $(BENCH_BROKEN_DIR)/slot_pairs/logs && for log in test_*.log; do \
+	    [ $$log = $(SLOT_PAIRS_LOG) ] || grep -v '^- ' $$log | tail -n 1; done | sort | uniq -c
+	echo "slot_pairs_16_over_9: failed as expected"
+
+# STATUS benches: the DONE and AXI_ERROR sweeps at the ports and the config_regs bench
+status-bench:
+	BENCH_WORK=$(SIMULATION_DIR)/status $(STATUS_RUN) done axi_error unit
+
+# PASS_COUNT through its wrap at the ports, 65,540 passes (about 17 minutes)
+status-pass-count:
+	BENCH_WORK=$(SIMULATION_DIR)/status $(STATUS_RUN) pass_count
+
+# Show that the STATUS benches fail when a write of 1 wins over a set of DONE or AXI_ERROR in the same cycle
+CLEAR_WINS_CHANGE = 's/done <= pass_end_seen \|\| \(done && !clear_done\)/done <= (pass_end_seen || done) \&\& !clear_done/; s/(axi_error_flag) <= axi_error_seen \|\| \(axi_error_flag && !clear_axi_error\)/$$1 <= (axi_error_seen || axi_error_flag) \&\& !clear_axi_error/'
+status-clear-wins-broken:
+	mkdir -p $(BENCH_BROKEN_DIR)/clear_wins
+	perl -pe $(CLEAR_WINS_CHANGE) rtl/config_regs.sv > $(BENCH_BROKEN_DIR)/clear_wins/config_regs.sv
+	test "$$(grep -c ') && !clear_\(done\|axi_error\);' $(BENCH_BROKEN_DIR)/clear_wins/config_regs.sv)" = 2
+	if BENCH_WORK=$(BENCH_BROKEN_DIR)/clear_wins BENCH_RTL="$(call broken_rtl,config_regs.sv,clear_wins)" \
+	    $(STATUS_RUN) done axi_error unit; then \
+	    echo "the STATUS benches passed a clear that wins over a set"; exit 1; fi
+	grep -m 1 "ERROR .*STATUS.DONE set and clear in the same cycle" $(BENCH_BROKEN_DIR)/clear_wins/logs/done.log
+	grep -m 1 "ERROR .*STATUS.AXI_ERROR set and clear in the same cycle" $(BENCH_BROKEN_DIR)/clear_wins/logs/axi_error.log
+	test "$$(grep -c 'ERROR .*STATUS.\(DONE\|AXI_ERROR\) set and clear in the same cycle: the clear won' \
+	    $(BENCH_BROKEN_DIR)/clear_wins/logs/unit.log)" = 2
+	echo "status_clear_wins: failed as expected"
+
+# Show that the config_regs bench fails on a PASS_COUNT that stops at 65,535
+PASS_COUNT_CHANGE = 's/pass_count <= pass_count \+ 16\x27d1;/pass_count <= pass_count + 16\x27(pass_count != 16\x27hffff);/'
+pass-count-saturate-broken:
+	mkdir -p $(BENCH_BROKEN_DIR)/count_saturates
+	perl -pe $(PASS_COUNT_CHANGE) rtl/config_regs.sv > $(BENCH_BROKEN_DIR)/count_saturates/config_regs.sv
+	test "$$(grep -c 'pass_count != 16.hffff' $(BENCH_BROKEN_DIR)/count_saturates/config_regs.sv)" = 1
+	if BENCH_WORK=$(BENCH_BROKEN_DIR)/count_saturates \
+	    BENCH_RTL="$(call broken_rtl,config_regs.sv,count_saturates)" $(STATUS_RUN) unit; then \
+	    echo "the config_regs bench passed a saturating PASS_COUNT"; exit 1; fi
+	grep -m 2 "ERROR .*STATUS ffff0004 after 6553[67] passes" $(BENCH_BROKEN_DIR)/count_saturates/logs/unit.log
+	echo "pass_count_saturates: failed as expected"
+
+# The same at the ports (about 17 minutes)
+status-pass-count-broken:
+	mkdir -p $(BENCH_BROKEN_DIR)/count_saturates_top
+	perl -pe $(PASS_COUNT_CHANGE) rtl/config_regs.sv > $(BENCH_BROKEN_DIR)/count_saturates_top/config_regs.sv
+	test "$$(grep -c 'pass_count != 16.hffff' $(BENCH_BROKEN_DIR)/count_saturates_top/config_regs.sv)" = 1
+	if BENCH_WORK=$(BENCH_BROKEN_DIR)/count_saturates_top \
+	    BENCH_RTL="$(call broken_rtl,config_regs.sv,count_saturates_top)" $(STATUS_RUN) pass_count; then \
+	    echo "the pass_count run passed a saturating PASS_COUNT"; exit 1; fi
+	grep -m 2 "ERROR .*STATUS ffff0004 after 6553[67] passes" $(BENCH_BROKEN_DIR)/count_saturates_top/logs/pass_count.log
+	echo "pass_count_saturates_at_the_ports: failed as expected"

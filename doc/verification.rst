@@ -128,7 +128,8 @@ decode_error_reset  A DECERR beat on every beat of the first fill after the powe
 ==================  ======================================================================
 
 The sign-off command takes at most 12 runs, so ``design.json`` lists these two in place of
-axi_error and of random with seed 2; ``make bench`` runs all 14 and the tile cache bench.
+axi_error and of random with seed 2; ``make bench`` runs all 14, the slot_pairs run (see
+`Slot pairs`_) and the tile cache bench.
 
 Every run also checks that ``ref_out`` equals ``ref_in`` two cycles earlier in every cycle,
 through every reset, and ends with ``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends a run
@@ -170,7 +171,112 @@ ordered pairs. For the lru run it draws, for each pass, 48 random one-tile regio
 the luma and chroma frames and keeps the one that adds the most pairs not yet met, in the
 other runs or earlier in this run, for its cost in samples and fills (a fill costs about
 as much as 40 samples). The draw has a fixed seed, so ``make vectors-check`` sees the same
-file. With the lru run, the runs meet 912 of the 992 ordered pairs.
+file. With the lru run, the locked runs meet 912 of the 992 ordered pairs.
+
+Slot pairs
+----------
+
+The count of 912 takes every miss. Only the first 31 misses of a pass compare the oldest and
+the next oldest slot whatever the timing: a pass starts with every slot free, and only its own
+windows pin and fill slots. At a later miss the next oldest slot can still be held by a window
+that has not read it, and the two slots are then not compared. ``model/slot_pairs.py`` counts
+both ways, from each run's vector file and after checking its fills file against the model.
+Counted strictly, the locked runs meet 718 pairs.
+
+The slot_pairs run closes the gap. ``model/make_bench_cases.py`` writes its case,
+``tb/cases/slot_pairs.hex`` and ``tb/cases/slot_pairs_fills.hex``, with a fixed seed, and
+``make bench-cases-check`` compares the files with the model. Its passes take one output tile
+of a small face (1 to 8 face tiles) on a plane of 8 to 64 tile columns and one to three tile
+rows. Around the pole of faces 4 and 5 the tile columns are wedges of longitude, so the walk
+meets and leaves them in orders that the plane and the region change. A pass meets the pairs
+of neighbours at the front of the order of last use that it starts with, and it leaves the
+slots it used at the back in a new order. Each pass is the best of 200 random candidates by
+the pairs not yet met, now and at the front of the order it leaves (at half weight), for its
+cost in samples, fills and programming. The locked bench runs the case as its lru test with
+seed 8, so ``out_ready`` is held at 1.
+
+==================  ======  =====  ==============  ==================
+Runs                Passes  Fills  Pairs met at    Pairs met with both
+                                   any miss        slots free
+==================  ======  =====  ==============  ==================
+locked cases (11)   278     4090   912             718
+slot_pairs          171     2470   992             992
+==================  ======  =====  ==============  ==================
+
+At 750 ps the slot_pairs run takes about 7 s and 156 us of simulated time, against the bench's
+time limit of 400 us.
+
+``make slot-pairs`` prints each run's figures and fails unless all 992 pairs meet with both
+slots free, listing the others. ``make slot-pairs-broken`` runs the count on the locked cases
+alone, which fails with 274 pairs never met. ``make bench-slot-pairs-broken`` makes slot 16
+never count as older than slot 9 in the address unit's choice, a pair that no locked run
+meets. All 14 locked runs pass that design, and the slot_pairs run fails at pass 67, whose
+first miss takes both slots and puts the fill on ID 25 instead of 16.
+
+STATUS bits and PASS_COUNT
+--------------------------
+
+A write of 1 to ``DONE`` or ``AXI_ERROR`` in the cycle in which a pass end or an error beat sets
+the bit must leave it set. At the ports that cycle is not known, because the write crosses to
+the core clock and the specification gives the set only within two cycles of its event.
+``tb/status_tb.sv`` therefore sets each event against two accesses that the bridge performs
+in the same core cycle, a read of STATUS and a write of 1 to the bit. A read shows an event
+exactly when a write in its place removes it, so at each offset of the event exactly one of
+the two must show it, the read or the bit that the write left. The first offset that no read
+shows is the one at which set and clear meet.
+
+The bench keeps the last beat of a pass back with ``out_ready`` (done run) or a SLVERR beat in
+the locked fabric model (axi_error run), starts the access, and lets the event go 0 to 23
+cycles after ``apb_psel`` rises. The offset counts from the first clk edge after the
+``apb_pclk`` edge that takes the setup phase, and the APB clock has a fixed 10 ns period, so
+equal offsets meet the crossing alike. The sweep adds trials until each kind has two at the
+boundary and its neighbours. A run fails when an offset shows the event twice or not at all,
+when trials at one offset disagree, or when no trial meets the clear. Each read of the done
+run must also show ``PASS_COUNT`` counted up exactly when it shows ``DONE``. The cases are
+``tb/cases/status.hex``: a pass of one fill, and one whose fill has a SLVERR beat on every row
+(``SRC_STRIDE`` 53).
+
+``tb/config_regs_tb.sv`` checks the same rule at the ports of ``config_regs``, where every
+cycle is seen, and needs no assumption about the bridge. For each of the three W1C bits it
+measures the cycles from the event input to the first read that shows it, which must be at
+most two, and writes 1 in each cycle from two before the set lands to one after. It then runs
+65,539 passes, each started by a write to ``START`` and ended by ``pass_end``, and reads
+``PASS_COUNT`` every 4,096 passes and after each pass from 65,533 on.
+
+The pass_count run of ``tb/status_tb.sv`` takes ``PASS_COUNT`` through its wrap at the ports:
+65,540 passes of one fill with the next always queued, STATUS read every 4,096 passes, and
+the last eight passes one at a time with STATUS read after each. Run ``make status-bench``
+for the done, axi_error and unit runs (3 s), and ``make status-pass-count`` for the pass_count
+run, which neither ``make bench`` nor CI runs.
+
+==========  ======  ===========================================  ==========
+Run         Trials  Result                                       Time
+==========  ======  ===========================================  ==========
+done        55      reads show the pass end up to offset 0,      1.4 s
+                    clears keep it from offset 1; 2 trials of
+                    each kind at offset 1
+axi_error   54      reads show the beat up to offset -1, clears  0.6 s
+                    keep it from offset 0; 2 trials of each
+                    kind at offset 0
+unit                each bit set 2 cycles after its event and    0.6 s
+                    kept by a write in the cycle of the set;
+                    ``PASS_COUNT`` 0xffff, 0x0000, 0x0001 after
+                    65,535 to 65,537 passes
+pass_count          ``PASS_COUNT`` 0xffff, 0x0000 after 65,535   17 min
+                    and 65,536 passes; 17.3 ms simulated
+==========  ======  ===========================================  ==========
+
+================================  ==========================================  ==========================
+Target                            Change in ``config_regs.sv``                Failing check
+================================  ==========================================  ==========================
+``status-clear-wins-broken``      a write of 1 wins over a set of ``DONE``    set and clear in the same
+                                  or ``AXI_ERROR`` in the same cycle          cycle (done, axi_error and
+                                                                              unit runs)
+``pass-count-saturate-broken``    ``PASS_COUNT`` stops at 0xffff              STATUS ffff0004 after
+                                                                              65,536 passes (unit run)
+``status-pass-count-broken``      as ``pass-count-saturate-broken``           the same in the pass_count
+                                                                              run
+================================  ==========================================  ==========================
 
 Other benches and checks
 ------------------------
@@ -356,6 +462,77 @@ and ``WAIT_CHANGE`` in the Makefile).
 ``FILL_ENGINE_SOURCE`` and ``TILE_CACHE_SOURCE`` (for the tile cache bench), and ``make
 address-unit-bench`` takes ``ADDRESS_UNIT_SOURCE``, for these targets.
 
+Back-pressure at the ports
+--------------------------
+
+The port slices of the 1.333 GHz grade, a skid buffer behind ``out_ready`` and a register
+slice on the read data channel, change nothing at the ports, so they are checked there
+under stalls. ``make stream-stall-bench`` builds ``tb/stream_stall_tb.sv`` around the top
+level with the locked fabric model, reference bus checker and fill checker, and compares the
+output stream of a locked case with its vectors. While ``out_ready`` is low, ``out_valid``
+must stay 1 and ``out_data`` unchanged. A beat that equals one of the four before it is
+reported as repeated, and one that equals one of the eight after it as the next after lost
+beats, and the comparison goes on in step.
+
+=========  ==========  =====================================================================
+Run        Vectors     Stalls
+=========  ==========  =====================================================================
+toggle     chroma      ``out_ready`` toggling every cycle and low for 50 to 150 cycles now
+                       and then, so that it also toggles with the output buffer full;
+                       ``axi_arready`` and ``axi_rvalid`` toggling in opposite phases, with a
+                       toggle skipped every 2 to 13 cycles
+long_low   random      ``out_ready`` low for 200 to 900 cycles at random points and high in
+                       85% of the cycles between them
+axi_stall  axi_error   ``axi_arready`` and ``axi_rvalid`` each held low for 100 to 600 cycles
+                       at random points, error responses by the rule above, ``out_ready``
+                       random
+=========  ==========  =====================================================================
+
+A run fails when its stall did not occur: no beat waited, fewer than five waits of 100
+cycles or none of 200 (long_low), or no wait of ``axi_arvalid`` or of a held beat of 100
+cycles (axi_stall). It prints ``FIGURE stream_stall`` with the beats checked and the stall
+cycles.
+
+The tile cache bench ends with six cases in which it is the AXI slave of its fill engine:
+``axi_rvalid`` with gaps of 1 to 4 cycles, with gaps of 100 to 400 cycles, ``axi_arready``
+toggling, ``axi_arready`` low for 50 to 400 cycles, ``axi_rready`` held low under
+back-to-back beats by windows that read the engine's cache in every cycle, and all of these
+together. Up to six fills run at a time into random free slots, their beats interleaved by
+ID, and 5% of the beats answer SLVERR or DECERR. The bench checks that ``axi_arvalid``,
+``axi_arid`` and ``axi_araddr`` hold until ``axi_arready``, that each burst is the next row of
+its fill and fills start in request order, that the two words of every accepted beat are
+written once, in order on their lane, at the bank and address of the specification (zeros
+for an error beat), that a slot is reported filled after its 16 bursts, 32 beats and 64
+words, and that the error flags match the error beats. It prints ``FIGURE
+fill_backpressure``.
+
+``make backpressure-broken`` runs the six targets below. Each ``perl`` expression carries the
+change for the units without slices and for the units with them, of which only one matches,
+and ``STALL_RTL_DIR`` (default ``rtl``) names the folder of the RTL to change.
+
+==============================  ======================================  ============================
+Target                          Change                                  Failing check
+==============================  ======================================  ============================
+``stall-drop-broken``           ``out_valid`` falls without             ``out_valid`` fell while
+                                ``out_ready``                           ``out_ready`` was low, beats
+                                                                        lost (toggle)
+``stall-data-broken``           the output register loads while         ``out_data`` changed while
+                                ``out_ready`` is low                    ``out_ready`` was low
+                                                                        (long_low)
+``stall-repeat-broken``         a beat taken after a stall is shown     beat repeated (toggle)
+                                again
+``fill-arvalid-hold-broken``    the burst moves on before               address changed or withdrawn,
+                                ``axi_arready``                         address of the next row
+``fill-rready-ignored-broken``  a beat is taken while ``axi_rready``     order of the lane writes
+                                is low
+``fill-rid-skew-broken``        a beat takes the read ID of the cycle   order of the lane writes
+                                before it
+==============================  ======================================  ============================
+
+The three fill engine changes pass the tile cache bench without these cases, because its
+earlier fill holds ``axi_arready`` at 1 and returns one ID. The random runs of the locked bench
+fail on all six as well.
+
 Layout checks of the wide-memory field
 --------------------------------------
 
@@ -411,10 +588,9 @@ Known gaps
 ----------
 
 The top-level bench sees the least recently used choice only through the fills of its
-runs. A fault in the comparison of two slots passes it when no run brings those two
-together as the oldest and the next oldest slot at a miss, which is the case for 80 of the
-992 ordered pairs. A pass cannot be steered into a given order of slot use, because the
-windows' tiles follow from the reprojection arithmetic.
+runs. The slot_pairs run brings every ordered pair of slots together as the oldest and the
+next oldest free slot at a miss, as the model counts them, so every fault in the comparison
+of two slots fails it. A fault that shows only with a third slot busy or free is not sought.
 
 The pause of the read issue changes only the timing, never the output data or anything
 else at the ports, so only a checker inside the design can see it. The sign-off command
@@ -434,12 +610,17 @@ Release 1.0 of the address unit ordered the slots of one window by the cycle of 
 reference instead of by number. Release 1.1's address unit follows the specification, and both
 the address unit bench and the fill check of the top-level bench fail on the 1.0 file.
 
-The set-wins rule of the W1C status bits is not observable at the ports for ``DONE`` and
-``AXI_ERROR``, and ``PASS_COUNT`` is not run to its wrap. For ``DECODE_ERROR`` the decode_error
-run sweeps the delay of a DECERR beat against a write of 1 to bit 4 and finds the cycle in
-which both meet by the set-wins rule of bit 3; it hit that cycle in 3 of 13 trials, and the
-run fails if it never does. A design that set bit 4 a cycle after bit 3 would still meet the
-two-cycle rule but fail this run.
+The status bench checks the set-wins rule of ``DONE`` and ``AXI_ERROR`` at the ports on the
+condition that the bridge performs a read and a write in the same core cycle after the
+request has crossed, which the specification does not give. A bridge that performed writes a
+cycle later than reads would fail a correct design there, and one that performed them a cycle
+earlier would pass a clear that wins. The config_regs bench checks the rule without that
+condition, at the unit's ports. For ``DECODE_ERROR`` the decode_error run sweeps the delay of
+a DECERR beat against a write of 1 to bit 4 and finds the cycle in which both meet by the
+set-wins rule of bit 3; it hit that cycle in 3 of 13 trials, and the run fails if it never
+does. A design that set bit 4 a cycle after bit 3 would still meet the two-cycle rule but fail
+this run. The pass_count run takes 17 minutes, so the wrap is checked on every change only
+by the unit bench.
 
 The access model of the tile cache bench expects a window to read only the row phases it
 uses, as the RTL does; a design that also read the others for clamped rows would be

@@ -30,6 +30,7 @@ runs=(
   "+test=lru +seed=1"
   "+test=decode_error +seed=1"
   "+test=decode_error_reset +seed=1"
+  "+test=lru +seed=8 +vectors=tb/cases/slot_pairs.hex +fills=tb/cases/slot_pairs_fills.hex"
 )
 
 # Add the runs of BENCH_EXTRA_RUNS, entries separated by semicolons
@@ -64,7 +65,7 @@ if [ "$only" != "tile_cache" ]; then
 
   # Run each entry from the project root
   for run in "${runs[@]}"; do
-    name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
+    name=$(echo "$run" | sed 's/^+//; s/ +/,/g; s#[^=,]*/##g')
     if [ -n "$only" ] && [[ "$name" != *"$only"* ]]; then
       continue
     fi

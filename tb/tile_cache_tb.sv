@@ -76,17 +76,27 @@ module tile_cache_tb #(
 
   // Fill engine, request queue and a second cache, for the fill beats and the pause of the read issue
   logic         engine_rst = 1;
+  logic [33:0]  engine_base = 0;
+  logic [15:0]  engine_stride = 1;
   logic         engine_fill_valid = 0;
+  logic [4:0]   engine_fill_slot = 5'(FILL_SLOT);
+  logic [7:0]   engine_fill_tc = 0;
+  logic [7:0]   engine_fill_tr = 0;
   wire          engine_fill_ready;
   wire          engine_filled_valid;
   wire  [4:0]   engine_filled_slot;
   wire          engine_arvalid;
   wire  [4:0]   engine_arid;
   wire  [39:0]  engine_araddr;
+  logic         engine_arready = 1;
   logic         engine_rvalid = 0;
   wire          engine_rready;
+  logic [4:0]   engine_rid = 5'(FILL_SLOT);
   logic [255:0] engine_rdata = 0;
+  logic [1:0]   engine_rresp = 0;
+  logic         engine_rlast = 0;
   wire          engine_axi_error;
+  wire          engine_decode_error;
   wire  [1:0]   engine_wr_valid;
   wire  [3:0]   engine_wr_row_phase;
   wire  [15:0]  engine_wr_addr;
@@ -106,35 +116,36 @@ module tile_cache_tb #(
   wire  [5:0]   engine_out_fy;
 
   fill_engine u_fill_engine (
-    .clk          (clk),
-    .rst          (engine_rst),
-    .test_enable  (1'b0),
-    .base_addr_64 (34'd0),
-    .stride       (16'd1),
-    .fill_valid   (engine_fill_valid),
-    .fill_ready   (engine_fill_ready),
-    .fill_slot    (5'(FILL_SLOT)),
-    .fill_tc      (8'd0),
-    .fill_tr      (8'd0),
-    .filled_valid (engine_filled_valid),
-    .filled_slot  (engine_filled_slot),
-    .axi_arvalid  (engine_arvalid),
-    .axi_arready  (1'b1),
-    .axi_arid     (engine_arid),
-    .axi_araddr   (engine_araddr),
-    .axi_rvalid   (engine_rvalid),
-    .axi_rready   (engine_rready),
-    .axi_rid      (5'(FILL_SLOT)),
-    .axi_rdata    (engine_rdata),
-    .axi_rresp    (2'd0),
-    .axi_rlast    (1'b0),
-    .axi_error    (engine_axi_error),
-    .wr_valid     (engine_wr_valid),
-    .wr_row_phase (engine_wr_row_phase),
-    .wr_addr      (engine_wr_addr),
-    .wr_data      (engine_wr_data),
-    .wr_grant     (engine_wr_grant),
-    .hold_issue   (hold_issue)
+    .clk              (clk),
+    .rst              (engine_rst),
+    .test_enable      (1'b0),
+    .base_addr_64     (engine_base),
+    .stride           (engine_stride),
+    .fill_valid       (engine_fill_valid),
+    .fill_ready       (engine_fill_ready),
+    .fill_slot        (engine_fill_slot),
+    .fill_tc          (engine_fill_tc),
+    .fill_tr          (engine_fill_tr),
+    .filled_valid     (engine_filled_valid),
+    .filled_slot      (engine_filled_slot),
+    .axi_arvalid      (engine_arvalid),
+    .axi_arready      (engine_arready),
+    .axi_arid         (engine_arid),
+    .axi_araddr       (engine_araddr),
+    .axi_rvalid       (engine_rvalid),
+    .axi_rready       (engine_rready),
+    .axi_rid          (engine_rid),
+    .axi_rdata        (engine_rdata),
+    .axi_rresp        (engine_rresp),
+    .axi_rlast        (engine_rlast),
+    .axi_error        (engine_axi_error),
+    .axi_decode_error (engine_decode_error),
+    .wr_valid         (engine_wr_valid),
+    .wr_row_phase     (engine_wr_row_phase),
+    .wr_addr          (engine_wr_addr),
+    .wr_data          (engine_wr_data),
+    .wr_grant         (engine_wr_grant),
+    .hold_issue       (hold_issue)
   );
 
   request_queue u_request_queue (
@@ -1028,6 +1039,7 @@ module tile_cache_tb #(
   logic [BANKS-1:0][7:0]   engine_input_addr = '0;
   logic [BANKS-1:0][127:0] engine_input_wd = '0;
   int                      engine_write_errors = 0;
+  bit                      engine_ordered = 0;
 
   assign engine_macro_clk = {u_engine_cache.u_bank7.u_ram.clk, u_engine_cache.u_bank6.u_ram.clk,
                              u_engine_cache.u_bank5.u_ram.clk, u_engine_cache.u_bank4.u_ram.clk,
@@ -1075,7 +1087,9 @@ module tile_cache_tb #(
         if (engine_macro_edges[b] > 1)
           engine_write_error($sformatf("fill engine cache: bank %0d written %0d times for one word",
                                        b, engine_macro_edges[b]));
-        if (!engine_word_expected.exists(key))
+        if (engine_ordered)
+          check_lane_write(b, engine_input_addr[b], engine_input_wd[b]);
+        else if (!engine_word_expected.exists(key))
           engine_write_error($sformatf("fill engine cache: bank %0d written at address %0d, where no beat word goes",
                                        b, engine_input_addr[b]));
         else if (engine_input_wd[b] !== engine_word_expected[key])
@@ -1239,6 +1253,434 @@ module tile_cache_tb #(
                      latency + 1));
     $display("tile_cache: lane %0d word waited from edge %0d, issue paused at %0d, word written at %0d", lane,
              first_wait, pause, grant);
+  endtask
+
+  // Fills through the fill engine under AXI back-pressure
+  // The bench is the AXI slave here. Every accepted beat queues its two cache words on their lanes, and each
+  // write at the engine cache's macros must be the oldest word of its lane, so a beat that is lost, repeated or
+  // reordered on its way through the engine shows at the next write of its lane.
+  localparam int AR_ALWAYS = 0;
+  localparam int AR_TOGGLE = 1;
+  localparam int AR_LONG_LOW = 2;
+  localparam int AR_MIXED = 3;
+
+  typedef struct packed {
+    logic [3:0]  row;
+    logic        half;
+    logic [31:0] ready_edge;
+  } beat_t;
+
+  bit          slave_on = 0;
+  int          ar_mode = AR_ALWAYS;
+  int          ar_low_left = 0;
+  int          ar_high_left = 0;
+  int          gap_percent = 0;
+  int          long_gap_percent = 0;
+  int          error_percent = 0;
+  int          gap_left = 0;
+  bit          beat_shown = 0;
+  bit          ar_waiting = 0;
+  logic [4:0]  ar_waiting_id = 0;
+  logic [39:0] ar_waiting_addr = 0;
+  int          fill_order [$];
+  bit          slot_busy [SLOTS];
+  bit          slot_started [SLOTS];
+  int          slot_tc [SLOTS];
+  int          slot_tr [SLOTS];
+  int          slot_rows [SLOTS];
+  int          slot_beats [SLOTS];
+  int          slot_words [SLOTS];
+  beat_t       slot_pending [SLOTS][$];
+  write_t      lane_words [LANES][$];
+
+  // Counts of one case and of all cases
+  int          case_fills = 0;
+  int          case_beats = 0;
+  int          case_words = 0;
+  int          case_error_beats = 0;
+  int          case_decode_beats = 0;
+  int          case_error_flags = 0;
+  int          case_decode_flags = 0;
+  int          ar_wait_cycles = 0;
+  int          ar_wait_run = 0;
+  int          ar_wait_longest = 0;
+  int          r_gap_cycles = 0;
+  int          r_gap_run = 0;
+  int          r_gap_longest = 0;
+  int          r_stall_cycles = 0;
+  int          r_stall_longest = 0;
+  int          r_stall_run = 0;
+  longint      total_figures [9] = '{0, 0, 0, 0, 0, 0, 0, 0, 0};
+
+  initial
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_busy[s] = 0;
+      slot_started[s] = 0;
+    end
+
+  function automatic logic [39:0] burst_address(int slot, int row);
+    logic [33:0] units = engine_base + 34'(engine_stride) * 34'(16 * slot_tr[slot] + row) + 34'(slot_tc[slot]);
+    return {units, 6'd0};
+  endfunction
+
+  // Take a burst, which must be the next row of its slot's fill, and the first row only for the oldest
+  // requested fill that has not started
+  task automatic take_burst();
+    int slot = int'(engine_arid);
+    int row;
+    logic [39:0] expected;
+    beat_t beat;
+    if (!slot_busy[slot]) begin
+      fail($sformatf("fill engine AR: id %0d addr %h with no fill of that slot requested", slot, engine_araddr));
+      return;
+    end
+    if (!slot_started[slot]) begin
+      if (fill_order.size() > 0 && fill_order[0] != slot)
+        fail($sformatf("fill engine AR: the fill of slot %0d started before the fill of slot %0d, requested earlier",
+                       slot, fill_order[0]));
+      foreach (fill_order[i])
+        if (fill_order[i] == slot) begin
+          fill_order.delete(i);
+          break;
+        end
+      slot_started[slot] = 1;
+    end
+    row = slot_rows[slot];
+    if (row >= 16) begin
+      fail($sformatf("fill engine AR: id %0d addr %h, a 17th burst in one fill", slot, engine_araddr));
+      return;
+    end
+    expected = burst_address(slot, row);
+    if (engine_araddr !== expected)
+      fail($sformatf("fill engine AR: id %0d row %0d of tile (%0d, %0d): axi_araddr %h, expected %h", slot, row,
+                     slot_tc[slot], slot_tr[slot], engine_araddr, expected));
+    for (int half = 0; half < 2; half++) begin
+      beat.row = 4'(row);
+      beat.half = 1'(half);
+      beat.ready_edge = 32'(edge_count + 2 + random_below(40));
+      slot_pending[slot].push_back(beat);
+    end
+    slot_rows[slot]++;
+  endtask
+
+  // Take the shown beat and queue its two words, zeros for an error response
+  task automatic take_beat();
+    int slot = int'(engine_rid);
+    beat_t beat;
+    write_t word;
+    if (slot_pending[slot].size() == 0) begin
+      fail($sformatf("fill engine R: a beat of id %0d taken with no burst of that id", slot));
+      return;
+    end
+    beat = slot_pending[slot].pop_front();
+    for (int p = 0; p < LANES; p++) begin
+      word.row_phase = 2'(beat.row % 4);
+      word.address = 8'(8 * slot + 2 * (beat.row / 4) + beat.half);
+      word.data = engine_rresp[1] ? '0 : stored_word(engine_rdata[128 * p +: 128]);
+      word.slot = 5'(slot);
+      word.row = beat.row;
+      word.word = 2'(2 * beat.half + p);
+      lane_words[p].push_back(word);
+    end
+    slot_beats[slot]++;
+    case_beats++;
+    case_error_beats += int'(engine_rresp[1]);
+    case_decode_beats += int'(engine_rresp == 2'd3);
+  endtask
+
+  // Compare a write at the engine cache's macros with the oldest word of its lane
+  task automatic check_lane_write(int bank, logic [7:0] address, logic [127:0] data);
+    int lane = bank % 2;
+    write_t word;
+    if (lane_words[lane].size() == 0) begin
+      fail($sformatf("fill engine lane %0d: bank %0d address %0d written with no beat word due", lane, bank,
+                     address));
+      return;
+    end
+    word = lane_words[lane].pop_front();
+    if (2 * int'(word.row_phase) + lane != bank || word.address != address || word.data !== data)
+      fail($sformatf({"fill engine lane %0d: bank %0d address %0d written with %h, expected slot %0d row %0d word ",
+                      "%0d at bank %0d address %0d with %h"}, lane, bank, address, data, word.slot, word.row,
+                     word.word, 2 * int'(word.row_phase) + lane, word.address, word.data));
+    else
+      case_words++;
+  endtask
+
+  // A fill is reported once all 16 bursts, 32 beats and 64 words of it have gone through
+  task automatic check_filled(int slot);
+    if (!slot_busy[slot]) begin
+      fail($sformatf("fill engine: slot %0d reported filled with no fill under way", slot));
+      return;
+    end
+    if (slot_rows[slot] != 16 || slot_beats[slot] != 32 || slot_words[slot] != 64)
+      fail($sformatf("fill engine: slot %0d reported filled after %0d bursts, %0d beats and %0d words, expected 16, 32 and 64",
+                     slot, slot_rows[slot], slot_beats[slot], slot_words[slot]));
+    slot_busy[slot] = 0;
+    slot_started[slot] = 0;
+    case_fills++;
+  endtask
+
+  // Slave side at each edge: the address hold, the handshakes, the grants and the fill reports
+  always @(posedge clk) begin
+    if (slave_on) begin
+      if (ar_waiting && (engine_arvalid !== 1'b1 || engine_arid !== ar_waiting_id || engine_araddr !== ar_waiting_addr))
+        fail($sformatf("fill engine AR: id %0d addr %h changed or withdrawn before axi_arready, now arvalid %b id %0d addr %h",
+                       ar_waiting_id, ar_waiting_addr, engine_arvalid, engine_arid, engine_araddr));
+      if (engine_arvalid === 1'b1 && engine_arready)
+        take_burst();
+      ar_waiting = engine_arvalid === 1'b1 && !engine_arready;
+      ar_waiting_id = engine_arid;
+      ar_waiting_addr = engine_araddr;
+      ar_wait_cycles += int'(ar_waiting);
+      ar_wait_run = ar_waiting ? ar_wait_run + 1 : 0;
+      if (ar_wait_run > ar_wait_longest)
+        ar_wait_longest = ar_wait_run;
+
+      if (engine_rvalid && engine_rready === 1'b1) begin
+        take_beat();
+        beat_shown = 0;
+      end
+      r_stall_run = engine_rvalid && engine_rready !== 1'b1 ? r_stall_run + 1 : 0;
+      r_stall_cycles += int'(r_stall_run > 0);
+      if (r_stall_run > r_stall_longest)
+        r_stall_longest = r_stall_run;
+
+      for (int p = 0; p < LANES; p++)
+        if (engine_wr_valid[p] && engine_wr_grant[p])
+          slot_words[engine_wr_addr[8 * p + 3 +: 5]]++;
+      if (engine_filled_valid)
+        check_filled(int'(engine_filled_slot));
+      case_error_flags += int'(engine_axi_error === 1'b1);
+      case_decode_flags += int'(engine_decode_error === 1'b1);
+    end
+  end
+
+  // Drive axi_arready and show the next beat half a cycle after each edge
+  // A toggling axi_arready skips a toggle now and then, because a fill engine that leaves an idle cycle between
+  // bursts would otherwise lock to its phase and never wait. A shown beat stays until it is taken, and a beat
+  // that is due but held back counts as a gap cycle.
+  always @(negedge clk) begin
+    int due [$];
+    int slot;
+    beat_t beat;
+    if (slave_on) begin
+      case (ar_mode)
+        AR_ALWAYS: engine_arready = 1;
+        AR_TOGGLE: begin
+          if (ar_high_left > 0) begin
+            engine_arready = !engine_arready;
+            ar_high_left--;
+          end
+          else begin
+            ar_high_left = 2 + random_below(12);
+          end
+        end
+        default: begin
+          if (ar_low_left > 0) begin
+            engine_arready = 0;
+            ar_low_left--;
+          end
+          else if (ar_high_left > 0) begin
+            engine_arready = ar_mode == AR_LONG_LOW || random_below(2) == 0;
+            ar_high_left--;
+          end
+          else begin
+            engine_arready = 0;
+            ar_low_left = 50 + random_below(350);
+            ar_high_left = ar_mode == AR_LONG_LOW ? 1 + random_below(30) : 20 + random_below(200);
+          end
+        end
+      endcase
+
+      if (!beat_shown) begin
+        due.delete();
+        for (int s = 0; s < SLOTS; s++)
+          if (slot_pending[s].size() > 0 && slot_pending[s][0].ready_edge <= edge_count)
+            due.push_back(s);
+        if (due.size() > 0 && gap_left == 0) begin
+          if (random_below(1000) < 10 * long_gap_percent)
+            gap_left = 100 + random_below(300);
+          else if (random_below(100) < gap_percent)
+            gap_left = 1 + random_below(4);
+        end
+        if (due.size() > 0 && gap_left == 0) begin
+          slot = due[random_below(due.size())];
+          beat = slot_pending[slot][0];
+          engine_rvalid = 1;
+          engine_rid = 5'(slot);
+          engine_rdata = {next_random(), next_random(), next_random(), next_random()};
+          engine_rresp = random_below(100) < error_percent ? 2'(2 + random_below(2)) : 2'd0;
+          engine_rlast = beat.half;
+          beat_shown = 1;
+        end
+        else begin
+          engine_rvalid = 0;
+          engine_rid = 5'(next_random());
+          engine_rdata = {next_random(), next_random(), next_random(), next_random()};
+          engine_rresp = 2'(next_random());
+          engine_rlast = 1'(next_random());
+        end
+        r_gap_run = due.size() > 0 && gap_left > 0 ? r_gap_run + 1 : 0;
+        r_gap_cycles += int'(r_gap_run > 0);
+        if (r_gap_run > r_gap_longest)
+          r_gap_longest = r_gap_run;
+        if (gap_left > 0)
+          gap_left--;
+      end
+    end
+  end
+
+  // Request a fill of a free slot at a random tile
+  task automatic request_fill();
+    int slot;
+    do
+      slot = random_below(SLOTS);
+    while (slot_busy[slot] || slot == FILL_SLOT);
+    @(negedge clk);
+    engine_fill_slot = 5'(slot);
+    engine_fill_tc = 8'(random_below(160));
+    engine_fill_tr = 8'(random_below(240));
+    engine_fill_valid = 1;
+    do
+      @(posedge clk);
+    while (!engine_fill_ready);
+    slot_busy[slot] = 1;
+    slot_started[slot] = 0;
+    slot_tc[slot] = int'(engine_fill_tc);
+    slot_tr[slot] = int'(engine_fill_tr);
+    slot_rows[slot] = 0;
+    slot_beats[slot] = 0;
+    slot_words[slot] = 0;
+    fill_order.push_back(slot);
+    @(negedge clk);
+    engine_fill_valid = 0;
+  endtask
+
+  function automatic int busy_slots();
+    int count = 0;
+    foreach (slot_busy[s])
+      count += int'(slot_busy[s]);
+    return count;
+  endfunction
+
+  // Run fills under one kind of back-pressure, with windows reading the engine cache in every cycle when
+  // reads is set, and check that each kind of stall occurred
+  task automatic fill_case(string name, int fills, int concurrent, int mode, int gaps, int long_gaps, bit reads);
+    window_t window;
+    bit requesting = 1;
+    int wait_cycles;
+    $display("tile_cache: fills under back-pressure, %s", name);
+    case_fills = 0;
+    case_beats = 0;
+    case_words = 0;
+    case_error_beats = 0;
+    case_decode_beats = 0;
+    case_error_flags = 0;
+    case_decode_flags = 0;
+    ar_wait_cycles = 0;
+    ar_wait_longest = 0;
+    ar_wait_run = 0;
+    r_gap_cycles = 0;
+    r_gap_longest = 0;
+    r_gap_run = 0;
+    r_stall_cycles = 0;
+    r_stall_longest = 0;
+    r_stall_run = 0;
+    ar_mode = mode;
+    ar_low_left = 0;
+    ar_high_left = 0;
+    gap_percent = gaps;
+    long_gap_percent = long_gaps;
+    error_percent = 5;
+    gap_left = 0;
+    engine_base = {next_random(), next_random()} >> 30;
+    engine_stride = 16'(160 + random_below(200));
+    @(negedge clk);
+    slave_on = 1;
+    engine_ordered = 1;
+
+    fork
+      begin
+        for (int i = 0; i < fills; i++) begin
+          while (busy_slots() >= concurrent)
+            @(posedge clk);
+          request_fill();
+          repeat (random_below(24)) @(posedge clk);
+        end
+        requesting = 0;
+      end
+      begin
+        while (reads && (requesting || busy_slots() > 0)) begin
+          @(negedge clk);
+          window = random_window(32'hffff_fffd);
+          window.row_mode = 0;
+          queue_window = window;
+          queue_win_valid = 1;
+        end
+        @(negedge clk);
+        queue_win_valid = 0;
+      end
+    join
+    for (wait_cycles = 0; wait_cycles < 40000 && busy_slots() > 0; wait_cycles++)
+      @(posedge clk);
+    repeat (20) @(posedge clk);
+    @(negedge clk);
+    slave_on = 0;
+    engine_ordered = 0;
+    engine_arready = 1;
+    engine_rvalid = 0;
+
+    // Every fill reported, every beat written and every error response flagged
+    if (busy_slots() > 0)
+      fail($sformatf("fill engine: %0d of %0d fills never reported filled (%s)", busy_slots(), fills, name));
+    for (int p = 0; p < LANES; p++)
+      if (lane_words[p].size() > 0)
+        fail($sformatf("fill engine lane %0d: %0d words of accepted beats never written (%s)", p,
+                       lane_words[p].size(), name));
+    if (case_words != 2 * case_beats || case_beats != 32 * fills)
+      fail($sformatf("fill engine: %0d beats and %0d words written in %0d fills (%s)", case_beats, case_words, fills,
+                     name));
+    if (case_error_flags != case_error_beats || case_decode_flags != case_decode_beats)
+      fail($sformatf("fill engine: %0d error and %0d DECERR flags for %0d error and %0d DECERR beats (%s)",
+                     case_error_flags, case_decode_flags, case_error_beats, case_decode_beats, name));
+
+    // The stall that the case is for must have occurred
+    if ((mode == AR_TOGGLE || mode == AR_MIXED) && ar_wait_cycles == 0)
+      fail($sformatf("fill engine: no cycle with axi_arvalid waiting for axi_arready (%s)", name));
+    if ((mode == AR_LONG_LOW || mode == AR_MIXED) && ar_wait_longest < 50)
+      fail($sformatf("fill engine: axi_arvalid waited at most %0d cycles, expected 50 (%s)", ar_wait_longest, name));
+    if (gaps > 0 && r_gap_cycles == 0)
+      fail($sformatf("fill engine: no gap in axi_rvalid (%s)", name));
+    if (long_gaps > 0 && r_gap_longest < 100)
+      fail($sformatf("fill engine: longest gap in axi_rvalid %0d cycles, expected 100 (%s)", r_gap_longest, name));
+    if (reads && r_stall_cycles == 0)
+      fail($sformatf("fill engine: axi_rready never low under a beat (%s)", name));
+
+    $display("tile_cache: %0d fills, %0d beats, %0d words in order, %0d error beats; arvalid waited %0d cycles, longest %0d; rvalid gaps %0d cycles, longest %0d; rready low under a beat %0d cycles, longest %0d",
+             case_fills, case_beats, case_words, case_error_beats, ar_wait_cycles, ar_wait_longest, r_gap_cycles,
+             r_gap_longest, r_stall_cycles, r_stall_longest);
+    total_figures[0] += case_fills;
+    total_figures[1] += case_beats;
+    total_figures[2] += case_words;
+    total_figures[3] += ar_wait_cycles;
+    total_figures[4] = ar_wait_longest > total_figures[4] ? ar_wait_longest : total_figures[4];
+    total_figures[5] += r_gap_cycles;
+    total_figures[6] = r_gap_longest > total_figures[6] ? r_gap_longest : total_figures[6];
+    total_figures[7] += r_stall_cycles;
+    total_figures[8] = r_stall_longest > total_figures[8] ? r_stall_longest : total_figures[8];
+    repeat (10) @(posedge clk);
+  endtask
+
+  task automatic fill_backpressure();
+    fill_case("axi_rvalid with random gaps", 12, 4, AR_ALWAYS, 40, 0, 0);
+    fill_case("axi_rvalid with long gaps", 8, 4, AR_ALWAYS, 20, 3, 0);
+    fill_case("axi_arready toggling every cycle", 12, 6, AR_TOGGLE, 0, 0, 0);
+    fill_case("axi_arready held low for long runs", 8, 4, AR_LONG_LOW, 0, 0, 0);
+    fill_case("axi_rready low under back-to-back beats", 8, 6, AR_ALWAYS, 0, 0, 1);
+    fill_case("all of them with axi_rready low", 16, 6, AR_MIXED, 30, 2, 1);
+    $display("FIGURE fill_backpressure fills %0d beats %0d words %0d ar_wait_cycles %0d longest %0d r_gap_cycles %0d longest %0d r_stall_cycles %0d longest %0d",
+             total_figures[0], total_figures[1], total_figures[2], total_figures[3], total_figures[4],
+             total_figures[5], total_figures[6], total_figures[7], total_figures[8]);
   endtask
 
   task automatic stream_windows(int count, logic [31:0] allowed_slots, int duty);
@@ -1610,6 +2052,7 @@ module tile_cache_tb #(
       fail("the fill engine never reported its slot filled");
     repeat (10) @(posedge clk);
     check_engine_fill();
+    fill_backpressure();
 
     report_bank_clocks();
     finish_run();
