@@ -950,7 +950,7 @@ check-floorplan-final: $(FINAL_DEF)
 # The zones were written from the first placement of the wide-memory field (make unit-zones), and a unit that
 # moves more than 0.05 of the core beyond its place there fails.
 UNIT_ZONES := flow/unit_zones.csv
-UNIT_ZONES_SOURCE ?= the first placement of the wide-memory field (run 046)
+UNIT_ZONES_SOURCE ?= the first placement of the 1.333 GHz grade on the main line (run 057)
 .PHONY: check-unit-zones check-unit-zones-final check-unit-zones-broken unit-zones
 check-unit-zones: $(PLACED_DEF)
 	python3 scripts/check_unit_zones.py --def $(PLACED_DEF) --zones $(UNIT_ZONES)
