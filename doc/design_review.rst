@@ -533,3 +533,136 @@ across the row and the hold cells at the macro inputs, and found them right.
      - low
      - Corrected in the plan: about 1.4%.
      - The sign-off's ir check.
+
+Release 5.0, the 1.333 GHz grade
+--------------------------------
+
+The plan's section on the 1.333 GHz grade was reviewed after the grade's first trial
+layouts (run 057) and before its record run, not before the first placement as the issue
+asks, against the targets of release 5.0, the locked limits, the interface specification, the RTL
+of commit 385b403 (the AR skid entry and port registers, the R port registers and the output
+skid entry), the port clocks of commit 6b66ed4 and the first routed layout of the grade (run
+057). A formal property check, which is not kept in the repository, proved for any pattern
+of ready, valid and reset that each skid entry passes every beat and burst once and in
+order, that ``out_valid``, ``out_data``, ``axi_arvalid``, ``axi_araddr`` and ``axi_arid``
+hold until the handshake, that the R port registers hold exactly the beat taken at the edge
+before with the error flags of that beat alone, and that the write buffer never holds more
+than four beats. Seven mutants of the new logic failed it, and the project's benches catch
+each of them. The locked bench (16 of 16 runs), the stream stall bench, the tile cache
+bench, ``make backpressure-broken`` (six of six mutants caught), the four-state simulation
+and the scan shift simulation of the layout's placed netlist (17 chains) pass. The reset of
+each domain, scan and ``test_enable`` through the three new clock gates, the reference bus
+at two cycles and the bank latency of three cycles were found right. Hold in the shift mode
+is +14.3 ps at FF, and the 1,018 scan links that leave an input port register have at least
++14.6 ps. The workload falls to 0.8 samples a cycle at about 129 cycles of fabric latency
+(0.8055 at 127, 0.7984 at 130), 96.8 ns at 750 ps. The slack figures below are the router's
+timer on the layout of run 057 with the flow's extraction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - F1
+     - The ten worst setup paths at SS are AXI read data inputs into the beat registers, at
+       +9.4 to +11.3 ps, where the plan quotes +20.7 ps. ``axi_rdata[160]`` passes the port
+       buffer made an HB1 and two delay cells (149 ps at SS) and keeps +35.3 ps of hold at
+       FF, where it needs about 7 ps. The flow's extraction reads the worst path about 5 ps
+       better than the sign-off (run 055).
+     - medium
+     - Open. Hold repair at the AXI inputs stops near its margin (a smaller delay cell where
+       the slack exceeds it by more than a cell's step), or the grade's layout shows the
+       AXI inputs closing on the sign-off's extraction. The plan quotes the worst AXI input.
+     - Router's timer at SS and FF: setup +9.4 ps and hold +35.3 ps at ``axi_rdata[160]``.
+       The sign-off's timing group on the same layout (run 057): setup +13.5 ps at SS at
+       ``axi_rdata[229]``, hold +15.0 ps at FF.
+   * - F2
+     - Clocking the input registers early moves hold cells onto their fan-out. Against
+       release 4.0's RTL at 750 ps (run 055), the AXI input cells fall from 775 to 696, but
+       the fill engine's own cells rise from 102 to 489, most of them between the beat
+       registers and the write buffer. The reference bus inputs fall from 1,327 to 1,202 and
+       its outputs rise from 219 to 300. The plan's port budgets still say that an input
+       register 15 ps before the mean at FF needs no hold cell, and its port clocks about two
+       an input.
+     - medium
+     - Open. The plan counts the hold cells of each port register's fan-out as a cost of its
+       window, and derives the bound of 6,000 with them.
+     - ``make hold-causes`` on the layouts of runs 055 and 057.
+   * - F3
+     - The window table says that an output register needs no hold cell anywhere from -37.5
+       to +37.5 ps. By the layout's own delays it does near the early edge.
+       ``stage_east[337]`` reaches ``ref_out[337]`` in 53 ps at FF and has +23.8 ps of hold
+       9 ps before the mean, so 37.5 ps before it would miss by about 3 ps before the
+       repair's margin. The AR port registers are input and output registers at once, 2.5 to
+       17.9 ps before the mean at FF (the plan gives 7 to 22 ps for the inputs there), and
+       their outputs carry 30 hold cells.
+     - low
+     - Open. The early edge of the output window at FF follows from the clock-to-pin delay,
+       or the plan says that outputs near it take hold cells.
+     - Router's timer at FF: reference bus outputs +23.8 ps, AXI outputs +25.6 ps; ``make
+       hold-causes`` (AXI outputs 30 cells, reference bus outputs 300).
+   * - F4
+     - The AR port registers behind the burst registers add one cycle from a fill's request
+       to its first address, so every miss waits one cycle longer. The plan says only that
+       neither skid entry adds a cycle. The workload falls from 0.8764 to 0.8746 samples a
+       cycle at 96 cycles of fabric latency and from 0.8379 to 0.8361 at 114. The new RTL
+       with release 4.0's fill engine gives 0.8764, and with an exact read count 0.8747, so
+       this cycle accounts for the whole drop.
+     - low
+     - Open. The plan, the cycle model and the integration notes give the added cycle and
+       the rates of the new RTL.
+     - ``make bench`` (0.8746); ``make bench-fabric-latency FABRIC_LATENCY=114`` (0.8361);
+       both fill engines on one stimulus, first ``axi_arvalid`` 14 cycles after the request
+       against 13.
+   * - F5
+     - The energy budget adds about 430 slice flops, but the RTL adds 144 (17,161 to 17,305
+       flops on the layouts of runs 055 and 057) and three clock gates. It leaves out that
+       the beat registers (247 used bits) now load in every cycle with ``axi_rready`` set,
+       83,872 of the workload's 169,465 cycles against 30,400 beats, and that the AR skid
+       entry loads on 14,457 of 15,200 bursts. From the kit's clock pin energy the extra
+       loads cost about 0.15 mW, more with a fabric that drives ``axi_rdata`` between beats.
+       At 0.8746 samples a cycle the budget's 92.5 mW gives 79.3 pJ, within the 85.7 pJ bound.
+     - low
+     - Open. The budget takes the flop count and the beat registers' load rate, and a power
+       analysis of the grade's layout gives the figure.
+     - Enable counts of the workload run of the locked bench. Open: ``make power-analysis``
+       on the grade's sign-off run.
+   * - F6
+     - The plan says that a register-to-register path loses 50 ps less the clock's share of
+       its derates. The derates do not change with the period, so every path loses the whole
+       50 ps, as the plan's own table shows (release 4.0's +21.9 ps becomes -28.2 ps).
+     - low
+     - Open. The sentence is corrected.
+     - Run 055, slack by start and end.
+   * - F7
+     - The plan gives the SRAM read cycle as +70.7 ps at SS, from release 4.0's RTL
+       synthesized for 750 ps. On the grade's first routed layout it is +40.8 ps at bank 6
+       (the banks range from +40.8 to +119.3 ps), 30 ps less, with the bank latency still
+       three cycles.
+     - low
+     - Open. The plan quotes the grade's layout, and every trial reads the read cycle.
+     - ``scripts/report_sram_read.tcl`` on the layout of run 057 (+40.8 ps); tile cache
+       testbench, ``bank_latency_cycles 3``.
+   * - F8
+     - The plan says that every input reaches its register through at most one level of
+       simple logic. ``axi_arready`` selects the hold muxes of 39 address and ID registers,
+       and on the layout it passes a buffer, an inverter, a hold buffer and an AND2x6 of
+       fan-out 36 before the mux, +14.8 ps at SS, the tightest input after the AXI read data.
+     - low
+     - Open. The plan names the fan-out, and the record gives its setup at SS with the AXI
+       inputs.
+     - Router's timer at SS, ``axi_arready`` to ``port_addr[23]`` (+14.8 ps).
+   * - F9
+     - The clock tree check keeps one starting port for each input register, the last that
+       the timer lists, so a register reached from two interfaces is held to one window. A
+       chain's first flop that is also an input port register would take the scan window,
+       -37.5 to +37.5 ps, instead of -37.5 to 0. No chain starts at a port register on the
+       layout of run 057.
+     - low
+     - Open. The check holds such a register to every window that reaches it.
+     - Open: a broken case of ``make check-clock-tree`` with an input port register at the
+       head of a chain.

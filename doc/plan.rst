@@ -1210,8 +1210,8 @@ SRAM clock offset in hand, or goes on to the routed database, which the flow rea
 Release 5.0 runs the wide-memory derivative's core clock at 750 ps (1.333 GHz) with release
 4.0's function, register map, ``ID``, outline, pins and pin order, so that it takes release
 4.0's place in the SoC floorplan. The port budgets stay in absolute time, because the wires
-outside the block do not get faster, so a path from or to a port loses the whole 50 ps
-while a register-to-register path loses 50 ps less the clock's share of its derates. The
+outside the block do not get faster, so every path, from a port or between registers,
+loses the whole 50 ps. The
 static drop is judged with 7.12 mW for each 256 x 128 SRAM, the 3 mW of a 64-bit SRAM at
 full rate scaled to the new clock and to the 128-bit word, and the energy bound is the
 wide-memory derivative's 85.7 pJ a sample. The figures of this section come from run 055
@@ -1302,17 +1302,20 @@ A hold delay cell that gives 15 ps at FF (HB1xp67 to HB4xp67, or BUFx2) takes 30
 SS, and repair at FF does not know the setup budget of the path it delays, so an input whose
 register is clocked at the mean pays up to half of its budget in hold cells. Release 4.0's
 AXI R inputs carried three (175 ps at SS on ``axi_rdata[43]``). An input register clocked
-15 ps before the mean at FF (about 27 ps at SS) needs none and gives up only those 27 ps at
-SS. An output register needs no hold cell anywhere in the sign-off's window of 37.5 ps, and
-its setup at SS is about 214 ps less its clock-to-output and port buffer (90 ps) and its own
-offset.
+before the mean needs less, but the repair's margin of 10 to 12 ps keeps about one delay cell
+on each input within the sign-off's bound (Port register clocks), and the early clock moves
+some hold onto the register's own fan-out. An output register clocked at the mean needs no
+hold cell (its clock to the pin is about 53 ps at FF); at the window's early edge it would
+miss by about 3 ps. Its setup at SS is about 214 ps less its clock-to-output and port buffer
+(90 ps) and its own offset.
 
 SRAM read cycle, energy and fabric latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The SRAM read cycle (SRAM clock to the filter-input registers) has +38.3 ps at SS on release
-4.0's layout at 750 ps (+88.3 ps at 800), and +70.7 ps on the RTL synthesized for 750 ps,
-whose repair sped up the lane muxes. The bank latency stays at three cycles on every bank.
+4.0's layout at 750 ps (+88.3 ps at 800), +70.7 ps on release 4.0's RTL synthesized for
+750 ps, and +40.8 ps at bank 6 on the grade's first routed layout (run 057). The bank latency
+stays at three cycles on every bank.
 
 The energy of a sample changes little with the clock, because every dynamic term grows with
 the frequency and the throughput in cycles does not change. Release 4.0's 86.39 mW at 800
@@ -1370,12 +1373,61 @@ Port                         Register                                           
 APB                          ``u_apb_bridge`` (APB clock)                                as release 4.0
 ===========================  ==========================================================  =====================================
 
-The R channel adds no cycle: the beat register was there in release 4.0, and only
+The R channel adds no cycle, since the beat register was there in release 4.0, and only
 ``axi_error`` and ``axi_decode_error`` moved from a register of their own to gates of the beat
 registers, so the STATUS bits still follow an error beat by two cycles. ``axi_rready`` counts
 a beat as arriving in every cycle in which it is set, whether ``axi_rvalid`` is or not, so
 that ``axi_rvalid`` stays off its path. The AR skid entry holds the burst that the address
 registers hand over while ``axi_arvalid`` waits, and the port takes it before any newer one.
-The output skid entry holds the beat that leaves the rows while ``out_valid`` waits. Neither
-adds a cycle when the port is ready. The workload's rate on the locked bench is 0.8746
-samples a cycle (release 4.0: 0.8764).
+The output skid entry holds the beat that leaves the rows while ``out_valid`` waits, and adds
+no cycle when the port is ready. The AR port stage adds one cycle to every miss: the first
+``axi_arvalid`` of a fill comes 14 cycles after the request instead of 13 (design review
+F4). The workload's rate on the locked bench is 0.8746 samples a cycle (release 4.0:
+0.8764), and 0.8361 at 114 cycles of fabric latency (0.8379). ``axi_arready`` reaches the
+39 hold-mux selects of the address port registers through a buffer tree and one AND2, not
+one gate (F8); it has +14.8 ps at SS on the flow's extraction.
+
+Port register clocks
+~~~~~~~~~~~~~~~~~~~~
+
+The tree gives each input port register its clock arrival by design. After the tree is
+built, every leaf's input port registers (the first register of each timed path from a
+core-clock input) move to buffers of their own, eight sinks each, driven from the net two
+tree levels above their leaf, and a clock gate whose registers are input port registers is
+hung one level up. The tree's estimate takes a branch back a level where it lands more than
+42 ps before the mean at SS, and clocks a gate that lands more than 33 ps before it through
+a BUFx2, half a level later (run 057). The clock tree check holds every port register to
+its interface's window at SS, TT and FF:
+
+=========================  ===================  ============================================
+Registers                  Window (ps)          Why
+=========================  ===================  ============================================
+AXI R, AXI AR,             -37.5 to 0           before the mean for less hold at FF, within
+``out_ready``, ``ref_in``                       the sign-off's 5% of the period
+inputs
+every output, scan ports,  -37.5 to +37.5       the sign-off's bound; an output needs no hold
+reset                                           cell anywhere in it
+=========================  ===================  ============================================
+
+On the first routed layout of the grade (run 057) the input registers lie 3 to 36 ps
+before the mean at SS (the reference bus column 16 to 33 ps, mean 22 ps) and 7 to 22 ps at
+FF. The hold cells that the window leaves are about two a reference bus or AXI input (the
+port buffer taken up to an HB cell and one delay cell): the need at FF is about 7 ps, and
+the repair adds its margin of 10 to 12 ps. Removing them would take about 30 ps at FF, 55 ps
+at SS, beyond the sign-off's bound. The AXI inputs close setup with them, but by little: the
+ten worst setup paths at SS on the flow's extraction are ``axi_rdata`` into the beat
+registers at +9.4 to +11.3 ps, where three delay cells cost up to 149 ps at SS (design review
+F1). The early clock also moves hold onto the input registers' fan-out: the fill engine's
+functional hold cells rose from 102 to 489 while its AXI input cells fell from 775 to 696
+(F2). The plan's bound on hold cells stays at 6,000, and the layout has 5,530.
+
+Layout
+~~~~~~
+
+The layout keeps the wide-memory field, the power grid, the spare cell groups, the scan
+chains and the threshold plan of release 4.0: synthesis maps for the new clock, and setup
+repair may take LVT and SLVT. Only the port register clocks are new. The unit zones of the
+floorplan check are the grade's first main-line placement (run 057), since the configuration
+registers and the APB bridge came out a little beyond release 4.0's. The sign-off's frozen
+check holds the ports, pins and outline to release 4.0's routed layout, rebuilt from its
+commit by ``make release-4-0-layout``.

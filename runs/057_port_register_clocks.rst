@@ -75,4 +75,9 @@ cells. An offset that removed them would be about 30 ps at FF, 55 ps at SS, beyo
 sign-off's bound. The AXI input setup paths close with the cells (``axi_rdata[43]`` +20.7 ps,
 ``axi_rresp[1]`` +25.7 ps on the flow's extraction).
 
+The sign-off's timing group alone on the main line's layout (``signoff run ... --only
+timing,lock,design``) passed every item: setup +13.5 ps at SS (``axi_rdata[229]`` into its
+beat register), +356.9 ps at TT and +452.2 ps at FF, hold +42.0, +22.5 and +15.0 ps at SS, TT
+and FF, and the shift mode +4.95 ns setup with the same hold.
+
 Not run: the sign-off on p1 to p6. The windows were not judged at TT in the trials.
