@@ -260,14 +260,14 @@ check-pin-table-broken: check-pin-table
 	    $(PLACED_DEF) > $(PIN_TABLE_DIR)/moved.def
 	python3 scripts/pin_table.py $(PIN_TABLE_DIR)/moved.def $(PIN_TABLE_DIR)/moved_pins.tsv --source "a broken layout"
 	grep -v '^#' $(PIN_TABLE_DIR)/moved_pins.tsv > $(PIN_TABLE_DIR)/moved_pins.rows
-	if cmp -s $(PIN_TABLE_DIR)/release_3_0_pins.rows $(PIN_TABLE_DIR)/moved_pins.rows; then \
+	if cmp -s $(PIN_TABLE_DIR)/release_4_0_pins.rows $(PIN_TABLE_DIR)/moved_pins.rows; then \
 	    echo "the pin check passed a pin moved by one track"; exit 1; fi
-	diff $(PIN_TABLE_DIR)/release_3_0_pins.rows $(PIN_TABLE_DIR)/moved_pins.rows | grep "ref_in\[5\]"
+	diff $(PIN_TABLE_DIR)/release_4_0_pins.rows $(PIN_TABLE_DIR)/moved_pins.rows | grep "ref_in\[5\]"
 	echo "pin_moved: failed as expected"
 	perl -0pe 's/(- ref_in\[7\] [^;]*?\+ (?:PLACED|FIXED) \( \d+ )(\d+)(.*?- ref_in\[8\] [^;]*?\+ (?:PLACED|FIXED) \( \d+ )(\d+)/$$1$$4$$3$$2/s' \
 	    $(PLACED_DEF) > $(PIN_TABLE_DIR)/swapped.def
 	python3 scripts/pin_order.py $(PIN_TABLE_DIR)/swapped.def $(PIN_TABLE_DIR)/swapped_pin_order.csv
-	if python3 scripts/same_pin_order.py 3.0 $(PIN_TABLE_DIR)/release_3_0_pin_order.csv $(PIN_TABLE_DIR)/swapped_pin_order.csv \
+	if python3 scripts/same_pin_order.py 4.0 $(PIN_TABLE_DIR)/release_4_0_pin_order.csv $(PIN_TABLE_DIR)/swapped_pin_order.csv \
 	    > $(PIN_TABLE_DIR)/swapped.log; then echo "the pin order check passed two swapped pins"; exit 1; fi
 	grep "FAIL west edge" $(PIN_TABLE_DIR)/swapped.log
 	echo "pin_swapped: failed as expected"
