@@ -288,9 +288,10 @@ detailed_placement
 estimate_parasitics -placement
 
 # Take back a branch or gate that lands before the window
-# The levels above a leaf differ in delay across the die, so a branch whose registers come out earlier than
-# the window's start at SS is driven from the net one level lower, and a gate is put back on its own net. The
-# late arrival at SS is compared, since the session holds both corners.
+# The levels above a leaf differ in delay across the die. A branch whose registers come out earlier than the
+# window's start at SS is clocked through a BUFx2 ahead of its buffer, about half a level later, or, more than a
+# step earlier, is driven from the net one level lower; a gate is put back on its own net. The late arrival at SS is compared,
+# since the session holds both corners.
 proc mean_arrival {registers} {
     set sum 0.0
     foreach register $registers {
@@ -327,11 +328,24 @@ set lowered 0
 foreach branch $port_branches {
     lassign $branch buffer lower registers
     set offset [expr {[mean_arrival $registers] - $tree_mean}]
-    if {$offset < $port_branch_earliest} {
+    if {$offset < $port_branch_earliest - $port_branch_step} {
         [$buffer findITerm A] disconnect
         [$buffer findITerm A] connect $lower
         incr lowered
         puts [format "clock: %s at %+.1f ps lowered to %s" [$buffer getName] $offset [$lower getName]]
+    } elseif {$offset < $port_branch_earliest} {
+        set upper [[$buffer findITerm A] getNet]
+        set delay [odb::dbInst_create $block [[ord::get_db] findMaster $port_gate_buffer] "[$buffer getName]_delay"]
+        set delayed [odb::dbNet_create $block "[$buffer getName]_delayed_clk"]
+        $delayed setSigType CLOCK
+        [$buffer findITerm A] disconnect
+        [$delay findITerm A] connect $upper
+        [$delay findITerm Y] connect $delayed
+        [$buffer findITerm A] connect $delayed
+        $delay setLocation {*}[$buffer getLocation]
+        $delay setPlacementStatus PLACED
+        incr lowered
+        puts [format "clock: %s at %+.1f ps clocked through %s" [$buffer getName] $offset $port_gate_buffer]
     } else {
         puts [format "clock: %s at %+.1f ps" [$buffer getName] $offset]
     }
@@ -362,7 +376,7 @@ dict for {name entry} $moved_gates {
         puts [format "clock: %s at %+.1f ps" $name $offset]
     }
 }
-puts [format "clock: mean arrival %.1f ps at SS, %d port branches and gates lowered a level" $tree_mean $lowered]
+puts [format "clock: mean arrival %.1f ps at SS, %d port branches and gates taken back" $tree_mean $lowered]
 global_connect
 detailed_placement
 estimate_parasitics -placement

@@ -26,15 +26,17 @@ set ram_gate_levels_up 2
 set ram_gate_buffer BUFx4_ASAP7_75t_L
 # Input port registers get their own buffers, a few sinks each, this many tree levels above their leaf, so that
 # they are clocked before the mean arrival and their inputs need less hold (plan, 1.333 GHz grade, Port
-# registers). Gates of input port registers are hung one level up. The clock tree's estimate then takes a
-# branch back a level where it lands before port_branch_earliest, and sets a gate half a level later through a
-# buffer where it lands before port_gate_buffered (ps at SS on the estimate, which reads the port branches about
-# as early as the routed layout).
+# registers). Gates of input port registers are hung one level up. The clock tree's estimate then sets a branch
+# that lands before port_branch_earliest half a level later through a buffer, or takes it back a level where it
+# lands a further port_branch_step before, and sets a gate half a level later through a buffer where it lands
+# before port_gate_buffered (ps at SS on the estimate, which reads the port branches about as early as the
+# routed layout).
 set port_branch_levels_up 2
 set port_branch_buffer BUFx4_ASAP7_75t_L
 set port_branch_sinks 8
 set port_gate_levels_up 1
-set port_branch_earliest -42.0
+set port_branch_earliest -39.0
+set port_branch_step 10.0
 set port_gate_buffered -33.0
 set port_gate_buffer BUFx2_ASAP7_75t_L
 set scan_flop_prefix SDF

@@ -209,8 +209,8 @@ foreach clock [all_clocks] {
     }
 
     # Hold each interface's registers to the plan's window about the mean
-    # A window is signed: arrival minus the mean, per corner. A register on an input and an output path takes
-    # both windows.
+    # A window is signed: arrival minus the mean, per corner, and never wider than the bar above, so that the
+    # guard band narrows it too. A register on an input and an output path takes both windows.
     if {$clock_name eq "core_clk" && $mode eq "func"} {
         foreach {direction table} [list input $input_registers output $output_registers] {
             set by_interface [dict create]
@@ -240,6 +240,8 @@ foreach clock [all_clocks] {
                     continue
                 }
                 lassign [dict get $port_windows $key] low high
+                set low [expr {max($low, -$bar)}]
+                set high [expr {min($high, $bar)}]
                 set offsets [lmap entry $entries {lindex $entry 0}]
                 lassign [spread $offsets] offset_mean offset_first offset_last
                 set outside [lmap entry $entries {
