@@ -910,11 +910,12 @@ worst-paths: timing-libraries
 	    > $(FLOW_DIR)/worst_paths_func.txt; status=$$?; cat $(FLOW_DIR)/worst_paths_func.txt; exit $$status
 
 # Show that the comparison fails when the session's worst slack is not the sign-off's, here the setup paths at
-# SS held to the hold report at FF
+# SS held to the shift mode's setup report at SS, some nanoseconds apart (the functional hold report at FF came
+# within 0.4 ps of the setup figure on the grade's first record layout, inside the comparison's 0.5 ps)
 .PHONY: worst-paths-broken
 worst-paths-broken: worst-paths
 	if python3 scripts/worst_paths.py $(SIGNOFF_OUT)/timing --def $(FINAL_DEF) --count $(WORST_COUNT) --reports \
-	    "func, setup at SS=$(FLOW_DIR)/worst_func_setup_SS.rpt=$(SIGNOFF_OUT)/timing/func/FF/hold.rpt" \
+	    "func, setup at SS=$(FLOW_DIR)/worst_func_setup_SS.rpt=$(SIGNOFF_OUT)/timing/shift/SS/setup.rpt" \
 	    > $(FLOW_DIR)/worst_paths_broken.txt; then echo "the worst-path comparison passed another report"; exit 1; fi
 	grep "^worst_paths: FAIL func, setup at SS worst slack" $(FLOW_DIR)/worst_paths_broken.txt
 	echo "worst_paths_other_reference: failed as expected"
