@@ -3,13 +3,74 @@ Integration notes
 
 These notes are for the team that places two instances of Parnaiba-ERC in the SoC. The
 interface specification gives the behaviour at the ports; this page gives what the SoC's
-floorplan, clock tree, power grid and timing need. They describe release 4.0, the
-wide-memory derivative: release 3.0's function, outline, pins and pin order with the tile
-cache on eight 256 x 128 SRAMs. Figures come from run 047, the record run of release 4.0,
+floorplan, clock tree, power grid and timing need. They describe release 5.0, the 1.333 GHz
+grade of the wide-memory derivative: release 4.0's function, outline, pins and pin order
+with the core clock at 750 ps. Figures come from run 059, the record run of release 5.0,
 unless marked otherwise; the sections after the first keep the notes of earlier releases.
 
-What changes from release 3.0
+What changes from release 4.0
 -----------------------------
+
+The module, the ports, the register map, ``ID`` (0x4552_4302), the outline (253.476 x
+140.940 um), every pin's layer, shape and place, the pin order, the memory list (eight
+``fakeram_256x128``) and the bank latency (3 cycles) are release 4.0's. The sign-off's
+frozen check holds the ports, pins and outline to release 4.0's routed layout, and ``make
+check-release-views`` holds the abstract's outline, every pin shape and the hand-off pin
+order to it. What the SoC sees differently:
+
+=========================  ===================================  ===================================
+Item                       Release 4.0                          Release 5.0
+=========================  ===================================  ===================================
+Core clock                 800 ps (1.25 GHz)                    750 ps (1.333 GHz)
+Port budgets, outside      AXI 480 ps, output stream 355 ps,    the same in absolute time
+                           reference bus 400 ps, APB 4.0 ns
+Port registers' clock      within 27.8 ps of the mean at SS     inputs 6 to 32 ps before the mean
+                                                                at SS, every one within 31.8 ps
+Cycles at the AXI ports    first ``axi_arvalid`` of a fill 13   14 cycles after the request; R data
+                           cycles after the request             and the output stream unchanged
+Throughput, workload       0.8764 samples a cycle               0.8746 samples a cycle
+Fabric latency bound       125 cycles (100 ns)                  125 cycles (93.8 ns)
+Power on the workload      86.4 mW, 78.9 pJ a sample            93.2 mW, 79.9 pJ a sample
+SRAM power assumption      6.68 mW each at full rate            7.12 mW each at full rate
+Static drop in block       1.29% (8.1 mV)                       1.26% (7.9 mV)
+Clock insertion, SS        292 ps (sign-off mean 296 ps)        sign-off mean 284 ps
+Cells                      71,256                               73,003
+Threshold mix              RVT 79.0%, LVT 12.8%, SLVT 8.3%      RVT 72.8%, LVT 17.3%, SLVT 9.9%
+Timing models              ``out_ready`` setup 5.1, 4.1 and     no listed error
+                           3.4 ps low at SS, TT and FF
+=========================  ===================================  ===================================
+
+The port budgets count from the mean clock arrival at the block's registers, as before, and
+stay in absolute time, so the wires and registers outside the block keep their budgets.
+Inside the block every input port goes into a register through at most one level of logic
+(the R data and response into the fill engine's beat registers, ``axi_arready`` and
+``out_ready`` into the next valid flags and the hold of the port registers), and every
+output comes from a register. The block clocks its input port registers before the mean
+arrival (the reference bus column 15 to 32 ps before at SS, 9 to 19 ps at FF), which the SoC
+sees only through the budgets.
+
+The AR channel now has a port stage with a skid entry, which adds one cycle to each fill's
+first request: ``axi_arvalid`` rises 14 core cycles after the miss's request instead of 13.
+Bursts stay back to back while ``axi_arready`` is high. The R channel's beat is taken into
+the beat registers in the cycle it is accepted, as before, and the STATUS bits still follow
+an error beat by two cycles. The output stream holds a beat in a skid entry while
+``out_ready`` is low and adds no cycle when it is high. ``axi_rready`` may now fall for a
+cycle in some near-full cases where it stayed high.
+
+The fabric latency bound stays at 125 core cycles (93.8 ns at 750 ps): the workload gives
+0.8361 samples a cycle at 114 cycles (85.3 ns, the time of design review G4's 96 cycles at
+889 ps) and falls to 0.8 at about 129 cycles (96.8 ns), against 0.8379 and about 129
+cycles with release 4.0's RTL. The SRAMs' power assumption at 1.333 GHz is 7.12 mW each at
+full rate (56.96 mW for the eight), the 3 mW of a 64-bit SRAM at 1.125 GHz scaled to the clock
+and the word.
+
+The hand-off views are written from the new layout at 750 ps, each corner's timing view in
+a session of its own. The router's model of ``out_ready`` no longer reads low, since
+``out_ready`` no longer passes the output packer's adders, and the view check finds every
+port within its allowance with no listed error.
+
+What changed from release 3.0 to 4.0
+------------------------------------
 
 The module, the ports, the register map, ``ID`` (0x4552_4302), the outline (253.476 x
 140.940 um), every pin's layer, shape and place, the pin order and the bank latency (3
