@@ -1431,3 +1431,34 @@ floorplan check are the grade's first main-line placement (run 057), since the c
 registers and the APB bridge came out a little beyond release 4.0's. The sign-off's frozen
 check holds the ports, pins and outline to release 4.0's routed layout, rebuilt from its
 commit by ``make release-4-0-layout``.
+
+Outcome
+~~~~~~~
+
+The grade's layout closed on the first routed trial with the new RTL, and its port register
+clocks took three rounds (run 057). The first record run signed it off (run 058), but its
+judgment at global route failed on one port branch, which the flow now sets half a level
+later; the record run of that layout (run 059) and the release run (run 060) signed it off.
+
+================================  ==============  ==============  ==================
+Figure                            Release 4.0     Plan            Release 5.0
+================================  ==============  ==============  ==================
+setup at SS, sign-off             +6.0 ps         >= 0            +15.4 ps
+hold at FF, sign-off              +13.8 ps        >= 0            +13.6 ps
+worst setup path                  AXI into logic  port register   ``axi_rdata`` into
+                                                                  its beat register
+hold cells                        5,670           6,000 at most   5,585
+port register offset at SS        27.8 ps         37.5 ps         31.8 ps
+SLVT share                        8.3%            28% at most     9.9%
+SRAM read cycle at SS             +88.3 ps        >= 0            +40.6 ps
+throughput                        0.8764          0.8 at least    0.8746
+energy per sample                 78.9 pJ         79.2 pJ         79.9 pJ
+power on the workload             86.39 mW        92.5 mW         93.21 mW
+static drop                       1.29%           3% at most      1.26%
+================================  ==============  ==============  ==================
+
+The energy came out 0.7 pJ over the plan's estimate, most of it in the gates (11.29 mW
+against 10.3), where repair took 17.3% LVT and 9.9% SLVT against release 4.0's 12.8% and
+8.3%, and in the rate, which the AR port stage lowered to 0.8746. The input port registers'
+early clock left about two hold cells on each AXI and reference bus input, as the port
+register clocks section derives, and moved 533 onto the fill engine's own paths.
