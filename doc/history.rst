@@ -1,16 +1,100 @@
 Release history
 ===============
 
-Parnaiba-ERC has had seven releases. Each is a commit and a release run, ``make signoff
+Parnaiba-ERC has had eight releases. Each is a commit and a release run, ``make signoff
 SIGNOFF_ARGS=--release`` in a fresh clone of that commit with an empty build folder, and
-each was judged against the locked limits of its grade. Release 4.0 is the wide-memory
-derivative of the 1.25 GHz grade: release 3.0's function, registers, outline, pins and pin
+each was judged against the locked limits of its grade. Release 5.0 is the 1.333 GHz grade
+of the wide-memory derivative, with register slices at the AXI ports, a skid buffer behind
+``out_ready`` and input port registers clocked before the mean. Release 4.0 is the
+wide-memory derivative of the 1.25 GHz grade: release 3.0's function, registers, outline, pins and pin
 order, with the tile cache on the SoC's one tile-cache SRAM type, the 256 x 128, in place of
 sixteen 256 x 64. Release 3.0 was the compact derivative, release 2.2 gated the SRAM clocks
 for a third less energy, release 2.1 added STATUS bit ``DECODE_ERROR`` and the ID
 0x4552_4302 to release 2.0, and releases 1.0 and 1.1 ran at 1.125 GHz. The newest release
 comes first below. The derivations are in the implementation plan, the changes that the SoC
 sees in the integration notes, and each run in its record under ``runs/``.
+
+Release 5.0: the 1.333 GHz grade
+--------------------------------
+
+Release 5.0 is commit 270bc67. Its release run (run 060), ``make signoff
+SIGNOFF_ARGS=--release`` in a fresh clone of that commit, ended in SIGNOFF PASS with 30
+checks passed at the release bars, both goals met (die 35,724.9 um2 within the locked
+35,600 to 35,731 um2, 79.9 pJ a sample against 85.7 pJ), and every own check and the check
+of the hand-off views passed. The SoC sees release 4.0's outline, LEF pins and pin order with
+the core clock at 750 ps (integration notes, What changes from release 4.0).
+
+The derivation (plan, 1.333 GHz grade; run 055) timed release 4.0 at 750 ps: 214 endpoints
+missed setup by up to 44.0 ps, the worst four of them port inputs into logic with hold cells,
+while release 4.0's RTL synthesized for 750 ps closed every path inside the block with 12.5%
+SLVT. The RTL therefore changed only at the ports (RTL freeze, Release 5.0): the fill
+engine's beat registers became the R channel's port registers, the AR channel got a port
+stage with a skid entry, and the output packer a skid entry behind ``out_ready``. The flow
+clocks the input port registers 6 to 32 ps before the mean by branches of their own, and the
+clock tree check holds every port register to its interface's window (run 057). The
+judgment at global route now estimates by the extraction rules, with guard bands (run 056),
+and passes on the main line. A review of the plan (design review, Release 5.0) found no
+functional fault; its nine findings are on figures and wording, and the plan was corrected
+by them. Three verification gaps of release 2.0 were closed: a project case brings all 992
+ordered slot pairs together at a miss, a STATUS bench checks set-wins of ``DONE`` and
+``AXI_ERROR``, and ``PASS_COUNT`` is run to its wrap.
+
+=================================  =============  =====================================
+Figure                             Release 4.0    Release 5.0 (run 060, equal to 059)
+=================================  =============  =====================================
+core clock                         800 ps         750 ps
+setup func SS/TT/FF (ps)           +6.0/+93.9/    +15.4/+82.8/+117.7
+                                   +137.8
+hold func FF/TT/SS (ps)            +13.8/+21.0/   +13.6/+20.9/+31.3
+                                   +33.4
+energy, power                      78.9 pJ,       79.9 pJ, 93.21 mW
+                                   86.39 mW
+throughput                         0.8764         0.8746
+static drop                        1.29%          1.26%
+cells, hold cells                  71,256, 5,670  73,003, 5,585
+threshold mix                      79.0/12.8/8.3  72.8/17.3/9.9
+clock insertion SS, skew           292.1, 53.3    282.9, 54.4 (own check)
+port registers at SS               27.8 ps        within 31.8 ps, inputs -32 to -6
+SRAM read cycle SS                 +88.3 ps       +40.6 ps
+global route overflow              49             98
+hand-off model errors              ``out_ready``  ``out_ready`` 7.1/5.1/4.3 ps,
+                                   5.1/4.1/3.4    ``axi_arready`` 2.1 ps at FF
+=================================  =============  =====================================
+
+The runs: 055 (derivation), 056 (judgment at global route on the extraction rules), 057
+(port register clocks, trials p1 to p6 and the main line), 058 (the first record run, SIGNOFF
+PASS, superseded by the port branch fix), 059 (record run), 060 (release run) and 061 (DRC
+draws).
+
+Open items of release 5.0, with their figures:
+
+- The worst setup paths at SS are the AXI read data inputs into the beat registers (+15.4 ps
+  at bit 238), each carrying the port buffer made an HB cell and one or two delay cells. The
+  input port registers lie 6 to 32 ps before the mean, yet 599 hold cells stay on the AXI
+  inputs and 1,099 on the reference bus inputs, because hold repair adds its margin of 10 to
+  12 ps; removing them would need about 55 ps at SS, beyond the sign-off's 37.5 ps. The early
+  clock moved 533 hold cells onto the fill engine's own paths (design review F1, F2).
+- The AR port stage adds one cycle before each fill's first request (0.8746 samples a cycle
+  against 0.8764, 0.8361 at 114 cycles of fabric latency; F4). The fabric latency bound
+  stays at 125 cycles, 93.8 ns.
+- The router's hand-off models read the setup of ``out_ready`` 7.1, 5.1 and 4.3 ps low at SS,
+  TT and FF and of ``axi_arready`` 2.1 ps low at FF (listed with bounds, cause not traced);
+  run 058's layout had them within 2 ps.
+- The global route's overflow rose to 98 tracks (M4 61, M6 20, M2 16); detailed routing ended
+  clean.
+- The judgment at global route rests on guard bands measured on release 4.0's layout (4 ps,
+  1,200 hold cells). On this layout its port registers read 2.1 ps earlier than routed and
+  its hold cells 4,538 against 5,585 routed (+1,047). The flow's own estimates keep the
+  platform's values, since the extraction rules there changed the tree (run 057, p5).
+- The design review ran after the grade's first trial layouts, not before the first
+  placement.
+- The locked cases meet 718 of the 992 slot pairs under the strict count (the project's
+  slot-pair case meets all); the top-level ``PASS_COUNT`` wrap takes 17 minutes and is left
+  out of CI, whose unit bench runs the wrap; the top-level set-wins run relies on the APB
+  bridge reading and writing in one core cycle.
+- Two control mutants survive the sign-off's count (18 of 20), caught by ``make
+  repeat-off-broken`` and ``bench-wait-broken``. The SRAM figures are estimates. No SoC tool
+  has read the views.
 
 Release 4.0: wide-memory derivative
 -----------------------------------

@@ -12,16 +12,20 @@ Tests
 The test command, which CI runs, is ``make ci``. It runs the model's tests and the vector
 check, the bank-conflict check and its broken map, the tile cache testbench and its run on
 release 3.0's tile cache, the mutants of the bank clocks and of ``DECODE_ERROR``, the
-sign-off groups that need only the sources (lock, design, bench, mutants and coverage) with
-the sign-off configuration that the Makefile names, the flow through detailed placement with
-its checks, the equivalence check of the placed netlist against the RTL, the early sign-off
-check on the placed DEF, the floorplan check and its broken cases (release 3.0's macro field
-among them), the unit zones and a unit moved out of its zone, the pin table against release
-3.0's pins with a pin moved by one track, the reset after scan on the placed netlist and its
-run without the reset, and the threshold-share checks. It took 11.3 minutes at commit
-012cd07 in a fresh clone with an empty home folder, beside the record run, and 9.5 minutes
-at commit 9bb02ca. It needs about 3 GB of free disk, and ``.ci/run`` checks for 4 GB first
-(``CI_MIN_FREE_MB`` changes the bound).
+top-level testbench runs (the slot-pair run among them), the stream stall bench and the six
+back-pressure mutants, the slot-pair count and its broken case, the check that the bench
+cases are up to date, the STATUS bench and its clear-wins mutant, the ``PASS_COUNT`` wrap of
+the unit bench and its saturating mutant, the sign-off groups that need only the sources
+(lock, design, bench, mutants and coverage) with the sign-off configuration that the
+Makefile names, the flow through detailed placement with its checks, the equivalence check
+of the placed netlist against the RTL, the early sign-off check on the placed DEF, the
+floorplan check and its broken cases (release 3.0's macro field among them), the unit zones
+and a unit moved out of its zone, the pin table against release 4.0's pins with a pin moved
+by one track and two pins swapped, the reset after scan on the placed netlist and its run
+without the reset, and the threshold-share checks. It took 15.9 minutes at commit 22e31de in
+a fresh clone with an empty home folder, beside the record run of run 058. It needs about
+3 GB of free disk, and ``.ci/run`` checks for 4 GB first (``CI_MIN_FREE_MB`` changes the
+bound).
 
 Sign-off
 --------
@@ -29,7 +33,7 @@ Sign-off
 ``make signoff`` rebuilds the frozen start layout from its release commit and checks it
 against the released DEF, builds the main line's layout, runs the whole sign-off with the
 configuration that the Makefile names and the project's own checks, and writes and checks
-the hand-off views. It took 59.6 minutes in run 047 and runs outside CI. ``make drc-draws``
+the hand-off views. It took 79.9 minutes in run 060 and runs outside CI. ``make drc-draws``
 then runs the 14 further DRC draws on its GDS and says where the windows that no draw
 checked lie.
 
@@ -69,10 +73,20 @@ Target                          What it does
                                 AREA_INTENT=flow/unit_zones.csv``)
 ``make hold-causes``            the area analysis of the judged layout, with the plan's bound
                                 on hold cells
-``make judge-global-route``     the layout at global route on estimated wires: timing, SRAM
-                                read cycle, power on the last sign-off's activity table,
-                                clock tree check, hold cells by cause, overflow by layer
-                                (run 050)
+``make judge-global-route``     the layout at global route on wires estimated by the
+                                extraction rules: timing, SRAM read cycle, power on the last
+                                sign-off's activity table, clock tree check with the port
+                                windows, hold cells by cause, overflow by layer, with the
+                                guard bands of run 056
+``make bench-fabric-latency``   the workload with the fabric at ``FABRIC_LATENCY`` cycles
+                                (114 by default)
+``make stream-stall-bench``     ``out_ready`` toggling and held low, AXI gaps, against the
+                                vectors; ``make backpressure-broken`` six mutants
+``make slot-pairs``             the ordered slot pairs that the bench cases meet at a miss
+``make status-bench``           set-wins of the W1C bits at the top level and in the unit;
+                                ``make status-pass-count`` the top-level ``PASS_COUNT`` wrap
+                                (17 minutes)
+``make slack-by-unit``          setup slack of the placed layout by unit
 ``make check-unit-zones``       every unit's flops in its zone, placed; ``-final`` routed;
                                 ``make unit-zones`` writes the zones from a placement
 ``make check-floorplan-final``  the floorplan and chain check on the routed layout

@@ -60,3 +60,10 @@ run,date,commit,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,are
 052_release_2_2_rerun,2026-12-26,b333302,"release 2.2 whole sign-off again from its commit: FAIL on lock alone (release 3.0 and 4.0 limits files, which the commit predates); 29 groups passed; record 17 of 17; own checks passed",+16.3 (sign-off SS),0.0,+13.0 (sign-off FF),0,0,23732
 053_release_2_1_rerun,2026-12-26,5e9b01b,"release 2.1 whole sign-off again from its commit: FAIL on lock alone (later limits files; two bench files the lock holds with its patch applied); 29 groups passed; record 16 of 16; wiring comparison and own checks passed",+19.9 (sign-off SS),0.0,+13.3 (sign-off FF),0,0,22746
 054_release_2_0_rerun,2026-12-26,59e2a96,"release 2.0 whole sign-off again from its commit: FAIL on lock alone (later limits files; two bench files of release 2.1); 29 groups passed; record 16 of 16; own checks passed",+19.7 (sign-off SS),0.0,+12.6 (sign-off FF),0,0,22746
+055_derivation_750ps,2026-12-27,1e01151,"release 4.0 timed by the sign-off at 750 ps (214 endpoints miss) and its RTL synthesized for 750 ps through release 4.0's flow",-44.0 (sign-off SS; resynthesized -13.4 flow),-1610 (sign-off),+13.8 (resynthesized FF),not read,not run,22974
+056_judge_extraction_rules,2026-12-27,c8c657c,"judgment at global route on the extraction rules, on release 4.0's layout at 800 ps: passes, clock net capacitance within 1% of the extraction",-0.0 (estimate SS),0.0,+9.8 (estimate FF),49 tracks,not run,22837
+057_port_register_clocks,2026-12-27,6b66ed4,"port register clock branches, trials p1 to p6 and the main line's first routed layout; sign-off timing group passed",+13.5 (sign-off SS),0.0,+15.0 (sign-off FF),68 tracks,not run,22968
+058_first_record_signoff,2026-12-27,a43bd59,"record run: SIGNOFF PASS, 29 passed; own checks passed but worst-paths-broken (chance); judgment at global route failed on one port branch",+13.5 (sign-off SS),0.0,+13.9 (sign-off FF),68 tracks,0,22968
+059_record_signoff,2026-12-27,2a83fef,"record run: SIGNOFF PASS, 29 passed; own checks passed but the view check, on two unlisted model errors, which passed once listed",+15.4 (sign-off SS),0.0,+13.6 (sign-off FF),98 tracks (M4 61),0,22982
+060_release_5_0,2026-12-27,270bc67,"release run of 5.0: SIGNOFF PASS, 30 passed at the release bars; record 17 of 17; every own check and the view check passed; 79.9 min",+15.4 (sign-off SS),0.0,+13.6 (sign-off FF),98 tracks (M4 61),0,22982
+061_drc_draws_5_0,2026-12-27,2a83fef,"14 further DRC draws of run 059's GDS (the release's layout): 0 violations, 281 of 390 windows checked",+15.4 (sign-off SS),0.0,+13.6 (sign-off FF),98 tracks (M4 61),0,22982
