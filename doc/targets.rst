@@ -22,8 +22,9 @@ of the placed netlist against the RTL, the early sign-off check on the placed DE
 floorplan check and its broken cases (release 3.0's macro field among them), the unit zones
 and a unit moved out of its zone, the pin table against release 4.0's pins with a pin moved
 by one track and two pins swapped, the reset after scan on the placed netlist and its run
-without the reset, and the threshold-share checks. It took 15.9 minutes at commit 22e31de in
-a fresh clone with an empty home folder, beside the record run of run 058. It needs about
+without the reset, and the threshold-share checks. It took 17.1 minutes at commit 270bc67 in
+a fresh clone with an empty home folder (20.7 minutes beside the release run and the DRC
+draws, 15.9 minutes at 22e31de beside a record run). It needs about
 3 GB of free disk, and ``.ci/run`` checks for 4 GB first (``CI_MIN_FREE_MB`` changes the
 bound).
 
