@@ -366,6 +366,26 @@ $(RELEASE_4_0_DIR)/layout_checked:
 	    || { echo "release-4-0-layout: the rebuilt layout differs from release 4.0's"; exit 1; }
 	echo "release-4-0-layout: release 4.0 layout rebuilt from $(RELEASE_4_0)" | tee $@
 
+# Release 5.0, rebuilt from its release commit
+# Its routed layout is the start of the frozen check of ports, pins and outline of release 5.1, which replaces
+# it. It is rebuilt as release 4.0 is, with the thread count of its release run, and must be the released layout.
+RELEASE_5_0 := 270bc67
+RELEASE_5_0_DIR := build/release_5_0
+RELEASE_5_0_DEF := $(RELEASE_5_0_DIR)/build/flow/6_final.def
+RELEASE_5_0_MD5 := 4314c08d9a2ab98ac0ce7cb7d8eb3e62
+.PHONY: release-5-0-layout
+release-5-0-layout: $(RELEASE_5_0_DIR)/layout_checked
+$(RELEASE_5_0_DIR)/layout_checked:
+	rm -rf $(RELEASE_5_0_DIR)
+	mkdir -p $(RELEASE_5_0_DIR)
+	git archive $(RELEASE_5_0) | tar -x -C $(RELEASE_5_0_DIR)
+	env -u MAKEFLAGS -u MAKELEVEL -u FLOW_DIR -u FLOW_ROOT THREADS=8 $(MAKE) -C $(RELEASE_5_0_DIR) gds \
+	    > build/release_5_0.log 2>&1 || { tail -20 build/release_5_0.log; exit 1; }
+	echo "$(RELEASE_5_0_MD5)  $(RELEASE_5_0_DEF)" | md5sum --quiet -c \
+	    || { echo "release-5-0-layout: the rebuilt layout differs from release 5.0's"; exit 1; }
+	echo "release-5-0-layout: release 5.0 layout rebuilt from $(RELEASE_5_0)" | tee $@
+
+
 # Area analysis of a routed layout
 # It reads release 2.2's layout by default. For the layout in build/flow, give AREA_ROOT=. AREA_NAME=main
 # AREA_LAYOUT= AREA_INTENT=flow/unit_zones.csv (AREA_LAYOUT= keeps make from rebuilding anything first).
@@ -1277,7 +1297,7 @@ check-vt-share-broken:
 ci: model-test vectors-check bank-conflicts bank-conflicts-broken tile-cache-bench tile-cache-release-3-0 \
     bank-clock-broken decode-error-release-2-0 decode-error-broken bench stream-stall-bench backpressure-broken \
     slot-pairs slot-pairs-broken bench-cases-check status-bench status-clear-wins-broken pass-count-saturate-broken \
-    signoff-ci ci-flow check-vt-share-broken
+    reset-arvalid-bench reset-arvalid-release-5-0 reset-arvalid-broken signoff-ci ci-flow check-vt-share-broken
 	$(MAKE) check-vt-share VT_SHARE_DEF=$(PLACED_DEF)
 
 clean-flow:
@@ -1491,6 +1511,65 @@ fill-rid-skew-broken:
 	grep -m 3 "ERROR .*fill engine lane [01]: bank [0-9]* address [0-9]* written with .*, expected slot" \
 	    $(STALL_BROKEN_DIR)/rid_skew/logs/tile_cache.log
 	echo "read_id_a_cycle_early: failed as expected"
+
+# axi_arvalid during a port reset
+# The bench drops rst_n at seven points of a cycle while the first burst waits with axi_arready low, and checks
+# axi_arvalid at every edge of the reset and the fill engine's register at the release, with CORDIC_ITERATIONS
+# at 12 and at 16.
+RESET_BENCH_DIR ?= build/reset_bench
+RESET_RUN = VERILATE="$(VERILATE)" bash scripts/run_reset_bench.sh
+reset_mutant = $(RESET_BENCH_DIR)_$(2)/$(1)
+reset_rtl = $(filter-out rtl/$(1),$(sort $(wildcard rtl/*.sv))) $(call reset_mutant,$(1),$(2))
+reset_changed = test "$$(diff rtl/$(1) $(call reset_mutant,$(1),$(2)) | grep -c '^[<>]')" = 2 \
+    || { echo "$(2): the change does not apply to rtl/$(1)"; exit 1; }
+.PHONY: reset-arvalid-bench reset-arvalid-release-5-0 reset-arvalid-broken reset-arvalid-gate-broken \
+    reset-arvalid-register-broken
+reset-arvalid-bench:
+	BENCH_WORK=$(RESET_BENCH_DIR) $(RESET_RUN)
+
+# Show that the bench fails on release 5.0's RTL, whose axi_arvalid waits for the synchronized reset
+reset-arvalid-release-5-0:
+	rm -rf $(RESET_BENCH_DIR)_release_5_0
+	mkdir -p $(RESET_BENCH_DIR)_release_5_0
+	git archive $(RELEASE_5_0) rtl | tar -x -C $(RESET_BENCH_DIR)_release_5_0
+	if BENCH_WORK=$(RESET_BENCH_DIR)_release_5_0 BENCH_RTL="$$(ls $(RESET_BENCH_DIR)_release_5_0/rtl/*.sv)" \
+	    $(RESET_RUN); then \
+	    echo "the reset bench passed release 5.0's axi_arvalid"; exit 1; fi
+	for n in 12 16; do \
+	    log=$(RESET_BENCH_DIR)_release_5_0/logs/cordic_$$n.log; \
+	    grep -m 1 "ERROR .*axi_arvalid 1 1 ps after rst_n fell" $$log || exit 1; \
+	    grep -m 3 "ERROR .*axi_arvalid 1 at rising edge [0-9]* with rst_n low" $$log || exit 1; \
+	    test "$$(grep -c 'ERROR .*axi_arvalid 1 at rising edge 1 with rst_n low' $$log)" = 7 \
+	        || { echo "not every offset failed at its first edge"; exit 1; }; done
+	echo "release_5_0_arvalid_in_reset: failed as expected"
+
+# Mutants of the reset of axi_arvalid, at the port and at the fill engine's register
+reset-arvalid-broken: reset-arvalid-gate-broken reset-arvalid-register-broken
+
+# Show that the bench fails when axi_arvalid is gated by the synchronized reset instead of rst_n
+reset-arvalid-gate-broken:
+	mkdir -p $(RESET_BENCH_DIR)_gate
+	perl -pe 's/= arvalid_registered && rst_n;/= arvalid_registered \&\& !rst;/' \
+	    rtl/parnaiba_erc.sv > $(call reset_mutant,parnaiba_erc.sv,gate)
+	$(call reset_changed,parnaiba_erc.sv,gate)
+	if BENCH_WORK=$(RESET_BENCH_DIR)_gate BENCH_RTL="$(call reset_rtl,parnaiba_erc.sv,gate)" $(RESET_RUN) 12; then \
+	    echo "the reset bench passed axi_arvalid gated by the synchronized reset"; exit 1; fi
+	grep -m 3 "ERROR .*axi_arvalid 1 at rising edge [12] with rst_n low" $(RESET_BENCH_DIR)_gate/logs/cordic_12.log
+	test "$$(grep -c 'ERROR .*axi_arvalid 1 at rising edge 1 with rst_n low' $(RESET_BENCH_DIR)_gate/logs/cordic_12.log)" = 7 \
+	    || { echo "not every offset failed at its first edge"; exit 1; }
+	echo "arvalid_gated_late: failed as expected"
+
+# Show that the release check fails when the fill engine's axi_arvalid register keeps its value in reset
+reset-arvalid-register-broken:
+	mkdir -p $(RESET_BENCH_DIR)_register
+	perl -0pe 's/(if \(rst\) begin\n\s*axi_arvalid <= )1\x27b0;/$${1}axi_arvalid;/' \
+	    rtl/fill_engine.sv > $(call reset_mutant,fill_engine.sv,register)
+	$(call reset_changed,fill_engine.sv,register)
+	if BENCH_WORK=$(RESET_BENCH_DIR)_register BENCH_RTL="$(call reset_rtl,fill_engine.sv,register)" $(RESET_RUN) 12; then \
+	    echo "the reset bench passed an arvalid register that keeps its value in reset"; exit 1; fi
+	grep -m 3 "ERROR .*u_fill_engine.axi_arvalid 1 at edge 1 after the release of rst_n" \
+	    $(RESET_BENCH_DIR)_register/logs/cordic_12.log
+	echo "arvalid_register_not_reset: failed as expected"
 
 # Verification gaps: every ordered slot pair at a miss, the set-wins rule of the W1C bits and the PASS_COUNT wrap
 # The slot_pairs run is in the bench's run list. Give the broken targets a SIMULATION_DIR of your own.

@@ -87,6 +87,11 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports apb_presetn]
 set_false_path -hold -from [get_ports apb_presetn]
 
+# rst_n also gates axi_arvalid, so that the port is low during reset. That path carries only the fall of rst_n,
+# which is asynchronous and resets the fabric at the same time, and at the release the arvalid register is
+# still held clear by the synchronized reset (an assertion of the reset bench), so the path has no capture edge.
+set_false_path -from [get_ports rst_n] -to [get_ports axi_arvalid]
+
 # APB to core crossing
 # The request passes a two-flop synchronizer and the address and data are held until the acknowledge, so the
 # bound only keeps these wires within one core period. No hold applies across asynchronous clocks.

@@ -533,6 +533,24 @@ The three fill engine changes pass the tile cache bench without these cases, bec
 earlier fill holds ``axi_arready`` at 1 and returns one ID. The random runs of the locked bench
 fail on all six as well.
 
+Read address port in reset
+--------------------------
+
+``make reset-arvalid-bench`` builds ``tb/reset_port_tb.sv`` around the top level with
+``axi_arready`` held at 0, starts a one-tile pass and waits until its first burst is shown
+with its address held. It then drops ``rst_n`` at seven points of the cycle, from 1% to 99%
+of the period after a rising edge, for 44 ns, and checks that ``axi_arvalid`` is 0 1 ps
+after the fall and at every rising edge while ``rst_n`` is low, and never rises between
+them. The release comes a tenth of a period after a rising edge. From the first edge that
+samples ``rst_n`` high up to the first edge at which the synchronized reset reads low, the
+fill engine's ``axi_arvalid`` register must be 0, because the functional constraints take
+the path from ``rst_n`` to ``axi_arvalid`` as a false path on that ground. The port must
+then stay at 0 until ``START``, and ``STATUS`` must read 0 eight APB cycles after the
+release. The bench is built with ``CORDIC_ITERATIONS`` at 12 and at 16, and it reads the
+register inside the design, so it runs on RTL only. ``make reset-arvalid-release-5-0`` and
+``make reset-arvalid-broken`` succeed only when it fails on release 5.0's RTL, on a gate
+driven by the synchronized reset and on a register that keeps its value in reset.
+
 Layout checks of the wide-memory field
 --------------------------------------
 

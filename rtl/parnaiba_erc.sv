@@ -359,6 +359,14 @@ module parnaiba_erc #(
   logic [255:0] wr_data;
   logic [1:0]   wr_grant;
 
+  // Hold axi_arvalid low while rst_n is low
+  // rst_n is also the fabric's ARESETn, and AXI4 has a master drive ARVALID low during reset from whatever
+  // point of the cycle it falls at, while the fill engine's register clears only through the synchronizer.
+  // At the release that register is still clear, so the gate passes only the fall.
+  logic arvalid_registered;
+
+  assign axi_arvalid = arvalid_registered && rst_n;
+
   fill_engine u_fill_engine (
     .clk(clk),
     .rst(rst),
@@ -372,7 +380,7 @@ module parnaiba_erc #(
     .fill_tr(fill_tr),
     .filled_valid(filled_valid),
     .filled_slot(filled_slot),
-    .axi_arvalid(axi_arvalid),
+    .axi_arvalid(arvalid_registered),
     .axi_arready(axi_arready),
     .axi_arid(axi_arid),
     .axi_araddr(axi_araddr),

@@ -1,0 +1,1 @@
+tb/reset_port_tb.sv
