@@ -66,6 +66,24 @@ $(SCOPES): $(RTL_FILES) $(SOURCE_LIST)
 	    $(foreach module,$(SCOPE_MODULES),tee -q -a $@ log @$(module); tee -q -a $@ select -list a:module=$(module)\$$*;)"
 	echo "scopes: $$(grep -vc '^@' $@) unit instances"
 
+# Start of the layout
+# Release 5.1 is release 5.0's routed layout with the reset gate of axi_arvalid, so by default the stages up to
+# the routed timing repair are release 5.0's, rebuilt from its commit and copied into the flow folder, and the
+# gate is added on that database (flow/reset_gate.tcl). LAYOUT_START=rtl runs every stage from the RTL instead.
+LAYOUT_START ?= release_5_0
+CTS_DEF := $(FLOW_DIR)/4_cts.def
+GLOBAL_ROUTE_ODB := $(FLOW_DIR)/5_1_global_route.odb
+ROUTE_ODB := $(FLOW_DIR)/5_2_route.odb
+ECO_ODB := $(FLOW_DIR)/5_3_eco.odb
+RESET_GATE_ODB := $(FLOW_DIR)/5_4_reset_gate.odb
+cts: $(CTS_DEF)
+route: $(ROUTE_ODB)
+# The netlist checks read the placed netlist of a flow from the RTL, or the final one of the reset gate.
+ifeq ($(LAYOUT_START),rtl)
+FINAL_INPUT := $(ECO_ODB)
+LAYOUT_TARGET := $(PLACED_DEF)
+LAYOUT_NETLIST := $(PLACED_NETLIST)
+
 # Floorplan, macros, pins, power grid and scan swap
 $(FLOORPLAN_DEF): $(SYNTH_NETLIST) $(SCOPES) $(FUNC_SDC) flow/setup.tcl flow/settings.tcl \
     flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pins.tsv flow/pdn.tcl flow/scan_swap.tcl
@@ -86,20 +104,18 @@ $(PLACED_DEF): $(GLOBAL_DEF) flow/setup.tcl flow/settings.tcl flow/place.tcl flo
 	grep -E "^(place):" $(FLOW_DIR)/3_3_placed.log
 
 # Clock tree, setup and hold repair at both corners
-CTS_DEF := $(FLOW_DIR)/4_cts.def
-cts: $(CTS_DEF)
 $(CTS_DEF): $(PLACED_DEF) flow/setup.tcl flow/settings.tcl flow/clock.tcl flow/scan_order.tcl
 	FLOW_INPUT=$(FLOW_DIR)/3_3_placed.odb SDC_FILE=$(FUNC_SDC) \
 	    $(ROUTER) flow/clock.tcl > $(FLOW_DIR)/4_cts.log 2>&1 || (tail -40 $(FLOW_DIR)/4_cts.log; exit 1)
 	grep -E "^(clock):" $(FLOW_DIR)/4_cts.log
 
 # Global routing, judged on overflow and timing
-GLOBAL_ROUTE_ODB := $(FLOW_DIR)/5_1_global_route.odb
 $(GLOBAL_ROUTE_ODB): $(CTS_DEF) flow/setup.tcl flow/settings.tcl flow/global_route.tcl
 	FLOW_INPUT=$(FLOW_DIR)/4_cts.odb SDC_FILE=$(FUNC_SDC) \
 	    $(ROUTER) flow/global_route.tcl > $(FLOW_DIR)/5_1_global_route.log 2>&1 \
 	    || (tail -40 $(FLOW_DIR)/5_1_global_route.log; exit 1)
 	grep -E "^(global_route):" $(FLOW_DIR)/5_1_global_route.log
+endif
 
 # Judging a layout at global route, before detailed routing
 # The global route's wires are estimated at SS, FF and TT and written out with a DEF, so that the clock tree check
@@ -182,25 +198,54 @@ judge-global-route-broken: $(JUDGE_INPUT) timing-libraries
 	echo "guard_band: failed as expected"
 
 # Detailed routing and fill
-ROUTE_ODB := $(FLOW_DIR)/5_2_route.odb
-route: $(ROUTE_ODB)
+ifeq ($(LAYOUT_START),rtl)
 $(ROUTE_ODB): $(GLOBAL_ROUTE_ODB) flow/setup.tcl flow/settings.tcl flow/route.tcl
 	FLOW_INPUT=$(GLOBAL_ROUTE_ODB) SDC_FILE=$(FUNC_SDC) \
 	    $(ROUTER) flow/route.tcl > $(FLOW_DIR)/5_2_route.log 2>&1 || (tail -40 $(FLOW_DIR)/5_2_route.log; exit 1)
 	grep -E "^(route):" $(FLOW_DIR)/5_2_route.log
 
 # Timing repair on the routed design
-ECO_ODB := $(FLOW_DIR)/5_3_eco.odb
 $(ECO_ODB): $(ROUTE_ODB) flow/setup.tcl flow/settings.tcl flow/eco.tcl
 	FLOW_INPUT=$(ROUTE_ODB) SDC_FILE=$(FUNC_SDC) \
 	    $(ROUTER) flow/eco.tcl > $(FLOW_DIR)/5_3_eco.log 2>&1 || (tail -40 $(FLOW_DIR)/5_3_eco.log; exit 1)
 	grep -E "^(eco):" $(FLOW_DIR)/5_3_eco.log
+else
+FINAL_INPUT := $(RESET_GATE_ODB)
+LAYOUT_TARGET := $(FLOW_DIR)/6_final.def
+LAYOUT_NETLIST := $(FLOW_DIR)/6_final.v
+endif
+
+# Reset gate of axi_arvalid on release 5.0's routed database
+# The gate and the buffer of its rst_n input are the only new cells, no other cell moves, and only their nets
+# are routed again.
+$(RESET_GATE_ODB): $(ECO_ODB) $(SCOPES) $(FUNC_SDC) flow/setup.tcl flow/settings.tcl flow/reset_gate.tcl
+	FLOW_INPUT=$(ECO_ODB) SDC_FILE=$(FUNC_SDC) \
+	    $(ROUTER) flow/reset_gate.tcl > $(FLOW_DIR)/5_4_reset_gate.log 2>&1 || (tail -40 $(FLOW_DIR)/5_4_reset_gate.log; exit 1)
+	grep -E "^(reset_gate):" $(FLOW_DIR)/5_4_reset_gate.log
+
+# Wiring of the reset gate against release 5.0's routed layout
+# Nets may be added, reconnected and rerouted, but none removed, the supply wiring stays, and M8 and M9 are
+# untouched.
+.PHONY: reset-gate-wires reset-gate-wires-broken
+reset-gate-wires: $(FINAL_DEF) release-5-0-layout
+	python3 scripts/eco_wire_diff.py $(RELEASE_5_0_DEF) $(FINAL_DEF)
+
+# Show that the comparison fails on a layout that has lost a net, here the first of the NETS section
+reset-gate-wires-broken: $(FINAL_DEF) release-5-0-layout
+	mkdir -p $(BROKEN_DIR)
+	perl -ne '$$nets = 1 if /^NETS /; if ($$nets && !$$done && /^\s+- /) { $$skip = 1; $$done = 1 } print unless $$skip; $$skip = 0 if $$skip && /;\s*$$/' \
+	    $(FINAL_DEF) > $(BROKEN_DIR)/lost_net.def
+	if python3 scripts/eco_wire_diff.py $(RELEASE_5_0_DEF) $(BROKEN_DIR)/lost_net.def > $(BROKEN_DIR)/lost_net.log; then \
+	    echo "the wiring comparison passed a layout without one of its nets"; exit 1; fi
+	grep "^eco_wire_diff: 1 nets removed" $(BROKEN_DIR)/lost_net.log
+	grep "^eco_wire_diff: FAIL" $(BROKEN_DIR)/lost_net.log
+	echo "lost_net: failed as expected"
 
 # Final database, DEF, netlist and parasitics
 FINAL_DEF := $(FLOW_DIR)/6_final.def
 final: $(FINAL_DEF)
-$(FINAL_DEF): $(ECO_ODB) flow/setup.tcl flow/settings.tcl flow/finish.tcl
-	FLOW_INPUT=$(ECO_ODB) SDC_FILE=$(FUNC_SDC) \
+$(FINAL_DEF): $(FINAL_INPUT) flow/setup.tcl flow/settings.tcl flow/finish.tcl
+	FLOW_INPUT=$(FINAL_INPUT) SDC_FILE=$(FUNC_SDC) \
 	    $(ROUTER) flow/finish.tcl > $(FLOW_DIR)/6_final.log 2>&1 || (tail -40 $(FLOW_DIR)/6_final.log; exit 1)
 	grep -E "^(final):" $(FLOW_DIR)/6_final.log
 
@@ -230,28 +275,28 @@ $(RELEASE_1_1_DIR)/layout_checked:
 	    || { echo "release-1-1-layout: the rebuilt layout differs from release 1.1's"; exit 1; }
 	echo "release-1-1-layout: release 1.1 layout rebuilt from $(RELEASE_1_1)" | tee $@
 
-# Hold the committed pin table and the placed pins to release 4.0's, and the placed pins to its order
-# Release 5.0 keeps release 4.0's pins (release 3.0's), so the table generated from release 4.0's routed layout
-# must equal the committed one, and the placed design's own table must equal both.
+# Hold the committed pin table and the placed pins to release 5.0's, and the placed pins to its order
+# Release 5.1 keeps release 5.0's pins (those of releases 4.0 and 3.0), so the table generated from release 5.0's
+# routed layout must equal the committed one, and the placed design's own table must equal both.
 PIN_TABLE_DIR := $(FLOW_DIR)/pin_table
 .PHONY: check-pin-table check-pin-table-broken
-check-pin-table: release-4-0-layout $(PLACED_DEF)
+check-pin-table: release-5-0-layout $(PLACED_DEF)
 	mkdir -p $(PIN_TABLE_DIR)
-	python3 scripts/pin_table.py $(RELEASE_4_0_DEF) $(PIN_TABLE_DIR)/release_4_0_pins.tsv \
-	    --source "release 4.0's routed layout (commit $(RELEASE_4_0))"
+	python3 scripts/pin_table.py $(RELEASE_5_0_DEF) $(PIN_TABLE_DIR)/release_5_0_pins.tsv \
+	    --source "release 5.0's routed layout (commit $(RELEASE_5_0))"
 	python3 scripts/pin_table.py $(PLACED_DEF) $(PIN_TABLE_DIR)/placed_pins.tsv --source "the placed layout"
-	for table in release_4_0_pins placed_pins; do grep -v '^#' $(PIN_TABLE_DIR)/$$table.tsv > $(PIN_TABLE_DIR)/$$table.rows; done
+	for table in release_5_0_pins placed_pins; do grep -v '^#' $(PIN_TABLE_DIR)/$$table.tsv > $(PIN_TABLE_DIR)/$$table.rows; done
 	grep -v '^#' flow/pins.tsv > $(PIN_TABLE_DIR)/committed_pins.rows
-	cmp -s $(PIN_TABLE_DIR)/release_4_0_pins.rows $(PIN_TABLE_DIR)/committed_pins.rows \
-	    || { echo "check-pin-table: FAIL flow/pins.tsv is not the table of release 4.0's pins"; exit 1; }
-	echo "check-pin-table: flow/pins.tsv holds release 4.0's pins"
-	diff $(PIN_TABLE_DIR)/release_4_0_pins.rows $(PIN_TABLE_DIR)/placed_pins.rows \
+	cmp -s $(PIN_TABLE_DIR)/release_5_0_pins.rows $(PIN_TABLE_DIR)/committed_pins.rows \
+	    || { echo "check-pin-table: FAIL flow/pins.tsv is not the table of release 5.0's pins"; exit 1; }
+	echo "check-pin-table: flow/pins.tsv holds release 5.0's pins"
+	diff $(PIN_TABLE_DIR)/release_5_0_pins.rows $(PIN_TABLE_DIR)/placed_pins.rows \
 	    > $(PIN_TABLE_DIR)/placed_diff.txt || { head -5 $(PIN_TABLE_DIR)/placed_diff.txt; \
-	    echo "check-pin-table: FAIL the placed pins differ from release 4.0's"; exit 1; }
-	echo "check-pin-table: the placed pins are release 4.0's, $$(grep -vc '^#' $(PIN_TABLE_DIR)/placed_pins.tsv) pins"
-	python3 scripts/pin_order.py $(RELEASE_4_0_DEF) $(PIN_TABLE_DIR)/release_4_0_pin_order.csv
+	    echo "check-pin-table: FAIL the placed pins differ from release 5.0's"; exit 1; }
+	echo "check-pin-table: the placed pins are release 5.0's, $$(grep -vc '^#' $(PIN_TABLE_DIR)/placed_pins.tsv) pins"
+	python3 scripts/pin_order.py $(RELEASE_5_0_DEF) $(PIN_TABLE_DIR)/release_5_0_pin_order.csv
 	python3 scripts/pin_order.py $(PLACED_DEF) $(PIN_TABLE_DIR)/placed_pin_order.csv
-	python3 scripts/same_pin_order.py 4.0 $(PIN_TABLE_DIR)/release_4_0_pin_order.csv $(PIN_TABLE_DIR)/placed_pin_order.csv
+	python3 scripts/same_pin_order.py 5.0 $(PIN_TABLE_DIR)/release_5_0_pin_order.csv $(PIN_TABLE_DIR)/placed_pin_order.csv
 
 # Show that the pin check fails on a pin moved by one track and on two neighbouring pins swapped
 # ref_in[5] stands on M6, whose tracks are 64 nm apart.
@@ -260,14 +305,14 @@ check-pin-table-broken: check-pin-table
 	    $(PLACED_DEF) > $(PIN_TABLE_DIR)/moved.def
 	python3 scripts/pin_table.py $(PIN_TABLE_DIR)/moved.def $(PIN_TABLE_DIR)/moved_pins.tsv --source "a broken layout"
 	grep -v '^#' $(PIN_TABLE_DIR)/moved_pins.tsv > $(PIN_TABLE_DIR)/moved_pins.rows
-	if cmp -s $(PIN_TABLE_DIR)/release_4_0_pins.rows $(PIN_TABLE_DIR)/moved_pins.rows; then \
+	if cmp -s $(PIN_TABLE_DIR)/release_5_0_pins.rows $(PIN_TABLE_DIR)/moved_pins.rows; then \
 	    echo "the pin check passed a pin moved by one track"; exit 1; fi
-	diff $(PIN_TABLE_DIR)/release_4_0_pins.rows $(PIN_TABLE_DIR)/moved_pins.rows | grep "ref_in\[5\]"
+	diff $(PIN_TABLE_DIR)/release_5_0_pins.rows $(PIN_TABLE_DIR)/moved_pins.rows | grep "ref_in\[5\]"
 	echo "pin_moved: failed as expected"
 	perl -0pe 's/(- ref_in\[7\] [^;]*?\+ (?:PLACED|FIXED) \( \d+ )(\d+)(.*?- ref_in\[8\] [^;]*?\+ (?:PLACED|FIXED) \( \d+ )(\d+)/$$1$$4$$3$$2/s' \
 	    $(PLACED_DEF) > $(PIN_TABLE_DIR)/swapped.def
 	python3 scripts/pin_order.py $(PIN_TABLE_DIR)/swapped.def $(PIN_TABLE_DIR)/swapped_pin_order.csv
-	if python3 scripts/same_pin_order.py 4.0 $(PIN_TABLE_DIR)/release_4_0_pin_order.csv $(PIN_TABLE_DIR)/swapped_pin_order.csv \
+	if python3 scripts/same_pin_order.py 5.0 $(PIN_TABLE_DIR)/release_5_0_pin_order.csv $(PIN_TABLE_DIR)/swapped_pin_order.csv \
 	    > $(PIN_TABLE_DIR)/swapped.log; then echo "the pin order check passed two swapped pins"; exit 1; fi
 	grep "FAIL west edge" $(PIN_TABLE_DIR)/swapped.log
 	echo "pin_swapped: failed as expected"
@@ -385,6 +430,17 @@ $(RELEASE_5_0_DIR)/layout_checked:
 	    || { echo "release-5-0-layout: the rebuilt layout differs from release 5.0's"; exit 1; }
 	echo "release-5-0-layout: release 5.0 layout rebuilt from $(RELEASE_5_0)" | tee $@
 
+# Release 5.0's stages as the start of release 5.1's layout
+# Every file of the stages up to the routed timing repair is copied, logs and reports too, so that the checks
+# of the placed layout read release 5.0's.
+ifneq ($(LAYOUT_START),rtl)
+$(FLOORPLAN_DEF) $(GLOBAL_DEF) $(PLACED_DEF) $(CTS_DEF) $(GLOBAL_ROUTE_ODB) $(ROUTE_ODB) $(ECO_ODB) &: \
+    $(RELEASE_5_0_DIR)/layout_checked
+	mkdir -p $(FLOW_DIR)
+	rm -f $(FLOW_DIR)/[2345]_*
+	cp $(RELEASE_5_0_DIR)/build/flow/[2345]_* $(FLOW_DIR)/
+	echo "layout start: $$(ls $(RELEASE_5_0_DIR)/build/flow/[2345]_* | wc -l) files of release 5.0's stages copied"
+endif
 
 # Area analysis of a routed layout
 # It reads release 2.2's layout by default. For the layout in build/flow, give AREA_ROOT=. AREA_NAME=main
@@ -694,28 +750,28 @@ model-adder-trace:
 	    $$3, setup[$$3], setup[$$3] - $$4, hold[$$3], hold[$$3] - $$5; count++ } \
 	    END { if (count != 7) { print "model_trace: FAIL " count + 0 " of 7 inputs timed"; exit 1 } }' $(MODEL_TRACE_DIR)/slacks.txt
 
-# Hand-off abstract and pin order against release 4.0's
-# Release 5.0 keeps release 4.0's outline and pins, so the abstract's outline and every pin shape are compared
-# with release 4.0's routed layout, and the hand-off pin order with its order along each edge.
+# Hand-off abstract and pin order against release 5.0's
+# Release 5.1 keeps release 5.0's outline and pins, so the abstract's outline and every pin shape are compared
+# with release 5.0's routed layout, and the hand-off pin order with its order along each edge.
 RELEASE_VIEWS_DIR := $(FLOW_DIR)/release_views
 .PHONY: check-release-views check-release-views-broken
-check-release-views: release-4-0-layout
+check-release-views: release-5-0-layout
 	mkdir -p $(RELEASE_VIEWS_DIR)
-	python3 scripts/same_lef_pins.py --lef $(HANDOFF_DIR)/parnaiba_erc.lef --def $(RELEASE_4_0_DEF) --release 4.0
-	python3 scripts/pin_order.py $(RELEASE_4_0_DEF) $(RELEASE_VIEWS_DIR)/release_4_0_pin_order.csv
-	python3 scripts/same_pin_order.py 4.0 $(RELEASE_VIEWS_DIR)/release_4_0_pin_order.csv $(HANDOFF_DIR)/pin_order.csv
+	python3 scripts/same_lef_pins.py --lef $(HANDOFF_DIR)/parnaiba_erc.lef --def $(RELEASE_5_0_DEF) --release 5.0
+	python3 scripts/pin_order.py $(RELEASE_5_0_DEF) $(RELEASE_VIEWS_DIR)/release_5_0_pin_order.csv
+	python3 scripts/same_pin_order.py 5.0 $(RELEASE_VIEWS_DIR)/release_5_0_pin_order.csv $(HANDOFF_DIR)/pin_order.csv
 
 # Show that the comparisons fail on an abstract pin moved by one track and on two neighbouring pins swapped
 check-release-views-broken: check-release-views
 	perl -0pe 's/(PIN ref_in\[5\].*?RECT\s+\S+ )(\S+)( \S+ )(\S+)/$$1 . sprintf("%g", $$2 + 0.064) . $$3 . sprintf("%g", $$4 + 0.064)/se' \
 	    $(HANDOFF_DIR)/parnaiba_erc.lef > $(RELEASE_VIEWS_DIR)/moved.lef
-	if python3 scripts/same_lef_pins.py --lef $(RELEASE_VIEWS_DIR)/moved.lef --def $(RELEASE_4_0_DEF) --release 4.0 \
+	if python3 scripts/same_lef_pins.py --lef $(RELEASE_VIEWS_DIR)/moved.lef --def $(RELEASE_5_0_DEF) --release 5.0 \
 	    > $(RELEASE_VIEWS_DIR)/moved.log; then echo "the abstract comparison passed a pin moved by one track"; exit 1; fi
 	grep "FAIL ref_in\[5\]" $(RELEASE_VIEWS_DIR)/moved.log
 	echo "moved_abstract_pin: failed as expected"
 	awk -F , -v OFS=, '$$1 == "ref_out[3]" { held = $$0; next } { print } $$1 == "ref_out[4]" { print held }' \
 	    $(HANDOFF_DIR)/pin_order.csv > $(RELEASE_VIEWS_DIR)/swapped_pin_order.csv
-	if python3 scripts/same_pin_order.py 4.0 $(RELEASE_VIEWS_DIR)/release_4_0_pin_order.csv \
+	if python3 scripts/same_pin_order.py 5.0 $(RELEASE_VIEWS_DIR)/release_5_0_pin_order.csv \
 	    $(RELEASE_VIEWS_DIR)/swapped_pin_order.csv > $(RELEASE_VIEWS_DIR)/swapped.log; then \
 	    echo "the pin order comparison passed two swapped pins"; exit 1; fi
 	grep "FAIL east edge" $(RELEASE_VIEWS_DIR)/swapped.log
@@ -787,7 +843,7 @@ check-utilization-broken: $(FINAL_DEF) release-3-0-layout
 # Scan shift simulation through every chain
 # The chain lengths come from the stitching log and are checked against the netlist's own connections.
 SIMULATION_DIR ?= build/verif2
-SCAN_NETLIST ?= $(PLACED_NETLIST)
+SCAN_NETLIST ?= $(LAYOUT_NETLIST)
 SCAN_STITCH_LOG ?= $(FLOW_DIR)/3_1_global.log
 SCAN_ARGS ?=
 scan-sim:
@@ -798,7 +854,7 @@ scan-sim:
 # A pass after scan shifting, with and without the resets, on a gate netlist
 # The pass after both resets must equal the reference pass run before the shift, beat for beat, and the
 # other ways out of scan are reported. RAM_MODEL must define the netlist's SRAM macro.
-RESET_SCAN_NETLIST ?= $(PLACED_NETLIST)
+RESET_SCAN_NETLIST ?= $(LAYOUT_NETLIST)
 RESET_SCAN_WORK ?= $(SIMULATION_DIR)/reset_after_scan
 RESET_SCAN_ARGS ?=
 RESET_SCAN = python3 scripts/reset_after_scan.py --netlist $(RESET_SCAN_NETLIST) $(RESET_SCAN_ARGS) \
@@ -853,10 +909,11 @@ power-analysis-broken: bank-activity
 	grep "ERROR .*the power run clocks it in" $(BROKEN_DIR)/power_analysis.log
 	echo "free_running_bank_table: failed as expected"
 
-# Whole sign-off of release 5.0 from a clean build
-# Release 4.0's routed layout, the start of the frozen check, is rebuilt from its commit and held to its
-# checksum, and release 3.0's too, which the broken cases of the floorplan and utilization checks read. The own checks run on the layout that the sign-off run judged, without remaking it. The target fails
-# at the end if the sign-off run or any own check failed.
+# Whole sign-off of release 5.1 from a clean build
+# Release 5.0's routed layout, the start of the frozen check, is rebuilt from its commit and held to its
+# checksum, and release 3.0's too, which the broken cases of the floorplan and utilization checks read. The own
+# checks run on the layout that the sign-off run judged, without remaking it. The target fails at the end if the
+# sign-off run or any own check failed.
 SIGNOFF_CONFIG := signoff/parnaiba_erc_1333_w128.toml
 SIGNOFF_OUT := build/signoff/parnaiba_erc_1333_w128
 JUDGED = SIGNOFF_OUT=$(SIGNOFF_OUT) -o $(abspath $(FINAL_DEF)) -o $(abspath $(FINAL_GDS)) \
@@ -864,10 +921,11 @@ JUDGED = SIGNOFF_OUT=$(SIGNOFF_OUT) -o $(abspath $(FINAL_DEF)) -o $(abspath $(FI
 OWN_CHECKS := check-floorplan check-floorplan-final check-unit-zones check-unit-zones-final check-vt-share \
     check-utilization check-clock-tree report-sram-read scan-sim reset-after-scan xprop-sim bench bank-conflicts \
     tile-cache-release-3-0 decode-error-release-2-0 decode-error-broken bank-clock-broken address-unit-bench worst-paths worst-paths-broken \
-    power-analysis handoff check-views check-release-views check-pin-table hold-causes
+    power-analysis handoff check-views check-release-views check-pin-table hold-causes reset-arvalid-bench \
+    reset-gate-wires reset-gate-wires-broken
 signoff:
 	$(MAKE) clean-flow
-	$(MAKE) release-3-0-layout release-4-0-layout
+	$(MAKE) release-3-0-layout release-5-0-layout
 	$(MAKE) gds
 	$(MAKE) $(JUDGED) routed-picture
 	status=0; \
@@ -1042,21 +1100,21 @@ early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff_early
 
 # Equivalence of the last netlist against the RTL
-EQUIVALENCE_NETLIST ?= $(PLACED_NETLIST)
-equivalence: $(EQUIVALENCE_NETLIST)
+EQUIVALENCE_NETLIST ?= $(LAYOUT_NETLIST)
+equivalence: $(LAYOUT_TARGET)
 	$(EQUIVALENCE) $(EQUIVALENCE_NETLIST) $(FLOW_DIR)/synth/stages $(FLOW_DIR)/equivalence $(RTL_FILES)
 
 # Show that the equivalence check fails on a netlist with two bus bits crossed
-equivalence-broken: $(PLACED_NETLIST)
+equivalence-broken: $(LAYOUT_TARGET)
 	mkdir -p $(BROKEN_DIR)
-	perl -pe '$$done = 1 if !$$done && s/\.A\(ref_in\[0\]\)/.A(ref_in[1])/' $(PLACED_NETLIST) > $(BROKEN_DIR)/crossed.v
+	perl -pe '$$done = 1 if !$$done && s/\.A\(ref_in\[0\]\)/.A(ref_in[1])/' $(EQUIVALENCE_NETLIST) > $(BROKEN_DIR)/crossed.v
 	if $(EQUIVALENCE) $(BROKEN_DIR)/crossed.v $(FLOW_DIR)/synth/stages $(BROKEN_DIR)/equivalence $(RTL_FILES) \
 	    > $(BROKEN_DIR)/equivalence.log 2>&1; then echo "the equivalence check passed a broken netlist"; exit 1; fi
 	echo "crossed bus bits: failed as expected"
 
 # Continuous integration part of the flow
 ci-flow:
-	$(MAKE) $(PLACED_DEF)
+	$(MAKE) $(LAYOUT_TARGET)
 	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) check-floorplan

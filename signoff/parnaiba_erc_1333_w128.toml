@@ -7,13 +7,13 @@ synth = "build/flow/synth/parnaiba_erc.v"
 def = "build/flow/6_final.def"
 gds = "build/flow/6_final.gds"
 
-# Release 4.0's outline and pins at 750 ps
-# The start is release 4.0's routed layout, rebuilt from its release commit by make release-4-0-layout and held
+# Release 5.0's layout
+# The start is release 5.0's routed layout, rebuilt from its release commit by make release-5-0-layout and held
 # to its checksum there.
 [frozen]
-start = "build/release_4_0/build/flow/6_final.def"
-keep = ["ports", "pins", "outline"]
-reason = "release 5.0 is a drop-in for release 4.0 in the SoC's floorplan, so its module, ports, pin shapes and places, die and core stay; the port registers, placement, clock tree and routing are new"
+start = "build/release_5_0/build/flow/6_final.def"
+keep = ["ports", "pins", "outline", "placement", "clock_tree"]
+reason = "release 5.1 is release 5.0's routed layout with the reset gate of axi_arvalid and the buffer of its rst_n input added, so the ports, pin shapes and places, die and core (those of release 4.0 as well), every placed cell and the clock tree stay, and only the nets of the two new cells are routed again"
 
 # Modes
 [[mode]]
