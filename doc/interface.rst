@@ -19,7 +19,7 @@ while the owning reset is asserted (see `Resets`_).
 ============================  =====  ==========  ======================================  ===========
 Port                          Dir    Clock       Function                                Reset value
 ============================  =====  ==========  ======================================  ===========
-``clk``                       in                 core clock, 1.25 GHz (1.125 in 1.x)
+``clk``                       in                 core clock, 1.333 GHz (750 ps)
 ``rst_n``                     in     async       core reset, active low
 ``apb_pclk``                  in                 APB clock, 100 MHz, asynchronous
 ``apb_presetn``               in     async       APB reset, active low
@@ -120,7 +120,9 @@ descriptor) from a fault in the memory. A DECERR beat sets both bits. A write of
 sets it, the bit stays 1. The STATUS bits reach the register within two clk cycles of the
 event.
 
-Register accesses cross to the core clock, so a transfer takes about six ``apb_pclk`` cycles.
+Register accesses cross to the core clock. At the rated clocks a transfer takes at most six
+``apb_pclk`` cycles from the setup phase to ``apb_pready``, both included, back-to-back
+transfers too, and five after an idle cycle.
 
 Source plane format
 -------------------
@@ -242,13 +244,15 @@ and rows 16 tr to 16 tr + 15. The cache holds 32 tiles, one in each slot. The wi
 an output sample touches one, two or four tiles, and a pass reads every tile that its
 windows touch at least once. A tile that is in the cache, or being filled, is not fetched
 again, and every window that needs a tile being filled waits for that fill. All slots are
-emptied when a pass starts, so no data is carried from one pass to the next.
+emptied when a pass starts, so no data is carried from one pass to the next. Each keeps its
+last use, and only ``rst_n`` resets that order, after which slots are taken from slot 0
+upwards.
 
 A slot is reused only when no window that has been looked up still needs its tile. Among
 the free slots, the one whose last use is oldest is taken, and of slots last used by the
-same window, the lower-numbered one. The choice changes only the timing, never the
-output. The
-lookup of a window, the slots that it pins and the slots that it allocates take effect
+same window, the lower-numbered one. The missing tiles of one window take slots in the order
+top-left, top-right, bottom-left, bottom-right, each the oldest free slot at its turn. The
+choice changes only the timing, never the output. The lookup of a window, the slots that it pins and the slots that it allocates take effect
 before the next window is looked up, so a window that hits a slot can never see it
 reallocated before it reads it.
 
@@ -327,6 +331,8 @@ second words 4 to 7. Word w of a beat is ``axi_rdata[64w+63:64w]``. From release
 written into the cache as two 128-bit words (see Banks). Bursts of one ID return
 in order, and bursts of different IDs may return in any order, with their beats
 interleaved, as AXI4 allows. Fills of different slots may overlap and complete in any order.
+Fills are requested in the order in which their slots are allocated, and the 16 bursts of
+one fill go before any burst of the next.
 ``axi_arvalid`` stays 1 with its address unchanged until ``axi_arready`` is 1.
 
 A beat whose ``axi_rresp[1]`` is 1 (SLVERR or DECERR) writes zeros in place of its four
@@ -358,22 +364,25 @@ Resets
 ------
 
 Each reset is asynchronous at its port and is synchronized to its own clock on both edges
-by two flip-flops, so its effect starts at the second or third rising edge of that clock
-after it falls and ends at the second or third rising edge after it rises. ``scan_mode``
-bypasses both synchronizers. The table gives the effect of each reset asserted alone, and
+by two flip-flops, so it takes effect at the third rising edge of that clock after it falls,
+or the fourth, and ends likewise after it rises. ``axi_arvalid`` alone follows ``rst_n``
+itself. ``scan_mode`` bypasses both synchronizers. The table gives the effect of each reset asserted alone, and
 of both together.
 
 ====================  ======================================================================
 Reset                 Effect
 ====================  ======================================================================
-``rst_n``             The running pass and any pending pass are abandoned. The tags, the request
-                      queue, the write buffer, the AXI master and the output stage are cleared;
-                      ``out_valid``, ``axi_arvalid`` and ``axi_rready`` fall. All registers
-                      except ``ID`` return to 0. The reference bus keeps running. The APB port
+``rst_n``             ``axi_arvalid`` is 0 while ``rst_n`` is low. The running pass and any
+                      pending pass are abandoned. The tags, the request queue, the write buffer,
+                      the AXI master and the output stage are cleared, and ``out_valid`` and
+                      ``axi_rready`` fall. All registers except ``ID`` return to 0. The reference bus keeps running. The APB port
                       keeps answering: an access that the core has not performed when it sees
                       the reset completes with ``apb_pslverr`` and has no effect.
 ``apb_presetn``       The APB port returns to idle with ``apb_pready`` 0. A transfer in flight is
-                      abandoned; the core may still perform it. The running pass goes on.
+                      abandoned, though the core may still perform it. The running pass goes on.
+                      An access may start in the first ``apb_pclk`` cycle after ``apb_presetn``
+                      rises. It waits with ``apb_pready`` 0 until the synchronizer lets go and
+                      then completes normally, in at most seven cycles.
 both                  Both of the above. The reference bus keeps running.
 ====================  ======================================================================
 
@@ -386,8 +395,8 @@ an APB access that was waiting at the reset take effect after it.
 
 Transfers in flight at a reset:
 
-- An output beat can still be accepted in the first two cycles after ``rst_n`` falls; from
-  the third rising edge on, ``out_valid`` is 0.
+- An output beat can still be accepted at the first three rising edges after ``rst_n``
+  falls, or four. After that ``out_valid`` is 0.
 - An APB access in flight when ``rst_n`` falls completes either normally, when the core
   performed it before its reset (a read then returns the value read, which the reset does not
   clear), or with ``apb_pslverr`` and no lasting effect. It never stalls.
@@ -395,7 +404,8 @@ Transfers in flight at a reset:
   after it rises, may complete with ``apb_pslverr``; one that starts later completes
   normally.
 - An output beat or an AXI transfer in the first cycle after the reset ends follows the
-  normal rules: ``axi_rready`` and ``out_valid`` stay 0 until there is work.
+  normal rules: ``axi_rready`` stays 0 until the block requests a read, and ``out_valid``
+  until a pass starts.
 
 Scan
 ----

@@ -74,10 +74,8 @@ fill word                  bits 60:56 the slot, bits 55:48 the tile column, bits
                            the tile row, bits 39:0 the address of the first burst
 =========================  ===========================================================
 
-The slot of each fill is the one that the rule of the interface specification, Tile cache
-and fills, gives at the miss. A slot keeps its last use when a pass starts and empties it.
-The model takes the missing tiles of a window in the order top-left, top-right,
-bottom-left, bottom-right, which the specification leaves open.
+The slot of each fill is the one that the rules of the interface specification, Tile cache
+and fills, give at the miss.
 
 Runs
 ----
