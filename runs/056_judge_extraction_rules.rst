@@ -74,30 +74,30 @@ Results
 The judge's figures on release 4.0's layout before and after the fix, against the routed
 layout's extraction:
 
-=========================================  ==========  ==========  ==========
-Figure                                     Before      After       Routed
-=========================================  ==========  ==========  ==========
-clock net capacitance, 1,032 nets (pF)     6.411       5.492       5.519
-  per net, median ratio to routed          1.136       0.990
-  100 largest nets, median (range)         1.209       1.019
-                                           (0.97-1.42) (0.90-1.15)
-  driver-to-load R, 50 largest, median     1.226       1.000
-every net's capacitance, ratio to routed   1.069       0.992
-core clock insertion SS / FF / TT (ps)     319.7 /     293.3 /     292.1 /
-                                           188.8 /     171.0 /     169.9 /
-                                           235.3       215.0       213.8
-core skew SS / FF / TT (ps)                67.6 /      52.4 /      53.3 /
-                                           48.3 /      37.0 /      35.6 /
-                                           55.4        42.5        41.3
-worst port register from the mean, SS      38.0        26.3        27.8
-worst SRAM before its inputs, SS (ps)      62.9        51.7        49.9
-setup SS, functional (ps)                  +13.5       -0.0        +2.0
-setup TT (ps)                              +105.0      +102.1      +103.2
-hold FF (ps)                               +9.8        +9.8        +9.3
-hold ends at FF under 12 ps                153         163         159
-SRAM read cycle, SS (ps)                   +85.6       +87.3       +88.3
-clock tree check, SS                       FAIL        pass        pass
-=========================================  ==========  ==========  ==========
+=========================================  ============  ============  ============
+Figure                                     Before        After         Routed
+=========================================  ============  ============  ============
+clock net capacitance, 1,032 nets (pF)     6.411         5.492         5.519
+  per net, median ratio to routed          1.136         0.990
+  100 largest nets, median (range)         1.209         1.019
+                                           (0.97-1.42)   (0.90-1.15)
+  driver-to-load R, 50 largest, median     1.226         1.000
+every net's capacitance, ratio to routed   1.069         0.992
+core clock insertion SS / FF / TT (ps)     319.7 /       293.3 /       292.1 /
+                                           188.8 /       171.0 /       169.9 /
+                                           235.3         215.0         213.8
+core skew SS / FF / TT (ps)                67.6 /        52.4 /        53.3 /
+                                           48.3 /        37.0 /        35.6 /
+                                           55.4          42.5          41.3
+worst port register from the mean, SS      38.0          26.3          27.8
+worst SRAM before its inputs, SS (ps)      62.9          51.7          49.9
+setup SS, functional (ps)                  +13.5         -0.0          +2.0
+setup TT (ps)                              +105.0        +102.1        +103.2
+hold FF (ps)                               +9.8          +9.8          +9.3
+hold ends at FF under 12 ps                153           163           159
+SRAM read cycle, SS (ps)                   +85.6         +87.3         +88.3
+clock tree check, SS                       FAIL          pass          pass
+=========================================  ============  ============  ============
 
 The SRAM offsets by bank at SS, in ps from their input registers (minus: before them):
 
