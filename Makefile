@@ -926,7 +926,7 @@ OWN_CHECKS := check-floorplan check-floorplan-final check-unit-zones check-unit-
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) release-3-0-layout release-5-0-layout
-	$(MAKE) gds
+	$(MAKE) gds synth
 	$(MAKE) $(JUDGED) routed-picture
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 4 $(SIGNOFF_ARGS) || status=1; \
@@ -1101,11 +1101,11 @@ early: $(PLACED_DEF)
 
 # Equivalence of the last netlist against the RTL
 EQUIVALENCE_NETLIST ?= $(LAYOUT_NETLIST)
-equivalence: $(LAYOUT_TARGET)
+equivalence: $(LAYOUT_TARGET) $(SYNTH_NETLIST)
 	$(EQUIVALENCE) $(EQUIVALENCE_NETLIST) $(FLOW_DIR)/synth/stages $(FLOW_DIR)/equivalence $(RTL_FILES)
 
 # Show that the equivalence check fails on a netlist with two bus bits crossed
-equivalence-broken: $(LAYOUT_TARGET)
+equivalence-broken: $(LAYOUT_TARGET) $(SYNTH_NETLIST)
 	mkdir -p $(BROKEN_DIR)
 	perl -pe '$$done = 1 if !$$done && s/\.A\(ref_in\[0\]\)/.A(ref_in[1])/' $(EQUIVALENCE_NETLIST) > $(BROKEN_DIR)/crossed.v
 	if $(EQUIVALENCE) $(BROKEN_DIR)/crossed.v $(FLOW_DIR)/synth/stages $(BROKEN_DIR)/equivalence $(RTL_FILES) \

@@ -81,16 +81,14 @@ set_input_delay {*}$apb_edge -min 0 [get_ports apb_presetn]
 set_input_delay {*}$apb_edge -max 0 [get_ports apb_presetn]
 
 # Both resets are asynchronous at the port and enter a two-flop synchronizer, so the wire to its first flop is
-# bounded by one period of the clock it serves and has no hold check.
-set_max_delay 750 -ignore_clock_latency -from [get_ports rst_n]
+# bounded by one period of the clock it serves, and no path from a reset has a hold check. rst_n also gates
+# axi_arvalid, so that the port is low during reset. That path keeps the core clock's port budgets, so that a fall of rst_n at an edge
+# reaches the fabric by the next one and any fall by the second. Its rise never reaches the port, because the
+# arvalid register is still clear at the release (an assertion of the reset bench).
+set_max_delay 750 -ignore_clock_latency -from [get_ports rst_n] -to [all_registers -data_pins]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports apb_presetn]
 set_false_path -hold -from [get_ports apb_presetn]
-
-# rst_n also gates axi_arvalid, so that the port is low during reset. That path carries only the fall of rst_n,
-# which is asynchronous and resets the fabric at the same time, and at the release the arvalid register is
-# still held clear by the synchronized reset (an assertion of the reset bench), so the path has no capture edge.
-set_false_path -from [get_ports rst_n] -to [get_ports axi_arvalid]
 
 # APB to core crossing
 # The request passes a two-flop synchronizer and the address and data are held until the acknowledge, so the

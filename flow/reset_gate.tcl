@@ -13,7 +13,7 @@ proc stop {message} {
 }
 
 # Find the port buffers
-# axi_arvalid leaves through its output buffer, and rst_n enters through its input buffer.
+# axi_arvalid leaves through its output buffer on the north edge. rst_n enters on the south edge.
 proc port_buffer {port_name} {
     set net [[$::block findBTerm $port_name] getNet]
     set buffers {}
@@ -26,11 +26,10 @@ proc port_buffer {port_name} {
     return [lindex $buffers 0]
 }
 set output_buffer [port_buffer axi_arvalid]
-set input_buffer [port_buffer rst_n]
 set arvalid_net [[$output_buffer findITerm A] getNet]
-set reset_net [[$input_buffer findITerm Y] getNet]
+set reset_net [[$block findBTerm rst_n] getNet]
 puts "reset_gate: axi_arvalid leaves through [$output_buffer getName] from [$arvalid_net getName],\
-    rst_n enters through [$input_buffer getName] onto [$reset_net getName]"
+    rst_n enters on [$reset_net getName]"
 
 # Check that the layout is the one without the gate
 set drivers {}
@@ -59,8 +58,10 @@ foreach inst [$block getInsts] {
 }
 
 # Insert the gate before the output buffer
-# The gate stands beside the buffer. rst_n comes from the south edge, so a buffer drives the long wire to it.
-set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_R] reset_gate_arvalid]
+# The gate stands beside the buffer. Its rst_n input is taken from the port's own net, since the input buffer
+# already drives the wire to the synchronizer at 150 ps of slew, and two buffers drive the 137 um up from the
+# south edge, one beside the pin and one half way. The fall of rst_n is timed to the fabric within one cycle.
+set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x4_ASAP7_75t_SL] reset_gate_arvalid]
 set gated_net [odb::dbNet_create $block reset_gate_arvalid_out]
 [$output_buffer findITerm A] disconnect
 [$gate findITerm A] connect $arvalid_net
@@ -69,8 +70,16 @@ set gated_net [odb::dbNet_create $block reset_gate_arvalid_out]
 [$output_buffer findITerm A] connect $gated_net
 $gate setLocation {*}[$output_buffer getLocation]
 $gate setPlacementStatus PLACED
-insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins reset_gate_arvalid/B] \
-    -buffer_name reset_gate_rst_n -net_name reset_gate_rst_n
+set dbu [$block getDbUnitsPerMicron]
+lassign [[[$block findBTerm rst_n] getBBox] ll] pin_x pin_y
+lassign [$output_buffer getLocation] gate_x gate_y
+set pin_x [expr {double($pin_x) / $dbu}]
+set gate_x [expr {double($gate_x) / $dbu}]
+set gate_y [expr {double($gate_y) / $dbu}]
+set upper [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_SL -load_pins [get_pins reset_gate_arvalid/B] \
+    -location [list $gate_x [expr {$gate_y / 2}]] -buffer_name reset_gate_rst_n_upper -net_name reset_gate_rst_n_upper]
+insert_buffer -buffer_cell BUFx6f_ASAP7_75t_SL -load_pins [get_pins [$upper getName]/A] \
+    -location [list $pin_x 3.0] -buffer_name reset_gate_rst_n_lower -net_name reset_gate_rst_n_lower
 detailed_placement
 check_placement -verbose
 foreach inst [$block getInsts] {
@@ -145,15 +154,31 @@ write_spef $flow_dir/5_4_reset_gate.spef
 read_spef $flow_dir/5_4_reset_gate.spef
 read_sdc $::env(SDC_FILE)
 report_corners reset_gate
+report_checks -path_delay max -corner SS -from [get_ports rst_n] -to [get_ports axi_arvalid] \
+    -fields {slew cap fanout} -digits 1 > $flow_dir/5_4_reset_gate_setup.rpt
+set reset_slack {}
 foreach corner $corners {
-    foreach side {max min} {
-        foreach path_end [find_timing_paths -corner $corner -path_delay $side -to [get_ports axi_arvalid] \
-            -group_path_count 1] {
-            puts [format "reset_gate: %s %s slack at axi_arvalid %.1f ps from %s" $corner \
-                [expr {$side eq "max" ? "setup" : "hold"}] [expr {[$path_end slack] * 1e12}] \
-                [get_full_name [$path_end startpoint]]]
+    foreach edge {rise fall} {
+        foreach path_end [find_timing_paths -corner $corner -path_delay max -${edge}_from [get_ports rst_n] \
+            -to [get_ports axi_arvalid] -group_path_count 1] {
+            lappend reset_slack [expr {[$path_end slack] * 1e12}]
+            puts [format "reset_gate: %s setup slack from the %s of rst_n to axi_arvalid %.1f ps" $corner $edge \
+                [lindex $reset_slack end]]
         }
     }
+    foreach side {max min} {
+        foreach path_end [find_timing_paths -corner $corner -path_delay $side -from [all_registers -clock_pins] \
+            -to [get_ports axi_arvalid] -group_path_count 1] {
+            puts [format "reset_gate: %s %s slack from the arvalid register to axi_arvalid %.1f ps" $corner \
+                [expr {$side eq "max" ? "setup" : "hold"}] [expr {[$path_end slack] * 1e12}]]
+        }
+    }
+}
+if {[llength $reset_slack] != 4} {
+    stop "the path from rst_n to axi_arvalid is not timed at both corners and edges"
+}
+if {[tcl::mathfunc::min {*}$reset_slack] < 0} {
+    stop "the path from rst_n to axi_arvalid misses setup"
 }
 
 # Check the electrical limits
