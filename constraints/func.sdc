@@ -75,17 +75,18 @@ set_output_delay {*}$apb_edge -min 0 [get_ports {scan_out[16]}]
 set_output_delay {*}$apb_edge -max 4000 [get_ports {scan_out[16]}]
 
 # Resets
-set_input_delay {*}$core_edge -min 0 [get_ports rst_n]
-set_input_delay {*}$core_edge -max 0 [get_ports rst_n]
+# rst_n counts from the clock's edge at the port, not from the mean arrival, because its path through the
+# axi_arvalid gate reaches no register and its bound below runs from the pin.
+set_input_delay -clock core_clk -min 0 [get_ports rst_n]
+set_input_delay -clock core_clk -max 0 [get_ports rst_n]
 set_input_delay {*}$apb_edge -min 0 [get_ports apb_presetn]
 set_input_delay {*}$apb_edge -max 0 [get_ports apb_presetn]
 
 # Both resets are asynchronous at the port and enter a two-flop synchronizer, so the wire to its first flop is
 # bounded by one period of the clock it serves, and no path from a reset has a hold check. rst_n also gates
-# axi_arvalid, so that the port is low during reset. That path keeps the core clock's port budgets, so that a fall of rst_n at an edge
-# reaches the fabric by the next one and any fall by the second. Its rise never reaches the port, because the
-# arvalid register is still clear at the release (an assertion of the reset bench).
-set_max_delay 750 -ignore_clock_latency -from [get_ports rst_n] -to [all_registers -data_pins]
+# axi_arvalid, so that the port is low during reset. The same bound holds that path with the fabric's 480 ps
+# output budget, so that a fall of rst_n reaches the fabric within one core period.
+set_max_delay 750 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports apb_presetn]
 set_false_path -hold -from [get_ports apb_presetn]
