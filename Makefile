@@ -612,7 +612,9 @@ decode-error-id-broken:
 # them. The handed-off copy leaves that obstruction out, and M1 to M8 stay covered.
 # The constraints of each mode and corner are the project's, with the clock arrival that their port budgets
 # count from measured on the hand-off netlist and parasitics of that corner and written in as numbers, so that
-# they read without the sign-off command's helper. The folder is emptied first, so that no earlier view stays.
+# they read without the sign-off command's helper. The reset's bound also holds its path through the
+# axi_arvalid gate, whose output delay counts from the core clock's arrival, so that path gets a bound of its
+# own less that arrival. The folder is emptied first, so that no earlier view stays.
 HANDOFF_DIR := build/handoff
 MODEL_ERRATA ?= flow/model_errata.csv
 HANDOFF_ABSTRACT := $(FLOW_DIR)/7_abstract.lef
@@ -636,6 +638,7 @@ handoff: $(FINAL_GDS) flow/handoff.tcl scripts/uncover_supply_pins.py scripts/ha
 	python3 scripts/uncover_supply_pins.py $(HANDOFF_ABSTRACT) $(HANDOFF_DIR)/parnaiba_erc.lef
 	cp $(FINAL_GDS) $(HANDOFF_DIR)/parnaiba_erc.gds
 	SEQ_LIB_DIR=$(TIMING_LIB_DIR) python3 scripts/handoff_sdc.py --handoff $(HANDOFF_DIR) --work $(FLOW_DIR)/handoff_sdc \
+	    --bounded-output rst_n:axi_arvalid:core_clk \
 	    --reference-timing $(SIGNOFF_OUT)/timing --jobs 4 $(FUNC_SDC) $(SHIFT_SDC)
 	python3 scripts/pin_order.py $(FINAL_DEF) $(HANDOFF_DIR)/pin_order.csv
 	python3 scripts/spare_list.py $(FINAL_DEF) $(HANDOFF_DIR)/spare_cells.csv

@@ -86,7 +86,7 @@ def insertion_block(corner, arrivals):
     return lines
 
 
-def rewrite(sdc_path, mode, corner, arrivals):
+def rewrite(sdc_path, mode, corner, arrivals, bounded_outputs=()):
     """The project's constraints with every port delay counted from the clock's edge at the port."""
     with open(sdc_path) as handle:
         lines = handle.read().splitlines()
@@ -104,6 +104,7 @@ def rewrite(sdc_path, mode, corner, arrivals):
     # Replace the helper and the delays that count from its arrival
     edges = {}
     helper_read = False
+    bounds_written = set()
     for line_number, line in enumerate(lines[1:], 2):
         where = f"{source} line {line_number}"
         if re.fullmatch(r"\s*source\s+\S*/sdc\.tcl\s*", line):
@@ -130,12 +131,32 @@ def rewrite(sdc_path, mode, corner, arrivals):
             delay = budget + arrival if direction == "input" else budget - arrival
             written.append(f"{command} -clock {clock} -{side} {delay:.3f} {objects}")
             continue
+        # Add the bound of each listed path from a bounded input to an output
+        # The sign-off leaves the output delay's arrival out of a bound that ignores clock latency. The output
+        # delay above has that arrival taken off, so the bound to that output loses it too.
+        match = re.fullmatch(r"set_max_delay (\S+) -ignore_clock_latency -from \[get_ports \{?([^}\]]+)\}?\]\s*", line)
+        if match:
+            written.append(line)
+            bound, ports = float(match.group(1)), match.group(2).split()
+            for start, end, clock in bounded_outputs:
+                if start in ports:
+                    if clock not in arrivals:
+                        raise RewriteError(f"{where}: no arrival of {clock} at {corner} for the bound to {end}")
+                    written.append(f"# The bound from {start} to {end}, less the arrival of {clock}, which "
+                                   f"{end}'s output delay has taken off")
+                    written.append(f"set_max_delay {bound - arrivals[clock][2]:.3f} -ignore_clock_latency "
+                                   f"-from [get_ports {start}] -to [get_ports {end}]")
+                    bounds_written.add((start, end))
+            continue
         used = [variable for variable in edges if re.search(rf"\${{?{variable}\b", line)]
         if used or any(word in line for word in HELPER_WORDS):
             raise RewriteError(f"{where}: cannot write without the helper: {line.strip()}")
         if re.match(r"\s*(source|include|read_sdc)\b", line):
             raise RewriteError(f"{where}: reads another file: {line.strip()}")
         written.append(line)
+    for start, end, _ in bounded_outputs:
+        if (start, end) not in bounds_written:
+            raise RewriteError(f"{source}: no bound that ignores clock latency starts at {start} for {end}")
     return written, sorted(set(edges.values()))
 
 
@@ -151,11 +172,21 @@ def main():
     parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
     parser.add_argument("--reference-timing", required=True,
                         help="the sign-off run's timing folder, whose MODE/CORNER/effective.sdc names each clock's register")
+    parser.add_argument("--bounded-output", action="append", default=[], metavar="INPUT:OUTPUT:CLOCK",
+                        help="a path from an input under a bound that ignores clock latency to an output whose delay "
+                             "counts from CLOCK's arrival")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1800)
     arguments = parser.parse_args()
     arguments.handoff = os.path.abspath(arguments.handoff)
     start = time.time()
+    bounded_outputs = []
+    for entry in arguments.bounded_output:
+        parts = entry.split(":")
+        if len(parts) != 3:
+            report(f"FAIL --bounded-output {entry} is not INPUT:OUTPUT:CLOCK")
+            return 1
+        bounded_outputs.append(tuple(parts))
 
     # Find the inputs
     needed = [arguments.helper, str(arguments.platform), os.path.join(arguments.handoff, f"{DESIGN}.v")]
@@ -209,7 +240,7 @@ def main():
     # Write one file per mode and corner
     for mode, corner, path in sessions:
         try:
-            lines, clocks = rewrite(path, mode, corner, arrivals[mode, corner])
+            lines, clocks = rewrite(path, mode, corner, arrivals[mode, corner], bounded_outputs)
         except RewriteError as error:
             report(f"FAIL {error}")
             return 1
