@@ -87,20 +87,20 @@ parnaiba_erc_1250_w128,synth_cells,58757
 parnaiba_erc_1250_w128,timed_endpoints,72248
 parnaiba_erc_1250_w128,wire_length_um,547010
 parnaiba_erc_1333_w128,bench_samples_per_cycle,0.8746
-parnaiba_erc_1333_w128,cell_area_um2,11588
+parnaiba_erc_1333_w128,cell_area_um2,11588.4
 parnaiba_erc_1333_w128,core_area_um2,34039.7
 parnaiba_erc_1333_w128,die_area_um2,35724.9
-parnaiba_erc_1333_w128,energy_per_sample_pj,79.9341
-parnaiba_erc_1333_w128,excepted_endpoints,3900
+parnaiba_erc_1333_w128,energy_per_sample_pj,79.9348
+parnaiba_erc_1333_w128,excepted_endpoints,3904
 parnaiba_erc_1333_w128,exceptions,18
 parnaiba_erc_1333_w128,hold_slack_ns,0.013582
 parnaiba_erc_1333_w128,max_delays_ns,10.75
 parnaiba_erc_1333_w128,period_ns,0.75
-parnaiba_erc_1333_w128,power_mw,93.2138
-parnaiba_erc_1333_w128,setup_slack_ns,0.015419
-parnaiba_erc_1333_w128,synth_cells,59637
+parnaiba_erc_1333_w128,power_mw,93.2147
+parnaiba_erc_1333_w128,setup_slack_ns,0.014172
+parnaiba_erc_1333_w128,synth_cells,59569
 parnaiba_erc_1333_w128,timed_endpoints,72830
-parnaiba_erc_1333_w128,wire_length_um,566112
+parnaiba_erc_1333_w128,wire_length_um,566255
 parnaiba_erc_eco,bench_samples_per_cycle,0.8525
 parnaiba_erc_eco,cell_area_um2,11241.4
 parnaiba_erc_eco,core_area_um2,40207.3
