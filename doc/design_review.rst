@@ -666,3 +666,86 @@ timer on the layout of run 057 with the flow's extraction.
      - Open. The check holds such a register to every window that reaches it.
      - Open: a broken case of ``make check-clock-tree`` with an input port register at the
        head of a chain.
+
+Release 5.1, the reset gate of axi_arvalid
+------------------------------------------
+
+The change was reviewed against the requirements, the plan's sections on resets and port
+registers, the interface specification and the RTL and functional constraints of commit
+79f6916 (the gate ``arvalid_registered && rst_n`` and a false path from ``rst_n`` to
+``axi_arvalid``), on the first gate stage's layout (one BUFx4 on the ``rst_n`` input, an
+AND2x2). The reviewer's own timer sessions on that layout, small simulations of the RTL (a
+reset shorter than the minimum, and a mutant that raises ``axi_arvalid`` between edges in
+reset, which the reset bench failed at every offset) and a timing model written from a small
+netlist with and without the false path are not kept in the repository. A fall of ``rst_n``
+at seven points of the cycle, a release at the minimum length and in the cycle of a
+synchronizer edge, a fabric that raises ARREADY in reset, the other outputs (``axi_rready``
+has no reset rule in AXI4, the output stream is a plain valid/ready stream, the APB
+completer's outputs matter only under PSEL, ``ref_out`` has no reset), scan shift and the
+bypass under ``scan_mode``, unknown states at power-up and an SoC that resets the fabric
+alone were found right.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - The false path removes every check from ``rst_n`` to ``axi_arvalid``, the fall too,
+       which is the edge that the fabric sees. Deleting it alone leaves the reset's general
+       bound, which counts the mean clock arrival and the 480 ps output budget and fails by
+       about 283 ps.
+     - medium
+     - Fixed. The false path is gone, and the reset's bound of one period covers the gate's
+       path with ``rst_n``'s input delay counted from the pin, so that a fall reaches the
+       fabric within one core period. The port budgets that the review proposed fail the
+       sign-off's rules for an asynchronous input (run 062). The stage drives the gate's input
+       from the port's net through two BUFx6f and uses an AND2x4 SLVT: 126.5 ps from pin to
+       fabric budget at SS, +143.5 ps. The stage stops if the path is untimed or misses.
+     - Run 062; the sign-off's timing of the record run (run 063).
+   * - R2
+     - The hand-off models gain a combinational arc from ``rst_n`` to ``axi_arvalid``, and
+       ``axi_arvalid`` can now fall between clock edges. An SoC that cuts ``rst_n`` loses the
+       bound on the fall, and a fabric whose AR input register is not reset by ``rst_n``
+       itself samples an asynchronous fall.
+     - medium
+     - Fixed in the integration notes (Resets): the arc is named with its timing, the SoC
+       keeps it timed, and the fabric's AR input stage takes ``rst_n`` as its asynchronous
+       reset or ``rst_n`` falls at a clock edge.
+     - The view check of the record run (run 063) compares the arc with the block.
+   * - R3
+     - The interface specification still gave the second or third edge for every reset
+       effect, ``axi_arvalid`` among them, and never said that it is 0 right after the fall,
+       which the reset bench checks.
+     - medium
+     - Fixed. The Resets section gives the third or fourth edge, and ``axi_arvalid`` at 0
+       while ``rst_n`` is low, falling without a clock edge and seen at 0 by the fabric from
+       the second edge after the fall at the latest.
+     - ``make reset-arvalid-bench``.
+   * - R4
+     - The plan's rule that every output comes from a register through an inverter, with
+       nothing between for the ``axi_ar*`` outputs, no longer holds for ``axi_arvalid``.
+     - low
+     - Fixed. The plan's port register rule and table name the AND with ``rst_n``.
+     - Equivalence of the final netlist with the RTL.
+   * - R5
+     - A ``rst_n`` pulse shorter than the minimum (150 ps across an edge) raised
+       ``axi_arvalid`` again 75 ps after an edge; the fabric took the burst and the block,
+       reset an edge later, lost track of it. A pulse between edges dropped ``axi_arvalid``
+       for 150 ps without resetting the block.
+     - low
+     - Outside the specification, no RTL change. The specification's minimum length says
+       what a shorter ``rst_n`` can do to ``axi_arvalid``.
+     - None within the specification; the reviewer's simulation, not kept.
+   * - R6
+     - On the layout a fall of ``rst_n`` later than about 30 ps into a cycle still shows
+       ``axi_arvalid`` at 1 to the fabric at the next edge, since the path and the fabric's
+       budget take most of a period, while the zero-delay bench sees 0 there.
+     - note
+     - The specification promises 0 from the second edge after the fall, which the bound of
+       R1 backs. The bench keeps its zero-delay check of every edge.
+     - The sign-off's timing of the path (run 063).

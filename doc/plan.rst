@@ -1348,7 +1348,8 @@ Port registers
 
 Every input of the core clock goes into a register through at most one level of simple
 logic (a gate or the select of a hold mux), and every output comes from a register through
-the flop's inverted output and an inverter. No input reaches a clock gate's enable, an adder
+the flop's inverted output and an inverter, ``axi_arvalid`` from release 5.1 through an
+AND with ``rst_n`` as well (Release 5.1). No input reaches a clock gate's enable, an adder
 or a count. The AXI R channel's slice is the fill engine's beat register, whose clock gate
 is now enabled by the registered ``axi_rready``, and the AR channel and the output stream
 each get a skid entry, so that the ready input only chooses the next valid flags and
@@ -1366,7 +1367,8 @@ Port                         Register                                           
 ``out_ready``                ``u_output_packer.out_valid``, ``skid_valid``,              next valid flags, hold-mux select
                              ``out_data``, ``u_config_regs.pass_end_seen``               of ``out_data``, AND for the pass end
 ``ref_in``                   ``u_ref_pipeline.stage_west``                               none
-``axi_ar*`` outputs          ``u_fill_engine.axi_arvalid``, ``port_addr``, ``axi_arid``  none
+``axi_ar*`` outputs          ``u_fill_engine.axi_arvalid``, ``port_addr``, ``axi_arid``  none (AND with ``rst_n`` for
+                                                                                         ``axi_arvalid`` from 5.1)
 ``axi_rready``               ``u_fill_engine.axi_rready``                                none
 ``out_valid``, ``out_data``  ``u_output_packer.out_valid``, ``out_data``                 none
 ``ref_out``                  ``u_ref_pipeline.stage_east``                               none
@@ -1462,3 +1464,37 @@ against 10.3), where repair took 17.3% LVT and 9.9% SLVT against release 4.0's 1
 8.3%, and in the rate, which the AR port stage lowered to 0.8746. The input port registers'
 early clock left about two hold cells on each AXI and reference bus input, as the port
 register clocks section derives, and moved 533 onto the fill engine's own paths.
+
+Release 5.1
+-----------
+
+AXI4 has a master drive ARVALID low during reset, and ``rst_n`` is also the fabric's
+ARESETn, whose assertion may come at any point of the cycle. Release 5.0's ``axi_arvalid``
+is a fill engine register that clears through the two-flop reset synchronizer, so a burst
+waiting on ``axi_arready`` stayed visible for three rising edges after ``rst_n`` fell, or
+four. Release 5.1 gates the port with ``rst_n`` itself (an AND2 after the register), and
+every register still takes the synchronized reset. No other output has a value that its
+protocol fixes during reset: the read data ready, the output stream and the APB completer
+have none.
+
+The path from ``rst_n`` through the gate keeps the reset's bound of one core period, with
+the fabric's 480 ps output budget, so that a fall of ``rst_n`` reaches the fabric within a
+period, and so by the second edge after it. ``rst_n``'s input delay counts from the clock's
+edge at the pin, since the path reaches no register; counted from the mean arrival, as
+before, the bound would leave the path about -188 ps (run 062). The sign-off takes an input
+that it times against a clock for setup as a clocked port that needs a budget and a hold
+check, so the path is not given the core clock's port budgets. Its rise never reaches the
+port, because the synchronized reset still holds the register clear at the release, which
+the reset bench asserts (verification plan, Read address port in reset).
+
+The layout is release 5.0's routed database with the gate added as a scripted stage
+(``flow/reset_gate.tcl``). The AND2x4 stands beside the ``axi_arvalid`` output buffer, and
+two BUFx6f, one beside the ``rst_n`` pin and one half way, drive its input from the port's
+own net over the 137 um from the south edge. Every other cell stays locked, and the router
+wires the five nets that changed. A flow of the new RTL from the start was tried first (run
+062). It closed setup by the flow's extraction at +6.8 ps but clocked the ``axi_rready``
+register 48.6 ps after the mean at SS and two scan chain heads 47.7 ps after it, beyond the
+sign-off's 37.5 ps, because placement and the tree came out anew. The stage keeps release
+5.0's placement, tree, port register clocks and timing, which the SoC has already closed
+against, and the sign-off's frozen check holds every placed cell and the clock tree to
+release 5.0's layout.

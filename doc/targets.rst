@@ -1,28 +1,32 @@
 Make targets
 ============
 
-The Makefile builds the block from the RTL through synthesis, placement, clock tree and
-routing to a merged GDS, judges the layout with the sign-off command and the project's own
-checks, and writes the hand-off views. ``build/`` holds every generated file, and the flow
-redoes a stage when its inputs change. This page lists the targets that you run by hand.
+The Makefile builds the block's layout to a merged GDS, judges it with the sign-off command
+and the project's own checks, and writes the hand-off views. Release 5.1's layout is release
+5.0's routed layout, rebuilt from its commit, with the reset gate of ``axi_arvalid`` added by
+a scripted stage, so by default the stages up to the routed timing repair are copied from
+release 5.0's build. With ``LAYOUT_START=rtl`` every stage runs from the RTL, through
+synthesis, placement, clock tree and routing. ``build/`` holds every generated file, and a
+stage is redone when its inputs change. This page lists the targets that you run by hand.
 
 Tests
 -----
 
 The test command, which CI runs, is ``make ci``. It runs the model's tests and the vector
 check, the bank-conflict check and its broken map, the tile cache testbench and its run on
-release 3.0's tile cache, the mutants of the bank clocks and of ``DECODE_ERROR``, the
-top-level testbench runs (the slot-pair run among them), the stream stall bench and the six
+release 3.0's tile cache, the mutants of the bank clocks and of ``DECODE_ERROR``, the reset bench of
+``axi_arvalid`` with its run on release 5.0's RTL and its two mutants, the top-level
+testbench runs (the slot-pair run among them), the stream stall bench and the six
 back-pressure mutants, the slot-pair count and its broken case, the check that the bench
 cases are up to date, the STATUS bench and its clear-wins mutant, the ``PASS_COUNT`` wrap of
 the unit bench and its saturating mutant, the sign-off groups that need only the sources
 (lock, design, bench, mutants and coverage) with the sign-off configuration that the
-Makefile names, the flow through detailed placement with its checks, the equivalence check
-of the placed netlist against the RTL, the early sign-off check on the placed DEF, the
-floorplan check and its broken cases (release 3.0's macro field among them), the unit zones
-and a unit moved out of its zone, the pin table against release 4.0's pins with a pin moved
-by one track and two pins swapped, the reset after scan on the placed netlist and its run
-without the reset, and the threshold-share checks. It took 17.1 minutes at commit 270bc67 in
+Makefile names, the layout (release 5.0's, rebuilt, with the reset gate) with its checks,
+the equivalence check of its final netlist against the RTL, the early sign-off check on the
+placed DEF, the floorplan check and its broken cases (release 3.0's macro field among them),
+the unit zones and a unit moved out of its zone, the pin table against release 5.0's pins
+with a pin moved by one track and two pins swapped, the reset after scan on the final
+netlist and its run without the reset, and the threshold-share checks. It took 17.1 minutes at commit 270bc67 in
 a fresh clone with an empty home folder (20.7 minutes beside the release run and the DRC
 draws, 15.9 minutes at 22e31de beside a record run). It needs about
 3 GB of free disk, and ``.ci/run`` checks for 4 GB first (``CI_MIN_FREE_MB`` changes the
@@ -64,8 +68,9 @@ Target                          What it does
 ``make reset-after-scan``       a pass after every chain is shifted, without and with the
                                 resets, on a gate netlist
 ``make drc-draws``              14 further DRC draws of the judged GDS
-``make release-4-0-layout``     release 4.0's routed layout, rebuilt from its commit and held
-                                to its released DEF; ``release-3-0-layout``,
+``make release-5-0-layout``     release 5.0's routed layout, rebuilt from its commit and held
+                                to its released DEF; ``release-4-0-layout``,
+                                ``release-3-0-layout``,
                                 ``release-2-2-layout``, ``release-2-1-layout``,
                                 ``release-2-0-layout`` and ``release-1-1-layout`` likewise
 ``make area-analysis``          cells and area by class and unit, hold cells by cause, unit
@@ -83,6 +88,11 @@ Target                          What it does
                                 (114 by default)
 ``make stream-stall-bench``     ``out_ready`` toggling and held low, AXI gaps, against the
                                 vectors; ``make backpressure-broken`` six mutants
+``make reset-arvalid-bench``    ``axi_arvalid`` while ``rst_n`` falls at seven points of a
+                                cycle; ``make reset-arvalid-release-5-0`` release 5.0's RTL,
+                                ``make reset-arvalid-broken`` two mutants
+``make reset-gate-wires``       the reset gate's wiring against release 5.0's layout; ``make
+                                reset-gate-wires-broken`` a layout without one net
 ``make slot-pairs``             the ordered slot pairs that the bench cases meet at a miss
 ``make status-bench``           set-wins of the W1C bits at the top level and in the unit;
                                 ``make status-pass-count`` the top-level ``PASS_COUNT`` wrap
@@ -94,12 +104,13 @@ Target                          What it does
 ``make model-adder-trace``      the router's timing model of out_ready's cells against the
                                 netlist (run 043)
 ``make check-release-views``    the hand-off abstract's outline and pins and its pin order
-                                against release 3.0's
-``make check-pin-table``        ``flow/pins.tsv`` and the placed pins against release 3.0's
+                                against release 5.0's
+``make check-pin-table``        ``flow/pins.tsv`` and the placed pins against release 5.0's
 ``make model``                  the miss statistics and the cycle model of the miss path
-``make synth``, ``place``       synthesis; the flow through detailed placement
+``make synth``, ``place``       synthesis; the stages through detailed placement
 ``make slack-by-unit``          setup slack by unit of the placed design
-``make final``, ``gds``         the flow through routing and the merged GDS
+``make final``, ``gds``         the stages through the reset gate and the final views, and
+                                the merged GDS
 ``make handoff``                GDS, netlists, LEF, Liberty and SPEF by corner, SDC by mode
                                 and corner, pin order, spare cells, model errors; ``make
                                 check-views`` checks them

@@ -541,8 +541,8 @@ of the period after a rising edge, for 44 ns, and checks that ``axi_arvalid`` is
 after the fall and at every rising edge while ``rst_n`` is low, and never rises between
 them. The release comes a tenth of a period after a rising edge. From the first edge that
 samples ``rst_n`` high up to the first edge at which the synchronized reset reads low, the
-fill engine's ``axi_arvalid`` register must be 0, because the functional constraints take
-the path from ``rst_n`` to ``axi_arvalid`` as a false path on that ground. The port must
+fill engine's ``axi_arvalid`` register must be 0, so that only the fall of ``rst_n`` reaches
+the port through the gate. The port must
 then stay at 0 until ``START``, and ``STATUS`` must read 0 eight APB cycles after the
 release. The bench is built with ``CORDIC_ITERATIONS`` at 12 and at 16, and it reads the
 register inside the design, so it runs on RTL only. ``make reset-arvalid-release-5-0`` and
