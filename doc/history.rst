@@ -1,18 +1,75 @@
 Release history
 ===============
 
-Parnaiba-ERC has had eight releases. Each is a commit and a release run, ``make signoff
+Parnaiba-ERC has had nine releases. Each is a commit and a release run, ``make signoff
 SIGNOFF_ARGS=--release`` in a fresh clone of that commit with an empty build folder, and
-each was judged against the locked limits of its grade. Release 5.0 is the 1.333 GHz grade
-of the wide-memory derivative, with register slices at the AXI ports, a skid buffer behind
-``out_ready`` and input port registers clocked before the mean. Release 4.0 is the
-wide-memory derivative of the 1.25 GHz grade: release 3.0's function, registers, outline, pins and pin
-order, with the tile cache on the SoC's one tile-cache SRAM type, the 256 x 128, in place of
-sixteen 256 x 64. Release 3.0 was the compact derivative, release 2.2 gated the SRAM clocks
-for a third less energy, release 2.1 added STATUS bit ``DECODE_ERROR`` and the ID
-0x4552_4302 to release 2.0, and releases 1.0 and 1.1 ran at 1.125 GHz. The newest release
-comes first below. The derivations are in the implementation plan, the changes that the SoC
-sees in the integration notes, and each run in its record under ``runs/``.
+each was judged against the locked limits of its grade. Release 5.1 is release 5.0 with
+``axi_arvalid`` held low while ``rst_n`` is low, added to release 5.0's routed layout. Release
+5.0 is the 1.333 GHz grade of the wide-memory derivative, with register slices at the AXI
+ports, a skid buffer behind ``out_ready`` and input port registers clocked before the mean.
+Release 4.0 is the wide-memory derivative of the 1.25 GHz grade: release 3.0's function,
+registers, outline, pins and pin order, with the tile cache on the SoC's one tile-cache SRAM
+type, the 256 x 128, in place of sixteen 256 x 64. Release 3.0 was the compact derivative,
+release 2.2 gated the SRAM clocks for a third less energy, release 2.1 added STATUS bit
+``DECODE_ERROR`` and the ID 0x4552_4302 to release 2.0, and releases 1.0 and 1.1 ran at
+1.125 GHz. The newest release comes first below, each with the changes that the SoC saw.
+The derivations are in the implementation plan, the notes for the current release in the
+integration notes, and each run in its record under ``runs/``.
+
+Release 5.1: axi_arvalid in reset
+---------------------------------
+
+Release 5.1 is commit 506db4a. Its release run (run 064), ``make signoff
+SIGNOFF_ARGS=--release`` in a fresh clone of that commit, ended in SIGNOFF PASS with
+30 checks passed at the release bars, both goals met (die 35,724.9 um2,
+79.9 pJ a sample against 85.7 pJ), and every own check and the check of the hand-off views
+passed. The SoC sees release 5.0's outline, LEF pins and pin order and a new arc from
+``rst_n`` to ``axi_arvalid`` (integration notes, What changes from release 5.0).
+
+Release 5.0's ``axi_arvalid`` stayed at 1 for three rising edges after ``rst_n`` fell, or
+four, while a burst waited, since its register clears through the reset synchronizer. The
+RTL now gates the port with ``rst_n`` itself, and a reset bench of the project's own checks
+the port at every edge of a reset that falls at seven points of the cycle (verification plan,
+Read address port in reset); it fails on release 5.0's RTL. A flow of the new RTL from the
+start failed the clock tree check on two port registers and two scan chain heads (run 062),
+so the gate was added to release 5.0's routed database by a scripted stage: three new cells,
+none moved, five nets routed again, and the sign-off's frozen check holds placement and the
+clock tree to release 5.0's layout. The path from ``rst_n`` through the gate keeps the reset's
+bound of one period from the pin. A review of the change (design review, Release 5.1) found
+no functional fault; its six findings were on that path's constraint, the views, the
+specification and the plan, and each was fixed or is listed.
+
+=================================  =====================  =====================================
+Figure                             Release 5.0 (060)      Release 5.1 (064, equal to 063)
+=================================  =====================  =====================================
+setup func SS/TT/FF (ps)           +15.4/+82.8/+117.7     +14.2/+83.7/+117.3
+hold func FF/TT/SS (ps)            +13.6/+20.9/+31.3      +13.6/+20.9/+31.3
+setup shift SS (ps)                +4,983                 +1,568 (``rst_n`` to ``axi_arvalid``)
+``rst_n`` to ``axi_arvalid``, SS   none                   126.5 ps from the pin, +143.5 ps
+energy, power                      79.9 pJ, 93.21 mW      79.9 pJ, 93.21 mW
+cells, hold cells                  73,003, 5,585          73,006, 5,585
+frozen check                       ports, pins, outline   ports, pins, outline, placement,
+                                   (release 4.0)          clock tree (release 5.0)
+hand-off model errors              ``out_ready``          the same
+                                   7.1/5.1/4.3 ps,
+                                   ``axi_arready`` 2.1
+=================================  =====================  =====================================
+
+The runs: 062 (the gate, the trial flow from the RTL and the forms of the constraint), 063
+(record run) and 064 (release run).
+
+Open items of release 5.1, with their figures, are release 5.0's below but for these:
+
+- A flow of the current RTL from the start does not pass the clock tree check (run 062),
+  and CI runs release 5.0's stages with the gate instead of the flow's stages on the current
+  RTL.
+- A ``rst_n`` pulse shorter than the specification's minimum can raise ``axi_arvalid``
+  again between edges (design review R5). The reset bench runs on RTL only.
+- The worst setup path at SS is ``axi_arready`` into the AR skid entry at +14.2 ps, 1.5 ps
+  below release 5.0's, after the extraction of the nets beside the new ``rst_n`` wire moved.
+- The 14 further DRC draws were not run on release 5.1's GDS; its DRC is the sign-off's own
+  draw (0 violations). Release 5.0's draws (run 061) checked 281 of 390 windows of release
+  5.0's layout, which release 5.1 keeps but for the five nets of the new cells.
 
 Release 5.0: the 1.333 GHz grade
 --------------------------------
@@ -22,7 +79,7 @@ SIGNOFF_ARGS=--release`` in a fresh clone of that commit, ended in SIGNOFF PASS 
 checks passed at the release bars, both goals met (die 35,724.9 um2 within the locked
 35,600 to 35,731 um2, 79.9 pJ a sample against 85.7 pJ), and every own check and the check
 of the hand-off views passed. The SoC sees release 4.0's outline, LEF pins and pin order with
-the core clock at 750 ps (integration notes, What changes from release 4.0).
+the core clock at 750 ps (below, Changes seen by the SoC).
 
 The derivation (plan, 1.333 GHz grade; run 055) timed release 4.0 at 750 ps: 214 endpoints
 missed setup by up to 44.0 ps, the worst four of them port inputs into logic with hold cells,
@@ -96,6 +153,70 @@ Open items of release 5.0, with their figures:
   repeat-off-broken`` and ``bench-wait-broken``. The SRAM figures are estimates. No SoC tool
   has read the views.
 
+Changes seen by the SoC
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The module, the ports, the register map, ``ID`` (0x4552_4302), the outline (253.476 x
+140.940 um), every pin's layer, shape and place, the pin order, the memory list (eight
+``fakeram_256x128``) and the bank latency (3 cycles) are release 4.0's. The sign-off's
+frozen check holds the ports, pins and outline to release 4.0's routed layout, and ``make
+check-release-views`` holds the abstract's outline, every pin shape and the hand-off pin
+order to it. What the SoC saw change:
+
+=========================  ===================================  ===================================
+Item                       Release 4.0                          Release 5.0
+=========================  ===================================  ===================================
+Core clock                 800 ps (1.25 GHz)                    750 ps (1.333 GHz)
+Port budgets, outside      AXI 480 ps, output stream 355 ps,    the same in absolute time
+                           reference bus 400 ps, APB 4.0 ns
+Port registers' clock      within 27.8 ps of the mean at SS     inputs 6 to 32 ps before the mean
+                                                                at SS, every one within 31.8 ps
+Cycles at the AXI ports    first ``axi_arvalid`` of a fill 13   14 cycles after the request; R data
+                           cycles after the request             and the output stream unchanged
+Throughput, workload       0.8764 samples a cycle               0.8746 samples a cycle
+Fabric latency bound       125 cycles (100 ns)                  125 cycles (93.8 ns)
+Power on the workload      86.4 mW, 78.9 pJ a sample            93.2 mW, 79.9 pJ a sample
+SRAM power assumption      6.68 mW each at full rate            7.12 mW each at full rate
+Static drop in block       1.29% (8.1 mV)                       1.26% (7.9 mV)
+Clock insertion, SS        292 ps (sign-off mean 296 ps)        sign-off mean 284 ps
+Cells                      71,256                               73,003
+Threshold mix              RVT 79.0%, LVT 12.8%, SLVT 8.3%      RVT 72.8%, LVT 17.3%, SLVT 9.9%
+Timing models              ``out_ready`` setup 5.1, 4.1 and     ``out_ready`` setup 7.1, 5.1 and
+                           3.4 ps low at SS, TT and FF          4.3 ps low at SS, TT and FF,
+                                                                ``axi_arready`` 2.1 ps at FF
+=========================  ===================================  ===================================
+
+The port budgets count from the mean clock arrival at the block's registers, as before, and
+stay in absolute time, so the wires and registers outside the block keep their budgets.
+Inside the block every input port goes into a register through at most one level of logic
+(the R data and response into the fill engine's beat registers, ``axi_arready`` and
+``out_ready`` into the next valid flags and the hold of the port registers), and every
+output comes from a register. The block clocks its input port registers before the mean
+arrival (the reference bus column 15 to 32 ps before at SS, 9 to 19 ps at FF), which the SoC
+saw only through the budgets.
+
+The AR channel now has a port stage with a skid entry, which adds one cycle to each fill's
+first request: ``axi_arvalid`` rises 14 core cycles after the miss's request instead of 13.
+Bursts stay back to back while ``axi_arready`` is high. The R channel's beat is taken into
+the beat registers in the cycle it is accepted, as before, and the STATUS bits still follow
+an error beat by two cycles. The output stream holds a beat in a skid entry while
+``out_ready`` is low and adds no cycle when it is high. ``axi_rready`` may now fall for a
+cycle in some near-full cases where it stayed high.
+
+The fabric latency bound stays at 125 core cycles (93.8 ns at 750 ps): the workload gives
+0.8361 samples a cycle at 114 cycles (85.3 ns, the time of design review G4's 96 cycles at
+889 ps) and falls to 0.8 at about 129 cycles (96.8 ns), against 0.8379 and about 129
+cycles with release 4.0's RTL. The SRAMs' power assumption at 1.333 GHz is 7.12 mW each at
+full rate (56.96 mW for the eight), the 3 mW of a 64-bit SRAM at 1.125 GHz scaled to the clock
+and the word.
+
+The hand-off views were written from the new layout at 750 ps, each corner's timing view in
+a session of its own. ``out_ready`` no longer passes the output packer's adders, yet the
+router's models read its setup 7.1, 5.1 and 4.3 ps low at SS, TT and FF and that of
+``axi_arready`` 2.1 ps low at FF; the four errors were listed with bounds of 7.5, 5.5, 4.5
+and 2.5 ps, and their cause was not traced (run 059).
+
+
 Release 4.0: wide-memory derivative
 -----------------------------------
 
@@ -104,7 +225,7 @@ SIGNOFF_ARGS=--release`` in a fresh clone of that commit, ended in SIGNOFF PASS 
 checks passed at the release bars, both goals met (die 35,724.9 um2 within the locked
 35,600 to 35,731 um2, 78.9 pJ a sample against 85.7 pJ), and every own check and the check
 of the hand-off views passed. The SoC sees release 3.0's outline, LEF pins and pin order and
-a new memory list (integration notes, What changes from release 3.0).
+a new memory list (below, Changes seen by the SoC).
 
 Targets and results
 ~~~~~~~~~~~~~~~~~~~
@@ -327,6 +448,61 @@ Each is listed with its reason.
   the clock gates without their ``when`` condition, the W1C set-wins rule and ``PASS_COUNT``
   wrap). The fabric latency bound is now 125 cycles (integration notes, Fabric latency).
 
+Changes seen by the SoC
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The module, the ports, the register map, ``ID`` (0x4552_4302), the outline (253.476 x
+140.940 um), every pin's layer, shape and place, the pin order and the bank latency (3
+cycles) are release 3.0's. The sign-off's frozen check holds the ports, pins and outline to
+release 3.0's routed layout, and ``make check-release-views`` holds the abstract's outline
+and every pin shape and the hand-off pin order to it. What the SoC saw change:
+
+=======================  ===================================  ===================================
+Item                     Release 3.0                          Release 4.0
+=======================  ===================================  ===================================
+Memory list              16 x ``fakeram_256x64``              8 x ``fakeram_256x128``
+Throughput, workload     0.8525 samples a cycle               0.8764 samples a cycle
+Power on the workload    89.6 mW, 84.0 pJ a sample            86.4 mW, 78.9 pJ a sample
+SRAM clock edges         2.28 a sample, 12.1% of bank cycles  1.59 a sample, 17.3% of bank cycles
+Static drop in block     1.38% (8.7 mV)                       1.29% (8.1 mV)
+Clock insertion, SS      268 ps (sign-off mean 271 ps)        292 ps (sign-off mean 296 ps)
+Cells                    71,157                               71,256
+Threshold mix            RVT 77.2%, LVT 15.6%, SLVT 7.3%      RVT 79.0%, LVT 12.8%, SLVT 8.3%
+Fabric latency bound     120 cycles (0.8 at about 125)        125 cycles (0.8 at about 129)
+Timing models            ``out_ready`` setup 6.3 ps low at    ``out_ready`` setup 5.1, 4.1 and
+                         SS and 3.6 ps at TT                  3.4 ps low at SS, TT and FF
+=======================  ===================================  ===================================
+
+The SoC's memory list for this block holds eight ``fakeram_256x128`` (16.72 x 84.00 um) in
+one row of four face-to-face pairs in the middle of the block; the SoC's SRAM power
+assumption of 6.68 mW for each at full rate gives the same 53.44 mW as release 3.0's
+sixteen. The SRAMs sit under the block's own M5 to M9 grid and take no connection from the
+top. The static drop is the block's own from its M9 supply pins, with the SRAMs' fixed term
+in.
+
+The bound on the fabric's read latency rises from 120 to 125 cycles (see Fabric latency):
+with 32 reads outstanding and the workload's traffic, the cycle model keeps 0.8 samples a
+cycle up to about 129 cycles from an address to its first beat (0.8207 at 120, 0.7981 at
+130), against about 125 with release 3.0's organization. The throughput at the workload's 96 cycles rose from 0.8525 to 0.8764,
+because a fill word may now be written in a cycle whose read of its bank is served from
+the bank's held word.
+
+After scan, functional use needs both resets, as the interface specification's Scan
+section gives: assert ``rst_n`` and ``apb_presetn`` for at least 40 ns with both clocks
+running once ``scan_en`` has fallen, release them, and wait five ``apb_pclk`` cycles before
+the first register access. From the start of the shift until then, keep the AXI read port
+away from the fabric (``axi_arready`` and ``axi_rvalid`` at 0) and ignore ``out_valid``.
+``make reset-after-scan`` showed on the gate netlist that a pass without the resets never
+completes (the shift leaves a pass running and the staging registers locked), and that a
+pass after both equals a pass without scan, beat for beat.
+
+The scan chains keep their count and ports; their lengths follow the 122 registers fewer
+(1,067 flops on chains 0 to 15 but chain 9 with 1,066, and 80 on chain 16), and their order
+follows the clock tree, so a test program must take the chains from release 4.0's netlist.
+The 640 spare cells stand in 40 groups by module, listed in the hand-off's
+``spare_cells.csv``.
+
+
 Release 3.0: compact derivative
 -------------------------------
 
@@ -345,6 +521,36 @@ the core clock's skew at SS fell from 61.5 to 53.3 ps and is split by sink class
 reset after scan is specified and tested (``make reset-after-scan``). The windows that its
 15 DRC draws never checked all lie over the SRAMs or in the pair channels, and hold 27% of
 its M6 wire (``scripts/drc_draws.py --unchecked`` on run 045's draws).
+
+Changes seen by the SoC
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The module, the ports, the register map, ``ID`` (0x4552_4302), the throughput (0.8525
+samples per cycle on the workload) and the bank latency (3 cycles) are release 2.2's, and
+every port stays on the same edge, on the same layer, in the same order along it (the
+sign-off's frozen check and ``make check-release-views`` hold them). The outline, the pin
+positions and the LEF are new:
+
+=======================  ===================================  ===================================
+Item                     Release 2.2                          Release 3.0
+=======================  ===================================  ===================================
+Outline                  275.076 x 152.820 um (42,037.1 um2)  253.476 x 140.940 um (35,724.9 um2)
+Reference bus pitch      0.290 um on average                  0.267 um on average
+North and south pins     x = 2.028 to 273.036 um              x = 1.884 to 251.724 um
+Supply straps on M9      13 each                              12 each
+Power on the workload    92.0 mW, 86.3 pJ a sample            89.6 mW, 84.0 pJ a sample
+Static drop in block     1.20% (7.6 mV)                       1.38% (8.7 mV)
+Clock insertion, SS      321 ps                               271 ps
+Cells                    83,627                               71,157
+Threshold mix            RVT 73.8%, LVT 18.8%, SLVT 7.4%      RVT 77.2%, LVT 15.6%, SLVT 7.3%
+Timing models            ``out_ready`` setup 7.0 ps low and   ``out_ready`` setup 6.3 ps low at SS
+                         hold 18.2 ps low at SS               and 3.6 ps at TT
+=======================  ===================================  ===================================
+
+The scan chains keep their ports and lengths, but their order inside the block follows the
+clock tree, so a test program that names the flops of a chain by place must take them from
+release 3.0's netlist.
+
 
 Release 2.2: power recovery
 ---------------------------
@@ -366,6 +572,40 @@ eight banks. Its open items were the power-only control mutant, the model error 
 ``out_ready``, the cells of a spread request queue, the reset after scan, and the DRC draws'
 71.2% of the windows.
 
+Changes seen by the SoC
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing changed at the pins: the module, the ports, the register map, ``ID``
+(0x4552_4302), the outline, every pin's layer, position and order, and the LEF abstract
+were release 2.1's. The throughput on the workload (0.8525 samples per cycle) and the bank
+latency (3 cycles) were unchanged. What changed:
+
+=======================  ===================================  ===================================
+Item                     Release 2.1                          Release 2.2
+=======================  ===================================  ===================================
+Power on the workload    137.6 mW, 129.2 pJ a sample          92.0 mW, 86.3 pJ a sample
+SRAM clocks              every cycle                          gated: 12.1% of the cycles
+Static drop in block     1.78% (11.2 mV)                      1.20% (7.6 mV)
+Leakage (SS)             2.8 mW                               2.8 mW
+Clock insertion, SS      279 ps                               321 ps
+Cells                    74,854                               83,627
+Threshold mix            RVT 76.7%, LVT 14.2%, SLVT 9.1%      RVT 73.8%, LVT 18.8%, SLVT 7.4%
+Scan chains 0 to 15      1,011 flops (chain 9: 1,001; 12      1,075 flops (chain 9: 1,068)
+                         and 13: 1,012, 1,013)
+Spare cells free         604 of 640                           640 of 640 in 40 groups
+Timing models            ``out_ready`` setup 4.2 ps low,      ``out_ready`` setup 7.0 ps low and
+                         ``axi_rresp[0]`` hold 2.2 ps high    hold 18.2 ps low at SS
+=======================  ===================================  ===================================
+
+Each SRAM is clocked through a clock gate of its own, open only in the cycle in which the
+SRAM reads or writes, and a read of the word that the bank read last, with no write
+between, is served from a register instead of the SRAM. The SoC sees this only as lower
+power and a lower static drop. ``scan_en`` opens the SRAM clock gates as it opens every
+other clock gate, so in scan shift the SRAMs are clocked every cycle, as before; the data
+read while ``scan_en`` is high are not defined, and functional operation after scan starts
+with a reset.
+
+
 Release 2.1: DECODE_ERROR and the revision in ID
 ------------------------------------------------
 
@@ -385,6 +625,26 @@ limits files and the two testbench files. Its open items were the DRC draws' 70.
 windows, the model errors of ``out_ready`` and ``axi_rresp[0]``, and the same-cycle set and
 clear of ``DECODE_ERROR`` reached only by a sweep of beat delays (3 of 13 trials). The
 figures of its metal ECO stage are in the plan (Release 2.1 metal ECO).
+
+Changes seen by the SoC
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 was release 2.0's layout with new wiring and 36 spare cells:
+
+=======================  ===================================  ===================================
+Item                     Release 2.0                          Release 2.1
+=======================  ===================================  ===================================
+``ID``                   0x4552_4301                          0x4552_4302
+STATUS bit 4             reads 0                              ``DECODE_ERROR`` (W1C), set by
+                                                              DECERR beats
+W1C mask of STATUS       bits 2 and 3                         bits 2, 3 and 4
+``axi_rresp[0]``         not read, no load                    read; in release 2.2 through a
+                                                              port buffer like the other inputs
+=======================  ===================================  ===================================
+
+Software that clears the error bits writes 0x18 to STATUS (0x8 alone leaves
+``DECODE_ERROR`` set), and software that tells the releases apart reads ``ID``.
+
 
 Release 2.0: the 1.25 GHz grade
 -------------------------------
@@ -416,8 +676,7 @@ endpoints at 800 ps, but the same RTL synthesized for 800 ps closes every group 
 choice (run 023), so the RTL is release 1.1's. The layout is new: synthesis at 800 ps, the
 pins from ``flow/pins.tsv`` (generated from release 1.1's layout), 40 groups of spare cells,
 and a routed repair stage that takes out hold delay cells which the extracted wires do not
-need (run 024). The changes that the SoC sees are in the integration notes (What changed
-from release 1.1 to 2.0).
+need (run 024). The changes that the SoC saw are below (Changes seen by the SoC).
 
 Its open items, each with its reason:
 
@@ -446,6 +705,31 @@ the LEF abstract, Liberty and the sign-off command's SPEF at SS, TT and FF, stan
 constraints of both modes at each corner, the pin order, the list of spare cells and the
 list of known model errors. ``make handoff`` writes them from the judged layout into
 ``build/handoff``, ``make check-views`` checks them, and ``make signoff`` does both.
+
+Changes seen by the SoC
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade takes release 1.1's place without a change to the floorplan: the module, the ports,
+the outline and every pin's layer, position and order are release 1.1's (the sign-off's
+frozen check held them). What changed:
+
+=======================  ===================================  ===================================
+Item                     Release 1.1                          Release 2.0
+=======================  ===================================  ===================================
+Core clock               889 ps (1.125 GHz)                   800 ps (1.25 GHz)
+Port budgets             AXI 480 ps, output stream 355 ps,    the same, in absolute time
+                         reference bus 400 ps, APB 4.0 ns
+Power on the workload    122.8 mW, 98.6 mW in the SRAMs       137.6 mW, 109.5 mW in the SRAMs
+Leakage (SS)             2.5 mW                               2.8 mW
+Static drop in block     1.40% (3 mW an SRAM)                 1.78% (3.34 mW an SRAM)
+Threshold mix            RVT 83.3%, LVT 11.5%, SLVT 5.2%      RVT 76.7%, LVT 14.2%, SLVT 9.1%
+Clock insertion, SS      304 ps                               279 ps
+Timing models            at 889 ps                            at 800 ps, with one listed error
+Spare cells              none                                 640 cells in 40 groups
+=======================  ===================================  ===================================
+
+The RTL, and so the behaviour at the ports cycle by cycle, is release 1.1's.
+
 
 Release 1.1
 -----------

@@ -3,230 +3,38 @@ Integration notes
 
 These notes are for the team that places two instances of Parnaiba-ERC in the SoC. The
 interface specification gives the behaviour at the ports; this page gives what the SoC's
-floorplan, clock tree, power grid and timing need. They describe release 5.0, the 1.333 GHz
-grade of the wide-memory derivative: release 4.0's function, outline, pins and pin order
-with the core clock at 750 ps. Figures come from run 059, the record run of release 5.0,
-unless marked otherwise; the sections after the first keep the notes of earlier releases.
+floorplan, clock tree, power grid and timing need. They describe release 5.1: release 5.0,
+the 1.333 GHz grade of the wide-memory derivative, with ``axi_arvalid`` held low while
+``rst_n`` is low. Figures come from run 063, the record run of release 5.1, unless marked
+otherwise. What earlier releases changed is in the release history.
 
-What changes from release 4.0
+What changes from release 5.0
 -----------------------------
 
-The module, the ports, the register map, ``ID`` (0x4552_4302), the outline (253.476 x
-140.940 um), every pin's layer, shape and place, the pin order, the memory list (eight
-``fakeram_256x128``) and the bank latency (3 cycles) are release 4.0's. The sign-off's
-frozen check holds the ports, pins and outline to release 4.0's routed layout, and ``make
-check-release-views`` holds the abstract's outline, every pin shape and the hand-off pin
-order to it. What the SoC sees differently:
+The layout is release 5.0's routed layout with three cells added: an AND2x4 that gates
+``axi_arvalid`` with ``rst_n`` beside its output buffer, and two BUFx6f that carry ``rst_n``
+up from the south edge. Every other cell, the clock tree, the outline, the pins and the pin
+order are release 5.0's, and only the five nets of the new cells are routed again (the
+sign-off's frozen check and ``make reset-gate-wires`` hold them to release 5.0's layout).
+What the SoC sees differently:
 
-=========================  ===================================  ===================================
-Item                       Release 4.0                          Release 5.0
-=========================  ===================================  ===================================
-Core clock                 800 ps (1.25 GHz)                    750 ps (1.333 GHz)
-Port budgets, outside      AXI 480 ps, output stream 355 ps,    the same in absolute time
-                           reference bus 400 ps, APB 4.0 ns
-Port registers' clock      within 27.8 ps of the mean at SS     inputs 6 to 32 ps before the mean
-                                                                at SS, every one within 31.8 ps
-Cycles at the AXI ports    first ``axi_arvalid`` of a fill 13   14 cycles after the request; R data
-                           cycles after the request             and the output stream unchanged
-Throughput, workload       0.8764 samples a cycle               0.8746 samples a cycle
-Fabric latency bound       125 cycles (100 ns)                  125 cycles (93.8 ns)
-Power on the workload      86.4 mW, 78.9 pJ a sample            93.2 mW, 79.9 pJ a sample
-SRAM power assumption      6.68 mW each at full rate            7.12 mW each at full rate
-Static drop in block       1.29% (8.1 mV)                       1.26% (7.9 mV)
-Clock insertion, SS        292 ps (sign-off mean 296 ps)        sign-off mean 284 ps
-Cells                      71,256                               73,003
-Threshold mix              RVT 79.0%, LVT 12.8%, SLVT 8.3%      RVT 72.8%, LVT 17.3%, SLVT 9.9%
-Timing models              ``out_ready`` setup 5.1, 4.1 and     no listed error
-                           3.4 ps low at SS, TT and FF
-=========================  ===================================  ===================================
+============================  ===================================  ===================================
+Item                          Release 5.0                          Release 5.1
+============================  ===================================  ===================================
+``axi_arvalid`` in reset      1 until the third rising edge after  0 from the fall, without a clock
+                              the fall, or the fourth, while a     edge; at the fabric by the second
+                              burst waits                          edge at the latest
+``rst_n`` to ``axi_arvalid``  no path                              through the AND2, 126.5 ps from the
+                                                                   pin at SS, within 750 ps with the
+                                                                   480 ps output budget
+Timing models                 no arc from ``rst_n`` to an output   a combinational arc from ``rst_n``
+                                                                   to ``axi_arvalid``
+Cells                         73,003                               73,006
+Worst setup at SS             +15.4 ps                             +14.2 ps
+============================  ===================================  ===================================
 
-The port budgets count from the mean clock arrival at the block's registers, as before, and
-stay in absolute time, so the wires and registers outside the block keep their budgets.
-Inside the block every input port goes into a register through at most one level of logic
-(the R data and response into the fill engine's beat registers, ``axi_arready`` and
-``out_ready`` into the next valid flags and the hold of the port registers), and every
-output comes from a register. The block clocks its input port registers before the mean
-arrival (the reference bus column 15 to 32 ps before at SS, 9 to 19 ps at FF), which the SoC
-sees only through the budgets.
-
-The AR channel now has a port stage with a skid entry, which adds one cycle to each fill's
-first request: ``axi_arvalid`` rises 14 core cycles after the miss's request instead of 13.
-Bursts stay back to back while ``axi_arready`` is high. The R channel's beat is taken into
-the beat registers in the cycle it is accepted, as before, and the STATUS bits still follow
-an error beat by two cycles. The output stream holds a beat in a skid entry while
-``out_ready`` is low and adds no cycle when it is high. ``axi_rready`` may now fall for a
-cycle in some near-full cases where it stayed high.
-
-The fabric latency bound stays at 125 core cycles (93.8 ns at 750 ps): the workload gives
-0.8361 samples a cycle at 114 cycles (85.3 ns, the time of design review G4's 96 cycles at
-889 ps) and falls to 0.8 at about 129 cycles (96.8 ns), against 0.8379 and about 129
-cycles with release 4.0's RTL. The SRAMs' power assumption at 1.333 GHz is 7.12 mW each at
-full rate (56.96 mW for the eight), the 3 mW of a 64-bit SRAM at 1.125 GHz scaled to the clock
-and the word.
-
-The hand-off views are written from the new layout at 750 ps, each corner's timing view in
-a session of its own. The router's model of ``out_ready`` no longer reads low, since
-``out_ready`` no longer passes the output packer's adders, and the view check finds every
-port within its allowance with no listed error.
-
-What changed from release 3.0 to 4.0
-------------------------------------
-
-The module, the ports, the register map, ``ID`` (0x4552_4302), the outline (253.476 x
-140.940 um), every pin's layer, shape and place, the pin order and the bank latency (3
-cycles) are release 3.0's. The sign-off's frozen check holds the ports, pins and outline to
-release 3.0's routed layout, and ``make check-release-views`` holds the abstract's outline
-and every pin shape and the hand-off pin order to it. What the SoC sees differently:
-
-=======================  ===================================  ===================================
-Item                     Release 3.0                          Release 4.0
-=======================  ===================================  ===================================
-Memory list              16 x ``fakeram_256x64``              8 x ``fakeram_256x128``
-Throughput, workload     0.8525 samples a cycle               0.8764 samples a cycle
-Power on the workload    89.6 mW, 84.0 pJ a sample            86.4 mW, 78.9 pJ a sample
-SRAM clock edges         2.28 a sample, 12.1% of bank cycles  1.59 a sample, 17.3% of bank cycles
-Static drop in block     1.38% (8.7 mV)                       1.29% (8.1 mV)
-Clock insertion, SS      268 ps (sign-off mean 271 ps)        292 ps (sign-off mean 296 ps)
-Cells                    71,157                               71,256
-Threshold mix            RVT 77.2%, LVT 15.6%, SLVT 7.3%      RVT 79.0%, LVT 12.8%, SLVT 8.3%
-Fabric latency bound     120 cycles (0.8 at about 125)        125 cycles (0.8 at about 129)
-Timing models            ``out_ready`` setup 6.3 ps low at    ``out_ready`` setup 5.1, 4.1 and
-                         SS and 3.6 ps at TT                  3.4 ps low at SS, TT and FF
-=======================  ===================================  ===================================
-
-The SoC's memory list for this block holds eight ``fakeram_256x128`` (16.72 x 84.00 um) in
-one row of four face-to-face pairs in the middle of the block; the SoC's SRAM power
-assumption of 6.68 mW for each at full rate gives the same 53.44 mW as release 3.0's
-sixteen. The SRAMs sit under the block's own M5 to M9 grid and take no connection from the
-top. The static drop is the block's own from its M9 supply pins, with the SRAMs' fixed term
-in.
-
-The bound on the fabric's read latency rises from 120 to 125 cycles (see Fabric latency):
-with 32 reads outstanding and the workload's traffic, the cycle model keeps 0.8 samples a
-cycle up to about 129 cycles from an address to its first beat (0.8207 at 120, 0.7981 at
-130), against about 125 with release 3.0's organization. The throughput at the workload's 96 cycles rose from 0.8525 to 0.8764,
-because a fill word may now be written in a cycle whose read of its bank is served from
-the bank's held word.
-
-After scan, functional use needs both resets, as the interface specification's Scan
-section gives: assert ``rst_n`` and ``apb_presetn`` for at least 40 ns with both clocks
-running once ``scan_en`` has fallen, release them, and wait five ``apb_pclk`` cycles before
-the first register access. From the start of the shift until then, keep the AXI read port
-away from the fabric (``axi_arready`` and ``axi_rvalid`` at 0) and ignore ``out_valid``.
-``make reset-after-scan`` showed on the gate netlist that a pass without the resets never
-completes (the shift leaves a pass running and the staging registers locked), and that a
-pass after both equals a pass without scan, beat for beat.
-
-The scan chains keep their count and ports; their lengths follow the 122 registers fewer
-(1,067 flops on chains 0 to 15 but chain 9 with 1,066, and 80 on chain 16), and their order
-follows the clock tree, so a test program must take the chains from release 4.0's netlist.
-The 640 spare cells stand in 40 groups by module, listed in the hand-off's
-``spare_cells.csv``.
-
-What changed from release 2.2 to 3.0
-------------------------------------
-
-The module, the ports, the register map, ``ID`` (0x4552_4302), the throughput (0.8525
-samples per cycle on the workload) and the bank latency (3 cycles) are release 2.2's, and
-every port stays on the same edge, on the same layer, in the same order along it (the
-sign-off's frozen check and ``make check-release-views`` hold them). The outline, the pin
-positions and the LEF are new:
-
-=======================  ===================================  ===================================
-Item                     Release 2.2                          Release 3.0
-=======================  ===================================  ===================================
-Outline                  275.076 x 152.820 um (42,037.1 um2)  253.476 x 140.940 um (35,724.9 um2)
-Reference bus pitch      0.290 um on average                  0.267 um on average
-North and south pins     x = 2.028 to 273.036 um              x = 1.884 to 251.724 um
-Supply straps on M9      13 each                              12 each
-Power on the workload    92.0 mW, 86.3 pJ a sample            89.6 mW, 84.0 pJ a sample
-Static drop in block     1.20% (7.6 mV)                       1.38% (8.7 mV)
-Clock insertion, SS      321 ps                               271 ps
-Cells                    83,627                               71,157
-Threshold mix            RVT 73.8%, LVT 18.8%, SLVT 7.4%      RVT 77.2%, LVT 15.6%, SLVT 7.3%
-Timing models            ``out_ready`` setup 7.0 ps low and   ``out_ready`` setup 6.3 ps low at SS
-                         hold 18.2 ps low at SS               and 3.6 ps at TT
-=======================  ===================================  ===================================
-
-The scan chains keep their ports and lengths, but their order inside the block follows the
-clock tree, so a test program that names the flops of a chain by place must take them from
-release 3.0's netlist.
-
-What changed from release 2.1 to 2.2
-------------------------------------
-
-Nothing changed at the pins: the module, the ports, the register map, ``ID``
-(0x4552_4302), the outline, every pin's layer, position and order, and the LEF abstract
-were release 2.1's. The throughput on the workload (0.8525 samples per cycle) and the bank
-latency (3 cycles) were unchanged. What changed:
-
-=======================  ===================================  ===================================
-Item                     Release 2.1                          Release 2.2
-=======================  ===================================  ===================================
-Power on the workload    137.6 mW, 129.2 pJ a sample          92.0 mW, 86.3 pJ a sample
-SRAM clocks              every cycle                          gated: 12.1% of the cycles
-Static drop in block     1.78% (11.2 mV)                      1.20% (7.6 mV)
-Leakage (SS)             2.8 mW                               2.8 mW
-Clock insertion, SS      279 ps                               321 ps
-Cells                    74,854                               83,627
-Threshold mix            RVT 76.7%, LVT 14.2%, SLVT 9.1%      RVT 73.8%, LVT 18.8%, SLVT 7.4%
-Scan chains 0 to 15      1,011 flops (chain 9: 1,001; 12      1,075 flops (chain 9: 1,068)
-                         and 13: 1,012, 1,013)
-Spare cells free         604 of 640                           640 of 640 in 40 groups
-Timing models            ``out_ready`` setup 4.2 ps low,      ``out_ready`` setup 7.0 ps low and
-                         ``axi_rresp[0]`` hold 2.2 ps high    hold 18.2 ps low at SS
-=======================  ===================================  ===================================
-
-Each SRAM is clocked through a clock gate of its own, open only in the cycle in which the
-SRAM reads or writes, and a read of the word that the bank read last, with no write
-between, is served from a register instead of the SRAM. The SoC sees this only as lower
-power and a lower static drop. ``scan_en`` opens the SRAM clock gates as it opens every
-other clock gate, so in scan shift the SRAMs are clocked every cycle, as before; the data
-read while ``scan_en`` is high are not defined, and functional operation after scan starts
-with a reset.
-
-What changed from release 2.0 to 2.1
-------------------------------------
-
-Release 2.1 was release 2.0's layout with new wiring and 36 spare cells:
-
-=======================  ===================================  ===================================
-Item                     Release 2.0                          Release 2.1
-=======================  ===================================  ===================================
-``ID``                   0x4552_4301                          0x4552_4302
-STATUS bit 4             reads 0                              ``DECODE_ERROR`` (W1C), set by
-                                                              DECERR beats
-W1C mask of STATUS       bits 2 and 3                         bits 2, 3 and 4
-``axi_rresp[0]``         not read, no load                    read; in release 2.2 through a
-                                                              port buffer like the other inputs
-=======================  ===================================  ===================================
-
-Software that clears the error bits writes 0x18 to STATUS (0x8 alone leaves
-``DECODE_ERROR`` set), and software that tells the releases apart reads ``ID``.
-
-What changed from release 1.1 to 2.0
-------------------------------------
-
-The grade takes release 1.1's place without a change to the floorplan: the module, the ports,
-the outline and every pin's layer, position and order are release 1.1's (the sign-off's
-frozen check holds them). What changes:
-
-=======================  ===================================  ===================================
-Item                     Release 1.1                          Release 2.0
-=======================  ===================================  ===================================
-Core clock               889 ps (1.125 GHz)                   800 ps (1.25 GHz)
-Port budgets             AXI 480 ps, output stream 355 ps,    the same, in absolute time
-                         reference bus 400 ps, APB 4.0 ns
-Power on the workload    122.8 mW, 98.6 mW in the SRAMs       137.6 mW, 109.5 mW in the SRAMs
-Leakage (SS)             2.5 mW                               2.8 mW
-Static drop in block     1.40% (3 mW an SRAM)                 1.78% (3.34 mW an SRAM)
-Threshold mix            RVT 83.3%, LVT 11.5%, SLVT 5.2%      RVT 76.7%, LVT 14.2%, SLVT 9.1%
-Clock insertion, SS      304 ps                               279 ps
-Timing models            at 889 ps                            at 800 ps, with one listed error
-Spare cells              none                                 640 cells in 40 groups
-=======================  ===================================  ===================================
-
-The RTL, and so the behaviour at the ports cycle by cycle, is release 1.1's.
+The clock insertion, the port registers' clock arrivals, the hold cells, the power and the
+static drop below equal release 5.0's record run (run 059) to the figures given there.
 
 Outline and pins
 ----------------
@@ -251,6 +59,10 @@ both edges. The north and south pins spread along the whole edge between x = 1.8
 251.724 um. ``build/handoff/pin_order.csv`` gives each pin's name, direction,
 edge, layer and position, in order along each edge.
 
+The block holds eight ``fakeram_256x128`` (16.72 x 84.00 um), the SoC's memory list for it,
+in one row of four face-to-face pairs in the middle of the block. They sit under the block's
+own M5 to M9 grid and take no connection from the top.
+
 Signals use M2 to M7 inside the block. M8 carries the block's own grid and is blocked over
 the whole block in the abstract. M9 carries the supply pins, so the SoC may run only its
 power over the block, on M9, and must keep its signals off M8 and M9 there.
@@ -260,30 +72,29 @@ Power
 
 ``VDD`` and ``VSS`` are 12 straps each on M9, 1.6 um wide at a pitch of 21.6 um, running
 north-south over the core. Connect each strap to the SoC's grid. On the workload at SS and
-1.25 GHz the block draws 86.4 mW, 78.9 pJ for each output sample:
+1.333 GHz the block draws 93.2 mW, 79.9 pJ for each output sample:
 
 =====================================  ========  =====================================================
 Part                                   mW        Note
 =====================================  ========  =====================================================
-SRAM fixed term                        53.44     6.68 mW a 256 x 128 SRAM, counted whatever the block
+SRAM fixed term                        56.96     7.12 mW a 256 x 128 SRAM, counted whatever the block
                                                  does
-SRAM clock pins                        4.65      1.345 pJ an edge, in 17.3% of the cycles
-SRAM leakage and other pins            1.13
-clock tree (buffers and gates)         5.89
-registers                              11.76
-gates                                  9.51
-total                                  86.39     leakage 1.68
+SRAM clock pins                        4.94      2.69 pJ an edge, in 17.2% of the bank cycles
+SRAM leakage and other pins            1.14
+clock tree (buffers and gates)         6.28
+registers                              12.60
+gates                                  11.29
+total                                  93.21     leakage 1.75
 =====================================  ========  =====================================================
 
 The fixed term is the specification's static-drop assumption of 3 mW for each 64-bit SRAM
-at full rate, scaled to 1.25 GHz and to the 128-bit word; the sign-off adds it to the power
-of every SRAM's Liberty view, so it does not change with the design. On the workload the
-eight macros are clocked 233,983 times for 147,456 output samples, 1.59 edges a sample
-(0.41 writes and 1.17 reads that do not repeat the bank's held word), against 2.29 for
-release 3.0's sixteen.
+at full rate, scaled to 1.333 GHz and to the 128-bit word, and the sign-off adds it to the
+power of every SRAM's Liberty view, so it does not change with the design. On the workload
+the eight macros are clocked 233,704 times, about 1.58 edges an output sample, because a read
+that repeats the bank's last word is served from a register.
 
-The block's own static drop from the M9 straps, with that power, is 1.29% (8.1 mV). The
-specification allows 3% in all, so the SoC's grid down to the M9 straps may drop by 1.6% at
+The block's own static drop from the M9 straps, with that power, is 1.26% (7.9 mV). The
+specification allows 3% in all, so the SoC's grid down to the M9 straps may drop by 1.7% at
 most. The power figure comes from the workload run of the testbench and the SRAMs' typical
 view, so it is an estimate.
 
@@ -293,24 +104,28 @@ Clocks
 ========== ======== ==========================================================
 Clock      Period   Source
 ========== ======== ==========================================================
-core_clk   800 ps   port ``clk``
+core_clk   750 ps   port ``clk``
 apb_clk    10 ns    port ``apb_pclk``, asynchronous to ``core_clk``
 ========== ======== ==========================================================
 
 The block has its own clock trees from ``clk`` and ``apb_pclk``. Balance the SoC's tree to
-the mean arrival at the block's port registers, which lies this far after the edge at the
-port:
+the mean arrival at the block's registers, which lies this far after the edge at the port:
 
 ==========  ========  ========  ========
 Clock       SS        TT        FF
 ==========  ========  ========  ========
-core_clk    297 ps    217 ps    173 ps
-apb_clk     85 ps     61 ps     48 ps
+core_clk    282.9 ps  207.1 ps  164.3 ps
+apb_clk     90.2 ps   64.5 ps   50.5 ps
 ==========  ========  ========  ========
 
-Every port register lies within 27.8 ps of that mean at SS (18.4 ps at FF, the same in
-shift). Each SRAM's clock passes a buffer and a clock gate beside the SRAM and arrives 10 to
-50 ps before the registers that drive its inputs at SS (at most 30.7 ps at FF).
+The port budgets count from the arrival at the register nearest that mean that the
+sign-off's timing takes (284.3, 208.4 and 165.6 ps for ``core_clk``). The input port
+registers are clocked before the mean by design: at SS the AXI R inputs 13.6 to 25.4 ps
+before it, the AXI AR inputs 6.2 to 27.0, ``out_ready`` 6.1 to 19.0 and the reference bus
+inputs 15.2 to 31.8 (at FF 9.2 to 17.0, 3.0 to 16.5, 5.5 to 11.5 and 8.9 to 18.7). Every port
+register lies within 31.8 ps of the mean at SS (23.1 at TT, 18.7 at FF), the sign-off allows
+37.5. Each SRAM's clock passes a buffer and a clock gate beside the SRAM and arrives within
+15.2 ps of the registers that drive its inputs at SS.
 
 Port timing
 -----------
@@ -334,46 +149,48 @@ sums them by interface: the largest setup and hold requirement of the inputs, an
 latest and earliest clock-to-output delay of the outputs, at 5 fF. The hold requirements
 and the clock-to-output delays include the clock insertion delay above, so they are only
 met once the SoC's tree is balanced to it. The figures were written by ``make port-timing``
-from release 4.0's models (run 047), which are timed on the sign-off command's parasitics.
-They moved from release 3.0's with the new layout and its later clock (297 ps at SS against
-271): the reference bus inputs' hold requirement is 189.6 ps at SS (197.1 in release 3.0),
+from release 5.1's models (run 063), which are timed on the sign-off command's parasitics,
 and every figure stays inside the block's budgets, which count from the clock's mean
-arrival.
+arrival. A negative setup requirement means that the input may arrive after the clock edge
+at the port, since its register is clocked later. The arc from ``rst_n`` to ``axi_arvalid``
+is not in the table (see Resets).
 
 =====================  ======  ==========  ==========  ==========  ==========
 Interface              Corner  Setup (ps)  Hold (ps)   Late (ps)   Early (ps)
 =====================  ======  ==========  ==========  ==========  ==========
-Reference bus in       SS            30.0       189.6           -           -
-Reference bus in       TT             0.1       153.0           -           -
-Reference bus in       FF           -11.4       132.1           -           -
-Reference bus out      SS               -           -       479.1       343.1
-Reference bus out      TT               -           -       342.0       253.0
-Reference bus out      FF               -           -       264.6       201.0
-AXI inputs             SS            21.9       181.2           -           -
-AXI inputs             TT             5.2       146.2           -           -
-AXI inputs             FF             4.1       129.2           -           -
-AXI outputs            SS               -           -       473.4       370.1
-AXI outputs            TT               -           -       341.1       270.6
-AXI outputs            FF               -           -       268.3       212.2
-Output stream ready    SS           132.6       175.8           -           -
-Output stream ready    TT            89.7       143.1           -           -
-Output stream ready    FF            72.4       123.8           -           -
-Output stream          SS               -           -       515.0       379.2
-Output stream          TT               -           -       370.5       271.9
-Output stream          FF               -           -       288.4       211.0
-APB inputs             SS           381.5        30.9           -           -
-APB inputs             TT           260.3        31.3           -           -
-APB inputs             FF           191.8        28.6           -           -
-APB outputs            SS               -           -       275.2       208.6
-APB outputs            TT               -           -       185.5       143.4
-APB outputs            FF               -           -       135.4       106.6
+Reference bus in       SS           -10.8       201.0           -           -
+Reference bus in       TT           -22.3       157.5           -           -
+Reference bus in       FF           -24.9       132.6           -           -
+Reference bus out      SS               -           -       463.7       337.8
+Reference bus out      TT               -           -       331.6       249.2
+Reference bus out      FF               -           -       256.3       197.7
+AXI inputs             SS           -28.1       182.1           -           -
+AXI inputs             TT           -23.6       142.1           -           -
+AXI inputs             FF           -14.3       124.7           -           -
+AXI outputs            SS               -           -       464.2       327.2
+AXI outputs            TT               -           -       331.5       243.4
+AXI outputs            FF               -           -       257.3       195.5
+Output stream ready    SS            54.4       177.4           -           -
+Output stream ready    TT            36.9       142.5           -           -
+Output stream ready    FF            27.5       121.6           -           -
+Output stream          SS               -           -       468.4       357.0
+Output stream          TT               -           -       329.3       256.6
+Output stream          FF               -           -       250.9       198.8
+APB inputs             SS           380.5        35.7           -           -
+APB inputs             TT           256.3        33.7           -           -
+APB inputs             FF           188.1        29.7           -           -
+APB outputs            SS               -           -       286.3       204.6
+APB outputs            TT               -           -       190.4       140.6
+APB outputs            FF               -           -       138.1       104.5
 =====================  ======  ==========  ==========  ==========  ==========
 
 The models hold the block's 5% derates on their setup and hold arcs. Their clock-to-output
-arcs carry none, so the SoC applies its own. The setup of ``out_ready`` reads 5.1, 4.1 and
-3.4 ps lower in the models than in the block's timing at SS, TT and FF
-(``model_errata.csv``), so the table's output stream ready setup figures are up to that much
-pessimistic there. Every other figure agrees with the block within 0.92 ps.
+arcs carry none, so the SoC applies its own. Four setup figures read lower in the models
+than in the block's timing, each listed with its bound in ``model_errata.csv``, on the safe
+side, and with its cause not traced: ``out_ready`` by 7.1, 5.1 and 4.3 ps at SS, TT and FF
+(bounds 7.5, 5.5 and 4.5 ps) and ``axi_arready`` by 2.1 ps at FF (bound 2.5 ps). The table's
+output stream ready and AXI input setup figures are up to that much pessimistic there.
+Every other figure agrees with the block within 1.86 ps.
 
 ``axi_arlen``, ``axi_arsize`` and ``axi_arburst`` are constants (two beats of 32 bytes,
 INCR). ``axi_arid`` is the cache slot of the fill, and the block can have up to 32 IDs
@@ -391,9 +208,16 @@ specification gives the effect of each. ``rst_n`` is also the ARESETn of the blo
 port: reset the fabric's slave port with it, because reads outstanding at the reset are not
 expected back.
 
-The block bounds the delay from each reset port to its synchronizer. The Liberty models
-show those paths as setup and hold checks against the clock, which they are not, so keep
-the SoC's own false path or bound on ``rst_n`` and ``apb_presetn``.
+``rst_n`` also gates ``axi_arvalid`` through an AND2, so that the port is low during reset.
+Its fall reaches ``axi_arvalid`` without a clock edge, 126.5 ps after the pin at SS (the
+rise of ``rst_n`` finds the block's register clear, so it never reaches the port). Either
+assert ``rst_n`` at a ``clk`` edge, so that the fabric sees ``axi_arvalid`` at 0 by the next
+edge, or reset the fabric's AR input stage from ``rst_n`` asynchronously, since the fall
+arrives between its clock edges. The block bounds every path from each reset port by one
+period of its clock, ``rst_n``'s path to ``axi_arvalid`` with the 480 ps output budget (750
+ps from the pin), and checks no hold on them. The Liberty models show the paths to the
+synchronizers as setup and hold checks against the clock and the path to ``axi_arvalid`` as
+a combinational arc, so keep the SoC's own bound on both resets, with that arc timed.
 
 Scan and test modes
 -------------------
@@ -401,7 +225,7 @@ Scan and test modes
 ==============  =======================================  ================================
 Chains          Ports                                    Length
 ==============  =======================================  ================================
-0 to 15 on clk  ``scan_in[15:0]`` to ``scan_out[15:0]``  1,067 flops each; chain 9: 1,066
+0 to 15 on clk  ``scan_in[15:0]`` to ``scan_out[15:0]``  1,076 flops each; chain 9: 1,075
 16 on apb_pclk  ``scan_in[16]`` to ``scan_out[16]``      80 flops
 ==============  =======================================  ================================
 
@@ -411,35 +235,41 @@ together, and the leaves run from the latest clock to the earliest. In functiona
 10 ns with ``scan_en`` and ``scan_mode`` at 1. The block is timed in two modes: functional
 (both inputs at 0) and scan shift (both at 1, every port with 4.0 ns budgets). Capture with
 ``scan_mode`` high and at-speed test are not timed. Synchronizer flip-flops are not on a
-chain, and ``scan_mode`` bypasses the reset synchronizers. After a shift, functional use
-needs both resets (see What changes from release 3.0).
+chain, and ``scan_mode`` bypasses the reset synchronizers. ``scan_en`` opens every clock
+gate, the SRAMs' too, so in scan shift the SRAMs are clocked every cycle and the data that
+they read then is not defined. After a shift, functional use
+needs both resets, as the interface specification's Scan section gives: assert ``rst_n`` and
+``apb_presetn`` for at least 40 ns with both clocks running once ``scan_en`` has fallen,
+release them, and wait five ``apb_pclk`` cycles before the first register access. From the
+start of the shift until then, keep the AXI read port away from the fabric (``axi_arready``
+and ``axi_rvalid`` at 0) and ignore ``out_valid``. The chains' order follows the clock tree,
+so a test program takes them from release 5.0's netlist, which release 5.1 keeps.
 
 Estimates
 ---------
 
 The SRAM has a typical view only. Every path into or out of an SRAM is timed at SS and FF
-with that view and a 10% derate, so those paths, the SRAM read cycle (+88.3 ps at SS and
-800 ps with the flow's extraction of the same layout, ``make report-sram-read``) and the
+with that view and a 10% derate, so those paths, the SRAM read cycle (+40.6 ps at SS and
+750 ps with the flow's extraction of the same layout, ``make report-sram-read``) and the
 SRAMs' share of power are estimates.
 
 Threshold mix and leakage
 -------------------------
 
-Synthesis for 800 ps maps more of the logic to LVT and SLVT than release 1.1's did, and
-setup repair may swap flavours. Of the 71,256 cells (fill, decap and tap cells left out),
-79.0% are RVT, 12.8% LVT and 8.3% SLVT; the specification allows 28% SLVT. Leakage on the
-workload is 1.7 mW at SS, less than release 3.0's 2.7 mW with half as many SRAMs.
+Synthesis for 750 ps maps part of the logic to LVT and SLVT, and setup repair may swap
+flavours. Of the 73,006 cells (fill, decap and tap cells left out), 72.8% are RVT, 17.3% LVT
+and 9.9% SLVT, and the specification allows 28% SLVT. Leakage on the workload is 1.75 mW at
+SS.
 
 Fabric latency
 --------------
 
-The workload's 0.8764 samples per cycle was measured with the fabric returning the first
-beat 96 core cycles after the request. The cycle model of the miss path
-(``model/cycle_model.py --fabric-latency``, release 4.0's eight banks) gives 0.8510 at 107
-cycles (release 1.1's 96 cycles at 889 ps, the same time at 800 ps), 0.8207 at 120 cycles
-and 0.7981 at 130, and crosses 0.8 at about 129 cycles. Keep the fabric's read latency at
-125 core cycles (100 ns) or less for the 0.8 of the specification, which keeps the model's
-margin of release 3.0's bound of 120 cycles (0.809 there).
+The workload's 0.8746 samples per cycle was measured with the fabric returning the first
+beat 96 core cycles after the request. At 114 cycles (85.3 ns, the time of release 1.1's 96
+cycles at 889 ps) the workload gives 0.8361 (``make bench-fabric-latency``), and by the cycle
+model of the miss path (implementation plan, 1.333 GHz grade) the rate falls to 0.8 at about
+129 cycles (96.8 ns). Keep the fabric's
+read latency at 125 core cycles (93.8 ns) or less for the 0.8 of the specification.
 
 Spare cells
 -----------
@@ -465,8 +295,8 @@ Module                 Groups
 ``config_regs``        1
 =====================  ======
 
-Release 4.0 is a new layout, so all 640 spare cells are free, in the same groups by module
-as in release 3.0 and at new places.
+Release 5.1 adds new cells and uses no spare cell, so all 640 are free, at release 5.0's
+places.
 
 ``build/handoff/spare_cells.csv`` lists every spare cell with its master,
 group, place and state (free, used or tie). The free cells have open outputs and tied
@@ -498,11 +328,12 @@ The check of the views holds the abstract to the layout's die, pins, edges and l
 M8 blocked over the whole block, the supply pins on M9 and not blocked), the pin order to the
 abstract, each Liberty to the netlist's ports, and each model's arcs to the routed block's
 own timing at that corner, within 2 ps (early figures up to 12 ps on the pessimistic side),
-or within the bound of a listed model error. One port is listed: the models read the setup
-slack of ``out_ready`` 5.1, 4.1 and 3.4 ps lower than the block at SS, TT and FF, so
-subtract up to 7.5, 5.5 and 4.5 ps from its setup requirement at the top if the margin is
-needed; the error lies on the safe side. It comes from the router's model of the output packer's chained full adders,
-which only ``out_ready``'s paths pass (run 043).
+or within the bound of a listed model error. Four errors are listed, each pessimistic and
+with its cause not traced: the models read the setup slack of ``out_ready`` 7.1, 5.1 and
+4.3 ps lower than the block at SS, TT and FF (bounds 7.5, 5.5 and 4.5 ps) and that of
+``axi_arready`` 2.1 ps lower at FF (bound 2.5 ps), so subtract up to the bound from the
+port's setup requirement at the top if the margin is needed. ``out_ready`` and
+``axi_arready`` each drive the hold-mux selects of a port stage through a buffer tree.
 It also times each hand-off SDC, as described below. The views have not been read by the
 SoC's own tools.
 
@@ -518,7 +349,11 @@ took (several lie within a fraction of a picosecond of the mean with early and l
 arrivals a few picoseconds apart, so another session may pick another). In the hand-off SDC that arrival is written in as a number, so
 every port delay counts from the clock's edge at the port: the arrival is added to each
 input delay and taken off each output delay, the late arrival for ``-max`` and the early one
-for ``-min``. The SDC also sets both clocks propagated and keeps the project's driving cell
+for ``-min``. ``rst_n``'s input delay counts from the clock's edge at the port already and
+is kept. The reset's bound, which ignores clock latency, also holds the path through the
+``axi_arvalid`` gate, whose output delay has had the arrival taken off, so that path gets a
+bound of its own less the late arrival (444.232 ps at SS in the functional mode). The SDC
+also sets both clocks propagated and keeps the project's driving cell
 (``BUFx4_ASAP7_75t_R``), load, derates and exceptions.
 
 ``make handoff`` measures these arrivals in OpenSTA on the hand-off netlist and SPEF of each
