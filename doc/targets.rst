@@ -26,11 +26,11 @@ the equivalence check of its final netlist against the RTL, the early sign-off c
 placed DEF, the floorplan check and its broken cases (release 3.0's macro field among them),
 the unit zones and a unit moved out of its zone, the pin table against release 5.0's pins
 with a pin moved by one track and two pins swapped, the reset after scan on the final
-netlist and its run without the reset, and the threshold-share checks. It took 17.1 minutes at commit 270bc67 in
-a fresh clone with an empty home folder (20.7 minutes beside the release run and the DRC
-draws, 15.9 minutes at 22e31de beside a record run). It needs about
-3 GB of free disk, and ``.ci/run`` checks for 4 GB first (``CI_MIN_FREE_MB`` changes the
-bound).
+netlist and its run without the reset, and the threshold-share checks. It took 27.6 minutes
+at commit ac77a64 in a fresh clone with an empty home folder, beside the release run (28.1
+at 506db4a). It
+needs about 6 GB of free disk, since it rebuilds release 5.0's and release 3.0's layouts,
+and ``.ci/run`` checks for 8 GB first (``CI_MIN_FREE_MB`` changes the bound).
 
 Sign-off
 --------
