@@ -31,7 +31,7 @@ Port                          Dir    Clock       Function                       
 ``apb_prdata[31:0]``          out    apb_pclk    read data, valid while pready is 1
 ``apb_pready``                out    apb_pclk    transfer complete                       0
 ``apb_pslverr``               out    apb_pclk    error, valid while pready is 1          0
-``axi_arvalid``               out    clk         read address valid                      0
+``axi_arvalid``               out    clk         read address valid, see `Resets`_       0
 ``axi_arready``               in     clk         read address ready
 ``axi_arid[4:0]``             out    clk         cache slot being filled
 ``axi_araddr[39:0]``          out    clk         byte address, 64-byte aligned
@@ -366,18 +366,21 @@ Resets
 Each reset is asynchronous at its port and is synchronized to its own clock on both edges
 by two flip-flops, so it takes effect at the third rising edge of that clock after it falls,
 or the fourth, and ends likewise after it rises. ``axi_arvalid`` alone follows ``rst_n``
-itself. ``scan_mode`` bypasses both synchronizers. The table gives the effect of each reset asserted alone, and
-of both together.
+itself. ``scan_mode`` bypasses both synchronizers. The table gives the effect of each reset
+asserted alone, and of both together.
 
 ====================  ======================================================================
 Reset                 Effect
 ====================  ======================================================================
-``rst_n``             ``axi_arvalid`` is 0 while ``rst_n`` is low. The running pass and any
-                      pending pass are abandoned. The tags, the request queue, the write buffer,
-                      the AXI master and the output stage are cleared, and ``out_valid`` and
-                      ``axi_rready`` fall. All registers except ``ID`` return to 0. The reference bus keeps running. The APB port
-                      keeps answering: an access that the core has not performed when it sees
-                      the reset completes with ``apb_pslverr`` and has no effect.
+``rst_n``             ``axi_arvalid`` is 0 while ``rst_n`` is low. It falls with ``rst_n``,
+                      without a clock edge and within the AXI output budget, so the fabric
+                      sees it at 0 from the second rising edge after the fall at the latest.
+                      The running pass and any pending pass are abandoned. The tags, the
+                      request queue, the write buffer, the AXI master and the output stage are
+                      cleared, and ``out_valid`` and ``axi_rready`` fall. All registers except
+                      ``ID`` return to 0. The reference bus keeps running. The APB port keeps
+                      answering: an access that the core has not performed when it sees the
+                      reset completes with ``apb_pslverr`` and has no effect.
 ``apb_presetn``       The APB port returns to idle with ``apb_pready`` 0. A transfer in flight is
                       abandoned, though the core may still perform it. The running pass goes on.
                       An access may start in the first ``apb_pclk`` cycle after ``apb_presetn``
@@ -391,7 +394,9 @@ are dropped by the fabric and never return.
 
 Minimum lengths, with both clocks running: ``rst_n`` low for at least 40 ns (four
 ``apb_pclk`` cycles), and ``apb_presetn`` low for at least 40 ns. A shorter ``rst_n`` can let
-an APB access that was waiting at the reset take effect after it.
+an APB access that was waiting at the reset take effect after it. It can also raise
+``axi_arvalid`` again between clock edges, or drop it for less than a cycle without
+resetting the block, and the fabric may then take a read that the block drops.
 
 Transfers in flight at a reset:
 
