@@ -67,8 +67,8 @@ Open items of release 5.1, with their figures, are release 5.0's below but for t
   again between edges (design review R5). The reset bench runs on RTL only.
 - The worst setup path at SS is ``axi_arready`` into the AR skid entry at +14.2 ps, 1.5 ps
   below release 5.0's, after the extraction of the nets beside the new ``rst_n`` wire moved.
-- Release 5.1's GDS had the sign-off's draw and four further draws (run 065): 0 violations,
-  214 of 390 windows, the windows of the three new cells among them. Release 5.0's draws
+- Release 5.1's GDS had the sign-off's draw and eight further draws (run 065): 0 violations,
+  261 of 390 windows, the windows of the three new cells among them. Release 5.0's draws
   (run 061) checked 281 of 390 windows of release 5.0's layout, which release 5.1 keeps but
   for the five nets of the new cells.
 

@@ -33,5 +33,5 @@ wiring against release 5.0's with its broken case::
    eco_wire_diff: 3 nets added: reset_gate_arvalid_out reset_gate_rst_n_lower14877 reset_gate_rst_n_upper14876
    eco_wire_diff: passed
 
-The further DRC draws were started beside this run and stopped so as not to slow it; four
+The further DRC draws were started beside this run and stopped so as not to slow it; eight
 of them ran on its GDS afterwards (run 065).

@@ -70,4 +70,4 @@ run,date,commit,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,are
 062_reset_gate,2026-12-27,d03dfed,"reset gate of axi_arvalid: a flow from the RTL failed the clock tree check (axi_rready register +48.6 ps at SS); the gate added to release 5.0's routed database, 3 cells, 5 nets, 0 violations",+13.8 (flow SS),0.0,+14.2 (flow FF),98 tracks (release 5.0's),0,22983
 063_record_signoff,2026-12-27,d03dfed,"record run of 5.1: SIGNOFF PASS, 29 passed; own checks passed but the view check, on the hand-off bound of rst_n to axi_arvalid, which passed once rewritten (df83a0f)",+14.2 (sign-off SS),0.0,+13.6 (sign-off FF),98 tracks (release 5.0's),0,22983
 064_release_5_1,2026-12-27,506db4a,"release run of 5.1: SIGNOFF PASS, 30 passed at the release bars; record 17 of 17; every own check and the view check passed; 111.6 min",+14.2 (sign-off SS),0.0,+13.6 (sign-off FF),98 tracks (release 5.0's),0,22983
-065_drc_draws_5_1,2026-12-27,506db4a,"4 further DRC draws of run 064's GDS (seeds 1 to 4; 5 to 8 unfinished at landing, 9 to 14 not run): 0 violations, 214 of 390 windows checked",+14.2 (sign-off SS),0.0,+13.6 (sign-off FF),98 tracks (release 5.0's),0,22983
+065_drc_draws_5_1,2026-12-27,506db4a,"8 further DRC draws of run 064's GDS (seeds 1 to 8; 9 to 14 not run): 0 violations, 261 of 390 windows checked",+14.2 (sign-off SS),0.0,+13.6 (sign-off FF),98 tracks (release 5.0's),0,22983
